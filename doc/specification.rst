@@ -1,0 +1,118 @@
+Baradero-BRU specification
+==========================
+
+Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For each sub-stream macroblock of a 1280x720 picture it derives three candidate vectors from the main stream's vectors and from its own earlier results, searches +/-3 integer pel and then half-pel around them in a 64x48 background window, and reports the vector of least cost. The sub-stream encoder takes that vector and skips its own search. One unit serves every channel in turn, a frame at a time.
+
+The ports, registers, stream framing, result word, frame end and resets are defined in the interface description. This page defines the arithmetic behind the result word, the latencies and throughput, and the structure that implements them.
+
+Rescale
+-------
+
+Each vector taken from the vector stream is rescaled before it is stored.
+
+- Product: p = v x R, where v is the signed 16-bit component and R the unsigned 16-bit ratio (RATIO_X for x, RATIO_Y for y) of the frame's configuration.
+- Rounding: s = sign(p) x ((abs(p) + 32768) >> 16), half away from zero. The sum needs 33 bits: v = -32768 with R = 0xFFFF gives s = -32768.
+- Clamp: x to [-80, 80] and y to [-48, 48] quarter-pel, the candidate range.
+- Mapping: sub-stream macroblock (row r, column c) is covered by the nine main-stream vectors of rows 3r to 3r+2 and columns 3c to 3c+2.
+
+Candidates
+----------
+
+A quarter-pel vector q becomes an integer-pel search centre by rounding half away from zero, sign(q) x ((abs(q) + 2) >> 2), and clamping x to [-20, 20] and y to [-12, 12] pel.
+
+- C0: the component-wise median of the nine covering rescaled vectors, rounded and clamped.
+- C1: the component-wise median of the final vectors of the left (r, c-1), top (r-1, c) and top-right (r-1, c+1) macroblocks, rounded and clamped. A neighbour outside the picture counts as the zero vector.
+- C2: the zero vector.
+- Predictor: mvp is C1's median in quarter-pel, before rounding and clamping.
+
+Top and top-right are read after the previous macroblock's final vector is written, so frames of one or two columns see their true neighbours.
+
+Search
+------
+
+The window is the macroblock's tile (interface description, section Pixel stream). Tile pixel (tx, ty) lies at (tx - 24, ty - 16) pel from the macroblock's top-left pixel. cur(i, j) is pixel i of row j of the current macroblock, and ref(x, y) the tile pixel at (x + 24, y + 16).
+
+- Integer positions: for a candidate centre (cx, cy), the 49 positions (cx + dx, cy + dy) with dx and dy in -3 to 3.
+- Integer SAD: SAD(x, y) = sum over i, j in 0 to 15 of abs(cur(i, j) - ref(i + x, j + y)).
+- Half-pel positions: around the best integer position (bx, by), the 8 positions (2bx + sx, 2by + sy) in half-pel units with sx and sy in -1 to 1, not both 0.
+- Interpolation: for half-pel position (hx, hy), x0 = floor(hx / 2), fx = hx - 2x0, and likewise y0 and fy. With a = ref(i + x0, j + y0), b = ref(i + x0 + 1, j + y0), c = ref(i + x0, j + y0 + 1) and d = ref(i + x0 + 1, j + y0 + 1), the pixel is a when fx = fy = 0, (a + b + 1) >> 1 when only fx = 1, (a + c + 1) >> 1 when only fy = 1, and (a + b + c + d + 2) >> 2 when both are 1.
+- Half-pel SAD: the sum over the 256 pixels of abs(cur(i, j) - interpolated pixel).
+- Bounds: with the clamp, the integer search reads columns -23 to 38 and rows -15 to 30, and the half-pel search columns -24 to 39 and rows -16 to 31, all inside the window.
+
+Cost and select
+---------------
+
+- Vector of a position: (4x, 4y) quarter-pel for integer position (x, y), (2hx, 2hy) for half-pel position (hx, hy).
+- Cost: SAD + ((LAMBDA x (abs(mvx - mvpx) + abs(mvy - mvpy))) >> 2). The largest cost is 65,280 + (255 x 312) >> 2 = 85,170, within 18 bits.
+- Integer select: the least cost over the 147 positions of C0, C1 and C2. Ties go to the lower candidate number, then to the earlier position in raster order (dy, then dx). Equal candidates are searched as they are, so a tie between them goes to the lower number.
+- Half-pel select: the least cost over the 3x3 grid of half-pel positions centred on the best integer position, whose cost is its integer cost. Ties go to the earlier position in raster order (sy, then sx).
+- Result: the selected vector, its cost, and the candidate of the best integer position.
+
+Latency and throughput
+----------------------
+
+- Pass-through: exactly 2 ``clk`` cycles, for all 296 bits.
+- Search latency L: from the cycle in which a reference-row read address is at the bank pins to the cycle in which that row's first sums are in the lane accumulators, a constant of at most 10 cycles. The sequencer prefetches on L. An assertion in the RTL carries a tag from the address register to the accumulator enable and checks L every cycle.
+- Throughput: with 7 lanes a macroblock takes at most 400 ``clk`` cycles on average, with both streams offering data whenever the unit is ready and ``res_ready`` 1. The workload run prints ``FIGURE mb_cycles N``, the mean number of cycles between consecutive results over at least two full rows of 80 macroblocks. With 4 lanes it takes about 730 cycles. Sixteen channels at 15 frames/s need 1,227 cycles or less.
+
+Units
+-----
+
+=========  ===================================================================================
+Unit       Function
+=========  ===================================================================================
+bru_pt     pass-through, two register stages, R1 near the west edge and R2 near the east edge
+bru_mvin   vector ingest, framing, rescale, one multiplier an axis, writes the vector RAMs
+bru_pxin   pixel ingest, framing, joins two tile beats into one write of the four banks
+bru_cand   candidate builder: medians, rounding and clamp, mvp
+bru_seq    frame, row, macroblock and candidate loops; schedules every SRAM read
+bru_ref    bank read, 4-bank reorder, 32-byte alignment, half-pel interpolation
+bru_lane   one SAD lane: 16 absolute differences, adder tree, 7 accumulators
+bru_cost   cost, integer and half-pel select
+bru_res    result word, 4-entry FIFO, final-vector write to the previous-row RAM
+bru_ahb    AHB-Lite register slave
+bru_cdc    configuration, command and event crossings between hclk and clk
+bru_rst    reset synchronisers
+=========  ===================================================================================
+
+- Lanes: ``LANES`` copies of ``bru_lane``, 4 to 7, planned 7. Lane k takes horizontal offset k - 3. With fewer than 7 lanes a second pass puts lane k on offset k - 3 + LANES where that is at most +3, with 7 accumulators of its own, so each offset row takes two passes.
+- Integer search: reference-row stationary. Each of a candidate's 22 reference rows is read once and held while the lanes step through the vertical offsets that use it, reading the matching current row every cycle. A candidate takes 112 cycles with 7 lanes and 224 with 4 to 6.
+- Half-pel search: 18 reference rows, each current row held for two cycles, 32 cycles.
+- Order: C0, C2, then C1, then the half-pel search. The next macroblock's C0 search starts while the half-pel result drains.
+- Context: each macroblock carries its channel, LAMBDA, mvp and frame flags to its result word, so a frame's last macroblock never takes the next frame's settings.
+- Stage balance: after the SRAM output registers, each search-pipeline stage's worst register-to-register delay at SS lies within 188.6 ps (20% of 943 ps) of every other stage's. Stages share logic by moving register boundaries, not by adding stages.
+
+Memories
+--------
+
+All nine are single-port ASAP7 fakeram macros behind wrappers. A read and a write never share a cycle, and reads win. Read data is valid only in the cycle after a read and is captured by the wrapper's output register in that cycle, so it reaches the logic 2 cycles after the address. The macros are disabled while ``scan_en`` is 1.
+
+=======================  ====================  ====================================================
+Instance                 Macro                 Contents
+=======================  ====================  ====================================================
+u_bg0 to u_bg3           fakeram_256x64        two 64x48 background windows, 8-byte interleaved
+u_cur                    fakeram_256x128       16 current macroblocks, one pixel row a word
+u_vec0 to u_vec2         fakeram_256x64        six main-stream vector rows, two vectors a word
+u_prev                   fakeram7_128x64       final vectors of the previous row, one a word
+=======================  ====================  ====================================================
+
+- Background: 8-byte word w (pixels 8w to 8w+7, leftmost in bits [7:0]) of window row y of buffer b is in bank w mod 4 at address 96b + 2y + (w div 4). Macroblock k of the frame uses buffer k mod 2. One read of the four banks returns 32 aligned bytes, which cover any 23-pixel span.
+- Current: row j of macroblock k is at address 16 (k mod 16) + j.
+- Vectors: main row m = 3n + i is in RAM i, buffer n mod 2, at address 120 (n mod 2) + (column div 2); even columns in bits [31:0], odd ones in [63:32], x in the low half. The ingest writes row m only when sub-stream row n - 2 is finished.
+- Previous row: the final vector of column c at address c, x in bits [9:0] and y in [19:10]. Column c is read as top-right by column c - 1 before it is overwritten.
+- Port budget a macroblock with 7 lanes: banks 84 reads and 96 writes each; ``u_cur`` 352 reads and 16 writes, the tightest port; vector RAMs 2 reads and 2 writes each; ``u_prev`` 2 reads and 1 write.
+
+Clocks and resets
+-----------------
+
+- ``clk``: 943 ps at SS, 0.63 V, 100 C. It clocks everything but the register slave.
+- ``hclk``: 2.5 ns, asynchronous to ``clk``. It clocks ``bru_ahb`` and the fabric ends of ``bru_cdc``.
+- Configuration: captured at START on ``hclk`` and held stable while a request/acknowledge handshake carries it to ``clk``.
+- Commands and events: START, ABORT, frame done and frame error cross as toggles through two-stage synchronisers with edge detectors. BUSY's compute part crosses as a level. Counts and IRQ_STATUS live on ``hclk``.
+- Resets: ``bru_rst`` holds four synchronisers, one for each reset in each domain, each asserting asynchronously and releasing after two edges. The other domain's reset blocks the edge detectors as soon as it is seen, before any toggle or synchroniser stage is cleared, and until both ends of every crossing are clear.
+- Functional flip-flops use the synchronised resets synchronously, since ASAP7 scan flip-flops have no asynchronous reset. A clock gate in front of reset flip-flops has the reset in its enable.
+
+Test
+----
+
+Full scan with clock gating: every flip-flop but the reset synchronisers is on one of 16 chains, ``hclk`` flip-flops on chains of their own. Clock gates take ``scan_en`` on their test-enable pin. The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 10 ns.
