@@ -92,7 +92,7 @@ Each stream is checked against the frame size captured at start. A framing error
 - a pixel beat with ``px_tuser`` 3, 2 in a tile or 0 in a current macroblock;
 - a frame marker anywhere but the frame's first beat.
 
-A frame marker that causes a framing error is not consumed: it stays at the stream's head as the next frame's first beat. Any other beat that causes a framing error is consumed and dropped. A framing error ends the frame with an error (section Frame end).
+A frame marker inside a frame that causes a framing error is not consumed: it stays at the stream's head as the next frame's first beat. Any other beat that causes a framing error is consumed and dropped, including a frame's own marker with a wrong ``tlast``. A framing error ends the frame with an error (section Frame end). A stray marker on one stream only is taken as that stream's next frame, so the two streams then pair frames one apart until the sources realign; the unit does not detect this.
 
 Each ingest follows the frame that runs:
 
@@ -130,7 +130,7 @@ Bits        Width  Field
 [63:60]     4      0
 ==========  =====  ==================================================================
 
-A terminating word has the winning candidate 3, last of frame 1 and error 1, and its vector, cost, column and row are 0. Its first-of-frame bit is 1 when no word of the frame preceded it.
+A terminating word has the winning candidate 3, last of frame 1, error 1 and the frame's channel, and its vector, cost, column and row are 0. Its first-of-frame bit is 1 when no word of the frame preceded it.
 
 Registers
 ---------

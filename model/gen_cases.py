@@ -1,0 +1,426 @@
+"""Writes the testbench's case files into tests/cases/ from the reference model."""
+
+import argparse
+import filecmp
+import random
+import sys
+import tempfile
+import time
+import zlib
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+import bru_model as model
+
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES_FOLDER = ROOT / "tests" / "cases"
+CASE_FILES = ("frames.hex", "mv.hex", "px.hex", "res.hex", "count.hex")
+
+KIND_CLEAN = 0
+KIND_FRAMING = 1
+KIND_ENDED_BY_RUN = 2
+
+VECTOR_SPAN = 200
+MARGIN = 40
+EXTREME_VECTORS = (-32768, 32767, -12, -6, -4, -3, -2, -1, 1, 2, 3, 4, 6, 12)
+
+
+@dataclass
+class FrameSpec:
+    config: model.FrameConfig
+    kind: int = KIND_CLEAN
+    fault: tuple = None
+    expected_words: int = None
+    extreme_vectors: bool = False
+    fixed_vectors: dict = field(default_factory=dict)
+
+
+def config(channel, cols, rows, ratio_x=0x5555, ratio_y=0x5555, lambda_weight=16):
+    return model.FrameConfig(channel, cols, rows, ratio_x, ratio_y, lambda_weight)
+
+
+# case list
+
+def workload_frames():
+    return [FrameSpec(config(0, 80, 2))]
+
+
+def edges_frames():
+    return [
+        FrameSpec(config(1, 1, 3)),
+        FrameSpec(config(2, 2, 3, lambda_weight=40)),
+        FrameSpec(config(3, 3, 2, lambda_weight=4)),
+        FrameSpec(config(4, 5, 1, ratio_x=0x6000, ratio_y=0x4800)),
+    ]
+
+
+def b2b_frames():
+    # x = 120 quarter-pel on every covering vector of the first macroblock of the second frame
+    return [
+        FrameSpec(config(3, 4, 2, ratio_x=0x5555, ratio_y=0x5555, lambda_weight=0)),
+        FrameSpec(config(12, 4, 2, ratio_x=0x4000, ratio_y=0x6000, lambda_weight=255),
+                  fixed_vectors={0: (120, None)}),
+        FrameSpec(config(7, 4, 2, ratio_x=0x8000, ratio_y=0x4000, lambda_weight=40)),
+    ]
+
+
+def stalls_frames():
+    return [FrameSpec(config(9, 6, 2, lambda_weight=24))]
+
+
+def framing_frames():
+    faults = [
+        (("pixel_last_early", 2, 100), 2),
+        (("pixel_last_late", 3, model.TILE_BEATS - 1), 3),
+        (("pixel_user", 4, model.TILE_BEATS + 5, 3), 4),
+        (("vector_last_early", 2, 2), 1),
+        (("vector_last_missing", 5, 4), 5),
+    ]
+    frames = [FrameSpec(config(0, 3, 2))]
+    for number, (fault, expected_words) in enumerate(faults):
+        frames.append(FrameSpec(config(number + 1, 3, 2, lambda_weight=8 * number),
+                                kind=KIND_FRAMING, fault=fault, expected_words=expected_words))
+        frames.append(FrameSpec(config(number + 8, 3, 2)))
+    return frames
+
+
+def abort_frames():
+    frames = []
+    for number in range(3):
+        frames.append(FrameSpec(config(2 * number, 4, 2, lambda_weight=16 + number), kind=KIND_ENDED_BY_RUN))
+        frames.append(FrameSpec(config(2 * number + 1, 4, 2, lambda_weight=32 - number)))
+    return frames
+
+
+def reset_frames():
+    frames = []
+    for number in range(4):
+        frames.append(FrameSpec(config(number + 4, 3, 2, lambda_weight=12), kind=KIND_ENDED_BY_RUN))
+        frames.append(FrameSpec(config(number + 10, 3, 2, lambda_weight=20)))
+    return frames
+
+
+def regs_frames():
+    return [FrameSpec(config(6, 2, 1, ratio_x=0x5000, ratio_y=0x5800, lambda_weight=64))]
+
+
+def ratio_frames():
+    settings = [
+        (0x0000, 0x0000, 0),
+        (0xFFFF, 0xFFFF, 255),
+        (0x8000, 0x8000, 0),
+        (0xFFFF, 0x8000, 255),
+        (0x8000, 0xFFFF, 0),
+        (0x0000, 0xFFFF, 255),
+    ]
+    frames = []
+    for number, (ratio_x, ratio_y, lambda_weight) in enumerate(settings):
+        frames.append(FrameSpec(config(number, 3, 2, ratio_x, ratio_y, lambda_weight), extreme_vectors=True))
+    return frames
+
+
+CASES = {
+    "workload": workload_frames,
+    "edges": edges_frames,
+    "b2b": b2b_frames,
+    "stalls": stalls_frames,
+    "framing": framing_frames,
+    "abort": abort_frames,
+    "reset": reset_frames,
+    "regs": regs_frames,
+    "ratio": ratio_frames,
+}
+
+
+# content
+
+def random_bytes(generator, count):
+    return np.frombuffer(generator.randbytes(count), dtype=np.uint8).astype(np.int32)
+
+
+def smooth_background(generator, height, width):
+    step = 8
+    grid_height = height // step + 2
+    grid_width = width // step + 2
+    grid = 28 + random_bytes(generator, grid_height * grid_width).reshape(grid_height, grid_width) * 200 // 255
+
+    rows, columns = np.mgrid[0:height, 0:width]
+    grid_row = rows // step
+    grid_column = columns // step
+    weight_y = rows % step
+    weight_x = columns % step
+    smooth = ((step - weight_x) * (step - weight_y) * grid[grid_row, grid_column]
+              + weight_x * (step - weight_y) * grid[grid_row, grid_column + 1]
+              + (step - weight_x) * weight_y * grid[grid_row + 1, grid_column]
+              + weight_x * weight_y * grid[grid_row + 1, grid_column + 1]) // (step * step)
+
+    texture = random_bytes(generator, height * width).reshape(height, width) % 13 - 6
+    return np.clip(smooth + texture, 0, 255)
+
+
+def shifted_block(background, top, left, half_x, half_y):
+    # bilinear round-half-up, the unit's own half-pel rule
+    x0 = half_x >> 1
+    y0 = half_y >> 1
+    a = background[top + y0:top + y0 + 17, left + x0:left + x0 + 17]
+    fraction_x = half_x & 1
+    fraction_y = half_y & 1
+    if fraction_x and fraction_y:
+        return (a[:16, :16] + a[:16, 1:] + a[1:, :16] + a[1:, 1:] + 2) >> 2
+    if fraction_x:
+        return (a[:16, :16] + a[:16, 1:] + 1) >> 1
+    if fraction_y:
+        return (a[:16, :16] + a[1:, :16] + 1) >> 1
+    return a[:16, :16]
+
+
+def noisy(generator, block, amplitude):
+    if amplitude == 0:
+        return block
+    noise = random_bytes(generator, block.size).reshape(block.shape) % (2 * amplitude + 1) - amplitude
+    return np.clip(block + noise, 0, 255)
+
+
+def main_stream_vector(generator, sub_quarter, ratio, spread):
+    if ratio == 0:
+        value = generator.randrange(-VECTOR_SPAN, VECTOR_SPAN + 1)
+    else:
+        value = sub_quarter * 65536 // ratio + generator.randrange(-spread, spread + 1)
+    return max(-VECTOR_SPAN, min(VECTOR_SPAN, value))
+
+
+def frame_content(generator, spec):
+    frame = spec.config
+    height = 16 * frame.rows + 32 + 2 * MARGIN
+    width = 16 * frame.cols + 48 + 2 * MARGIN
+    background = smooth_background(generator, height, width)
+    global_x = generator.randrange(-10, 11)
+    global_y = generator.randrange(-6, 7)
+
+    tiles = []
+    currents = []
+    motions = []
+    for index in range(frame.macroblocks):
+        row, column = divmod(index, frame.cols)
+        tile_top = MARGIN + 16 * row
+        tile_left = MARGIN + 16 * column
+        tile = background[tile_top:tile_top + model.TILE_HEIGHT, tile_left:tile_left + model.TILE_WIDTH].copy()
+
+        half_x = 2 * (global_x + generator.randrange(-2, 3))
+        half_y = 2 * (global_y + generator.randrange(-2, 3))
+        style = generator.randrange(100)
+        if style < 20:
+            half_x += generator.choice((-1, 1))
+            half_y += generator.choice((-1, 0, 1))
+        block_top = tile_top + model.TILE_TOP
+        block_left = tile_left + model.TILE_LEFT
+        current = shifted_block(background, block_top, block_left, half_x, half_y)
+        current = noisy(generator, current, generator.randrange(4))
+
+        if 75 <= style < 83:
+            level = generator.randrange(40, 200)
+            tile = np.full((model.TILE_HEIGHT, model.TILE_WIDTH), level, dtype=np.int32)
+            current = np.full((16, 16), level + generator.randrange(5), dtype=np.int32)
+        elif 83 <= style < 90:
+            base = generator.randrange(0, 30)
+            columns, rows = np.meshgrid(np.arange(model.TILE_WIDTH), np.arange(model.TILE_HEIGHT))
+            tile = base + 2 * (columns + rows)
+            half_x = 2 * generator.randrange(-10, 11)
+            half_y = 2 * generator.randrange(-6, 7)
+            current = model.reference_block(tile, half_x // 2, half_y // 2)
+        elif style >= 90:
+            current = random_bytes(generator, 256).reshape(16, 16)
+
+        tiles.append(tile.astype(np.uint8))
+        currents.append(current.astype(np.uint8))
+        motions.append((2 * half_x, 2 * half_y))
+
+    vectors = [[None] * frame.vectors_per_row for _ in range(frame.vector_rows)]
+    for index in range(frame.macroblocks):
+        row, column = divmod(index, frame.cols)
+        misleading = generator.randrange(4) == 0
+        target_x = generator.choice(EXTREME_VECTORS)
+        target_y = generator.choice(EXTREME_VECTORS)
+        for vector_row in range(3 * row, 3 * row + 3):
+            for vector_column in range(3 * column, 3 * column + 3):
+                if spec.extreme_vectors:
+                    majority = generator.randrange(9) < 6
+                    x = target_x if majority else generator.choice(EXTREME_VECTORS)
+                    y = target_y if majority else generator.choice(EXTREME_VECTORS)
+                elif misleading:
+                    x = generator.randrange(-VECTOR_SPAN, VECTOR_SPAN + 1)
+                    y = generator.randrange(-VECTOR_SPAN, VECTOR_SPAN + 1)
+                else:
+                    x = main_stream_vector(generator, motions[index][0], frame.ratio_x, 10)
+                    y = main_stream_vector(generator, motions[index][1], frame.ratio_y, 10)
+                fixed_x, fixed_y = spec.fixed_vectors.get(index, (None, None))
+                if fixed_x is not None:
+                    x = fixed_x
+                if fixed_y is not None:
+                    y = fixed_y
+                vectors[vector_row][vector_column] = (x, y)
+
+    spare_halves = [generator.getrandbits(32) for _ in range(frame.vector_rows)]
+    return vectors, spare_halves, tiles, currents
+
+
+# faults
+
+def replace_beat(beats, index, last=None, user=None):
+    beat = beats[index]
+    new_last = beat.last if last is None else last
+    new_user = beat.user if user is None else user
+    beats[index] = model.Beat(beat.data, new_last, new_user)
+
+
+def apply_fault(spec, vector_stream, pixel_stream):
+    kind = spec.fault[0]
+    frame = spec.config
+    if kind.startswith("pixel"):
+        index = spec.fault[1] * model.MACROBLOCK_BEATS + spec.fault[2]
+    else:
+        index = spec.fault[1] * frame.beats_per_vector_row + spec.fault[2]
+
+    if kind == "pixel_last_early":
+        assert pixel_stream[index].last == 0
+        replace_beat(pixel_stream, index, last=1)
+    elif kind == "pixel_last_late":
+        assert pixel_stream[index].last == 1 and pixel_stream[index + 1].last == 0
+        replace_beat(pixel_stream, index, last=0)
+        replace_beat(pixel_stream, index + 1, last=1)
+    elif kind == "pixel_user":
+        replace_beat(pixel_stream, index, user=spec.fault[3])
+    elif kind == "vector_last_early":
+        assert vector_stream[index].last == 0
+        replace_beat(vector_stream, index, last=1)
+    elif kind == "vector_last_missing":
+        assert vector_stream[index].last == 1
+        replace_beat(vector_stream, index, last=0)
+    else:
+        raise ValueError(f"unknown fault {kind}")
+
+
+# case build
+
+@dataclass
+class Case:
+    specs: list
+    vector_stream: list
+    pixel_stream: list
+    outcomes: list
+
+
+def build_case(name):
+    generator = random.Random(zlib.crc32(name.encode()))
+    specs = CASES[name]()
+    vector_stream = []
+    pixel_stream = []
+    for spec in specs:
+        vectors, spare_halves, tiles, currents = frame_content(generator, spec)
+        frame_vectors = model.vector_beats(spec.config, vectors, spare_halves)
+        frame_pixels = model.pixel_beats(spec.config, tiles, currents)
+        if spec.fault is not None:
+            apply_fault(spec, frame_vectors, frame_pixels)
+        vector_stream.extend(frame_vectors)
+        pixel_stream.extend(frame_pixels)
+
+    outcomes = model.run_streams([spec.config for spec in specs], vector_stream, pixel_stream)
+
+    for number, (spec, outcome) in enumerate(zip(specs, outcomes)):
+        if outcome.error != (spec.kind == KIND_FRAMING):
+            raise AssertionError(f"{name} frame {number}: model error {outcome.error}, case kind {spec.kind}")
+        if spec.kind == KIND_FRAMING and len(outcome.words) != spec.expected_words:
+            raise AssertionError(f"{name} frame {number}: {len(outcome.words)} words before the error, "
+                                 f"case list says {spec.expected_words}")
+    return Case(specs, vector_stream, pixel_stream, outcomes)
+
+
+def write_case(folder, case):
+    folder.mkdir(parents=True, exist_ok=True)
+    frames_lines = []
+    result_lines = []
+    for spec, outcome in zip(case.specs, case.outcomes):
+        frame = spec.config
+        values = [frame.channel, frame.cols, frame.rows, frame.ratio_x, frame.ratio_y,
+                  frame.lambda_weight, len(outcome.words), spec.kind]
+        frames_lines.extend(f"{value:08x}" for value in values)
+        result_lines.extend(f"{word:016x}" for word in outcome.words)
+
+    vector_lines = [f"{(beat.user << 65) | (beat.last << 64) | beat.data:017x}" for beat in case.vector_stream]
+    pixel_lines = [f"{(beat.user << 129) | (beat.last << 128) | beat.data:033x}" for beat in case.pixel_stream]
+    counts = [len(case.specs), len(vector_lines), len(pixel_lines), len(result_lines)]
+    count_lines = [f"{value:08x}" for value in counts]
+
+    contents = {
+        "frames.hex": frames_lines,
+        "mv.hex": vector_lines,
+        "px.hex": pixel_lines,
+        "res.hex": result_lines,
+        "count.hex": count_lines,
+    }
+    for file_name, lines in contents.items():
+        (folder / file_name).write_text("".join(line + "\n" for line in lines))
+    return counts
+
+
+def generate(destination, names):
+    sizes = {}
+    for name in names:
+        case = build_case(name)
+        sizes[name] = write_case(destination / name, case)
+    return sizes
+
+
+def compare(generated, committed, names):
+    differences = []
+    for name in names:
+        for file_name in CASE_FILES:
+            fresh = generated / name / file_name
+            kept = committed / name / file_name
+            if not kept.exists():
+                differences.append(f"{name}/{file_name}: missing from {committed}")
+            elif not filecmp.cmp(fresh, kept, shallow=False):
+                differences.append(f"{name}/{file_name}: differs from the generator's output")
+    if committed.is_dir():
+        for path in sorted(committed.iterdir()):
+            if path.is_dir() and path.name not in CASES:
+                differences.append(f"{path.name}: no such case in the generator")
+            elif path.is_dir():
+                for stale in sorted(set(item.name for item in path.iterdir()) - set(CASE_FILES)):
+                    differences.append(f"{path.name}/{stale}: not written by the generator")
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=CASES_FOLDER, help="folder of the case folders")
+    parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    parser.add_argument("--case", action="append", choices=sorted(CASES), help="only this case (repeatable)")
+    arguments = parser.parse_args()
+    names = arguments.case or list(CASES)
+    start = time.monotonic()
+
+    if arguments.check:
+        with tempfile.TemporaryDirectory() as scratch:
+            generate(Path(scratch), names)
+            differences = compare(Path(scratch), arguments.out, names)
+        for line in differences:
+            print(f"cases check: {line}")
+        checked = len(names) * len(CASE_FILES)
+        verdict = "FAIL" if differences else "PASS"
+        print(f"cases check {verdict}: {len(differences)} differences over {checked} case files "
+              f"in {time.monotonic() - start:.1f} s")
+        return 1 if differences else 0
+
+    sizes = generate(arguments.out, names)
+    for name, (frames, vector_beats, pixel_beats, words) in sizes.items():
+        print(f"{name}: {frames} frames, {vector_beats} mv beats, {pixel_beats} px beats, {words} words")
+    print(f"cases written to {arguments.out} in {time.monotonic() - start:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

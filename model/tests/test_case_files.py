@@ -1,0 +1,118 @@
+"""Reads the committed case files back, holds them to the case list and replays them through the model."""
+
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+import bru_model as model
+
+
+CASES_FOLDER = Path(__file__).resolve().parents[2] / "tests" / "cases"
+
+
+def tokens(path, digits):
+    lines = path.read_text().splitlines()
+    for line in lines:
+        if len(line) != digits:
+            raise ValueError(f"{path}: token {line!r} is not {digits} hex digits")
+    return [int(line, 16) for line in lines]
+
+
+def read_case(name):
+    folder = CASES_FOLDER / name
+    counts = tokens(folder / "count.hex", 8)
+    frame_tokens = tokens(folder / "frames.hex", 8)
+    frames = [frame_tokens[index:index + 8] for index in range(0, len(frame_tokens), 8)]
+    vector_stream = []
+    for value in tokens(folder / "mv.hex", 17):
+        if value >> 66:
+            raise ValueError(f"{name}: vector beat {value:x} has bits above 65")
+        vector_stream.append(model.Beat(value & ((1 << 64) - 1), (value >> 64) & 1, (value >> 65) & 1))
+    pixel_stream = []
+    for value in tokens(folder / "px.hex", 33):
+        if value >> 131:
+            raise ValueError(f"{name}: pixel beat {value:x} has bits above 130")
+        pixel_stream.append(model.Beat(value & ((1 << 128) - 1), (value >> 128) & 1, (value >> 129) & 3))
+    words = tokens(folder / "res.hex", 16)
+    return counts, frames, vector_stream, pixel_stream, words
+
+
+class CaseFileTest(unittest.TestCase):
+    def replay(self, name):
+        counts, frames, vector_stream, pixel_stream, words = read_case(name)
+        self.assertEqual(counts, [len(frames), len(vector_stream), len(pixel_stream), len(words)])
+        configs = [model.FrameConfig(*frame[:6]) for frame in frames]
+        outcomes = model.run_streams(configs, vector_stream, pixel_stream)
+        expected = []
+        for frame, outcome in zip(frames, outcomes):
+            expected_words, kind = frame[6], frame[7]
+            self.assertEqual(outcome.error, kind == 1)
+            self.assertEqual(expected_words, len(outcome.words))
+            if kind != 1:
+                self.assertEqual(expected_words, frame[1] * frame[2])
+            expected.extend(outcome.words)
+        self.assertEqual(words, expected)
+        return frames
+
+    def shapes(self, frames):
+        return [(frame[1], frame[2]) for frame in frames]
+
+    def kinds(self, frames):
+        return [frame[7] for frame in frames]
+
+    def test_workload(self):
+        frames = self.replay("workload")
+        self.assertEqual([frame[:6] for frame in frames], [[0, 80, 2, 0x5555, 0x5555, 16]])
+
+    def test_edges(self):
+        frames = self.replay("edges")
+        self.assertEqual(self.shapes(frames), [(1, 3), (2, 3), (3, 2), (5, 1)])
+
+    def test_b2b(self):
+        frames = self.replay("b2b")
+        self.assertEqual(self.shapes(frames), [(4, 2)] * 3)
+        for column in (0, 3, 4, 5):
+            self.assertEqual(len({frame[column] for frame in frames}), 3)
+        self.assertEqual([frame[5] for frame in frames[:2]], [0, 255])
+        self.assertEqual([frame[3] for frame in frames[:2]], [0x5555, 0x4000])
+
+    def test_stalls(self):
+        self.assertEqual(self.shapes(self.replay("stalls")), [(6, 2)])
+
+    def test_framing(self):
+        frames = self.replay("framing")
+        self.assertEqual(self.shapes(frames), [(3, 2)] * 11)
+        self.assertEqual(self.kinds(frames), [0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0])
+        self.assertEqual([frame[6] for frame in frames if frame[7] == 1], [2, 3, 4, 1, 5])
+
+    def test_abort(self):
+        frames = self.replay("abort")
+        self.assertEqual(self.shapes(frames), [(4, 2)] * 6)
+        self.assertEqual(self.kinds(frames), [2, 0, 2, 0, 2, 0])
+
+    def test_reset(self):
+        frames = self.replay("reset")
+        self.assertEqual(self.shapes(frames), [(3, 2)] * 8)
+        self.assertEqual(self.kinds(frames), [2, 0, 2, 0, 2, 0, 2, 0])
+
+    def test_regs(self):
+        self.assertEqual(self.shapes(self.replay("regs")), [(2, 1)])
+
+    def test_ratio(self):
+        frames = self.replay("ratio")
+        self.assertEqual(self.shapes(frames), [(3, 2)] * 6)
+        ratios = {frame[3] for frame in frames} | {frame[4] for frame in frames}
+        self.assertEqual(ratios, {0, 0x8000, 0xFFFF})
+        self.assertEqual({frame[5] for frame in frames}, {0, 255})
+        _, _, vector_stream, _, _ = read_case("ratio")
+        components = set()
+        for beat in vector_stream:
+            for half in range(2):
+                components.update(model.unpack_vector((beat.data >> (32 * half)) & 0xFFFFFFFF))
+        self.assertTrue({-32768, 32767, -6, -2, 2, 6} <= components)
+
+
+if __name__ == "__main__":
+    unittest.main()
