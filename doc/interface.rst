@@ -146,14 +146,15 @@ Offset   Name        Access  Reset        Fields
 0x00C    IRQ_EN      RW      0            [0] DONE, [1] ERROR
 0x010    IRQ_STATUS  RW1C    0            [0] DONE, [1] ERROR
 0x014    CHANNEL     RW      0            [3:0] channel number
-0x018    FRAME_COLS  RW      80           [6:0] macroblock columns, 1 to 80
-0x01C    FRAME_ROWS  RW      45           [5:0] macroblock rows, 1 to 45
+0x018    FRAME_COLS  RW      80           [6:0] macroblock columns, 1 to 80 for a START
+0x01C    FRAME_ROWS  RW      45           [5:0] macroblock rows, 1 to 45 for a START
 0x020    RATIO_X     RW      0x5555       [15:0] Q0.16 horizontal ratio
 0x024    RATIO_Y     RW      0x5555       [15:0] Q0.16 vertical ratio
 0x028    LAMBDA      RW      16           [7:0] cost weight
 =======  ==========  ======  ===========  ==================================================
 
-- BUSY: 1 from an accepted START until the frame's end is reported to the fabric domain, and while the compute domain still runs a frame.
+- Fields: a register keeps only the bits of its fields and reads 0 in the others, so writing 200 to FRAME_COLS stores 72.
+- BUSY: 1 from an accepted START until the frame's end event is taken on ``hclk``, and after ``hresetn`` while the compute domain still runs a frame. A START written on the interrupt of a frame's end is accepted.
 - COMPUTE_RESET: 1 while ``rst_n`` holds the compute domain in reset, as seen on ``hclk``.
 - FRAMES_DONE: frames ended without error; it wraps.
 - ERRORS: error events (below); it wraps.

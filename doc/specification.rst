@@ -109,7 +109,9 @@ Clocks and resets
 - ``hclk``: 2.5 ns, asynchronous to ``clk``. It clocks ``bru_ahb`` and the fabric ends of ``bru_cdc``.
 - Configuration: captured at START on ``hclk`` and held stable while a request/acknowledge handshake carries it to ``clk``.
 - Commands and events: START, ABORT, frame done and frame error cross as toggles through two-stage synchronisers with edge detectors. BUSY's compute part crosses as a level. Counts and IRQ_STATUS live on ``hclk``.
-- Resets: ``bru_rst`` holds four synchronisers, one for each reset in each domain, each asserting asynchronously and releasing after two edges. The other domain's reset blocks the edge detectors as soon as it is seen, before any toggle or synchroniser stage is cleared, and until both ends of every crossing are clear.
+- Resets: ``bru_rst`` holds four synchronisers, one for each reset in each domain, each asserting asynchronously and releasing after two edges. Either reset clears both ends of every toggle crossing. A receiving end clears its synchroniser stages and its edge detector's copy on the first edge that sees the reset, so a toggle that the other end cleared first needs two more edges to reach the detector and never arrives as an event.
+- Compute activity: the level behind BUSY is cleared by ``rst_n`` only, and is held until ``hclk`` has taken the frame's end event, so after ``hresetn`` BUSY reads 1 until the compute domain is idle, and a stale end event never meets a new frame.
+- Compute configuration: the ``clk`` copy of the frame's configuration loads only with a START and is not cleared by ``hresetn``, since a frame that is being ended still reads it.
 - Functional flip-flops use the synchronised resets synchronously, since ASAP7 scan flip-flops have no asynchronous reset. A clock gate in front of reset flip-flops has the reset in its enable.
 
 Test

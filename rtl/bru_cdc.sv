@@ -1,0 +1,255 @@
+// command, configuration and event crossings between hclk and clk
+
+module bru_cdc (
+  input  logic        hclk,
+  input  logic        hrst_hclk_n,
+  input  logic        rst_hclk_n,
+  input  logic        cmd_start,
+  input  logic        cmd_abort,
+  input  logic [3:0]  cfg_channel,
+  input  logic [6:0]  cfg_cols,
+  input  logic [5:0]  cfg_rows,
+  input  logic [15:0] cfg_ratio_x,
+  input  logic [15:0] cfg_ratio_y,
+  input  logic [7:0]  cfg_lambda,
+  output logic        cmd_pending,
+  output logic        ev_done,
+  output logic        ev_error,
+  output logic        compute_active,
+  input  logic        clk,
+  input  logic        rst_clk_n,
+  input  logic        hrst_clk_n,
+  output logic        frame_start,
+  output logic [3:0]  frame_channel,
+  output logic [6:0]  frame_cols,
+  output logic [5:0]  frame_rows,
+  output logic [15:0] frame_ratio_x,
+  output logic [15:0] frame_ratio_y,
+  output logic [7:0]  frame_lambda,
+  output logic        frame_abort,
+  input  logic        frame_done,
+  input  logic        frame_error,
+  input  logic        frame_active
+);
+
+  // hclk end
+  logic        hclk_crossing_run;
+  logic        start_req_q;
+  logic        abort_req_q;
+  logic [1:0]  start_ack_sync_q;
+  logic [1:0]  abort_ack_sync_q;
+  logic [1:0]  done_sync_q;
+  logic [1:0]  error_sync_q;
+  logic        done_seen_q;
+  logic        error_seen_q;
+  logic [1:0]  active_sync_q;
+
+  // clk end
+  logic        clk_crossing_run;
+  logic [1:0]  start_sync_q;
+  logic [1:0]  abort_sync_q;
+  logic        start_seen_q;
+  logic        abort_seen_q;
+  logic        start_event;
+  logic        abort_event;
+  logic        frame_start_q;
+  logic [3:0]  frame_channel_q;
+  logic [6:0]  frame_cols_q;
+  logic [5:0]  frame_rows_q;
+  logic [15:0] frame_ratio_x_q;
+  logic [15:0] frame_ratio_y_q;
+  logic [7:0]  frame_lambda_q;
+  logic [1:0]  hrst_seen_q;
+  logic        hrst_fall;
+  logic        frame_abort_q;
+  logic        done_toggle_q;
+  logic        error_toggle_q;
+  logic [1:0]  done_ack_sync_q;
+  logic [1:0]  error_ack_sync_q;
+  logic        done_unacked;
+  logic        error_unacked;
+  logic        active_q;
+
+  // Either reset clears both ends of every toggle crossing. The receiving end
+  // clears its stages and its seen flip-flop together in the first edge that
+  // sees the reset, and a toggle cleared first at the other end needs two
+  // edges to reach the detector, so it never reads as an event. The detector
+  // outputs are not gated by the asynchronous reset itself, which could cut a
+  // true event short in the middle of a cycle.
+  assign hclk_crossing_run = hrst_hclk_n & rst_hclk_n;
+  assign clk_crossing_run  = rst_clk_n & hrst_clk_n;
+
+  // command toggles
+  always_ff @(posedge hclk) begin
+    if (!hclk_crossing_run) begin
+      start_req_q <= 1'b0;
+      abort_req_q <= 1'b0;
+    end else begin
+      start_req_q <= start_req_q ^ cmd_start;
+      abort_req_q <= abort_req_q ^ cmd_abort;
+    end
+  end
+
+  // command acknowledges
+  always_ff @(posedge hclk) begin
+    if (!hclk_crossing_run) begin
+      start_ack_sync_q <= 2'b00;
+      abort_ack_sync_q <= 2'b00;
+    end else begin
+      start_ack_sync_q <= {start_ack_sync_q[0], start_seen_q};
+      abort_ack_sync_q <= {abort_ack_sync_q[0], abort_seen_q};
+    end
+  end
+
+  // a command holds the next one until the compute domain has taken it, so
+  // commands arrive in the order written
+  assign cmd_pending = cmd_start
+                     | cmd_abort
+                     | (start_req_q ^ start_ack_sync_q[1])
+                     | (abort_req_q ^ abort_ack_sync_q[1]);
+
+  // frame-end events into hclk
+  always_ff @(posedge hclk) begin
+    if (!hclk_crossing_run) begin
+      done_sync_q  <= 2'b00;
+      error_sync_q <= 2'b00;
+      done_seen_q  <= 1'b0;
+      error_seen_q <= 1'b0;
+    end else begin
+      done_sync_q  <= {done_sync_q[0], done_toggle_q};
+      error_sync_q <= {error_sync_q[0], error_toggle_q};
+      done_seen_q  <= done_sync_q[1];
+      error_seen_q <= error_sync_q[1];
+    end
+  end
+
+  assign ev_done  = done_sync_q[1] ^ done_seen_q;
+  assign ev_error = error_sync_q[1] ^ error_seen_q;
+
+  // The activity level is not cleared by hresetn: a frame that runs on through
+  // hresetn must read as busy from the first cycle after its release.
+  always_ff @(posedge hclk) begin
+    if (!rst_hclk_n) begin
+      active_sync_q <= 2'b00;
+    end else begin
+      active_sync_q <= {active_sync_q[0], active_q};
+    end
+  end
+
+  assign compute_active = active_sync_q[1];
+
+  // commands into clk
+  always_ff @(posedge clk) begin
+    if (!clk_crossing_run) begin
+      start_sync_q <= 2'b00;
+      abort_sync_q <= 2'b00;
+      start_seen_q <= 1'b0;
+      abort_seen_q <= 1'b0;
+    end else begin
+      start_sync_q <= {start_sync_q[0], start_req_q};
+      abort_sync_q <= {abort_sync_q[0], abort_req_q};
+      start_seen_q <= start_sync_q[1];
+      abort_seen_q <= abort_sync_q[1];
+    end
+  end
+
+  assign start_event = start_sync_q[1] ^ start_seen_q;
+  assign abort_event = abort_sync_q[1] ^ abort_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!clk_crossing_run) begin
+      frame_start_q <= 1'b0;
+    end else begin
+      frame_start_q <= start_event;
+    end
+  end
+
+  // The configuration was captured at START and holds until the acknowledge
+  // returns, so it is stable when the request arrives. The copy here is kept
+  // through hresetn because a running frame reads it until its end, and it
+  // loads only with frame_start.
+  always_ff @(posedge clk) begin
+    if (!rst_clk_n) begin
+      frame_channel_q <= '0;
+      frame_cols_q    <= '0;
+      frame_rows_q    <= '0;
+      frame_ratio_x_q <= '0;
+      frame_ratio_y_q <= '0;
+      frame_lambda_q  <= '0;
+    end else if (start_event && hrst_clk_n) begin
+      frame_channel_q <= cfg_channel;
+      frame_cols_q    <= cfg_cols;
+      frame_rows_q    <= cfg_rows;
+      frame_ratio_x_q <= cfg_ratio_x;
+      frame_ratio_y_q <= cfg_ratio_y;
+      frame_lambda_q  <= cfg_lambda;
+    end
+  end
+
+  // abort, also on hresetn's assertion: hrst_clk_n falls asynchronously, so
+  // only the first stage samples it and the edge is taken between the two
+  always_ff @(posedge clk) begin
+    if (!rst_clk_n) begin
+      hrst_seen_q   <= 2'b00;
+      frame_abort_q <= 1'b0;
+    end else begin
+      hrst_seen_q   <= {hrst_seen_q[0], hrst_clk_n};
+      frame_abort_q <= abort_event | hrst_fall;
+    end
+  end
+
+  assign hrst_fall = hrst_seen_q[1] & !hrst_seen_q[0];
+
+  // frame-end toggles
+  always_ff @(posedge clk) begin
+    if (!clk_crossing_run) begin
+      done_toggle_q  <= 1'b0;
+      error_toggle_q <= 1'b0;
+    end else begin
+      done_toggle_q  <= done_toggle_q ^ frame_done;
+      error_toggle_q <= error_toggle_q ^ frame_error;
+    end
+  end
+
+  // frame-end acknowledges
+  always_ff @(posedge clk) begin
+    if (!clk_crossing_run) begin
+      done_ack_sync_q  <= 2'b00;
+      error_ack_sync_q <= 2'b00;
+    end else begin
+      done_ack_sync_q  <= {done_ack_sync_q[0], done_seen_q};
+      error_ack_sync_q <= {error_ack_sync_q[0], error_seen_q};
+    end
+  end
+
+  assign done_unacked  = done_toggle_q ^ done_ack_sync_q[1];
+  assign error_unacked = error_toggle_q ^ error_ack_sync_q[1];
+
+  // The level stays high until hclk has taken the frame's end event, so BUSY
+  // never falls ahead of that event and a stale end never meets a new frame.
+  // The end pulse itself bridges the cycle before its toggle is unacknowledged.
+  always_ff @(posedge clk) begin
+    if (!rst_clk_n) begin
+      active_q <= 1'b0;
+    end else begin
+      active_q <= frame_active | frame_done | frame_error | done_unacked | error_unacked;
+    end
+  end
+
+  // a command or frame end sent before the last one is acknowledged would
+  // merge with it or overtake it
+  assert property (@(posedge hclk) disable iff (!hclk_crossing_run)
+    !((cmd_start || cmd_abort) && ((start_req_q ^ start_ack_sync_q[1]) || (abort_req_q ^ abort_ack_sync_q[1]))));
+  assert property (@(posedge clk) disable iff (!clk_crossing_run)
+    !((frame_done || frame_error) && (done_unacked || error_unacked)));
+
+  assign frame_start   = frame_start_q;
+  assign frame_channel = frame_channel_q;
+  assign frame_cols    = frame_cols_q;
+  assign frame_rows    = frame_rows_q;
+  assign frame_ratio_x = frame_ratio_x_q;
+  assign frame_ratio_y = frame_ratio_y_q;
+  assign frame_lambda  = frame_lambda_q;
+  assign frame_abort   = frame_abort_q;
+
+endmodule

@@ -1,0 +1,3 @@
+--timescale 1ns/1ps
+rtl/bru_ahb.sv
+tests/unit/bru_ahb_tb.sv

@@ -1,0 +1,4 @@
+--timescale 1ns/1ps
+rtl/bru_rst.sv
+rtl/bru_cdc.sv
+tests/unit/bru_cdc_tb.sv

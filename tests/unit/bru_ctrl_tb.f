@@ -1,0 +1,5 @@
+--timescale 1ns/1ps
+rtl/bru_rst.sv
+rtl/bru_ahb.sv
+rtl/bru_cdc.sv
+tests/unit/bru_ctrl_tb.sv

@@ -1,0 +1,396 @@
+// unit bench of frame control through the crossings: register slave, crossings and reset synchronisers together
+
+module bru_ctrl_tb;
+
+  localparam logic [11:0] CTRL       = 12'h004;
+  localparam logic [11:0] STATUS     = 12'h008;
+  localparam logic [11:0] IRQ_EN     = 12'h00C;
+  localparam logic [11:0] IRQ_STATUS = 12'h010;
+  localparam logic [11:0] CHANNEL    = 12'h014;
+  localparam logic [11:0] FRAME_COLS = 12'h018;
+  localparam logic [11:0] LAMBDA     = 12'h028;
+
+  localparam logic [31:0] START = 32'h1;
+  localparam logic [31:0] ABORT = 32'h2;
+
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  logic rst_clk_n;
+  logic hrst_clk_n;
+  logic hrst_hclk_n;
+  logic rst_hclk_n;
+
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hreadyout;
+  logic [31:0] hrdata;
+  logic        hresp;
+  logic        irq;
+
+  logic        cmd_start;
+  logic        cmd_abort;
+  logic [3:0]  cfg_channel;
+  logic [6:0]  cfg_cols;
+  logic [5:0]  cfg_rows;
+  logic [15:0] cfg_ratio_x;
+  logic [15:0] cfg_ratio_y;
+  logic [7:0]  cfg_lambda;
+  logic        cmd_pending;
+  logic        ev_done;
+  logic        ev_error;
+  logic        compute_active;
+
+  logic        frame_start;
+  logic [3:0]  frame_channel;
+  logic [6:0]  frame_cols;
+  logic [5:0]  frame_rows;
+  logic [15:0] frame_ratio_x;
+  logic [15:0] frame_ratio_y;
+  logic [7:0]  frame_lambda;
+  logic        frame_abort;
+  logic        frame_done;
+  logic        frame_error;
+  logic        frame_active;
+
+  real clk_period = 0.943;
+  real hclk_period = 2.5;
+
+  int checks;
+  int errors;
+  int frames_started;
+  int write_waits;
+  logic [31:0] status;
+
+  // frame engine state, on clk
+  int work_left;
+  int abort_left;
+
+  bru_rst u_rst (
+    .clk         (clk),
+    .hclk        (hclk),
+    .rst_n       (rst_n),
+    .hresetn     (hresetn),
+    .test_mode   (1'b0),
+    .rst_clk_n   (rst_clk_n),
+    .hrst_clk_n  (hrst_clk_n),
+    .hrst_hclk_n (hrst_hclk_n),
+    .rst_hclk_n  (rst_hclk_n)
+  );
+
+  bru_ahb u_ahb (
+    .hclk           (hclk),
+    .hrst_hclk_n    (hrst_hclk_n),
+    .rst_hclk_n     (rst_hclk_n),
+    .hsel           (hsel),
+    .haddr          (haddr),
+    .htrans         (htrans),
+    .hwrite         (hwrite),
+    .hsize          (hsize),
+    .hwdata         (hwdata),
+    .hready         (hreadyout),
+    .hreadyout      (hreadyout),
+    .hrdata         (hrdata),
+    .hresp          (hresp),
+    .irq            (irq),
+    .cmd_start      (cmd_start),
+    .cmd_abort      (cmd_abort),
+    .cfg_channel    (cfg_channel),
+    .cfg_cols       (cfg_cols),
+    .cfg_rows       (cfg_rows),
+    .cfg_ratio_x    (cfg_ratio_x),
+    .cfg_ratio_y    (cfg_ratio_y),
+    .cfg_lambda     (cfg_lambda),
+    .cmd_pending    (cmd_pending),
+    .ev_done        (ev_done),
+    .ev_error       (ev_error),
+    .compute_active (compute_active)
+  );
+
+  bru_cdc u_cdc (
+    .hclk           (hclk),
+    .hrst_hclk_n    (hrst_hclk_n),
+    .rst_hclk_n     (rst_hclk_n),
+    .cmd_start      (cmd_start),
+    .cmd_abort      (cmd_abort),
+    .cfg_channel    (cfg_channel),
+    .cfg_cols       (cfg_cols),
+    .cfg_rows       (cfg_rows),
+    .cfg_ratio_x    (cfg_ratio_x),
+    .cfg_ratio_y    (cfg_ratio_y),
+    .cfg_lambda     (cfg_lambda),
+    .cmd_pending    (cmd_pending),
+    .ev_done        (ev_done),
+    .ev_error       (ev_error),
+    .compute_active (compute_active),
+    .clk            (clk),
+    .rst_clk_n      (rst_clk_n),
+    .hrst_clk_n     (hrst_clk_n),
+    .frame_start    (frame_start),
+    .frame_channel  (frame_channel),
+    .frame_cols     (frame_cols),
+    .frame_rows     (frame_rows),
+    .frame_ratio_x  (frame_ratio_x),
+    .frame_ratio_y  (frame_ratio_y),
+    .frame_lambda   (frame_lambda),
+    .frame_abort    (frame_abort),
+    .frame_done     (frame_done),
+    .frame_error    (frame_error),
+    .frame_active   (frame_active)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = !clk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    forever #(hclk_period / 2.0) hclk = !hclk;
+  end
+
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("ERROR at %0.3f ns (clk %0.3f ns, hclk %0.3f ns): %s", $realtime, clk_period, hclk_period, what);
+    end
+  endtask
+
+  // The frame engine stands for the compute domain: a frame runs for some
+  // cycles and ends with done, or ends with an error some cycles after an
+  // abort. Like the real one it is reset by rst_n only.
+  always @(posedge clk) begin
+    frame_done <= 1'b0;
+    frame_error <= 1'b0;
+    if (!rst_clk_n) begin
+      frame_active <= 1'b0;
+      work_left <= 0;
+      abort_left <= 0;
+    end else begin
+      if (frame_start) begin
+        frames_started++;
+        frame_active <= 1'b1;
+        work_left <= $urandom_range(100, 300);
+        abort_left <= 0;
+      end else if (frame_active && frame_abort && abort_left == 0) begin
+        abort_left <= $urandom_range(1, 120);
+      end else if (frame_active && abort_left == 1) begin
+        frame_error <= 1'b1;
+        frame_active <= 1'b0;
+        abort_left <= 0;
+      end else if (frame_active && abort_left > 1) begin
+        abort_left <= abort_left - 1;
+      end else if (frame_active && work_left == 1) begin
+        frame_done <= 1'b1;
+        frame_active <= 1'b0;
+        work_left <= 0;
+      end else if (frame_active) begin
+        work_left <= work_left - 1;
+      end
+    end
+  end
+
+  // one AHB transfer, driven on the falling edge and sampled on the rising edge
+  task automatic transfer(input logic write, input logic [11:0] addr, input logic [31:0] data, output logic [31:0] rdata);
+    logic ready;
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = addr;
+    hwrite = write;
+    hsize  = 3'd2;
+    @(posedge hclk);
+    @(negedge hclk);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwdata = data;
+    write_waits = 0;
+    ready = 1'b0;
+    while (!ready) begin
+      @(posedge hclk);
+      ready = hreadyout;
+      rdata = hrdata;
+      if (!ready) begin
+        write_waits++;
+      end
+    end
+  endtask
+
+  task automatic write_word(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    transfer(1'b1, addr, data, unused);
+  endtask
+
+  task automatic read_word(input logic [11:0] addr, output logic [31:0] data);
+    transfer(1'b0, addr, 32'd0, data);
+  endtask
+
+  task automatic wait_not_busy(input int limit);
+    int guard;
+    guard = 0;
+    read_word(STATUS, status);
+    while (status[0] && guard < limit) begin
+      read_word(STATUS, status);
+      guard++;
+    end
+    check(!status[0], "BUSY clears");
+  endtask
+
+  task automatic wait_irq(input int limit);
+    int guard;
+    guard = 0;
+    @(negedge hclk);
+    while (!irq && guard < limit) begin
+      @(negedge hclk);
+      guard++;
+    end
+    check(irq, "interrupt arrives");
+  endtask
+
+  // frames back to back, each START written in the first transfer after the
+  // interrupt: BUSY clears with the end event
+  task automatic back_to_back(input int frames);
+    logic [31:0] status_start;
+    int started_before;
+    read_word(STATUS, status_start);
+    started_before = frames_started;
+    write_word(IRQ_STATUS, 32'h3);
+    write_word(IRQ_EN, 32'h1);
+    write_word(CTRL, START);
+    for (int frame = 0; frame < frames; frame++) begin
+      wait_irq(4000);
+      if (frame < frames - 1) begin
+        write_word(CTRL, START);
+      end
+      write_word(IRQ_STATUS, 32'h1);
+    end
+    wait_not_busy(2000);
+    read_word(STATUS, status);
+    check(status[23:8] == status_start[23:8] + 16'(frames), $sformatf("%0d frames counted", frames));
+    check(status[31:24] == status_start[31:24], "no START refused after the interrupt");
+    check(frames_started == started_before + frames, "each START started one frame");
+    write_word(IRQ_EN, 32'h0);
+  endtask
+
+  // ABORT mid-frame
+  task automatic abort_frame;
+    logic [31:0] status_start;
+    read_word(STATUS, status_start);
+    write_word(CTRL, START);
+    repeat ($urandom_range(2, 30)) @(negedge hclk);
+    write_word(CTRL, ABORT);
+    wait_not_busy(2000);
+    read_word(STATUS, status);
+    check(status[31:24] == status_start[31:24] + 8'd1 && status[23:8] == status_start[23:8], "aborted frame counts one error");
+    read_word(IRQ_STATUS, status);
+    check(status[1], "aborted frame sets ERROR");
+    write_word(IRQ_STATUS, 32'h3);
+  endtask
+
+  // rst_n alone mid-frame
+  task automatic compute_reset_frame;
+    logic [31:0] status_start;
+    read_word(STATUS, status_start);
+    write_word(LAMBDA, 32'd77);
+    write_word(CTRL, START);
+    repeat ($urandom_range(2, 10)) @(negedge hclk);
+    #($urandom_range(0, 1000) * clk_period / 1000.0);
+    rst_n = 1'b0;
+    repeat (4) @(negedge hclk);
+    read_word(STATUS, status);
+    check(status[1] && !status[0], "COMPUTE_RESET set and BUSY clear");
+    check(status[31:24] == status_start[31:24] + 8'd1, "frame lost to rst_n counts one error");
+    check(status[23:8] == status_start[23:8], "frame lost counts no done");
+    // a CTRL write waits until the compute domain is out of reset
+    fork
+      begin
+        write_word(CTRL, START);
+      end
+      begin
+        #(30.0 * clk_period + 10.0 * hclk_period);
+        rst_n = 1'b1;
+      end
+    join
+    check(write_waits > 0, "CTRL write waited through the compute reset");
+    wait_not_busy(2000);
+    read_word(STATUS, status);
+    check(status[31:24] == status_start[31:24] + 8'd1, "the lost frame counted once");
+    check(status[23:8] == status_start[23:8] + 16'd1, "START held through the reset then ran");
+    read_word(LAMBDA, status);
+    check(status == 32'd77, "registers kept through rst_n");
+    write_word(IRQ_STATUS, 32'h3);
+  endtask
+
+  // hresetn alone mid-frame: the old frame keeps BUSY and is not counted
+  task automatic fabric_reset_frame;
+    write_word(CTRL, START);
+    repeat ($urandom_range(2, 10)) @(negedge hclk);
+    #($urandom_range(0, 1000) * hclk_period / 1000.0);
+    hresetn = 1'b0;
+    #(30.0 * clk_period + 10.0 * hclk_period);
+    hresetn = 1'b1;
+    wait (hrst_hclk_n);
+    // a START as early as the bus allows is refused while the old frame runs,
+    // else accepted; either way one count, and none for the old frame
+    write_word(CTRL, START);
+    wait_not_busy(2000);
+    read_word(STATUS, status);
+    check(status[23:8] + status[31:24] == 1, $sformatf("after hresetn: %0d done, %0d errors", status[23:8], status[31:24]));
+    write_word(IRQ_STATUS, 32'h3);
+    write_word(CTRL, START);
+    wait_not_busy(2000);
+    read_word(STATUS, status);
+    check(status[23:8] + status[31:24] == 2, "the next frame counted");
+  endtask
+
+  initial begin
+    checks = 0;
+    errors = 0;
+    frames_started = 0;
+    hsel = 1'b0;
+    haddr = 12'd0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = 32'd0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(24.0 * 2.5);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    wait (rst_clk_n && hrst_clk_n && hrst_hclk_n && rst_hclk_n);
+
+    for (int ratio = 0; ratio < 4; ratio++) begin
+      clk_period  = (ratio == 0) ? 0.943 : (ratio == 1) ? 2.5 : (ratio == 2) ? 1.0 : 1.37;
+      hclk_period = (ratio == 0) ? 2.5 : (ratio == 1) ? 0.943 : (ratio == 2) ? 1.0 : 1.91;
+      for (int round = 0; round < 6; round++) begin
+        back_to_back(5);
+        abort_frame();
+        compute_reset_frame();
+        fabric_reset_frame();
+      end
+    end
+    check(hresp == 1'b0, "hresp is OKAY");
+
+    if (errors == 0) begin
+      $display("PASS bru_ctrl_tb: %0d checks", checks);
+      $finish;
+    end else begin
+      $display("FAIL bru_ctrl_tb: %0d of %0d checks failed", errors, checks);
+      $fatal(1);
+    end
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL bru_ctrl_tb: watchdog");
+    $fatal(1);
+  end
+
+endmodule

@@ -1,0 +1,3 @@
+--timescale 1ns/1ps
+rtl/bru_rst.sv
+tests/unit/bru_rst_tb.sv
