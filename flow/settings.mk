@@ -1,0 +1,107 @@
+# settings of the physical flow, by stage
+
+# platform
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+PLATFORM_LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+MACRO_NAMES := fakeram_256x64 fakeram_256x128 fakeram7_128x64
+MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_LEF_DIR)/$(macro).lef)
+MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_LIB_DIR)/$(macro).lib)
+RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
+TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SITE := asap7sc7p5t
+THREADS := 8
+
+# corner: SS, 0.63 V, 100 C; LVT first, so flops and clock cells are LVT
+VT_ORDER := LVT SLVT RVT
+CORNER_LIBS := $(foreach vt,$(VT_ORDER), \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+# constraints
+FUNC_SDC := $(ROOT)/constraints/func.sdc
+SHIFT_SDC := $(ROOT)/constraints/shift.sdc
+SDC_HELPER_DIR := /opt/signoff
+
+# synthesis
+# weak cells crowd the pins; DFFHQx4 and the falling-edge DFFLQx4 have no scan twin;
+# scan flops come in after the floorplan; flops and clock gates are LVT
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* \
+                  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL* DLL* ICG*
+SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_L
+SYNTH_EFFORT := medium
+# late cell derate of synthesis, 5% over the constraints' 1.05, as margin for placement and wires
+SYNTH_LATE_DERATE := 1.10
+
+# floorplan
+# utilisation counts cells (with their scan twins), taps and macros over the core
+CORE_UTILISATION := 54
+# placed figure against the target, in points: whole rows round the core by at most half a row
+# (0.1 point at 400 rows) either way, and placement repair adds buffers (0.7 point measured)
+UTILISATION_BELOW := 0.2
+UTILISATION_ABOVE := 1.0
+DIE_ASPECT := 2
+ROW_HEIGHT := 0.27
+# core margin in rows on every side; the die stays exactly twice as wide as tall
+CORE_MARGIN_ROWS := 4
+# rows are kept this far from each macro, in um
+MACRO_HALO := 1.08
+# north row, west to east: pairs face their pins across a channel, the west macro mirrored (MY), the east one R0;
+# vectors and previous row under mv_*, background banks under px_*; u_cur R0 against the east edge
+MACRO_PAIRS_VECTORS := u_vec0:u_vec1 u_vec2:u_prev
+MACRO_PAIRS_BANKS := u_bg0:u_bg1 u_bg2:u_bg3
+# west strip kept free of macros for the first pass-through stage, and the strip west of u_cur for the second, in um
+PASS_WEST_STRIP := 15
+PASS_EAST_STRIP := 8
+# channel between facing macros: output registers and about five hold buffers an input, at this density
+CHANNEL_HOLD_BUFFERS := 5
+CHANNEL_DENSITY := 0.5
+HOLD_BUFFER := BUFx2_ASAP7_75t_R
+CHANNEL_FLOP := SDFHx1_ASAP7_75t_L
+# pins: horizontal edges on M5, vertical edges on M4, and M6 where an east pin lies over u_cur
+PIN_LAYER_NORTH_SOUTH := M5
+PIN_LAYER_EAST_WEST := M4
+PIN_LAYER_OVER_MACRO := M6
+SIGNAL_LAYERS := M2-M7
+CLOCK_LAYERS := M4-M7
+TAP_CELL := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE := 25
+
+# power grid: M1/M2 rails, M5/M6 straps, M8/M9 mesh with pins on M9
+PDN_STRAP_PITCH := 5.4
+PDN_MESH_PITCH := 21.6
+PDN_MESH_WIDTH := 1.6
+PDN_CUT_PITCH_STACK := 0.114
+PDN_CUT_PITCH_M8_M9 := 0.114
+
+# scan
+SCAN_CHAINS := 16
+# chains of hclk flops, numbered from the last
+SCAN_HCLK_CHAINS := 1
+SCAN_ENABLE := scan_en
+# chains follow a serpentine over stripes of this height, in um
+SCAN_STRIPE := 5.4
+# a flop whose data comes from the other clock within this many gates ends no chain
+SCAN_SYNC_DEPTH := 3
+
+# placement
+# weak cells crowd the pins; repair adds no flops or clock gates
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*
+PLACE_DENSITY := 0.62
+PLACE_SEED := 1
+
+export ROOT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_NAMES MACRO_LEFS MACRO_LIBS RC_SETTINGS TRACKS SITE THREADS
+export CORNER_LIBS FUNC_SDC SHIFT_SDC SDC_HELPER_DIR
+export MACRO_PAIRS_VECTORS MACRO_PAIRS_BANKS UTILISATION_BELOW UTILISATION_ABOVE
+export CORE_UTILISATION DIE_ASPECT ROW_HEIGHT CORE_MARGIN_ROWS MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP
+export CHANNEL_HOLD_BUFFERS CHANNEL_DENSITY HOLD_BUFFER CHANNEL_FLOP
+export PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST PIN_LAYER_OVER_MACRO SIGNAL_LAYERS CLOCK_LAYERS
+export TAP_CELL TAP_DISTANCE PDN_STRAP_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_CUT_PITCH_STACK PDN_CUT_PITCH_M8_M9
+export SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_ENABLE SCAN_STRIPE SCAN_SYNC_DEPTH LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED
