@@ -53,6 +53,7 @@ module bru_ahb (
   logic        write_done;
   logic        read_phase;
 
+  logic        compute_in_reset;
   logic        compute_reset_q;
   logic        frame_outstanding_q;
   logic        frame_ended_q;
@@ -115,15 +116,15 @@ module bru_ahb (
   assign hreadyout = !write_hold;
   assign hresp     = 1'b0;
 
-  // rst_n seen in hclk asserts asynchronously, so it is sampled once here
-  // before the counts and the wait state use it
-  always_ff @(posedge hclk) begin
-    if (!hrst_hclk_n) begin
-      compute_reset_q <= 1'b0;
-    end else begin
-      compute_reset_q <= !rst_hclk_n;
-    end
-  end
+  // rst_n seen in hclk asserts asynchronously
+  bru_sync u_compute_reset_sync (
+    .clk      (hclk),
+    .clear_n  (hrst_hclk_n),
+    .async_in (compute_in_reset),
+    .sync_out (compute_reset_q)
+  );
+
+  assign compute_in_reset = !rst_hclk_n;
 
   // frame control
   assign busy       = frame_outstanding_q | (compute_active & !frame_ended_q);

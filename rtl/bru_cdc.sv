@@ -36,18 +36,17 @@ module bru_cdc (
   logic        hclk_crossing_run;
   logic        start_req_q;
   logic        abort_req_q;
-  logic [1:0]  start_ack_sync_q;
-  logic [1:0]  abort_ack_sync_q;
-  logic [1:0]  done_sync_q;
-  logic [1:0]  error_sync_q;
+  logic        start_ack_sync;
+  logic        abort_ack_sync;
+  logic        done_sync;
+  logic        error_sync;
   logic        done_seen_q;
   logic        error_seen_q;
-  logic [1:0]  active_sync_q;
 
   // clk end
   logic        clk_crossing_run;
-  logic [1:0]  start_sync_q;
-  logic [1:0]  abort_sync_q;
+  logic        start_sync;
+  logic        abort_sync;
   logic        start_seen_q;
   logic        abort_seen_q;
   logic        start_event;
@@ -59,13 +58,14 @@ module bru_cdc (
   logic [15:0] frame_ratio_x_q;
   logic [15:0] frame_ratio_y_q;
   logic [7:0]  frame_lambda_q;
-  logic [1:0]  hrst_seen_q;
+  logic        hrst_sync;
+  logic        hrst_seen_q;
   logic        hrst_fall;
   logic        frame_abort_q;
   logic        done_toggle_q;
   logic        error_toggle_q;
-  logic [1:0]  done_ack_sync_q;
-  logic [1:0]  error_ack_sync_q;
+  logic        done_ack_sync;
+  logic        error_ack_sync;
   logic        done_unacked;
   logic        error_unacked;
   logic        active_q;
@@ -91,70 +91,91 @@ module bru_cdc (
   end
 
   // command acknowledges
-  always_ff @(posedge hclk) begin
-    if (!hclk_crossing_run) begin
-      start_ack_sync_q <= 2'b00;
-      abort_ack_sync_q <= 2'b00;
-    end else begin
-      start_ack_sync_q <= {start_ack_sync_q[0], start_seen_q};
-      abort_ack_sync_q <= {abort_ack_sync_q[0], abort_seen_q};
-    end
-  end
+  bru_sync u_start_ack_sync (
+    .clk      (hclk),
+    .clear_n  (hclk_crossing_run),
+    .async_in (start_seen_q),
+    .sync_out (start_ack_sync)
+  );
+
+  bru_sync u_abort_ack_sync (
+    .clk      (hclk),
+    .clear_n  (hclk_crossing_run),
+    .async_in (abort_seen_q),
+    .sync_out (abort_ack_sync)
+  );
 
   // a command holds the next one until the compute domain has taken it, so
   // commands arrive in the order written
   assign cmd_pending = cmd_start
                      | cmd_abort
-                     | (start_req_q ^ start_ack_sync_q[1])
-                     | (abort_req_q ^ abort_ack_sync_q[1]);
+                     | (start_req_q ^ start_ack_sync)
+                     | (abort_req_q ^ abort_ack_sync);
 
   // frame-end events into hclk
+  bru_sync u_done_sync (
+    .clk      (hclk),
+    .clear_n  (hclk_crossing_run),
+    .async_in (done_toggle_q),
+    .sync_out (done_sync)
+  );
+
+  bru_sync u_error_sync (
+    .clk      (hclk),
+    .clear_n  (hclk_crossing_run),
+    .async_in (error_toggle_q),
+    .sync_out (error_sync)
+  );
+
   always_ff @(posedge hclk) begin
     if (!hclk_crossing_run) begin
-      done_sync_q  <= 2'b00;
-      error_sync_q <= 2'b00;
       done_seen_q  <= 1'b0;
       error_seen_q <= 1'b0;
     end else begin
-      done_sync_q  <= {done_sync_q[0], done_toggle_q};
-      error_sync_q <= {error_sync_q[0], error_toggle_q};
-      done_seen_q  <= done_sync_q[1];
-      error_seen_q <= error_sync_q[1];
+      done_seen_q  <= done_sync;
+      error_seen_q <= error_sync;
     end
   end
 
-  assign ev_done  = done_sync_q[1] ^ done_seen_q;
-  assign ev_error = error_sync_q[1] ^ error_seen_q;
+  assign ev_done  = done_sync ^ done_seen_q;
+  assign ev_error = error_sync ^ error_seen_q;
 
   // The activity level is not cleared by hresetn: a frame that runs on through
   // hresetn must read as busy from the first cycle after its release.
-  always_ff @(posedge hclk) begin
-    if (!rst_hclk_n) begin
-      active_sync_q <= 2'b00;
-    end else begin
-      active_sync_q <= {active_sync_q[0], active_q};
-    end
-  end
-
-  assign compute_active = active_sync_q[1];
+  bru_sync u_active_sync (
+    .clk      (hclk),
+    .clear_n  (rst_hclk_n),
+    .async_in (active_q),
+    .sync_out (compute_active)
+  );
 
   // commands into clk
+  bru_sync u_start_sync (
+    .clk      (clk),
+    .clear_n  (clk_crossing_run),
+    .async_in (start_req_q),
+    .sync_out (start_sync)
+  );
+
+  bru_sync u_abort_sync (
+    .clk      (clk),
+    .clear_n  (clk_crossing_run),
+    .async_in (abort_req_q),
+    .sync_out (abort_sync)
+  );
+
   always_ff @(posedge clk) begin
     if (!clk_crossing_run) begin
-      start_sync_q <= 2'b00;
-      abort_sync_q <= 2'b00;
       start_seen_q <= 1'b0;
       abort_seen_q <= 1'b0;
     end else begin
-      start_sync_q <= {start_sync_q[0], start_req_q};
-      abort_sync_q <= {abort_sync_q[0], abort_req_q};
-      start_seen_q <= start_sync_q[1];
-      abort_seen_q <= abort_sync_q[1];
+      start_seen_q <= start_sync;
+      abort_seen_q <= abort_sync;
     end
   end
 
-  assign start_event = start_sync_q[1] ^ start_seen_q;
-  assign abort_event = abort_sync_q[1] ^ abort_seen_q;
+  assign start_event = start_sync ^ start_seen_q;
+  assign abort_event = abort_sync ^ abort_seen_q;
 
   always_ff @(posedge clk) begin
     if (!clk_crossing_run) begin
@@ -186,19 +207,25 @@ module bru_cdc (
     end
   end
 
-  // abort, also on hresetn's assertion: hrst_clk_n falls asynchronously, so
-  // only the first stage samples it and the edge is taken between the two
+  // abort, also on hresetn's assertion, which falls asynchronously to clk
+  bru_sync u_hrst_sync (
+    .clk      (clk),
+    .clear_n  (rst_clk_n),
+    .async_in (hrst_clk_n),
+    .sync_out (hrst_sync)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_clk_n) begin
-      hrst_seen_q   <= 2'b00;
+      hrst_seen_q   <= 1'b0;
       frame_abort_q <= 1'b0;
     end else begin
-      hrst_seen_q   <= {hrst_seen_q[0], hrst_clk_n};
+      hrst_seen_q   <= hrst_sync;
       frame_abort_q <= abort_event | hrst_fall;
     end
   end
 
-  assign hrst_fall = hrst_seen_q[1] & !hrst_seen_q[0];
+  assign hrst_fall = hrst_seen_q & !hrst_sync;
 
   // frame-end toggles
   always_ff @(posedge clk) begin
@@ -212,18 +239,22 @@ module bru_cdc (
   end
 
   // frame-end acknowledges
-  always_ff @(posedge clk) begin
-    if (!clk_crossing_run) begin
-      done_ack_sync_q  <= 2'b00;
-      error_ack_sync_q <= 2'b00;
-    end else begin
-      done_ack_sync_q  <= {done_ack_sync_q[0], done_seen_q};
-      error_ack_sync_q <= {error_ack_sync_q[0], error_seen_q};
-    end
-  end
+  bru_sync u_done_ack_sync (
+    .clk      (clk),
+    .clear_n  (clk_crossing_run),
+    .async_in (done_seen_q),
+    .sync_out (done_ack_sync)
+  );
 
-  assign done_unacked  = done_toggle_q ^ done_ack_sync_q[1];
-  assign error_unacked = error_toggle_q ^ error_ack_sync_q[1];
+  bru_sync u_error_ack_sync (
+    .clk      (clk),
+    .clear_n  (clk_crossing_run),
+    .async_in (error_seen_q),
+    .sync_out (error_ack_sync)
+  );
+
+  assign done_unacked  = done_toggle_q ^ done_ack_sync;
+  assign error_unacked = error_toggle_q ^ error_ack_sync;
 
   // The level stays high until hclk has taken the frame's end event, so BUSY
   // never falls ahead of that event and a stale end never meets a new frame.
@@ -239,7 +270,7 @@ module bru_cdc (
   // a command or frame end sent before the last one is acknowledged would
   // merge with it or overtake it
   assert property (@(posedge hclk) disable iff (!hclk_crossing_run)
-    !((cmd_start || cmd_abort) && ((start_req_q ^ start_ack_sync_q[1]) || (abort_req_q ^ abort_ack_sync_q[1]))));
+    !((cmd_start || cmd_abort) && ((start_req_q ^ start_ack_sync) || (abort_req_q ^ abort_ack_sync))));
   assert property (@(posedge clk) disable iff (!clk_crossing_run)
     !((frame_done || frame_error) && (done_unacked || error_unacked)));
 

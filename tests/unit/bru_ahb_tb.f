@@ -1,3 +1,4 @@
 --timescale 1ns/1ps
+rtl/bru_sync.sv
 rtl/bru_ahb.sv
 tests/unit/bru_ahb_tb.sv

@@ -489,7 +489,7 @@ module bru_ahb_tb;
         rst_hclk_n = 1'b1;
       end
     join
-    check(write_waits == 5, $sformatf("CTRL write waits through compute reset (%0d)", write_waits));
+    check(write_waits == 6, $sformatf("CTRL write waits through compute reset (%0d)", write_waits));
     idle_cycles(1);
     check(start_pulses == starts_before + 2, "START status_after compute reset accepted");
     pulse_done();

@@ -1,4 +1,6 @@
 --timescale 1ns/1ps
+rtl/bru_reset_sync.sv
 rtl/bru_rst.sv
+rtl/bru_sync.sv
 rtl/bru_cdc.sv
 tests/unit/bru_cdc_tb.sv
