@@ -189,7 +189,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 - The pass-through is not reset by either.
 - Streams and result port: they share ``rst_n`` with their partners, as AXI4-Stream's ARESETn does; a beat offered in the cycle that enters reset is not taken.
 
-After a reset is released, the first cycle of each domain may carry a transfer: a register access, or a START followed by stream beats.
+After a reset port rises, the first cycle of its domain may carry a transfer. The domain's logic leaves reset two edges later. The register slave takes a transfer's address phase from the first cycle and holds its data phase with ``ahb_hreadyout`` 0 until the slave is out of reset. The streams and the result port keep ``tready`` and ``res_valid`` at 0 until then, so a beat offered at once waits.
 
 Test mode
 ---------

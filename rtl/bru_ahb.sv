@@ -2,6 +2,7 @@
 
 module bru_ahb (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        hrst_hclk_n,
   input  logic        rst_hclk_n,
   input  logic        hsel,
@@ -48,8 +49,9 @@ module bru_ahb (
   logic        data_write_q;
   logic        data_word_q;
   logic [9:0]  data_addr_q;
+  logic        reset_hold;
   logic        ctrl_write_phase;
-  logic        write_hold;
+  logic        data_hold;
   logic        write_done;
   logic        read_phase;
 
@@ -93,8 +95,12 @@ module bru_ahb (
   logic [7:0]  cfg_lambda_q;
 
   // address phase
+  // The port hresetn clears these directly, so a transfer in the first cycle
+  // after it rises is taken while the synchronised reset is still low for
+  // two more edges; its data phase then waits. The bus is idle at both edges
+  // of hresetn, so the input of these flops does not move when it does.
   always_ff @(posedge hclk) begin
-    if (!hrst_hclk_n) begin
+    if (!hresetn) begin
       data_phase_q <= 1'b0;
       data_write_q <= 1'b0;
       data_word_q  <= 1'b0;
@@ -107,13 +113,15 @@ module bru_ahb (
     end
   end
 
-  // data phase: only a word write of CTRL ever waits
+  // data phase: a transfer waits while the slave is still in reset, and a
+  // word write of CTRL also waits for the crossing
+  assign reset_hold       = data_phase_q & !hrst_hclk_n;
   assign ctrl_write_phase = data_phase_q & data_write_q & data_word_q & (data_addr_q == ADDR_CTRL);
-  assign write_hold       = ctrl_write_phase & (cmd_pending | compute_reset_q);
-  assign write_done       = data_phase_q & data_write_q & data_word_q & !write_hold;
-  assign read_phase       = data_phase_q & !data_write_q;
+  assign data_hold       = reset_hold | (ctrl_write_phase & (cmd_pending | compute_reset_q));
+  assign write_done       = data_phase_q & data_write_q & data_word_q & !data_hold;
+  assign read_phase       = data_phase_q & !data_write_q & !reset_hold;
 
-  assign hreadyout = !write_hold;
+  assign hreadyout = !data_hold;
   assign hresp     = 1'b0;
 
   // rst_n seen in hclk asserts asynchronously

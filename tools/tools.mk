@@ -15,3 +15,9 @@ OPEN_LAYOUT = openroad -no_init -no_splash -exit
 EQUIV_JOB = tclsh $(TOOLS_DIR)/eqcheck_job.tcl
 EQUIV = eqcheck
 EQUIV_BUDGET_S := 1800
+
+# layout stream: KLayout's Python module merges the cells' layouts into the routed DEF
+STREAM = $(or $(PYTHON_EXE),python3)
+
+# simulation: four states, compiled and run at once
+SIMULATE = poppy sim

@@ -58,6 +58,7 @@ module bru_ahb_tb;
 
   bru_ahb dut (
     .hclk           (hclk),
+    .hresetn        (hrst_hclk_n),
     .hrst_hclk_n    (hrst_hclk_n),
     .rst_hclk_n     (rst_hclk_n),
     .hsel           (hsel),

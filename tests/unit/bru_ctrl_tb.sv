@@ -85,6 +85,7 @@ module bru_ctrl_tb;
 
   bru_ahb u_ahb (
     .hclk           (hclk),
+    .hresetn        (hresetn),
     .hrst_hclk_n    (hrst_hclk_n),
     .rst_hclk_n     (rst_hclk_n),
     .hsel           (hsel),
