@@ -1,0 +1,2068 @@
+`timescale 1ns/1ps
+// top-level testbench of bru: case-file streams, register master, scoreboard and port rules
+
+module bru_tb;
+
+  // case file capacity
+  localparam int MAX_FRAMES = 64;
+  localparam int MAX_MV_BEATS = 16384;
+  localparam int MAX_PX_BEATS = 65536;
+  localparam int MAX_RES_WORDS = 8192;
+  localparam int MAX_SLOTS = 256;
+  localparam int MAX_ENTRIES = 256;
+
+  // one macroblock on the pixel stream: tile, then current block
+  localparam int MB_PX_BEATS = 208;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_EN = 12'h00C;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h010;
+  localparam logic [11:0] REG_CHANNEL = 12'h014;
+  localparam logic [11:0] REG_FRAME_COLS = 12'h018;
+  localparam logic [11:0] REG_FRAME_ROWS = 12'h01C;
+  localparam logic [11:0] REG_RATIO_X = 12'h020;
+  localparam logic [11:0] REG_RATIO_Y = 12'h024;
+  localparam logic [11:0] REG_LAMBDA = 12'h028;
+  localparam int REG_COUNT = 11;
+  localparam logic [31:0] ID_VALUE = 32'h4252_5501;
+  localparam logic [31:0] CTRL_START = 32'h1;
+  localparam logic [31:0] CTRL_ABORT = 32'h2;
+
+  // minimum reset length of the interface description
+  localparam int RESET_CLK_CYCLES = 24;
+  localparam int RESET_HCLK_CYCLES = 8;
+
+  // how a started frame may end
+  localparam int POLICY_CLEAN = 0;
+  localparam int POLICY_ERROR = 1;
+  localparam int POLICY_CUT = 2;
+
+  localparam int STATE_OPEN = 0;
+  localparam int STATE_CLEAN = 1;
+  localparam int STATE_TERMINATED = 2;
+  localparam int STATE_LOST = 3;
+
+  // random streams
+  localparam int RNG_PASS = 0;
+  localparam int RNG_MV = 1;
+  localparam int RNG_PX = 2;
+  localparam int RNG_SINK = 3;
+  localparam int RNG_RUN = 4;
+  localparam int RNG_AHB = 5;
+  localparam int RNG_COUNT = 6;
+
+  localparam int STREAM_MV = 0;
+  localparam int STREAM_PX = 1;
+
+  // ports
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+
+  logic [255:0] pt_in_data;
+  logic [31:0] pt_in_strb;
+  logic [7:0] pt_in_ctrl;
+  wire [255:0] pt_out_data;
+  wire [31:0] pt_out_strb;
+  wire [7:0] pt_out_ctrl;
+
+  logic mv_offer = 1'b0;
+  wire mv_tvalid = mv_offer & rst_n;
+  wire mv_tready;
+  logic [63:0] mv_tdata = '0;
+  logic mv_tlast = 1'b0;
+  logic mv_tuser = 1'b0;
+
+  logic px_offer = 1'b0;
+  wire px_tvalid = px_offer & rst_n;
+  wire px_tready;
+  logic [127:0] px_tdata = '0;
+  logic px_tlast = 1'b0;
+  logic [1:0] px_tuser = '0;
+
+  wire res_valid;
+  logic res_ready = 1'b0;
+  wire [63:0] res_data;
+
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic other_slave_wait = 1'b0;
+  wire ahb_hreadyout;
+  wire ahb_hready = ahb_hreadyout & ~other_slave_wait;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hresp;
+  wire ahb_irq;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  bru dut (
+    .clk(clk),
+    .hclk(hclk),
+    .rst_n(rst_n),
+    .hresetn(hresetn),
+    .pt_in_data(pt_in_data),
+    .pt_in_strb(pt_in_strb),
+    .pt_in_ctrl(pt_in_ctrl),
+    .pt_out_data(pt_out_data),
+    .pt_out_strb(pt_out_strb),
+    .pt_out_ctrl(pt_out_ctrl),
+    .mv_tvalid(mv_tvalid),
+    .mv_tready(mv_tready),
+    .mv_tdata(mv_tdata),
+    .mv_tlast(mv_tlast),
+    .mv_tuser(mv_tuser),
+    .px_tvalid(px_tvalid),
+    .px_tready(px_tready),
+    .px_tdata(px_tdata),
+    .px_tlast(px_tlast),
+    .px_tuser(px_tuser),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .ahb_irq(ahb_irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "";
+  string case_name = "";
+  string case_folder = "";
+  int seed = 1;
+  real clk_period_ns = 0.943;
+  real hclk_period_ns = 2.5;
+  real hclk_phase_ns = 0.3;
+  real mb_cycles_limit = 400.0;
+  bit settings_ready = 1'b0;
+  real watchdog_ns = 0.0;
+
+  // verdict
+  int error_count = 0;
+  longint words_compared = 0;
+  longint pass_checks = 0;
+  bit run_finished = 1'b0;
+
+  function automatic string now_text();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  function automatic void fail(string message);
+    if (run_finished) return;
+    error_count++;
+    if (error_count <= 25) $display("BENCH ERROR at %s: %s", now_text(), message);
+    if (error_count == 25) $display("BENCH ERROR: further errors are counted, not printed");
+  endfunction
+
+  function automatic void note(string message);
+    $display("bench %s: %s", now_text(), message);
+  endfunction
+
+  // random numbers, one xorshift stream per process
+  logic [63:0] rng_state [RNG_COUNT];
+
+  function automatic logic [63:0] rng_next(int stream);
+    logic [63:0] value;
+    value = rng_state[stream];
+    value = value ^ (value << 13);
+    value = value ^ (value >> 7);
+    value = value ^ (value << 17);
+    rng_state[stream] = value;
+    return value;
+  endfunction
+
+  function automatic int rng_below(int stream, int limit);
+    if (limit <= 1) return 0;
+    return int'(rng_next(stream) % 64'(limit));
+  endfunction
+
+  // clocks; the bench samples 10 ps before each rising edge and drives 10 ps after it, so that no
+  // input changes in the time step of an edge in any simulator
+  localparam real SAMPLE_LEAD_NS = 0.01;
+  localparam real DRIVE_DELAY_NS = 0.02;
+  event clk_sample;
+  event hclk_sample;
+
+  initial begin : compute_clock
+    real high_ns;
+    wait (settings_ready);
+    forever begin
+      high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
+      #(clk_period_ns - high_ns - SAMPLE_LEAD_NS);
+      -> clk_sample;
+      #(SAMPLE_LEAD_NS);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // hclk_period_ns may change between frames; the phase to clk is arbitrary
+  initial begin : fabric_clock
+    real high_ns;
+    wait (settings_ready);
+    #(hclk_phase_ns);
+    forever begin
+      high_ns = $floor(hclk_period_ns * 500.0) / 1000.0;
+      #(hclk_period_ns - high_ns - SAMPLE_LEAD_NS);
+      -> hclk_sample;
+      #(SAMPLE_LEAD_NS);
+      hclk = 1'b1;
+      #(high_ns);
+      hclk = 1'b0;
+    end
+  end
+
+  longint clk_cycles = 0;
+  realtime clk_rise_ns = 0.0;
+  longint hclk_cycles = 0;
+  realtime hclk_rise_ns = 0.0;
+
+  always @(posedge clk) begin
+    clk_cycles <= clk_cycles + 1;
+    clk_rise_ns <= $realtime;
+  end
+
+  always @(posedge hclk) begin
+    hclk_cycles <= hclk_cycles + 1;
+    hclk_rise_ns <= $realtime;
+  end
+
+  // case files
+  logic [31:0] frame_words [8 * MAX_FRAMES];
+  logic [65:0] mv_beats [MAX_MV_BEATS];
+  logic [130:0] px_beats [MAX_PX_BEATS];
+  logic [63:0] res_words [MAX_RES_WORDS];
+  logic [31:0] case_counts [4];
+  int frame_count = 0;
+  int mv_count = 0;
+  int px_count = 0;
+  int res_count = 0;
+  int frame_res_first [MAX_FRAMES];
+  int frame_mv_first [MAX_FRAMES];
+  int frame_mv_length [MAX_FRAMES];
+  int frame_px_first [MAX_FRAMES];
+  int frame_px_length [MAX_FRAMES];
+  int case_macroblocks = 0;
+
+  function automatic int frame_channel(int frame);
+    return int'(frame_words[8 * frame][3:0]);
+  endfunction
+
+  function automatic int frame_cols(int frame);
+    return int'(frame_words[8 * frame + 1]);
+  endfunction
+
+  function automatic int frame_rows(int frame);
+    return int'(frame_words[8 * frame + 2]);
+  endfunction
+
+  function automatic int frame_listed_words(int frame);
+    return int'(frame_words[8 * frame + 6]);
+  endfunction
+
+  function automatic int frame_kind(int frame);
+    return int'(frame_words[8 * frame + 7]);
+  endfunction
+
+  function automatic int frame_macroblocks(int frame);
+    return frame_cols(frame) * frame_rows(frame);
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // true when the case files are complete and consistent
+  function automatic bit load_case();
+    string names [5];
+    int markers;
+    int listed;
+    int expected_mv;
+    int rows;
+    int cols;
+    names = '{"count.hex", "frames.hex", "mv.hex", "px.hex", "res.hex"};
+    foreach (names[index]) begin
+      if (!file_exists({case_folder, "/", names[index]})) begin
+        fail($sformatf("case file %s/%s is missing", case_folder, names[index]));
+        return 1'b0;
+      end
+    end
+    $readmemh({case_folder, "/count.hex"}, case_counts);
+    frame_count = int'(case_counts[0]);
+    mv_count = int'(case_counts[1]);
+    px_count = int'(case_counts[2]);
+    res_count = int'(case_counts[3]);
+    if (frame_count < 1 || frame_count > MAX_FRAMES || mv_count < 1 || mv_count > MAX_MV_BEATS
+        || px_count < 1 || px_count > MAX_PX_BEATS || res_count < 1 || res_count > MAX_RES_WORDS) begin
+      fail($sformatf("case %s: counts %0d frames, %0d mv beats, %0d px beats, %0d words are out of range",
+                     case_name, frame_count, mv_count, px_count, res_count));
+      return 1'b0;
+    end
+    $readmemh({case_folder, "/frames.hex"}, frame_words, 0, 8 * frame_count - 1);
+    $readmemh({case_folder, "/mv.hex"}, mv_beats, 0, mv_count - 1);
+    $readmemh({case_folder, "/px.hex"}, px_beats, 0, px_count - 1);
+    $readmemh({case_folder, "/res.hex"}, res_words, 0, res_count - 1);
+
+    // frames split at the stream markers
+    markers = 0;
+    for (int beat = 0; beat < mv_count; beat++) begin
+      if (mv_beats[beat][65]) begin
+        if (markers < frame_count) frame_mv_first[markers] = beat;
+        markers++;
+      end
+    end
+    if (markers != frame_count || frame_mv_first[0] != 0) begin
+      fail($sformatf("case %s: %0d vector markers for %0d frames", case_name, markers, frame_count));
+      return 1'b0;
+    end
+    markers = 0;
+    for (int beat = 0; beat < px_count; beat++) begin
+      if (px_beats[beat][130:129] == 2'd1) begin
+        if (markers < frame_count) frame_px_first[markers] = beat;
+        markers++;
+      end
+    end
+    if (markers != frame_count || frame_px_first[0] != 0) begin
+      fail($sformatf("case %s: %0d pixel markers for %0d frames", case_name, markers, frame_count));
+      return 1'b0;
+    end
+    listed = 0;
+    case_macroblocks = 0;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      frame_mv_length[frame] = (frame + 1 < frame_count ? frame_mv_first[frame + 1] : mv_count) - frame_mv_first[frame];
+      frame_px_length[frame] = (frame + 1 < frame_count ? frame_px_first[frame + 1] : px_count) - frame_px_first[frame];
+      frame_res_first[frame] = listed;
+      listed += frame_listed_words(frame);
+      cols = frame_cols(frame);
+      rows = frame_rows(frame);
+      case_macroblocks += cols * rows;
+      if (cols < 1 || cols > 80 || rows < 1 || rows > 45 || frame_kind(frame) > 2) begin
+        fail($sformatf("case %s frame %0d: size %0dx%0d or kind %0d is not valid", case_name, frame, cols, rows,
+                       frame_kind(frame)));
+        return 1'b0;
+      end
+      expected_mv = 3 * rows * ((3 * cols + 1) / 2);
+      if (frame_kind(frame) != 1 && (frame_listed_words(frame) != cols * rows || frame_mv_length[frame] != expected_mv
+          || frame_px_length[frame] != cols * rows * MB_PX_BEATS)) begin
+        fail($sformatf("case %s frame %0d: %0d words, %0d mv beats, %0d px beats do not fit %0dx%0d", case_name, frame,
+                       frame_listed_words(frame), frame_mv_length[frame], frame_px_length[frame], cols, rows));
+        return 1'b0;
+      end
+    end
+    if (listed != res_count) begin
+      fail($sformatf("case %s: frames list %0d words, res.hex holds %0d", case_name, listed, res_count));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // schedule: the frames that the sources send, in order
+  int slot_frame [MAX_SLOTS];
+  int slot_count = 0;
+
+  function automatic int add_slot(int frame);
+    if (slot_count >= MAX_SLOTS) begin
+      fail("schedule full");
+      return MAX_SLOTS - 1;
+    end
+    slot_frame[slot_count] = frame;
+    slot_count++;
+    return slot_count - 1;
+  endfunction
+
+  // stream sources
+  int source_slot [2];
+  int source_offset [2];
+  int source_hold_slot [2];
+  int source_hold_offset [2];
+  int source_gap_percent [2];
+  int source_pause_rate [2];
+  longint source_pause_until [2];
+  longint source_taken [2];
+
+  function automatic int slot_length(int stream, int slot);
+    return stream == STREAM_MV ? frame_mv_length[slot_frame[slot]] : frame_px_length[slot_frame[slot]];
+  endfunction
+
+  function automatic bit source_has_beat(int stream);
+    if (source_slot[stream] >= slot_count) return 1'b0;
+    if (source_slot[stream] == source_hold_slot[stream] && source_offset[stream] >= source_hold_offset[stream]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [130:0] source_beat(int stream);
+    int frame;
+    frame = slot_frame[source_slot[stream]];
+    if (stream == STREAM_MV) return 131'(mv_beats[frame_mv_first[frame] + source_offset[stream]]);
+    return px_beats[frame_px_first[frame] + source_offset[stream]];
+  endfunction
+
+  function automatic void source_advance(int stream);
+    source_taken[stream]++;
+    source_offset[stream]++;
+    if (source_offset[stream] >= slot_length(stream, source_slot[stream])) begin
+      source_slot[stream]++;
+      source_offset[stream] = 0;
+    end
+  endfunction
+
+  // random gaps and long pauses
+  function automatic bit source_may_offer(int stream, int rng);
+    if (clk_cycles < source_pause_until[stream]) return 1'b0;
+    if (source_pause_rate[stream] > 0 && rng_below(rng, 100000) < source_pause_rate[stream]) begin
+      source_pause_until[stream] = clk_cycles + 200 + longint'(rng_below(rng, 3000));
+      return 1'b0;
+    end
+    return rng_below(rng, 100) >= source_gap_percent[stream];
+  endfunction
+
+  function automatic void source_hold(int stream, int slot, int offset);
+    source_hold_slot[stream] = slot;
+    source_hold_offset[stream] = offset;
+  endfunction
+
+  function automatic void source_release(int stream);
+    source_hold_slot[stream] = -1;
+  endfunction
+
+  // a source that shares rst_n starts again at the frame after the lost one
+  function automatic void source_flush(int lost_slot);
+    for (int stream = 0; stream < 2; stream++) begin
+      if (source_slot[stream] <= lost_slot) begin
+        source_slot[stream] = lost_slot + 1;
+        source_offset[stream] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void source_traffic(int gap_percent, int pause_rate);
+    for (int stream = 0; stream < 2; stream++) begin
+      source_gap_percent[stream] = gap_percent;
+      source_pause_rate[stream] = pause_rate;
+    end
+  endfunction
+
+  bit mv_taken_before = 1'b0;
+
+  // an offered beat stays, unchanged, until it is taken; idle cycles carry random data
+  always @(clk_sample) begin : vector_source
+    logic [130:0] beat;
+    logic [191:0] junk;
+    bit taken;
+    bit offer;
+    taken = rst_n && mv_tvalid && mv_tready === 1'b1;
+    if (taken) begin
+      if (mv_taken_before) fail("vector stream: beats taken in two consecutive cycles");
+      source_advance(STREAM_MV);
+    end
+    mv_taken_before = taken;
+    if (!rst_n || !mv_offer || taken) begin
+      offer = source_has_beat(STREAM_MV) && (!rst_n || source_may_offer(STREAM_MV, RNG_MV));
+      junk = {rng_next(RNG_MV), rng_next(RNG_MV), rng_next(RNG_MV)};
+      beat = offer ? source_beat(STREAM_MV) : junk[130:0];
+      #(DRIVE_DELAY_NS);
+      mv_offer = offer;
+      mv_tuser = beat[65];
+      mv_tlast = beat[64];
+      mv_tdata = beat[63:0];
+    end
+  end
+
+  always @(clk_sample) begin : pixel_source
+    logic [130:0] beat;
+    logic [191:0] junk;
+    bit taken;
+    bit offer;
+    taken = rst_n && px_tvalid && px_tready === 1'b1;
+    if (taken) source_advance(STREAM_PX);
+    if (!rst_n || !px_offer || taken) begin
+      offer = source_has_beat(STREAM_PX) && (!rst_n || source_may_offer(STREAM_PX, RNG_PX));
+      junk = {rng_next(RNG_PX), rng_next(RNG_PX), rng_next(RNG_PX)};
+      beat = offer ? source_beat(STREAM_PX) : junk[130:0];
+      #(DRIVE_DELAY_NS);
+      px_offer = offer;
+      px_tuser = beat[130:129];
+      px_tlast = beat[128];
+      px_tdata = beat[127:0];
+    end
+  end
+
+  // result sink
+  int sink_ready_percent = 100;
+  int sink_low_rate = 0;
+  bit sink_force_low = 1'b0;
+  longint sink_low_until = 0;
+
+  always @(clk_sample) begin : result_sink
+    bit ready;
+    if (sink_force_low || clk_cycles < sink_low_until) begin
+      ready = 1'b0;
+    end else if (sink_low_rate > 0 && rng_below(RNG_SINK, 100000) < sink_low_rate) begin
+      sink_low_until = clk_cycles + 1700 + longint'(rng_below(RNG_SINK, 4000));
+      ready = 1'b0;
+    end else begin
+      ready = rng_below(RNG_SINK, 100) < sink_ready_percent;
+    end
+    #(DRIVE_DELAY_NS);
+    res_ready = ready;
+  end
+
+  function automatic void sink_traffic(int ready_percent, int low_rate);
+    sink_ready_percent = ready_percent;
+    sink_low_rate = low_rate;
+    sink_low_until = 0;
+  endfunction
+
+  // scoreboard: one entry for each accepted START, in order
+  int entry_slot [MAX_ENTRIES];
+  int entry_policy [MAX_ENTRIES];
+  int entry_state [MAX_ENTRIES];
+  int entry_words [MAX_ENTRIES];
+  longint entry_first_cycle [MAX_ENTRIES];
+  longint entry_last_cycle [MAX_ENTRIES];
+  int entry_count = 0;
+  int entry_current = 0;
+  int mismatch_count = 0;
+
+  function automatic string describe_word(logic [63:0] word);
+    return $sformatf("%016h (x %0d y %0d cost %0d candidate %0d column %0d row %0d channel %0d first %0d last %0d error %0d spare %0h)",
+                     word, $signed(word[9:0]), $signed(word[19:10]), word[37:20], word[39:38], word[46:40], word[52:47],
+                     word[56:53], word[57], word[58], word[59], word[63:60]);
+  endfunction
+
+  function automatic logic [63:0] terminating_word(int frame, bit first);
+    logic [63:0] word;
+    word = '0;
+    word[39:38] = 2'd3;
+    word[56:53] = frame_words[8 * frame][3:0];
+    word[57] = first;
+    word[58] = 1'b1;
+    word[59] = 1'b1;
+    return word;
+  endfunction
+
+  function automatic void close_entry(int entry, int state);
+    string how;
+    entry_state[entry] = state;
+    if (entry == entry_current) entry_current++;
+    case (state)
+      STATE_CLEAN: how = "ended normally";
+      STATE_TERMINATED: how = "ended by a terminating word";
+      default: how = "lost to rst_n";
+    endcase
+    note($sformatf("frame %0d (slot %0d, case frame %0d, %0dx%0d) %s after %0d ordinary words", entry, entry_slot[entry],
+                   slot_frame[entry_slot[entry]], frame_cols(slot_frame[entry_slot[entry]]),
+                   frame_rows(slot_frame[entry_slot[entry]]), how, entry_words[entry]));
+  endfunction
+
+  function automatic int open_entry(int slot, int policy);
+    int entry;
+    entry = entry_count;
+    if (entry >= MAX_ENTRIES) begin
+      fail("too many frames for the scoreboard");
+      return MAX_ENTRIES - 1;
+    end
+    entry_slot[entry] = slot;
+    entry_policy[entry] = policy;
+    entry_state[entry] = STATE_OPEN;
+    entry_words[entry] = 0;
+    entry_first_cycle[entry] = 0;
+    entry_last_cycle[entry] = 0;
+    entry_count++;
+    return entry;
+  endfunction
+
+  function automatic void report_mismatch(int entry, int index, logic [63:0] word, logic [63:0] expected, string what);
+    mismatch_count++;
+    fail($sformatf("frame %0d (case frame %0d, slot %0d) word %0d: %s\n  got      %s\n  expected %s", entry,
+                   slot_frame[entry_slot[entry]], entry_slot[entry], index, what, describe_word(word),
+                   describe_word(expected)));
+  endfunction
+
+  function automatic void score_word(logic [63:0] word);
+    int entry;
+    int frame;
+    int allowed;
+    int total;
+    logic [63:0] expected;
+    words_compared++;
+    if (entry_current >= entry_count) begin
+      fail($sformatf("a result word with no frame running: %s", describe_word(word)));
+      return;
+    end
+    entry = entry_current;
+    frame = slot_frame[entry_slot[entry]];
+    total = frame_macroblocks(frame);
+    allowed = entry_policy[entry] == POLICY_ERROR ? frame_listed_words(frame) : total;
+    if (entry_words[entry] == 0) entry_first_cycle[entry] = clk_cycles;
+    entry_last_cycle[entry] = clk_cycles;
+    if (word[39:38] == 2'd3) begin
+      expected = terminating_word(frame, entry_words[entry] == 0);
+      if (entry_policy[entry] == POLICY_CLEAN)
+        report_mismatch(entry, entry_words[entry], word, res_words[frame_res_first[frame] + entry_words[entry]],
+                        "terminating word in a frame that ends normally");
+      else if (word !== expected)
+        report_mismatch(entry, entry_words[entry], word, expected, "terminating word of the wrong form");
+      close_entry(entry, STATE_TERMINATED);
+      return;
+    end
+    if (entry_words[entry] >= allowed) begin
+      report_mismatch(entry, entry_words[entry], word, terminating_word(frame, 1'b0),
+                      $sformatf("more than %0d ordinary words", allowed));
+    end else begin
+      expected = res_words[frame_res_first[frame] + entry_words[entry]];
+      if (word !== expected) report_mismatch(entry, entry_words[entry], word, expected, "mismatch");
+    end
+    entry_words[entry]++;
+    if (entry_words[entry] == total && entry_policy[entry] != POLICY_ERROR) begin
+      if (entry_policy[entry] == POLICY_CUT) fail($sformatf("frame %0d ended normally after it was cut", entry));
+      close_entry(entry, STATE_CLEAN);
+    end
+  endfunction
+
+  // result port rules and compute-reset outputs
+  bit result_waiting = 1'b0;
+  logic [63:0] result_waiting_word = '0;
+  bit compute_reset_since_edge = 1'b0;
+  bit rst_n_at_last_edge = 1'b1;
+  longint compute_release_edges = 0;
+
+  always @(negedge rst_n) compute_reset_since_edge = 1'b1;
+
+  always @(clk_sample) begin : result_monitor
+    if (!rst_n_at_last_edge) begin
+      if (mv_tready !== 1'b0 || px_tready !== 1'b0 || res_valid !== 1'b0)
+        fail($sformatf("in compute reset: mv_tready %b px_tready %b res_valid %b, not 0", mv_tready, px_tready, res_valid));
+    end else if (compute_release_edges > 2 && $isunknown({mv_tready, px_tready, res_valid})) begin
+      fail($sformatf("unknown stream control: mv_tready %b px_tready %b res_valid %b", mv_tready, px_tready, res_valid));
+    end
+    if (result_waiting && !compute_reset_since_edge) begin
+      if (res_valid !== 1'b1) fail("res_valid fell before its word was taken");
+      else if (res_data !== result_waiting_word)
+        fail($sformatf("res_data changed while waiting: %016h, then %016h", result_waiting_word, res_data));
+    end
+    if (rst_n && res_valid === 1'b1 && res_ready) begin
+      if ($isunknown(res_data)) fail("unknown res_data taken");
+      score_word(res_data);
+    end
+    result_waiting = rst_n && res_valid === 1'b1 && !res_ready;
+    result_waiting_word = res_data;
+    compute_reset_since_edge = 1'b0;
+    rst_n_at_last_edge = rst_n;
+    compute_release_edges = rst_n ? compute_release_edges + 1 : 0;
+  end
+
+  // pass-through: the output of each edge is the input of two edges before
+  logic [295:0] pass_stage1 = '0;
+  logic [295:0] pass_stage2 = '0;
+  longint pass_edges = 0;
+
+  function automatic logic [295:0] pass_random();
+    logic [319:0] bits;
+    for (int part = 0; part < 5; part++) bits[64 * part +: 64] = rng_next(RNG_PASS);
+    return bits[295:0];
+  endfunction
+
+  always @(clk_sample) begin : pass_through_check
+    logic [295:0] next_input;
+    if (pass_edges >= 2) begin
+      pass_checks++;
+      if ({pt_out_data, pt_out_strb, pt_out_ctrl} !== pass_stage2)
+        fail($sformatf("pass-through: ctrl %02h strb %08h data[63:0] %016h, expected ctrl %02h strb %08h data[63:0] %016h",
+                       pt_out_ctrl, pt_out_strb, pt_out_data[63:0], pass_stage2[7:0], pass_stage2[39:8],
+                       pass_stage2[103:40]));
+    end
+    pass_stage2 = pass_stage1;
+    pass_stage1 = {pt_in_data, pt_in_strb, pt_in_ctrl};
+    pass_edges++;
+    next_input = pass_random();
+    #(DRIVE_DELAY_NS);
+    {pt_in_data, pt_in_strb, pt_in_ctrl} = next_input;
+  end
+
+  // register slave rules
+  bit hresetn_at_last_edge = 1'b1;
+  longint fabric_release_edges = 0;
+
+  // a data phase that follows no transfer ends at once, as AHB-Lite has it
+  bit data_phase_of_transfer = 1'b0;
+
+  always @(hclk_sample) begin : ahb_monitor
+    if (hclk_cycles >= 2) begin
+      if (ahb_hresp !== 1'b0) fail($sformatf("ahb_hresp %b, not OKAY", ahb_hresp));
+      if (!hresetn_at_last_edge && ahb_hreadyout !== 1'b1) fail("ahb_hreadyout not 1 in fabric reset");
+      if (fabric_release_edges > 2 && $isunknown({ahb_hreadyout, ahb_irq})) fail("unknown ahb_hreadyout or ahb_irq");
+      if (fabric_release_edges > 2 && !data_phase_of_transfer && ahb_hreadyout !== 1'b1)
+        fail("ahb_hreadyout 0 in a data phase that follows no transfer");
+    end
+    if (!hresetn) data_phase_of_transfer = 1'b0;
+    else if (ahb_hready === 1'b1) data_phase_of_transfer = ahb_hsel && ahb_htrans[1];
+    hresetn_at_last_edge = hresetn;
+    fabric_release_edges = hresetn ? fabric_release_edges + 1 : 0;
+  end
+
+  // a point at least a fifth of a period from every rising edge of both clocks
+  task automatic wait_quiet();
+    real since_clk;
+    real since_hclk;
+    forever begin
+      since_clk = $realtime - clk_rise_ns;
+      since_hclk = $realtime - hclk_rise_ns;
+      if (since_clk > 0.2 * clk_period_ns && since_clk < 0.75 * clk_period_ns && since_hclk > 0.2 * hclk_period_ns
+          && since_hclk < 0.75 * hclk_period_ns)
+        break;
+      #0.011;
+    end
+  endtask
+
+  // minimum length, counted in edges of both running clocks
+  task automatic hold_reset_length();
+    fork
+      repeat (RESET_CLK_CYCLES + 1) @(posedge clk);
+      repeat (RESET_HCLK_CYCLES + 1) @(posedge hclk);
+    join
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(clk_sample);
+  endtask
+
+  // AHB-Lite master
+  logic [31:0] ahb_read_data;
+  int ahb_wait_states;
+
+  // between transfers: random selects with IDLE or BUSY, none of which is a transfer
+  function automatic void ahb_idle_junk();
+    logic [63:0] junk;
+    junk = rng_next(RNG_AHB);
+    ahb_hsel = junk[0];
+    ahb_htrans = {1'b0, junk[1]};
+    ahb_hwrite = junk[2];
+    ahb_haddr = junk[14:3];
+    ahb_hsize = junk[17:15];
+  endfunction
+
+  realtime ahb_end_ns = -1.0;
+
+  // one process drives the bus and checks each register access; tasks post a request and wait for it
+  localparam int ACCESS_RAW = 0;
+  localparam int ACCESS_READ = 1;
+  localparam int ACCESS_WRITE = 2;
+  localparam int ACCESS_EXPECT = 3;
+
+  bit ahb_request = 1'b0;
+  int ahb_request_kind = ACCESS_RAW;
+  bit ahb_request_write = 1'b0;
+  logic [11:0] ahb_request_address = '0;
+  logic [31:0] ahb_request_data = '0;
+  logic [2:0] ahb_request_size = 3'd2;
+  bit ahb_request_at_once = 1'b0;
+  logic [31:0] ahb_request_expected = '0;
+  string ahb_request_text = "";
+
+  initial begin : ahb_master
+    int waits;
+    logic [63:0] junk;
+    forever begin
+      wait (ahb_request);
+      if (!ahb_request_at_once && $realtime != ahb_end_ns) begin
+        @(hclk_sample);
+        #(DRIVE_DELAY_NS);
+      end
+      junk = rng_next(RNG_AHB);
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = ahb_request_write;
+      ahb_haddr = ahb_request_address;
+      ahb_hsize = ahb_request_size;
+      ahb_hwdata = junk[31:0];
+      waits = 0;
+      do begin
+        @(hclk_sample);
+        waits++;
+        if (waits > 1000) begin
+          fail($sformatf("address phase at %03h never taken", ahb_request_address));
+          break;
+        end
+      end while (ahb_hready !== 1'b1);
+      #(DRIVE_DELAY_NS);
+      ahb_idle_junk();
+      ahb_hwdata = ahb_request_write ? ahb_request_data : junk[63:32];
+      waits = 0;
+      forever begin
+        @(hclk_sample);
+        if (ahb_hready === 1'b1) break;
+        waits++;
+        if (waits > 4000) begin
+          fail($sformatf("data phase at %03h never ends", ahb_request_address));
+          break;
+        end
+      end
+      ahb_read_data = ahb_hrdata;
+      ahb_wait_states = waits;
+      #(DRIVE_DELAY_NS);
+      ahb_end_ns = $realtime;
+
+      // register rules: no wait state but on CTRL writes, known read data
+      if (ahb_request_kind != ACCESS_RAW) begin
+        if (waits != 0 && !(ahb_request_write && ahb_request_address[11:2] == REG_CTRL[11:2]))
+          fail($sformatf("access of %03h took %0d wait states", ahb_request_address, waits));
+        if (!ahb_request_write && $isunknown(ahb_read_data))
+          fail($sformatf("read of %03h returned %h", ahb_request_address, ahb_read_data));
+      end
+      if (ahb_request_kind == ACCESS_WRITE) reg_model_write(ahb_request_address, ahb_request_data);
+      if (ahb_request_kind == ACCESS_EXPECT && ahb_read_data !== ahb_request_expected)
+        fail($sformatf("%s: register %03h reads %08h, expected %08h", ahb_request_text, ahb_request_address,
+                       ahb_read_data, ahb_request_expected));
+      ahb_request = 1'b0;
+    end
+  end
+
+  task automatic ahb_post(input int kind, input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                          input logic [2:0] size, input bit at_once, input logic [31:0] expected, input string text);
+    ahb_request_kind = kind;
+    ahb_request_write = write;
+    ahb_request_address = address;
+    ahb_request_data = write_data;
+    ahb_request_size = size;
+    ahb_request_at_once = at_once;
+    ahb_request_expected = expected;
+    ahb_request_text = text;
+    ahb_request = 1'b1;
+    wait (!ahb_request);
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              input logic [2:0] size, input bit at_once);
+    ahb_post(ACCESS_RAW, write, address, write_data, size, at_once, 32'h0, "");
+  endtask
+
+  // register model
+  logic [31:0] reg_model [REG_COUNT];
+  int frames_done_model = 0;
+  int errors_model = 0;
+  logic [1:0] irq_status_model = '0;
+
+  function automatic logic [31:0] reg_mask(int index);
+    case (index)
+      3: return 32'h3;
+      5: return 32'hF;
+      6: return 32'h7F;
+      7: return 32'h3F;
+      8, 9: return 32'hFFFF;
+      10: return 32'hFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reg_reset_value(int index);
+    case (index)
+      0: return ID_VALUE;
+      6: return 32'd80;
+      7: return 32'd45;
+      8, 9: return 32'h5555;
+      10: return 32'd16;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit reg_is_rw(int index);
+    return index == 3 || index >= 5;
+  endfunction
+
+  function automatic void reset_fabric_model();
+    for (int index = 0; index < REG_COUNT; index++) reg_model[index] = reg_reset_value(index);
+    frames_done_model = 0;
+    errors_model = 0;
+    irq_status_model = '0;
+  endfunction
+
+  function automatic void count_error_event();
+    errors_model++;
+    irq_status_model[1] = 1'b1;
+  endfunction
+
+  function automatic void count_frame_done();
+    frames_done_model++;
+    irq_status_model[0] = 1'b1;
+  endfunction
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    ahb_post(ACCESS_READ, 1'b0, address, 32'h0, 3'd2, 1'b0, 32'h0, "");
+    value = ahb_read_data;
+  endtask
+
+  function automatic void reg_model_write(logic [11:0] address, logic [31:0] value);
+    int index;
+    index = int'(address[11:2]);
+    if (address[11:2] > 10'd10) return;
+    if (reg_is_rw(index)) reg_model[index] = value & reg_mask(index);
+    if (index == 4) irq_status_model = irq_status_model & ~value[1:0];
+  endfunction
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    ahb_post(ACCESS_WRITE, 1'b1, address, value, 3'd2, 1'b0, 32'h0, "");
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    ahb_post(ACCESS_EXPECT, 1'b0, address, 32'h0, 3'd2, 1'b0, expected, what);
+  endtask
+
+  task automatic check_registers_step(input string what);
+    for (int index = 0; index < REG_COUNT; index++) begin
+      if (index == 2 || index == 4) continue;
+      if (index == 1) reg_expect(REG_CTRL, 32'h0, what);
+      else reg_expect(12'(4 * index), reg_model[index], what);
+    end
+  endtask
+
+  logic [31:0] status_value = '0;
+
+  task automatic read_status();
+    reg_read(REG_STATUS, status_value);
+  endtask
+
+  function automatic bit status_busy();
+    return status_value[0];
+  endfunction
+
+  function automatic bit status_compute_reset();
+    return status_value[1];
+  endfunction
+
+  task automatic check_irq_line(input string what);
+    repeat (2) @(hclk_sample);
+    if (ahb_irq !== |(irq_status_model & reg_model[3][1:0]))
+      fail($sformatf("%s: ahb_irq %b with IRQ_STATUS %b and IRQ_EN %b", what, ahb_irq, irq_status_model, reg_model[3][1:0]));
+  endtask
+
+  // counts, IRQ_STATUS and ahb_irq against the frames run; IRQ_STATUS is cleared after
+  task automatic check_counts_step(input string what);
+    logic [31:0] value;
+    read_status();
+    if (status_value[23:8] !== 16'(frames_done_model) || status_value[31:24] !== 8'(errors_model)
+        || status_value[0] !== 1'b0 || status_value[7:2] !== 6'h0)
+      fail($sformatf("%s: STATUS %08h, expected FRAMES_DONE %0d ERRORS %0d and not busy", what, status_value,
+                     frames_done_model, errors_model));
+    reg_read(REG_IRQ_STATUS, value);
+    if (value !== {30'h0, irq_status_model})
+      fail($sformatf("%s: IRQ_STATUS %08h, expected %0h", what, value, irq_status_model));
+    check_irq_line(what);
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    reg_expect(REG_IRQ_STATUS, 32'h0, {what, ", after clearing"});
+    check_irq_line({what, ", after clearing"});
+  endtask
+
+  // frame control
+  // fields from a rotating first one, so that each is sometimes written right after a START
+  task automatic configure_step(input int slot);
+    int frame;
+    int field;
+    frame = slot_frame[slot];
+    for (int turn = 0; turn < 6; turn++) begin
+      field = (turn + slot) % 6;
+      reg_write(REG_CHANNEL + 12'(4 * field), frame_words[8 * frame + field]);
+    end
+  endtask
+
+  int last_entry = 0;
+
+  // START of a configured slot; the entry opens before the write so that no word can race it
+  task automatic start_step(input int slot, input int policy, input bit check_busy);
+    last_entry = open_entry(slot, policy);
+    reg_write(REG_CTRL, CTRL_START);
+    if (check_busy) begin
+      read_status();
+      if (!status_busy()) fail($sformatf("BUSY is 0 after START of slot %0d", slot));
+    end
+  endtask
+
+  function automatic int policy_of(int slot);
+    return frame_kind(slot_frame[slot]) == 1 ? POLICY_ERROR : POLICY_CLEAN;
+  endfunction
+
+  bit abandoned = 1'b0;
+  event never;
+
+  task automatic abandon(input string reason);
+    fail(reason);
+    abandoned = 1'b1;
+    @(never);
+  endtask
+
+  task automatic wait_words_step(input int entry, input int words);
+    longint deadline;
+    deadline = clk_cycles + 20000 + 4000 * longint'(words);
+    while (entry_words[entry] < words && entry_state[entry] == STATE_OPEN) begin
+      @(clk_sample);
+      if (clk_cycles > deadline) abandon($sformatf("frame %0d: %0d of %0d words", entry, entry_words[entry], words));
+    end
+  endtask
+
+  task automatic wait_closed_step(input int entry, input longint limit);
+    longint deadline;
+    deadline = clk_cycles + limit;
+    while (entry_state[entry] == STATE_OPEN) begin
+      @(clk_sample);
+      if (clk_cycles > deadline)
+        abandon($sformatf("frame %0d (slot %0d) did not end: %0d words in %0d cycles; sources at mv %0d:%0d px %0d:%0d",
+                          entry, entry_slot[entry], entry_words[entry], limit, source_slot[0], source_offset[0],
+                          source_slot[1], source_offset[1]));
+    end
+  endtask
+
+  function automatic longint frame_limit(int entry);
+    return 60000 + 8000 * longint'(frame_macroblocks(slot_frame[entry_slot[entry]]));
+  endfunction
+
+  task automatic wait_idle_step(input string what);
+    for (int poll = 0; poll < 2000; poll++) begin
+      read_status();
+      if (!status_busy()) return;
+    end
+    abandon($sformatf("%s: BUSY stays 1", what));
+  endtask
+
+  // every beat of a clean frame is taken, and none of the next frame
+  function automatic void check_consumed(int entry);
+    int slot;
+    slot = entry_slot[entry];
+    for (int stream = 0; stream < 2; stream++) begin
+      if (source_slot[stream] != slot + 1 || source_offset[stream] != 0)
+        fail($sformatf("frame %0d ended with the %s source at slot %0d beat %0d, not at the start of slot %0d", entry,
+                       stream == STREAM_MV ? "vector" : "pixel", source_slot[stream], source_offset[stream], slot + 1));
+    end
+  endfunction
+
+  task automatic end_frame_step(input int entry, input bit checks);
+    wait_closed_step(entry, frame_limit(entry));
+    wait_idle_step($sformatf("frame %0d", entry));
+    case (entry_state[entry])
+      STATE_CLEAN: begin
+        count_frame_done();
+        check_consumed(entry);
+      end
+      STATE_TERMINATED: count_error_event();
+      default: ;
+    endcase
+    if (checks) check_counts_step($sformatf("after frame %0d", entry));
+  endtask
+
+  // frames back to back: the next settings are written from the cycle after START
+  task automatic play_step(input int first, input int last, input bit checks);
+    configure_step(first);
+    for (int slot = first; slot <= last; slot++) begin
+      start_step(slot, policy_of(slot), 1'b0);
+      if (slot < last) configure_step(slot + 1);
+      read_status();
+      if (!status_busy() && entry_state[last_entry] == STATE_OPEN) fail($sformatf("BUSY is 0 during slot %0d", slot));
+      end_frame_step(last_entry, checks);
+    end
+  endtask
+
+  // compute reset with its partners: a running frame is lost, and the sources drop the rest of the last
+  // frame started
+  task automatic assert_compute_reset(input bit flush);
+    rst_n = 1'b0;
+    if (entry_current < entry_count) close_entry(entry_current, STATE_LOST);
+    if (flush && entry_count > 0) source_flush(entry_slot[entry_count - 1]);
+  endtask
+
+  task automatic assert_fabric_reset();
+    hresetn = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    reset_fabric_model();
+  endtask
+
+  realtime compute_release_ns = 0.0;
+  bit compute_released = 1'b1;
+
+  task automatic release_compute_later();
+    compute_released = 1'b0;
+    fork
+      begin
+        hold_reset_length();
+        wait_quiet();
+        rst_n = 1'b1;
+        compute_release_ns = $realtime;
+        compute_released = 1'b1;
+      end
+    join_none
+  endtask
+
+  // the ingests drop the rest of a cut frame up to the next marker
+  task automatic wait_sources_step(input int slot);
+    for (int cycle = 0; cycle < 200000; cycle++) begin
+      if (source_slot[STREAM_MV] == slot && source_slot[STREAM_PX] == slot) return;
+      @(clk_sample);
+    end
+    abandon($sformatf("the sources did not reach slot %0d: mv %0d:%0d px %0d:%0d", slot, source_slot[0],
+                      source_offset[0], source_slot[1], source_offset[1]));
+  endtask
+
+  task automatic streams_idle_step(input int cycles, input string what);
+    repeat (cycles) begin
+      @(clk_sample);
+      if (mv_tready !== 1'b0 || px_tready !== 1'b0 || res_valid !== 1'b0) begin
+        fail($sformatf("%s: mv_tready %b px_tready %b res_valid %b with no frame running", what, mv_tready, px_tready,
+                       res_valid));
+        break;
+      end
+    end
+  endtask
+
+  // the index-th frame of the wanted kind, counting round the case
+  function automatic int pick_frame(int kind, int index);
+    int found;
+    found = 0;
+    for (int turn = 0; turn < 2 * frame_count * (index + 1); turn++) begin
+      if (frame_kind(turn % frame_count) == kind) begin
+        if (found == index) return turn % frame_count;
+        found++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int clean_frame(int index);
+    int frame;
+    frame = pick_frame(0, index);
+    return frame >= 0 ? frame : 0;
+  endfunction
+
+  function automatic int cut_frame(int index);
+    int frame;
+    frame = pick_frame(2, index);
+    return frame >= 0 ? frame : clean_frame(index);
+  endfunction
+
+  // steps that many places use run in one process, so that each is compiled once
+  localparam int STEP_CONFIGURE = 0;
+  localparam int STEP_START = 1;
+  localparam int STEP_WAIT_WORDS = 2;
+  localparam int STEP_WAIT_CLOSED = 3;
+  localparam int STEP_WAIT_IDLE = 4;
+  localparam int STEP_END_FRAME = 5;
+  localparam int STEP_PLAY = 6;
+  localparam int STEP_CHECK_COUNTS = 7;
+  localparam int STEP_CHECK_REGISTERS = 8;
+  localparam int STEP_STREAMS_IDLE = 9;
+  localparam int STEP_WAIT_SOURCES = 10;
+
+  bit step_request = 1'b0;
+  int step_kind = 0;
+  longint step_first = 0;
+  longint step_second = 0;
+  longint step_third = 0;
+  string step_text = "";
+
+  initial begin : step_runner
+    forever begin
+      wait (step_request);
+      case (step_kind)
+        STEP_CONFIGURE: configure_step(int'(step_first));
+        STEP_START: start_step(int'(step_first), int'(step_second), step_third != 0);
+        STEP_WAIT_WORDS: wait_words_step(int'(step_first), int'(step_second));
+        STEP_WAIT_CLOSED: wait_closed_step(int'(step_first), step_second);
+        STEP_WAIT_IDLE: wait_idle_step(step_text);
+        STEP_END_FRAME: end_frame_step(int'(step_first), step_second != 0);
+        STEP_PLAY: play_step(int'(step_first), int'(step_second), step_third != 0);
+        STEP_CHECK_COUNTS: check_counts_step(step_text);
+        STEP_CHECK_REGISTERS: check_registers_step(step_text);
+        STEP_STREAMS_IDLE: streams_idle_step(int'(step_first), step_text);
+        STEP_WAIT_SOURCES: wait_sources_step(int'(step_first));
+        default: fail($sformatf("unknown step %0d", step_kind));
+      endcase
+      step_request = 1'b0;
+    end
+  end
+
+  task automatic run_step(input int kind, input longint first, input longint second, input longint third,
+                          input string text);
+    step_kind = kind;
+    step_first = first;
+    step_second = second;
+    step_third = third;
+    step_text = text;
+    step_request = 1'b1;
+    wait (!step_request);
+  endtask
+
+  task automatic configure(input int slot);
+    run_step(STEP_CONFIGURE, slot, 0, 0, "");
+  endtask
+
+  task automatic start(input int slot, input int policy, input bit check_busy);
+    run_step(STEP_START, slot, policy, check_busy, "");
+  endtask
+
+  task automatic wait_words(input int entry, input int words);
+    run_step(STEP_WAIT_WORDS, entry, words, 0, "");
+  endtask
+
+  task automatic wait_closed(input int entry, input longint limit);
+    run_step(STEP_WAIT_CLOSED, entry, limit, 0, "");
+  endtask
+
+  task automatic wait_idle(input string what);
+    run_step(STEP_WAIT_IDLE, 0, 0, 0, what);
+  endtask
+
+  task automatic end_frame(input int entry, input bit checks);
+    run_step(STEP_END_FRAME, entry, checks, 0, "");
+  endtask
+
+  task automatic play(input int first, input int last, input bit checks);
+    run_step(STEP_PLAY, first, last, checks, "");
+  endtask
+
+  task automatic check_counts(input string what);
+    run_step(STEP_CHECK_COUNTS, 0, 0, 0, what);
+  endtask
+
+  task automatic check_registers(input string what);
+    run_step(STEP_CHECK_REGISTERS, 0, 0, 0, what);
+  endtask
+
+  task automatic check_streams_idle(input int cycles, input string what);
+    run_step(STEP_STREAMS_IDLE, cycles, 0, 0, what);
+  endtask
+
+  task automatic wait_sources_at(input int slot);
+    run_step(STEP_WAIT_SOURCES, slot, 0, 0, "");
+  endtask
+
+  // runs
+  task automatic run_workload();
+    real mean;
+    int entry;
+    for (int frame = 0; frame < frame_count; frame++) void'(add_slot(frame));
+    reg_write(REG_IRQ_EN, 32'h3);
+    play(0, slot_count - 1, 1'b1);
+    entry = 0;
+    if (entry_words[entry] < 2) begin
+      fail("workload: fewer than two words");
+      return;
+    end
+    mean = real'(entry_last_cycle[entry] - entry_first_cycle[entry]) / real'(entry_words[entry] - 1);
+    $display("FIGURE mb_cycles %0.1f", mean);
+    $display("FIGURE frame_start_ns %0.1f", real'(entry_first_cycle[entry]) * clk_period_ns);
+    $display("FIGURE frame_end_ns %0.1f", real'(entry_last_cycle[entry]) * clk_period_ns);
+    note($sformatf("workload: %0d words of a %0dx%0d frame, %0.1f cycles a macroblock", entry_words[entry],
+                   frame_cols(slot_frame[0]), frame_rows(slot_frame[0]), mean));
+    if (mean > mb_cycles_limit) fail($sformatf("workload: %0.1f cycles a macroblock, over %0.1f", mean, mb_cycles_limit));
+  endtask
+
+  task automatic run_passes(input int passes, input bit quick_first);
+    for (int pass = 0; pass < passes; pass++)
+      for (int frame = 0; frame < frame_count; frame++) void'(add_slot(frame));
+    reg_write(REG_IRQ_EN, 32'h3);
+    for (int pass = 0; pass < passes; pass++) begin
+      case (pass)
+        0: begin
+          source_traffic(0, 0);
+          sink_traffic(100, 0);
+        end
+        1: begin
+          source_traffic(25, 0);
+          sink_traffic(60, 0);
+        end
+        default: begin
+          source_traffic(50, 40);
+          sink_traffic(35, 20);
+        end
+      endcase
+      play(pass * frame_count, (pass + 1) * frame_count - 1, !(quick_first && pass == 0));
+    end
+  endtask
+
+  // a frame of three or more rows, aborted while its second macroblock waits for pixels: its first
+  // macroblock row never finishes, so the vector rows of its third row still wait in the ingest
+  task automatic run_tall_abort();
+    int frame;
+    int slot;
+    int entry;
+    frame = -1;
+    for (int candidate = 0; candidate < frame_count; candidate++)
+      if (frame < 0 && frame_kind(candidate) != 1 && frame_rows(candidate) >= 3 && frame_cols(candidate) >= 2)
+        frame = candidate;
+    if (frame < 0) begin
+      fail("the case has no frame of three rows and two columns");
+      return;
+    end
+    source_traffic(0, 0);
+    sink_traffic(100, 0);
+    source_hold(STREAM_PX, slot_count, MB_PX_BEATS);
+    slot = add_slot(frame);
+    void'(add_slot(frame));
+    configure(slot);
+    start(slot, POLICY_CUT, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 1);
+    wait_cycles(2000);
+    if (entry_words[entry] != 1 || res_valid === 1'b1) fail("a word came without its macroblock's pixels");
+    reg_write(REG_CTRL, CTRL_ABORT);
+    wait_closed(entry, 6000);
+    expect_state(entry, STATE_TERMINATED, "abort of a tall frame");
+    source_release(STREAM_PX);
+    end_frame(entry, 1'b1);
+    configure(slot + 1);
+    start(slot + 1, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+  endtask
+
+  task automatic run_stalls();
+    for (int pass = 0; pass < 3; pass++)
+      for (int frame = 0; frame < frame_count; frame++) void'(add_slot(frame));
+    reg_write(REG_IRQ_EN, 32'h3);
+
+    // gaps on both streams, res_ready random with long lows
+    source_traffic(35, 0);
+    sink_traffic(50, 30);
+    play(0, frame_count - 1, 1'b1);
+
+    // res_ready low from START for far longer than the result FIFO can cover
+    source_traffic(10, 60);
+    sink_traffic(80, 0);
+    configure(frame_count);
+    sink_force_low = 1'b1;
+    for (int slot = frame_count; slot < 2 * frame_count; slot++) begin
+      start(slot, policy_of(slot), 1'b1);
+      wait_cycles(9000);
+      if (entry_words[last_entry] != 0) fail("a word was taken while res_ready was low");
+      sink_force_low = 1'b0;
+      if (slot + 1 < 2 * frame_count) configure(slot + 1);
+      end_frame(last_entry, 1'b1);
+      sink_force_low = 1'b1;
+    end
+    sink_force_low = 1'b0;
+
+    // sparse streams and a slow sink
+    source_traffic(70, 30);
+    sink_traffic(20, 40);
+    play(2 * frame_count, 3 * frame_count - 1, 1'b1);
+  endtask
+
+  task automatic run_ratio();
+    for (int pass = 0; pass < 2; pass++)
+      for (int frame = 0; frame < frame_count; frame++) void'(add_slot(frame));
+    reg_write(REG_IRQ_EN, 32'h3);
+    note($sformatf("ratio: hclk %0.3f ns", hclk_period_ns));
+    play(0, frame_count - 1, 1'b1);
+    hclk_period_ns = 0.61;
+    note($sformatf("ratio: hclk %0.3f ns", hclk_period_ns));
+    source_traffic(20, 0);
+    sink_traffic(70, 0);
+    play(frame_count, 2 * frame_count - 1, 1'b1);
+  endtask
+
+  task automatic expect_state(input int entry, input int state, input string what);
+    if (entry_state[entry] != state)
+      fail($sformatf("%s: frame %0d ended in state %0d, expected %0d (1 normal, 2 terminating word, 3 lost)", what, entry,
+                     entry_state[entry], state));
+  endtask
+
+  task automatic run_abort();
+    int cut_slot;
+    int clean_slot;
+    int entry;
+    int next;
+    reg_write(REG_IRQ_EN, 32'h3);
+
+    // abort mid-frame
+    cut_slot = add_slot(cut_frame(0));
+    clean_slot = add_slot(clean_frame(0));
+    configure(cut_slot);
+    start(cut_slot, POLICY_CUT, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 1);
+    reg_write(REG_CTRL, CTRL_ABORT);
+    end_frame(entry, 1'b1);
+    expect_state(entry, STATE_TERMINATED, "abort mid-frame");
+    configure(clean_slot);
+    start(clean_slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+
+    // abort while the unit waits for the third macroblock's pixels, nothing in flight
+    source_hold(STREAM_PX, slot_count, 2 * MB_PX_BEATS);
+    cut_slot = add_slot(cut_frame(1));
+    clean_slot = add_slot(clean_frame(1));
+    configure(cut_slot);
+    start(cut_slot, POLICY_CUT, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 2);
+    wait_cycles(2000);
+    if (entry_words[entry] != 2 || res_valid === 1'b1) fail("a word came without its macroblock's pixels");
+    reg_write(REG_CTRL, CTRL_ABORT);
+    wait_closed(entry, 6000);
+    expect_state(entry, STATE_TERMINATED, "abort while waiting for pixels");
+    if (source_slot[STREAM_PX] != cut_slot || source_offset[STREAM_PX] != 2 * MB_PX_BEATS)
+      fail("pixel source moved while held");
+    source_release(STREAM_PX);
+    end_frame(entry, 1'b1);
+    configure(clean_slot);
+    start(clean_slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+
+    // abort before the pixel stream has offered the frame's marker
+    source_hold(STREAM_PX, slot_count, 0);
+    cut_slot = add_slot(cut_frame(2));
+    clean_slot = add_slot(clean_frame(2));
+    configure(cut_slot);
+    start(cut_slot, POLICY_CUT, 1'b1);
+    entry = last_entry;
+    wait_cycles(2000);
+    if (entry_words[entry] != 0) fail("a word came before any pixel");
+    reg_write(REG_CTRL, CTRL_ABORT);
+    wait_closed(entry, 6000);
+    expect_state(entry, STATE_TERMINATED, "abort before the pixel marker");
+    source_release(STREAM_PX);
+    end_frame(entry, 1'b1);
+    configure(clean_slot);
+    start(clean_slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+
+    // abort before the vector stream has offered the frame's marker; the next START comes before the rest
+    source_hold(STREAM_MV, slot_count, 0);
+    cut_slot = add_slot(cut_frame(3));
+    clean_slot = add_slot(clean_frame(3));
+    configure(cut_slot);
+    start(cut_slot, POLICY_CUT, 1'b1);
+    entry = last_entry;
+    wait_cycles(2000);
+    if (entry_words[entry] != 0) fail("a word came before any vector");
+    reg_write(REG_CTRL, CTRL_ABORT);
+    wait_closed(entry, 6000);
+    expect_state(entry, STATE_TERMINATED, "abort before the vector marker");
+    end_frame(entry, 1'b1);
+    configure(clean_slot);
+    start(clean_slot, POLICY_CLEAN, 1'b1);
+    next = last_entry;
+    wait_cycles(600);
+    source_release(STREAM_MV);
+    end_frame(next, 1'b1);
+
+    // abort while the vector ingest waits in the first row
+    source_hold(STREAM_MV, slot_count, 2);
+    cut_slot = add_slot(cut_frame(5));
+    clean_slot = add_slot(clean_frame(7));
+    configure(cut_slot);
+    start(cut_slot, POLICY_CUT, 1'b1);
+    entry = last_entry;
+    wait_cycles(2000);
+    if (entry_words[entry] != 0) fail("a word came with two vector beats");
+    reg_write(REG_CTRL, CTRL_ABORT);
+    wait_closed(entry, 6000);
+    expect_state(entry, STATE_TERMINATED, "abort in a vector row");
+    source_release(STREAM_MV);
+    end_frame(entry, 1'b1);
+    configure(clean_slot);
+    start(clean_slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+
+    // START and ABORT in one write act as ABORT
+    cut_slot = add_slot(cut_frame(4));
+    clean_slot = add_slot(clean_frame(4));
+    configure(cut_slot);
+    start(cut_slot, POLICY_CUT, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 1);
+    reg_write(REG_CTRL, CTRL_START | CTRL_ABORT);
+    end_frame(entry, 1'b1);
+    expect_state(entry, STATE_TERMINATED, "START with ABORT");
+    wait_sources_at(clean_slot);
+    check_streams_idle(300, "after START with ABORT");
+    configure(clean_slot);
+    start(clean_slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+
+    // START while busy is refused and changes nothing
+    clean_slot = add_slot(clean_frame(5));
+    configure(clean_slot);
+    start(clean_slot, POLICY_CLEAN, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 1);
+    reg_write(REG_CHANNEL, reg_model[5] ^ 32'h5);
+    reg_write(REG_LAMBDA, reg_model[10] ^ 32'h81);
+    reg_write(REG_RATIO_X, reg_model[8] ^ 32'h1234);
+    reg_write(REG_CTRL, CTRL_START);
+    count_error_event();
+    read_status();
+    if (!status_busy()) fail("refused START: BUSY fell");
+    end_frame(entry, 1'b1);
+    check_registers("after a refused START");
+
+    // ABORT after the last word has been taken does nothing
+    clean_slot = add_slot(clean_frame(6));
+    configure(clean_slot);
+    start(clean_slot, POLICY_CLEAN, 1'b1);
+    entry = last_entry;
+    wait_closed(entry, frame_limit(entry));
+    reg_write(REG_CTRL, CTRL_ABORT);
+    wait_cycles(2000);
+    end_frame(entry, 1'b1);
+
+    // ABORT while idle does nothing
+    reg_write(REG_CTRL, CTRL_ABORT);
+    check_streams_idle(1500, "after ABORT while idle");
+    check_counts("after ABORT while idle");
+  endtask
+
+  task automatic run_reset_compute();
+    int slot;
+    int next_slot;
+    int entry;
+    int reads;
+    bit seen_reset;
+    bit seen_idle_in_reset;
+    realtime write_done_ns;
+    reg_write(REG_IRQ_EN, 32'h3);
+
+    // mid-frame at minimum length; a START written in reset waits
+    slot = add_slot(cut_frame(0));
+    next_slot = add_slot(clean_frame(0));
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 1);
+    configure(next_slot);
+    wait_quiet();
+    assert_compute_reset(1'b1);
+    count_error_event();
+    release_compute_later();
+    repeat (3) @(hclk_sample);
+    read_status();
+    if (!status_compute_reset()) fail($sformatf("COMPUTE_RESET is 0 during rst_n: STATUS %08h", status_value));
+    if (compute_released) fail("reset already released before the CTRL write");
+    start(next_slot, POLICY_CLEAN, 1'b0);
+    write_done_ns = $realtime;
+    if (!compute_released || write_done_ns < compute_release_ns)
+      fail("CTRL write ended while rst_n was low");
+    if (ahb_wait_states < 1) fail("CTRL write in compute reset had no wait state");
+    if (write_done_ns - compute_release_ns > 20.0 * hclk_period_ns + 10.0 * clk_period_ns)
+      fail($sformatf("CTRL write held %0.1f ns after the release", write_done_ns - compute_release_ns));
+    read_status();
+    if (!status_busy() || status_value[31:24] !== 8'(errors_model))
+      fail($sformatf("after the reset: STATUS %08h, expected BUSY and ERRORS %0d", status_value, errors_model));
+    end_frame(last_entry, 1'b1);
+
+    // mid-frame; the sources go on with the lost frame, which the next frame's seeking drops
+    slot = add_slot(cut_frame(1));
+    next_slot = add_slot(clean_frame(1));
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 2);
+    configure(next_slot);
+    wait_quiet();
+    assert_compute_reset(1'b0);
+    count_error_event();
+    release_compute_later();
+    seen_reset = 1'b0;
+    seen_idle_in_reset = 1'b0;
+    reads = 0;
+    do begin
+      read_status();
+      reads++;
+      if (status_compute_reset()) begin
+        seen_reset = 1'b1;
+        if (!status_busy()) seen_idle_in_reset = 1'b1;
+      end
+    end while (reads < 200 && (!compute_released || status_compute_reset()));
+    if (!seen_reset) fail("COMPUTE_RESET never read 1 during rst_n");
+    if (!seen_idle_in_reset) fail("BUSY not cleared while COMPUTE_RESET was 1");
+    if (status_busy() || status_value[31:24] !== 8'(errors_model))
+      fail($sformatf("after the reset: STATUS %08h, expected idle with ERRORS %0d", status_value, errors_model));
+    check_streams_idle(200, "after rst_n");
+    start(next_slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+
+    // while idle: no error; the sources offer beats from the first cycle after the release
+    next_slot = add_slot(clean_frame(2));
+    configure(next_slot);
+    wait_quiet();
+    assert_compute_reset(1'b0);
+    release_compute_later();
+    repeat (3) @(hclk_sample);
+    read_status();
+    if (!status_compute_reset() || status_busy()) fail($sformatf("idle rst_n: STATUS %08h", status_value));
+    wait (compute_released);
+    check_streams_idle(200, "after idle rst_n");
+    check_counts("after idle rst_n");
+    start(next_slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+  endtask
+
+  // fabric reset with res_ready low, so the compute domain is still busy at the release
+  task automatic fabric_reset_mid_frame(input int slot, input int first_access);
+    int entry;
+    sink_force_low = 1'b1;
+    start(slot, POLICY_CUT, 1'b1);
+    entry = last_entry;
+    for (int cycle = 0; cycle < 20000 && res_valid !== 1'b1; cycle++) @(clk_sample);
+    if (res_valid !== 1'b1) abandon("no word became valid");
+    wait_quiet();
+    assert_fabric_reset();
+    hold_reset_length();
+    wait_quiet();
+    hresetn = 1'b1;
+    case (first_access)
+      0: begin
+        ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'd2, 1'b1);
+        status_value = ahb_read_data;
+      end
+      default: begin
+        ahb_transfer(1'b1, REG_CHANNEL, 32'h9, 3'd2, 1'b1);
+        reg_model_write(REG_CHANNEL, 32'h9);
+        read_status();
+      end
+    endcase
+    if (status_value !== 32'h1) fail($sformatf("first access after hresetn: STATUS %08h, expected only BUSY", status_value));
+    check_registers("after hresetn");
+    sink_force_low = 1'b0;
+    wait_closed(entry, frame_limit(entry));
+    expect_state(entry, STATE_TERMINATED, "hresetn mid-frame");
+    wait_idle("after hresetn");
+    check_counts("after hresetn, the cut frame not counted");
+    reg_write(REG_IRQ_EN, 32'h3);
+  endtask
+
+  task automatic run_reset_fabric();
+    int slot;
+    reg_write(REG_IRQ_EN, 32'h3);
+
+    slot = add_slot(cut_frame(0));
+    configure(slot);
+    fabric_reset_mid_frame(slot, 0);
+    slot = add_slot(clean_frame(0));
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+
+    slot = add_slot(cut_frame(1));
+    configure(slot);
+    fabric_reset_mid_frame(slot, 1);
+    slot = add_slot(clean_frame(1));
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+
+    // while idle; the first access writes a setting
+    reg_write(REG_CHANNEL, 32'h3);
+    wait_quiet();
+    assert_fabric_reset();
+    hold_reset_length();
+    wait_quiet();
+    hresetn = 1'b1;
+    ahb_transfer(1'b1, REG_LAMBDA, 32'h77, 3'd2, 1'b1);
+    reg_model_write(REG_LAMBDA, 32'h77);
+    check_registers("after idle hresetn");
+    check_counts("after idle hresetn");
+    reg_write(REG_IRQ_EN, 32'h3);
+    slot = add_slot(clean_frame(2));
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+  endtask
+
+  // both resets in each clk cycle of a crossing: a START (phases 0 to 15), a frame's end (16 to 23) and
+  // an ABORT (24 to 29); then a clean frame
+  task automatic run_reset_both();
+    int slot;
+    int step;
+    real offset_ns;
+    for (int phase = 0; phase < 30; phase++) begin
+      reg_write(REG_IRQ_EN, 32'h3);
+      slot = add_slot(phase < 24 ? clean_frame(phase) : cut_frame(phase));
+      configure(slot);
+      if (phase < 16) begin
+        step = phase;
+        start(slot, POLICY_CLEAN, 1'b0);
+      end else if (phase < 24) begin
+        step = phase - 16;
+        start(slot, POLICY_CLEAN, 1'b1);
+        wait_closed(last_entry, frame_limit(last_entry));
+      end else begin
+        step = phase - 24;
+        start(slot, POLICY_CUT, 1'b1);
+        wait_words(last_entry, 1);
+        reg_write(REG_CTRL, CTRL_ABORT);
+      end
+      offset_ns = 0.05 + real'(step) * clk_period_ns + real'(phase % 3) * 0.29;
+      #(offset_ns);
+      while ($realtime - clk_rise_ns < 0.05 || $realtime - clk_rise_ns > clk_period_ns - 0.05
+             || $realtime - hclk_rise_ns < 0.05 || $realtime - hclk_rise_ns > hclk_period_ns - 0.05)
+        #0.017;
+      assert_compute_reset(1'b1);
+      assert_fabric_reset();
+      hold_reset_length();
+      wait_quiet();
+      rst_n = 1'b1;
+      hresetn = 1'b1;
+      ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, 1'b1);
+      if (ahb_read_data !== ID_VALUE) fail($sformatf("first read after both resets: ID %08h", ahb_read_data));
+      check_streams_idle(300, $sformatf("both resets at phase %0d", phase));
+      read_status();
+      if (status_value !== 32'h0) fail($sformatf("both resets at phase %0d: STATUS %08h", phase, status_value));
+      check_registers($sformatf("both resets at phase %0d", phase));
+      reg_write(REG_IRQ_EN, 32'h3);
+      slot = add_slot(clean_frame(phase));
+      configure(slot);
+      start(slot, POLICY_CLEAN, 1'b1);
+      end_frame(last_entry, 1'b1);
+    end
+  endtask
+
+  // an address phase held by another slave's wait states is taken once
+  task automatic ctrl_write_after_wait(input logic [31:0] value);
+    @(hclk_sample);
+    #(DRIVE_DELAY_NS);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = REG_CTRL;
+    @(hclk_sample);
+    #(DRIVE_DELAY_NS);
+    other_slave_wait = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_hsize = 3'd2;
+    repeat (3) @(hclk_sample);
+    #(DRIVE_DELAY_NS);
+    other_slave_wait = 1'b0;
+    do @(hclk_sample); while (ahb_hready !== 1'b1);
+    #(DRIVE_DELAY_NS);
+    ahb_idle_junk();
+    ahb_hwdata = value;
+    do @(hclk_sample); while (ahb_hready !== 1'b1);
+    #(DRIVE_DELAY_NS);
+    ahb_end_ns = $realtime;
+  endtask
+
+  // a write and a read of one register in consecutive address phases
+  task automatic write_then_read(input logic [11:0] address, input logic [31:0] value, output logic [31:0] read_value);
+    @(hclk_sample);
+    #(DRIVE_DELAY_NS);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = address;
+    ahb_hsize = 3'd2;
+    do @(hclk_sample); while (ahb_hready !== 1'b1);
+    #(DRIVE_DELAY_NS);
+    ahb_hwdata = value;
+    ahb_hwrite = 1'b0;
+    do @(hclk_sample); while (ahb_hready !== 1'b1);
+    #(DRIVE_DELAY_NS);
+    ahb_idle_junk();
+    do @(hclk_sample); while (ahb_hready !== 1'b1);
+    read_value = ahb_hrdata;
+    #(DRIVE_DELAY_NS);
+    ahb_end_ns = $realtime;
+    reg_model_write(address, value);
+  endtask
+
+  // a frame whose streams hold at their marker; the ingests then skip the held frame's beats
+  task automatic accepted_start(input int cols, input int rows);
+    int slot;
+    int entry;
+    slot = slot_count;
+    source_hold(STREAM_MV, slot, 0);
+    source_hold(STREAM_PX, slot, 0);
+    void'(add_slot(0));
+    configure(slot);
+    reg_write(REG_FRAME_COLS, 32'(cols));
+    reg_write(REG_FRAME_ROWS, 32'(rows));
+    start(slot, POLICY_CUT, 1'b1);
+    entry = last_entry;
+    wait_cycles(300);
+    reg_write(REG_CTRL, CTRL_ABORT);
+    wait_closed(entry, 6000);
+    expect_state(entry, STATE_TERMINATED, $sformatf("START of %0dx%0d, then ABORT", cols, rows));
+    source_release(STREAM_MV);
+    source_release(STREAM_PX);
+    end_frame(entry, 1'b1);
+    wait_sources_at(slot + 1);
+  endtask
+
+  task automatic refused_start(input int cols, input int rows);
+    reg_write(REG_FRAME_COLS, 32'(cols));
+    reg_write(REG_FRAME_ROWS, 32'(rows));
+    reg_write(REG_CTRL, CTRL_START);
+    count_error_event();
+    read_status();
+    if (status_busy()) fail($sformatf("START accepted with %0dx%0d", cols, rows));
+    check_streams_idle(100, $sformatf("refused START %0dx%0d", cols, rows));
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    int slot;
+    int entry;
+    logic [11:0] unmapped [7];
+
+    // reset values
+    check_registers("reset values");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after reset");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
+    if (ahb_irq !== 1'b0) fail("ahb_irq after reset");
+
+    // unmapped addresses read 0
+    unmapped = '{12'h02C, 12'h030, 12'h07C, 12'h100, 12'h414, 12'h800, 12'hFFC};
+    foreach (unmapped[index]) reg_expect(unmapped[index], 32'h0, "unmapped address");
+
+    // a read of any size returns the whole word
+    ahb_transfer(1'b0, 12'h001, 32'h0, 3'd0, 1'b0);
+    if (ahb_read_data !== ID_VALUE) fail($sformatf("byte read of ID: %08h", ahb_read_data));
+    ahb_transfer(1'b0, 12'h01A, 32'h0, 3'd1, 1'b0);
+    if (ahb_read_data !== 32'd80) fail($sformatf("halfword read of FRAME_COLS: %08h", ahb_read_data));
+
+    // read/write masks
+    for (int index = 3; index < REG_COUNT; index++) begin
+      if (!reg_is_rw(index)) continue;
+      reg_write(12'(4 * index), 32'hFFFF_FFFF);
+      reg_expect(12'(4 * index), reg_mask(index), "all ones written");
+      reg_write(12'(4 * index), 32'h0);
+      reg_expect(12'(4 * index), 32'h0, "zero written");
+      pattern = 32'(rng_next(RNG_RUN));
+      reg_write(12'(4 * index), pattern);
+      reg_expect(12'(4 * index), pattern & reg_mask(index), "pattern written");
+    end
+
+    // read-only registers
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    check_registers("after writes of read-only registers");
+    reg_expect(REG_STATUS, 32'h0, "STATUS written");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS written while clear");
+
+    // sub-word writes are ignored, CTRL included
+    for (int index = 3; index < REG_COUNT; index++) begin
+      if (!reg_is_rw(index)) continue;
+      ahb_transfer(1'b1, 12'(4 * index), ~reg_model[index], 3'd0, 1'b0);
+      ahb_transfer(1'b1, 12'(4 * index + 2), ~reg_model[index], 3'd1, 1'b0);
+    end
+    check_registers("after sub-word writes");
+    reg_write(REG_FRAME_COLS, 32'd2);
+    reg_write(REG_FRAME_ROWS, 32'd1);
+    ahb_transfer(1'b1, REG_CTRL, CTRL_START, 3'd0, 1'b0);
+    ahb_transfer(1'b1, REG_CTRL, CTRL_START, 3'd1, 1'b0);
+    read_status();
+    if (status_value !== 32'h0) fail($sformatf("sub-word START: STATUS %08h", status_value));
+    check_streams_idle(100, "sub-word START");
+
+    // unmapped writes change nothing
+    foreach (unmapped[index]) reg_write(unmapped[index], 32'hFFFF_FFFF);
+    reg_write(12'h404, CTRL_START);
+    reg_write(12'h818, 32'h0);
+    check_registers("after unmapped writes");
+    foreach (unmapped[index]) reg_expect(unmapped[index], 32'h0, "unmapped address after a write");
+    read_status();
+    if (status_value !== 32'h0) fail($sformatf("unmapped writes: STATUS %08h", status_value));
+
+    // consecutive address phases
+    write_then_read(REG_LAMBDA, 32'h5A, value);
+    if (value !== 32'h5A) fail($sformatf("read right after a write of LAMBDA: %08h", value));
+
+    // a frame with IRQ_EN 0: DONE is set, ahb_irq stays 0
+    reg_write(REG_IRQ_EN, 32'h0);
+    slot = add_slot(0);
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b0);
+    reg_expect(REG_IRQ_STATUS, 32'h1, "DONE after a frame");
+    check_irq_line("IRQ_EN 0");
+    reg_write(REG_IRQ_EN, 32'h2);
+    check_irq_line("IRQ_EN ERROR only");
+    reg_write(REG_IRQ_EN, 32'h1);
+    check_irq_line("IRQ_EN DONE");
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    reg_expect(REG_IRQ_STATUS, 32'h1, "clearing ERROR leaves DONE");
+    check_irq_line("after clearing ERROR");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "DONE cleared");
+    check_irq_line("after clearing DONE");
+
+    // STARTs refused for illegal sizes
+    refused_start(0, 1);
+    reg_expect(REG_IRQ_STATUS, 32'h2, "ERROR after a refused START");
+    check_irq_line("refused START with IRQ_EN DONE");
+    reg_write(REG_IRQ_EN, 32'h2);
+    check_irq_line("refused START with IRQ_EN ERROR");
+    refused_start(81, 1);
+    refused_start(127, 1);
+    refused_start(1, 0);
+    refused_start(1, 46);
+    refused_start(1, 63);
+    refused_start(0, 0);
+    check_counts("after refused STARTs");
+
+    // a START held behind another slave's wait states is taken once
+    reg_write(REG_IRQ_EN, 32'h3);
+    slot = add_slot(0);
+    configure(slot);
+    entry = open_entry(slot, POLICY_CLEAN);
+    ctrl_write_after_wait(CTRL_START);
+    read_status();
+    if (!status_busy()) fail("START after a waited transfer not taken");
+
+    // settings written during a frame apply from the next START; a START while busy is refused
+    reg_write(REG_CHANNEL, 32'hC);
+    reg_write(REG_LAMBDA, 32'h0);
+    reg_write(REG_RATIO_Y, 32'h0);
+    reg_write(REG_CTRL, CTRL_START);
+    count_error_event();
+    end_frame(entry, 1'b1);
+    reg_expect(REG_CHANNEL, 32'hC, "setting written during a frame");
+
+    // ABORT while idle does nothing
+    reg_write(REG_CTRL, CTRL_ABORT);
+    check_streams_idle(500, "ABORT while idle");
+    check_counts("after ABORT while idle");
+
+    // STARTs at the size limits are accepted
+    accepted_start(80, 1);
+    accepted_start(1, 45);
+    accepted_start(80, 45);
+
+    // a frame after the refused STARTs
+    slot = add_slot(0);
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+  endtask
+
+  // verdict
+  task automatic finish_run();
+    if (run_finished) return;
+    run_finished = 1'b1;
+    if (entry_current != entry_count) fail($sformatf("%0d frames still open", entry_count - entry_current));
+    if (words_compared == 0) fail("no result word was compared");
+    if (pass_checks == 0) fail("no pass-through cycle was compared");
+    $display("FIGURE cycles %0d", clk_cycles);
+    note($sformatf("%s: %0d frames, %0d words compared, %0d mismatches, %0d pass-through cycles, %0d errors", test_name,
+                   entry_count, words_compared, mismatch_count, pass_checks, error_count));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s, %0d errors", test_name, error_count);
+      $error("%0d bench errors", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
+    abandoned = 1'b1;
+  end
+
+  initial begin : finisher
+    wait (abandoned);
+    finish_run();
+  end
+
+  initial begin : run_control
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    case (test_name)
+      "reset_c", "reset_h", "reset_both": case_name = "reset";
+      default: case_name = test_name;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    case_folder = {case_folder, "/", case_name};
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    if (test_name == "ratio") hclk_period_ns = 7.13;
+    void'($value$plusargs("hclk_ns=%f", hclk_period_ns));
+    void'($value$plusargs("mb_limit=%f", mb_cycles_limit));
+    for (int stream = 0; stream < RNG_COUNT; stream++)
+      rng_state[stream] = (64'(seed) + 64'd1) * 64'h9E37_79B9_7F4A_7C15 + 64'(stream) * 64'hD1B5_4A32_D192_ED03 + 64'd1;
+    hclk_phase_ns = 0.3 + 0.137 * real'(seed % 11);
+    for (int stream = 0; stream < 2; stream++) begin
+      source_slot[stream] = 0;
+      source_offset[stream] = 0;
+      source_hold_slot[stream] = -1;
+      source_hold_offset[stream] = 0;
+      source_gap_percent[stream] = 0;
+      source_pause_rate[stream] = 0;
+      source_pause_until[stream] = 0;
+      source_taken[stream] = 0;
+    end
+    {pt_in_data, pt_in_strb, pt_in_ctrl} = pass_random();
+    reset_fabric_model();
+    settings_ready = 1'b1;
+    note($sformatf("test %s, case %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, case_folder, seed, clk_period_ns,
+                   hclk_period_ns));
+    if (test_name == "" || !load_case()) begin
+      if (test_name == "") fail("no +test=NAME");
+      abandoned = 1'b1;
+      @(never);
+    end
+    watchdog_ns = (200000.0 + 30000.0 * real'(case_macroblocks)) * clk_period_ns;
+
+    // power-up: both resets at minimum length
+    #0.1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    hold_reset_length();
+    wait_quiet();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (4) @(hclk_sample);
+
+    case (test_name)
+      "workload": run_workload();
+      "edges": begin
+        run_passes(2, 1'b0);
+        run_tall_abort();
+      end
+      "b2b": run_passes(2, 1'b1);
+      "stalls": run_stalls();
+      "framing": run_passes(2, 1'b0);
+      "abort": run_abort();
+      "reset_c": run_reset_compute();
+      "reset_h": run_reset_fabric();
+      "reset_both": run_reset_both();
+      "regs": run_registers();
+      "ratio": run_ratio();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // nothing more may leave the unit
+    wait_cycles(1000);
+    check_counts("end of run");
+    finish_run();
+  end
+
+endmodule
