@@ -1,0 +1,44 @@
+# Baradero-BRU: model, bench, flow, sign-off and hand-off views
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/bru.toml
+SIGNOFF_OUT := build/signoff
+
+include flow/Makefile
+
+.PHONY: test model-test cases cases-check bench mutants coverage lanes early xcheck signoff clean
+
+# what continuous integration runs
+test: model-test cases-check bench xcheck flow-ci early
+
+# model
+model-test:
+	$(PYTHON) model/tests/run_tests.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+# bench on the RTL, through the sign-off command
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# no control output unknown after reset, in four states
+xcheck:
+	SIMULATE="$(SIMULATE)" tests/xcheck/run.sh
+
+# constraints and taps on the placed design
+early: flow-place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/6_place.def --out $(SIGNOFF_OUT)/early
+
+clean:
+	rm -rf build/*
