@@ -9,8 +9,17 @@ include flow/Makefile
 
 .PHONY: test model-test cases cases-check bench mutants coverage lanes early xcheck signoff clean
 
-# what continuous integration runs
-test: model-test cases-check bench xcheck flow-ci early
+# what continuous integration runs: every step, then a count
+TEST_STEPS := model-test cases-check bench mutants lanes xcheck flow-ci early
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "== $$step FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # model
 model-test:
@@ -31,6 +40,10 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# the bench at every LANES value from 4 to 7
+lanes:
+	tests/lanes/run.sh
 
 # no control output unknown after reset, in four states
 xcheck:

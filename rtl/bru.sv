@@ -144,8 +144,12 @@ module bru
 
   // search pipeline
   step_t        p1_step;
+  logic [3:0]   p1_word_select;
+  logic [7:0]   p1_byte_select;
   step_t        p2_step;
   step_t        p4_step;
+  logic [13:0]  p4_read_select;
+  logic [13:0]  p4_write_select;
   logic [127:0] lane_ref [LANES];
   logic [3:0]   ref_tag;
   logic [15:0]  lane_sad [LANES];
@@ -491,8 +495,12 @@ module bru
     .cur_rd_en       (cur_rd_en),
     .cur_rd_addr     (cur_rd_addr),
     .p1_step         (p1_step),
+    .p1_word_select  (p1_word_select),
+    .p1_byte_select  (p1_byte_select),
     .p2_step         (p2_step),
     .p4_step         (p4_step),
+    .p4_read_select  (p4_read_select),
+    .p4_write_select (p4_write_select),
     .ctx_lambda      (ctx_lambda),
     .ctx_mvp_x       (ctx_mvp_x),
     .ctx_mvp_y       (ctx_mvp_y),
@@ -521,23 +529,24 @@ module bru
   bru_ref #(
     .LANES (LANES)
   ) u_ref (
-    .clk          (clk),
-    .rst_n        (rst_clk_n),
-    .scan_en      (scan_en),
-    .bank_data    (bank_rd_data),
-    .p1_ref_new   (p1_step.ref_new),
-    .p1_ref_shift (p1_step.ref_shift),
-    .p1_align     (p1_step.align),
-    .p1_half      (p1_step.half),
-    .p1_tag       (p1_step.tag),
-    .p2_half      (p2_step.half),
-    .p2_half_b    (p2_step.half_b),
-    .lane_ref     (lane_ref),
-    .ref_tag      (ref_tag)
+    .clk            (clk),
+    .rst_n          (rst_clk_n),
+    .scan_en        (scan_en),
+    .bank_data      (bank_rd_data),
+    .p1_ref_new     (p1_step.ref_new),
+    .p1_ref_shift   (p1_step.ref_shift),
+    .p1_word_select (p1_word_select),
+    .p1_byte_select (p1_byte_select),
+    .p1_half        (p1_step.half),
+    .p1_tag         (p1_step.tag),
+    .p2_half        (p2_step.half),
+    .p2_half_b      (p2_step.half_b),
+    .lane_ref       (lane_ref),
+    .ref_tag        (ref_tag)
   );
 
-  // lane k takes horizontal offset k - 3; with fewer than 7 lanes the first
-  // 7 - LANES lanes also take k - 3 + LANES in a second pass
+  // lane k takes horizontal offset k - 3, and with fewer than 7 lanes the
+  // first 7 - LANES lanes also take k - 3 + LANES in a second pass
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     localparam int ACCS = (k < 7 - LANES) ? 14 : 7;
 
@@ -545,20 +554,20 @@ module bru
       .ACCS      (ACCS),
       .CARRY_TAG (k == 0)
     ) u_lane (
-      .clk           (clk),
-      .rst_n         (rst_clk_n),
-      .scan_en       (scan_en),
-      .ref_row       (lane_ref[k]),
-      .cur_row       (cur_rd_data),
-      .ref_tag       (ref_tag),
-      .p2_row_first  (p2_step.row_first),
-      .p4_load       (p4_step.valid & p4_step.lanes[k]),
-      .p4_acc        (p4_step.acc),
-      .p4_first      (p4_step.first),
-      .p4_last       (p4_step.last),
-      .sad           (lane_sad[k]),
-      .acc_row_first (lane_acc_first[k]),
-      .acc_tag       (lane_acc_tag[k])
+      .clk             (clk),
+      .rst_n           (rst_clk_n),
+      .scan_en         (scan_en),
+      .ref_row         (lane_ref[k]),
+      .cur_row         (cur_rd_data),
+      .ref_tag         (ref_tag),
+      .p2_row_first    (p2_step.row_first),
+      .p4_load         (p4_step.valid & p4_step.lanes[k]),
+      .p4_read_select  (p4_read_select),
+      .p4_write_select (p4_write_select),
+      .p4_last         (p4_step.last),
+      .sad             (lane_sad[k]),
+      .acc_row_first   (lane_acc_first[k]),
+      .acc_tag         (lane_acc_tag[k])
     );
   end
 

@@ -28,7 +28,7 @@ module bru_cand (
   input  logic [63:0] prev_rd_data
 );
 
-  // search centre from a quarter-pel vector: round half away from zero, clamp
+  // search centre of a quarter-pel vector, rounded half away from zero and clamped
   function automatic logic [5:0] centre(logic [9:0] quarter, logic [5:0] limit);
     logic [9:0] size;
     logic [9:0] rounded;
@@ -53,7 +53,7 @@ module bru_cand (
     return ($signed(low) < $signed(mid)) ? mid : low;
   endfunction
 
-  // C0: two words from each vector RAM, then a rank count over nine cycles
+  // C0 from two words of each vector RAM and a rank count over nine cycles
   logic [3:0]  c0_count_q;
   logic        c0_busy_q;
   logic [7:0]  c0_addr_q;
@@ -72,7 +72,7 @@ module bru_cand (
   logic [7:0]  pick_x;
   logic [7:0]  pick_y;
 
-  // cycle 0 request, 1-2 reads, 3-4 words, 5 vectors, 6-14 ranks, 15 centre
+  // count 0-1 reads, 2-3 words, 4 vectors, 5-13 ranks, 14 centre
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c0_busy_q  <= 1'b0;
@@ -86,7 +86,7 @@ module bru_cand (
       c0_odd_q   <= c0_col[0];
     end else if (c0_busy_q) begin
       c0_count_q <= c0_count_q + 4'd1;
-      if (c0_count_q == 4'd15) begin
+      if (c0_count_q == 4'd14) begin
         c0_busy_q <= 1'b0;
       end
     end
@@ -194,7 +194,7 @@ module bru_cand (
   assign c0_x    = c0_x_q;
   assign c0_y    = c0_y_q;
 
-  // C1: top and top-right from the previous-row RAM, left from the last result
+  // C1 from top and top-right in the previous-row RAM and left from the last result
   logic [2:0]  c1_count_q;
   logic        c1_busy_q;
   logic [6:0]  c1_col_q;
@@ -215,7 +215,7 @@ module bru_cand (
   logic [9:0]  mvp_x;
   logic [9:0]  mvp_y;
 
-  // cycle 0 request, 1-2 reads, 3-4 words, 5 medians
+  // count 0-1 reads, 2-3 words, 4 medians
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c1_busy_q  <= 1'b0;

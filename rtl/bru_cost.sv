@@ -26,14 +26,13 @@ module bru_cost
   output logic [1:0]  final_cand
 );
 
+  // the lower key wins a tie, {candidate, dy + 3, dx + 3} for integer
+  // positions and the raster index of the 3x3 ring for half-pel ones
   localparam logic [7:0] KEY_CENTRE = 8'd4;
 
-  // a searched position: cost, tie-break order and vector in quarter-pel
   typedef struct packed {
     logic [16:0] cost;
     logic [7:0]  key;
-    logic [9:0]  mv_x;
-    logic [9:0]  mv_y;
   } position_t;
 
   typedef struct packed {
@@ -41,7 +40,10 @@ module bru_cost
     logic       slot;
     logic       half;
     logic       half_b;
-    logic       mb_first;
+    logic       pass;
+    logic [1:0] cand;
+    logic [2:0] dy;
+    logic [6:0] lanes;
     logic       int_last;
   } group_t;
 
@@ -59,42 +61,48 @@ module bru_cost
     return value;
   endfunction
 
+  // ring position of lane k, raster 0 to 3 in a pair's first cycle and 5 to 8 in its second
+  function automatic logic [3:0] ring_index(int k, logic half_b);
+    if (half_b) begin
+      return (k == 3) ? 4'd5 : 4'(6 + k);
+    end
+    return 4'(k);
+  endfunction
+
+  // quarter-pel step of a ring position from the centre
+  function automatic logic [9:0] ring_step_x(logic [3:0] ring);
+    case (ring)
+      4'd0, 4'd3, 4'd6: return -10'sd2;
+      4'd2, 4'd5, 4'd8: return 10'sd2;
+      default:          return 10'sd0;
+    endcase
+  endfunction
+
+  function automatic logic [9:0] ring_step_y(logic [3:0] ring);
+    case (ring)
+      4'd0, 4'd1, 4'd2: return -10'sd2;
+      4'd6, 4'd7, 4'd8: return 10'sd2;
+      default:          return 10'sd0;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] lane_key(int k, group_t group);
+    if (group.half) begin
+      return {4'd0, ring_index(k, group.half_b)};
+    end
+    return {group.cand, group.dy, group.pass ? 3'(k + LANES) : 3'(k)};
+  endfunction
+
   group_t      group_q [0:5];
-  logic        tag_pass_q;
-  logic [1:0]  tag_cand_q;
-  logic [2:0]  tag_dy_q;
-  logic [6:0]  tag_lanes_q;
-
-  logic [9:0]  pos_x [7];
-  logic [9:0]  pos_y [7];
-  logic [7:0]  pos_key [7];
-
-  logic [15:0] s1_sad_q [7];
-  logic [7:0]  s1_key_q [7];
-  logic [9:0]  s1_mv_x_q [7];
-  logic [9:0]  s1_mv_y_q [7];
-  logic        s1_valid_q [7];
-  logic [9:0]  s1_err_x_q [7];
-  logic [9:0]  s1_err_y_q [7];
-  logic [7:0]  s1_lambda_q;
-
-  logic [15:0] s2_sad_q [7];
-  logic [7:0]  s2_key_q [7];
-  logic [9:0]  s2_mv_x_q [7];
-  logic [9:0]  s2_mv_y_q [7];
-  logic        s2_valid_q [7];
-  logic [8:0]  s2_diff_q [7];
-  logic [7:0]  s2_lambda_q;
-
-  logic [15:0] s3_sad_q [7];
-  logic [7:0]  s3_key_q [7];
-  logic [9:0]  s3_mv_x_q [7];
-  logic [9:0]  s3_mv_y_q [7];
-  logic        s3_valid_q [7];
-  logic [14:0] s3_penalty_q [7];
-
-  position_t   s4_position_q [7];
-  position_t   s5_pair_q [2];
+  logic [7:0]  lambda_q [1:2];
+  logic [15:0] sad_q [1:3][7];
+  logic [9:0]  err_x_q [7];
+  logic [9:0]  err_y_q [7];
+  logic [8:0]  diff_q [7];
+  logic [12:0] product_high_q [7];
+  logic [11:0] product_low_q [7];
+  position_t   position_q [7];
+  position_t   pair_q [2];
   position_t   level1 [4];
   position_t   level2 [2];
   position_t   group_best;
@@ -108,76 +116,75 @@ module bru_cost
   logic        final_valid_q;
   logic        final_slot_q;
 
+  logic signed [5:0] best_x;
+  logic signed [5:0] best_y;
+  logic [9:0]  best_mv_x;
+  logic [9:0]  best_mv_y;
+  logic [9:0]  pos_x [7];
+  logic [9:0]  pos_y [7];
+
   // group tag, registered beside the lanes' SADs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_q[0]  <= '0;
-      tag_pass_q  <= 1'b0;
-      tag_cand_q  <= '0;
-      tag_dy_q    <= '0;
-      tag_lanes_q <= '0;
+      for (int k = 0; k <= 5; k++) begin
+        group_q[k] <= '0;
+      end
     end else begin
       group_q[0].valid    <= p4_step.valid & p4_step.last;
       group_q[0].slot     <= p4_step.slot;
       group_q[0].half     <= p4_step.half;
       group_q[0].half_b   <= p4_step.half_b;
-      group_q[0].mb_first <= !p4_step.half & (p4_step.cand == 2'd0) & (p4_step.dy == 3'd0) & !p4_step.pass;
+      group_q[0].pass     <= p4_step.pass;
+      group_q[0].cand     <= p4_step.cand;
+      group_q[0].dy       <= p4_step.dy;
+      group_q[0].lanes    <= p4_step.lanes;
       group_q[0].int_last <= p4_step.int_last;
-      tag_pass_q          <= p4_step.pass;
-      tag_cand_q          <= p4_step.cand;
-      tag_dy_q            <= p4_step.dy;
-      tag_lanes_q         <= p4_step.lanes;
-    end
-    for (int k = 1; k <= 5; k++) begin
-      if (!rst_n) begin
-        group_q[k] <= '0;
-      end else begin
+      for (int k = 1; k <= 5; k++) begin
         group_q[k] <= group_q[k-1];
       end
     end
   end
 
+  // best integer position of the macroblock in pel
+  always_comb begin
+    logic [2:0] dx;
+    logic [2:0] dy;
+    best_x = '0;
+    best_y = '0;
+    dx     = int_best_q.key[2:0];
+    dy     = int_best_q.key[5:3];
+    for (int c = 0; c < 3; c++) begin
+      if (int_best_q.key[7:6] == 2'(c)) begin
+        best_x = signed'(ctx_cand_x[int_best_slot_q][c]) + signed'(6'(dx)) - 6'sd3;
+        best_y = signed'(ctx_cand_y[int_best_slot_q][c]) + signed'(6'(dy)) - 6'sd3;
+      end
+    end
+  end
 
+  assign best_mv_x = 10'(best_x) <<< 2;
+  assign best_mv_y = 10'(best_y) <<< 2;
 
-  // positions of the group: integer offsets, or the half-pel ring
+  // quarter-pel vector of each lane's position
   always_comb begin
     logic signed [9:0] cand_x;
     logic signed [9:0] cand_y;
-    logic signed [9:0] step_x;
-    logic signed [9:0] step_y;
-    logic [2:0]        dx;
-    logic [1:0]        ring_x;
-    logic [1:0]        ring_y;
-
+    logic [3:0]        ring;
     cand_x = '0;
     cand_y = '0;
     for (int c = 0; c < 3; c++) begin
-      if (tag_cand_q == 2'(c)) begin
+      if (group_q[0].cand == 2'(c)) begin
         cand_x = 10'(signed'(ctx_cand_x[group_q[0].slot][c]));
         cand_y = 10'(signed'(ctx_cand_y[group_q[0].slot][c]));
       end
     end
     for (int k = 0; k < 7; k++) begin
-      dx = tag_pass_q ? 3'(k + LANES) : 3'(k);
-      if (group_q[0].half_b) begin
-        ring_x = (k == 3) ? 2'd2 : 2'(k);
-        ring_y = (k == 3) ? 2'd1 : 2'd2;
-      end else begin
-        ring_x = (k == 3) ? 2'd0 : 2'(k);
-        ring_y = (k == 3) ? 2'd1 : 2'd0;
-      end
+      ring = ring_index(k, group_q[0].half_b);
       if (group_q[0].half) begin
-        step_x     = 10'(signed'({1'b0, ring_x})) - 10'sd1;
-        step_y     = 10'(signed'({1'b0, ring_y})) - 10'sd1;
-        pos_x[k]   = int_best_q.mv_x + 10'(step_x <<< 1);
-        pos_y[k]   = int_best_q.mv_y + 10'(step_y <<< 1);
-        pos_key[k] = 8'(ring_y) * 8'd3 + 8'(ring_x);
+        pos_x[k] = best_mv_x + ring_step_x(ring);
+        pos_y[k] = best_mv_y + ring_step_y(ring);
       end else begin
-        step_x     = cand_x + 10'(signed'({1'b0, dx})) - 10'sd3;
-        step_y     = cand_y + 10'(signed'({1'b0, tag_dy_q})) - 10'sd3;
-        pos_x[k]   = 10'(step_x <<< 2);
-        pos_y[k]   = 10'(step_y <<< 2);
-        pos_key[k] = {tag_cand_q, tag_dy_q, dx};
+        pos_x[k] = 10'((cand_x + 10'(lane_key(k, group_q[0]) & 8'h7) - 10'sd3) <<< 2);
+        pos_y[k] = 10'((cand_y + 10'(group_q[0].dy) - 10'sd3) <<< 2);
       end
     end
   end
@@ -185,125 +192,93 @@ module bru_cost
   // stage 1: vector errors against mvp
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_lambda_q <= '0;
+      lambda_q[1] <= '0;
+      lambda_q[2] <= '0;
     end else begin
-      s1_lambda_q <= ctx_lambda[group_q[0].slot];
+      lambda_q[1] <= ctx_lambda[group_q[0].slot];
+      lambda_q[2] <= lambda_q[1];
     end
   end
 
   for (genvar k = 0; k < 7; k++) begin : g_position
     logic [15:0] sad;
-    logic        valid;
 
     if (k < LANES) begin : g_lane
-      assign sad   = lane_sad[k];
-      assign valid = tag_lanes_q[k];
+      assign sad = lane_sad[k];
     end else begin : g_none
-      assign sad   = '0;
-      assign valid = 1'b0;
+      assign sad = '0;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        s1_sad_q[k]   <= '0;
-        s1_key_q[k]   <= '0;
-        s1_mv_x_q[k]  <= '0;
-        s1_mv_y_q[k]  <= '0;
-        s1_valid_q[k] <= 1'b0;
-        s1_err_x_q[k] <= '0;
-        s1_err_y_q[k] <= '0;
+        sad_q[1][k] <= '0;
+        err_x_q[k]  <= '0;
+        err_y_q[k]  <= '0;
       end else begin
-        s1_sad_q[k]   <= sad;
-        s1_key_q[k]   <= pos_key[k];
-        s1_mv_x_q[k]  <= pos_x[k];
-        s1_mv_y_q[k]  <= pos_y[k];
-        s1_valid_q[k] <= valid;
-        s1_err_x_q[k] <= pos_x[k] - ctx_mvp_x[group_q[0].slot];
-        s1_err_y_q[k] <= pos_y[k] - ctx_mvp_y[group_q[0].slot];
+        sad_q[1][k] <= sad;
+        err_x_q[k]  <= pos_x[k] - ctx_mvp_x[group_q[0].slot];
+        err_y_q[k]  <= pos_y[k] - ctx_mvp_y[group_q[0].slot];
       end
     end
 
     // stage 2: vector difference
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        s2_sad_q[k]   <= '0;
-        s2_key_q[k]   <= '0;
-        s2_mv_x_q[k]  <= '0;
-        s2_mv_y_q[k]  <= '0;
-        s2_valid_q[k] <= 1'b0;
-        s2_diff_q[k]  <= '0;
+        sad_q[2][k] <= '0;
+        diff_q[k]   <= '0;
       end else begin
-        s2_sad_q[k]   <= s1_sad_q[k];
-        s2_key_q[k]   <= s1_key_q[k];
-        s2_mv_x_q[k]  <= s1_mv_x_q[k];
-        s2_mv_y_q[k]  <= s1_mv_y_q[k];
-        s2_valid_q[k] <= s1_valid_q[k];
-        s2_diff_q[k]  <= 9'(magnitude(s1_err_x_q[k])) + 9'(magnitude(s1_err_y_q[k]));
+        sad_q[2][k] <= sad_q[1][k];
+        diff_q[k]   <= 9'(magnitude(err_x_q[k])) + 9'(magnitude(err_y_q[k]));
       end
     end
 
-    // stage 3: lambda penalty
+    // stage 3: lambda times the difference, as two partial products
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        s3_sad_q[k]     <= '0;
-        s3_key_q[k]     <= '0;
-        s3_mv_x_q[k]    <= '0;
-        s3_mv_y_q[k]    <= '0;
-        s3_valid_q[k]   <= 1'b0;
-        s3_penalty_q[k] <= '0;
+        sad_q[3][k]       <= '0;
+        product_high_q[k] <= '0;
+        product_low_q[k]  <= '0;
       end else begin
-        s3_sad_q[k]     <= s2_sad_q[k];
-        s3_key_q[k]     <= s2_key_q[k];
-        s3_mv_x_q[k]    <= s2_mv_x_q[k];
-        s3_mv_y_q[k]    <= s2_mv_y_q[k];
-        s3_valid_q[k]   <= s2_valid_q[k];
-        s3_penalty_q[k] <= 15'((17'(s2_lambda_q) * 17'(s2_diff_q[k])) >> 2);
+        sad_q[3][k]       <= sad_q[2][k];
+        product_high_q[k] <= 13'(lambda_q[2]) * 13'(diff_q[k][8:4]);
+        product_low_q[k]  <= 12'(lambda_q[2]) * 12'(diff_q[k][3:0]);
       end
     end
 
-    // stage 4: cost; a lane outside the group never wins
+    // stage 4: (4 SAD + lambda x difference) >> 2 equals SAD plus the shifted
+    // penalty, and a lane outside the group never wins
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        s4_position_q[k] <= '0;
-      end else if (s3_valid_q[k]) begin
-        s4_position_q[k].cost <= 17'(s3_sad_q[k]) + 17'(s3_penalty_q[k]);
-        s4_position_q[k].key  <= s3_key_q[k];
-        s4_position_q[k].mv_x <= s3_mv_x_q[k];
-        s4_position_q[k].mv_y <= s3_mv_y_q[k];
+        position_q[k] <= '0;
+      end else if ((k < LANES) && group_q[3].lanes[k]) begin
+        position_q[k].cost <= 17'(({3'd0, sad_q[3][k], 2'd0} + {4'd0, product_high_q[k], 4'd0} + 21'(product_low_q[k])) >> 2);
+        position_q[k].key  <= lane_key(k, group_q[3]);
       end else begin
-        s4_position_q[k] <= '1;
+        position_q[k] <= '1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s2_lambda_q <= '0;
-    end else begin
-      s2_lambda_q <= s1_lambda_q;
     end
   end
 
   // stage 5: first two levels of the compare tree
-  assign level1[0] = lesser(s4_position_q[0], s4_position_q[1]);
-  assign level1[1] = lesser(s4_position_q[2], s4_position_q[3]);
-  assign level1[2] = lesser(s4_position_q[4], s4_position_q[5]);
-  assign level1[3] = s4_position_q[6];
+  assign level1[0] = lesser(position_q[0], position_q[1]);
+  assign level1[1] = lesser(position_q[2], position_q[3]);
+  assign level1[2] = lesser(position_q[4], position_q[5]);
+  assign level1[3] = position_q[6];
   assign level2[0] = lesser(level1[0], level1[1]);
   assign level2[1] = lesser(level1[2], level1[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s5_pair_q[0] <= '0;
-      s5_pair_q[1] <= '0;
+      pair_q[0] <= '0;
+      pair_q[1] <= '0;
     end else begin
-      s5_pair_q[0] <= level2[0];
-      s5_pair_q[1] <= level2[1];
+      pair_q[0] <= level2[0];
+      pair_q[1] <= level2[1];
     end
   end
 
   // stage 6: group best folded into the macroblock's best
-  assign group_best = lesser(s5_pair_q[0], s5_pair_q[1]);
+  assign group_best = lesser(pair_q[0], pair_q[1]);
 
   always_comb begin
     centre     = int_best_q;
@@ -322,7 +297,7 @@ module bru_cost
     end else begin
       final_valid_q <= 1'b0;
       if (group_q[5].valid && !group_q[5].half) begin
-        if (group_q[5].mb_first) begin
+        if (!group_q[5].pass && group_q[5].cand == 2'd0 && group_q[5].dy == 3'd0) begin
           int_best_q       <= group_best;
           int_best_valid_q <= 1'b0;
         end else begin
@@ -342,14 +317,16 @@ module bru_cost
     end
   end
 
+  // final vector from the winner's ring index
+  assign final_mv_x = best_mv_x + ring_step_x(final_q.key[3:0]);
+  assign final_mv_y = best_mv_y + ring_step_y(final_q.key[3:0]);
+
   assign int_best_valid = int_best_valid_q;
   assign int_best_slot  = int_best_slot_q;
-  assign int_best_x     = 6'(signed'(int_best_q.mv_x) >>> 2);
-  assign int_best_y     = 6'(signed'(int_best_q.mv_y) >>> 2);
+  assign int_best_x     = best_x;
+  assign int_best_y     = best_y;
   assign final_valid    = final_valid_q;
   assign final_slot     = final_slot_q;
-  assign final_mv_x     = final_q.mv_x;
-  assign final_mv_y     = final_q.mv_y;
   assign final_cost     = final_q.cost;
   assign final_cand     = int_best_q.key[7:6];
 

@@ -12,8 +12,8 @@ module bru_lane #(
   input  logic [3:0]   ref_tag,
   input  logic         p2_row_first,
   input  logic         p4_load,
-  input  logic [3:0]   p4_acc,
-  input  logic         p4_first,
+  input  logic [13:0]  p4_read_select,
+  input  logic [13:0]  p4_write_select,
   input  logic         p4_last,
   output logic [15:0]  sad,
   output logic         acc_row_first,
@@ -64,16 +64,11 @@ module bru_lane #(
     end
   end
 
-  // accumulate
+  // accumulate, the first row adding to zero
   always_comb begin
     acc_base = '0;
     for (int n = 0; n < ACCS; n++) begin
-      if (p4_acc == 4'(n)) begin
-        acc_base = acc_q[n];
-      end
-    end
-    if (p4_first) begin
-      acc_base = '0;
+      acc_base = acc_base | (acc_q[n] & {16{p4_read_select[n]}});
     end
   end
 
@@ -85,7 +80,7 @@ module bru_lane #(
 
     bru_icg u_acc_icg (
       .clk     (clk),
-      .en      ((p4_load & (p4_acc == 4'(n))) | !rst_n),
+      .en      ((p4_load & p4_write_select[n]) | !rst_n),
       .test_en (scan_en),
       .gclk    (acc_clk)
     );

@@ -188,7 +188,7 @@ module bru_mvin (
     end
   end
 
-  assign mv_tready     = ready_q & !(mv_tuser & block_marker_q) & rst_n;
+  assign mv_tready     = ready_q & !(mv_tuser & block_marker_q);
   assign framing_error = error;
 
   // input buffer, emptied when the frame is killed
@@ -214,7 +214,7 @@ module bru_mvin (
     end
   end
 
-  // rescale: one multiplier an axis, two vectors a beat
+  // rescale, one multiplier an axis and two vectors a beat
   logic        advance;
   logic        feed;
   logic        feed_second_q;

@@ -210,7 +210,7 @@ module bru_pxin (
     end
   end
 
-  assign px_tready     = ready_q & !(marker & block_marker_q) & rst_n;
+  assign px_tready     = ready_q & !(marker & block_marker_q);
   assign framing_error = error;
 
   // input buffer, emptied when the frame is killed
@@ -222,7 +222,7 @@ module bru_pxin (
     end
   end
 
-  // plain enables: keep follows the port in the same cycle, too late for a clock gate
+  // plain enables, since keep follows the port within the cycle, too late for a clock gate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_q[0] <= '0;
@@ -237,7 +237,7 @@ module bru_pxin (
     end
   end
 
-  // writer: two tile beats make one write of the four banks
+  // two tile beats make one write of the four banks
   logic [127:0] pair_q;
   logic         pair_clk;
   logic         bank_pending_q;

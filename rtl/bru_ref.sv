@@ -9,7 +9,8 @@ module bru_ref #(
   input  logic [63:0]  bank_data [4],
   input  logic         p1_ref_new,
   input  logic         p1_ref_shift,
-  input  logic [4:0]   p1_align,
+  input  logic [3:0]   p1_word_select,
+  input  logic [7:0]   p1_byte_select,
   input  logic         p1_half,
   input  logic [3:0]   p1_tag,
   input  logic         p2_half,
@@ -25,27 +26,37 @@ module bru_ref #(
   logic [ROW_BITS-1:0] aligned;
   logic [ROW_BITS-1:0] row_q;
   logic [ROW_BITS-1:0] row_next;
-  logic [8*HALF_BYTES-1:0] older_q;
-  logic [8:0]          pair_sum_q [HALF_BYTES];
+  logic [8:0]          pair_sum [HALF_BYTES];
+  logic [127:0]        half_next [3];
+  logic [127:0]        half_q [3];
+  logic [127:0]        newer_left;
+  logic [127:0]        older_right;
+  logic [127:0]        newer_left_q;
+  logic [127:0]        older_right_q;
   logic [3:0]          row_tag_q;
   logic                row_clk;
   logic                pair_clk;
   logic [127:0]        half_ref [4];
 
-  // 4-bank reorder: bank i holds the 8-byte words w with w mod 4 = i
+  // 4-bank reorder, bank i holding the 8-byte words w with w mod 4 = i
   always_comb begin
-    case (p1_align[4:3])
-      2'd0:    word_rotated = {bank_data[3], bank_data[2], bank_data[1], bank_data[0]};
-      2'd1:    word_rotated = {bank_data[0], bank_data[3], bank_data[2], bank_data[1]};
-      2'd2:    word_rotated = {bank_data[1], bank_data[0], bank_data[3], bank_data[2]};
-      default: word_rotated = {bank_data[2], bank_data[1], bank_data[0], bank_data[3]};
-    endcase
+    logic [255:0] banks;
+    banks        = {bank_data[3], bank_data[2], bank_data[1], bank_data[0]};
+    word_rotated = '0;
+    for (int r = 0; r < 4; r++) begin
+      word_rotated = word_rotated | ({256{p1_word_select[r]}} & ((banks >> (64 * r)) | (banks << (256 - 64 * r))));
+    end
   end
 
   // byte alignment within the 32 bytes
-  assign aligned = ROW_BITS'(word_rotated >> (8 * p1_align[2:0]));
+  always_comb begin
+    aligned = '0;
+    for (int b = 0; b < 8; b++) begin
+      aligned = aligned | ({ROW_BITS{p1_byte_select[b]}} & ROW_BITS'(word_rotated >> (8 * b)));
+    end
+  end
 
-  // reference row; the second pass moves it LANES bytes left
+  // reference row, moved LANES bytes left for a second pass
   assign row_next = p1_ref_new ? aligned : (row_q >> (8 * LANES));
 
   bru_icg u_row_icg (
@@ -73,7 +84,20 @@ module bru_ref #(
 
   assign ref_tag = row_tag_q;
 
-  // half-pel row pair: the older row and the vertical sums
+  // half-pel rows of each new row pair, the older in row_q and the newer aligned
+  always_comb begin
+    for (int m = 0; m < HALF_BYTES; m++) begin
+      pair_sum[m] = 9'(aligned[8*m +: 8]) + 9'(row_q[8*m +: 8]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      half_next[0][8*i +: 8] = 8'((10'(pair_sum[i]) + 10'(pair_sum[i + 1]) + 10'd2) >> 2);
+      half_next[1][8*i +: 8] = 8'((10'(pair_sum[i + 1]) + 10'd1) >> 1);
+      half_next[2][8*i +: 8] = 8'((10'(pair_sum[i + 1]) + 10'(pair_sum[i + 2]) + 10'd2) >> 2);
+      newer_left[8*i +: 8]   = 8'((9'(aligned[8*i +: 8]) + 9'(aligned[8*(i + 1) +: 8]) + 9'd1) >> 1);
+      older_right[8*i +: 8]  = 8'((9'(row_q[8*(i + 1) +: 8]) + 9'(row_q[8*(i + 2) +: 8]) + 9'd1) >> 1);
+    end
+  end
+
   bru_icg u_pair_icg (
     .clk     (clk),
     .en      ((p1_ref_new & p1_half) | !rst_n),
@@ -83,34 +107,26 @@ module bru_ref #(
 
   always_ff @(posedge pair_clk) begin
     if (!rst_n) begin
-      older_q <= '0;
+      for (int k = 0; k < 3; k++) begin
+        half_q[k] <= '0;
+      end
+      newer_left_q  <= '0;
+      older_right_q <= '0;
     end else begin
-      older_q <= row_q[8*HALF_BYTES-1:0];
-    end
-  end
-
-  always_ff @(posedge pair_clk) begin
-    for (int m = 0; m < HALF_BYTES; m++) begin
-      if (!rst_n) begin
-        pair_sum_q[m] <= '0;
-      end else begin
-        pair_sum_q[m] <= 9'(aligned[8*m +: 8]) + 9'(row_q[8*m +: 8]);
+      for (int k = 0; k < 3; k++) begin
+        half_q[k] <= half_next[k];
       end
+      newer_left_q  <= newer_left;
+      older_right_q <= older_right;
     end
   end
 
-  // half-pel rows: diagonal left, vertical, diagonal right, horizontal
+  // the second cycle of a pair takes the older row's right neighbours
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      half_ref[0][8*i +: 8] = 8'((10'(pair_sum_q[i]) + 10'(pair_sum_q[i + 1]) + 10'd2) >> 2);
-      half_ref[1][8*i +: 8] = 8'((10'(pair_sum_q[i + 1]) + 10'd1) >> 1);
-      half_ref[2][8*i +: 8] = 8'((10'(pair_sum_q[i + 1]) + 10'(pair_sum_q[i + 2]) + 10'd2) >> 2);
-      if (p2_half_b) begin
-        half_ref[3][8*i +: 8] = 8'((9'(older_q[8*(i + 1) +: 8]) + 9'(older_q[8*(i + 2) +: 8]) + 9'd1) >> 1);
-      end else begin
-        half_ref[3][8*i +: 8] = 8'((9'(row_q[8*i +: 8]) + 9'(row_q[8*(i + 1) +: 8]) + 9'd1) >> 1);
-      end
+    for (int k = 0; k < 3; k++) begin
+      half_ref[k] = half_q[k];
     end
+    half_ref[3] = p2_half_b ? older_right_q : newer_left_q;
   end
 
   // lane inputs: lane k starts at byte k of the row

@@ -58,14 +58,14 @@ module bru_res (
                        final_mv_y,
                        final_mv_x};
 
-  // terminating word: no vector, last of frame, error
+  // terminating word, with no vector and last of frame and error set
   assign term_word = {4'd0, 1'b1, 1'b1, term_first, term_channel, 6'd0, 7'd0, 2'd3, 18'd0, 10'd0, 10'd0};
 
   assign push      = final_valid | term_push;
   assign push_word = final_valid ? final_word : term_word;
   assign pop       = entry_valid_q[0] & res_ready;
 
-  // shift FIFO: entry 0 drives the port
+  // shift FIFO, entry 0 driving the port
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic        below_valid;
     logic        shift_in;
@@ -91,7 +91,7 @@ module bru_res (
       assign load_push = push & (pop ? entry_valid_q[e] : (below_valid & !entry_valid_q[e]));
     end
 
-    // plain enables: a pop follows res_ready in the same cycle, too late for a clock gate
+    // plain enables, since a pop follows res_ready within the cycle, too late for a clock gate
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         word_q <= '0;
@@ -116,7 +116,7 @@ module bru_res (
     end
   end
 
-  assign res_valid = entry_valid_q[0] & rst_n;
+  assign res_valid = entry_valid_q[0];
   assign res_data  = entry_q[0];
 
   assign word_taken      = pop;

@@ -1,4 +1,4 @@
-// frame, macroblock, candidate and row loops; schedules every bank and current-row read
+// frame, macroblock, candidate and row loops, and every bank and current-row read
 
 module bru_seq
   import bru_pkg::*;
@@ -43,8 +43,12 @@ module bru_seq
   output logic        cur_rd_en,
   output logic [7:0]  cur_rd_addr,
   output step_t       p1_step,
+  output logic [3:0]  p1_word_select,
+  output logic [7:0]  p1_byte_select,
   output step_t       p2_step,
   output step_t       p4_step,
+  output logic [13:0] p4_read_select,
+  output logic [13:0] p4_write_select,
   output logic [7:0]  ctx_lambda [2],
   output logic [9:0]  ctx_mvp_x [2],
   output logic [9:0]  ctx_mvp_y [2],
@@ -417,7 +421,7 @@ module bru_seq
     end
   end
 
-  // step of the integer search: reference row t = row_index - 3, vertical offset dy - 3
+  // integer search step on reference row row_index - 3 at vertical offset dy - 3
   assign dy_low      = (row_index_q > 5'd15) ? 3'(row_index_q - 5'd15) : 3'd0;
   assign dy_high     = (row_index_q < 5'd6) ? row_index_q[2:0] : 3'd6;
   assign cur_row     = 4'(row_index_q - 5'(dy_q));
@@ -638,6 +642,40 @@ module bru_seq
     end
   end
 
+  // alignment selects, decoded a stage early
+  logic [3:0] word_select_q;
+  logic [7:0] byte_select_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_select_q <= '0;
+      byte_select_q <= '0;
+    end else begin
+      word_select_q <= 4'(1) << stage_q[1].align[4:3];
+      byte_select_q <= 8'(1) << stage_q[1].align[2:0];
+    end
+  end
+
+  assign p1_word_select = word_select_q;
+  assign p1_byte_select = byte_select_q;
+
+  // accumulator selects, decoded a stage early
+  logic [13:0] read_select_q;
+  logic [13:0] write_select_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select_q  <= '0;
+      write_select_q <= '0;
+    end else begin
+      write_select_q <= 14'(1) << stage_q[4].acc;
+      read_select_q  <= stage_q[4].first ? 14'd0 : (14'(1) << stage_q[4].acc);
+    end
+  end
+
+  assign p4_read_select  = read_select_q;
+  assign p4_write_select = write_select_q;
+
   assign p1_step = stage_q[2];
   assign p2_step = stage_q[3];
   assign p4_step = stage_q[5];
@@ -663,8 +701,9 @@ module bru_seq
     end
   end
 
+  // checked once the reset has acted, so never on a random start state
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n)) begin
       latency_check: assert (lane_acc_first == check_first_q[SEARCH_LATENCY]
                              && (!lane_acc_first || lane_acc_tag == check_tag_q[SEARCH_LATENCY]))
         else $error("search latency is not %0d cycles", SEARCH_LATENCY);
