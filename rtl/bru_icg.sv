@@ -7,7 +7,7 @@ module bru_icg (
   output logic gclk
 );
 
-  ICGx1_ASAP7_75t_R u_cell (
+  ICGx1_ASAP7_75t_L u_cell (
     .CLK  (clk),
     .ENA  (en),
     .SE   (test_en),

@@ -1,4 +1,4 @@
 --timescale 1ns/1ps
 rtl/bru_icg.sv
-rtl/sim/ICGx1_ASAP7_75t_R.sv
+rtl/sim/ICGx1_ASAP7_75t_L.sv
 tests/unit/bru_icg_tb.sv

@@ -3,7 +3,7 @@ rtl/bru_icg.sv
 rtl/bru_sram_256x64.sv
 rtl/bru_sram_256x128.sv
 rtl/bru_sram_128x64.sv
-rtl/sim/ICGx1_ASAP7_75t_R.sv
+rtl/sim/ICGx1_ASAP7_75t_L.sv
 rtl/sim/fakeram_256x64.sv
 rtl/sim/fakeram_256x128.sv
 rtl/sim/fakeram7_128x64.sv

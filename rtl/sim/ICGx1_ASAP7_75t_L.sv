@@ -1,6 +1,6 @@
 // simulation model of the kit's clock-gating cell
 
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
