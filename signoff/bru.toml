@@ -101,3 +101,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the register slave answers every transfer with OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers decode word addresses, a transfer is told by HTRANS[1] alone, HSIZE only separates words from smaller sizes, and no register field lies above bit 15"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst.u_rst_clk_sync.stage_q", "u_rst.u_rst_hclk_sync.stage_q"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through a two-stage synchroniser in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_rst.u_hrst_clk_sync.stage_q", "u_rst.u_hrst_hclk_sync.stage_q"]
+modes = ["func"]
+reason = "hresetn is asserted asynchronously and released through a two-stage synchroniser in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.start_req_q", "u_cdc.abort_req_q", "u_cdc.start_seen_q", "u_cdc.abort_seen_q", "u_cdc.done_toggle_q", "u_cdc.error_toggle_q", "u_cdc.done_seen_q", "u_cdc.error_seen_q", "u_cdc.active_q"]
+reason = "commands, their acknowledges and the frame-end events cross as toggles, and the compute activity as a level, each through a two-stage bru_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cfg_channel_q", "u_ahb.cfg_cols_q", "u_ahb.cfg_rows_q", "u_ahb.cfg_ratio_x_q", "u_ahb.cfg_ratio_y_q", "u_ahb.cfg_lambda_q"]
+to = ["u_cdc.frame_channel_q", "u_cdc.frame_cols_q", "u_cdc.frame_rows_q", "u_cdc.frame_ratio_x_q", "u_cdc.frame_ratio_y_q", "u_cdc.frame_lambda_q"]
+reason = "the configuration is held on hclk from START until the next START, which waits for the acknowledge; clk loads it on the START toggle's synchronised edge"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn", "rst_n"]
+modes = ["func"]
+reason = "the synchronised resets assert asynchronously and every functional flop uses them at its D input; a flop that samples the assertion mid-cycle takes either value and is reset on the next edge, since each reset is held for at least 24 clk and 8 hclk cycles, and release is synchronous. hresetn also clears the register slave's address-phase flops, whose input the idle bus holds at 0 across both edges of hresetn"
