@@ -36,6 +36,7 @@ class FrameSpec:
     expected_words: int = None
     extreme_vectors: bool = False
     fixed_vectors: dict = field(default_factory=dict)
+    tied_medians: dict = field(default_factory=dict)
 
 
 def config(channel, cols, rows, ratio_x=0x5555, ratio_y=0x5555, lambda_weight=16):
@@ -45,7 +46,12 @@ def config(channel, cols, rows, ratio_x=0x5555, ratio_y=0x5555, lambda_weight=16
 # case list
 
 def workload_frames():
-    return [FrameSpec(config(0, 80, 2))]
+    # 32 macroblocks whose covering vectors tie at the median's rank on one or both axes
+    tied = {}
+    for number in range(32):
+        axes = ("x", "y", "xy", "xy")[number // 8]
+        tied[5 * number + 2] = (axes, number % 4, (number // 4) % 2)
+    return [FrameSpec(config(0, 80, 2), tied_medians=tied)]
 
 
 def edges_frames():
@@ -264,7 +270,53 @@ def frame_content(generator, spec):
                 vectors[vector_row][vector_column] = (x, y)
 
     spare_halves = [generator.getrandbits(32) for _ in range(frame.vector_rows)]
-    return vectors, spare_halves, tiles, currents
+    return vectors, spare_halves, tiles, currents, motions
+
+
+def tied_median_values(generator, centre, pair, upper):
+    # nine values whose median sits at position 2 * pair + 1 (or 2 * pair) with an equal value at the
+    # other position of the pair, so that only the position order breaks the tie at the median's rank
+    low = max(-VECTOR_SPAN, centre - 60)
+    high = min(VECTOR_SPAN, centre + 60)
+    others = [position for position in range(9) if position not in (2 * pair, 2 * pair + 1)]
+    generator.shuffle(others)
+    below = 4 if upper else 3
+    values = [high] * 9
+    for position in others[:below]:
+        values[position] = low
+    values[2 * pair] = centre
+    values[2 * pair + 1] = centre
+    return values
+
+
+def apply_tied_medians(name, spec, vectors, motions):
+    # the macroblock before each tied one gets a far C0, so that a median left over from it shows
+    frame = spec.config
+    for index, (axes, pair, upper) in sorted(spec.tied_medians.items()):
+        generator = random.Random(zlib.crc32(f"{name} tie {index}".encode()))
+        row, column = divmod(index - 1, frame.cols)
+        far = tuple(-150 if motion > 0 else 150 for motion in motions[index])
+        for position in range(9):
+            vectors[3 * row + position // 3][3 * column + position % 3] = far
+        row, column = divmod(index, frame.cols)
+        columns = {}
+        for axis, ratio in (("x", frame.ratio_x), ("y", frame.ratio_y)):
+            if axis in axes:
+                centre = max(-VECTOR_SPAN, min(VECTOR_SPAN, motions[index]["xy".index(axis)] * 65536 // ratio))
+                columns[axis] = tied_median_values(generator, centre, pair, upper)
+                limit = model.RESCALE_LIMIT_X if axis == "x" else model.RESCALE_LIMIT_Y
+                scaled = [model.clamp(model.rescale(value, ratio), limit) for value in columns[axis]]
+                below = sum(value < scaled[2 * pair] for value in scaled)
+                equal = sum(value == scaled[2 * pair] for value in scaled)
+                if scaled[2 * pair] != scaled[2 * pair + 1] or equal != 2 or below != (4 if upper else 3):
+                    raise AssertionError(f"{name} macroblock {index}: no tie at the median's rank on {axis}")
+        for position in range(9):
+            vector_row = 3 * row + position // 3
+            vector_column = 3 * column + position % 3
+            x, y = vectors[vector_row][vector_column]
+            x = columns["x"][position] if "x" in columns else x
+            y = columns["y"][position] if "y" in columns else y
+            vectors[vector_row][vector_column] = (x, y)
 
 
 # faults
@@ -319,7 +371,8 @@ def build_case(name):
     vector_stream = []
     pixel_stream = []
     for spec in specs:
-        vectors, spare_halves, tiles, currents = frame_content(generator, spec)
+        vectors, spare_halves, tiles, currents, motions = frame_content(generator, spec)
+        apply_tied_medians(name, spec, vectors, motions)
         frame_vectors = model.vector_beats(spec.config, vectors, spare_halves)
         frame_pixels = model.pixel_beats(spec.config, tiles, currents)
         if spec.fault is not None:

@@ -39,6 +39,9 @@ module bru_tb;
   localparam int POLICY_CLEAN = 0;
   localparam int POLICY_ERROR = 1;
   localparam int POLICY_CUT = 2;
+  // ended at a point that may follow the start of the last macroblock: any prefix of the words, all of
+  // them included, then the terminating word
+  localparam int POLICY_CUT_LATE = 3;
 
   localparam int STATE_OPEN = 0;
   localparam int STATE_CLEAN = 1;
@@ -641,7 +644,7 @@ module bru_tb;
       if (word !== expected) report_mismatch(entry, entry_words[entry], word, expected, "mismatch");
     end
     entry_words[entry]++;
-    if (entry_words[entry] == total && entry_policy[entry] != POLICY_ERROR) begin
+    if (entry_words[entry] == total && entry_policy[entry] != POLICY_ERROR && entry_policy[entry] != POLICY_CUT_LATE) begin
       if (entry_policy[entry] == POLICY_CUT) fail($sformatf("frame %0d ended normally after it was cut", entry));
       close_entry(entry, STATE_CLEAN);
     end
@@ -1304,12 +1307,13 @@ module bru_tb;
     end
   endtask
 
-  // a frame of three or more rows, aborted while its second macroblock waits for pixels: its first
-  // macroblock row never finishes, so the vector rows of its third row still wait in the ingest
-  task automatic run_tall_abort();
+  // abort of a frame of three or more rows while it waits for pixels; with no pixel sent, the C0 of the
+  // first row's last column is never built, so third-row vector beats sit in the ingest at the abort
+  task automatic run_tall_abort(input int held_beats);
     int frame;
     int slot;
     int entry;
+    int words;
     frame = -1;
     for (int candidate = 0; candidate < frame_count; candidate++)
       if (frame < 0 && frame_kind(candidate) != 1 && frame_rows(candidate) >= 3 && frame_cols(candidate) >= 2)
@@ -1318,17 +1322,18 @@ module bru_tb;
       fail("the case has no frame of three rows and two columns");
       return;
     end
+    words = held_beats / MB_PX_BEATS;
     source_traffic(0, 0);
     sink_traffic(100, 0);
-    source_hold(STREAM_PX, slot_count, MB_PX_BEATS);
+    source_hold(STREAM_PX, slot_count, held_beats);
     slot = add_slot(frame);
     void'(add_slot(frame));
     configure(slot);
     start(slot, POLICY_CUT, 1'b1);
     entry = last_entry;
-    wait_words(entry, 1);
+    if (words > 0) wait_words(entry, words);
     wait_cycles(2000);
-    if (entry_words[entry] != 1 || res_valid === 1'b1) fail("a word came without its macroblock's pixels");
+    if (entry_words[entry] != words || res_valid === 1'b1) fail("a word came without its macroblock's pixels");
     reg_write(REG_CTRL, CTRL_ABORT);
     wait_closed(entry, 6000);
     expect_state(entry, STATE_TERMINATED, "abort of a tall frame");
@@ -1337,6 +1342,41 @@ module bru_tb;
     configure(slot + 1);
     start(slot + 1, POLICY_CLEAN, 1'b1);
     end_frame(last_entry, 1'b1);
+  endtask
+
+  // ABORT while finished words wait on res_ready low, with both streams complete: the words that the
+  // FIFO let start leave, then the terminating word, even when they are all of the frame's words
+  task automatic run_waiting_abort();
+    int slot;
+    int entry;
+    int finished;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if (frame_kind(frame) == 1 || frame_macroblocks(frame) > 5) continue;
+      finished = frame_macroblocks(frame) < 4 ? frame_macroblocks(frame) : 4;
+      source_traffic(0, 0);
+      sink_traffic(100, 0);
+      sink_force_low = 1'b1;
+      slot = add_slot(frame);
+      void'(add_slot(frame));
+      configure(slot);
+      start(slot, POLICY_CUT_LATE, 1'b1);
+      entry = last_entry;
+      wait_sources_at(slot + 1);
+      wait_cycles(600 * finished + 1000);
+      if (res_valid !== 1'b1) fail("no word waits with res_ready low");
+      reg_write(REG_CTRL, CTRL_ABORT);
+      wait_cycles(1500);
+      sink_force_low = 1'b0;
+      wait_closed(entry, frame_limit(entry));
+      expect_state(entry, STATE_TERMINATED, "ABORT with the words waiting");
+      if (entry_words[entry] != finished)
+        fail($sformatf("ABORT with the words waiting: %0d words before the terminating word, expected %0d",
+                       entry_words[entry], finished));
+      end_frame(entry, 1'b1);
+      configure(slot + 1);
+      start(slot + 1, POLICY_CLEAN, 1'b1);
+      end_frame(last_entry, 1'b1);
+    end
   endtask
 
   task automatic run_stalls();
@@ -1655,9 +1695,46 @@ module bru_tb;
     reg_write(REG_IRQ_EN, 32'h3);
   endtask
 
+  // hresetn in each clk cycle around the start of the last macroblock, held by its last pixel beat; lead
+  // counts cycles from the beat's release to hresetn. A macroblock that starts in the abort's latency
+  // still reads the frame's own size, so its word keeps last of frame 1
+  task automatic fabric_reset_at_last_start(input int frame, input int lead);
+    int slot;
+    int entry;
+    slot = add_slot(frame);
+    source_traffic(0, 0);
+    sink_traffic(100, 0);
+    source_hold(STREAM_PX, slot, frame_px_length[frame] - 1);
+    configure(slot);
+    start(slot, POLICY_CUT_LATE, 1'b1);
+    entry = last_entry;
+    wait_words(entry, frame_macroblocks(frame) - 1);
+    wait_cycles(500);
+    fork
+      begin
+        if (lead < 0) wait_cycles(-lead);
+        source_release(STREAM_PX);
+      end
+    join_none
+    if (lead > 0) wait_cycles(lead);
+    #((0.15 + 0.06 * real'(slot % 12)) * clk_period_ns);
+    assert_fabric_reset();
+    hold_reset_length();
+    wait_quiet();
+    hresetn = 1'b1;
+    wait_closed(entry, frame_limit(entry));
+    expect_state(entry, STATE_TERMINATED, $sformatf("hresetn %0d cycles after the last pixel beat's release", lead));
+    if (entry_words[entry] < frame_macroblocks(frame) - 1) fail("words lost to hresetn");
+    wait_idle("after hresetn at the last macroblock");
+    check_counts("after hresetn at the last macroblock, the cut frame not counted");
+    reg_write(REG_IRQ_EN, 32'h3);
+  endtask
+
   task automatic run_reset_fabric();
     int slot;
     reg_write(REG_IRQ_EN, 32'h3);
+
+    for (int lead = -4; lead <= 5; lead++) fabric_reset_at_last_start(cut_frame(lead + 4), lead);
 
     slot = add_slot(cut_frame(0));
     configure(slot);
@@ -2045,7 +2122,9 @@ module bru_tb;
       "workload": run_workload();
       "edges": begin
         run_passes(2, 1'b0);
-        run_tall_abort();
+        run_tall_abort(MB_PX_BEATS);
+        run_tall_abort(0);
+        run_waiting_abort();
       end
       "b2b": run_passes(2, 1'b1);
       "stalls": run_stalls();
