@@ -98,6 +98,12 @@ def abort_frames():
     for number in range(3):
         frames.append(FrameSpec(config(2 * number, 4, 2, lambda_weight=16 + number), kind=KIND_ENDED_BY_RUN))
         frames.append(FrameSpec(config(2 * number + 1, 4, 2, lambda_weight=32 - number)))
+
+    # two ended frames and a clean one, twice, for aborts that meet an ingest still dropping or skipping
+    for number in range(2):
+        frames.append(FrameSpec(config(8 + 3 * number, 2, 1, lambda_weight=12), kind=KIND_ENDED_BY_RUN))
+        frames.append(FrameSpec(config(9 + 3 * number, 2, 1, lambda_weight=20), kind=KIND_ENDED_BY_RUN))
+        frames.append(FrameSpec(config(10 + 3 * number, 2, 1, ratio_x=0x6000, lambda_weight=8 + 40 * number)))
     return frames
 
 

@@ -164,6 +164,7 @@ module bru_tb;
 
   // verdict
   int error_count = 0;
+  string scenario_name = "";
   longint words_compared = 0;
   longint pass_checks = 0;
   bit run_finished = 1'b0;
@@ -175,6 +176,7 @@ module bru_tb;
   function automatic void fail(string message);
     if (run_finished) return;
     error_count++;
+    if (scenario_name != "") message = {scenario_name, ": ", message};
     if (error_count <= 25) $display("BENCH ERROR at %s: %s", now_text(), message);
     if (error_count == 25) $display("BENCH ERROR: further errors are counted, not printed");
   endfunction
@@ -388,6 +390,7 @@ module bru_tb;
 
   // schedule: the frames that the sources send, in order
   int slot_frame [MAX_SLOTS];
+  longint slot_marker_cycle [2][MAX_SLOTS];
   int slot_count = 0;
 
   function automatic int add_slot(int frame);
@@ -396,6 +399,7 @@ module bru_tb;
       return MAX_SLOTS - 1;
     end
     slot_frame[slot_count] = frame;
+    for (int stream = 0; stream < 2; stream++) slot_marker_cycle[stream][slot_count] = -1;
     slot_count++;
     return slot_count - 1;
   endfunction
@@ -409,6 +413,11 @@ module bru_tb;
   int source_pause_rate [2];
   longint source_pause_until [2];
   longint source_taken [2];
+
+  function automatic string stream_label(int stream);
+    if (stream == STREAM_MV) return "vector";
+    return "pixel";
+  endfunction
 
   function automatic int slot_length(int stream, int slot);
     return stream == STREAM_MV ? frame_mv_length[slot_frame[slot]] : frame_px_length[slot_frame[slot]];
@@ -428,6 +437,7 @@ module bru_tb;
   endfunction
 
   function automatic void source_advance(int stream);
+    if (source_offset[stream] == 0) slot_marker_cycle[stream][source_slot[stream]] = clk_cycles;
     source_taken[stream]++;
     source_offset[stream]++;
     if (source_offset[stream] >= slot_length(stream, source_slot[stream])) begin
@@ -1060,7 +1070,7 @@ module bru_tb;
     for (int stream = 0; stream < 2; stream++) begin
       if (source_slot[stream] != slot + 1 || source_offset[stream] != 0)
         fail($sformatf("frame %0d ended with the %s source at slot %0d beat %0d, not at the start of slot %0d", entry,
-                       stream == STREAM_MV ? "vector" : "pixel", source_slot[stream], source_offset[stream], slot + 1));
+                       stream_label(stream), source_slot[stream], source_offset[stream], slot + 1));
     end
   endfunction
 
@@ -1131,6 +1141,17 @@ module bru_tb;
                       source_offset[0], source_slot[1], source_offset[1]));
   endtask
 
+  // a source has sent every beat ahead of the given one of a slot
+  task automatic wait_stream_step(input int stream, input int slot, input int offset, input string what);
+    for (int cycle = 0; cycle < 20000; cycle++) begin
+      if (source_slot[stream] > slot || (source_slot[stream] == slot && source_offset[stream] >= offset)) return;
+      @(clk_sample);
+    end
+    abandon($sformatf("%s: the %s ingest took no beat past slot %0d beat %0d for 20000 cycles, stopped at slot %0d beat %0d",
+                      what, stream_label(stream), slot, offset, source_slot[stream],
+                      source_offset[stream]));
+  endtask
+
   task automatic streams_idle_step(input int cycles, input string what);
     repeat (cycles) begin
       @(clk_sample);
@@ -1142,13 +1163,131 @@ module bru_tb;
     end
   endtask
 
-  // the index-th frame of the wanted kind, counting round the case
-  function automatic int pick_frame(int kind, int index);
+  // ended-frame sequences: frame A ends before or inside its data, frame B starts as soon as BUSY reads
+  // 0 and is aborted before or around its markers while the ingests still drop or skip A, and frame C,
+  // started as soon as BUSY reads 0 again, must be bit-exact. Sources hold back so that the ingests lag
+  // the frame control.
+  localparam int MARKER_EARLY = 0;
+  localparam int MARKER_SWEPT = 1;
+  localparam int MARKER_LATE = 2;
+  localparam int SLOW_GAP_PERCENT = 40;
+
+  int sequence_group = 0;
+  int sequence_sent [2];
+  bit sequence_rest_late [2];
+  int sequence_marker [2];
+  int sequence_target = 0;
+  int sequence_correction = 0;
+  int sequence_abort_cycles = 0;
+  int sequence_marker_offset = 0;
+
+  // ABORT with its address phase from the next hclk edge, so that its crossing takes the same number of
+  // clk cycles within one; returns the clk cycle of that edge
+  task automatic abort_aligned(output longint edge_cycle);
+    @(hclk_sample);
+    #(DRIVE_DELAY_NS);
+    edge_cycle = clk_cycles;
+    ahb_post(ACCESS_WRITE, 1'b1, REG_CTRL, CTRL_ABORT, 3'd2, 1'b1, 32'h0, "");
+  endtask
+
+  // per stream: beats of A taken before A's ABORT (0: A's marker is never offered), whether A's other
+  // beats wait until B has ended, and when B's marker comes
+  task automatic ended_sequence_step(input string name);
+    int slot [3];
+    int entry [3];
+    longint write_cycle;
+    int lead;
+    int swept;
+    scenario_name = {name, ", frame A"};
+    swept = -1;
+    for (int stream = 0; stream < 2; stream++) begin
+      if (sequence_marker[stream] == MARKER_SWEPT) swept = stream;
+      source_hold(stream, slot_count, sequence_sent[stream]);
+      source_gap_percent[stream] = SLOW_GAP_PERCENT;
+      source_pause_rate[stream] = 0;
+    end
+    sink_traffic(100, 0);
+    slot[0] = add_slot(short_frame(2, 2 * sequence_group));
+    slot[1] = add_slot(short_frame(2, 2 * sequence_group + 1));
+    slot[2] = add_slot(short_frame(0, sequence_group));
+
+    // A, with B's settings written while it runs
+    configure_step(slot[0]);
+    start_step(slot[0], POLICY_CUT, 1'b1);
+    entry[0] = last_entry;
+    configure_step(slot[1]);
+    for (int stream = 0; stream < 2; stream++) wait_stream_step(stream, slot[0], sequence_sent[stream], "A's first beats");
+    abort_aligned(write_cycle);
+    wait_closed_step(entry[0], 6000);
+    sequence_abort_cycles = int'(entry_last_cycle[entry[0]] - write_cycle);
+    expect_state(entry[0], STATE_TERMINATED, "A");
+    end_frame_step(entry[0], 1'b0);
+
+    // B as soon as BUSY reads 0; the rest of A follows
+    scenario_name = {name, ", frame B"};
+    start_step(slot[1], POLICY_CUT, 1'b0);
+    entry[1] = last_entry;
+    for (int stream = 0; stream < 2; stream++) begin
+      if (sequence_rest_late[stream]) continue;
+      if (sequence_marker[stream] == MARKER_EARLY) source_release(stream);
+      else source_hold(stream, slot[1], 0);
+    end
+    configure_step(slot[2]);
+    for (int stream = 0; stream < 2; stream++) begin
+      if (sequence_rest_late[stream]) continue;
+      wait_stream_step(stream, slot[1], sequence_marker[stream] == MARKER_EARLY ? 1 : 0, "the rest of A");
+    end
+
+    // B's ABORT; a swept marker is released lead cycles after the write's address phase, so that it is
+    // taken about sequence_target cycles from B's terminating word if the ABORT takes as long as A's,
+    // less the error of the points before
+    lead = 0;
+    if (swept >= 0) begin
+      source_gap_percent[swept] = 0;
+      lead = sequence_abort_cycles + sequence_target - 2 - sequence_correction;
+      if (lead < 0) fail($sformatf("the ABORT of A took %0d cycles, too few to release B's marker %0d cycles early",
+                                   sequence_abort_cycles, -sequence_target));
+    end
+    fork
+      abort_aligned(write_cycle);
+      if (swept >= 0) begin
+        @(hclk_sample);
+        wait_cycles(lead < 0 ? 0 : lead);
+        #(2.0 * DRIVE_DELAY_NS);
+        source_release(swept);
+      end
+    join
+    wait_closed_step(entry[1], 6000);
+    expect_state(entry[1], STATE_TERMINATED, "B");
+
+    // a marker released late is taken before the gaps return
+    wait_cycles(4);
+    for (int stream = 0; stream < 2; stream++) begin
+      source_release(stream);
+      source_gap_percent[stream] = SLOW_GAP_PERCENT;
+    end
+    end_frame_step(entry[1], 1'b0);
+
+    // C as soon as BUSY reads 0, while the ingests still drop or skip B
+    scenario_name = {name, ", frame C"};
+    start_step(slot[2], POLICY_CLEAN, 1'b0);
+    entry[2] = last_entry;
+    end_frame_step(entry[2], 1'b1);
+    expect_state(entry[2], STATE_CLEAN, "C");
+    if (swept >= 0) sequence_marker_offset = int'(slot_marker_cycle[swept][slot[1]] - entry_last_cycle[entry[1]]);
+    scenario_name = "";
+  endtask
+
+  // the index-th frame of the wanted kind and size, counting round the case; frames of one or two
+  // macroblocks serve the short sequences of the abort run alone
+  function automatic int pick_frame(int kind, int index, bit short_frames);
     int found;
+    int frame;
     found = 0;
     for (int turn = 0; turn < 2 * frame_count * (index + 1); turn++) begin
-      if (frame_kind(turn % frame_count) == kind) begin
-        if (found == index) return turn % frame_count;
+      frame = turn % frame_count;
+      if (frame_kind(frame) == kind && (frame_macroblocks(frame) <= 2) == short_frames) begin
+        if (found == index) return frame;
         found++;
       end
     end
@@ -1157,14 +1296,24 @@ module bru_tb;
 
   function automatic int clean_frame(int index);
     int frame;
-    frame = pick_frame(0, index);
+    frame = pick_frame(0, index, 1'b0);
     return frame >= 0 ? frame : 0;
   endfunction
 
   function automatic int cut_frame(int index);
     int frame;
-    frame = pick_frame(2, index);
+    frame = pick_frame(2, index, 1'b0);
     return frame >= 0 ? frame : clean_frame(index);
+  endfunction
+
+  function automatic int short_frame(int kind, int index);
+    int frame;
+    frame = pick_frame(kind, index, 1'b1);
+    if (frame < 0) begin
+      fail($sformatf("the case has no frame of kind %0d with two macroblocks or fewer", kind));
+      return 0;
+    end
+    return frame;
   endfunction
 
   // steps that many places use run in one process, so that each is compiled once
@@ -1179,6 +1328,7 @@ module bru_tb;
   localparam int STEP_CHECK_REGISTERS = 8;
   localparam int STEP_STREAMS_IDLE = 9;
   localparam int STEP_WAIT_SOURCES = 10;
+  localparam int STEP_ENDED_SEQUENCE = 11;
 
   bit step_request = 1'b0;
   int step_kind = 0;
@@ -1202,6 +1352,7 @@ module bru_tb;
         STEP_CHECK_REGISTERS: check_registers_step(step_text);
         STEP_STREAMS_IDLE: streams_idle_step(int'(step_first), step_text);
         STEP_WAIT_SOURCES: wait_sources_step(int'(step_first));
+        STEP_ENDED_SEQUENCE: ended_sequence_step(step_text);
         default: fail($sformatf("unknown step %0d", step_kind));
       endcase
       step_request = 1'b0;
@@ -1261,6 +1412,10 @@ module bru_tb;
 
   task automatic wait_sources_at(input int slot);
     run_step(STEP_WAIT_SOURCES, slot, 0, 0, "");
+  endtask
+
+  task automatic ended_sequence(input string name);
+    run_step(STEP_ENDED_SEQUENCE, 0, 0, 0, name);
   endtask
 
   // runs
@@ -1430,12 +1585,90 @@ module bru_tb;
                      entry_state[entry], state));
   endtask
 
+  // B's ABORT in each cycle of a window around the take of its marker on one stream; the window counts
+  // cycles from B's terminating word, which leaves a few cycles after the ABORT reaches the ingests. The
+  // other stream's marker is taken long before the ABORT in even points and after B's end in odd points.
+  localparam int SWEEP_FIRST = -7;
+  localparam int SWEEP_LAST = 3;
+  localparam int SWEEP_WIDTH = SWEEP_LAST - SWEEP_FIRST + 1;
+
+  task automatic marker_sweep(input int stream);
+    bit covered [SWEEP_WIDTH];
+    int offset;
+    int missing;
+    string stream_name;
+    stream_name = stream_label(stream);
+    for (int index = 0; index < SWEEP_WIDTH; index++) covered[index] = 1'b0;
+    sequence_correction = 0;
+    for (int point = 0; point < 2 * SWEEP_WIDTH; point++) begin
+      sequence_target = SWEEP_LAST + 1;
+      for (int index = SWEEP_WIDTH - 1; index >= 0; index--)
+        if (!covered[index]) sequence_target = SWEEP_FIRST + index;
+      if (sequence_target > SWEEP_LAST) break;
+      sequence_group = point % 2;
+      for (int side = 0; side < 2; side++) begin
+        sequence_sent[side] = 0;
+        sequence_rest_late[side] = 1'b0;
+      end
+      sequence_marker[stream] = MARKER_SWEPT;
+      sequence_marker[1 - stream] = point % 2 == 0 ? MARKER_EARLY : MARKER_LATE;
+      ended_sequence($sformatf("ABORT of B at its %s marker, point %0d aimed %0d cycles from its terminating word",
+                               stream_name, point, sequence_target));
+      offset = sequence_marker_offset;
+      note($sformatf("%s marker of B taken %0d cycles from its terminating word, aimed %0d; ABORT of A took %0d cycles",
+                     stream_name, offset, sequence_target, sequence_abort_cycles));
+      if (offset >= SWEEP_FIRST && offset <= SWEEP_LAST) covered[offset - SWEEP_FIRST] = 1'b1;
+      sequence_correction += offset - sequence_target;
+      if (sequence_correction > 4) sequence_correction = 4;
+      if (sequence_correction < -4) sequence_correction = -4;
+    end
+    missing = 0;
+    for (int index = 0; index < SWEEP_WIDTH; index++) missing += covered[index] ? 0 : 1;
+    if (missing > 0)
+      fail($sformatf("ABORT at the %s marker: %0d of the %0d cycles from %0d to %0d around B's terminating word not reached",
+                     stream_name, missing, SWEEP_WIDTH, SWEEP_FIRST, SWEEP_LAST));
+  endtask
+
+  // A ended inside its data (the ingests drop it) or before its markers (they skip it), B aborted before
+  // any of its beats is offered; each ingest is once still in A and once at B's marker at B's ABORT
+  task automatic ended_before_markers(input bit inside_data);
+    string how;
+    how = "before its markers";
+    if (inside_data) how = "inside its data";
+    for (int variant = 0; variant < 2; variant++) begin
+      sequence_group = variant;
+      sequence_sent[STREAM_MV] = inside_data ? 4 : 0;
+      sequence_sent[STREAM_PX] = inside_data ? 100 : 0;
+      sequence_rest_late[STREAM_PX] = variant == 0;
+      sequence_rest_late[STREAM_MV] = variant == 1;
+      sequence_marker[STREAM_MV] = MARKER_LATE;
+      sequence_marker[STREAM_PX] = MARKER_LATE;
+      ended_sequence($sformatf("ABORT of B before its markers, A ended %s, the %s ingest still in A", how,
+                               stream_label(variant == 0 ? STREAM_PX : STREAM_MV)));
+    end
+  endtask
+
+  // +only=NAME runs one of them alone
+  task automatic run_ended_frames(input string only);
+    if (only != "" && only != "marker_px" && only != "marker_mv" && only != "dropping" && only != "skipping")
+      fail($sformatf("unknown +only=%s; marker_px, marker_mv, dropping or skipping", only));
+    if (only == "" || only == "marker_px") marker_sweep(STREAM_PX);
+    if (only == "" || only == "marker_mv") marker_sweep(STREAM_MV);
+    if (only == "" || only == "dropping") ended_before_markers(1'b1);
+    if (only == "" || only == "skipping") ended_before_markers(1'b0);
+  endtask
+
   task automatic run_abort();
     int cut_slot;
     int clean_slot;
     int entry;
     int next;
+    string only;
     reg_write(REG_IRQ_EN, 32'h3);
+    if ($value$plusargs("only=%s", only)) begin
+      run_ended_frames(only);
+      return;
+    end
 
     // abort mid-frame
     cut_slot = add_slot(cut_frame(0));
@@ -1574,6 +1807,8 @@ module bru_tb;
     reg_write(REG_CTRL, CTRL_ABORT);
     check_streams_idle(1500, "after ABORT while idle");
     check_counts("after ABORT while idle");
+
+    run_ended_frames("");
   endtask
 
   task automatic run_reset_compute();

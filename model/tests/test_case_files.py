@@ -89,8 +89,8 @@ class CaseFileTest(unittest.TestCase):
 
     def test_abort(self):
         frames = self.replay("abort")
-        self.assertEqual(self.shapes(frames), [(4, 2)] * 6)
-        self.assertEqual(self.kinds(frames), [2, 0, 2, 0, 2, 0])
+        self.assertEqual(self.shapes(frames), [(4, 2)] * 6 + [(2, 1)] * 6)
+        self.assertEqual(self.kinds(frames), [2, 0, 2, 0, 2, 0, 2, 2, 0, 2, 2, 0])
 
     def test_reset(self):
         frames = self.replay("reset")
