@@ -107,7 +107,7 @@ dropping               After a frame ends with an error or abort: beats are take
 skipping               A frame ended with an error or abort before this stream's marker arrived: the next marker and every beat after it are taken and dropped, up to and not including the following marker.
 =====================  ====================================================================
 
-When a frame ends with an error or abort, an ingest in data goes to dropping, an ingest in seeking goes to skipping, and an ingest in complete goes to idle. Dropping and skipping go on while no frame runs, and a new frame's start waits in each ingest until its dropping or skipping ends. Thus each ingest drops exactly the beats of the ended frame, including those not yet sent, and keeps every beat of the next frame.
+When a frame ends with an error or abort, an ingest in data goes to dropping, an ingest in seeking goes to skipping, and an ingest in complete goes to idle. Dropping and skipping go on while no frame runs, and a new frame's start waits in each ingest until its dropping or skipping ends. Thus each ingest drops exactly the beats of the ended frame, including those not yet sent, and keeps every beat of the next frame. Each ingest counts up to 7 frames that ended before their markers arrived. A source more than 7 ended frames behind is paired one frame apart, as after a stray marker.
 
 Result port
 -----------

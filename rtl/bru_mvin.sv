@@ -51,6 +51,11 @@ module bru_mvin (
   ingest_state_t state_next;
   logic          pending_q;
   logic          pending_next;
+  logic [2:0]    skip_q;
+  logic [2:0]    skip_next;
+  logic          skip_marker;
+  logic          skip_taken;
+  logic          dropping;
   logic          ready_q;
   logic          block_marker_q;
   logic          take;
@@ -79,9 +84,14 @@ module bru_mvin (
 
   assign take        = mv_tvalid & mv_tready;
   assign marker_held = mv_tvalid & mv_tuser & ready_q & block_marker_q;
+  assign dropping    = (state_q == IN_DROP) | (state_q == IN_SKIP_NEXT);
+
+  // killed frames still ahead on the stream, each skipped from its marker to the next
+  assign skip_taken  = take & mv_tuser & dropping & (skip_q != 3'd0);
+  assign skip_marker = skip_taken | (take & mv_tuser & (state_q == IN_SKIP_FIRST));
 
   // the marker beat restarts the counts
-  assign accept_first = take & mv_tuser & ((state_q == IN_SEEK) | (state_q == IN_DROP) | (state_q == IN_SKIP_NEXT));
+  assign accept_first = take & mv_tuser & ((state_q == IN_SEEK) | (dropping & (skip_q == 3'd0)));
   assign check_beat   = accept_first | (take & (state_q == IN_DATA));
   assign beat_pos     = accept_first ? 7'd0 : beat_q;
   assign band_pos     = accept_first ? 6'd0 : band_q;
@@ -94,6 +104,7 @@ module bru_mvin (
   always_comb begin
     state_next   = state_q;
     pending_next = pending_q;
+    skip_next    = skip_q - 3'(skip_taken);
 
     case (state_q)
       IN_SEEK: begin
@@ -106,12 +117,14 @@ module bru_mvin (
         if (accept_first) begin
           state_next   = IN_DATA;
           pending_next = 1'b0;
+        end else if (skip_marker) begin
+          state_next = IN_SKIP_NEXT;
         end else if (marker_held) begin
           state_next = IN_IDLE;
         end
       end
       IN_SKIP_FIRST: begin
-        if (take && mv_tuser) begin
+        if (skip_marker) begin
           state_next = IN_SKIP_NEXT;
         end
       end
@@ -126,13 +139,25 @@ module bru_mvin (
       state_next = IN_COMPLETE;
     end
 
+    // a kill with a frame pending is that frame's, since every older frame has ended;
+    // without one it is the running frame's, or one that this ingest already drops
     if (frame_kill) begin
-      case (state_q)
-        IN_DATA:     state_next = IN_DROP;
-        IN_SEEK:     state_next = IN_SKIP_FIRST;
-        IN_COMPLETE: state_next = IN_IDLE;
-        default:     ;
-      endcase
+      if (pending_q) begin
+        pending_next = 1'b0;
+        if (accept_first) begin
+          state_next = IN_DROP;
+        end else if (skip_next != 3'd7) begin
+          // held at 7, past which the stream pairs frames one apart
+          skip_next = skip_next + 3'd1;
+        end
+      end else begin
+        case (state_q)
+          IN_DATA:     state_next = IN_DROP;
+          IN_SEEK:     state_next = accept_first ? IN_DROP : IN_SKIP_FIRST;
+          IN_COMPLETE: state_next = IN_IDLE;
+          default:     ;
+        endcase
+      end
     end
 
     if (frame_end && state_q == IN_COMPLETE) begin
@@ -154,6 +179,7 @@ module bru_mvin (
     if (!rst_n) begin
       state_q        <= IN_IDLE;
       pending_q      <= 1'b0;
+      skip_q         <= '0;
       ready_q        <= 1'b0;
       block_marker_q <= 1'b1;
       beat_q         <= '0;
@@ -162,13 +188,14 @@ module bru_mvin (
     end else begin
       state_q   <= state_next;
       pending_q <= pending_next;
+      skip_q    <= skip_next;
       // one beat every two cycles at most
       ready_q <= !take
                & (count_next <= 2'd1)
                & (state_next != IN_IDLE)
                & (state_next != IN_COMPLETE);
       block_marker_q <= (state_next == IN_DATA)
-                      | (((state_next == IN_DROP) | (state_next == IN_SKIP_NEXT)) & !pending_next);
+                      | (((state_next == IN_DROP) | (state_next == IN_SKIP_NEXT)) & !pending_next & (skip_next == 3'd0));
       if (keep) begin
         if (row_end) begin
           beat_q <= '0;

@@ -51,6 +51,11 @@ module bru_pxin (
   ingest_state_t state_next;
   logic          pending_q;
   logic          pending_next;
+  logic [2:0]    skip_q;
+  logic [2:0]    skip_next;
+  logic          skip_marker;
+  logic          skip_taken;
+  logic          dropping;
   logic          ready_q;
   logic          block_marker_q;
   logic          marker;
@@ -81,9 +86,14 @@ module bru_pxin (
   assign marker      = (px_tuser == 2'd1);
   assign take        = px_tvalid & px_tready;
   assign marker_held = px_tvalid & marker & ready_q & block_marker_q;
+  assign dropping    = (state_q == IN_DROP) | (state_q == IN_SKIP_NEXT);
+
+  // killed frames still ahead on the stream, each skipped from its marker to the next
+  assign skip_taken  = take & marker & dropping & (skip_q != 3'd0);
+  assign skip_marker = skip_taken | (take & marker & (state_q == IN_SKIP_FIRST));
 
   // the marker beat restarts the counts
-  assign accept_first = take & marker & ((state_q == IN_SEEK) | (state_q == IN_DROP) | (state_q == IN_SKIP_NEXT));
+  assign accept_first = take & marker & ((state_q == IN_SEEK) | (dropping & (skip_q == 3'd0)));
   assign check_beat   = accept_first | (take & (state_q == IN_DATA));
   assign beat_pos     = accept_first ? 8'd0 : beat_q;
   assign mb_pos       = accept_first ? 12'd0 : mb_q;
@@ -119,6 +129,7 @@ module bru_pxin (
   always_comb begin
     state_next   = state_q;
     pending_next = pending_q;
+    skip_next    = skip_q - 3'(skip_taken);
 
     case (state_q)
       IN_SEEK: begin
@@ -131,12 +142,14 @@ module bru_pxin (
         if (accept_first) begin
           state_next   = IN_DATA;
           pending_next = 1'b0;
+        end else if (skip_marker) begin
+          state_next = IN_SKIP_NEXT;
         end else if (marker_held) begin
           state_next = IN_IDLE;
         end
       end
       IN_SKIP_FIRST: begin
-        if (take && marker) begin
+        if (skip_marker) begin
           state_next = IN_SKIP_NEXT;
         end
       end
@@ -149,13 +162,25 @@ module bru_pxin (
       state_next = IN_COMPLETE;
     end
 
+    // a kill with a frame pending is that frame's, since every older frame has ended;
+    // without one it is the running frame's, or one that this ingest already drops
     if (frame_kill) begin
-      case (state_q)
-        IN_DATA:     state_next = IN_DROP;
-        IN_SEEK:     state_next = IN_SKIP_FIRST;
-        IN_COMPLETE: state_next = IN_IDLE;
-        default:     ;
-      endcase
+      if (pending_q) begin
+        pending_next = 1'b0;
+        if (accept_first) begin
+          state_next = IN_DROP;
+        end else if (skip_next != 3'd7) begin
+          // held at 7, past which the stream pairs frames one apart
+          skip_next = skip_next + 3'd1;
+        end
+      end else begin
+        case (state_q)
+          IN_DATA:     state_next = IN_DROP;
+          IN_SEEK:     state_next = accept_first ? IN_DROP : IN_SKIP_FIRST;
+          IN_COMPLETE: state_next = IN_IDLE;
+          default:     ;
+        endcase
+      end
     end
 
     if (frame_end && state_q == IN_COMPLETE) begin
@@ -177,6 +202,7 @@ module bru_pxin (
     if (!rst_n) begin
       state_q        <= IN_IDLE;
       pending_q      <= 1'b0;
+      skip_q         <= '0;
       ready_q        <= 1'b0;
       block_marker_q <= 1'b1;
       beat_q         <= '0;
@@ -186,9 +212,10 @@ module bru_pxin (
     end else begin
       state_q        <= state_next;
       pending_q      <= pending_next;
+      skip_q         <= skip_next;
       ready_q        <= (count_next <= 2'd1) & (state_next != IN_IDLE) & (state_next != IN_COMPLETE);
       block_marker_q <= (state_next == IN_DATA)
-                      | (((state_next == IN_DROP) | (state_next == IN_SKIP_NEXT)) & !pending_next);
+                      | (((state_next == IN_DROP) | (state_next == IN_SKIP_NEXT)) & !pending_next & (skip_next == 3'd0));
       if (keep) begin
         if (beat_pos == MB_BEATS - 8'd1) begin
           beat_q <= '0;
