@@ -21,3 +21,6 @@ STREAM = $(or $(PYTHON_EXE),python3)
 
 # simulation: four states, compiled and run at once
 SIMULATE = poppy sim
+
+# layout settings that only laypnr has, sourced by the placement stage
+PLACE_HOOK := $(TOOLS_DIR)/place_hook.tcl
