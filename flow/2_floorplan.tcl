@@ -54,6 +54,16 @@ proc make_outline {rows} {
 lassign [placed_areas 1] cell_area tap_area macro_area
 puts "floorplan: cells with scan twins [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
 
+# placement puts a buffer on each signal port, which the outline counts in
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    incr signal_ports
+  }
+}
+set port_buffer_area [expr {$signal_ports * [master_area [$db findMaster $::env(PORT_BUFFER)]]}]
+puts "floorplan: $signal_ports port buffers, [format %.1f $port_buffer_area] um2"
+
 # macros
 set macro_names [concat {*}[lmap pair [concat $::env(MACRO_PAIRS_VECTORS) $::env(MACRO_PAIRS_BANKS)] {split $pair :}] u_cur]
 foreach name $macro_names {
@@ -101,7 +111,7 @@ proc group_width {group_pairs} {
   set width 0.0
   foreach pair $group_pairs {
     lassign $pair west east
-    set width [expr {$width + [width_of $west] + $::channel($pair) + [width_of $east]}]
+    set width [expr {$width + [width_of $west] + $::channel($pair) + [width_of $east] + $::env(MACRO_BACK_GAP)}]
   }
   return $width
 }
@@ -113,7 +123,8 @@ proc north_aligned_y {name} {
   return [expr {floor(([microns [$core yMax]] - [height_of $name]) / $pin_grid) * $pin_grid}]
 }
 
-# back-to-back macros abut; their keep-out comes from the rows cut around them
+# back-to-back macros stand a gap apart, since their M4 obstructions need the layer's spacing between them;
+# their keep-out comes from the rows cut around them
 set_macro_base_halo {0 0}
 
 proc place_macros {} {
@@ -147,7 +158,7 @@ proc place_macros {} {
       place_macro -macro_name [$::macro($west) getName] -location [list $x [north_aligned_y $west]] -orientation MY -exact -allow_overlap
       set x [expr {$x + [width_of $west] + $channel($pair)}]
       place_macro -macro_name [$::macro($east) getName] -location [list $x [north_aligned_y $east]] -orientation R0 -exact -allow_overlap
-      set x [expr {$x + [width_of $east]}]
+      set x [expr {$x + [width_of $east] + $::env(MACRO_BACK_GAP)}]
     }
   }
 
@@ -173,15 +184,15 @@ proc insert_taps {} {
 }
 
 # outline sized so that cells, taps and macros fill the target share of the core; taps follow the rows
-set rows [rows_for_area [expr {($cell_area + $macro_area) / $target}]]
+set rows [rows_for_area [expr {($cell_area + $port_buffer_area + $macro_area) / $target}]]
 for {set round 1} {$round <= 6} {incr round} {
   make_outline $rows
   place_macros
   insert_taps
   lassign [placed_areas 1] cell_area tap_area macro_area
-  set utilisation [expr {($cell_area + $tap_area + $macro_area) / [core_area]}]
+  set utilisation [expr {($cell_area + $port_buffer_area + $tap_area + $macro_area) / [core_area]}]
   puts "floorplan: round $round, $rows rows, utilisation [format %.2f [expr {100 * $utilisation}]]%"
-  set next [rows_for_area [expr {($cell_area + $tap_area + $macro_area) / $target}]]
+  set next [rows_for_area [expr {($cell_area + $port_buffer_area + $tap_area + $macro_area) / $target}]]
   if {$next == $rows} break
   tapcell_ripup -tap_prefix TAP_ -endcap_prefix PHY_
   set rows $next
@@ -336,9 +347,10 @@ puts $report "die_um [format %.3f [expr {$die_east - $die_west}]] x [format %.3f
 puts $report "core_um [format %.3f [microns [$core dx]]] x [format %.3f [microns [$core dy]]]"
 puts $report "rows $rows"
 puts $report "cell_area_um2 [format %.1f $cell_area] (with scan twins)"
+puts $report "port_buffer_area_um2 [format %.1f $port_buffer_area]"
 puts $report "tap_area_um2 [format %.1f $tap_area]"
 puts $report "macro_area_um2 [format %.1f $macro_area]"
-puts $report "utilisation_pct [format %.2f [expr {100 * ($cell_area + $tap_area + $macro_area) / [core_area]}]]"
+puts $report "utilisation_pct [format %.2f [expr {100 * ($cell_area + $port_buffer_area + $tap_area + $macro_area) / [core_area]}]]"
 foreach name $macro_names {
   set box [$macro($name) getBBox]
   puts $report "macro $name [$macro($name) getName] [$macro($name) getOrient] [format %.3f [microns [$box xMin]]] [format %.3f [microns [$box yMin]]]"

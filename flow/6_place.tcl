@@ -6,9 +6,14 @@ read_checkpoint 5_scan_chains
 read_constraints $::env(FUNC_SDC)
 set_dont_use $::env(LAYOUT_DONT_USE)
 
+# a buffer at every port that switches, so that the port sees one known load and drive;
+# the hook has later repairs keep them
+source $::env(PLACE_HOOK)
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
 # scan_en and test_mode sit under case analysis, and scan_en reaches every flop and clock gate
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,4 @@
-# physical flow through placement: make -f flow/Makefile TARGET from the root, or make -C flow TARGET
+# physical flow from RTL to GDS and the hand-off views: make -f flow/Makefile TARGET from the root, or make -C flow TARGET
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT := $(abspath $(FLOW_DIR)/..)
@@ -9,7 +9,7 @@ include $(FLOW_DIR)/settings.mk
 
 DESIGN_JSON ?= $(ROOT)/design.json
 FLOW_BUILD ?= $(ROOT)/build/flow
-export FLOW_DIR FLOW_BUILD DESIGN_JSON
+export FLOW_DIR FLOW_BUILD DESIGN_JSON PLACE_HOOK
 
 # sources from the design description, relative to the root
 design_key = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); v=d.get("$(1)") or []; print(" ".join(v) if isinstance(v,list) else v)')
@@ -21,10 +21,61 @@ export DESIGN_TOP
 B := $(FLOW_BUILD)
 LOGS := $(B)/logs
 REPORTS := $(B)/reports
-STAGE_DEPS := $(FLOW_DIR)/settings.mk $(FLOW_DIR)/common.tcl $(FUNC_SDC)
+STAMPS := $(B)/stamps
+VIEWS := $(B)/views
+
+# stage inputs
+# A stage is redone when the content of its inputs changes, not their dates: each stage has a stamp that holds the
+# SHA-256 of its files and the values of its settings, rewritten only when these differ from the last run.
+# Every stage also depends on the checkpoint before it. Stages up to placement read the functional constraints;
+# from the clock tree on, both modes are timed.
+PLACE_FILES := $(FLOW_DIR)/common.tcl $(FUNC_SDC) $(COMMON_SDC)
+LAYOUT_FILES := $(PLACE_FILES) $(SHIFT_SDC)
+LAYOUT_SETTINGS := LAYOUT DESIGN_TOP TECH_LEF CELL_LEFS MACRO_LEFS CORNER_LIBS FAST_CORNER_LIBS MACRO_LIBS RC_SETTINGS \
+                   SDC_HELPER_DIR CLOCK_WIRE_LAYER TAP_CELL THREADS
+
+synth_files := $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) $(FUNC_SDC) $(COMMON_SDC) \
+               $(TOOLS_DIR)/synth.tcl
+synth_settings := SYNTHESIS DESIGN_TOP RTL_INCLUDES CORNER_LIBS MACRO_LIBS SDC_HELPER_DIR SYNTH_DONT_USE SYNTH_CLOCK_GATE \
+                  SYNTH_EFFORT SYNTH_LATE_DERATE
+floorplan_files := $(FLOW_DIR)/2_floorplan.tcl $(FLOW_DIR)/power_grid.tcl $(PLACE_FILES)
+floorplan_settings := $(LAYOUT_SETTINGS) TRACKS SITE MACRO_NAMES MACRO_PAIRS_VECTORS MACRO_PAIRS_BANKS CORE_UTILISATION \
+                      DIE_ASPECT ROW_HEIGHT CORE_MARGIN_ROWS MACRO_HALO MACRO_BACK_GAP PASS_WEST_STRIP PASS_EAST_STRIP \
+                      CHANNEL_HOLD_BUFFERS CHANNEL_DENSITY HOLD_BUFFER CHANNEL_FLOP PIN_LAYER_NORTH_SOUTH \
+                      PIN_LAYER_EAST_WEST PIN_LAYER_OVER_MACRO SIGNAL_LAYERS CLOCK_LAYERS TAP_DISTANCE \
+                      PDN_STRAP_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_CUT_PITCH_V6 PDN_CUT_PITCH_V8 SCAN_CHAINS PORT_BUFFER
+scan_files := $(FLOW_DIR)/3_scan.tcl $(PLACE_FILES)
+scan_settings := $(LAYOUT_SETTINGS) SCAN_ENABLE
+place_global_files := $(FLOW_DIR)/4_place_global.tcl $(PLACE_FILES)
+place_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP
+scan_chains_files := $(FLOW_DIR)/5_scan_chains.tcl $(PLACE_FILES)
+scan_chains_settings := $(LAYOUT_SETTINGS) SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_STRIPE SCAN_SYNC_DEPTH
+place_files := $(FLOW_DIR)/6_place.tcl $(PLACE_HOOK) $(PLACE_FILES)
+place_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SLEW_MARGIN PORT_BUFFER
+place_timing_files := $(FLOW_DIR)/place_timing.tcl $(LAYOUT_FILES)
+place_timing_settings := $(LAYOUT_SETTINGS)
+cts_files := $(FLOW_DIR)/7_cts.tcl $(LAYOUT_FILES)
+cts_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW MACRO_CLOCK_PIN \
+                SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+route_global_files := $(FLOW_DIR)/8_route_global.tcl $(LAYOUT_FILES)
+route_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SLEW_MARGIN SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CONGESTION_ITERATIONS \
+                         SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+route_files := $(FLOW_DIR)/9_route.tcl $(LAYOUT_FILES)
+route_settings := $(LAYOUT_SETTINGS) ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER
+fill_files := $(FLOW_DIR)/10_fill.tcl $(FLOW_DIR)/common.tcl
+fill_settings := $(LAYOUT_SETTINGS) FILL_CELLS
+final_files := $(FLOW_DIR)/11_final.tcl $(LAYOUT_FILES)
+final_settings := $(LAYOUT_SETTINGS) RCX_RULES FILL_CELLS POWER_FEED_PITCH POWER_BUMP_SIZE SUPPLY_VOLTS
+gds_files := $(FLOW_DIR)/stream_gds.py
+gds_settings := STREAM DESIGN_TOP LAYER_MAP_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS MACRO_NAMES
+views_files := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_corner.tcl $(LAYOUT_FILES)
+views_settings := $(LAYOUT_SETTINGS) RCX_RULES FILL_CELLS
+picture_files := $(FLOW_DIR)/picture.tcl
+picture_settings := OPEN_LAYOUT TECH_LEF CELL_LEFS MACRO_LEFS
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-place-global flow-chains flow-place flow-timing \
-        flow-picture flow-targets flow-checks flow-equiv flow-ci flow-clean
+        flow-cts flow-route-global flow-route flow-fill flow-final flow-layout flow-gds flow-views flow-run-row \
+        flow-picture flow-targets flow-checks flow-equiv flow-ci flow-clean FORCE
 
 flow-synth: $(B)/1_synth.v
 flow-floorplan: $(B)/2_floorplan.odb
@@ -32,15 +83,40 @@ flow-scan: $(B)/3_scan.odb
 flow-place-global: $(B)/4_place_global.odb
 flow-chains: $(B)/5_scan_chains.odb
 flow-place: $(B)/6_place.odb
-flow-timing: $(REPORTS)/7_timing.rpt
+flow-timing: $(REPORTS)/6_place.figures
 flow-picture: $(B)/6_place.png
+flow-cts: $(B)/7_cts.odb
+flow-route-global: $(B)/8_route_global.odb
+flow-route: $(B)/9_route.odb
+flow-fill: $(B)/10_fill.odb
+flow-gds: $(B)/bru.gds
 
-$(B)/.dirs:
-	mkdir -p $(B) $(LOGS) $(REPORTS)
-	touch $@
+# the whole flow: routed, filled and streamed database and its picture; the run's row of figures
+# goes into the runs table also when a stage stops it
+flow-final:
+	$(MAKE) -f $(FLOW_DIR)/Makefile flow-layout; status=$$?; \
+	$(MAKE) -f $(FLOW_DIR)/Makefile flow-run-row; exit $$status
+
+flow-layout: $(B)/11_final.odb $(B)/bru.gds $(B)/11_final.png
+
+# hand-off views: netlist, SPEF at SS and FF, abstract LEF, Liberty at SS and FF, the constraints of each mode
+VIEW_FILES := $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc \
+              $(foreach corner,SS FF,$(VIEWS)/$(DESIGN_TOP)_$(corner).spef $(VIEWS)/$(DESIGN_TOP)_$(corner).lib)
+flow-views: $(VIEW_FILES) $(B)/bru.gds
+
+$(LOGS) $(REPORTS) $(STAMPS) $(VIEWS):
+	mkdir -p $@
+
+# a stamp keeps its date while the stage's inputs keep their content
+$(STAMPS)/%.sha256: FORCE | $(STAMPS) $(LOGS) $(REPORTS)
+	@cd $(ROOT) && { sha256sum $(patsubst $(ROOT)/%,%,$(or $($*_files),$(error no files for stage $*))); \
+	  $(foreach name,$($*_settings),echo '$(name)=$(subst $(ROOT)/,,$($(name)))';) } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "flow: inputs of stage $* changed"; fi
+
+FORCE:
 
 # synthesis
-$(B)/1_synth.v: $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/settings.mk $(DESIGN_JSON) | $(B)/.dirs
+$(B)/1_synth.v: $(STAMPS)/synth.sha256
 	rm -rf $(B)/1_synth.stages
 	SYNTH_TOP=$(DESIGN_TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_DEFINES="" \
 	SYNTH_LIBS="$(CORNER_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
@@ -49,34 +125,82 @@ $(B)/1_synth.v: $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/sett
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(REPORTS) \
 	$(SYNTHESIS) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 
+# a layout stage: its script with the settings in the environment, the log kept, its tail shown on failure
+run_stage = $(LAYOUT) $(FLOW_DIR)/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
+
 # floorplan, macros, pins, taps and power grid
-$(B)/2_floorplan.odb: $(B)/1_synth.v $(FLOW_DIR)/2_floorplan.tcl $(FLOW_DIR)/power_grid.tcl $(STAGE_DEPS)
-	$(LAYOUT) $(FLOW_DIR)/2_floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
+$(B)/2_floorplan.odb: $(B)/1_synth.v $(STAMPS)/floorplan.sha256
+	$(call run_stage,2_floorplan)
 
 # scan flops in place of plain flops
-$(B)/3_scan.odb: $(B)/2_floorplan.odb $(FLOW_DIR)/3_scan.tcl $(STAGE_DEPS)
-	$(LAYOUT) $(FLOW_DIR)/3_scan.tcl > $(LOGS)/3_scan.log 2>&1 || (tail -20 $(LOGS)/3_scan.log; exit 1)
+$(B)/3_scan.odb: $(B)/2_floorplan.odb $(STAMPS)/scan.sha256
+	$(call run_stage,3_scan)
 
 # global placement
-$(B)/4_place_global.odb: $(B)/3_scan.odb $(FLOW_DIR)/4_place_global.tcl $(STAGE_DEPS)
-	$(LAYOUT) $(FLOW_DIR)/4_place_global.tcl > $(LOGS)/4_place_global.log 2>&1 || (tail -20 $(LOGS)/4_place_global.log; exit 1)
+$(B)/4_place_global.odb: $(B)/3_scan.odb $(STAMPS)/place_global.sha256
+	$(call run_stage,4_place_global)
 
 # scan chains stitched by location
-$(B)/5_scan_chains.odb: $(B)/4_place_global.odb $(FLOW_DIR)/5_scan_chains.tcl $(STAGE_DEPS)
-	$(LAYOUT) $(FLOW_DIR)/5_scan_chains.tcl > $(LOGS)/5_scan_chains.log 2>&1 || (tail -20 $(LOGS)/5_scan_chains.log; exit 1)
+$(B)/5_scan_chains.odb: $(B)/4_place_global.odb $(STAMPS)/scan_chains.sha256
+	$(call run_stage,5_scan_chains)
 
 # design repair and detailed placement
-$(B)/6_place.odb: $(B)/5_scan_chains.odb $(FLOW_DIR)/6_place.tcl $(STAGE_DEPS)
-	$(LAYOUT) $(FLOW_DIR)/6_place.tcl > $(LOGS)/6_place.log 2>&1 || (tail -20 $(LOGS)/6_place.log; exit 1)
+$(B)/6_place.odb: $(B)/5_scan_chains.odb $(STAMPS)/place.sha256
+	$(call run_stage,6_place)
 
 # timing at placement, SS with OCV and uncertainty
-$(REPORTS)/7_timing.rpt: $(B)/6_place.odb $(FLOW_DIR)/7_timing.tcl $(STAGE_DEPS)
-	$(LAYOUT) $(FLOW_DIR)/7_timing.tcl > $(LOGS)/7_timing.log 2>&1 || (tail -20 $(LOGS)/7_timing.log; exit 1)
+$(REPORTS)/6_place.figures: $(B)/6_place.odb $(STAMPS)/place_timing.sha256
+	$(call run_stage,place_timing)
 
-# picture of the placed layout
-$(B)/6_place.png: $(B)/6_place.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/settings.mk
-	PICTURE_DEF=$(B)/6_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	$(OPEN_LAYOUT) $(FLOW_DIR)/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+# clock trees, then setup and hold repair
+$(B)/7_cts.odb: $(B)/6_place.odb $(STAMPS)/cts.sha256
+	$(call run_stage,7_cts)
+
+# global route, stopped by any overflow, and repair on its parasitics
+$(B)/8_route_global.odb: $(B)/7_cts.odb $(STAMPS)/route_global.sha256
+	$(call run_stage,8_route_global)
+
+# detailed route
+$(B)/9_route.odb: $(B)/8_route_global.odb $(STAMPS)/route.sha256
+	$(call run_stage,9_route)
+
+# filler cells in every gap of the rows
+$(B)/10_fill.odb: $(B)/9_route.odb $(STAMPS)/fill.sha256
+	$(call run_stage,10_fill)
+
+# final database and DEF, extracted timing at both corners, figures of the run
+$(B)/11_final.odb: $(B)/10_fill.odb $(STAMPS)/final.sha256
+	$(call run_stage,11_final)
+
+# layout stream: standard cells as instances of the platform's layouts, SRAMs without a layout as black boxes
+$(B)/bru.gds: $(B)/11_final.odb $(STAMPS)/gds.sha256
+	STREAM_DEF=$(B)/11_final.def STREAM_GDS=$@ STREAM_BLACK_BOXES="$(MACRO_NAMES)" \
+	$(STREAM) $(FLOW_DIR)/stream_gds.py > $(LOGS)/stream_gds.log 2>&1 || (tail -20 $(LOGS)/stream_gds.log; exit 1)
+
+# pictures of the placed and the routed layout
+$(B)/%.png: $(B)/%.odb $(STAMPS)/picture.sha256
+	PICTURE_DEF=$(B)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPEN_LAYOUT) $(FLOW_DIR)/picture.tcl > $(LOGS)/picture_$*.log 2>&1 || (tail -20 $(LOGS)/picture_$*.log; exit 1)
+
+# one row of the runs table: stage reached, slack, overflow, router violations and area
+flow-run-row:
+	tclsh $(FLOW_DIR)/run_row.tcl
+
+# views: constraints without set_driving_cell, so that the timing models count no outside driver
+$(VIEWS)/constraints/%.sdc: $(STAMPS)/views.sha256 | $(VIEWS)
+	mkdir -p $(VIEWS)/constraints
+	sed '/^set_driving_cell/d' $(ROOT)/constraints/$*.sdc > $@
+
+VIEW_SDC := $(VIEWS)/constraints/func.sdc $(VIEWS)/constraints/shift.sdc $(VIEWS)/constraints/common.sdc
+
+$(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc &: \
+  $(B)/11_final.odb $(STAMPS)/views.sha256 | $(VIEWS)
+	$(call run_stage,views)
+
+# each corner's parasitics and timing model in a session of its own, with that corner's libraries alone
+$(VIEWS)/$(DESIGN_TOP)_%.spef $(VIEWS)/$(DESIGN_TOP)_%.lib &: $(B)/11_final.odb $(VIEW_SDC) $(STAMPS)/views.sha256
+	VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/constraints/func.sdc $(LAYOUT) $(FLOW_DIR)/views_corner.tcl \
+	  > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
 
 # floorplan and scan targets on a placed design
 TARGETS_DEF ?= $(B)/6_place.def
@@ -118,7 +242,7 @@ flow-clean:
 	rm -rf $(B)
 
 ifneq ($(FLOW_ALONE),)
-.PHONY: all synth floorplan place timing picture targets checks equiv ci clean
+.PHONY: all synth floorplan place timing picture targets checks equiv ci final views clean
 all: flow-timing flow-picture
 synth: flow-synth
 floorplan: flow-floorplan
@@ -129,5 +253,7 @@ targets: flow-targets
 checks: flow-checks
 equiv: flow-equiv
 ci: flow-ci
+final: flow-final
+views: flow-views
 clean: flow-clean
 endif

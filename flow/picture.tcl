@@ -1,4 +1,4 @@
-# picture of a placed layout from its DEF, without the power grid that would cover the cells
+# picture of a placed or routed layout from its DEF, without the power grid that would cover the cells
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -11,6 +11,11 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
     }
   }
 }

@@ -25,11 +25,13 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_width -pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east-west, so the horizontal straps join the vertical M9 through M7 and M8;
-# the default via pitch breaks the cut spacing of the stack
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $::env(PDN_CUT_PITCH_STACK)
-# the default via pitch breaks the cut spacing between M8 and M9
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH_M8_M9)
+# M6 and M8 both run east-west, so the M6 straps reach M9 by stacks through M7 and M8 where they cross it.
+# Where an M8 stripe lies over an M6 strap the stack has no room, and pdngen reports the M6 straps as a
+# remaining channel; those straps stay joined through M5. The V6 cuts are bars 0.288 um long, which pdngen
+# spaces 34 nm apart along the bar, below the 45 nm that V6 needs; the cut pitch spaces them 52 nm.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $::env(PDN_CUT_PITCH_V6)
+# the default via pitch breaks the V8 spacing of 57 nm
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH_V8)
 
 # the macros' M4 rails join the M5 straps that cross them
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACRO_NAMES) \

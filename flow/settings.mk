@@ -25,9 +25,13 @@ CORNER_LIBS := $(foreach vt,$(VT_ORDER), \
   $(PLATFORM_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(PLATFORM_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 
-# constraints
+# hold corner: FF, 0.77 V, 0 C, in the same order
+FAST_CORNER_LIBS := $(subst _SS_,_FF_,$(CORNER_LIBS))
+
+# constraints: each mode's file sources the common one from its own folder
 FUNC_SDC := $(ROOT)/constraints/func.sdc
 SHIFT_SDC := $(ROOT)/constraints/shift.sdc
+COMMON_SDC := $(ROOT)/constraints/common.sdc
 SDC_HELPER_DIR := /opt/signoff
 
 # synthesis
@@ -41,7 +45,8 @@ SYNTH_EFFORT := medium
 SYNTH_LATE_DERATE := 1.10
 
 # floorplan
-# utilisation counts cells (with their scan twins), taps and macros over the core
+# utilisation counts cells (with their scan twins and a buffer for each signal port), taps and macros over the core
+PORT_BUFFER := BUFx3_ASAP7_75t_L
 CORE_UTILISATION := 54
 # placed figure against the target, in points: whole rows round the core by at most half a row
 # (0.1 point at 400 rows) either way, and placement repair adds buffers (0.7 point measured)
@@ -53,6 +58,8 @@ ROW_HEIGHT := 0.27
 CORE_MARGIN_ROWS := 4
 # rows are kept this far from each macro, in um
 MACRO_HALO := 1.08
+# back-to-back macros stand this far apart, in um: two sites, over the M4 spacing of 0.024 um
+MACRO_BACK_GAP := 0.108
 # north row, west to east: pairs face their pins across a channel, the west macro mirrored (MY), the east one R0;
 # vectors and previous row under mv_*, background banks under px_*; u_cur R0 against the east edge
 MACRO_PAIRS_VECTORS := u_vec0:u_vec1 u_vec2:u_prev
@@ -76,10 +83,16 @@ TAP_DISTANCE := 25
 
 # power grid: M1/M2 rails, M5/M6 straps, M8/M9 mesh with pins on M9
 PDN_STRAP_PITCH := 5.4
-PDN_MESH_PITCH := 21.6
+# mesh pitch in um: twice the strap pitch, so that M6 straps stack up to M9 every 10.8 um
+PDN_MESH_PITCH := 10.8
 PDN_MESH_WIDTH := 1.6
-PDN_CUT_PITCH_STACK := 0.114
-PDN_CUT_PITCH_M8_M9 := 0.114
+# cut pitches in um: V6 cuts are bars 0.288 um long and need 45 nm apart; V8 cuts need 57 nm apart
+PDN_CUT_PITCH_V6 := 0.34 0.114
+PDN_CUT_PITCH_V8 := 0.114
+# feed points of each rail at this bump pitch in um, and the size of a point; supply at SS for the estimate
+POWER_FEED_PITCH := 21.6
+POWER_BUMP_SIZE := 1.6
+SUPPLY_VOLTS := 0.63
 
 # scan
 SCAN_CHAINS := 16
@@ -96,12 +109,45 @@ SCAN_SYNC_DEPTH := 3
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*
 PLACE_DENSITY := 0.62
 PLACE_SEED := 1
+# percent of each slew limit kept in hand by repair, for the step from estimates to extracted wires
+SLEW_MARGIN := 10
+
+# clock tree: LVT buffers of x12 class on M5-like wires; the tree's skew stays inside the port skew limit
+CLOCK_WIRE_LAYER := M5
+CTS_BUFFERS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+# ps; port registers must lie within 30 ps of the mean arrival
+CTS_MAX_SKEW := 30
+# ps at SS, below the clock pin limit of 60 ps at TT
+CTS_MAX_SLEW := 50
+MACRO_CLOCK_PIN := clk
+# ps kept above zero by repair, for routing and extraction
+SETUP_MARGIN := 10
+HOLD_MARGIN := 10
+HOLD_BUFFER_PERCENT := 15
+
+# global route: no overflow is accepted
+ROUTE_CONGESTION_ITERATIONS := 100
+
+# detailed route: signals M1 to M7, M8 and M9 carry power alone
+ROUTE_BOTTOM_LAYER := M1
+ROUTE_TOP_LAYER := M7
+
+# fill: every row filled, taps kept
+FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# layout stream and picture
+LAYER_MAP_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 export ROOT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_NAMES MACRO_LEFS MACRO_LIBS RC_SETTINGS TRACKS SITE THREADS
-export CORNER_LIBS FUNC_SDC SHIFT_SDC SDC_HELPER_DIR
+export CORNER_LIBS FAST_CORNER_LIBS FUNC_SDC SHIFT_SDC COMMON_SDC SDC_HELPER_DIR
 export MACRO_PAIRS_VECTORS MACRO_PAIRS_BANKS UTILISATION_BELOW UTILISATION_ABOVE
-export CORE_UTILISATION DIE_ASPECT ROW_HEIGHT CORE_MARGIN_ROWS MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP
-export CHANNEL_HOLD_BUFFERS CHANNEL_DENSITY HOLD_BUFFER CHANNEL_FLOP
+export CORE_UTILISATION DIE_ASPECT ROW_HEIGHT CORE_MARGIN_ROWS MACRO_HALO MACRO_BACK_GAP PASS_WEST_STRIP PASS_EAST_STRIP
+export CHANNEL_HOLD_BUFFERS CHANNEL_DENSITY HOLD_BUFFER CHANNEL_FLOP PORT_BUFFER
 export PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST PIN_LAYER_OVER_MACRO SIGNAL_LAYERS CLOCK_LAYERS
-export TAP_CELL TAP_DISTANCE PDN_STRAP_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_CUT_PITCH_STACK PDN_CUT_PITCH_M8_M9
-export SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_ENABLE SCAN_STRIPE SCAN_SYNC_DEPTH LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED
+export TAP_CELL TAP_DISTANCE PDN_STRAP_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_CUT_PITCH_V6 PDN_CUT_PITCH_V8 POWER_FEED_PITCH POWER_BUMP_SIZE SUPPLY_VOLTS
+export SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_ENABLE SCAN_STRIPE SCAN_SYNC_DEPTH LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED SLEW_MARGIN
+export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW MACRO_CLOCK_PIN SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export ROUTE_CONGESTION_ITERATIONS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER FILL_CELLS LAYER_MAP_TECH CELL_GDS RCX_RULES

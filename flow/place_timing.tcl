@@ -1,0 +1,9 @@
+# timing at placement: both modes at SS and FF, ideal clocks, placement parasitics, OCV and uncertainty of the constraints
+
+source $::env(FLOW_DIR)/common.tcl
+
+read_scenes 6_place
+estimate_parasitics -placement
+report_stage 6_place
+check_setup -verbose > $::env(FLOW_BUILD)/reports/6_place_check_setup.rpt
+exit
