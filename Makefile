@@ -6,6 +6,7 @@ CONFIG := signoff/bru.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/Makefile
+include checks/checks.mk
 
 .PHONY: test model-test cases cases-check bench mutants coverage lanes early xcheck signoff clean
 
@@ -52,6 +53,12 @@ xcheck:
 # constraints and taps on the placed design
 early: flow-place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/6_place.def --out $(SIGNOFF_OUT)/early
+
+# the whole flow, the hand-off views, a whole sign-off run and the own measurements
+signoff: flow-final flow-views
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/bru; status=$$?; \
+	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(SIGNOFF_OUT)/bru || status=1; \
+	test $$status -eq 0
 
 clean:
 	rm -rf build/*
