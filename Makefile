@@ -4,6 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/bru.toml
 SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 8
 
 include flow/Makefile
 include checks/checks.mk
@@ -56,9 +57,13 @@ early: flow-place
 
 # the whole flow, the hand-off views, a whole sign-off run and the own measurements
 signoff: flow-final flow-views
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/bru; status=$$?; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bru; status=$$?; \
 	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(SIGNOFF_OUT)/bru || status=1; \
 	test $$status -eq 0
+
+# the supply feed points that the flow derives from the final die
+power-sources: flow-final
+	cp $(FLOW_BUILD)/reports/power_sources.toml signoff/bru.power.toml
 
 clean:
 	rm -rf build/*

@@ -114,6 +114,51 @@ Clocks and resets
 - Compute configuration: the ``clk`` copy of the frame's configuration loads only with a START and is not cleared by ``hresetn``, since a frame that is being ended still reads it.
 - Functional flip-flops use the synchronised resets synchronously, since ASAP7 scan flip-flops have no asynchronous reset. A clock gate in front of reset flip-flops has the reset in its enable.
 
+Constraints
+-----------
+
+The constraints are in ``constraints/``: ``func.sdc`` and ``shift.sdc`` set each mode's clocks and case analysis and source ``common.sdc``, which holds what the modes share. Times are in ps and loads in fF.
+
+===========================  ==============================================================
+Item                         Value
+===========================  ==============================================================
+clk                          943 ps in ``func``, 10 ns in ``shift``
+hclk                         2.5 ns in ``func``, 10 ns in ``shift``
+Uncertainty                  setup 28 ps, hold 8 ps, every clock and mode
+Derates                      5% early and late on cells and nets, 10% on the SRAMs
+Port budgets                 ``pt_`` 470 ps, ``mv_`` 380 ps, ``px_`` 330 ps, ``res_`` 420 ps on clk; ``ahb_`` 1.0 ns on hclk; minimum 0 ps
+Reference                    the mean clock arrival at the registers
+Driver and load              BUFx4_ASAP7_75t_L, 5 fF
+Fanout                       at most 32
+===========================  ==============================================================
+
+- Crossings: ``clk`` and ``hclk`` are asynchronous. Every path between them is bounded to 943 ps without clock latency, and its hold is not timed. The schemes are listed in the sign-off configuration.
+- Resets: ``rst_n`` and ``hresetn`` enter their synchronisers asynchronously. Their paths are bounded to 943 ps, and hold is not timed. The path from ``hresetn`` through the ``hclk`` synchronisers' clear to the register slave's read data is bounded to 2.5 ns, since that data is taken an ``hclk`` period later.
+- Shift: ``scan_en``, ``test_mode``, ``rst_n`` and ``hresetn`` are held by case analysis, since the resets stay inactive while the chains shift.
+- Scan ports: chains 0 to 14 take the ``res_`` budget on ``clk`` and chain 15 the ``ahb_`` budget on ``hclk``.
+
+Floorplan
+---------
+
+The floorplan follows the data flow: the streams enter on the north edge into the memories that they fill, the search array lies under the memories, and the results leave on the south edge. The pass-through crosses from west to east above the array on its own layers.
+
+- Outline: a rectangle exactly twice as wide as tall, sized so that standard cells, taps and macros cover 54% of the core in the final layout. The core area is the synthesized cell area with scan flip-flops and port buffers, times the growth that the clock tree, hold buffers and repair bring, plus the taps and the macros' 6,681 um2, over 0.54. The growth is taken from the last routed run and set in the flow's settings.
+- North row: ``u_vec0``/``u_vec1`` and ``u_vec2``/``u_prev`` at the west under ``mv_*``, ``u_bg0``/``u_bg1`` and ``u_bg2``/``u_bg3`` at the centre-east under ``px_*``. Each pair faces its pins across one channel (west macro mirrored, east macro R0), and back-to-back macros stand 0.108 um apart.
+- Channels: each facing pair's channel holds the output registers and about five hold buffers for every input pin, at a density of 0.5.
+- ``u_cur``: R0 against the east edge, north-aligned. Its pins, on its west edge, face the lanes.
+- Halo: 1.08 um of the core around every macro carries no row.
+- Pass-through: R1 is held to a strip 15 um wide at the west edge, and R2 to a strip 8 um wide just west of ``u_cur``. Their 296 nets run on M6 and M7 over the array.
+- Pins: ``mv_*`` and ``px_*`` north on M5; ``res_*``, ``ahb_*``, clocks, resets and scan south on M5; ``pt_in_*`` west on M4; ``pt_out_*`` east on M4, and on M6 where they lie over ``u_cur``. Every signal port has a buffer.
+- Routing: signals on M2 to M7, clocks on M4 to M7; M8 and M9 carry power only.
+- Power: M1/M2 rails, M5/M6 straps at a 5.4 um pitch, an M8/M9 mesh of 1.6 um stripes at a 10.8 um pitch with pins on M9. The IR-drop check feeds each rail from M9 points at a 21.6 um bump pitch.
+- Taps: TAPCELL_ASAP7_75t_L every 25 um.
+- Clock tree: LVT BUFx8 and BUFx12f buffers with a BUFx16f root on M5-like wires, at most 30 ps of skew and 50 ps of slew at SS. The SRAM clock pins hang on the register tree through copies of the nearest leaf buffer.
+
+Size
+----
+
+``LANES`` is 7, the planned value and the most the requirements accept. The trial synthesis gave 30,696 cells at 7 lanes and 25,865 at 4; the scan flip-flops, port buffers, clock tree and hold buffers bring the placed count to about 41,300, under the estimate of 48,000. No logic is added to reach the estimate.
+
 Test
 ----
 

@@ -64,6 +64,7 @@ foreach net {VDD VSS} {
   dict set sources $net [lsort -unique $points]
 }
 set handle [open $reports/power_sources.toml w]
+puts $handle "# supply feed points on the M9 mesh at the bump pitch, written by flow/11_final.tcl"
 puts $handle "\[power\]"
 dict for {net points} $sources {
   puts $handle "sources.$net = \[[join [lmap point $points {format {["M9", %s, %s]} {*}$point}] {, }]\]"

@@ -1,10 +1,11 @@
-include = "signoff/bru.limits.toml"
+include = ["signoff/bru.limits.toml", "signoff/bru.power.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/6_place.def"
+def = "build/flow/11_final.def"
+gds = "build/flow/bru.gds"
 
 [[mode]]
 name = "func"
@@ -142,3 +143,7 @@ scheme = "other"
 from = ["hresetn", "rst_n"]
 modes = ["func"]
 reason = "the synchronised resets assert asynchronously and every functional flop uses them at its D input; a flop that samples the assertion mid-cycle takes either value and is reset on the next edge, since each reset is held for at least 24 clk and 8 hclk cycles, and release is synchronous. hresetn also clears the register slave's address-phase flops, whose input the idle bus holds at 0 across both edges of hresetn"
+
+[[rebuilt]]
+committed = "signoff/bru.power.toml"
+built = "build/flow/reports/power_sources.toml"
