@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 include flow/Makefile
 include checks/checks.mk
 
-.PHONY: test model-test cases cases-check bench mutants coverage lanes early xcheck signoff clean
+.PHONY: test model-test cases cases-check bench mutants coverage lanes early xcheck scan-test signoff power-sources clean
 
 # what continuous integration runs: every step, then a count
 TEST_STEPS := model-test cases-check bench mutants lanes xcheck flow-ci early
@@ -55,10 +55,15 @@ xcheck:
 early: flow-place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/6_place.def --out $(SIGNOFF_OUT)/early
 
+# scan shift through every chain of the final netlist
+scan-test: flow-final
+	SIMULATE="$(SIMULATE)" SCAN_LIBS="$(CORNER_LIBS)" tests/scan/run.sh $(FLOW_BUILD)/11_final.v $(FLOW_BUILD)/5_scan_chains.chains
+
 # the whole flow, the hand-off views, a whole sign-off run and the own measurements
 signoff: flow-final flow-views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bru; status=$$?; \
 	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(SIGNOFF_OUT)/bru || status=1; \
+	$(MAKE) --no-print-directory scan-test || status=1; \
 	test $$status -eq 0
 
 # the supply feed points that the flow derives from the final die
