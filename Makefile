@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 include flow/Makefile
 include checks/checks.mk
 
-.PHONY: test model-test cases cases-check bench mutants coverage lanes early xcheck scan-test signoff power-sources clean
+.PHONY: test model-test cases cases-check bench mutants coverage lanes early xcheck scan-test signoff power-sources doc-picture clean
 
 # what continuous integration runs: every step, then a count
 TEST_STEPS := model-test cases-check bench mutants lanes xcheck flow-ci early
@@ -65,6 +65,12 @@ signoff: flow-final flow-views
 	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(SIGNOFF_OUT)/bru || status=1; \
 	$(MAKE) --no-print-directory scan-test || status=1; \
 	test $$status -eq 0
+
+# the small picture of the routed layout in the README
+doc-picture: flow-final
+	PICTURE_DEF=$(FLOW_BUILD)/11_final.def PICTURE_PNG=$(CURDIR)/doc/images/bru_layout.png PICTURE_RESOLUTION=0.3 \
+	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	$(OPEN_LAYOUT) $(FLOW_DIR)/picture.tcl > build/doc_picture.log 2>&1
 
 # the supply feed points that the flow derives from the final die
 power-sources: flow-final
