@@ -38,7 +38,7 @@ Own measurements (the scripts in ``checks/``, on this run's files): utilisation 
 Diagnosis
 ---------
 
-- M7.W.2: the markers sit on the rows of the M8/M9 mesh, where the M6-to-M9 via stacks land M7 pads as wide as the 1.6 um mesh stripes; M7 may be at most 640 nm wide horizontally.
+- M7.W.2: the markers are boxes about 1.39 um wide and 0.26 um tall near y = 55.5 um and 56.0 um, where the via stacks from the M7 stripes up to an M8 stripe land; the stacks' M7 pads are wider than the 640 nm that M7 allows horizontally. The database holds 400 such via shapes on M7.
 - V0.M1.AUX.3: one marker at (161.36, 21.20), inside a standard cell's pin area, not yet traced to its cell.
 - Record: no run had been recorded yet.
 - Utilisation: the outline was sized for 54% before the clock tree, hold buffers and repair, which added 2.5 points.
