@@ -2,12 +2,13 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# The outline is sized for 54% with the synthesized cells (flops as their scan twins), taps and macros.
-# Whole rows round the core by up to 0.2 point below that; the clock tree, hold buffers and timing repair
-# add cells inside the same outline after synthesis, allowed up to 4 points above.
+# The outline is sized for 54% in the final layout: the synthesized cells with their measured growth through
+# the clock tree, hold buffers and repair, the taps and the macros. Whole rows round the core by up to
+# 0.13 point, and six routed runs spread over 0.3 point; the rest of the band holds a drift of the growth
+# by about 2.5% of the cell area before the flow's allowance has to be measured again.
 set target_pct 54.0
-set allowed_below 0.2
-set allowed_above 4.0
+set allowed_below 1.0
+set allowed_above 1.0
 # the sign-off figure and this one count the same boxes; they differ by rounding alone
 set agreement 0.02
 

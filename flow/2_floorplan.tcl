@@ -1,4 +1,4 @@
-# floorplan: outline from the synthesized area, macros along the data flow, pins by edge, taps and power grid
+# floorplan: outline from the synthesized area and its growth, macros along the data flow, pins by edge, taps and power grid
 
 source $::env(FLOW_DIR)/common.tcl
 
@@ -63,6 +63,10 @@ foreach bterm [$block getBTerms] {
 }
 set port_buffer_area [expr {$signal_ports * [master_area [$db findMaster $::env(PORT_BUFFER)]]}]
 puts "floorplan: $signal_ports port buffers, [format %.1f $port_buffer_area] um2"
+
+# the clock tree, hold buffers and repair add cells inside the same outline
+set growth_area [expr {$cell_area * $::env(CELL_GROWTH) / 100.0}]
+puts "floorplan: growth [format %.1f $growth_area] um2 ($::env(CELL_GROWTH)% of the cells)"
 
 # macros
 set macro_names [concat {*}[lmap pair [concat $::env(MACRO_PAIRS_VECTORS) $::env(MACRO_PAIRS_BANKS)] {split $pair :}] u_cur]
@@ -183,16 +187,17 @@ proc insert_taps {} {
     -halo_width_x $halo -halo_width_y $halo
 }
 
-# outline sized so that cells, taps and macros fill the target share of the core; taps follow the rows
-set rows [rows_for_area [expr {($cell_area + $port_buffer_area + $macro_area) / $target}]]
+# outline sized so that the final cells, taps and macros fill the target share of the core; taps follow the rows
+set final_cell_area [expr {$cell_area + $growth_area + $port_buffer_area}]
+set rows [rows_for_area [expr {($final_cell_area + $macro_area) / $target}]]
 for {set round 1} {$round <= 6} {incr round} {
   make_outline $rows
   place_macros
   insert_taps
   lassign [placed_areas 1] cell_area tap_area macro_area
-  set utilisation [expr {($cell_area + $port_buffer_area + $tap_area + $macro_area) / [core_area]}]
-  puts "floorplan: round $round, $rows rows, utilisation [format %.2f [expr {100 * $utilisation}]]%"
-  set next [rows_for_area [expr {($cell_area + $port_buffer_area + $tap_area + $macro_area) / $target}]]
+  set utilisation [expr {($final_cell_area + $tap_area + $macro_area) / [core_area]}]
+  puts "floorplan: round $round, $rows rows, final utilisation [format %.2f [expr {100 * $utilisation}]]%"
+  set next [rows_for_area [expr {($final_cell_area + $tap_area + $macro_area) / $target}]]
   if {$next == $rows} break
   tapcell_ripup -tap_prefix TAP_ -endcap_prefix PHY_
   set rows $next
@@ -348,9 +353,12 @@ puts $report "core_um [format %.3f [microns [$core dx]]] x [format %.3f [microns
 puts $report "rows $rows"
 puts $report "cell_area_um2 [format %.1f $cell_area] (with scan twins)"
 puts $report "port_buffer_area_um2 [format %.1f $port_buffer_area]"
+puts $report "growth_area_um2 [format %.1f $growth_area] ($::env(CELL_GROWTH)% of the cells)"
 puts $report "tap_area_um2 [format %.1f $tap_area]"
 puts $report "macro_area_um2 [format %.1f $macro_area]"
-puts $report "utilisation_pct [format %.2f [expr {100 * ($cell_area + $port_buffer_area + $tap_area + $macro_area) / [core_area]}]]"
+puts $report "core_area_um2 [format %.1f [core_area]]"
+puts $report "utilisation_pct [format %.2f [expr {100 * ($cell_area + $port_buffer_area + $tap_area + $macro_area) / [core_area]}]] (floorplan)"
+puts $report "final_utilisation_pct [format %.2f [expr {100 * ($cell_area + $growth_area + $port_buffer_area + $tap_area + $macro_area) / [core_area]}]] (planned)"
 foreach name $macro_names {
   set box [$macro($name) getBBox]
   puts $report "macro $name [$macro($name) getName] [$macro($name) getOrient] [format %.3f [microns [$box xMin]]] [format %.3f [microns [$box yMin]]]"

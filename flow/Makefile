@@ -39,11 +39,12 @@ synth_files := $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) $(FUNC_S
 synth_settings := SYNTHESIS DESIGN_TOP RTL_INCLUDES CORNER_LIBS MACRO_LIBS SDC_HELPER_DIR SYNTH_DONT_USE SYNTH_CLOCK_GATE \
                   SYNTH_EFFORT SYNTH_LATE_DERATE
 floorplan_files := $(FLOW_DIR)/2_floorplan.tcl $(FLOW_DIR)/power_grid.tcl $(PLACE_FILES)
-floorplan_settings := $(LAYOUT_SETTINGS) TRACKS SITE MACRO_NAMES MACRO_PAIRS_VECTORS MACRO_PAIRS_BANKS CORE_UTILISATION \
+floorplan_settings := $(LAYOUT_SETTINGS) TRACKS SITE MACRO_NAMES MACRO_PAIRS_VECTORS MACRO_PAIRS_BANKS CORE_UTILISATION CELL_GROWTH \
                       DIE_ASPECT ROW_HEIGHT CORE_MARGIN_ROWS MACRO_HALO MACRO_BACK_GAP PASS_WEST_STRIP PASS_EAST_STRIP \
                       CHANNEL_HOLD_BUFFERS CHANNEL_DENSITY HOLD_BUFFER CHANNEL_FLOP PIN_LAYER_NORTH_SOUTH \
                       PIN_LAYER_EAST_WEST PIN_LAYER_OVER_MACRO SIGNAL_LAYERS CLOCK_LAYERS TAP_DISTANCE \
-                      PDN_STRAP_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_CUT_PITCH_V6 PDN_CUT_PITCH_V8 SCAN_CHAINS PORT_BUFFER
+                      PDN_STRAP_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_M7_WIDTH \
+                      PDN_CUT_PITCH_V6 PDN_CUT_PITCH_V7 PDN_CUT_PITCH_V8 SCAN_CHAINS PORT_BUFFER
 scan_files := $(FLOW_DIR)/3_scan.tcl $(PLACE_FILES)
 scan_settings := $(LAYOUT_SETTINGS) SCAN_ENABLE
 place_global_files := $(FLOW_DIR)/4_place_global.tcl $(PLACE_FILES)
@@ -61,7 +62,7 @@ route_global_files := $(FLOW_DIR)/8_route_global.tcl $(LAYOUT_FILES)
 route_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SLEW_MARGIN SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CONGESTION_ITERATIONS \
                          SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 route_files := $(FLOW_DIR)/9_route.tcl $(LAYOUT_FILES)
-route_settings := $(LAYOUT_SETTINGS) ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER
+route_settings := $(LAYOUT_SETTINGS) ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS
 fill_files := $(FLOW_DIR)/10_fill.tcl $(FLOW_DIR)/common.tcl
 fill_settings := $(LAYOUT_SETTINGS) FILL_CELLS
 final_files := $(FLOW_DIR)/11_final.tcl $(LAYOUT_FILES)

@@ -32,12 +32,13 @@ if {abs($aspect - $::env(DIE_ASPECT)) > 1e-3} {
   pass "outline [format %.3f [microns [$die dx]]] x [format %.3f [microns [$die dy]]] um, aspect [format %.4f $aspect]"
 }
 
-# utilisation: cells, taps and macros over the core
+# utilisation: cells, taps and macros over the core, below the final target by what the later stages add
 lassign [placed_areas 0] cell_area tap_area macro_area
 set utilisation [expr {100 * ($cell_area + $tap_area + $macro_area) / [core_area]}]
-set low [expr {$::env(CORE_UTILISATION) - $::env(UTILISATION_BELOW)}]
-set high [expr {$::env(CORE_UTILISATION) + $::env(UTILISATION_ABOVE)}]
-set figure "utilisation [format %.2f $utilisation]% (cells [format %.1f $cell_area], taps [format %.1f $tap_area], macros [format %.1f $macro_area] um2), allowed $low to $high%"
+set placed_target [expr {$::env(CORE_UTILISATION) - $::env(UTILISATION_AFTER_PLACEMENT)}]
+set low [expr {$placed_target - $::env(UTILISATION_BAND)}]
+set high [expr {$placed_target + $::env(UTILISATION_BAND)}]
+set figure "utilisation [format %.2f $utilisation]% (cells [format %.1f $cell_area], taps [format %.1f $tap_area], macros [format %.1f $macro_area] um2), allowed [format %.1f $low] to [format %.1f $high]%"
 if {$utilisation < $low || $utilisation > $high} {
   fail $figure
 } else {

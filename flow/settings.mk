@@ -45,13 +45,16 @@ SYNTH_EFFORT := medium
 SYNTH_LATE_DERATE := 1.10
 
 # floorplan
-# utilisation counts cells (with their scan twins and a buffer for each signal port), taps and macros over the core
+# utilisation of the final layout: cells, taps and macros over the core
 PORT_BUFFER := BUFx3_ASAP7_75t_L
 CORE_UTILISATION := 54
-# placed figure against the target, in points: whole rows round the core by at most half a row
-# (0.1 point at 400 rows) either way, and placement repair adds buffers (0.7 point measured)
-UTILISATION_BELOW := 0.2
-UTILISATION_ABOVE := 1.0
+# cell area that placement repair, the clock tree, hold buffers and routing repair add to the synthesized cells
+# (flops as their scan twins, port buffers apart), in percent: 5,573.8 um2 grew by 618.6 um2 to the final layout
+CELL_GROWTH := 11.1
+# placed figure, in points: the tree, hold buffers and routing repair add 1.9 points after placement
+# (52.23% placed, 54.03% final), and the placed figure keeps the final check's band of 1 point either way
+UTILISATION_AFTER_PLACEMENT := 1.9
+UTILISATION_BAND := 1.0
 DIE_ASPECT := 2
 ROW_HEIGHT := 0.27
 # core margin in rows on every side; the die stays exactly twice as wide as tall
@@ -81,13 +84,18 @@ CLOCK_LAYERS := M4-M7
 TAP_CELL := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE := 25
 
-# power grid: M1/M2 rails, M5/M6 straps, M8/M9 mesh with pins on M9
+# power grid: M1/M2 rails; M5, M6 and M8 at the strap pitch; M7 straps under the M9 stripes at the mesh pitch;
+# pins on M9
+# pitches in um, each net's
 PDN_STRAP_PITCH := 5.4
-# mesh pitch in um: twice the strap pitch, so that M6 straps stack up to M9 every 10.8 um
 PDN_MESH_PITCH := 10.8
+# M8 and M9 stripes, in um
 PDN_MESH_WIDTH := 1.6
-# cut pitches in um: V6 cuts are bars 0.288 um long and need 45 nm apart; V8 cuts need 57 nm apart
+# M7 straps under the M9 stripes, in um: a width of the V6 power bar, within M7's 640 nm maximum
+PDN_M7_WIDTH := 0.288
+# cut pitches in um, x then y: V6 bars 0.288 um long and V7 cuts need 45 nm apart, V8 cuts 57 nm
 PDN_CUT_PITCH_V6 := 0.34 0.114
+PDN_CUT_PITCH_V7 := 0.078
 PDN_CUT_PITCH_V8 := 0.114
 # feed points of each rail at this bump pitch in um, and the size of a point; supply at SS for the estimate
 POWER_FEED_PITCH := 21.6
@@ -129,9 +137,11 @@ HOLD_BUFFER_PERCENT := 15
 # global route: no overflow is accepted
 ROUTE_CONGESTION_ITERATIONS := 100
 
-# detailed route: signals M1 to M7, M8 and M9 carry power alone
-ROUTE_BOTTOM_LAYER := M1
+# detailed route: signals M2 to M7, M8 and M9 carry power alone; further calls while violations are left.
+# M1 is left to the cells' pins, since router wires and patches on M1 widen a pin over its V0 cut (V0.M1.AUX.3).
+ROUTE_BOTTOM_LAYER := M2
 ROUTE_TOP_LAYER := M7
+ROUTE_CALLS := 3
 
 # fill: every row filled, taps kept
 FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -143,11 +153,11 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 export ROOT PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_NAMES MACRO_LEFS MACRO_LIBS RC_SETTINGS TRACKS SITE THREADS
 export CORNER_LIBS FAST_CORNER_LIBS FUNC_SDC SHIFT_SDC COMMON_SDC SDC_HELPER_DIR
-export MACRO_PAIRS_VECTORS MACRO_PAIRS_BANKS UTILISATION_BELOW UTILISATION_ABOVE
-export CORE_UTILISATION DIE_ASPECT ROW_HEIGHT CORE_MARGIN_ROWS MACRO_HALO MACRO_BACK_GAP PASS_WEST_STRIP PASS_EAST_STRIP
+export MACRO_PAIRS_VECTORS MACRO_PAIRS_BANKS UTILISATION_AFTER_PLACEMENT UTILISATION_BAND
+export CORE_UTILISATION CELL_GROWTH DIE_ASPECT ROW_HEIGHT CORE_MARGIN_ROWS MACRO_HALO MACRO_BACK_GAP PASS_WEST_STRIP PASS_EAST_STRIP
 export CHANNEL_HOLD_BUFFERS CHANNEL_DENSITY HOLD_BUFFER CHANNEL_FLOP PORT_BUFFER
 export PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST PIN_LAYER_OVER_MACRO SIGNAL_LAYERS CLOCK_LAYERS
-export TAP_CELL TAP_DISTANCE PDN_STRAP_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_CUT_PITCH_V6 PDN_CUT_PITCH_V8 POWER_FEED_PITCH POWER_BUMP_SIZE SUPPLY_VOLTS
+export TAP_CELL TAP_DISTANCE PDN_STRAP_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_M7_WIDTH PDN_CUT_PITCH_V6 PDN_CUT_PITCH_V7 PDN_CUT_PITCH_V8 POWER_FEED_PITCH POWER_BUMP_SIZE SUPPLY_VOLTS
 export SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_ENABLE SCAN_STRIPE SCAN_SYNC_DEPTH LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED SLEW_MARGIN
 export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW MACRO_CLOCK_PIN SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
-export ROUTE_CONGESTION_ITERATIONS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER FILL_CELLS LAYER_MAP_TECH CELL_GDS RCX_RULES
+export ROUTE_CONGESTION_ITERATIONS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS FILL_CELLS LAYER_MAP_TECH CELL_GDS RCX_RULES
