@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bru.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 include flow/Makefile
 include checks/checks.mk
@@ -38,10 +39,10 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
 
 coverage:
-	$(SIGNOFF) run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coverage
 
 # the bench at every LANES value from 4 to 7
 lanes:
@@ -61,7 +62,7 @@ scan-test: flow-final
 
 # the whole flow, the hand-off views, a whole sign-off run and the own measurements
 signoff: flow-final flow-views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bru; status=$$?; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bru; status=$$?; \
 	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(SIGNOFF_OUT)/bru || status=1; \
 	$(MAKE) --no-print-directory scan-test || status=1; \
 	test $$status -eq 0

@@ -26,7 +26,7 @@ Placement at the top
 
 - Edges: ``pt_in_*`` west on M4, ``pt_out_*`` east on M4 and M6; ``mv_*`` and ``px_*`` north on M5; results, AHB-Lite, clocks, resets and scan south on M5.
 - Routing: the block uses M1 to M7 for signals. M8 and M9 carry its grid, with pins on M9 for VDD and VSS. Top-level signals must not cross the block on M1 to M7.
-- Supply: the grid expects bumps or top straps on its M9 stripes at a pitch of about 21.6 um. The block's own static drop is reported by its sign-off run. The chip's limit of 3% a rail is shared between the block and the levels above it, since their drops add.
+- Supply: the grid expects bumps or top straps on its M9 stripes at a pitch of about 21.6 um; the sign-off run feeds it so. The chip's limit of 3% a rail is shared between the block and the levels above it, since their drops add. With feed points at 43.2 um the block alone read 3.5% on VDD in a trial on the S1 layout, so a coarser supply needs more of the chip's straps over the block.
 
 Clocks and resets
 -----------------

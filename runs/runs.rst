@@ -46,5 +46,15 @@ Each row is one run of the flow on the full design, at 8 threads. Setup is the w
      - 0
      - 6,279
      - 56.55%
+   * - R3, outline for 54% and grid with M7 straps
+     - 822b51c
+     - final
+     - 2.9 (flow), 16.9 (sign-off)
+     - 0.0
+     - 8.5
+     - 0
+     - 0
+     - 6,261
+     - 54.03%
 
-Records: ``p1_first_placement.rst``, ``r2_layout_checks.rst``.
+Records: ``p1_first_placement.rst``, ``r2_layout_checks.rst``, ``s1_first_signoff.rst``, ``r3_outline_and_grid.rst``, ``s2_signoff.rst``.
