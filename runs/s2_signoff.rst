@@ -15,9 +15,12 @@ Excerpts
 
 ::
 
-    slack setup/func/SS    pass 0.016884 ns
-    slack hold/func/FF     pass 0.0078 ns
-    slack setup/shift/SS   pass 0.740499 ns
+    slack setup/func/SS    pass 0.016884 ns, mv_tvalid to u_mvin.ready_q/D
+    slack hold/func/SS     pass 0.025395 ns, u_pxin.bank_data_q[84]/QN to u_bg0.rd_data_q[31]/SI
+    slack setup/func/FF    pass 0.2409 ns, mv_tvalid to u_mvin.ready_q/D
+    slack hold/func/FF     pass 0.0078 ns, u_res.g_entry[3].word_q[43]/QN to u_res.g_entry[3].word_q[42]/SI
+    slack setup/shift/SS   pass 0.7405 ns, u_ahb.cfg_cols_q[6]/QN to u_cdc.frame_cols_q[6]/D
+    slack hold/shift/FF    pass 0.0078 ns, u_res.g_entry[3].word_q[43]/QN to u_res.g_entry[3].word_q[42]/SI
     clocks                 skew 19.7 ps, insertion 186 ps at SS, port skew 11.2 ps, clock slew 43.8 ps at TT
     power total            pass 74.21 mW on the run test=workload, mode func, corner TT (macros 54.97 mW, leakage 1.21 mW)
     ir drop/VDD            pass 1.8039 % (at most 3), 12.6 mV at (34.182, 108.27)
@@ -30,6 +33,8 @@ Excerpts
     UTILISATION PASS: 54.03 % (target 54 %, allowed 53.0 to 55.0 %)
     BALANCE PASS: spread 144.4 ps at SS (tree 868.5 ps, accumulate 724.2 ps), allowed 188.6 ps
     VT_MIX PASS: SLVT 5.79 % of 41180 cells, limit 25 %
+
+The worst setup path in ``func`` enters at the port ``mv_tvalid`` with its 380 ps budget and ends at the vector ingest's ready register; the worst hold paths are scan-shift links between neighbouring flops.
 
 Surviving mutants
 -----------------
