@@ -70,7 +70,7 @@ Closed:
 - Every finding of the design review, with its test (`doc/design_review.rst`).
 
 Open:
-- Margins are thin: setup +16.9 ps at SS and hold +7.8 ps at FF. The worst setup path runs from `mv_tuser` into the vector ingest, and the port-to-port path `mv_tuser` to `mv_tready` leaves 183 ps of the period after both port budgets.
+- Margins are thin: setup +16.9 ps at SS and hold +7.8 ps at FF. The worst setup path runs from the port `mv_tvalid` into the vector ingest's ready register, and the port-to-port path from `mv_tuser` to `mv_tready` leaves 183 ps of the period after both port budgets.
 - IR drop holds at a feed-point pitch of 21.6 um; at 43.2 um a trial read 3.5% on VDD. The chip's share of the 3% must come from the levels above.
 - The SRAM views are typical-only, so SRAM timing and power are estimates. The platform has no SRAM layout: the GDS carries them as black boxes.
 - The DRC deck ran on a sample of the die's windows (56 of 276), as the sign-off command runs it.
