@@ -89,3 +89,8 @@ max = 2.02
 [[goal]]                           # throughput: cycles a macroblock, 7 lanes
 figure = "bench_mb_cycles"
 max = 400
+
+[[goal]]                           # outline for 54% utilization of the frozen RTL: die 223.02 x 111.51 um, within 1%
+figure = "die_area_um2"
+min = 24620.0
+max = 25120.0
