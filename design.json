@@ -12,6 +12,7 @@
     "rtl/bru_ahb.sv",
     "rtl/bru_sync.sv",
     "rtl/bru_cdc.sv",
+    "rtl/bru_stream_slice.sv",
     "rtl/bru_mvin.sv",
     "rtl/bru_pxin.sv",
     "rtl/bru_cand.sv",

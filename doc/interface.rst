@@ -65,11 +65,13 @@ Vector stream
 
 The vector stream is an AXI4-Stream slave. A beat is taken when ``mv_tvalid`` and ``mv_tready`` are both 1 on a rising edge of ``clk``.
 
+Each stream enters through an input register of two beats. ``mv_tready`` and ``px_tready`` are register outputs and never depend on an input in the same cycle: each is 1 while its input register has a free entry, whatever the ingest state. The ingest takes beats from the head of the input register in order, and the framing rules and ingest states below apply to beats as the ingest takes them. Up to two beats beyond those that the ingest has taken are therefore taken at the port, a frame marker among them, and wait in the register.
+
 - Vector: 32 bits, x in bits [15:0] and y in bits [31:16], each a signed quarter-pel component of the main stream.
 - Beat: vector 2k in ``mv_tdata[31:0]`` and vector 2k+1 in ``mv_tdata[63:32]``. A row of an odd number of vectors leaves the upper half of its last beat unused.
 - Row: a main-stream macroblock row of 3 x FRAME_COLS vectors, left to right, in ceil(3 x FRAME_COLS / 2) beats. ``mv_tlast`` is 1 on the row's last beat and 0 on every other beat.
 - Frame: 3 x FRAME_ROWS rows, top to bottom. ``mv_tuser`` is 1 on the frame's first beat and 0 on every other beat. The beat with ``mv_tuser`` 1 is the vector stream's frame marker.
-- Rate: at most one beat every 2 cycles is taken.
+- Rate: the vector ingest takes at most one beat every 2 cycles, so the port takes at most ceil(n / 2) + 2 beats in any n consecutive cycles.
 
 Pixel stream
 ------------
@@ -92,17 +94,17 @@ Each stream is checked against the frame size captured at start. A framing error
 - a pixel beat with ``px_tuser`` 3, 2 in a tile or 0 in a current macroblock;
 - a frame marker anywhere but the frame's first beat.
 
-A frame marker inside a frame that causes a framing error is not consumed: it stays at the stream's head as the next frame's first beat. Any other beat that causes a framing error is consumed and dropped, including a frame's own marker with a wrong ``tlast``. A framing error ends the frame with an error (section Frame end). A stray marker on one stream only is taken as that stream's next frame, so the two streams then pair frames one apart until the sources realign; the unit does not detect this.
+A frame marker inside a frame that causes a framing error is not consumed: it stays at the head of the input register as the next frame's first beat. Any other beat that causes a framing error is consumed and dropped, including a frame's own marker with a wrong ``tlast``. A framing error ends the frame with an error (section Frame end). A stray marker on one stream only is taken as that stream's next frame, so the two streams then pair frames one apart until the sources realign; the unit does not detect this.
 
 Each ingest follows the frame that runs:
 
 =====================  ====================================================================
 Ingest state           Behaviour
 =====================  ====================================================================
-idle                   No frame runs: ``tready`` is 0.
+idle                   No frame runs: the ingest takes no beat, and ``tready`` is 0 once the input register is full.
 seeking                The frame runs and its marker has not arrived: every beat without the marker is taken and dropped; the marker is taken and starts the frame's data.
 data                   Beats are taken as buffer space allows and checked against the framing.
-complete               Every beat of the frame has been taken: ``tready`` is 0.
+complete               Every beat of the frame has been taken: the ingest takes no beat, and ``tready`` is 0 once the input register is full.
 dropping               After a frame ends with an error or abort: beats are taken and dropped up to, and not including, the next frame marker.
 skipping               A frame ended with an error or abort before this stream's marker arrived: the next marker and every beat after it are taken and dropped, up to and not including the following marker.
 =====================  ====================================================================
@@ -183,7 +185,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage synchroniser in each domain. Each must be held low for at least 8 ``hclk`` cycles and 24 ``clk`` cycles, with both clocks running. The other domain sees a reset's assertion and release through synchronisers of its own, and ignores crossing events until both ends of every crossing are clear.
 
-- ``rst_n`` alone: the compute domain returns to idle. A running frame is lost, its words not yet taken are discarded, and no terminating word is sent. ``mv_tready``, ``px_tready`` and ``res_valid`` are 0 from the first rising edge of ``clk`` in reset until the release. In the fabric domain COMPUTE_RESET is 1, CTRL writes wait, and a frame that was running clears BUSY and counts an error event. The registers keep their values.
+- ``rst_n`` alone: the compute domain returns to idle. A running frame is lost, its words not yet taken and the beats held in the input registers are discarded, and no terminating word is sent. A frame marker held in an input register is discarded too, so after the release each source must start at a frame marker, as a source that shares ``rst_n`` does. ``mv_tready``, ``px_tready`` and ``res_valid`` are 0 from the first rising edge of ``clk`` in reset until the release. In the fabric domain COMPUTE_RESET is 1, CTRL writes wait, and a frame that was running clears BUSY and counts an error event. The registers keep their values.
 - ``hresetn`` alone: the registers return to their reset values, ``ahb_hreadyout`` is 1 and the slave takes no transfer. A running frame in the compute domain is ended as by ABORT. After the release BUSY reads 1 until the compute domain is idle, and the end of that frame is not counted.
 - Both: both domains return to their reset values.
 - The pass-through is not reset by either.

@@ -58,22 +58,23 @@ Latency and throughput
 Units
 -----
 
-=========  ===================================================================================
-Unit       Function
-=========  ===================================================================================
-bru_pt     pass-through, two register stages, R1 near the west edge and R2 near the east edge
-bru_mvin   vector ingest, framing, rescale, one multiplier an axis, writes the vector RAMs
-bru_pxin   pixel ingest, framing, joins two tile beats into one write of the four banks
-bru_cand   candidate builder: medians, rounding and clamp, mvp
-bru_seq    frame, row, macroblock and candidate loops; schedules every SRAM read
-bru_ref    bank read, 4-bank reorder, 32-byte alignment, half-pel interpolation
-bru_lane   one SAD lane: 16 absolute differences, adder tree, 7 accumulators
-bru_cost   cost, integer and half-pel select
-bru_res    result word, 4-entry FIFO, final-vector write to the previous-row RAM
-bru_ahb    AHB-Lite register slave
-bru_cdc    configuration, command and event crossings between hclk and clk
-bru_rst    reset synchronisers
-=========  ===================================================================================
+================  ==================================================================================
+Unit              Function
+================  ==================================================================================
+bru_pt            pass-through, two register stages, R1 near the west edge and R2 near the east edge
+bru_stream_slice  two-entry input register of each stream, ready from a register
+bru_mvin          vector ingest, framing, rescale, one multiplier an axis, writes the vector RAMs
+bru_pxin          pixel ingest, framing, joins two tile beats into one write of the four banks
+bru_cand          candidate builder: medians, rounding and clamp, mvp
+bru_seq           frame, row, macroblock and candidate loops; schedules every SRAM read
+bru_ref           bank read, 4-bank reorder, 32-byte alignment, half-pel interpolation
+bru_lane          one SAD lane: 16 absolute differences, adder tree, 7 accumulators
+bru_cost          cost, integer and half-pel select
+bru_res           result word, 4-entry FIFO, final-vector write to the previous-row RAM
+bru_ahb           AHB-Lite register slave
+bru_cdc           configuration, command and event crossings between hclk and clk
+bru_rst           reset synchronisers
+================  ==================================================================================
 
 - Lanes: ``LANES`` copies of ``bru_lane``, 4 to 7, planned 7. Lane k takes horizontal offset k - 3. With fewer than 7 lanes a second pass puts lane k on offset k - 3 + LANES where that is at most +3, with 7 accumulators of its own, so each offset row takes two passes.
 - Integer search: reference-row stationary. Each of a candidate's 22 reference rows is read once and held while the lanes step through the vertical offsets that use it, reading the matching current row every cycle. A candidate takes 112 cycles with 7 lanes and 224 with 4 to 6.

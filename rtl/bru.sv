@@ -375,14 +375,52 @@ module bru
     .wr_ready (prev_wr_ready)
   );
 
+  // stream inputs, registered so that no ready output depends on an input
+  logic         mv_valid;
+  logic         mv_ready;
+  logic [63:0]  mv_data;
+  logic         mv_last;
+  logic         mv_first;
+  logic         px_valid;
+  logic         px_ready;
+  logic [127:0] px_data;
+  logic         px_last;
+  logic [1:0]   px_kind;
+
+  bru_stream_slice #(
+    .WIDTH (66)
+  ) u_mv_slice (
+    .clk       (clk),
+    .rst_n     (rst_clk_n),
+    .in_valid  (mv_tvalid),
+    .in_ready  (mv_tready),
+    .in_data   ({mv_tuser, mv_tlast, mv_tdata}),
+    .out_valid (mv_valid),
+    .out_ready (mv_ready),
+    .out_data  ({mv_first, mv_last, mv_data})
+  );
+
+  bru_stream_slice #(
+    .WIDTH (131)
+  ) u_px_slice (
+    .clk       (clk),
+    .rst_n     (rst_clk_n),
+    .in_valid  (px_tvalid),
+    .in_ready  (px_tready),
+    .in_data   ({px_tuser, px_tlast, px_tdata}),
+    .out_valid (px_valid),
+    .out_ready (px_ready),
+    .out_data  ({px_kind, px_last, px_data})
+  );
+
   bru_mvin u_mvin (
     .clk           (clk),
     .rst_n         (rst_clk_n),
-    .mv_tvalid     (mv_tvalid),
-    .mv_tready     (mv_tready),
-    .mv_tdata      (mv_tdata),
-    .mv_tlast      (mv_tlast),
-    .mv_tuser      (mv_tuser),
+    .mv_tvalid     (mv_valid),
+    .mv_tready     (mv_ready),
+    .mv_tdata      (mv_data),
+    .mv_tlast      (mv_last),
+    .mv_tuser      (mv_first),
     .frame_start   (frame_start),
     .frame_cols    (frame_cols),
     .frame_rows    (frame_rows),
@@ -403,11 +441,11 @@ module bru
     .clk           (clk),
     .rst_n         (rst_clk_n),
     .scan_en       (scan_en),
-    .px_tvalid     (px_tvalid),
-    .px_tready     (px_tready),
-    .px_tdata      (px_tdata),
-    .px_tlast      (px_tlast),
-    .px_tuser      (px_tuser),
+    .px_tvalid     (px_valid),
+    .px_tready     (px_ready),
+    .px_tdata      (px_data),
+    .px_tlast      (px_last),
+    .px_tuser      (px_kind),
     .frame_start   (frame_start),
     .frame_cols    (frame_cols),
     .frame_rows    (frame_rows),
