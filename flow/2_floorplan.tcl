@@ -190,6 +190,12 @@ proc insert_taps {} {
 # outline sized so that the final cells, taps and macros fill the target share of the core; taps follow the rows
 set final_cell_area [expr {$cell_area + $growth_area + $port_buffer_area}]
 set rows [rows_for_area [expr {($final_cell_area + $macro_area) / $target}]]
+puts "floorplan: [format %.2f [expr {100 * $target}]]% asks for $rows rows"
+
+# an outline frozen with the RTL holds its row count, and the utilisation follows the cells
+if {$::env(OUTLINE_ROWS) ne ""} {
+  set rows $::env(OUTLINE_ROWS)
+}
 for {set round 1} {$round <= 6} {incr round} {
   make_outline $rows
   place_macros
@@ -198,6 +204,9 @@ for {set round 1} {$round <= 6} {incr round} {
   set utilisation [expr {($final_cell_area + $tap_area + $macro_area) / [core_area]}]
   puts "floorplan: round $round, $rows rows, final utilisation [format %.2f [expr {100 * $utilisation}]]%"
   set next [rows_for_area [expr {($final_cell_area + $tap_area + $macro_area) / $target}]]
+  if {$::env(OUTLINE_ROWS) ne ""} {
+    set next $rows
+  }
   if {$next == $rows} break
   tapcell_ripup -tap_prefix TAP_ -endcap_prefix PHY_
   set rows $next

@@ -39,7 +39,7 @@ synth_files := $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) $(FUNC_S
 synth_settings := SYNTHESIS DESIGN_TOP RTL_INCLUDES CORNER_LIBS MACRO_LIBS SDC_HELPER_DIR SYNTH_DONT_USE SYNTH_CLOCK_GATE \
                   SYNTH_EFFORT SYNTH_LATE_DERATE
 floorplan_files := $(FLOW_DIR)/2_floorplan.tcl $(FLOW_DIR)/power_grid.tcl $(PLACE_FILES)
-floorplan_settings := $(LAYOUT_SETTINGS) TRACKS SITE MACRO_NAMES MACRO_PAIRS_VECTORS MACRO_PAIRS_BANKS CORE_UTILISATION CELL_GROWTH \
+floorplan_settings := $(LAYOUT_SETTINGS) TRACKS SITE MACRO_NAMES MACRO_PAIRS_VECTORS MACRO_PAIRS_BANKS CORE_UTILISATION CELL_GROWTH OUTLINE_ROWS \
                       DIE_ASPECT ROW_HEIGHT CORE_MARGIN_ROWS MACRO_HALO MACRO_BACK_GAP PASS_WEST_STRIP PASS_EAST_STRIP \
                       CHANNEL_HOLD_BUFFERS CHANNEL_DENSITY HOLD_BUFFER CHANNEL_FLOP PIN_LAYER_NORTH_SOUTH \
                       PIN_LAYER_EAST_WEST PIN_LAYER_OVER_MACRO SIGNAL_LAYERS CLOCK_LAYERS TAP_DISTANCE \
