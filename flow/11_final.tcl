@@ -83,11 +83,8 @@ dict for {net points} $sources {
     puts $handle "[join $point {, }], $::env(POWER_BUMP_SIZE), $volts"
   }
   close $handle
-  if {[catch {analyze_power_grid -net $net -corner func_slow -vsrc $file \
-      -voltage_file $reports/11_final_$net.voltage.csv} message]} {
-    puts "final: IR drop of $net not estimated: $message"
-  }
+  analyze_power_grid -net $net -corner func_slow -vsrc $file -voltage_file $reports/11_final_$net.voltage.csv
 }
 
-catch {report_power -scene func_slow > $reports/11_final_power.rpt}
+report_power -scene func_slow > $reports/11_final_power.rpt
 exit

@@ -214,7 +214,9 @@ proc reaches_port {net port} {
 }
 
 set recorded {}
-if {[file exists $::env(TARGETS_CHAINS)]} {
+if {![file exists $::env(TARGETS_CHAINS)]} {
+  fail "chains: no record $::env(TARGETS_CHAINS)"
+} else {
   set handle [open $::env(TARGETS_CHAINS)]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^chain (\d+) clock (\S+) length (\d+)} $line -> chain clock length]} {
@@ -252,7 +254,11 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     fail "chain $chain: $broken"
     continue
   }
-  if {[dict exists $recorded $chain] && [lindex [dict get $recorded $chain] 1] != $length} {
+  if {![dict exists $recorded $chain]} {
+    fail "chain $chain: not in the record"
+    continue
+  }
+  if {[lindex [dict get $recorded $chain] 1] != $length} {
     fail "chain $chain: $length flops, the record says [lindex [dict get $recorded $chain] 1]"
     continue
   }

@@ -142,7 +142,7 @@ proc picoseconds {time} {
   return [format %.1f [sta::time_sta_ui $time]]
 }
 
-# worst slack and total negative slack of a scene's setup or hold checks, in ps
+# worst slack and total negative slack of a scene's setup or hold checks, in ps; every scene has both kinds
 proc scene_slack {scene side} {
   set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max 1e30 -sort_by_slack]
@@ -158,7 +158,7 @@ proc scene_slack {scene side} {
     }
   }
   if {$worst eq ""} {
-    return [list NA 0.0 0]
+    error "timing: scene $scene has no [dict get {max setup min hold} $side] paths"
   }
   return [list [picoseconds $worst] [picoseconds $total] [llength $ends]]
 }
@@ -175,14 +175,14 @@ proc report_stage {stage {more {}}} {
     lassign [scene_slack $scene max] worst total count
     puts $figures "setup_wns_ps.$scene $worst"
     puts $figures "setup_tns_ps.$scene $total"
-    if {$worst ne "NA" && ($setup_worst eq "" || $worst < $setup_worst)} {
+    if {$setup_worst eq "" || $worst < $setup_worst} {
       set setup_worst $worst
     }
     set setup_total [expr {$setup_total + $total}]
     lassign [scene_slack $scene min] worst total count
     puts $figures "hold_wns_ps.$scene $worst"
     puts $figures "hold_tns_ps.$scene $total"
-    if {$worst ne "NA" && ($hold_worst eq "" || $worst < $hold_worst)} {
+    if {$hold_worst eq "" || $worst < $hold_worst} {
       set hold_worst $worst
     }
     report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded \

@@ -50,9 +50,14 @@ PYTHON
     name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
     log="$dir/$name.log"
     timeout 120 "$dir/obj/bench" $plusargs $extra +period_ns=0.943 > "$log" 2>&1
-    if [ $? -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
+    status=$?
+    # only the workload run measures throughput
+    figure=$(grep -o "FIGURE mb_cycles [0-9.]*" "$log")
+    if [ -z "$figure" ] && [[ "$name" == *workload* ]]; then
+      failed=$((failed + 1))
+      echo "LANES $lanes $name: FAIL, no FIGURE mb_cycles (see $log)"
+    elif [ $status -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
       passed=$((passed + 1))
-      figure=$(grep -o "FIGURE mb_cycles [0-9.]*" "$log" || true)
       echo "LANES $lanes $name: PASS $figure"
     else
       failed=$((failed + 1))

@@ -81,8 +81,11 @@ foreach statement [split $text ";"] {
     dict set pins_of "assign [plain $target]" [dict create A [plain $source]]
     continue
   }
-  if {[regexp {^(module|endmodule|output|wire|inout)\M} $statement]} continue
-  if {![regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement whole cell name connections]} continue
+  if {$statement eq "" || [regexp {^(module|endmodule|output|wire|inout)\M} $statement]} continue
+  if {![regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement whole cell name connections]} {
+    fault "unread statement in $netlist_file: [string range $statement 0 80]"
+    continue
+  }
   set name [plain $name]
   dict set cell_of $name $cell
   if {![dict exists $outputs $cell]} {
