@@ -88,21 +88,21 @@ CLOCK_LAYERS := M4-M7
 TAP_CELL := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE := 25
 
-# power grid: M1/M2 rails; M5, M6 and M8 at the strap pitch; M7 straps under the M9 stripes at the mesh pitch;
+# power grid: M1/M2 rails; M5, M7 and M9 columns and M6 and M8 rows of each net, the two nets 2.7 um apart;
 # pins on M9
-# pitches in um, each net's
+# pitches in um, each net's: M5, M6 and M8 at the strap pitch, M7 and M9 at the mesh pitch
 PDN_STRAP_PITCH := 5.4
-PDN_MESH_PITCH := 10.8
+PDN_MESH_PITCH := 5.4
 # M8 and M9 stripes, in um
 PDN_MESH_WIDTH := 1.6
 # M7 straps under the M9 stripes, in um: a width of the V6 power bar, within M7's 640 nm maximum
 PDN_M7_WIDTH := 0.288
 # cut pitches in um, x then y: V6 bars 0.288 um long and V7 cuts need 45 nm apart, V8 cuts 57 nm
-PDN_CUT_PITCH_V6 := 0.34 0.114
+PDN_CUT_PITCH_V6 := 0.34 0.078
 PDN_CUT_PITCH_V7 := 0.078
 PDN_CUT_PITCH_V8 := 0.114
 # feed points of each rail at this bump pitch in um, and the size of a point; supply at SS for the estimate
-POWER_FEED_PITCH := 21.6
+POWER_FEED_PITCH := 43.2
 POWER_BUMP_SIZE := 1.6
 SUPPLY_VOLTS := 0.63
 
