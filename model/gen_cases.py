@@ -37,6 +37,7 @@ class FrameSpec:
     extreme_vectors: bool = False
     fixed_vectors: dict = field(default_factory=dict)
     tied_medians: dict = field(default_factory=dict)
+    lone_medians: tuple = ()
 
 
 def config(channel, cols, rows, ratio_x=0x5555, ratio_y=0x5555, lambda_weight=16):
@@ -55,11 +56,13 @@ def workload_frames():
 
 
 def edges_frames():
+    # the last frame's third macroblock takes another C0 if any main row's last beat of the third band is lost
     return [
         FrameSpec(config(1, 1, 3)),
         FrameSpec(config(2, 2, 3, lambda_weight=40)),
         FrameSpec(config(3, 3, 2, lambda_weight=4)),
         FrameSpec(config(4, 5, 1, ratio_x=0x6000, ratio_y=0x4800)),
+        FrameSpec(config(5, 1, 3), lone_medians=(2,)),
     ]
 
 
@@ -84,12 +87,16 @@ def framing_frames():
         (("pixel_user", 4, model.TILE_BEATS + 5, 3), 4),
         (("vector_last_early", 2, 2), 1),
         (("vector_last_missing", 5, 4), 5),
+        (("pixel_user", 1, 40, 2), 1),
+        (("pixel_user", 5, model.TILE_BEATS + 15, 0), 5),
+        (("pixel_cut", 3, model.TILE_BEATS + 8), 3),
+        (("vector_cut", 4, 1), 3),
     ]
     frames = [FrameSpec(config(0, 3, 2))]
     for number, (fault, expected_words) in enumerate(faults):
         frames.append(FrameSpec(config(number + 1, 3, 2, lambda_weight=8 * number),
                                 kind=KIND_FRAMING, fault=fault, expected_words=expected_words))
-        frames.append(FrameSpec(config(number + 8, 3, 2)))
+        frames.append(FrameSpec(config((number + 8) % 16, 3, 2)))
     return frames
 
 
@@ -224,6 +231,9 @@ def frame_content(generator, spec):
         half_x = 2 * (global_x + generator.randrange(-2, 3))
         half_y = 2 * (global_y + generator.randrange(-2, 3))
         style = generator.randrange(100)
+        if index in spec.lone_medians:
+            # a block taken from the background, whose true offset alone has a small SAD
+            style %= 75
         if style < 20:
             half_x += generator.choice((-1, 1))
             half_y += generator.choice((-1, 0, 1))
@@ -325,6 +335,50 @@ def apply_tied_medians(name, spec, vectors, motions):
             vectors[vector_row][vector_column] = (x, y)
 
 
+def lone_median_values(generator, centre, far):
+    # the true offset alone at position 2, and the other positions of a row's last beat (5 and 8 in a frame one
+    # macroblock wide) among the four values on the side away from far, so that far at any of them, or any of
+    # them at position 2, moves the median
+    near = max(-VECTOR_SPAN, min(VECTOR_SPAN, centre - 60 if far > 0 else centre + 60))
+    other = max(-VECTOR_SPAN, min(VECTOR_SPAN, centre + 60 if far > 0 else centre - 60))
+    free = [0, 1, 3, 4, 6, 7]
+    generator.shuffle(free)
+    values = [other] * 9
+    for position in [5, 8] + free[:2]:
+        values[position] = near
+    values[2] = centre
+    return values
+
+
+def apply_lone_medians(name, spec, vectors, motions):
+    # the macroblock two rows above, whose vectors lie at the same vector RAM addresses, gets a far C0
+    frame = spec.config
+    for index in spec.lone_medians:
+        if frame.cols != 1 or index < 2:
+            raise ValueError(f"{name} macroblock {index}: lone medians need a frame one macroblock wide, third row on")
+        generator = random.Random(zlib.crc32(f"{name} lone {index}".encode()))
+        far = tuple(-150 if motion > 0 else 150 for motion in motions[index])
+        for position in range(9):
+            vectors[3 * (index - 2) + position // 3][position % 3] = far
+        columns = []
+        for axis, ratio, limit, centre_limit in ((0, frame.ratio_x, model.RESCALE_LIMIT_X, model.CENTRE_LIMIT_X),
+                                                 (1, frame.ratio_y, model.RESCALE_LIMIT_Y, model.CENTRE_LIMIT_Y)):
+            centre = max(-VECTOR_SPAN, min(VECTOR_SPAN, motions[index][axis] * 65536 // ratio))
+            values = lone_median_values(generator, centre, far[axis])
+            columns.append(values)
+            scaled = [model.clamp(model.rescale(value, ratio), limit) for value in values]
+            scaled_far = model.clamp(model.rescale(far[axis], ratio), limit)
+            changes = [[scaled_far if place == position else value for place, value in enumerate(scaled)]
+                       for position in (2, 5, 8)]
+            changes.append([scaled[8] if place == 2 else value for place, value in enumerate(scaled)])
+            centre_pel = model.clamp(model.round_to_pel(model.median(scaled)), centre_limit)
+            for changed in changes:
+                if abs(model.clamp(model.round_to_pel(model.median(changed)), centre_limit) - centre_pel) < 4:
+                    raise AssertionError(f"{name} macroblock {index}: a lost row end moves C0 by under 4 pel")
+        for position in range(9):
+            vectors[3 * index + position // 3][position % 3] = (columns[0][position], columns[1][position])
+
+
 # faults
 
 def replace_beat(beats, index, last=None, user=None):
@@ -357,6 +411,11 @@ def apply_fault(spec, vector_stream, pixel_stream):
     elif kind == "vector_last_missing":
         assert vector_stream[index].last == 1
         replace_beat(vector_stream, index, last=0)
+    elif kind == "pixel_cut":
+        # the next frame's marker then arrives inside this frame
+        del pixel_stream[index:]
+    elif kind == "vector_cut":
+        del vector_stream[index:]
     else:
         raise ValueError(f"unknown fault {kind}")
 
@@ -379,6 +438,7 @@ def build_case(name):
     for spec in specs:
         vectors, spare_halves, tiles, currents, motions = frame_content(generator, spec)
         apply_tied_medians(name, spec, vectors, motions)
+        apply_lone_medians(name, spec, vectors, motions)
         frame_vectors = model.vector_beats(spec.config, vectors, spare_halves)
         frame_pixels = model.pixel_beats(spec.config, tiles, currents)
         if spec.fault is not None:

@@ -390,6 +390,8 @@ module bru_tb;
 
   // schedule: the frames that the sources send, in order
   int slot_frame [MAX_SLOTS];
+  // first beat that the sources send of each slot; past 0, the slot is a frame's tail with no marker
+  int slot_first [2][MAX_SLOTS];
   longint slot_marker_cycle [2][MAX_SLOTS];
   int slot_count = 0;
 
@@ -399,6 +401,7 @@ module bru_tb;
       return MAX_SLOTS - 1;
     end
     slot_frame[slot_count] = frame;
+    for (int stream = 0; stream < 2; stream++) slot_first[stream][slot_count] = 0;
     for (int stream = 0; stream < 2; stream++) slot_marker_cycle[stream][slot_count] = -1;
     slot_count++;
     return slot_count - 1;
@@ -442,12 +445,15 @@ module bru_tb;
     source_offset[stream]++;
     if (source_offset[stream] >= slot_length(stream, source_slot[stream])) begin
       source_slot[stream]++;
-      source_offset[stream] = 0;
+      source_offset[stream] = source_slot[stream] < slot_count ? slot_first[stream][source_slot[stream]] : 0;
     end
   endfunction
 
-  // random gaps and long pauses
+  // random gaps and long pauses; none while source_eager is set
+  bit source_eager = 1'b0;
+
   function automatic bit source_may_offer(int stream, int rng);
+    if (source_eager) return 1'b1;
     if (clk_cycles < source_pause_until[stream]) return 1'b0;
     if (source_pause_rate[stream] > 0 && rng_below(rng, 100000) < source_pause_rate[stream]) begin
       source_pause_until[stream] = clk_cycles + 200 + longint'(rng_below(rng, 3000));
@@ -465,13 +471,12 @@ module bru_tb;
     source_hold_slot[stream] = -1;
   endfunction
 
-  // a source that shares rst_n starts again at the frame after the lost one
-  function automatic void source_flush(int lost_slot);
+  // a source that shares rst_n starts again at a frame marker, since the reset discards the beats held in the
+  // input register
+  function automatic void source_restart(int slot);
     for (int stream = 0; stream < 2; stream++) begin
-      if (source_slot[stream] <= lost_slot) begin
-        source_slot[stream] = lost_slot + 1;
-        source_offset[stream] = 0;
-      end
+      source_slot[stream] = slot;
+      source_offset[stream] = 0;
     end
   endfunction
 
@@ -482,7 +487,28 @@ module bru_tb;
     end
   endfunction
 
-  bit mv_taken_before = 1'b0;
+  // vector port rate, at most ceil(n / 2) + 2 beats in any n consecutive cycles. With g = 2 x beat number - cycle,
+  // twice the beats over ceil(n / 2) in the window from an earlier take to this one is the growth of g since that
+  // take, plus 1 where the two cycles differ in parity
+  longint mv_rate_floor [2];
+  bit mv_rate_seen [2] = '{1'b0, 1'b0};
+  longint mv_rate_worst = 0;
+
+  function automatic void check_vector_rate();
+    longint g;
+    longint excess;
+    int parity;
+    g = 2 * (source_taken[STREAM_MV] - 1) - clk_cycles;
+    parity = int'(clk_cycles % 2);
+    if (!mv_rate_seen[parity] || g < mv_rate_floor[parity]) mv_rate_floor[parity] = g;
+    mv_rate_seen[parity] = 1'b1;
+    excess = g - mv_rate_floor[parity];
+    if (mv_rate_seen[1 - parity] && g - mv_rate_floor[1 - parity] + 1 > excess) excess = g - mv_rate_floor[1 - parity] + 1;
+    if (excess > 4)
+      fail($sformatf("vector stream: more than ceil(n / 2) + 2 beats taken in a window of n cycles ending in cycle %0d",
+                     clk_cycles));
+    if (excess > mv_rate_worst) mv_rate_worst = excess;
+  endfunction
 
   // an offered beat stays, unchanged, until it is taken; idle cycles carry random data
   always @(clk_sample) begin : vector_source
@@ -492,10 +518,9 @@ module bru_tb;
     bit offer;
     taken = rst_n && mv_tvalid && mv_tready === 1'b1;
     if (taken) begin
-      if (mv_taken_before) fail("vector stream: beats taken in two consecutive cycles");
       source_advance(STREAM_MV);
+      check_vector_rate();
     end
-    mv_taken_before = taken;
     if (!rst_n || !mv_offer || taken) begin
       offer = source_has_beat(STREAM_MV) && (!rst_n || source_may_offer(STREAM_MV, RNG_MV));
       junk = {rng_next(RNG_MV), rng_next(RNG_MV), rng_next(RNG_MV)};
@@ -1063,14 +1088,16 @@ module bru_tb;
     abandon($sformatf("%s: BUSY stays 1", what));
   endtask
 
-  // every beat of a clean frame is taken, and none of the next frame
+  // every beat of a clean frame is taken, and at most two of the next slot wait in the input register
   function automatic void check_consumed(int entry);
     int slot;
+    int first;
     slot = entry_slot[entry];
     for (int stream = 0; stream < 2; stream++) begin
-      if (source_slot[stream] != slot + 1 || source_offset[stream] != 0)
-        fail($sformatf("frame %0d ended with the %s source at slot %0d beat %0d, not at the start of slot %0d", entry,
-                       stream_label(stream), source_slot[stream], source_offset[stream], slot + 1));
+      first = slot + 1 < slot_count ? slot_first[stream][slot + 1] : 0;
+      if (source_slot[stream] != slot + 1 || source_offset[stream] > first + 2)
+        fail($sformatf("frame %0d ended with the %s source at slot %0d beat %0d, not within two beats of the start of slot %0d",
+                       entry, stream_label(stream), source_slot[stream], source_offset[stream], slot + 1));
     end
   endfunction
 
@@ -1100,13 +1127,17 @@ module bru_tb;
     end
   endtask
 
-  // compute reset with its partners: a running frame is lost, and the sources drop the rest of the last
-  // frame started
-  task automatic assert_compute_reset(input bit flush);
+  // compute reset with its partners: a running frame is lost, and the sources start again at the marker of
+  // restart_slot
+  task automatic assert_compute_reset(input int restart_slot);
     rst_n = 1'b0;
     if (entry_current < entry_count) close_entry(entry_current, STATE_LOST);
-    if (flush && entry_count > 0) source_flush(entry_slot[entry_count - 1]);
+    source_restart(restart_slot);
   endtask
+
+  function automatic int slot_after_last_start();
+    return entry_count > 0 ? entry_slot[entry_count - 1] + 1 : 0;
+  endfunction
 
   task automatic assert_fabric_reset();
     hresetn = 1'b0;
@@ -1152,14 +1183,35 @@ module bru_tb;
                       source_offset[stream]));
   endtask
 
+  // no frame runs and each ingest waits at the marker of its source's slot: the input register takes the
+  // marker and one more beat, since the sources offer in every cycle, and nothing else
   task automatic streams_idle_step(input int cycles, input string what);
+    int slot [2];
+    bit reported [2];
+    for (int stream = 0; stream < 2; stream++) begin
+      slot[stream] = source_slot[stream];
+      reported[stream] = 1'b0;
+    end
+    source_eager = 1'b1;
     repeat (cycles) begin
       @(clk_sample);
-      if (mv_tready !== 1'b0 || px_tready !== 1'b0 || res_valid !== 1'b0) begin
-        fail($sformatf("%s: mv_tready %b px_tready %b res_valid %b with no frame running", what, mv_tready, px_tready,
-                       res_valid));
+      if (res_valid !== 1'b0) begin
+        fail($sformatf("%s: res_valid %b with no frame running", what, res_valid));
         break;
       end
+      for (int stream = 0; stream < 2; stream++) begin
+        if (!reported[stream] && (source_slot[stream] != slot[stream] || source_offset[stream] > 2)) begin
+          fail($sformatf("%s: the %s port took beat %0d of slot %0d with no frame running, past the input register's two",
+                         what, stream_label(stream), source_offset[stream] - 1, source_slot[stream]));
+          reported[stream] = 1'b1;
+        end
+      end
+    end
+    source_eager = 1'b0;
+    for (int stream = 0; stream < 2; stream++) begin
+      if (!reported[stream] && source_has_beat(stream) && source_offset[stream] < 2)
+        fail($sformatf("%s: the %s port took %0d beats in %0d cycles of offers, with a free entry in its input register",
+                       what, stream_label(stream), source_offset[stream], cycles));
     end
   endtask
 
@@ -1499,6 +1551,60 @@ module bru_tb;
     end_frame(last_entry, 1'b1);
   endtask
 
+  // C0 reads of the vector RAMs in each cycle around the writes of main rows' last beats. The pixel source holds
+  // the first macroblock's last beat, whose take starts that macroblock and the C0 of the second; the vector
+  // source holds the last beat of the third band's first row, and sends it and the rest lead cycles after the
+  // pixel beat. The case's last frame one macroblock wide and three or more tall has a third C0 that moves if the
+  // last beat of a row of that band is lost or written to another row.
+  localparam int ROW_END_FIRST = -12;
+  localparam int ROW_END_LAST = 3;
+
+  task automatic run_row_end_sweep();
+    int frame;
+    int slot;
+    int row_beats;
+    int held_beat;
+    frame = -1;
+    for (int candidate = 0; candidate < frame_count; candidate++)
+      if (frame_kind(candidate) == 0 && frame_cols(candidate) == 1 && frame_rows(candidate) >= 3) frame = candidate;
+    if (frame < 0) begin
+      fail("the case has no clean frame one macroblock wide and three rows tall");
+      return;
+    end
+    row_beats = (3 * frame_cols(frame) + 1) / 2;
+    held_beat = 6 * row_beats + row_beats - 1;
+    if (mv_beats[frame_mv_first[frame] + held_beat][64] !== 1'b1) begin
+      fail($sformatf("case frame %0d: vector beat %0d is not a row's last beat", frame, held_beat));
+      return;
+    end
+    source_traffic(0, 0);
+    sink_traffic(100, 0);
+    for (int lead = ROW_END_FIRST; lead <= ROW_END_LAST; lead++) begin
+      slot = add_slot(frame);
+      source_hold(STREAM_MV, slot, held_beat);
+      source_hold(STREAM_PX, slot, MB_PX_BEATS - 1);
+      configure(slot);
+      start(slot, POLICY_CLEAN, 1'b1);
+      for (int stream = 0; stream < 2; stream++)
+        wait_stream_step(stream, slot, stream == STREAM_MV ? held_beat : MB_PX_BEATS - 1, "row end sweep");
+      wait_cycles(300);
+      if (entry_words[last_entry] != 0 || res_valid === 1'b1) fail("a word came without its macroblock's pixels");
+      fork
+        begin
+          if (lead > 0) wait_cycles(lead);
+          #(2.0 * DRIVE_DELAY_NS);
+          source_release(STREAM_MV);
+        end
+        begin
+          if (lead < 0) wait_cycles(-lead);
+          #(2.0 * DRIVE_DELAY_NS);
+          source_release(STREAM_PX);
+        end
+      join
+      end_frame(last_entry, 1'b1);
+    end
+  endtask
+
   // ABORT while finished words wait on res_ready low, with both streams complete: the words that the
   // FIFO let start leave, then the terminating word, even when they are all of the frame's words
   task automatic run_waiting_abort();
@@ -1830,7 +1936,7 @@ module bru_tb;
     wait_words(entry, 1);
     configure(next_slot);
     wait_quiet();
-    assert_compute_reset(1'b1);
+    assert_compute_reset(next_slot);
     count_error_event();
     release_compute_later();
     repeat (3) @(hclk_sample);
@@ -1849,16 +1955,15 @@ module bru_tb;
       fail($sformatf("after the reset: STATUS %08h, expected BUSY and ERRORS %0d", status_value, errors_model));
     end_frame(last_entry, 1'b1);
 
-    // mid-frame; the sources go on with the lost frame, which the next frame's seeking drops
+    // mid-frame; the sources start again at the lost frame's marker, and the kept settings run it again
     slot = add_slot(cut_frame(1));
     next_slot = add_slot(clean_frame(1));
     configure(slot);
     start(slot, POLICY_CLEAN, 1'b1);
     entry = last_entry;
     wait_words(entry, 2);
-    configure(next_slot);
     wait_quiet();
-    assert_compute_reset(1'b0);
+    assert_compute_reset(slot);
     count_error_event();
     release_compute_later();
     seen_reset = 1'b0;
@@ -1877,14 +1982,32 @@ module bru_tb;
     if (status_busy() || status_value[31:24] !== 8'(errors_model))
       fail($sformatf("after the reset: STATUS %08h, expected idle with ERRORS %0d", status_value, errors_model));
     check_streams_idle(200, "after rst_n");
+    start(slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+    configure(next_slot);
     start(next_slot, POLICY_CLEAN, 1'b1);
     end_frame(last_entry, 1'b1);
 
-    // while idle: no error; the sources offer beats from the first cycle after the release
+    // the second half of a frame, with no marker, ahead of the next frame's marker: the input registers take
+    // two of its beats while no frame runs, and the seeking ingests drop the rest
+    slot = add_slot(cut_frame(2));
+    for (int stream = 0; stream < 2; stream++) begin
+      slot_first[stream][slot] = slot_length(stream, slot) / 2;
+      if (source_slot[stream] == slot) source_offset[stream] = slot_first[stream][slot];
+    end
+    next_slot = add_slot(clean_frame(3));
+    configure(next_slot);
+    for (int stream = 0; stream < 2; stream++) wait_stream_step(stream, slot, slot_first[stream][slot] + 2, "tail");
+    start(next_slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+
+    // while idle, with the next frame's marker and one more beat held in each input register: no error, and the
+    // sources offer that marker again from the first cycle after the release
     next_slot = add_slot(clean_frame(2));
     configure(next_slot);
+    for (int stream = 0; stream < 2; stream++) wait_stream_step(stream, next_slot, 2, "before idle rst_n");
     wait_quiet();
-    assert_compute_reset(1'b0);
+    assert_compute_reset(next_slot);
     release_compute_later();
     repeat (3) @(hclk_sample);
     read_status();
@@ -2033,7 +2156,7 @@ module bru_tb;
       while ($realtime - clk_rise_ns < 0.05 || $realtime - clk_rise_ns > clk_period_ns - 0.05
              || $realtime - hclk_rise_ns < 0.05 || $realtime - hclk_rise_ns > hclk_period_ns - 0.05)
         #0.017;
-      assert_compute_reset(1'b1);
+      assert_compute_reset(slot_after_last_start());
       assert_fabric_reset();
       hold_reset_length();
       wait_quiet();
@@ -2281,6 +2404,7 @@ module bru_tb;
     if (words_compared == 0) fail("no result word was compared");
     if (pass_checks == 0) fail("no pass-through cycle was compared");
     $display("FIGURE cycles %0d", clk_cycles);
+    note($sformatf("vector port: at most %0d beats over ceil(n / 2) in a window of n cycles", mv_rate_worst / 2));
     note($sformatf("%s: %0d frames, %0d words compared, %0d mismatches, %0d pass-through cycles, %0d errors", test_name,
                    entry_count, words_compared, mismatch_count, pass_checks, error_count));
     if (error_count == 0) begin
@@ -2360,6 +2484,7 @@ module bru_tb;
         run_tall_abort(MB_PX_BEATS);
         run_tall_abort(0);
         run_waiting_abort();
+        run_row_end_sweep();
       end
       "b2b": run_passes(2, 1'b1);
       "stalls": run_stalls();

@@ -68,7 +68,7 @@ class CaseFileTest(unittest.TestCase):
 
     def test_edges(self):
         frames = self.replay("edges")
-        self.assertEqual(self.shapes(frames), [(1, 3), (2, 3), (3, 2), (5, 1)])
+        self.assertEqual(self.shapes(frames), [(1, 3), (2, 3), (3, 2), (5, 1), (1, 3)])
 
     def test_b2b(self):
         frames = self.replay("b2b")
@@ -83,9 +83,9 @@ class CaseFileTest(unittest.TestCase):
 
     def test_framing(self):
         frames = self.replay("framing")
-        self.assertEqual(self.shapes(frames), [(3, 2)] * 11)
-        self.assertEqual(self.kinds(frames), [0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0])
-        self.assertEqual([frame[6] for frame in frames if frame[7] == 1], [2, 3, 4, 1, 5])
+        self.assertEqual(self.shapes(frames), [(3, 2)] * 19)
+        self.assertEqual(self.kinds(frames), [0] + [1, 0] * 9)
+        self.assertEqual([frame[6] for frame in frames if frame[7] == 1], [2, 3, 4, 1, 5, 1, 5, 3, 3])
 
     def test_abort(self):
         frames = self.replay("abort")
