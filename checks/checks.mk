@@ -33,7 +33,7 @@ own_check = mkdir -p $(CHECK_WORK) && \
   $(CHECK_ENV) $(2) > $(CHECK_WORK)/$(1).log 2>&1; status=$$?; \
   grep -v -e '^\[INFO' -e '^Warning' -e '^\[WARNING' $(CHECK_WORK)/$(1).log; exit $$status
 
-OWN_CHECKS := check-utilisation check-clocks check-balance check-vt check-fanout check-latency
+OWN_CHECKS := check-utilisation check-clocks check-balance check-vt check-fanout check-latency check-io-paths
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -65,3 +65,25 @@ check-fanout:
 
 check-latency:
 	@$(call own_check,latency,$(CHECK_TIMER) $(CHECKS_DIR)/latency.tcl)
+
+# no input reaches an output in func; IO_NETLIST names a placed netlist to check without parasitics
+IO_NETLIST ?=
+IO_REPORT ?= $(CHECK_WORK)/io_paths.rpt
+# the resets are asserted asynchronously, so their assertion reaches outputs without a clock edge by design;
+# their paths are listed in the report and pass
+IO_EXEMPT_PORTS ?= $(shell python3 -c 'import json; d=json.load(open("$(ROOT)/design.json")); print(" ".join(r["port"] for r in [d["reset"]] + (d.get("more_resets") or [])))')
+check-io-paths:
+	@$(call own_check,io_paths,IO_NETLIST="$(IO_NETLIST)" IO_REPORT="$(abspath $(IO_REPORT))" IO_EXEMPT_PORTS="$(IO_EXEMPT_PORTS)" \
+	  $(CHECK_TIMER) $(CHECKS_DIR)/io_paths.tcl)
+
+# full path reports of a final layout, a session for each mode and corner; the first line of each file names the run
+PATHS_DIR ?= $(ROOT)/runs/paths
+PATHS_RUN ?= $(abspath $(CHECK_DIR))
+PATHS_SESSIONS := func:SS func:FF shift:SS shift:FF
+.PHONY: path-reports
+path-reports:
+	@for session in $(PATHS_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  ($(call own_check,paths_$${mode}_$${corner},PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DIR="$(abspath $(PATHS_DIR))" \
+	    PATHS_RUN="$(PATHS_RUN)" $(CHECK_TIMER) $(CHECKS_DIR)/paths.tcl)) || exit 1; \
+	done
