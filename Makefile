@@ -9,6 +9,7 @@ SIGNOFF_FLAGS ?=
 
 include flow/Makefile
 include checks/checks.mk
+include checks/views.mk
 
 .PHONY: test model-test cases cases-check bench mutants coverage lanes early xcheck scan-test signoff power-sources doc-picture clean
 
@@ -58,7 +59,7 @@ early: flow-place
 
 # scan shift through every chain of the final netlist
 scan-test: flow-final
-	SIMULATE="$(SIMULATE)" SCAN_LIBS="$(CORNER_LIBS)" tests/scan/run.sh $(FLOW_BUILD)/11_final.v $(FLOW_BUILD)/5_scan_chains.chains
+	SIMULATE="$(SIMULATE)" SCAN_LIBS="$(CORNER_LIBS)" tests/scan/run.sh $(FLOW_BUILD)/$(FINAL_STAGE).v $(FLOW_BUILD)/5_scan_chains.chains
 
 # the whole flow, the hand-off views, a whole sign-off run and the own measurements
 signoff: flow-final flow-views
@@ -69,7 +70,7 @@ signoff: flow-final flow-views
 
 # the small picture of the routed layout in the README
 doc-picture: flow-final
-	PICTURE_DEF=$(FLOW_BUILD)/11_final.def PICTURE_PNG=$(CURDIR)/doc/images/bru_layout.png PICTURE_RESOLUTION=0.3 \
+	PICTURE_DEF=$(FLOW_BUILD)/$(FINAL_STAGE).def PICTURE_PNG=$(CURDIR)/doc/images/bru_layout.png PICTURE_RESOLUTION=0.3 \
 	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	$(OPEN_LAYOUT) $(FLOW_DIR)/picture.tcl > build/doc_picture.log 2>&1
 

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-read_checkpoint 4_place_global
+read_checkpoint 4_clone_registers
 read_constraints $::env(FUNC_SDC)
 
 set block [ord::get_db_block]

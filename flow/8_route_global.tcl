@@ -25,9 +25,10 @@ route_or_stop -verbose
 estimate_parasitics -global_routing
 report_stage 8_route_global_first
 
-# repair on the global routes, rerouting what it changed
+# repair on the global routes, rerouting what it changed; the nets of scan_en and test_mode, held by case
+# analysis, are repaired too, since timing repair after the tree rebuffers them
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
 detailed_placement

@@ -49,6 +49,8 @@ scan_files := $(FLOW_DIR)/3_scan.tcl $(PLACE_FILES)
 scan_settings := $(LAYOUT_SETTINGS) SCAN_ENABLE
 place_global_files := $(FLOW_DIR)/4_place_global.tcl $(PLACE_FILES)
 place_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP
+clone_registers_files := $(FLOW_DIR)/4_clone_registers.tcl $(PLACE_FILES)
+clone_registers_settings := $(LAYOUT_SETTINGS) REGISTER_COPIES REGISTER_COPY_CELLS REGISTER_COPY_SPAN REGISTER_COPY_SLACK
 scan_chains_files := $(FLOW_DIR)/5_scan_chains.tcl $(PLACE_FILES)
 scan_chains_settings := $(LAYOUT_SETTINGS) SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_STRIPE SCAN_SYNC_DEPTH
 place_files := $(FLOW_DIR)/6_place.tcl $(PLACE_HOOK) $(PLACE_FILES)
@@ -67,21 +69,26 @@ fill_files := $(FLOW_DIR)/10_fill.tcl $(FLOW_DIR)/common.tcl
 fill_settings := $(LAYOUT_SETTINGS) FILL_CELLS
 final_files := $(FLOW_DIR)/11_final.tcl $(LAYOUT_FILES)
 final_settings := $(LAYOUT_SETTINGS) RCX_RULES FILL_CELLS POWER_FEED_PITCH POWER_BUMP_SIZE SUPPLY_VOLTS
+eco_files := $(FLOW_DIR)/12_eco.tcl $(LAYOUT_FILES) $(ECO_PARASITICS_DIR)/SS.spef $(ECO_PARASITICS_DIR)/FF.spef
+eco_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS \
+                FILL_CELLS RCX_RULES ECO_PARASITICS_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
+                ECO_HOLD_BUFFER_PERCENT SCAN_ENABLE
 gds_files := $(FLOW_DIR)/stream_gds.py
-gds_settings := STREAM DESIGN_TOP LAYER_MAP_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS MACRO_NAMES
-views_files := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_corner.tcl $(LAYOUT_FILES)
-views_settings := $(LAYOUT_SETTINGS) RCX_RULES FILL_CELLS
+gds_settings := FINAL_STAGE STREAM DESIGN_TOP LAYER_MAP_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS MACRO_NAMES
+views_files := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_corner.tcl $(FLOW_DIR)/views_spef.tcl $(LAYOUT_FILES)
+views_settings := $(LAYOUT_SETTINGS) FINAL_STAGE OPEN_LAYOUT RCX_RULES FILL_CELLS
 picture_files := $(FLOW_DIR)/picture.tcl
 picture_settings := OPEN_LAYOUT TECH_LEF CELL_LEFS MACRO_LEFS
 
-.PHONY: flow-synth flow-floorplan flow-scan flow-place-global flow-chains flow-place flow-timing \
+.PHONY: flow-synth flow-floorplan flow-scan flow-place-global flow-clone flow-chains flow-place flow-timing \
         flow-cts flow-route-global flow-route flow-fill flow-final flow-layout flow-gds flow-views flow-run-row \
-        flow-picture flow-targets flow-checks flow-equiv flow-ci flow-clean FORCE
+        flow-picture flow-targets flow-checks flow-io-paths flow-equiv flow-ci flow-clean flow-eco flow-pre-eco FORCE
 
 flow-synth: $(B)/1_synth.v
 flow-floorplan: $(B)/2_floorplan.odb
 flow-scan: $(B)/3_scan.odb
 flow-place-global: $(B)/4_place_global.odb
+flow-clone: $(B)/4_clone_registers.odb
 flow-chains: $(B)/5_scan_chains.odb
 flow-place: $(B)/6_place.odb
 flow-timing: $(REPORTS)/6_place.figures
@@ -91,14 +98,16 @@ flow-route-global: $(B)/8_route_global.odb
 flow-route: $(B)/9_route.odb
 flow-fill: $(B)/10_fill.odb
 flow-gds: $(B)/bru.gds
+flow-pre-eco: $(ECO_PARASITICS_DIR)/SS.spef $(ECO_PARASITICS_DIR)/FF.spef
+flow-eco: $(B)/12_eco.odb
 
 # the whole flow: routed, filled and streamed database and its picture; the run's row of figures
 # goes into the runs table also when a stage stops it
 flow-final:
 	$(MAKE) -f $(FLOW_DIR)/Makefile flow-layout; status=$$?; \
-	$(MAKE) -f $(FLOW_DIR)/Makefile flow-run-row; exit $$status
+	$(MAKE) -f $(FLOW_DIR)/Makefile flow-run-row || status=1; exit $$status
 
-flow-layout: $(B)/11_final.odb $(B)/bru.gds $(B)/11_final.png
+flow-layout: $(B)/$(FINAL_STAGE).odb $(B)/bru.gds $(B)/$(FINAL_STAGE).png
 
 # hand-off views: netlist, SPEF at SS and FF, abstract LEF, Liberty at SS and FF, the constraints of each mode
 VIEW_FILES := $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc \
@@ -110,11 +119,14 @@ $(LOGS) $(REPORTS) $(STAMPS) $(VIEWS):
 
 # a stamp keeps its date while the stage's inputs keep their content
 $(STAMPS)/%.sha256: FORCE | $(STAMPS) $(LOGS) $(REPORTS)
-	@cd $(ROOT) && { sha256sum $(patsubst $(ROOT)/%,%,$(or $($*_files),$(error no files for stage $*))); \
+	@cd $(ROOT) && { sha256sum $(patsubst $(ROOT)/%,%,$(or $($*_files),$(error no files for stage $*))) || exit 1; \
 	  $(foreach name,$($*_settings),echo '$(name)=$(subst $(ROOT)/,,$($(name)))';) } > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "flow: inputs of stage $* changed"; fi
 
 FORCE:
+
+# a stage that stops after writing its checkpoint leaves none that a later call would take as done
+.DELETE_ON_ERROR:
 
 # synthesis
 $(B)/1_synth.v: $(STAMPS)/synth.sha256
@@ -141,8 +153,12 @@ $(B)/3_scan.odb: $(B)/2_floorplan.odb $(STAMPS)/scan.sha256
 $(B)/4_place_global.odb: $(B)/3_scan.odb $(STAMPS)/place_global.sha256
 	$(call run_stage,4_place_global)
 
+# copies of the row registers among their sinks, before the chains take them in
+$(B)/4_clone_registers.odb: $(B)/4_place_global.odb $(STAMPS)/clone_registers.sha256
+	$(call run_stage,4_clone_registers)
+
 # scan chains stitched by location
-$(B)/5_scan_chains.odb: $(B)/4_place_global.odb $(STAMPS)/scan_chains.sha256
+$(B)/5_scan_chains.odb: $(B)/4_clone_registers.odb $(STAMPS)/scan_chains.sha256
 	$(call run_stage,5_scan_chains)
 
 # design repair and detailed placement
@@ -174,9 +190,22 @@ $(B)/11_final.odb: $(B)/10_fill.odb $(STAMPS)/final.sha256
 	$(call run_stage,11_final)
 
 # layout stream: standard cells as instances of the platform's layouts, SRAMs without a layout as black boxes
-$(B)/bru.gds: $(B)/11_final.odb $(STAMPS)/gds.sha256
-	STREAM_DEF=$(B)/11_final.def STREAM_GDS=$@ STREAM_BLACK_BOXES="$(MACRO_NAMES)" \
+$(B)/bru.gds: $(B)/$(FINAL_STAGE).odb $(STAMPS)/gds.sha256
+	STREAM_DEF=$(B)/$(FINAL_STAGE).def STREAM_GDS=$@ STREAM_BLACK_BOXES="$(MACRO_NAMES)" \
 	$(STREAM) $(FLOW_DIR)/stream_gds.py > $(LOGS)/stream_gds.log 2>&1 || (tail -20 $(LOGS)/stream_gds.log; exit 1)
+
+# sign-off's extraction of the final layout; the configuration names the final DEF of the default build folder
+ECO_SIGNOFF_CONFIG ?= $(ROOT)/signoff/bru.toml
+SIGNOFF ?= signoff
+$(ECO_SIGNOFF_OUT)/parasitics/SS.spef $(ECO_SIGNOFF_OUT)/parasitics/FF.spef &: $(B)/11_final.odb
+	cd $(ROOT) && $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D layout=11_final --only parasitics --out $(ECO_SIGNOFF_OUT) \
+	  > $(LOGS)/pre_eco_signoff.log 2>&1 || (tail -20 $(LOGS)/pre_eco_signoff.log; exit 1)
+
+# ECO: repair at those parasitics, new and resized cells legalised, their nets routed again
+$(STAMPS)/eco.sha256: $(ECO_PARASITICS_DIR)/SS.spef $(ECO_PARASITICS_DIR)/FF.spef
+$(B)/12_eco.odb: $(B)/11_final.odb $(STAMPS)/eco.sha256
+	$(call run_stage,12_eco)
+
 
 # pictures of the placed and the routed layout
 $(B)/%.png: $(B)/%.odb $(STAMPS)/picture.sha256
@@ -194,12 +223,18 @@ $(VIEWS)/constraints/%.sdc: $(STAMPS)/views.sha256 | $(VIEWS)
 
 VIEW_SDC := $(VIEWS)/constraints/func.sdc $(VIEWS)/constraints/shift.sdc $(VIEWS)/constraints/common.sdc
 
+# parasitics of both corners by the open extractor from the final DEF, as sign-off extracts them: the layout
+# tool's own extraction reads 8.6% more wire capacitance, which moves the worst setup slack by 7 ps
+VIEW_SPEF := $(foreach corner,SS FF,$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)
+$(VIEW_SPEF) &: $(B)/$(FINAL_STAGE).odb $(STAMPS)/views.sha256 | $(VIEWS)
+	$(OPEN_LAYOUT) $(FLOW_DIR)/views_spef.tcl > $(LOGS)/views_spef.log 2>&1 || (tail -20 $(LOGS)/views_spef.log; exit 1)
+
 $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc &: \
-  $(B)/11_final.odb $(STAMPS)/views.sha256 | $(VIEWS)
+  $(B)/$(FINAL_STAGE).odb $(VIEW_SPEF) $(STAMPS)/views.sha256 | $(VIEWS)
 	$(call run_stage,views)
 
-# each corner's parasitics and timing model in a session of its own, with that corner's libraries alone
-$(VIEWS)/$(DESIGN_TOP)_%.spef $(VIEWS)/$(DESIGN_TOP)_%.lib &: $(B)/11_final.odb $(VIEW_SDC) $(STAMPS)/views.sha256
+# each corner's timing model in a session of its own, with that corner's libraries alone
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(B)/$(FINAL_STAGE).odb $(VIEWS)/$(DESIGN_TOP)_%.spef $(VIEW_SDC) $(STAMPS)/views.sha256
 	VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/constraints/func.sdc $(LAYOUT) $(FLOW_DIR)/views_corner.tcl \
 	  > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
 
@@ -222,12 +257,14 @@ flow-checks: $(CHECK_ODB)
 	$(LAYOUT) $(FLOW_DIR)/check_design.tcl > $(LOGS)/check_shift.log 2>&1; status=$$?; \
 	grep -E "^(CHECK|FAIL)" $(LOGS)/check_shift.log; test $$status -eq 0
 
-# the last netlist of the flow against the RTL
-EQUIV_DIR := $(B)/equiv
-flow-equiv: $(B)/6_place.odb
+# the last netlist of the flow against the RTL; the views check proves the final netlist with these variables
+EQUIV_NETLIST ?= $(B)/6_place.v
+EQUIV_NEEDS ?= $(B)/6_place.odb
+EQUIV_DIR ?= $(B)/equiv
+flow-equiv: $(EQUIV_NEEDS)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	EQUIV_DIR=$$(realpath $(EQUIV_DIR)) EQUIV_NETLIST=$(B)/6_place.v EQUIV_STAGES=$(B)/1_synth.stages \
+	EQUIV_DIR=$$(realpath $(EQUIV_DIR)) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_STAGES=$(B)/1_synth.stages \
 	EQUIV_TOP=$(DESIGN_TOP) EQUIV_FILES="$(RTL_FILES)" EQUIV_INCLUDES="$(RTL_INCLUDES)" \
 	EQUIV_LIBS="$(CORNER_LIBS)" EQUIV_MACRO_LIBS="$(MACRO_LIBS)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
 	$(EQUIV_JOB) > $(LOGS)/equiv_job.log 2>&1 || (tail -20 $(LOGS)/equiv_job.log; exit 1)
@@ -235,8 +272,14 @@ flow-equiv: $(B)/6_place.odb
 	tail -5 $(LOGS)/equiv.log; test $$status -eq 0
 
 # continuous integration: through global placement, stitching and legalisation, then the checks and the proof
+# no input reaches an output in func, on the placed netlist
+flow-io-paths: $(B)/6_place.odb
+	$(MAKE) -f $(ROOT)/checks/checks.mk check-io-paths IO_NETLIST=$(B)/6_place.v CHECK_DIR=$(B) \
+	  CHECK_WORK=$(B)/checks IO_REPORT=$(REPORTS)/6_place_io_paths.rpt
+
 flow-ci: flow-checks
 	$(MAKE) -f $(FLOW_DIR)/Makefile flow-targets
+	$(MAKE) -f $(FLOW_DIR)/Makefile flow-io-paths
 	$(MAKE) -f $(FLOW_DIR)/Makefile flow-equiv
 
 flow-clean:

@@ -1,7 +1,7 @@
 # one row of the runs table: the last stage that this run reached and the figures of the stages up to it
 
 set build $env(FLOW_BUILD)
-set stages {1_synth 2_floorplan 3_scan 4_place_global 5_scan_chains 6_place 7_cts 8_route_global 9_route 10_fill 11_final}
+set stages {1_synth 2_floorplan 3_scan 4_place_global 5_scan_chains 6_place 7_cts 8_route_global 9_route 10_fill 11_final 12_eco}
 set columns {date synth_inputs stage setup_wns_ps setup_tns_ps hold_wns_ps overflow router_violations cell_area_um2 utilisation_pct}
 
 proc checkpoint {stage} {

@@ -124,6 +124,17 @@ PLACE_SEED := 1
 # percent of each slew limit kept in hand by repair, for the step from estimates to extracted wires
 SLEW_MARGIN := 10
 
+# register copies after global placement
+# off until the equivalence proof takes the copies: without a reset in the job it finds no relation between them
+REGISTER_COPIES := 0
+# current-row and reference-row registers, which reach all seven lanes; the half-pel registers feed one lane each
+REGISTER_COPY_CELLS := u_cur.rd_data_q* u_ref.row_q*
+# a copy drives sinks within this half-perimeter, in um: about two lanes of the array
+REGISTER_COPY_SPAN := 20
+# registers with less setup slack than this at SS after global placement get copies, in ps; their paths into
+# the lanes lose about 40 ps to the gated clocks' tree and the chains (75 ps placed, 36 ps after the tree)
+REGISTER_COPY_SLACK := 150
+
 # clock tree: LVT buffers of x12 class on M5-like wires; the tree's skew stays inside the port skew limit
 CLOCK_WIRE_LAYER := M5
 CTS_BUFFERS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -150,6 +161,19 @@ ROUTE_CALLS := 3
 # fill: every row filled, taps kept
 FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
+# ECO on the final layout, timed with sign-off's parasitics of it; its database is the one handed off
+FINAL_STAGE := 12_eco
+ECO_SIGNOFF_OUT ?= $(ROOT)/build/signoff/pre-eco
+ECO_PARASITICS_DIR ?= $(ECO_SIGNOFF_OUT)/parasitics
+# ps and percent kept in hand: the parasitics are sign-off's own, so only real misses are repaired
+ECO_SETUP_MARGIN := 0
+ECO_HOLD_MARGIN := 0
+ECO_SLEW_MARGIN := 0
+ECO_CAP_MARGIN := 0
+# hold buffers at most, in percent of the cells
+ECO_HOLD_BUFFER_PERCENT := 1
+export FINAL_STAGE ECO_PARASITICS_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_BUFFER_PERCENT
+
 # layout stream and picture
 LAYER_MAP_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -164,4 +188,5 @@ export PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST PIN_LAYER_OVER_MACRO SIGNAL_LAY
 export TAP_CELL TAP_DISTANCE PDN_STRAP_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_M7_WIDTH PDN_CUT_PITCH_V6 PDN_CUT_PITCH_V7 PDN_CUT_PITCH_V8 POWER_FEED_PITCH POWER_BUMP_SIZE SUPPLY_VOLTS
 export SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_ENABLE SCAN_STRIPE SCAN_SYNC_DEPTH LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED SLEW_MARGIN
 export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW MACRO_CLOCK_PIN SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export REGISTER_COPIES REGISTER_COPY_CELLS REGISTER_COPY_SPAN REGISTER_COPY_SLACK
 export ROUTE_CONGESTION_ITERATIONS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS FILL_CELLS LAYER_MAP_TECH CELL_GDS RCX_RULES

@@ -2,19 +2,28 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-set ::clock_tree_built 1
-read_checkpoint 11_final
 set views $::env(FLOW_BUILD)/views
 set top $::env(DESIGN_TOP)
+read_scenes $::env(FINAL_STAGE)
 
 write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $views/$top.v
 write_abstract_lef -bloat_occupied_layers $views/$top.lef
 
-# the constraints as timed on the final tree, port budgets against its registers
-read_sdc -mode func $::env(FUNC_SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
-source $::env(RC_SETTINGS)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-write_sdc -mode func $views/${top}_func.sdc
-write_sdc -mode shift $views/${top}_shift.sdc
+# the constraints as timed on the final tree: each port budget counts from a register whose clock arrival is
+# nearest the mean at SS and at FF alike, on the parasitics of the SPEF views
+read_spef $views/${top}_SS.spef
+read_modes_again
+# the writer names the SS library on every driving cell, which a session with the FF libraries lacks,
+# so the driver is left to the libraries of the session that reads the file
+foreach mode {func shift} {
+  set sdc $views/${top}_$mode.sdc
+  write_sdc -mode $mode $sdc
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+  set handle [open $sdc w]
+  puts -nonewline $handle $text
+  close $handle
+}
 exit

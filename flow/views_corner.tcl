@@ -1,4 +1,4 @@
-# parasitics and timing model of one corner, in a session with that corner's libraries alone
+# timing model of one corner, in a session with that corner's libraries alone, on the parasitics of its SPEF view
 
 source $::env(FLOW_DIR)/common.tcl
 
@@ -14,15 +14,11 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 foreach lib [concat $libraries $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $build/11_final.odb
+read_db $build/$::env(FINAL_STAGE).odb
+read_spef $views/${top}_$corner.spef
 
 # the view's constraints lack set_driving_cell, which the model would count into every input arc
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(RC_SETTINGS)
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${top}_$corner.spef
-read_spef $views/${top}_$corner.spef
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
 exit

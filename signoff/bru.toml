@@ -2,9 +2,12 @@ include = ["signoff/bru.limits.toml", "signoff/bru.power.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "12_eco"                  # the ECO's layout; the ECO itself reads the parasitics of 11_final
+
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/11_final.def"
+def = "build/flow/$layout.def"
 gds = "build/flow/bru.gds"
 
 [[mode]]
