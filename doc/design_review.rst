@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again when the second round of cases below was raised. Each row gives the failing case, its severity, the fix in the specification or interface description, and the test or run that covers it. The state column names the run that last showed the row's test passing. Sign-off runs S1 and S2 are recorded in the runs folder; the lanes regression, the four-state check and the floorplan target check were last run on the RTL of S2.
+The plan was reviewed against the requirements before design work, and again when the second round of cases below was raised. Each row gives the failing case, its severity, the fix in the specification or interface description, and the test or run that covers it. The state column names the run that last showed the row's test passing. Sign-off runs S1 to S3 are recorded in the runs folder; the lanes regression and the four-state check were last run on the RTL of S3.
 
 Findings of the first review
 ----------------------------
@@ -21,37 +21,37 @@ Findings of the first review
      - serious
      - Each macroblock carries its own channel, LAMBDA, mvp and flags to its word; a START is refused while BUSY is 1.
      - bench test=b2b
-     - passes in sign-off runs S1 and S2
+     - passes in sign-off runs S1 to S3
    * - DR-2
      - RATIO_X 0x5555 then 0x4000; frame f+1's first vectors rescaled with frame f's ratio (x = 120 gives 40, not 30).
      - serious
-     - An ingest takes no beat while no frame runs, so a frame's first beat waits for its configuration.
+     - An ingest takes no beat from its input register while no frame runs, so a frame's first beat waits there for its configuration.
      - bench test=b2b; model test of the example
-     - passes in sign-off runs S1 and S2
+     - passes in sign-off runs S1 to S3
    * - DR-3
      - A reset of the pass-through drops the decoder's writes while ``rst_n`` is low.
      - serious
      - The pass-through has no reset and no gating.
      - bench, every run: pass-through checked every cycle, through test=reset_c and test=reset_both
-     - passes in sign-off runs S1 and S2
+     - passes in sign-off runs S1 to S3
    * - DR-4
      - After a framing error, abort or reset the rest of the frame stays queued and the next start consumes it.
      - serious
      - Frame markers on both streams; the ingest states of the interface description drop exactly the ended frame's beats.
      - bench test=framing, test=abort, test=reset_c
-     - passes in sign-off runs S1 and S2
+     - passes in sign-off runs S1 to S3
    * - DR-5
      - A count crossing bit by bit; a one-cycle pulse missed by ``hclk``; a reset of one side inventing an event.
      - serious
      - Toggles through two-stage synchronisers with edge detectors; counts on ``hclk``; the other domain's reset blocks the edge detectors.
      - bench test=reset_c, test=reset_h, test=reset_both, test=regs; unit bench of the crossings
-     - passes in sign-off runs S1 and S2 and the unit bench
+     - passes in sign-off runs S1 to S3 and the unit bench
    * - DR-6
      - FRAME_COLS 1 or 2: top or top-right is still in flight when the next row starts.
      - serious
      - ``u_prev`` is read after the previous macroblock's final vector is written.
      - bench test=edges; model tests of 1- and 2-column frames
-     - passes in sign-off runs S1 and S2
+     - passes in sign-off runs S1 to S3
    * - DR-7
      - ``u_cur`` mirrored puts its pins on the die edge.
      - serious
@@ -69,7 +69,7 @@ Findings of the first review
      - lesser
      - mvp is C1's median before rounding.
      - model tests; bench, every run
-     - passes in sign-off runs S1 and S2
+     - passes in sign-off runs S1 to S3
    * - DR-L2
      - The fixed latency counted to a row's last sums is 6 cycles longer.
      - lesser
@@ -87,7 +87,7 @@ Findings of the first review
      - lesser
      - A macroblock starts only if the FIFO has room for it and every macroblock in flight.
      - bench test=stalls
-     - passes in sign-off runs S1 and S2
+     - passes in sign-off runs S1 to S3
 
 Cases of the second review
 --------------------------
@@ -107,40 +107,99 @@ Cases of the second review
      - serious
      - The skipping state: an ingest that had not seen the ended frame's marker drops that whole frame when it comes.
      - bench test=abort
-     - passes in sign-off runs S1 and S2
+     - passes in sign-off runs S1 to S3
    * - SR-2
      - ``rst_n`` alone clears the frame-done toggle before the ``hclk`` side is reset; its edge detector reports a false done.
      - serious
      - The other domain's reset is seen through an asynchronously asserted synchroniser and blocks the edge detectors before any stage is cleared.
      - unit bench of the crossings at every phase; bench test=reset_c, test=reset_both
-     - passes in sign-off runs S1 and S2 and the unit bench
+     - passes in sign-off runs S1 to S3 and the unit bench
    * - SR-3
      - An abort while waiting for stream data, with no macroblock in flight, leaves no word to carry last of frame.
      - serious
      - A terminating word, sent at once when nothing is in flight.
      - bench test=abort
-     - passes in sign-off runs S1 and S2
+     - passes in sign-off runs S1 to S3
    * - SR-4
      - ``hresetn`` or ``rst_n`` alone leaves the domains disagreeing about the running frame; a START is accepted while the crossing is in reset.
      - serious
      - ``hresetn`` alone ends the frame as ABORT and BUSY holds until the compute domain is idle; ``rst_n`` alone clears BUSY with an error event; CTRL writes wait during COMPUTE_RESET.
      - bench test=reset_c, test=reset_h
-     - passes in sign-off runs S1 and S2
+     - passes in sign-off runs S1 to S3
    * - SR-5
      - A START during a running frame is undefined.
      - serious
      - A START is accepted only when BUSY is 0; otherwise it is refused with an error event.
      - bench test=abort, test=regs
-     - passes in sign-off runs S1 and S2
+     - passes in sign-off runs S1 to S3
    * - SR-6
      - The pass-through holds back data on ``pt_in_ctrl[0]``, a bit the requirements do not define.
      - serious
      - All 296 bits registered every cycle, no gating.
      - bench, every run: random control values on the pass-through
-     - passes in sign-off runs S1 and S2
+     - passes in sign-off runs S1 to S3
    * - SR-7
      - Frame B is started while an ingest still drops or skips frame A, and B is aborted before or as its marker is taken: the ingest keeps B pending and takes B's beats as frame C's, or hangs.
      - serious
      - Each ingest counts the ended frames whose markers are still ahead (up to 7) and drops each whole; a kill in the cycle a marker is taken drops the rest of that frame.
      - bench test=abort, sweeps of the abort around each ingest's marker
-     - passes in sign-off runs S1 and S2
+     - passes in sign-off runs S1 to S3
+
+Findings of the layout review
+-----------------------------
+
+The routed layout of sign-off run S2 was reviewed against the requirements: constraints, floorplan, grid, clock and route scripts, run records, the layout picture and the RTL of the ingests and the reference row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RV-1
+     - ``mv_tready`` and ``px_tready`` depend on ``mv_tuser`` and ``px_tuser`` in the same cycle. A source that launches ``mv_tuser`` 380 ps into the period and captures ``mv_tready`` with its own 380 ps budget leaves the block 183 ps, and no document gives the arc.
+     - serious
+     - A two-entry input register on each stream, so that both ready outputs are register outputs; the interface description gives the register and what changes at the ports.
+     - input-to-output timing report in ``func`` at SS (none left but the asynchronous reset assertion); bench bit-exact, ``FIGURE mb_cycles`` at most 400
+     - passes in sign-off run S3 and the input-to-output check on S3's files
+   * - RV-2
+     - IR drop holds only with a feed point on each rail every 21.6 um; at 43.2 um VDD drops 3.5%.
+     - serious
+     - Each net's columns (M5 0.216 um, M7, M9) and rows (M6, M8) at 5.4 um, stacked on single lines, with four V6 bars a stack; sign-off feeds each rail at 43.2 um.
+     - sign-off's static IR drop at both feed pitches
+     - passes in sign-off run S3 at 43.2 um; 21.6 um measured in the R4 trials
+   * - RV-3
+     - The flow ends at the final stage; the last violations were mended by running earlier stages again, and no ECO script exists.
+     - serious
+     - An ECO stage on the routed database: repair at sign-off's parasitics with the unchanged cells locked, incremental routing of the touched nets, fill, and DEF, netlist and GDS written; sign-off runs on its result.
+     - ECO run record; sign-off on the ECO's layout
+     - passes: the ECO of S3's layout repaired 17 slew misses of the scan_en tree
+   * - RV-4
+     - The current-row and reference-row registers reach all seven lanes and are buffered by repair, not duplicated from placed timing as the requirements ask.
+     - serious
+     - A stage after global placement that copies each such register for each cluster of its sinks, placed at their centroid, before the chains are stitched.
+     - run record of the step with and without copies; equivalence proof
+     - open: the step gains 102 ps on the lane-input stage and 6.5 ps on the worst path, and the equivalence proof finds no relation with copies, so it stays off
+   * - RV-5
+     - The run records give each worst path as one line, and the flow's own WNS (+2.9 ps in R3) differs from sign-off's (+16.9 ps) without a reason.
+     - lesser
+     - Full path reports of the final layout are committed: each search stage and port group at SS, hold at FF in each mode, ``shift``, and the count of endpoints by slack. The gap is explained in the run record.
+     - path reports of the final run
+     - path reports of S3 committed; the gap explained in the R6 record
+   * - RV-6
+     - A mutant of the vector ingest's write register (its load condition stuck at 1) survives in a second draw although a test can reach it.
+     - lesser
+     - A row-end sweep in test=edges holds a vector write back behind a C0 read at a main row's end, in a frame whose median moves when that vector is misplaced.
+     - mutant draw with seed 2
+     - caught in the seed 2 draw; mutants pass in sign-off run S3
+   * - RV-7
+     - The final stage goes on with "not estimated" when the power analysis can't run, so a step that can't run passes.
+     - lesser
+     - The power analysis and report stop their stage on failure; the stage stamps, the flow target, the scan trace, the chain target check and the lanes regression fail where a step could not run.
+     - each fixed step seen to fail on a bad input
+     - fixed
+

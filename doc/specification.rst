@@ -143,20 +143,20 @@ Floorplan
 
 The floorplan follows the data flow: the streams enter on the north edge into the memories that they fill, the search array lies under the memories, and the results leave on the south edge. The pass-through crosses from west to east above the array on its own layers.
 
-- Outline: a rectangle exactly twice as wide as tall, sized so that standard cells, taps and macros cover 54% of the core in the final layout. The clock tree, hold buffers and repair add about 11.1% to the synthesized cell area, as measured on the routed layout, so the outline is sized for the grown area.
+- Outline: a rectangle exactly twice as wide as tall, sized so that standard cells, taps and macros cover 54% of the core in the final layout. The clock tree, hold buffers and repair add about 11.1% to the synthesized cell area, as measured on the routed layout, so the outline is sized for the grown area. The outline was frozen with the RTL at 405 rows (die 223.02 x 111.51 um). The stream input registers added later ask for 408 rows, so the outline holds 407 rows, the most that keeps the die within 1% of the frozen one, and the utilisation follows the cells.
 
   ======================================================  ============
   Item                                                    Area (um2)
   ======================================================  ============
-  Synthesized cells, flip-flops counted as scan flops     5,573.8
-  Growth, 11.1%                                           618.7
+  Synthesized cells, flip-flops counted as scan flops     5,798.7
+  Growth, 11.1%                                           643.7
   Port buffers, 984 x BUFx3                               86.1
-  Taps, 3,610                                             105.3
+  Taps, 3,622                                             105.6
   Macros                                                  6,681.3
-  Total                                                   13,065.2
-  Core needed at 54%                                      24,195
-  Core of 405 rows, 220.86 x 109.35 um                    24,151.0
-  Die, 223.02 x 111.51 um                                 24,869
+  Total                                                   13,315.4
+  Core needed at 54%                                      24,658
+  Core of 407 rows, 221.94 x 109.89 um                    24,389.0
+  Die, 224.10 x 112.05 um                                 25,110
   ======================================================  ============
 
 - Utilisation band: whole rows move the figure by up to 0.13 point, and routed runs on one outline spread over 0.3 point, so the final figure is held to 54% +/- 1 point and the placed figure, before the tree, to 52.1% +/- 1 point.
@@ -167,7 +167,7 @@ The floorplan follows the data flow: the streams enter on the north edge into th
 - Pass-through: R1 is held to a strip 15 um wide at the west edge, and R2 to a strip 8 um wide just west of ``u_cur``. Their 296 nets run on M6 and M7 over the array.
 - Pins: ``mv_*`` and ``px_*`` north on M5; ``res_*``, ``ahb_*``, clocks, resets and scan south on M5; ``pt_in_*`` west on M4; ``pt_out_*`` east on M4, and on M6 where they lie over ``u_cur``. Every signal port has a buffer.
 - Routing: signals on M2 to M7, clocks on M4 to M7; M1 carries only the pin-access vias, and M8 and M9 carry power only.
-- Power: M1/M2 rails; M5/M6 straps at a 5.4 um pitch, the two nets' M6 straps 2.7 um apart; 0.288 um M7 straps under each M9 stripe, joined to M6 by bars of the strap's width, since M7 allows at most 640 nm across; M8 stripes at a 5.4 um pitch a net, each over an M6 strap of its own net; an M9 mesh of 1.6 um stripes at a 10.8 um pitch with the pins. M6, M7, M8 and M9 meet in one stack where an M6 strap crosses an M9 stripe of its net. The IR-drop check feeds each rail from M9 points at a 21.6 um bump pitch.
+- Power: M1/M2 rails. Each net has columns on M5 (0.216 um), M7 (0.288 um) and M9 (1.6 um) and rows on M6 (0.288 um) and M8 (1.6 um), all at a 5.4 um pitch, the two nets 2.7 um apart. A net's columns lie on one line and its rows on another, so M5 to M9 meet in one stack wherever they cross. M7 allows at most 640 nm across, so the stack carries M7 straps of its own, joined to M6 by four V6 bars of the strap's width. The pins are on M9. The IR-drop check feeds each rail from M9 points at a 43.2 um bump pitch, 1.6 um square.
 - Taps: TAPCELL_ASAP7_75t_L every 25 um.
 - Clock tree: LVT BUFx8 and BUFx12f buffers with a BUFx16f root on M5-like wires, at most 30 ps of skew and 50 ps of slew at SS. The SRAM clock pins hang on the register tree through copies of the nearest leaf buffer.
 
