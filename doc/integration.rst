@@ -44,16 +44,16 @@ The Liberty models were written from the ``func`` constraints without ``set_driv
 - Budgets: the port budgets count from the mean clock arrival at the block's registers. With the block as its Liberty cell, an input's maximum delay is its budget plus the late arrival of the reference register, and its minimum delay its minimum budget plus the early arrival. An output's maximum delay is its budget less the late arrival, and its minimum delay its minimum budget less the early arrival.
 - Reset arcs: ``hresetn`` reaches ``ahb_hrdata`` and ``ahb_hreadyout`` through the asynchronous clear of its synchronisers, so the model has arcs from ``hresetn`` to these outputs. The ``func`` constraints bound them to 2.5 ns. No other input has an arc to an output.
 
-Arrival of the reference register in S2's views, without a driving cell on the clock ports:
+Arrival of the reference register in S3's views, without a driving cell on the clock ports:
 
-=======  ======  ===========  ===========
-Clock    Corner  Early (ps)   Late (ps)
-=======  ======  ===========  ===========
-clk      SS      147.3        178.5
-clk      FF      92.0         107.7
-hclk     SS      51.4         61.7
-hclk     FF      34.0         40.3
-=======  ======  ===========  ===========
+=====  ======  ==========  =========
+Clock  Corner  Early (ps)  Late (ps)
+=====  ======  ==========  =========
+clk    SS      152.3       179.7
+clk    FF      93.3        109.5
+hclk   SS      50.9        61.1
+hclk   FF      33.9        40.0
+=====  ======  ==========  =========
 
 Checks of the views
 -------------------
@@ -72,53 +72,62 @@ GDS      exact  one top cell ``bru``; instances of each master, pin shapes, pin 
 
 The port groups are ``pt_``, ``mv_``, ``px_``, ``res_``, ``ahb_`` and ``scan_``. ``checks/views/bad_copies.sh`` makes a bad copy of each view (a moved LEF pin, a dropped Liberty arc, a changed netlist cell, a shifted SRAM in the GDS, a changed SDC budget) and shows that its check fails.
 
-Results on S2's layout, with its views written by this flow and its sign-off run:
+Results on S3's layout, with its views and its sign-off run:
 
-=======  ======  ==========================================================================
+=======  ======  ====================================================================================================================================================================================================================================================================================================================
 Check    Result  Figures
-=======  ======  ==========================================================================
-Liberty  FAIL    setup at SS within 4.1 ps in every group; hold at FF 5.2 ps (``px_``) and 5.9 ps (``ahb_``) more pessimistic than flat timing; arcs from ``mv_tuser`` to ``mv_tready`` and from ``px_tuser`` to ``px_tready``, which the committed RTL no longer has
-LEF      PASS    984 signal pins as in the DEF
-Netlist  PASS    against S2's RTL; S2's netlist is not the committed RTL, whose stream inputs have a register slice
-SDC      PASS    setup at SS 15.9 ps against sign-off's 16.9 ps, every other figure within 0.01 ps
-GDS      PASS    403,912 instances of 199 masters, 9 SRAMs in place
-=======  ======  ==========================================================================
+=======  ======  ====================================================================================================================================================================================================================================================================================================================
+Liberty  FAIL    setup at SS within 0.9 ps of flat timing in every group but ``mv_``, whose model reads 64.1 ps against 69.7 ps flat, 5.6 ps on the safe side, on the path from ``mv_tvalid`` into the load enable of the vector input register; hold at FF within 0.8 ps in every group; no input-to-output arc but from ``hresetn``
+LEF      PASS    984 signal pins as in the DEF; obstructions over M1 to M7; VDD and VSS on M9
+Netlist  PASS    ``bru.v`` proved equal to the RTL
+SDC      PASS    setup and hold of both modes at SS and FF within 2 ps of sign-off
+GDS      PASS    406,522 instances of 198 masters, pins, labels and routed layers as in the DEF, 9 SRAMs in place
+=======  ======  ====================================================================================================================================================================================================================================================================================================================
 
 Placement at the top
 --------------------
 
-Every signal pin is 24 nm wide and 84 nm deep, on the edge of the outline. In S2 the outline is 223.02 x 111.51 um.
+Every signal pin is 24 nm wide and 84 nm deep, on the edge of the outline, which is 224.10 x 112.05 um.
 
-=============  =====  =====================================================  ========  ===================================
-Edge           Layer  Ports                                                  Pins      Span in S2 (um)
-=============  =====  =====================================================  ========  ===================================
-West           M4     ``pt_in_data``, ``pt_in_strb``, ``pt_in_ctrl``         296       y 1.25 to 110.26
-East           M4     ``pt_out_data`` below ``u_cur``                        69        y 1.25 to 26.35
-East           M6     ``pt_out_data``, ``pt_out_strb``, ``pt_out_ctrl``      227       y 26.75 to 110.21, over ``u_cur``
-North          M5     ``mv_*``                                               68        x 16.66 to 96.43
-North          M5     ``px_*``                                               133       x 110.98 to 191.33
-South          M5     ``ahb_*``                                              87        x 1.63 to 101.09
-South          M5     clocks, resets, ``scan_en``, ``test_mode``             6         x 102.24 to 145.01
-South          M5     ``scan_in``, ``scan_out``                              32        x 106.90 to 142.70
-South          M5     ``res_*``                                              66        x 146.21 to 221.33
-Over the die   M9     ``VDD``, ``VSS``                                       20 each   stripes 1.6 um wide, 10.8 um pitch
-=============  =====  =====================================================  ========  ===================================
+============  =====  =================================================  =======  ==============================================================
+Edge          Layer  Ports                                              Pins     Span in S3 (um)
+============  =====  =================================================  =======  ==============================================================
+West          M4     ``pt_in_data``, ``pt_in_strb``, ``pt_in_ctrl``     296      y 1.26 to 110.80
+East          M4     ``pt_out_data`` below ``u_cur``                    70       y 1.26 to 26.89
+East          M6     ``pt_out_data``, ``pt_out_strb``, ``pt_out_ctrl``  226      y 27.28 to 110.80, over ``u_cur``
+North         M5     ``mv_*``                                           68       x 16.67 to 96.44
+North         M5     ``px_*``                                           133      x 111.56 to 191.92
+South         M5     ``ahb_*``                                          87       x 1.64 to 101.58
+South         M5     clocks, resets, ``scan_en``, ``test_mode``         6        x 102.73 to 145.74
+South         M5     ``scan_in``, ``scan_out``                          32       x 107.39 to 143.44
+South         M5     ``res_*``                                          66       x 146.89 to 222.44
+Over the die  M9     ``VDD``, ``VSS``                                   41 each  stripes 1.6 um wide, 5.4 um pitch a net, the nets 2.7 um apart
+============  =====  =================================================  =======  ==============================================================
 
 - Routing: the block uses M1 to M7 for signals. M8 and M9 carry its grid, with pins on M9 for VDD and VSS. Top-level signals must not cross the block on M1 to M7.
-- Supply: the grid expects bumps or top straps on its M9 stripes at a pitch of about 21.6 um; the sign-off run feeds it so. The chip's limit of 3% a rail is shared between the block and the levels above it, since their drops add. With feed points at 43.2 um the block alone read 3.5% on VDD in a trial on the S1 layout, so a coarser supply needs more of the chip's straps over the block.
+- Supply: the chip feeds each rail on the block's M9 stripes at points no more than 43.2 um apart in both directions, each a via array of at least 1.6 x 1.6 um on a stripe of that rail. With such points the block's own static drop at TT on the workload is 2.55% on VDD and 1.79% on VSS (S3); with points at 21.6 um it was 1.48% and 0.93% in trial T2 of run R4. The drops of the levels add, so the chip's own drop up to these points must stay within 0.45% of the supply on VDD at 43.2 um.
 
 Clocks and resets
 -----------------
 
-- ``clk``: the block's tree starts at the ``clk`` pin. The insertion delay at SS is about 180 ps; the port budgets count from the mean arrival at the port registers, so a top-level tree balances to that mean.
-- ``hclk``: asynchronous to ``clk``; about 75 ps of insertion at SS.
-- Resets: each reset is asserted asynchronously and must be held low for at least 8 ``hclk`` cycles and 24 ``clk`` cycles with both clocks running. The block synchronises the release in each domain.
+- ``clk``: the block's tree starts at the ``clk`` pin. The mean arrival at the registers is 184.5 ps at SS and 109.6 ps at FF (S3), with 25.4 ps of skew at SS. The port budgets count from that mean arrival, so a top-level tree balances to it.
+- ``hclk``: asynchronous to ``clk``; mean arrival 75.9 ps at SS and 45.5 ps at FF (S3).
+- Resets: each reset is asserted asynchronously and must be held low for at least 8 ``hclk`` cycles and 24 ``clk`` cycles with both clocks running. The block synchronises the release in each domain. The resets may be asserted and released in either order and together; at power-up both are held low together for that length.
 - ``hresetn``: as AMBA requires, the bus is idle while it is low and in the cycle in which it rises. The register slave takes a transfer from the first cycle after the rise and holds its data phase until its own reset has ended.
 
 Test
 ----
 
-- Scan: 16 chains, ``scan_in[i]`` to ``scan_out[i]``; chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``. ASAP7's scan flip-flops have only an inverted output, so a chain inverts data an odd or even number of times depending on its length; the shift test in the flow gives each chain's length and polarity.
+- Scan: 16 chains, ``scan_in[i]`` to ``scan_out[i]``; chains 0 to 14 are clocked by ``clk`` and chain 15 by ``hclk``. ASAP7's scan flip-flops have only an inverted output, so a chain inverts data when its length is odd. The shift test on S3's netlist gave these lengths:
+
+===================================  =====  ==========  ====================
+Chains                               Clock  Flip-flops  Data at ``scan_out``
+===================================  =====  ==========  ====================
+0, 3, 7, 11                          clk    540         as shifted in
+1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14  clk    541         inverted
+15                                   hclk   175         inverted
+===================================  =====  ==========  ====================
+
 - ``scan_en``: also drives the test enable of every clock gate and disables the SRAMs.
 - ``test_mode``: passes both reset ports straight to the logic, so the tester controls the resets directly.
 
@@ -126,3 +135,13 @@ Software
 --------
 
 A driver writes CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y and LAMBDA, then START, and waits for the DONE or ERROR interrupt before the next START. A START written while BUSY is 1 is refused and counted as an error. The sources must send each frame starting with its marker beat; after an error or abort the block drops the rest of the ended frame by itself.
+
+Known limits
+------------
+
+- SRAMs: the platform gives a typical view and no layout, so every figure through an SRAM is an estimate and the GDS holds each SRAM as an empty cell of the platform's name.
+- DRC: the deck ran on the sign-off command's sample of the die's windows.
+- Liberty: at SS the ``mv_`` group's model reads 5.6 ps less setup slack than flat timing, over the views check's 5 ps; the error lies on the safe side.
+- Hold: the least hold slack is +5.5 ps at FF, from ``px_tdata`` into the pixel input register with the specification's minimum input delay of 0 ps.
+- Register copies: the current-row and reference-row registers are not duplicated; repair buffers their nets.
+

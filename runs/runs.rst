@@ -56,5 +56,35 @@ Each row is one run of the flow on the full design, at 8 threads. Setup is the w
      - 0
      - 6,261
      - 54.03%
+   * - R4, grid for a 43.2 um feed (trial T2)
+     - working copy after cb245ad's grid
+     - final
+     - 31.6 (sign-off)
+     - 0.0
+     - 5.1 (sign-off)
+     - 0
+     - 0
+     - .
+     - .
+   * - R5, register copies below 150 ps of slack
+     - working copy before b9156fe
+     - clock tree
+     - 33.7 (after the tree)
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 54.28% (after the tree)
+   * - R6, stream input registers, 407-row outline, ECO
+     - b9156fe
+     - ECO
+     - 23.6 (flow), 31.6 (sign-off)
+     - 0.0
+     - 6.6 (flow), 5.5 (sign-off)
+     - 0
+     - 0
+     - 6,455
+     - 54.30%
 
-Records: ``p1_first_placement.rst``, ``r2_layout_checks.rst``, ``s1_first_signoff.rst``, ``r3_outline_and_grid.rst``, ``s2_signoff.rst``.
+Each run with a record has a page of its own in this folder, under the run's name and title: P1, R2, S1, R3, S2, R4, R5, R6 and S3. The full path reports of S3's layout are in the folder of paths.

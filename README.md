@@ -4,45 +4,51 @@ Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For every 16x
 
 ![Routed layout](doc/images/bru_layout.png)
 
+Release 1.0: the design of commit b9156fe, signed off by sign-off run S3 and the release run S4 (on commit a55ff7d, the same design with S3's record); the commit that records them carries the annotated tag `v1.0`. `doc/release_notes.rst` gives its contents and known limits.
+
 ## Targets and results
 
-The block is signed off: sign-off run S2 on commit 822b51c gave `SIGNOFF PASS bru: 29 passed` (`make signoff SIGNOFF_FLAGS=--record`; record in `runs/s2_signoff.rst`, figures in `runs/signoff.csv`). The figures below come from S2 and from the project's own scripts on S2's files, unless the row names another run. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
+The block is signed off. Sign-off run S3 on the layout of commit b9156fe gave `SIGNOFF PASS bru: 29 passed` (`make signoff SIGNOFF_FLAGS=--record`; record in `runs/s3_signoff.rst`, figures in `runs/signoff.csv`), and the release run S4 (`signoff run signoff/bru.toml --release`, on commit a55ff7d with the same files) gave `SIGNOFF PASS bru: 30 passed`, its record check within 2% of S3's figures. The figures below come from S3 and from the project's own scripts on S3's files, unless the row names another run; S4 judged the same files. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Compute clock `clk` | 943 ps at SS, 0.63 V, 100 C | setup slack +16.9 ps at SS, hold +7.8 ps at FF | S2, slack |
-| Fabric clock `hclk` | 2.5 ns, asynchronous | met in both modes | S2, slack |
-| Scan shift | 10 ns on both clocks | setup slack +740 ps at SS | S2, slack |
-| Uncertainty, derates | 28 ps setup, 8 ps hold; 5% OCV, 10% on SRAMs | as specified | S2, sdc |
-| Port budgets | pt_ 470, mv_ 380, px_ 330, res_ 420 ps; ahb_ 1.0 ns | as specified, from the mean clock arrival; port skew 11 ps | S2, sdc and clocks |
-| Pass-through latency | exactly 2 cycles | 296 of 296 bits in 2 stages; checked every cycle by the bench | S2, check-latency and bench |
-| Search latency L | at most 10 cycles | 6 cycles | S2, check-latency; RTL assertion in every bench run |
-| Throughput, 7 lanes | at most 400 cycles a macroblock | 382 | S2, bench workload |
-| Throughput, 4 to 6 lanes | about 730 | 718 | lanes regression on commit 747ecc5 |
-| Stage balance | within 188.6 ps at SS | spread 144.4 ps | S2, check-balance |
-| Fanout | at most 32 sinks on a data net | 32 | S2, check-fanout and electrical |
-| Vt mix | SLVT at most 25% of cells | 5.8% | S2, check-vt |
-| Outline | twice as wide as tall | 223.02 x 111.51 um, 2.000 | S2, goals |
-| Utilisation | 54% | 54.03% | S2, placement and check-utilisation |
-| IR drop | at most 3% a rail | VDD 1.80%, VSS 1.27% | S2, ir |
-| Cells | about 48,000 placed | 41,180 | S2, placement |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, power to M9 | S2, routing |
-| Clock tree | . | `clk` insertion 186 ps, skew 20 ps at SS | S2, clocks |
-| Power | . | 74.2 mW at TT on the workload, 55.0 mW of it in the SRAMs | S2, power (estimate) |
-| Bench | bit-exact, both latencies | 11 runs, 15 of 15 items, also on both netlists | S2, bench and gatesim |
-| Coverage | 90% of lines and branches | 99.1% and 97.6% | S2, coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 95% | S2, mutants |
-| DRC | no rule beyond a stock block's | clean | S2, drc |
-| LVS | clean | clean | S2, lvs |
-| Scan | 16 chains, full scan | 16 chains of 514 to 515 clk flops and 175 hclk flops shift correctly | S2's netlist, scan-test |
+| Compute clock `clk` | 943 ps at SS, 0.63 V, 100 C | setup slack +31.6 ps at SS, hold +5.5 ps at FF | S3, slack |
+| Fabric clock `hclk` | 2.5 ns, asynchronous | met in both modes | S3, slack |
+| Scan shift | 10 ns on both clocks | setup slack +674 ps at SS | S3, slack |
+| Uncertainty, derates | 28 ps setup, 8 ps hold; 5% OCV, 10% on SRAMs | as specified | S3, sdc |
+| Port budgets | pt_ 470, mv_ 380, px_ 330, res_ 420 ps; ahb_ 1.0 ns | as specified, from the mean clock arrival; port skew 11.2 ps | S3, sdc and clocks |
+| Ports | no input reaches an output in `func` | none, apart from the asynchronous assertion of `hresetn` | S3, check-io-paths; `runs/paths/` |
+| Pass-through latency | exactly 2 cycles | 296 of 296 bits in 2 stages; checked every cycle by the bench | S3, check-latency and bench |
+| Search latency L | at most 10 cycles | 6 cycles | S3, check-latency; RTL assertion in every bench run |
+| Throughput, 7 lanes | at most 400 cycles a macroblock | 382 | S3, bench workload |
+| Throughput, 4 to 6 lanes | about 730 | 718 | lanes regression on the RTL of S3 |
+| Stage balance | within 188.6 ps at SS | spread 100.9 ps | S3, check-balance |
+| Fanout | at most 32 sinks on a data net | 32 | S3, check-fanout and electrical |
+| Vt mix | SLVT at most 25% of cells | 5.42% | S3, check-vt |
+| Outline | twice as wide as tall; 223.02 x 111.51 um within 1% | 224.10 x 112.05 um, 25,110 um2, 2.000 | S3, goals |
+| Utilisation | 54% | 54.30% | S3, placement and check-utilisation |
+| IR drop | at most 3% a rail | VDD 2.55%, VSS 1.79% with feed points at 43.2 um | S3, ir |
+| Cells | about 48,000 placed | 41,902 | S3, placement |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, power to M9 | S3, routing |
+| Clock tree | . | `clk` insertion 184.5 ps, skew 25.4 ps at SS | S3, clocks |
+| Power | . | 74.9 mW at TT on the workload, 55.0 mW of it in the SRAMs | S3, power (estimate) |
+| Bench | bit-exact, both latencies | 11 runs, 15 of 15 items, also on both netlists | S3, bench and gatesim |
+| Coverage | 90% of lines and branches | 99.3% and 97.8% | S3, coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 95% | S3, mutants |
+| DRC | no rule beyond a stock block's | clean | S3, drc |
+| LVS | clean | clean | S3, lvs |
+| Scan | 16 chains, full scan | 15 chains of 540 to 541 `clk` flops and one of 175 `hclk` flops shift correctly | S3's netlist, scan-test |
 
-Sizing: `LANES` is 7, the planned value. The trial synthesis gave 30,696 cells at 7 lanes and 25,865 at 4 lanes; the synthesized netlist of S2 has 33,174 cells and the final layout 41,180, under the estimate of 48,000, which the specification's Size section explains.
+Sizing: `LANES` is 7, the planned value and the most the requirements accept. The synthesized netlist of S3 has 34,184 cells and the final layout 41,902, under the estimate of 48,000, which the specification's Size section explains. No logic is added to reach the estimate.
 
 ## Building and testing
 
-- `make test`: what CI runs (`.ci/run` calls it): the model's tests, the generated cases against their generator, the bench and mutants through the sign-off command, the lanes regression, the four-state reset check, the flow through detailed placement with its checks and the equivalence proof, and the early sign-off on the placed design. It prints the count of passed and failed steps.
-- `make signoff`: the whole flow to GDS, the hand-off views, a whole sign-off run and the project's own measurement scripts.
-- `make flow-final`, `make flow-views`: the layout and the hand-off views alone (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) under `build/flow/`.
+- `make test`: what CI runs (`.ci/run` calls it): the model's tests, the generated cases against their generator, the bench and mutants through the sign-off command, the lanes regression, the four-state reset check, the flow through detailed placement with its checks, the input-to-output check and the equivalence proof, and the early sign-off on the placed design. It prints the count of passed and failed steps.
+- `make signoff`: the whole flow to GDS with the ECO, the hand-off views, a whole sign-off run and the project's own measurement scripts and scan shift test.
+- `make flow-final`: the layout alone under `build/flow/`: the flow to `11_final`, sign-off's extraction of it, the ECO stage `12_eco` at those parasitics, the GDS and the pictures.
+- `make flow-views`: the hand-off views under `build/flow/views/`: GDS (`build/flow/bru.gds`, the SRAMs as the platform's black boxes), abstract LEF, the final netlist with scan, Liberty at SS and FF, SPEF at SS and FF, and the SDC of `func` and `shift`.
+- `make views-check`: the project's checks of the views against the final layout and a sign-off run (`VIEWS_SIGNOFF_DIR`, default `build/signoff/bru`); `checks/views/bad_copies.sh` shows each check failing on a bad copy.
+- `make path-reports CHECK_DIR=build/signoff/bru`: the full path reports of `runs/paths/`.
 - `make cases`: regenerates `tests/cases/` from the model.
 
 The build folder `build/` is created on first use. Every result is rebuilt from committed files.
@@ -55,24 +61,31 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 
 - `doc/specification.rst`: the specification, with the search arithmetic, latencies, units, memories, clocking and floorplan.
 - `doc/interface.rst`: ports, stream framing, result word, registers, frame end and resets.
-- `doc/design_review.rst`: the review of the plan, with the test or run that covers each finding.
-- `doc/integration.rst`: notes for chip integration.
-- `runs/`: the table of layout runs and a record of each run that decided something.
+- `doc/design_review.rst`: the reviews of the plan and of the layout, with the test or run that covers each finding.
+- `doc/integration.rst`: the hand-off views, their checks and the notes for chip integration.
+- `doc/release_notes.rst`: what release 1.0 contains, what was run on it, and its known limits.
+- `runs/`: the table of layout runs, a record of each run that decided something, and the path reports of S3.
 
 ## Closed and open
 
-The RTL is frozen at commit 7e9801c. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+The RTL is frozen at commit 7e9801c. Since then it changed once, for review finding RV-1 (commit 1f4fc62: the two-entry stream input registers).
 
 Closed:
-- Every check of the sign-off command, in both modes at SS, TT and FF (run S2).
-- The project's own measurements: utilisation, clocks, stage balance, Vt mix, fanout, both latencies (`make own-checks` on S2's files), the scan shift through all 16 chains, and the four-state reset check.
+- Every check of the sign-off command, in both modes at SS, TT and FF, with the outline in the limits (run S3), and the release bars (run S4).
+- The project's own measurements: utilisation, clocks, stage balance, Vt mix, fanout, both latencies and the input-to-output check (`make own-checks` on S3's files), the scan shift through all 16 chains, and the four-state reset check.
 - The lanes regression at LANES 4 to 7, bit-exact.
-- Every finding of the design review, with its test (`doc/design_review.rst`).
+- Every finding of the plan's reviews, and RV-1, RV-2, RV-3, RV-5, RV-6 and RV-7 of the layout review, with their tests and runs (`doc/design_review.rst`).
+- IR drop with feed points at 43.2 um (run R4, and S3).
+- The ECO stage: on S3's layout it repaired the 17 slew misses of the `scan_en` tree that sign-off had found (run R6).
 
 Open:
-- Margins are thin: setup +16.9 ps at SS and hold +7.8 ps at FF. The worst setup path runs from the port `mv_tvalid` into the vector ingest's ready register, and the port-to-port path from `mv_tuser` to `mv_tready` leaves 183 ps of the period after both port budgets.
-- IR drop holds at a feed-point pitch of 21.6 um; at 43.2 um a trial read 3.5% on VDD. The chip's share of the 3% must come from the levels above.
+- RV-4, register copies from placed timing: the flow's copy stage gains 102 ps on the lane-input stage but 6.5 ps on the worst path, and the equivalence proof finds no relation between registers with copies, so the stage stays off (run R5).
+- The Liberty check of the views fails at SS by 0.6 ps: the `mv_` group's model reads 64.1 ps of setup slack against 69.7 ps in flat timing, over the check's 5 ps, on the path from `mv_tvalid` into the vector input register's load enable; the model errs on the safe side. The LEF, netlist, SDC and GDS checks pass, and the Liberty check passes at FF (`make views-check` on S3's views).
+- Hold margin is thin: +5.5 ps at FF, on the path from `px_tdata` into the pixel input register with the specification's minimum input delay of 0 ps.
+- The block's drop at 43.2 um is 2.55% on VDD, which leaves the chip 0.45% of the 3%.
 - The SRAM views are typical-only, so SRAM timing and power are estimates. The platform has no SRAM layout: the GDS carries them as black boxes.
-- The DRC deck ran on a sample of the die's windows (56 of 276), as the sign-off command runs it.
-- Four mutants of S2's draw survive. Each changes nothing that the ports can show within the specification, by the reasoning in `runs/s2_signoff.rst`; no test reaches them, and the design was not changed for them. In a second draw (seed 2, on an earlier bench) one mutant of the vector ingest's write address was not caught although a test could reach it in principle.
+- The DRC deck ran on the sign-off command's sample of the die's windows.
+- Surviving mutants, each with its reason in `runs/s3_signoff.rst` and the bench's notes: in the default draw 7 (reset value of `left_x_q`, read only after the left macroblock loads it), 18 (done-acknowledge synchroniser not cleared, a difference gone within a reset of the minimum length), 25 (`frame_on_q` stuck at 1 in the normal end, which needs a last-of-frame word with no frame running) and 99 (median also loaded at count 14, after its only use); in the seed 2 draw 2 and 114 (a kept beat in an error or kill cycle is flushed before it is written), 26, 29 and 105 (median selection cases that the stable ranks never reach) and 90 (C0 address loaded every cycle, while its source cannot move). No test reaches them, and the design was not changed for them.
+- Branches that a test could reach and none does: the skip count held at 7, a kill in seeking in the cycle of the marker's take, and C1's centre clamp.
 - The scan test runs without delays, so shift hold races are left to timing sign-off, which passes in `shift`.
+- The flow's own extraction reads up to 7 ps less setup slack than sign-off's; the ECO and the SPEF views use sign-off's extraction (run R6).
