@@ -22,6 +22,7 @@ Run                                   Result
 ====================================  ==========================================================================
 Sign-off S3, ``--record``             SIGNOFF PASS, 29 checks, both modes at SS, TT and FF
 Release run S4, ``--release``         SIGNOFF PASS, 30 checks, the record within 2% of S3's figures
+``make signoff``, clean checkout      SIGNOFF PASS with the record check, own measurements and scan shift test, on commit 947ad52
 Own measurements on S3's files        7 of 7 pass: utilisation, clocks, stage balance, Vt mix, fanout, latency, input-to-output paths
 Scan shift test on S3's netlist       16 chains, from zeros, ones, random and unknown
 Lanes regression                      44 of 44 runs bit-exact at LANES 4 to 7

@@ -73,3 +73,12 @@ S3's draw leaves four survivors, the same as S2's draw. Each was worked through 
 - 99, the C0 median also loaded at count 14: that load comes after count 14's only use.
 
 A draw with seed 2 (not part of S3) left 2, 26, 29, 90, 105 and 114, and caught 108, the vector ingest's write-register mutant, with the row-end sweep of test=edges. Its survivors: 2 and 114 keep a beat in the cycle of a framing error or a kill, and the kill empties the buffer and the pending writes before that beat is written; 26, 29 and 105 change the median selection only at counts where the stable ranks load no median, or before count 14 overwrites it; 90 loads the C0 address every cycle, while the issue pointer that it follows cannot move between a C0 request and its two reads.
+
+Release run S4
+--------------
+
+``signoff run signoff/bru.toml --release`` ran on the same files at commit a55ff7d, which holds S3's record. It adds the release bars and the ``rtl`` check, and compares the figures with the record::
+
+    SIGNOFF PASS bru: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing stands open in a pending list.

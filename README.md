@@ -8,7 +8,7 @@ Release 1.0: the design of commit b9156fe, signed off by sign-off run S3 and the
 
 ## Targets and results
 
-The block is signed off. Sign-off run S3 on the layout of commit b9156fe gave `SIGNOFF PASS bru: 29 passed` (`make signoff SIGNOFF_FLAGS=--record`; record in `runs/s3_signoff.rst`, figures in `runs/signoff.csv`), and the release run S4 (`signoff run signoff/bru.toml --release`, on commit a55ff7d with the same files) gave `SIGNOFF PASS bru: 30 passed`, its record check within 2% of S3's figures. The figures below come from S3 and from the project's own scripts on S3's files, unless the row names another run; S4 judged the same files. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
+The block is signed off. Sign-off run S3 on the layout of commit b9156fe gave `SIGNOFF PASS bru: 29 passed` (`make signoff SIGNOFF_FLAGS=--record`; record in `runs/s3_signoff.rst`, figures in `runs/signoff.csv`), and the release run S4 (`signoff run signoff/bru.toml --release`, on commit a55ff7d with the same files) gave `SIGNOFF PASS bru: 30 passed`, its record check within 2% of S3's figures. `make signoff` from a clean checkout of commit 947ad52 with an empty build folder rebuilt the layout and gave `SIGNOFF PASS bru: 29 passed`, its record check within 2% of these figures, with the own measurements and the scan shift test passing (32 minutes). The figures below come from S3 and from the project's own scripts on S3's files, unless the row names another run; S4 judged the same files. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
