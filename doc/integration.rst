@@ -141,7 +141,7 @@ Known limits
 
 - SRAMs: the platform gives a typical view and no layout, so every figure through an SRAM is an estimate and the GDS holds each SRAM as an empty cell of the platform's name.
 - DRC: the deck ran on the sign-off command's sample of the die's windows.
-- Liberty: at SS the ``mv_`` group's model reads 5.6 ps less setup slack than flat timing, over the views check's 5 ps; the error lies on the safe side.
+- Liberty: at SS the ``mv_`` group's model reads 5.6 ps less setup slack than flat timing, over the views check's 5 ps. The layout tool, which writes the model, times the last gate of ``mv_tvalid``'s path (an AO331x1 at a 154 ps input slew) 5.4 ps slower than the open timer. The error lies on the safe side.
 - Hold: the least hold slack is +5.5 ps at FF, from ``px_tdata`` into the pixel input register with the specification's minimum input delay of 0 ps.
 - Register copies: the current-row and reference-row registers are not duplicated; repair buffers their nets.
 

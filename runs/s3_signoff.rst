@@ -82,3 +82,18 @@ Release run S4
     SIGNOFF PASS bru: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Nothing stands open in a pending list.
+
+Views
+-----
+
+``make views-check`` on S3's views, in the working build and again from a clean checkout::
+
+    VIEWS LIBERTY SS FAIL: mv_: model 64.11 ps, flat 69.74 ps
+    VIEWS LIBERTY FF PASS: every group within 5 ps of flat timing, every timed port with its arcs
+    VIEWS LEF PASS: 984 signal pins as in the DEF, obstructions over M1 M2 M3 M4 M5 M6 M7, VDD and VSS on M9
+    VIEWS NETLIST PASS: bru.v proved equal to the RTL
+    VIEWS SDC FUNC SS PASS: setup and hold within 2 ps of sign-off
+    VIEWS SDC SHIFT SS PASS: setup and hold within 2 ps of sign-off
+    VIEWS GDS PASS: top cell bru, 406522 instances of 198 masters, pins, labels and routed layers as in the DEF, 9 SRAMs in place
+
+Every port group but ``mv_`` at SS lies within 0.9 ps of flat timing. The ``mv_`` group's worst path runs from ``mv_tvalid`` through an INVx1 that drives 14 fF at a 154 ps slew into an AO331x1 at the vector input register's D pin. The layout tool, which writes the model, times that AO331x1 at 97.4 ps, and the open timer of the flat side at 91.9 ps. Timed flat in the layout tool, the path has 61.8 ps of slack against the open timer's 69.7 ps, and the model's 64.1 ps lies between them. The model errs on the safe side, and the check stays failed at SS. OpenROAD's own model writer was tried as well and read 15 to 29 ps away from flat timing in every group.

@@ -80,7 +80,7 @@ Closed:
 
 Open:
 - RV-4, register copies from placed timing: the flow's copy stage gains 102 ps on the lane-input stage but 6.5 ps on the worst path, and the equivalence proof finds no relation between registers with copies, so the stage stays off (run R5).
-- The Liberty check of the views fails at SS by 0.6 ps: the `mv_` group's model reads 64.1 ps of setup slack against 69.7 ps in flat timing, over the check's 5 ps, on the path from `mv_tvalid` into the vector input register's load enable; the model errs on the safe side. The LEF, netlist, SDC and GDS checks pass, and the Liberty check passes at FF (`make views-check` on S3's views).
+- The Liberty check of the views fails at SS by 0.6 ps: the `mv_` group's model reads 64.1 ps of setup slack against 69.7 ps in flat timing, over the check's 5 ps, on the path from `mv_tvalid` into the vector input register's load enable, whose last gate (an AO331x1 at a 154 ps input slew) the layout tool that writes the model times 5.4 ps slower than the open timer; the model errs on the safe side (S3 record, Views). The LEF, netlist, SDC and GDS checks pass, and the Liberty check passes at FF (`make views-check` on S3's views).
 - Hold margin is thin: +5.5 ps at FF, on the path from `px_tdata` into the pixel input register with the specification's minimum input delay of 0 ps.
 - The block's drop at 43.2 um is 2.55% on VDD, which leaves the chip 0.45% of the 3%.
 - The SRAM views are typical-only, so SRAM timing and power are estimates. The platform has no SRAM layout: the GDS carries them as black boxes.
