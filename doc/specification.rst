@@ -174,7 +174,7 @@ The floorplan follows the data flow: the streams enter on the north edge into th
 Size
 ----
 
-``LANES`` is 7, the planned value and the most the requirements accept. The trial synthesis gave 30,696 cells at 7 lanes and 25,865 at 4; the scan flip-flops, port buffers, clock tree and hold buffers bring the placed count to about 41,300, under the estimate of 48,000. No logic is added to reach the estimate.
+``LANES`` is 7, the planned value and the most the requirements accept. The trial synthesis gave 30,696 cells at 7 lanes and 25,865 at 4; the stream input registers, scan flip-flops, port buffers, clock tree and hold buffers bring the placed count to 41,902 in sign-off run S3, under the estimate of 48,000. No logic is added to reach the estimate.
 
 Test
 ----
