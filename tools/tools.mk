@@ -24,3 +24,6 @@ SIMULATE = poppy sim
 
 # layout settings that only laypnr has, sourced by the placement stage
 PLACE_HOOK := $(TOOLS_DIR)/place_hook.tcl
+
+# layout settings that only laypnr has, sourced by the sessions that write the timing models
+VIEWS_HOOK := $(TOOLS_DIR)/views_hook.tcl
