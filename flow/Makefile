@@ -9,7 +9,7 @@ include $(FLOW_DIR)/settings.mk
 
 DESIGN_JSON ?= $(ROOT)/design.json
 FLOW_BUILD ?= $(ROOT)/build/flow
-export FLOW_DIR FLOW_BUILD DESIGN_JSON PLACE_HOOK
+export FLOW_DIR FLOW_BUILD DESIGN_JSON PLACE_HOOK VIEWS_HOOK
 
 # sources from the design description, relative to the root
 design_key = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); v=d.get("$(1)") or []; print(" ".join(v) if isinstance(v,list) else v)')
@@ -75,7 +75,7 @@ eco_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS RO
                 ECO_HOLD_BUFFER_PERCENT SCAN_ENABLE
 gds_files := $(FLOW_DIR)/stream_gds.py
 gds_settings := FINAL_STAGE STREAM DESIGN_TOP LAYER_MAP_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS MACRO_NAMES
-views_files := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_corner.tcl $(FLOW_DIR)/views_spef.tcl $(LAYOUT_FILES)
+views_files := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_corner.tcl $(FLOW_DIR)/views_spef.tcl $(VIEWS_HOOK) $(LAYOUT_FILES)
 views_settings := $(LAYOUT_SETTINGS) FINAL_STAGE OPEN_LAYOUT RCX_RULES FILL_CELLS
 picture_files := $(FLOW_DIR)/picture.tcl
 picture_settings := OPEN_LAYOUT TECH_LEF CELL_LEFS MACRO_LEFS

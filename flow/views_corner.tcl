@@ -20,5 +20,8 @@ read_spef $views/${top}_$corner.spef
 # the view's constraints lack set_driving_cell, which the model would count into every input arc
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+
+# the hook has the model timed as sign-off times the layout
+source $::env(VIEWS_HOOK)
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
 exit
