@@ -11,7 +11,7 @@ include flow/Makefile
 include checks/checks.mk
 include checks/views.mk
 
-.PHONY: test model-test cases cases-check bench mutants coverage lanes early xcheck scan-test signoff power-sources doc-picture clean
+.PHONY: test model-test cases cases-check bench mutants coverage lanes early xcheck scan-test signoff release power-sources doc-picture clean
 
 # what continuous integration runs: every step, then a count
 TEST_STEPS := model-test cases-check bench mutants lanes xcheck flow-ci early
@@ -61,12 +61,17 @@ early: flow-place
 scan-test: flow-final
 	SIMULATE="$(SIMULATE)" SCAN_LIBS="$(CORNER_LIBS)" tests/scan/run.sh $(FLOW_BUILD)/$(FINAL_STAGE).v $(FLOW_BUILD)/5_scan_chains.chains
 
-# the whole flow, the hand-off views, a whole sign-off run and the own measurements
+# the whole flow, the hand-off views, a whole sign-off run, the own measurements and the checks of the views
 signoff: flow-final flow-views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bru; status=$$?; \
 	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(SIGNOFF_OUT)/bru || status=1; \
 	$(MAKE) --no-print-directory scan-test || status=1; \
+	$(MAKE) --no-print-directory views-check VIEWS_SIGNOFF_DIR=$(SIGNOFF_OUT)/bru || status=1; \
 	test $$status -eq 0
+
+# the release bars after all of the above; the release run's faults take each check of the views to a bad copy
+release: signoff
+	$(SIGNOFF) run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release
 
 # the small picture of the routed layout in the README
 doc-picture: flow-final

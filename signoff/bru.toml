@@ -150,3 +150,45 @@ reason = "the synchronised resets assert asynchronously and every functional flo
 [[rebuilt]]
 committed = "signoff/bru.power.toml"
 built = "build/flow/reports/power_sources.toml"
+
+# hand-off views: each check of `make views-check` passes on the views of this run's layout and fails on a bad
+# copy; the SDC check compares with the figures of the sign-off run of `make signoff` in build/signoff/bru
+[[fault]]
+name = "views_lef_moved_pin"
+build = "checks/views/bad_copy.sh lef build/flow"
+command = "make views-check-lef"
+says = "views lef: pin mv_tvalid: shapes"
+needs = ["build/flow/views/bru.lef", "build/flow/$layout.def"]
+release = true
+
+[[fault]]
+name = "views_liberty_dropped_arc"
+build = "checks/views/bad_copy.sh liberty build/flow"
+command = "make views-check-liberty"
+says = "res_ready: no setup_rising arc"
+needs = ["build/flow/views/bru.v", "build/flow/views/bru_SS.lib", "build/flow/views/bru_FF.lib", "build/flow/views/bru_SS.spef", "build/flow/views/bru_FF.spef", "build/flow/views/bru_func.sdc", "build/flow/views/constraints/func.sdc", "build/flow/views/constraints/common.sdc"]
+release = true
+
+[[fault]]
+name = "views_netlist_changed_cell"
+build = "checks/views/bad_copy.sh netlist build/flow"
+command = "make views-check-netlist"
+says = "Verdict: NOT-EQUIVALENT"
+needs = ["build/flow/views/bru.v", "build/flow/1_synth.stages"]
+release = true
+
+[[fault]]
+name = "views_gds_moved_sram"
+build = "checks/views/bad_copy.sh gds build/flow"
+command = "make views-check-gds"
+says = "views gds: u_cur.u_ram:"
+needs = ["build/flow/bru.gds", "build/flow/$layout.def"]
+release = true
+
+[[fault]]
+name = "views_sdc_changed_budget"
+build = "checks/views/bad_copy.sh sdc build/flow"
+command = "make views-check-sdc"
+says = "VIEWS SDC FUNC SS FAIL: setup"
+needs = ["build/flow/views/bru.v", "build/flow/views/bru_SS.spef", "build/flow/views/bru_FF.spef", "build/flow/views/bru_func.sdc", "build/flow/views/bru_shift.sdc", "build/signoff/bru/report.json"]
+release = true
