@@ -36,7 +36,7 @@ SS       0.63 V            100 C             setup, and the Liberty and SPEF nam
 FF       0.77 V            0 C               hold, and the Liberty and SPEF named FF
 =======  ================  ================  ===========================================
 
-The Liberty models were written from the ``func`` constraints without ``set_driving_cell``, so no outside driver is counted in their arcs. The ``shift`` mode has no model: at the top it is timed flat, with ``bru.v``, the SPEF and ``bru_shift.sdc``.
+The Liberty models were written from the ``func`` constraints without ``set_driving_cell``, so no outside driver is counted in their arcs. They are timed as sign-off times the block: the inputs of one gate that carry one signal are taken one at a time, not as switching together. The ``shift`` mode has no model: at the top it is timed flat, with ``bru.v``, the SPEF and ``bru_shift.sdc``.
 
 - Arcs: every arc counts from the ``clk`` or ``hclk`` pin and holds the block's clock tree. The clock tree path arcs give the insertion delay, for the top's tree.
 - Derates: the delay arcs are nominal and the check arcs hold the block's own derates. The top applies the 5% early and late derates of the block's constraints to the block's cell.
@@ -70,14 +70,14 @@ SDC      2 ps   worst setup and hold slack of each mode at SS and FF, timed with
 GDS      exact  one top cell ``bru``; instances of each master, pin shapes, pin labels and routed layers against the final DEF; each SRAM at its place and orientation
 =======  =====  ==========================================================================================
 
-The port groups are ``pt_``, ``mv_``, ``px_``, ``res_``, ``ahb_`` and ``scan_``. ``checks/views/bad_copies.sh`` makes a bad copy of each view (a moved LEF pin, a dropped Liberty arc, a changed netlist cell, a shifted SRAM in the GDS, a changed SDC budget) and shows that its check fails.
+The port groups are ``pt_``, ``mv_``, ``px_``, ``res_``, ``ahb_`` and ``scan_``. Each check must fail on a bad copy of its view: a moved LEF pin, a dropped Liberty arc, a changed netlist cell, a shifted SRAM in the GDS and a changed SDC budget. ``checks/views/bad_copy.sh`` makes each copy. The release run (``make release``) plants each one as a fault and requires its check to pass on the views and to fail with the planted reason on the copy, and ``checks/views/bad_copies.sh`` does the same beside a build folder.
 
 Results on S3's layout, with its views and its sign-off run:
 
 =======  ======  ====================================================================================================================================================================================================================================================================================================================
 Check    Result  Figures
 =======  ======  ====================================================================================================================================================================================================================================================================================================================
-Liberty  FAIL    setup at SS within 0.9 ps of flat timing in every group but ``mv_``, whose model reads 64.1 ps against 69.7 ps flat, 5.6 ps on the safe side, on the path from ``mv_tvalid`` into the load enable of the vector input register; hold at FF within 0.8 ps in every group; no input-to-output arc but from ``hresetn``
+Liberty  PASS    every group within 0.6 ps of flat timing, setup at SS and hold at FF (``mv_`` at SS: model 69.8 ps, flat 69.7 ps); every timed port with its arcs; no input-to-output arc but from ``hresetn``
 LEF      PASS    984 signal pins as in the DEF; obstructions over M1 to M7; VDD and VSS on M9
 Netlist  PASS    ``bru.v`` proved equal to the RTL
 SDC      PASS    setup and hold of both modes at SS and FF within 2 ps of sign-off
@@ -141,7 +141,7 @@ Known limits
 
 - SRAMs: the platform gives a typical view and no layout, so every figure through an SRAM is an estimate and the GDS holds each SRAM as an empty cell of the platform's name.
 - DRC: the deck ran on the sign-off command's sample of the die's windows.
-- Liberty: at SS the ``mv_`` group's model reads 5.6 ps less setup slack than flat timing, over the views check's 5 ps. The layout tool, which writes the model, times the last gate of ``mv_tvalid``'s path (an AO331x1 at a 154 ps input slew) 5.4 ps slower than the open timer. The error lies on the safe side.
+- Simultaneous switching: neither sign-off nor the models slow a gate whose inputs carry one signal and switch together. The largest such delay seen is 5.2 ps, on an AO331x1 of ``mv_tvalid``'s path into the vector input register at SS, where the path has 69.7 ps of slack.
 - Hold: the least hold slack is +5.5 ps at FF, from ``px_tdata`` into the pixel input register with the specification's minimum input delay of 0 ps.
 - Register copies: the current-row and reference-row registers are not duplicated; repair buffers their nets.
 

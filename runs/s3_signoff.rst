@@ -96,4 +96,25 @@ Views
     VIEWS SDC SHIFT SS PASS: setup and hold within 2 ps of sign-off
     VIEWS GDS PASS: top cell bru, 406522 instances of 198 masters, pins, labels and routed layers as in the DEF, 9 SRAMs in place
 
-Every port group but ``mv_`` at SS lies within 0.9 ps of flat timing. The ``mv_`` group's worst path runs from ``mv_tvalid`` through an INVx1 that drives 14 fF at a 154 ps slew into an AO331x1 at the vector input register's D pin. The layout tool, which writes the model, times that AO331x1 at 97.4 ps, and the open timer of the flat side at 91.9 ps. Timed flat in the layout tool, the path has 61.8 ps of slack against the open timer's 69.7 ps, and the model's 64.1 ps lies between them. The model errs on the safe side, and the check stays failed at SS. OpenROAD's own model writer was tried as well and read 15 to 29 ps away from flat timing in every group.
+The first run of the check failed at SS on the ``mv_`` group: model 64.11 ps against 69.74 ps flat. Every other group lay within 0.9 ps. The group's worst path runs from ``mv_tvalid`` through an INVx1 that drives 14 fF at a 154 ps slew into an AO331x1 at the vector input register's D pin. The layout tool, which writes the model, gave that AO331x1 79.3 ps from its tables, as the open timer does, and then 5.2 ps more because two of its inputs carry copies of one signal and switch together. Sign-off and the open timer take such inputs one at a time. The timing-model sessions now take them one at a time too (the views hook in ``tools/``), and the flow's own stages keep the layout tool's default. OpenROAD's own model writer was tried as well, from the same session as the flat side: it read 15 to 29 ps away from flat timing at SS in every group, and 3 to 8 ps at FF. Its cause was not looked into, and that writer was not taken further.
+
+=====================  ==============  ==============  ===========
+``mv_`` setup at SS    Model (ps)      Flat (ps)       Gap (ps)
+=====================  ==============  ==============  ===========
+Before                 64.11           69.74           -5.63
+After                  69.79           69.74           +0.05
+=====================  ==============  ==============  ===========
+
+After the change, ``make views-check`` on S3's views passed all five checks::
+
+    VIEWS LIBERTY SS PASS: every group within 5 ps of flat timing, every timed port with its arcs
+    VIEWS LIBERTY FF PASS: every group within 5 ps of flat timing, every timed port with its arcs
+    VIEWS LEF PASS: 984 signal pins as in the DEF, obstructions over M1 M2 M3 M4 M5 M6 M7, VDD and VSS on M9
+    VIEWS NETLIST PASS: bru.v proved equal to the RTL
+    VIEWS SDC FUNC SS PASS: setup and hold within 2 ps of sign-off
+    VIEWS GDS PASS: top cell bru, 406522 instances of 198 masters, pins, labels and routed layers as in the DEF, 9 SRAMs in place
+    views check: 5 passed, failed: none
+
+Every group lies within 0.6 ps of flat timing at SS and within 0.02 ps at FF.
+
+The bad copies had a fault of their own. Their case folders linked ``11_final.def``, while the LEF and GDS checks read the ECO's ``12_eco.def``, so those two checks failed on a missing file and not on the moved pin or the shifted SRAM. The case folders now link every DEF of the build, and a bad copy counts only if its check fails with the planted reason. Run so, all five checks failed for their planted reasons: the moved ``mv_tvalid`` pin, the missing ``res_ready`` setup arc at SS and hold arc at FF, ``NOT-EQUIVALENT`` from the equivalence job, ``u_cur.u_ram`` 1 um off its place, and ``func`` setup at SS 496 ps below sign-off's.
