@@ -9,6 +9,8 @@ include $(FLOW_DIR)/settings.mk
 
 DESIGN_JSON ?= $(ROOT)/design.json
 FLOW_BUILD ?= $(ROOT)/build/flow
+# recipes change folder, so a relative build folder from the command line is made absolute
+override FLOW_BUILD := $(abspath $(FLOW_BUILD))
 export FLOW_DIR FLOW_BUILD DESIGN_JSON PLACE_HOOK VIEWS_HOOK
 
 # sources from the design description, relative to the root

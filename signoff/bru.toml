@@ -152,11 +152,12 @@ committed = "signoff/bru.power.toml"
 built = "build/flow/reports/power_sources.toml"
 
 # hand-off views: each check of `make views-check` passes on the views of this run's layout and fails on a bad
-# copy; the SDC check compares with the figures of the sign-off run of `make signoff` in build/signoff/bru
+# copy; the SDC check compares with the figures of the sign-off run of `make signoff` in build/signoff/bru.
+# The commands name the copy's own build folder, since a make that starts the run exports the real one.
 [[fault]]
 name = "views_lef_moved_pin"
 build = "checks/views/bad_copy.sh lef build/flow"
-command = "make views-check-lef"
+command = "make views-check-lef FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru"
 says = "views lef: pin mv_tvalid: shapes"
 needs = ["build/flow/views/bru.lef", "build/flow/$layout.def"]
 release = true
@@ -164,7 +165,7 @@ release = true
 [[fault]]
 name = "views_liberty_dropped_arc"
 build = "checks/views/bad_copy.sh liberty build/flow"
-command = "make views-check-liberty"
+command = "make views-check-liberty FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru"
 says = "res_ready: no setup_rising arc"
 needs = ["build/flow/views/bru.v", "build/flow/views/bru_SS.lib", "build/flow/views/bru_FF.lib", "build/flow/views/bru_SS.spef", "build/flow/views/bru_FF.spef", "build/flow/views/bru_func.sdc", "build/flow/views/constraints/func.sdc", "build/flow/views/constraints/common.sdc"]
 release = true
@@ -172,7 +173,7 @@ release = true
 [[fault]]
 name = "views_netlist_changed_cell"
 build = "checks/views/bad_copy.sh netlist build/flow"
-command = "make views-check-netlist"
+command = "make views-check-netlist FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru"
 says = "Verdict: NOT-EQUIVALENT"
 needs = ["build/flow/views/bru.v", "build/flow/1_synth.stages"]
 release = true
@@ -180,7 +181,7 @@ release = true
 [[fault]]
 name = "views_gds_moved_sram"
 build = "checks/views/bad_copy.sh gds build/flow"
-command = "make views-check-gds"
+command = "make views-check-gds FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru"
 says = "views gds: u_cur.u_ram:"
 needs = ["build/flow/bru.gds", "build/flow/$layout.def"]
 release = true
@@ -188,7 +189,7 @@ release = true
 [[fault]]
 name = "views_sdc_changed_budget"
 build = "checks/views/bad_copy.sh sdc build/flow"
-command = "make views-check-sdc"
+command = "make views-check-sdc FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru"
 says = "VIEWS SDC FUNC SS FAIL: setup"
 needs = ["build/flow/views/bru.v", "build/flow/views/bru_SS.spef", "build/flow/views/bru_FF.spef", "build/flow/views/bru_func.sdc", "build/flow/views/bru_shift.sdc", "build/signoff/bru/report.json"]
 release = true
