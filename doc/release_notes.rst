@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the first hand-off of Baradero-BRU to chip integration: the design of commit b9156fe, signed off by sign-off run S3 and by the release run S4 on the same files.
+Release 1.0 is the first hand-off of Baradero-BRU to chip integration: the design of commit b9156fe, signed off by sign-off run S3, with the views and release checks of commit 6c962d3. ``make release`` from a clean checkout of 6c962d3 rebuilt it as run S6 and passed the release bars.
 
 Contents
 ~~~~~~~~
@@ -22,12 +22,12 @@ Run                                   Result
 ====================================  ==========================================================================
 Sign-off S3, ``--record``             SIGNOFF PASS, 29 checks, both modes at SS, TT and FF
 Release run S4, ``--release``         SIGNOFF PASS, 30 checks, the record within 2% of S3's figures
-``make signoff``, clean checkout      SIGNOFF PASS with the record check, own measurements and scan shift test, on commit 947ad52
+``make release``, clean checkout, S6  sign-off run: SIGNOFF PASS, 30 checks, S3's figures to the last digit; release run: SIGNOFF PASS, 31 checks, the faults check taking each check of the views to a bad copy
 Own measurements on S3's files        7 of 7 pass: utilisation, clocks, stage balance, Vt mix, fanout, latency, input-to-output paths
 Scan shift test on S3's netlist       16 chains, from zeros, ones, random and unknown
 Lanes regression                      44 of 44 runs bit-exact at LANES 4 to 7
 Four-state reset check                no control output unknown after reset
-Checks of the views on S3's views     LEF, netlist, SDC and GDS pass; Liberty passes at FF and fails at SS on the ``mv_`` group by 0.6 ps over its 5 ps limit
+Checks of the views, S6               Liberty at SS and FF, LEF, netlist, SDC and GDS pass; every port group within 0.6 ps of flat timing
 ====================================  ==========================================================================
 
 Known limits
@@ -38,5 +38,5 @@ Known limits
 - Hold: the least hold slack is +5.5 ps at FF, from ``px_tdata`` into the pixel input register, with the specification's minimum input delay of 0 ps.
 - DRC: the deck ran on the sign-off command's sample of the die's windows.
 - Register copies: the flow's stage that copies the current-row and reference-row registers is off, since the equivalence proof does not close with copies.
-- Liberty models: at SS the ``mv_`` group's model reads 5.6 ps less setup slack than flat timing of the netlist and SPEF, on the safe side, over the views check's 5 ps.
+- Liberty models: they are timed as sign-off times the block, so a gate whose inputs carry one signal and switch together is not slowed for it. The largest such delay seen is 5.2 ps, on ``mv_tvalid``'s path at SS, which has 69.7 ps of slack.
 - Scan: the shift test runs without delays; shift timing is left to sign-off, which passes.

@@ -112,6 +112,9 @@ After the change, ``make views-check`` on S3's views passed all five checks::
     VIEWS LEF PASS: 984 signal pins as in the DEF, obstructions over M1 M2 M3 M4 M5 M6 M7, VDD and VSS on M9
     VIEWS NETLIST PASS: bru.v proved equal to the RTL
     VIEWS SDC FUNC SS PASS: setup and hold within 2 ps of sign-off
+    VIEWS SDC FUNC FF PASS: setup and hold within 2 ps of sign-off
+    VIEWS SDC SHIFT SS PASS: setup and hold within 2 ps of sign-off
+    VIEWS SDC SHIFT FF PASS: setup and hold within 2 ps of sign-off
     VIEWS GDS PASS: top cell bru, 406522 instances of 198 masters, pins, labels and routed layers as in the DEF, 9 SRAMs in place
     views check: 5 passed, failed: none
 

@@ -4,11 +4,11 @@ Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For every 16x
 
 ![Routed layout](doc/images/bru_layout.png)
 
-Release 1.0: the design of commit b9156fe, signed off by sign-off run S3 and the release run S4 (on commit a55ff7d, the same design with S3's record); the commit that records them carries the annotated tag `v1.0`. `doc/release_notes.rst` gives its contents and known limits.
+Release 1.0: the design of commit b9156fe, signed off by sign-off run S3, with the views and release checks of commit 6c962d3, released by `make release` from a clean checkout of 6c962d3 with an empty build folder (sign-off run S6 and its release run, both passing). The commit that records them carries the annotated tag `v1.0`. `doc/release_notes.rst` gives its contents and known limits.
 
 ## Targets and results
 
-The block is signed off. Sign-off run S3 on the layout of commit b9156fe gave `SIGNOFF PASS bru: 29 passed` (`make signoff SIGNOFF_FLAGS=--record`; record in `runs/s3_signoff.rst`, figures in `runs/signoff.csv`), and the release run S4 (`signoff run signoff/bru.toml --release`, on commit a55ff7d with the same files) gave `SIGNOFF PASS bru: 30 passed`, its record check within 2% of S3's figures. `make signoff` from a clean checkout of commit 947ad52 with an empty build folder rebuilt the layout and gave `SIGNOFF PASS bru: 29 passed`, its record check within 2% of these figures, with the own measurements and the scan shift test passing (32 minutes). The figures below come from S3 and from the project's own scripts on S3's files, unless the row names another run; S4 judged the same files. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
+The block is signed off. Sign-off run S3 on the layout of commit b9156fe gave `SIGNOFF PASS bru: 29 passed` (`make signoff SIGNOFF_FLAGS=--record`; record in `runs/s3_signoff.rst`, figures in `runs/signoff.csv`), and the release run S4 (`signoff run signoff/bru.toml --release`, on commit a55ff7d with the same files) gave `SIGNOFF PASS bru: 30 passed`, its record check within 2% of S3's figures. `make release` from a clean checkout of commit 6c962d3 with an empty build folder rebuilt the layout and gave the same figures to the last digit: sign-off run S6 `SIGNOFF PASS bru: 30 passed` with the record check, the own measurements, the scan shift test and the five checks of the views passing, and then its release run `SIGNOFF PASS bru: 31 passed`, whose faults check took each check of the views to a bad copy (record in `runs/s5_release.rst`). The figures below come from S3 and from the project's own scripts on S3's files, unless the row names another run; S4 judged the same files. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -44,10 +44,11 @@ Sizing: `LANES` is 7, the planned value and the most the requirements accept. Th
 ## Building and testing
 
 - `make test`: what CI runs (`.ci/run` calls it): the model's tests, the generated cases against their generator, the bench and mutants through the sign-off command, the lanes regression, the four-state reset check, the flow through detailed placement with its checks, the input-to-output check and the equivalence proof, and the early sign-off on the placed design. It prints the count of passed and failed steps.
-- `make signoff`: the whole flow to GDS with the ECO, the hand-off views, a whole sign-off run and the project's own measurement scripts and scan shift test.
+- `make signoff`: the whole flow to GDS with the ECO, the hand-off views, a whole sign-off run, the project's own measurement scripts and scan shift test, and the checks of the views.
+- `make release`: all of `make signoff`, then the release run (`signoff run signoff/bru.toml --release`), whose faults check plants a bad copy of each view and requires its check to pass on the views and fail on the copy.
 - `make flow-final`: the layout alone under `build/flow/`: the flow to `11_final`, sign-off's extraction of it, the ECO stage `12_eco` at those parasitics, the GDS and the pictures.
 - `make flow-views`: the hand-off views under `build/flow/views/`: GDS (`build/flow/bru.gds`, the SRAMs as the platform's black boxes), abstract LEF, the final netlist with scan, Liberty at SS and FF, SPEF at SS and FF, and the SDC of `func` and `shift`.
-- `make views-check`: the project's checks of the views against the final layout and a sign-off run (`VIEWS_SIGNOFF_DIR`, default `build/signoff/bru`); `checks/views/bad_copies.sh` shows each check failing on a bad copy.
+- `make views-check`: the project's checks of the views against the final layout and a sign-off run (`VIEWS_SIGNOFF_DIR`, default `build/signoff/bru`); `checks/views/bad_copies.sh` shows each check failing on a bad copy for the planted reason.
 - `make path-reports CHECK_DIR=build/signoff/bru`: the full path reports of `runs/paths/`.
 - `make cases`: regenerates `tests/cases/` from the model.
 
@@ -71,7 +72,8 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 The RTL is frozen at commit 7e9801c. Since then it changed once, for review finding RV-1 (commit 1f4fc62: the two-entry stream input registers).
 
 Closed:
-- Every check of the sign-off command, in both modes at SS, TT and FF, with the outline in the limits (run S3), and the release bars (run S4).
+- Every check of the sign-off command, in both modes at SS, TT and FF, with the outline in the limits (run S3, again in S6 from a clean checkout), and the release bars with the faults of the views (S6's release run).
+- The hand-off views and their five checks: Liberty at SS and FF within 0.6 ps of flat timing in every port group, LEF, netlist proof, SDC within 0.22 ps of sign-off, and GDS (S6; `doc/integration.rst`).
 - The project's own measurements: utilisation, clocks, stage balance, Vt mix, fanout, both latencies and the input-to-output check (`make own-checks` on S3's files), the scan shift through all 16 chains, and the four-state reset check.
 - The lanes regression at LANES 4 to 7, bit-exact.
 - Every finding of the plan's reviews, and RV-1, RV-2, RV-3, RV-5, RV-6 and RV-7 of the layout review, with their tests and runs (`doc/design_review.rst`).
@@ -80,7 +82,7 @@ Closed:
 
 Open:
 - RV-4, register copies from placed timing: the flow's copy stage gains 102 ps on the lane-input stage but 6.5 ps on the worst path, and the equivalence proof finds no relation between registers with copies, so the stage stays off (run R5).
-- The Liberty check of the views fails at SS by 0.6 ps: the `mv_` group's model reads 64.1 ps of setup slack against 69.7 ps in flat timing, over the check's 5 ps, on the path from `mv_tvalid` into the vector input register's load enable, whose last gate (an AO331x1 at a 154 ps input slew) the layout tool that writes the model times 5.4 ps slower than the open timer; the model errs on the safe side (S3 record, Views). The LEF, netlist, SDC and GDS checks pass, and the Liberty check passes at FF (`make views-check` on S3's views).
+- Simultaneous switching at a gate whose inputs carry one signal is timed neither by sign-off nor by the Liberty models, which are written as sign-off times the block. The layout tool, which does time it, adds 5.2 ps on an AO331x1 of `mv_tvalid`'s path at SS, which has 69.7 ps of slack (S3 record, Views).
 - Hold margin is thin: +5.5 ps at FF, on the path from `px_tdata` into the pixel input register with the specification's minimum input delay of 0 ps.
 - The block's drop at 43.2 um is 2.55% on VDD, which leaves the chip 0.45% of the 3%.
 - The SRAM views are typical-only, so SRAM timing and power are estimates. The platform has no SRAM layout: the GDS carries them as black boxes.
