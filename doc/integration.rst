@@ -72,7 +72,7 @@ GDS      exact  one top cell ``bru``; instances of each master, pin shapes, pin 
 
 The port groups are ``pt_``, ``mv_``, ``px_``, ``res_``, ``ahb_`` and ``scan_``. Each check must fail on a bad copy of its view: a moved LEF pin, a dropped Liberty arc, a changed netlist cell, a shifted SRAM in the GDS and a changed SDC budget. ``checks/views/bad_copy.sh`` makes each copy. The release run (``make release``) plants each one as a fault and requires its check to pass on the views and to fail with the planted reason on the copy, and ``checks/views/bad_copies.sh`` does the same beside a build folder.
 
-Results on S3's layout, with its views and its sign-off run:
+Results on S3's layout in run S6, from a clean checkout by ``make release``, the same as in the working build:
 
 =======  ======  ====================================================================================================================================================================================================================================================================================================================
 Check    Result  Figures
@@ -80,7 +80,7 @@ Check    Result  Figures
 Liberty  PASS    every group within 0.6 ps of flat timing, setup at SS and hold at FF (``mv_`` at SS: model 69.8 ps, flat 69.7 ps); every timed port with its arcs; no input-to-output arc but from ``hresetn``
 LEF      PASS    984 signal pins as in the DEF; obstructions over M1 to M7; VDD and VSS on M9
 Netlist  PASS    ``bru.v`` proved equal to the RTL
-SDC      PASS    setup and hold of both modes at SS and FF within 2 ps of sign-off
+SDC      PASS    setup and hold of both modes at SS and FF within 0.22 ps of sign-off
 GDS      PASS    406,522 instances of 198 masters, pins, labels and routed layers as in the DEF, 9 SRAMs in place
 =======  ======  ====================================================================================================================================================================================================================================================================================================================
 
@@ -142,6 +142,6 @@ Known limits
 - SRAMs: the platform gives a typical view and no layout, so every figure through an SRAM is an estimate and the GDS holds each SRAM as an empty cell of the platform's name.
 - DRC: the deck ran on the sign-off command's sample of the die's windows.
 - Simultaneous switching: neither sign-off nor the models slow a gate whose inputs carry one signal and switch together. The largest such delay seen is 5.2 ps, on an AO331x1 of ``mv_tvalid``'s path into the vector input register at SS, where the path has 69.7 ps of slack.
-- Hold: the least hold slack is +5.5 ps at FF, from ``px_tdata`` into the pixel input register with the specification's minimum input delay of 0 ps.
+- Hold: the least hold slack is +5.5 ps at FF, from ``px_tdata`` into the pixel input register with the specification's minimum input delay of 0 ps. Without a driving cell on the inputs, as in the views' constraints, the ``px_`` group's hold slack at FF is +2.5 ps.
 - Register copies: the current-row and reference-row registers are not duplicated; repair buffers their nets.
 
