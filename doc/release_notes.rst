@@ -35,7 +35,7 @@ Known limits
 
 - SRAMs: the platform gives them a typical view only and no layout. Timing and power through an SRAM are estimates, and the GDS holds each SRAM as an empty cell of the platform's name at its place.
 - IR drop: the block's own static drop is 2.55% on VDD and 1.79% on VSS with feed points at 43.2 um, 1.6 um square, on its M9 stripes. The chip's drop up to these points must stay within the rest of the 3%.
-- Hold: the least hold slack is +5.5 ps at FF, from ``px_tdata`` into the pixel input register, with the specification's minimum input delay of 0 ps.
+- Hold: the least hold slack is +5.5 ps at FF, from ``px_tdata`` into the pixel input register, with the specification's minimum input delay of 0 ps. Without a driving cell on the inputs it is +2.5 ps.
 - DRC: the deck ran on the sign-off command's sample of the die's windows.
 - Register copies: the flow's stage that copies the current-row and reference-row registers is off, since the equivalence proof does not close with copies.
 - Liberty models: they are timed as sign-off times the block, so a gate whose inputs carry one signal and switch together is not slowed for it. The largest such delay seen is 5.2 ps, on ``mv_tvalid``'s path at SS, which has 69.7 ps of slack.

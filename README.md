@@ -83,7 +83,7 @@ Closed:
 Open:
 - RV-4, register copies from placed timing: the flow's copy stage gains 102 ps on the lane-input stage but 6.5 ps on the worst path, and the equivalence proof finds no relation between registers with copies, so the stage stays off (run R5).
 - Simultaneous switching at a gate whose inputs carry one signal is timed neither by sign-off nor by the Liberty models, which are written as sign-off times the block. The layout tool, which does time it, adds 5.2 ps on an AO331x1 of `mv_tvalid`'s path at SS, which has 69.7 ps of slack (S3 record, Views).
-- Hold margin is thin: +5.5 ps at FF, on the path from `px_tdata` into the pixel input register with the specification's minimum input delay of 0 ps.
+- Hold margin is thin: +5.5 ps at FF, on the path from `px_tdata` into the pixel input register with the specification's minimum input delay of 0 ps, and +2.5 ps without a driving cell on the inputs, as the views' constraints have them (S6, Liberty check).
 - The block's drop at 43.2 um is 2.55% on VDD, which leaves the chip 0.45% of the 3%.
 - The SRAM views are typical-only, so SRAM timing and power are estimates. The platform has no SRAM layout: the GDS carries them as black boxes.
 - The DRC deck ran on the sign-off command's sample of the die's windows.
