@@ -71,9 +71,9 @@ fill_files := $(FLOW_DIR)/10_fill.tcl $(FLOW_DIR)/common.tcl
 fill_settings := $(LAYOUT_SETTINGS) FILL_CELLS
 final_files := $(FLOW_DIR)/11_final.tcl $(LAYOUT_FILES)
 final_settings := $(LAYOUT_SETTINGS) RCX_RULES FILL_CELLS POWER_FEED_PITCH POWER_BUMP_SIZE SUPPLY_VOLTS
-eco_files := $(FLOW_DIR)/12_eco.tcl $(LAYOUT_FILES) $(ECO_PARASITICS_DIR)/SS.spef $(ECO_PARASITICS_DIR)/FF.spef
+eco_files := $(FLOW_DIR)/12_eco.tcl $(FLOW_DIR)/eco_place.tcl $(LAYOUT_FILES) $(ECO_PARASITICS_DIR)/SS.spef $(ECO_PARASITICS_DIR)/FF.spef
 eco_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS \
-                FILL_CELLS RCX_RULES ECO_PARASITICS_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
+                FILL_CELLS RCX_RULES ECO_INPUT ECO_OUTPUT ECO_KEEP_FILL ECO_PARASITICS_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
                 ECO_HOLD_BUFFER_PERCENT SCAN_ENABLE
 gds_files := $(FLOW_DIR)/stream_gds.py
 gds_settings := FINAL_STAGE STREAM DESIGN_TOP LAYER_MAP_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS MACRO_NAMES

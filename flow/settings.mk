@@ -163,6 +163,11 @@ FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(v
 
 # ECO on the final layout, timed with sign-off's parasitics of it; its database is the one handed off
 FINAL_STAGE := 12_eco
+# the stage that the ECO repairs and the stage that it writes; with fill kept, every cell of the input stays in
+# place and fill is removed only where new cells go, as a later ECO on a released database needs
+ECO_INPUT := 11_final
+ECO_OUTPUT := 12_eco
+ECO_KEEP_FILL := 0
 ECO_SIGNOFF_OUT ?= $(ROOT)/build/signoff/pre-eco
 ECO_PARASITICS_DIR ?= $(ECO_SIGNOFF_OUT)/parasitics
 # ps and percent kept in hand: the parasitics are sign-off's own, so only real misses are repaired
@@ -172,7 +177,7 @@ ECO_SLEW_MARGIN := 0
 ECO_CAP_MARGIN := 0
 # hold buffers at most, in percent of the cells
 ECO_HOLD_BUFFER_PERCENT := 1
-export FINAL_STAGE ECO_PARASITICS_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_BUFFER_PERCENT
+export FINAL_STAGE ECO_INPUT ECO_OUTPUT ECO_KEEP_FILL ECO_PARASITICS_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_BUFFER_PERCENT
 
 # layout stream and picture
 LAYER_MAP_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
