@@ -48,6 +48,19 @@ Cost and select
 - Half-pel select: the least cost over the 3x3 grid of half-pel positions centred on the best integer position, whose cost is its integer cost. Ties go to the earlier position in raster order (sy, then sx).
 - Result: the selected vector, its cost, and the candidate of the best integer position.
 
+Motion statistics
+-----------------
+
+Release 1.1 counts, for each frame, the macroblocks whose final cost is greater than the frame's MOTION_LEVEL, and software reads the count of the last frame that ended without error in MOTION_COUNT (interface description, section Registers). Release 1.0 has neither register.
+
+- Count: a result word counts when it is taken at the result port, is not a terminating word and carries a cost greater than the frame's level. A cost equal to the level does not count. The compute domain keeps the count in a 12-bit register, enough for the 3,600 macroblocks of an 80 x 45 frame. The comparison is registered ahead of the adder for timing, so a word adds to the count one ``clk`` cycle after it is taken.
+- Level: the ``clk`` copy of the frame's configuration carries MOTION_LEVEL with the other settings and loads it with the START, so a level written while a frame runs applies from the next START.
+- Clear: the count clears when the next frame's configuration is captured on ``clk``. Neither reset clears it. A frame's count therefore holds from the cycle after its last word until the next START reaches the compute domain, which always follows the frame's end event on ``hclk``.
+- Crossing: the count crosses to ``hclk`` as held data, qualified by the frame's done event. MOTION_COUNT loads it in the cycle in which that event is taken, the cycle in which FRAMES_DONE counts the frame. The event has passed a two-stage synchroniser, so the count has been stable for at least one ``hclk`` period when it loads.
+- Frame ends: a frame that ends with an error or abort sends no done event, and a refused START never reaches the compute domain, so neither changes MOTION_COUNT. The count of such a frame is cleared by the next START.
+- ``rst_n`` at a frame's end: a count cleared by ``rst_n`` would be cleared, or caught in the load's setup window, when ``rst_n`` falls between the frame's last word and the load on ``hclk``, while FRAMES_DONE still counts the frame. With no reset on the count, the frame is either counted with its full count or lost to ``rst_n`` as a whole, and MOTION_COUNT holds no other value.
+- Power-up: the count is unknown until the first START reaches the compute domain. Nothing loads it before then.
+
 Latency and throughput
 ----------------------
 
@@ -72,7 +85,7 @@ bru_lane          one SAD lane: 16 absolute differences, adder tree, 7 accumulat
 bru_cost          cost, integer and half-pel select
 bru_res           result word, 4-entry FIFO, final-vector write to the previous-row RAM
 bru_ahb           AHB-Lite register slave
-bru_cdc           configuration, command and event crossings between hclk and clk
+bru_cdc           configuration, command, event and motion-count crossings between hclk and clk
 bru_rst           reset synchronisers
 ================  ==================================================================================
 
@@ -113,6 +126,7 @@ Clocks and resets
 - Resets: ``bru_rst`` holds four synchronisers, one for each reset in each domain, each asserting asynchronously and releasing after two edges. Either reset clears both ends of every toggle crossing. A receiving end clears its synchroniser stages and its edge detector's copy on the first edge that sees the reset, so a toggle that the other end cleared first needs two more edges to reach the detector and never arrives as an event.
 - Compute activity: the level behind BUSY is cleared by ``rst_n`` only, and is held until ``hclk`` has taken the frame's end event, so after ``hresetn`` BUSY reads 1 until the compute domain is idle, and a stale end event never meets a new frame.
 - Compute configuration: the ``clk`` copy of the frame's configuration loads only with a START and is not cleared by ``hresetn``, since a frame that is being ended still reads it.
+- Motion count (release 1.1): it crosses as held data, loaded on ``hclk`` with the done event, and is cleared by neither reset (section Motion statistics).
 - Functional flip-flops use the synchronised resets synchronously, since ASAP7 scan flip-flops have no asynchronous reset. A clock gate in front of reset flip-flops has the reset in its enable.
 
 Constraints
