@@ -10,11 +10,14 @@ SIGNOFF_FLAGS ?=
 include flow/Makefile
 include checks/checks.mk
 include checks/views.mk
+include eco/eco1.mk
+include eco/bench.mk
 
 .PHONY: test model-test cases cases-check bench mutants coverage lanes early xcheck scan-test signoff release power-sources doc-picture clean
 
-# what continuous integration runs: every step, then a count
-TEST_STEPS := model-test cases-check bench mutants lanes xcheck flow-ci early
+# what continuous integration runs: every step, then a count; the eco1 steps run release 1.1's patched copy
+TEST_STEPS := model-test cases-check bench mutants lanes xcheck flow-ci early \
+              eco1-model-test eco1-cases-check eco1-bench eco1-mutants eco1-bench-full
 
 test:
 	@passed=0; failed=0; \
