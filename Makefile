@@ -17,7 +17,7 @@ include eco/bench.mk
 
 # what continuous integration runs: every step, then a count; the eco1 steps run release 1.1's patched copy
 TEST_STEPS := model-test cases-check bench mutants lanes xcheck flow-ci early \
-              eco1-model-test eco1-cases-check eco1-bench eco1-mutants eco1-bench-full
+              eco1-model-test eco1-cases-check eco1-bench eco1-mutants eco1-bench-full eco1-xcheck
 
 test:
 	@passed=0; failed=0; \

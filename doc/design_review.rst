@@ -203,3 +203,67 @@ The routed layout of sign-off run S2 was reviewed against the requirements: cons
      - each fixed step seen to fail on a bad input
      - fixed
 
+
+Findings of the review of the release 1.1 ECO
+---------------------------------------------
+
+The ECO that adds MOTION_LEVEL and MOTION_COUNT was reviewed against the requirements, the ECO's plan, the interface description and the released RTL, in the same three hunts as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - EC-1
+     - Read data is a combinational mux and the ID a constant into it. Copying only the cones of changed registers leaves ID at 0x42525501 and both new offsets reading 0, the new count registers have no reader and are swept, and equivalence fails on ``ahb_hrdata[17:0]``.
+     - serious
+     - The patch copies the cones of every new register and of ``ahb_hrdata[17:0]``, the read-data bits that change, and joins each at its port buffer; then it sweeps the dead gates.
+     - sign-off's equivalence of the ECO's netlist with the patched RTL's netlist, and its RTL check; the bench reads ID and both registers
+     - passes in sign-off run S7
+   * - EC-2
+     - The timing ECO stage reads ``11_final`` with that layout's parasitics and writes ``12_eco``. Run as it stood it would discard the patch and overwrite the released database; run on the patched layout its annotation check stops on the first new net.
+     - serious
+     - The stage takes its input, output and parasitics from settings, by default release 1.0's. The ECO runs sign-off's extraction of ``13_patch`` and the stage from ``13_patch`` to ``14_eco`` on it.
+     - run E1; release 1.0's ``12_eco`` rebuilt with the new scripts, byte-identical in DEF and netlist; ``make signoff`` of release 1.0 with its record check
+     - passes in run E1 and sign-off run S8
+   * - EC-3
+     - A frame ends with 1,234 macroblocks over the level; ``rst_n`` falls 0.3 ns after ``done`` reaches ``hclk`` and clears a count reset by ``rst_n``, so MOTION_COUNT loads 0, or a mix of bits.
+     - serious
+     - The compute-side count has no reset and clears only when the next configuration is captured, which follows the end event.
+     - bench test=motion: ``rst_n`` falling in each of 16 ``clk`` cycles after the last word, MOTION_COUNT equal to the model's count when FRAMES_DONE counts the frame and unchanged when it is lost; the same bench with the count reset by ``rst_n`` fails
+     - passes in sign-off run S7
+   * - EC-4
+     - ``ahb_hwdata[16]`` and ``[17]`` are listed as unread inputs, and MOTION_LEVEL reads them, so the structure check fails on an allowance that matches nothing.
+     - serious
+     - The ECO's configuration has its own list of unread inputs, without those two bits, and its own reason.
+     - sign-off run S7, structure
+     - passes in sign-off run S7
+   * - EC-5
+     - Repair upsizes a start cell one site wider; the repair locks only unchanged cells, so legalisation moves it or its neighbour and the frozen placement check fails.
+     - serious
+     - With fill kept, every start cell is locked in legalisation, resized ones too; a resized cell keeps its origin and goes back to its old size where the new size overlaps a cell other than fill.
+     - sign-off run S7, frozen, and the goal of no start cell moved
+     - passes in sign-off run S7
+   * - EC-6
+     - New ``hclk`` flip-flops stitched into ``clk`` chains: shift does not time hold between the clocks.
+     - lesser
+     - New ``hclk`` flip-flops go into the ``hclk`` chain (15), new ``clk`` flip-flops into the ``clk`` chain nearest each.
+     - scan shift test on the ECO's netlist
+     - passes on the netlist of run E1
+   * - EC-7
+     - The start database is filled, so new cells find no free site.
+     - lesser
+     - Fill is cleared around each new cell's aimed place, and put back under its own names wherever no new cell went; the fillers that gave way are counted in the run record.
+     - run E1; sign-off run S7, placement
+     - passes in sign-off run S7
+   * - EC-8
+     - The ECO's configuration takes release 1.0's design description, so its bench, gate simulation and RTL checks judge 1.0.
+     - lesser
+     - ``signoff/bru_eco1.toml`` names the patched copy's design description, which ``make eco1-source`` writes.
+     - sign-off run S7, bench, gatesim and rtl
+     - passes in sign-off run S7

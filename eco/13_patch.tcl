@@ -118,7 +118,8 @@ proc master_of {name} {
   return [$::db findMaster [dict get $::cell_master $name]]
 }
 
-# an input port's signal inside the layout: the port net, or the output of its port buffer
+# an input port's signal inside the layout: the output of its port buffer, or the port net where the flow
+# left it unbuffered (test_mode); an input that release 1.0 left unread gets a port buffer of its own
 proc port_signal {port} {
   set bterm [$::block findBTerm $port]
   if {$bterm eq "NULL"} {
@@ -126,6 +127,14 @@ proc port_signal {port} {
   }
   set net [$bterm getNet]
   set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::env(PORT_BUFFER)] "$::prefix[plain_name buffer_$port]"]
+    lappend ::new_insts $buffer
+    [$buffer findITerm A] connect $net
+    set output [new_net "input_$port"]
+    [$buffer findITerm Y] connect $output
+    return $output
+  }
   if {[llength $loads] == 1} {
     set buffer [[lindex $loads 0] getInst]
     if {[string match BUF* [[$buffer getMaster] getName]]} {

@@ -34,15 +34,18 @@ ECO_LEAF_SINKS := 32
 # fill kept in place; its input, output and parasitics are set ahead of the flow's rules
 ECO_REPAIR_SIGNOFF_CONFIG := $(ROOT)/signoff/bru_eco1.toml
 ECO_REPAIR_FILL_PREFIX := ECO1_REPAIR_FILL_
+# ps of hold kept in hand at FF: the new paths meet hold by 2.5 ps at sign-off without it, and hold inside a block
+# reads 4 to 6 ps worse in flat timing at the top
+ECO_HOLD_MARGIN := 6
 
 export ECO_LEAF_SINKS ECO_START ECO_START_CHAINS ECO_PORTS ECO_NETLIST ECO_PREFIX ECO_FILL_MARGIN ECO_PARASITICS_DIR FINAL_STAGE
 
 patch_files := $(ECO_DIR)/13_patch.tcl $(FLOW_DIR)/eco_place.tcl $(LAYOUT_FILES) $(ECO_START_BUILD)/$(ECO_START_STAGE).odb \
                $(ECO_START_CHAINS) $(ECO_NETLIST)
 patch_settings := $(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS FILL_CELLS \
-                  ECO_START ECO_PORTS ECO_PREFIX ECO_FILL_MARGIN ECO_PATCH_FILL_PREFIX ECO_LEAF_SINKS SCAN_ENABLE
+                  ECO_START ECO_PORTS ECO_PREFIX ECO_FILL_MARGIN ECO_PATCH_FILL_PREFIX ECO_LEAF_SINKS SCAN_ENABLE PORT_BUFFER
 repair_files := $(eco_files)
-repair_settings := $(eco_settings) ECO_FILL_MARGIN ECO_REPAIR_FILL_PREFIX
+repair_settings := $(eco_settings) ECO_FILL_MARGIN ECO_REPAIR_FILL_PREFIX ECO_HOLD_MARGIN
 
 .PHONY: eco1-patch eco1-pre-repair eco1-repair eco1-layout
 
