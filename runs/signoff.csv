@@ -17,3 +17,21 @@ bru,setup_slack_ns,0.031558
 bru,synth_cells,34184
 bru,timed_endpoints,35480
 bru,wire_length_um,341626
+bru_eco1,bench_cycles,63059
+bru_eco1,bench_frame_end_ns,58434.9
+bru_eco1,bench_frame_start_ns,1158.9
+bru_eco1,bench_mb_cycles,382
+bru_eco1,cell_area_um2,6520.73
+bru_eco1,core_area_um2,24389
+bru_eco1,die_area_um2,25110.4
+bru_eco1,die_aspect,2
+bru_eco1,excepted_endpoints,14186
+bru_eco1,exceptions,15
+bru_eco1,hold_slack_ns,0.006768
+bru_eco1,max_delays_ns,3.443
+bru_eco1,period_ns,0.943
+bru_eco1,power_mw,74.9552
+bru_eco1,setup_slack_ns,0.030859
+bru_eco1,synth_cells,34572
+bru_eco1,timed_endpoints,35798
+bru_eco1,wire_length_um,345834
