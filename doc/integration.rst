@@ -136,6 +136,17 @@ Software
 
 A driver writes CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y and LAMBDA, then START, and waits for the DONE or ERROR interrupt before the next START. A START written while BUSY is 1 is refused and counted as an error. The sources must send each frame starting with its marker beat; after an error or abort the block drops the rest of the ended frame by itself.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with the motion-statistics ECO. Its pins, outline, abstract and constraints are release 1.0's, so a top that holds release 1.0 takes release 1.1's views in place of 1.0's without other change. ``make eco1-views`` builds them under ``build/eco1/flow/views``, and the GDS as ``build/eco1/flow/bru.gds``.
+
+- LEF: equal to release 1.0's, checked by ``make eco1-lef-check`` (the release run plants a moved pin in a copy to see the check fail).
+- Liberty, SPEF, netlist and GDS: those of the ECO's layout. The checks of the views on sign-off run S7's files pass, with every port group within 5 ps of flat timing (``mv_`` at SS: model 69.71 ps, flat 69.67 ps) and the SDC within 2 ps of sign-off.
+- Scan: chains 1, 2 and 4 hold 557, 543 and 554 flip-flops and chain 15 holds 223. Chains 1, 2 and 15 invert data and chain 4 does not.
+- Hold: the least hold slack at FF is +6.8 ps, inside the block on a new scan link into ``u_cdc.motion_count_q[11]``; the ECO's repair lifted the ``px_tdata`` paths of release 1.0 above that.
+- Software: ID reads 0x42525502. A driver that also writes MOTION_LEVEL before START reads MOTION_COUNT after the DONE interrupt; the value is the count of the frame that raised it.
+
 Known limits
 ------------
 

@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds motion statistics for the recorder's firmware: MOTION_LEVEL, a cost level that each START captures with the frame's configuration, and MOTION_COUNT, the number of macroblocks of the last frame that ended without error whose final cost is greater than its level (interface description, section Registers). ID reads 0x42525502. No port is added, and every result word is as in release 1.0. It was made as an ECO on release 1.0's routed database, signed off by sign-off run S7 on commit 16f7837 and released from commit 5250c00 by ``make eco1-release`` from a clean checkout.
+
+Contents
+~~~~~~~~
+
+- RTL: release 1.0's RTL with ``eco/motion_stats.patch`` applied by ``make eco1-source`` to a copy. The committed ``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay release 1.0's, so ``make signoff`` still builds release 1.0.
+- Layout: release 1.0's database with the patch stage ``13_patch`` (the patched netlist's cones of 79 new registers and of ``ahb_hrdata[17:0]`` copied in, 80 dead gates swept, 3 leaf buffers added) and the repair stage ``14_eco``. Outline, pins and every start cell are where release 1.0 has them; 42,382 placed cells and 54.56% utilisation.
+- Scan: 79 new flip-flops, 48 on the ``hclk`` chain (now 223 flops) and 31 on ``clk`` chains 1, 2 and 4 (557, 543 and 554 flops).
+- Views, built by ``make eco1-views`` under ``build/eco1/flow/views``: GDS, LEF (equal to release 1.0's), the final netlist with scan, Liberty at SS and FF, SPEF at SS and FF, and the SDC of ``func`` and ``shift``. The SDC files are release 1.0's constraints.
+
+What was run
+~~~~~~~~~~~~
+
+====================================  ==========================================================================
+Run                                   Result
+====================================  ==========================================================================
+Sign-off S7, ``--record``             SIGNOFF PASS bru_eco1, 30 checks, frozen against release 1.0's database, the ECO's goals met
+Own measurements on S7's files        7 of 7 pass
+Scan shift test on S7's netlist       16 chains, from zeros, ones, random and unknown
+Checks of the views, S7               Liberty at SS and FF, LEF, netlist, SDC and GDS pass; the LEF equals release 1.0's
+Patched bench, CI                     model tests, cases, bench, mutants, the 80 x 45 frame (3,600 macroblocks counted) and the four-state check
+====================================  ==========================================================================
+
+Known limits
+~~~~~~~~~~~~
+
+- Spare cells: release 1.0 has none, so this ECO adds 560 cells, removes 80 and changes the base layers; it is not a metal-only change.
+- Count timing: a result word adds to the count one ``clk`` cycle after it is taken; the count is final before the frame's end event reaches ``hclk``.
+- Mutants: 26 of 30 and 19 of 20 in control, on the bar with no margin.
+- Release 1.0's limits hold for 1.1 too, except hold, whose least slack at FF is now +6.8 ps, on a new scan link into ``u_cdc.motion_count_q[11]``.
+
 Release 1.0
 -----------
 
