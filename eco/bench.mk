@@ -2,7 +2,7 @@
 
 ECO1_FULL_DIR := build/eco1-bench-full
 
-.PHONY: eco1-model-test eco1-cases-check eco1-bench eco1-coverage eco1-mutants eco1-bench-full eco1-xcheck
+.PHONY: eco1-model-test eco1-cases-check eco1-bench eco1-coverage eco1-mutants eco1-bench-full eco1-xcheck eco1-lanes
 
 eco1-model-test: eco1-source
 	$(PYTHON) $(ECO1_SRC)/model/tests/run_tests.py
@@ -36,3 +36,7 @@ eco1-bench-full: eco1-source
 # no control output unknown after reset, in four states, on the patched copy with its own bench
 eco1-xcheck: eco1-source
 	SIMULATE="$(SIMULATE)" $(ECO1_SRC)/tests/xcheck/run.sh
+
+# the patched bench at every LANES value from 4 to 7
+eco1-lanes: eco1-source
+	$(ECO1_SRC)/tests/lanes/run.sh

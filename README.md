@@ -25,7 +25,7 @@ Release 1.0: sign-off run S3 on the layout of commit b9156fe gave `SIGNOFF PASS 
 | Pass-through latency | exactly 2 cycles | 296 of 296 bits in 2 stages; checked every cycle by the bench | 296 of 296 bits in 2 stages | S3, check-latency and bench; S7 |
 | Search latency L | at most 10 cycles | 6 cycles | 6 cycles | S3, check-latency; RTL assertion in every bench run; S7 |
 | Throughput, 7 lanes | at most 400 cycles a macroblock | 382 | 382 | S3, bench workload; S7 |
-| Throughput, 4 to 6 lanes | about 730 | 718 | not run on the patched RTL | lanes regression on the RTL of S3 |
+| Throughput, 4 to 6 lanes | about 730 | 718 | 718 | lanes regression on the RTL of S3; on release 1.1's patched RTL by `make eco1-lanes` |
 | Stage balance | within 188.6 ps at SS | spread 100.9 ps | spread 100.9 ps | S3, check-balance; S7 |
 | Fanout | at most 32 sinks on a data net | 32 | 32 | S3, check-fanout and electrical; S7 |
 | Vt mix | SLVT at most 25% of cells | 5.42% | 5.56% | S3, check-vt; S7 |
@@ -52,7 +52,7 @@ Sizing: `LANES` is 7, the planned value and the most the requirements accept. Th
 - `make signoff`: the whole flow to GDS with the ECO, the hand-off views, a whole sign-off run, the project's own measurement scripts and scan shift test, and the checks of the views.
 - `make release`: all of `make signoff`, then the release run (`signoff run signoff/bru.toml --release`), whose faults check plants a bad copy of each view and requires its check to pass on the views and fail on the copy.
 - `make eco1-signoff`: release 1.1 from a clean checkout: release 1.0's layout, the patch of `eco/motion_stats.patch` applied to a copy, the ECO's stages on 1.0's database, the views of 1.1, the ECO's sign-off run (`signoff/bru_eco1.toml`), the own measurements, the scan shift test, the checks of the views and the check that 1.1's LEF equals 1.0's. `make eco1-release` adds the release run of `signoff/bru_eco1.toml`.
-- `make eco1-source`: the patched copy of the RTL, model, bench and tests under `build/eco1/src`, and its design description `build/eco1/design.json`. `make eco1-bench`, `eco1-coverage`, `eco1-mutants`, `eco1-model-test`, `eco1-cases-check`, `eco1-xcheck` and `eco1-bench-full` (the 80 x 45 frame, 3,600 macroblocks) test it.
+- `make eco1-source`: the patched copy of the RTL, model, bench and tests under `build/eco1/src`, and its design description `build/eco1/design.json`. `make eco1-bench`, `eco1-coverage`, `eco1-mutants`, `eco1-model-test`, `eco1-cases-check`, `eco1-xcheck`, `eco1-lanes` and `eco1-bench-full` (the 80 x 45 frame, 3,600 macroblocks) test it; CI runs all but coverage and the lanes regression, which `make eco1-lanes` ran with 48 of 48 runs bit-exact at LANES 4 to 7.
 - `make flow-final`: the layout alone under `build/flow/`: the flow to `11_final`, sign-off's extraction of it, the ECO stage `12_eco` at those parasitics, the GDS and the pictures.
 - `make flow-views`: the hand-off views under `build/flow/views/`: GDS (`build/flow/bru.gds`, the SRAMs as the platform's black boxes), abstract LEF, the final netlist with scan, Liberty at SS and FF, SPEF at SS and FF, and the SDC of `func` and `shift`.
 - `make views-check`: the project's checks of the views against the final layout and a sign-off run (`VIEWS_SIGNOFF_DIR`, default `build/signoff/bru`); `checks/views/bad_copies.sh` shows each check failing on a bad copy for the planted reason.
@@ -81,6 +81,7 @@ The RTL is frozen at commit 7e9801c. Since then it changed once, for review find
 
 Closed:
 - Release 1.1: every check of the sign-off command on the ECO's layout (`signoff/bru_eco1.toml`, run S7), the [frozen] comparison with release 1.0's database (ports, pins, pin order, outline, placement and clock tree, with the 80 removed cells and 82 clock-tree changes listed) and the ECO's goals; the views of 1.1 and their five checks, its LEF equal to 1.0's; the own measurements and the scan shift test on S7's files; the review rows EC-1 to EC-8 (`doc/design_review.rst`).
+- The lanes regression on release 1.1's patched RTL: 48 of 48 runs bit-exact at LANES 4 to 7, with 718 cycles a macroblock at 4 to 6 lanes (`make eco1-lanes`).
 - Release 1.0's database rebuilds unchanged with the parameterised ECO stage: its `12_eco` DEF and netlist were byte-identical to S3's (run E1's record, EC-2).
 - Every check of the sign-off command, in both modes at SS, TT and FF, with the outline in the limits (run S3, again in S6 from a clean checkout), and the release bars with the faults of the views (S6's release run).
 - The hand-off views and their five checks: Liberty at SS and FF within 0.6 ps of flat timing in every port group, LEF, netlist proof, SDC within 0.22 ps of sign-off, and GDS (S6; `doc/integration.rst`).
@@ -95,7 +96,6 @@ Open:
 - Release 1.1's mutants meet the bar with no margin, 26 of 30 and 19 of 20 in control (S7). Survivors: 3 (a reset constant of a lane accumulator, which release 1.0's run proved equivalent and whose proof now runs out of time), and 7, 18, 25 and 99 as in release 1.0.
 - The sign-off bench reaches motion counts up to 81, so count bits 7 to 11 are exercised only by the 80 x 45 frame of `make eco1-bench-full`, which CI runs but sign-off's bench does not (it would be a thirteenth run, and about 15 minutes more in gate simulation).
 - The unit benches of the crossings and control leave release 1.1's new ports unconnected; the count is tested at the top only.
-- The lanes regression at LANES 4 to 6 has not been run on release 1.1's patched RTL.
 - RV-4, register copies from placed timing: the flow's copy stage gains 102 ps on the lane-input stage but 6.5 ps on the worst path, and the equivalence proof finds no relation between registers with copies, so the stage stays off (run R5).
 - Simultaneous switching at a gate whose inputs carry one signal is timed neither by sign-off nor by the Liberty models, which are written as sign-off times the block. The layout tool, which does time it, adds 5.2 ps on an AO331x1 of `mv_tvalid`'s path at SS, which has 69.7 ps of slack (S3 record, Views).
 - Hold margin is thin: +5.5 ps at FF, on the path from `px_tdata` into the pixel input register with the specification's minimum input delay of 0 ps, and +2.5 ps without a driving cell on the inputs, as the views' constraints have them (S6, Liberty check).
