@@ -51,7 +51,7 @@ Cells placed                    41,902             .                           4
 Utilisation                     54.30%             .                           54.56%
 ==============================  =================  ==========================  ==========================
 
-The "before repair" column is the repair script's own timing at sign-off's parasitics of ``13_patch``. The 40 slew misses were on the new cones' nets and the nets that the new cells loaded; the repair's electrical step cleared them.
+The "before repair" column is the repair script's own timing at sign-off's parasitics of ``13_patch``. The 40 slew misses (364 ps against 320) were the scan-enable pins of one net of the ``scan_en`` tree, which had taken the scan enables of most new ``hclk`` flops; the repair's electrical step split it with a buffer (``load_slew9230``). The patch joins each new flop's scan enable to its chain neighbour's net, and spreading them over several nets would have left that buffer out.
 
 Sign-off S7
 -----------
