@@ -97,4 +97,4 @@ Each row is one run of the flow on the full design, at 8 threads. Setup is the w
      - 6,521
      - 54.56%
 
-Each run with a record has a page of its own in this folder, under the run's name and title: P1, R2, S1, R3, S2, R4, R5, R6, S3, and S5 with S6, the two runs of ``make release`` from a clean checkout (the same layout as R6). E1, release 1.1's ECO, has its own page with its sign-off run S7. The full path reports of S3's layout are in the folder of paths.
+Each run with a record has a page of its own in this folder, under the run's name and title: P1, R2, S1, R3, S2, R4, R5, R6, S3, and S5 with S6, the two runs of ``make release`` from a clean checkout (the same layout as R6). E1, release 1.1's ECO, has its own page with its sign-off run S7, and S8 with S9 the runs of both releases from a clean checkout. The full path reports of S3's layout are in the folder of paths.

@@ -4,15 +4,15 @@ Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For every 16x
 
 ![Routed layout of release 1.1](doc/images/bru_eco1_layout.png)
 
-Release 1.1 adds the motion statistics (MOTION_LEVEL and MOTION_COUNT, ID 0x42525502) as an ECO on release 1.0's routed database: commit 5250c00, signed off by sign-off run S7 (`make eco1-signoff SIGNOFF_FLAGS=--record`), to be released by `make eco1-release` from a clean checkout, which had not finished when this was written. Release 1.0 has no spare cells, so the ECO adds cells, removes the dead ones and changes the base layers as well as the wires; `runs/e1_motion_eco.rst` records it.
+Release 1.1 adds the motion statistics (MOTION_LEVEL and MOTION_COUNT, ID 0x42525502) as an ECO on release 1.0's routed database: commit 5250c00, signed off by sign-off run S7 (`make eco1-signoff SIGNOFF_FLAGS=--record`), released by `make eco1-release` from a clean checkout of 5250c00 with an empty build folder (run S9: sign-off `SIGNOFF PASS bru_eco1: 31 passed` with S7's figures to the last digit, then the release run `SIGNOFF PASS bru_eco1: 32 passed` with the six faults of the views). The commit that records them carries the annotated tag `v1.1`. Release 1.0 has no spare cells, so the ECO adds cells, removes the dead ones and changes the base layers as well as the wires; `runs/e1_motion_eco.rst` records it.
 
 Release 1.0: the design of commit b9156fe, signed off by sign-off run S3, with the views and release checks of commit 6c962d3, released by `make release` from a clean checkout of 6c962d3 with an empty build folder (sign-off run S6 and its release run, both passing). The commit that records them carries the annotated tag `v1.0`. `doc/release_notes.rst` gives its contents and known limits.
 
 ## Targets and results
 
-Both releases are signed off. Release 1.1's sign-off run S7 on the ECO's layout of commit 16f7837 gave `SIGNOFF PASS bru_eco1: 30 passed` (`make eco1-signoff SIGNOFF_FLAGS=--record`; record in `runs/e1_motion_eco.rst`, figures in `runs/signoff.csv` under `bru_eco1`), with the own measurements, the scan shift test, the five checks of the views and the ECO's LEF against 1.0's all passing. The column Release 1.1 comes from S7 and from the project's own scripts on S7's files.
+Both releases are signed off. Release 1.1's sign-off run S7 on the ECO's layout of commit 16f7837 gave `SIGNOFF PASS bru_eco1: 30 passed` (`make eco1-signoff SIGNOFF_FLAGS=--record`; record in `runs/e1_motion_eco.rst`, figures in `runs/signoff.csv` under `bru_eco1`), with the own measurements, the scan shift test, the five checks of the views and the ECO's LEF against 1.0's all passing. From a clean checkout of 5250c00, `make signoff` (run S8) rebuilt release 1.0 with S3's figures to the last digit and its record check passing, and `make eco1-release` (run S9) rebuilt release 1.1 with S7's (record in `runs/s8_s9_both_releases.rst`). The column Release 1.1 comes from S7 and from the project's own scripts on S7's files.
 
-Release 1.0: sign-off run S3 on the layout of commit b9156fe gave `SIGNOFF PASS bru: 29 passed` (`make signoff SIGNOFF_FLAGS=--record`; record in `runs/s3_signoff.rst`, figures in `runs/signoff.csv`), and the release run S4 (`signoff run signoff/bru.toml --release`, on commit a55ff7d with the same files) gave `SIGNOFF PASS bru: 30 passed`, its record check within 2% of S3's figures. `make release` from a clean checkout of commit 6c962d3 with an empty build folder rebuilt the layout and gave the same figures to the last digit: sign-off run S6 `SIGNOFF PASS bru: 30 passed` with the record check, the own measurements, the scan shift test and the five checks of the views passing, and then its release run `SIGNOFF PASS bru: 31 passed`, whose faults check took each check of the views to a bad copy (record in `runs/s5_release.rst`). The figures below come from S3 and from the project's own scripts on S3's files, unless the row names another run; S4 judged the same files. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
+Release 1.0: sign-off run S3 on the layout of commit b9156fe gave `SIGNOFF PASS bru: 29 passed` (`make signoff SIGNOFF_FLAGS=--record`; record in `runs/s3_signoff.rst`, figures in `runs/signoff.csv`), and the release run S4 (`signoff run signoff/bru.toml --release`, on commit a55ff7d with the same files) gave `SIGNOFF PASS bru: 30 passed`, its record check within 2% of S3's figures. `make release` from a clean checkout of commit 6c962d3 with an empty build folder rebuilt the layout and gave the same figures to the last digit: sign-off run S6 `SIGNOFF PASS bru: 30 passed` with the record check, the own measurements, the scan shift test and the five checks of the views passing, and then its release run `SIGNOFF PASS bru: 31 passed`, whose faults check took each check of the views to a bad copy (record in `runs/s5_release.rst`). The column Release 1.0 comes from S3 and from the project's own scripts on S3's files, unless the row names another run; S4 judged the same files. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Source |
 | --- | --- | --- | --- | --- |
