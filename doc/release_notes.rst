@@ -21,12 +21,12 @@ What was run
 Run                                   Result
 ====================================  ==========================================================================
 Sign-off S7, ``--record``             SIGNOFF PASS bru_eco1, 30 checks, frozen against release 1.0's database, the ECO's goals met
-``make eco1-release``, clean, S9       sign-off run: SIGNOFF PASS bru_eco1, 31 checks, S7's figures to the last digit; release run: SIGNOFF PASS bru_eco1, 32 checks, six faults of the views caught
-``make signoff``, clean, S8            release 1.0: SIGNOFF PASS bru, 30 checks, S3's figures to the last digit
+``make eco1-release``, clean, S9      sign-off run: SIGNOFF PASS bru_eco1, 31 checks, S7's figures to the last digit; release run: SIGNOFF PASS bru_eco1, 32 checks, six faults of the views caught
+``make signoff``, clean, S8           release 1.0: SIGNOFF PASS bru, 30 checks, S3's figures to the last digit
 Own measurements on S7's files        7 of 7 pass
 Scan shift test on S7's netlist       16 chains, from zeros, ones, random and unknown
 Checks of the views, S7               Liberty at SS and FF, LEF, netlist, SDC and GDS pass; the LEF equals release 1.0's
-CI, ``.ci/run`` on 5250c00           14 of 14 steps in a fresh clone with an empty HOME, among them the patched copy's model tests, cases, bench, mutants, 80 x 45 frame (3,600 macroblocks counted) and four-state check
+CI, ``.ci/run`` on 5250c00            14 of 14 steps in a fresh clone with an empty HOME, among them the patched copy's model tests, cases, bench, mutants, 80 x 45 frame (3,600 macroblocks counted) and four-state check
 ====================================  ==========================================================================
 
 Known limits
