@@ -34,16 +34,16 @@ S6 ran on commit 6c962d3::
 
 The sign-off figures equal S3's: setup +31.558 ps at SS, hold +5.483 ps at FF, 41,902 placed cells, 54.30% utilisation, IR drop 2.551% on VDD, 74.85 mW at TT, ``mb_cycles`` 382.
 
-=========  ============================  ===============================
+=========  =============================  =============================
 Group      Liberty setup at SS, gap (ps)  Liberty hold at FF, gap (ps)
-=========  ============================  ===============================
-``pt_``    -0.33                         -0.01
-``mv_``    +0.05                         0.00
-``px_``    +0.01                         +0.01
-``res_``   -0.09                         -0.02
-``ahb_``   -0.58                         +0.01
-``scan_``  -0.27                         +0.02
-=========  ============================  ===============================
+=========  =============================  =============================
+``pt_``    -0.33                          -0.01
+``mv_``    +0.05                          0.00
+``px_``    +0.01                          +0.01
+``res_``   -0.09                          -0.02
+``ahb_``   -0.58                          +0.01
+``scan_``  -0.27                          +0.02
+=========  =============================  =============================
 
 The written constraints give sign-off's worst slack within 0.22 ps in both modes at SS and FF.
 
