@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/bru.toml
+CONFIG := signoff/bru_1200.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -10,14 +10,11 @@ SIGNOFF_FLAGS ?=
 include flow/Makefile
 include checks/checks.mk
 include checks/views.mk
-include eco/eco1.mk
-include eco/bench.mk
 
-.PHONY: test model-test cases cases-check bench mutants coverage lanes early xcheck scan-test signoff release power-sources doc-picture clean
+.PHONY: test model-test cases cases-check bench mutants coverage bench-full lanes early xcheck scan-test signoff release power-sources doc-picture clean
 
-# what continuous integration runs: every step, then a count; the eco1 steps run release 1.1's patched copy
-TEST_STEPS := model-test cases-check bench mutants lanes xcheck flow-ci early \
-              eco1-model-test eco1-cases-check eco1-bench eco1-mutants eco1-bench-full eco1-xcheck
+# what continuous integration runs: every step, then a count
+TEST_STEPS := model-test cases-check bench mutants bench-full lanes xcheck flow-ci early
 
 test:
 	@passed=0; failed=0; \
@@ -48,6 +45,23 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coverage
 
+# the 80 x 45 frame that the bench generates, 1.2 million clk cycles, which the sign-off runs leave out for time
+BENCH_FULL_DIR := build/bench-full
+CLK_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+bench-full:
+	rm -rf $(BENCH_FULL_DIR)
+	mkdir -p $(BENCH_FULL_DIR)
+	$(PYTHON) -c 'import glob, json; design = json.load(open("design.json")); \
+	  print("\n".join(design["files"] + sorted(glob.glob("rtl/sim/*.sv")) + design["bench"]["files"]))' \
+	  > $(BENCH_FULL_DIR)/files.f
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 8 --top-module bru_tb -f $(BENCH_FULL_DIR)/files.f \
+	  -Mdir $(BENCH_FULL_DIR)/obj -o bench > $(BENCH_FULL_DIR)/build.log 2>&1
+	timeout 300 $(BENCH_FULL_DIR)/obj/bench +test=full_frame +period_ns=$(CLK_PERIOD_NS) \
+	  > $(BENCH_FULL_DIR)/run.log 2>&1; \
+	grep -E "full frame:|BENCH|walltime" $(BENCH_FULL_DIR)/run.log | head -20; \
+	grep -qx "BENCH PASS" $(BENCH_FULL_DIR)/run.log && ! grep -q "BENCH FAIL" $(BENCH_FULL_DIR)/run.log
+
 # the bench at every LANES value from 4 to 7
 lanes:
 	tests/lanes/run.sh
@@ -66,10 +80,10 @@ scan-test: flow-final
 
 # the whole flow, the hand-off views, a whole sign-off run, the own measurements and the checks of the views
 signoff: flow-final flow-views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bru; status=$$?; \
-	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(SIGNOFF_OUT)/bru || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bru_1200; status=$$?; \
+	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(SIGNOFF_OUT)/bru_1200 || status=1; \
 	$(MAKE) --no-print-directory scan-test || status=1; \
-	$(MAKE) --no-print-directory views-check VIEWS_SIGNOFF_DIR=$(SIGNOFF_OUT)/bru || status=1; \
+	$(MAKE) --no-print-directory views-check VIEWS_SIGNOFF_DIR=$(SIGNOFF_OUT)/bru_1200 || status=1; \
 	test $$status -eq 0
 
 # the release bars after all of the above; the release run's faults take each check of the views to a bad copy
@@ -84,7 +98,7 @@ doc-picture: flow-final
 
 # the supply feed points that the flow derives from the final die
 power-sources: flow-final
-	cp $(FLOW_BUILD)/reports/power_sources.toml signoff/bru.power.toml
+	cp $(FLOW_BUILD)/reports/power_sources.toml signoff/bru_1200.power.toml
 
 clean:
 	rm -rf build/*

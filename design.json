@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "hclk",
@@ -70,7 +70,8 @@
       "+test=reset_h",
       "+test=reset_both",
       "+test=regs",
-      "+test=ratio"
+      "+test=ratio",
+      "+test=motion"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,8 +30,8 @@ set stages {
               {u_cost.int_best_q* u_cost.half_best_q* u_cost.final_q*}
 }
 
-# 20% of the 943 ps period
-set allowed_spread 188.6
+# 20% of the 833 ps period
+set allowed_spread 166.6
 
 proc registers {patterns} {
   set found {}

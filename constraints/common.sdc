@@ -61,11 +61,11 @@ set_input_delay {*}$hclk_edge 0 [get_ports hresetn]
 
 # clock crossings
 # clk and hclk are asynchronous: a crossing into two-stage synchronisers or held data is bounded to one clk period
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # clk and hclk are asynchronous: hold across the crossing has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # clk and hclk are asynchronous: a crossing into two-stage synchronisers or held data is bounded to one clk period
-set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # clk and hclk are asynchronous: hold across the crossing has no meaning
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 

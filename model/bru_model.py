@@ -30,6 +30,10 @@ CANDIDATE_NONE = 3
 COST_BITS = 18
 VECTOR_BITS = 10
 
+# release 1.1 motion statistics
+MOTION_LEVEL_RESET = 0x3FFFF
+MOTION_COUNT_BITS = 12
+
 
 class WindowError(Exception):
     pass
@@ -47,6 +51,7 @@ class FrameConfig:
     ratio_x: int
     ratio_y: int
     lambda_weight: int
+    motion_level: int = MOTION_LEVEL_RESET
 
     @property
     def macroblocks(self):
@@ -101,6 +106,7 @@ class FrameOutcome:
     error: bool
     vector_error: tuple
     pixel_error: tuple
+    motion_count: int = None
 
 
 # rescale and candidates
@@ -351,6 +357,21 @@ def frame_words(config, data, count):
     return words
 
 
+# motion statistics
+
+def motion_count(words, level):
+    # a terminating word carries cost 0, so no level counts it
+    count = sum(1 for word in words if unpack_result_word(word)["cost"] > level)
+    return field(count, MOTION_COUNT_BITS, "motion count")
+
+
+def next_motion_count(previous, outcome):
+    # a frame that ends with an error leaves MOTION_COUNT as it was
+    if outcome.error:
+        return previous
+    return outcome.motion_count
+
+
 # stream layout
 
 def pack_vector(vector):
@@ -517,7 +538,8 @@ def run_frame(config, vector_segment, pixel_segment, vector_followed, pixel_foll
     tiles, currents = ingest_pixels(config, pixel_segment, pixel_taken)
     words = frame_words(config, FrameData(vectors, tiles, currents), count)
     error = vector_error is not None or pixel_error is not None
-    return FrameOutcome(config, words, error, vector_error, pixel_error)
+    count = None if error else motion_count(words, config.motion_level)
+    return FrameOutcome(config, words, error, vector_error, pixel_error, count)
 
 
 def run_streams(configs, vector_stream, pixel_stream):

@@ -1,6 +1,7 @@
 """Writes the testbench's case files into tests/cases/ from the reference model."""
 
 import argparse
+import dataclasses
 import filecmp
 import random
 import sys
@@ -27,6 +28,9 @@ VECTOR_SPAN = 200
 MARGIN = 40
 EXTREME_VECTORS = (-32768, 32767, -12, -6, -4, -3, -2, -1, 1, 2, 3, 4, 6, 12)
 
+# MOTION_LEVEL of the frames that name none, in turn, so that frames back to back differ
+MOTION_LEVELS = (400, 0, 1000, model.MOTION_LEVEL_RESET, 600, 2000)
+
 
 @dataclass
 class FrameSpec:
@@ -38,6 +42,10 @@ class FrameSpec:
     fixed_vectors: dict = field(default_factory=dict)
     tied_medians: dict = field(default_factory=dict)
     lone_medians: tuple = ()
+    motion_level: int = None
+    zero_costs: tuple = ()
+    level_at_cost: tuple = None
+    motion_count: int = None
 
 
 def config(channel, cols, rows, ratio_x=0x5555, ratio_y=0x5555, lambda_weight=16):
@@ -141,6 +149,22 @@ def ratio_frames():
     return frames
 
 
+def motion_frames():
+    # level 0 with macroblocks of cost 0, level above every cost, a level equal to a macroblock's cost and one
+    # below it; a frame for ABORT, rst_n and hresetn, a faulty one, and two short ones of different counts
+    return [
+        FrameSpec(config(1, 4, 2, lambda_weight=0), motion_level=0, zero_costs=(1, 6), motion_count=4),
+        FrameSpec(config(2, 4, 2), motion_level=model.MOTION_LEVEL_RESET, motion_count=0),
+        FrameSpec(config(3, 4, 2, lambda_weight=24), level_at_cost=(7, 0), motion_count=4),
+        FrameSpec(config(4, 4, 2, lambda_weight=8), level_at_cost=(7, -1), motion_count=5),
+        FrameSpec(config(5, 3, 2), kind=KIND_ENDED_BY_RUN, motion_level=0, motion_count=6),
+        FrameSpec(config(6, 3, 2), kind=KIND_FRAMING, fault=("pixel_last_early", 2, 100), expected_words=2,
+                  motion_level=1000),
+        FrameSpec(config(7, 2, 1, lambda_weight=0), motion_level=0, motion_count=2),
+        FrameSpec(config(8, 2, 1), level_at_cost=(0, 0), motion_count=1),
+    ]
+
+
 CASES = {
     "workload": workload_frames,
     "edges": edges_frames,
@@ -151,6 +175,7 @@ CASES = {
     "reset": reset_frames,
     "regs": regs_frames,
     "ratio": ratio_frames,
+    "motion": motion_frames,
 }
 
 
@@ -255,6 +280,10 @@ def frame_content(generator, spec):
             current = model.reference_block(tile, half_x // 2, half_y // 2)
         elif style >= 90:
             current = random_bytes(generator, 256).reshape(16, 16)
+
+        if index in spec.zero_costs:
+            # the tile's own block at the zero vector, which C2 always searches
+            current = model.reference_block(tile, 0, 0)
 
         tiles.append(tile.astype(np.uint8))
         currents.append(current.astype(np.uint8))
@@ -448,12 +477,31 @@ def build_case(name):
 
     outcomes = model.run_streams([spec.config for spec in specs], vector_stream, pixel_stream)
 
+    # levels taken from a macroblock's cost; the words do not depend on the level
+    for number, (spec, outcome) in enumerate(zip(specs, outcomes)):
+        if spec.level_at_cost is not None:
+            index, offset = spec.level_at_cost
+            level = model.unpack_result_word(outcome.words[index])["cost"] + offset
+        elif spec.motion_level is not None:
+            level = spec.motion_level
+        else:
+            level = MOTION_LEVELS[number % len(MOTION_LEVELS)]
+        spec.config = dataclasses.replace(spec.config, motion_level=level)
+    outcomes = model.run_streams([spec.config for spec in specs], vector_stream, pixel_stream)
+
     for number, (spec, outcome) in enumerate(zip(specs, outcomes)):
         if outcome.error != (spec.kind == KIND_FRAMING):
             raise AssertionError(f"{name} frame {number}: model error {outcome.error}, case kind {spec.kind}")
         if spec.kind == KIND_FRAMING and len(outcome.words) != spec.expected_words:
             raise AssertionError(f"{name} frame {number}: {len(outcome.words)} words before the error, "
                                  f"case list says {spec.expected_words}")
+        if spec.motion_count is not None and outcome.motion_count != spec.motion_count:
+            raise AssertionError(f"{name} frame {number}: motion count {outcome.motion_count}, "
+                                 f"case list says {spec.motion_count}")
+        if spec.level_at_cost is not None:
+            cost = spec.config.motion_level - spec.level_at_cost[1]
+            if model.motion_count(outcome.words, cost - 1) == model.motion_count(outcome.words, cost):
+                raise AssertionError(f"{name} frame {number}: no macroblock costs exactly {cost}")
     return Case(specs, vector_stream, pixel_stream, outcomes)
 
 
@@ -463,8 +511,9 @@ def write_case(folder, case):
     result_lines = []
     for spec, outcome in zip(case.specs, case.outcomes):
         frame = spec.config
+        count = 0 if outcome.error else outcome.motion_count
         values = [frame.channel, frame.cols, frame.rows, frame.ratio_x, frame.ratio_y,
-                  frame.lambda_weight, len(outcome.words), spec.kind]
+                  frame.lambda_weight, frame.motion_level, len(outcome.words), spec.kind, count]
         frames_lines.extend(f"{value:08x}" for value in values)
         result_lines.extend(f"{word:016x}" for word in outcome.words)
 

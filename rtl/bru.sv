@@ -60,6 +60,7 @@ module bru
   logic [15:0] cfg_ratio_x;
   logic [15:0] cfg_ratio_y;
   logic [7:0]  cfg_lambda;
+  logic [17:0] cfg_motion_level;
   logic        cmd_pending;
   logic        ev_done;
   logic        ev_error;
@@ -72,6 +73,7 @@ module bru
   logic [15:0] frame_ratio_y;
   logic [7:0]  frame_lambda;
   logic        frame_abort;
+  logic [11:0] frame_motion_count;
   logic        frame_done;
   logic        frame_error;
   logic        frame_active;
@@ -225,10 +227,12 @@ module bru
     .cfg_ratio_x    (cfg_ratio_x),
     .cfg_ratio_y    (cfg_ratio_y),
     .cfg_lambda     (cfg_lambda),
+    .cfg_motion_level (cfg_motion_level),
     .cmd_pending    (cmd_pending),
     .ev_done        (ev_done),
     .ev_error       (ev_error),
-    .compute_active (compute_active)
+    .compute_active (compute_active),
+    .frame_motion_count (frame_motion_count)
   );
 
   bru_cdc u_cdc (
@@ -243,6 +247,7 @@ module bru
     .cfg_ratio_x    (cfg_ratio_x),
     .cfg_ratio_y    (cfg_ratio_y),
     .cfg_lambda     (cfg_lambda),
+    .cfg_motion_level (cfg_motion_level),
     .cmd_pending    (cmd_pending),
     .ev_done        (ev_done),
     .ev_error       (ev_error),
@@ -258,9 +263,13 @@ module bru
     .frame_ratio_y  (frame_ratio_y),
     .frame_lambda   (frame_lambda),
     .frame_abort    (frame_abort),
+    .frame_motion_count (frame_motion_count),
     .frame_done     (frame_done),
     .frame_error    (frame_error),
-    .frame_active   (frame_active)
+    .frame_active   (frame_active),
+    .word_taken     (word_taken),
+    .word_taken_term (word_taken_term),
+    .word_cost      (res_data[37:20])
   );
 
   // background banks

@@ -24,13 +24,15 @@ module bru_ahb (
   output logic [15:0] cfg_ratio_x,
   output logic [15:0] cfg_ratio_y,
   output logic [7:0]  cfg_lambda,
+  output logic [17:0] cfg_motion_level,
   input  logic        cmd_pending,
   input  logic        ev_done,
   input  logic        ev_error,
-  input  logic        compute_active
+  input  logic        compute_active,
+  input  logic [11:0] frame_motion_count
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4252_5501;
+  localparam logic [31:0] ID_VALUE = 32'h4252_5502;
 
   // word offsets, haddr[11:2]
   localparam logic [9:0] ADDR_ID         = 10'd0;
@@ -44,6 +46,8 @@ module bru_ahb (
   localparam logic [9:0] ADDR_RATIO_X    = 10'd8;
   localparam logic [9:0] ADDR_RATIO_Y    = 10'd9;
   localparam logic [9:0] ADDR_LAMBDA     = 10'd10;
+  localparam logic [9:0] ADDR_MOTION_LEVEL = 10'd11;
+  localparam logic [9:0] ADDR_MOTION_COUNT = 10'd12;
 
   logic        data_phase_q;
   logic        data_write_q;
@@ -81,7 +85,9 @@ module bru_ahb (
   logic [15:0] ratio_x_q;
   logic [15:0] ratio_y_q;
   logic [7:0]  lambda_q;
+  logic [17:0] motion_level_q;
   logic [15:0] frames_done_q;
+  logic [11:0] motion_count_q;
   logic [7:0]  errors_q;
   logic [1:0]  error_increment;
 
@@ -93,6 +99,7 @@ module bru_ahb (
   logic [15:0] cfg_ratio_x_q;
   logic [15:0] cfg_ratio_y_q;
   logic [7:0]  cfg_lambda_q;
+  logic [17:0] cfg_motion_level_q;
 
   // address phase
   // The port hresetn clears these directly, so a transfer in the first cycle
@@ -191,6 +198,7 @@ module bru_ahb (
       cfg_ratio_x_q <= '0;
       cfg_ratio_y_q <= '0;
       cfg_lambda_q  <= '0;
+      cfg_motion_level_q <= '0;
     end else if (start_accepted) begin
       cfg_channel_q <= channel_q;
       cfg_cols_q    <= frame_cols_q;
@@ -198,6 +206,7 @@ module bru_ahb (
       cfg_ratio_x_q <= ratio_x_q;
       cfg_ratio_y_q <= ratio_y_q;
       cfg_lambda_q  <= lambda_q;
+      cfg_motion_level_q <= motion_level_q;
     end
   end
 
@@ -211,6 +220,7 @@ module bru_ahb (
       ratio_x_q    <= 16'h5555;
       ratio_y_q    <= 16'h5555;
       lambda_q     <= 8'd16;
+      motion_level_q <= 18'h3FFFF;
     end else if (write_done) begin
       case (data_addr_q)
         ADDR_IRQ_EN:     irq_en_q     <= hwdata[1:0];
@@ -220,6 +230,7 @@ module bru_ahb (
         ADDR_RATIO_X:    ratio_x_q    <= hwdata[15:0];
         ADDR_RATIO_Y:    ratio_y_q    <= hwdata[15:0];
         ADDR_LAMBDA:     lambda_q     <= hwdata[7:0];
+        ADDR_MOTION_LEVEL: motion_level_q <= hwdata[17:0];
         default:         ;
       endcase
     end
@@ -236,6 +247,18 @@ module bru_ahb (
     end else begin
       frames_done_q <= frames_done_q + {15'd0, frame_done_event};
       errors_q      <= errors_q + {6'd0, error_increment};
+    end
+  end
+
+  // motion count of the last frame that ended without error
+  // The compute domain holds the count from the frame's last result word until
+  // the next configuration is captured, which cannot come before this end
+  // event is taken, so the count is stable when it loads here.
+  always_ff @(posedge hclk) begin
+    if (!hrst_hclk_n) begin
+      motion_count_q <= '0;
+    end else if (frame_done_event) begin
+      motion_count_q <= frame_motion_count;
     end
   end
 
@@ -270,6 +293,8 @@ module bru_ahb (
         ADDR_RATIO_X:    hrdata = {16'd0, ratio_x_q};
         ADDR_RATIO_Y:    hrdata = {16'd0, ratio_y_q};
         ADDR_LAMBDA:     hrdata = {24'd0, lambda_q};
+        ADDR_MOTION_LEVEL: hrdata = {14'd0, motion_level_q};
+        ADDR_MOTION_COUNT: hrdata = {20'd0, motion_count_q};
         default:         hrdata = 32'd0;
       endcase
     end
@@ -283,5 +308,6 @@ module bru_ahb (
   assign cfg_ratio_x = cfg_ratio_x_q;
   assign cfg_ratio_y = cfg_ratio_y_q;
   assign cfg_lambda  = cfg_lambda_q;
+  assign cfg_motion_level = cfg_motion_level_q;
 
 endmodule

@@ -12,6 +12,7 @@ module bru_cdc (
   input  logic [15:0] cfg_ratio_x,
   input  logic [15:0] cfg_ratio_y,
   input  logic [7:0]  cfg_lambda,
+  input  logic [17:0] cfg_motion_level,
   output logic        cmd_pending,
   output logic        ev_done,
   output logic        ev_error,
@@ -27,9 +28,13 @@ module bru_cdc (
   output logic [15:0] frame_ratio_y,
   output logic [7:0]  frame_lambda,
   output logic        frame_abort,
+  output logic [11:0] frame_motion_count,
   input  logic        frame_done,
   input  logic        frame_error,
-  input  logic        frame_active
+  input  logic        frame_active,
+  input  logic        word_taken,
+  input  logic        word_taken_term,
+  input  logic [17:0] word_cost
 );
 
   // hclk end
@@ -58,6 +63,9 @@ module bru_cdc (
   logic [15:0] frame_ratio_x_q;
   logic [15:0] frame_ratio_y_q;
   logic [7:0]  frame_lambda_q;
+  logic [17:0] frame_motion_level_q;
+  logic [11:0] motion_count_q;
+  logic        motion_word_q;
   logic        hrst_sync;
   logic        hrst_seen_q;
   logic        hrst_fall;
@@ -197,6 +205,7 @@ module bru_cdc (
       frame_ratio_x_q <= '0;
       frame_ratio_y_q <= '0;
       frame_lambda_q  <= '0;
+      frame_motion_level_q <= '0;
     end else if (start_event && hrst_clk_n) begin
       frame_channel_q <= cfg_channel;
       frame_cols_q    <= cfg_cols;
@@ -204,6 +213,26 @@ module bru_cdc (
       frame_ratio_x_q <= cfg_ratio_x;
       frame_ratio_y_q <= cfg_ratio_y;
       frame_lambda_q  <= cfg_lambda;
+      frame_motion_level_q <= cfg_motion_level;
+    end
+  end
+
+  // macroblocks over the motion level, counted as their words leave
+  // The comparison is registered ahead of the adder for timing, so the count
+  // is final one cycle after the frame's last word. Neither register has a
+  // reset, so that rst_n falling after a frame's end cannot change the value
+  // that hclk takes with the end event, which crosses at least one hclk cycle
+  // later. The count clears when the next configuration is captured, which
+  // always follows that event.
+  always_ff @(posedge clk) begin
+    motion_word_q <= word_taken & !word_taken_term & (word_cost > frame_motion_level_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_event && hrst_clk_n) begin
+      motion_count_q <= '0;
+    end else if (motion_word_q) begin
+      motion_count_q <= motion_count_q + 12'd1;
     end
   end
 
@@ -282,5 +311,6 @@ module bru_cdc (
   assign frame_ratio_y = frame_ratio_y_q;
   assign frame_lambda  = frame_lambda_q;
   assign frame_abort   = frame_abort_q;
+  assign frame_motion_count = motion_count_q;
 
 endmodule

@@ -5,6 +5,7 @@ module bru_tb;
 
   // case file capacity
   localparam int MAX_FRAMES = 64;
+  localparam int FRAME_TOKENS = 10;
   localparam int MAX_MV_BEATS = 16384;
   localparam int MAX_PX_BEATS = 65536;
   localparam int MAX_RES_WORDS = 8192;
@@ -26,8 +27,13 @@ module bru_tb;
   localparam logic [11:0] REG_RATIO_X = 12'h020;
   localparam logic [11:0] REG_RATIO_Y = 12'h024;
   localparam logic [11:0] REG_LAMBDA = 12'h028;
-  localparam int REG_COUNT = 11;
-  localparam logic [31:0] ID_VALUE = 32'h4252_5501;
+  localparam logic [11:0] REG_MOTION_LEVEL = 12'h02C;
+  localparam logic [11:0] REG_MOTION_COUNT = 12'h030;
+  localparam int REG_COUNT = 13;
+  localparam int INDEX_MOTION_LEVEL = 11;
+  localparam int INDEX_MOTION_COUNT = 12;
+  localparam logic [31:0] ID_VALUE = 32'h4252_5502;
+  localparam logic [31:0] MOTION_LEVEL_RESET = 32'h3FFFF;
   localparam logic [31:0] CTRL_START = 32'h1;
   localparam logic [31:0] CTRL_ABORT = 32'h2;
 
@@ -256,7 +262,8 @@ module bru_tb;
   end
 
   // case files
-  logic [31:0] frame_words [8 * MAX_FRAMES];
+  // one frame more than the case holds, for a frame that the bench generates
+  logic [31:0] frame_words [FRAME_TOKENS * (MAX_FRAMES + 1)];
   logic [65:0] mv_beats [MAX_MV_BEATS];
   logic [130:0] px_beats [MAX_PX_BEATS];
   logic [63:0] res_words [MAX_RES_WORDS];
@@ -273,23 +280,31 @@ module bru_tb;
   int case_macroblocks = 0;
 
   function automatic int frame_channel(int frame);
-    return int'(frame_words[8 * frame][3:0]);
+    return int'(frame_words[FRAME_TOKENS * frame][3:0]);
   endfunction
 
   function automatic int frame_cols(int frame);
-    return int'(frame_words[8 * frame + 1]);
+    return int'(frame_words[FRAME_TOKENS * frame + 1]);
   endfunction
 
   function automatic int frame_rows(int frame);
-    return int'(frame_words[8 * frame + 2]);
+    return int'(frame_words[FRAME_TOKENS * frame + 2]);
+  endfunction
+
+  function automatic int frame_level(int frame);
+    return int'(frame_words[FRAME_TOKENS * frame + 6]);
   endfunction
 
   function automatic int frame_listed_words(int frame);
-    return int'(frame_words[8 * frame + 6]);
+    return int'(frame_words[FRAME_TOKENS * frame + 7]);
   endfunction
 
   function automatic int frame_kind(int frame);
-    return int'(frame_words[8 * frame + 7]);
+    return int'(frame_words[FRAME_TOKENS * frame + 8]);
+  endfunction
+
+  function automatic int frame_motion_count(int frame);
+    return int'(frame_words[FRAME_TOKENS * frame + 9]);
   endfunction
 
   function automatic int frame_macroblocks(int frame);
@@ -330,7 +345,7 @@ module bru_tb;
                      case_name, frame_count, mv_count, px_count, res_count));
       return 1'b0;
     end
-    $readmemh({case_folder, "/frames.hex"}, frame_words, 0, 8 * frame_count - 1);
+    $readmemh({case_folder, "/frames.hex"}, frame_words, 0, FRAME_TOKENS * frame_count - 1);
     $readmemh({case_folder, "/mv.hex"}, mv_beats, 0, mv_count - 1);
     $readmemh({case_folder, "/px.hex"}, px_beats, 0, px_count - 1);
     $readmemh({case_folder, "/res.hex"}, res_words, 0, res_count - 1);
@@ -388,6 +403,36 @@ module bru_tb;
     return 1'b1;
   endfunction
 
+  // generated frame: random vectors and pixels in the layout of the interface description, so that every
+  // macroblock's cost lies far above a level of a few thousand
+  int generated_frame = -1;
+
+  function automatic logic [63:0] mix64(logic [63:0] value);
+    value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic logic [130:0] generated_beat(int stream, int offset);
+    int row_beats;
+    int beat;
+    logic [130:0] bits;
+    row_beats = (3 * frame_cols(generated_frame) + 1) / 2;
+    if (stream == STREAM_MV) begin
+      bits = '0;
+      bits[63:0] = mix64(64'(2 * offset + 1));
+      bits[64] = (offset % row_beats) == row_beats - 1;
+      bits[65] = offset == 0;
+      return bits;
+    end
+    beat = offset % MB_PX_BEATS;
+    bits[63:0] = mix64(64'(4 * offset + 2));
+    bits[127:64] = mix64(64'(4 * offset + 3));
+    bits[128] = beat == 191 || beat == MB_PX_BEATS - 1;
+    bits[130:129] = beat >= 192 ? 2'd2 : (offset == 0 ? 2'd1 : 2'd0);
+    return bits;
+  endfunction
+
   // schedule: the frames that the sources send, in order
   int slot_frame [MAX_SLOTS];
   // first beat that the sources send of each slot; past 0, the slot is a frame's tail with no marker
@@ -435,6 +480,7 @@ module bru_tb;
   function automatic logic [130:0] source_beat(int stream);
     int frame;
     frame = slot_frame[source_slot[stream]];
+    if (frame == generated_frame) return generated_beat(stream, source_offset[stream]);
     if (stream == STREAM_MV) return 131'(mv_beats[frame_mv_first[frame] + source_offset[stream]]);
     return px_beats[frame_px_first[frame] + source_offset[stream]];
   endfunction
@@ -578,11 +624,17 @@ module bru_tb;
     sink_low_until = 0;
   endfunction
 
+  // register model, read by the scoreboard for the level that a START captures
+  logic [31:0] reg_model [REG_COUNT];
+
   // scoreboard: one entry for each accepted START, in order
   int entry_slot [MAX_ENTRIES];
   int entry_policy [MAX_ENTRIES];
   int entry_state [MAX_ENTRIES];
   int entry_words [MAX_ENTRIES];
+  // MOTION_LEVEL captured by the START, and the frame's ordinary words whose cost lies above it
+  int entry_level [MAX_ENTRIES];
+  int entry_motion [MAX_ENTRIES];
   longint entry_first_cycle [MAX_ENTRIES];
   longint entry_last_cycle [MAX_ENTRIES];
   int entry_count = 0;
@@ -599,7 +651,7 @@ module bru_tb;
     logic [63:0] word;
     word = '0;
     word[39:38] = 2'd3;
-    word[56:53] = frame_words[8 * frame][3:0];
+    word[56:53] = frame_words[FRAME_TOKENS * frame][3:0];
     word[57] = first;
     word[58] = 1'b1;
     word[59] = 1'b1;
@@ -631,6 +683,8 @@ module bru_tb;
     entry_policy[entry] = policy;
     entry_state[entry] = STATE_OPEN;
     entry_words[entry] = 0;
+    entry_level[entry] = int'(reg_model[INDEX_MOTION_LEVEL]);
+    entry_motion[entry] = 0;
     entry_first_cycle[entry] = 0;
     entry_last_cycle[entry] = 0;
     entry_count++;
@@ -642,6 +696,26 @@ module bru_tb;
     fail($sformatf("frame %0d (case frame %0d, slot %0d) word %0d: %s\n  got      %s\n  expected %s", entry,
                    slot_frame[entry_slot[entry]], entry_slot[entry], index, what, describe_word(word),
                    describe_word(expected)));
+  endfunction
+
+  // a generated frame has no model words: position, channel and flags are known, the search is not
+  localparam logic [63:0] GENERATED_KNOWN = 64'hFFFF_FF00_0000_0000;
+  localparam int COST_LIMIT = 85170;
+
+  function automatic void score_generated_word(int entry, logic [63:0] word);
+    int frame;
+    int index;
+    logic [63:0] known;
+    frame = slot_frame[entry_slot[entry]];
+    index = entry_words[entry];
+    known = '0;
+    known[46:40] = 7'(index % frame_cols(frame));
+    known[52:47] = 6'(index / frame_cols(frame));
+    known[56:53] = 4'(frame_channel(frame));
+    known[57] = index == 0;
+    known[58] = index == frame_macroblocks(frame) - 1;
+    if ((word & GENERATED_KNOWN) !== known || word[39:38] == 2'd3 || int'(word[37:20]) > COST_LIMIT)
+      report_mismatch(entry, index, word, known, "position, channel or flags wrong, or cost over 85,170");
   endfunction
 
   function automatic void score_word(logic [63:0] word);
@@ -674,10 +748,13 @@ module bru_tb;
     if (entry_words[entry] >= allowed) begin
       report_mismatch(entry, entry_words[entry], word, terminating_word(frame, 1'b0),
                       $sformatf("more than %0d ordinary words", allowed));
+    end else if (frame == generated_frame) begin
+      score_generated_word(entry, word);
     end else begin
       expected = res_words[frame_res_first[frame] + entry_words[entry]];
       if (word !== expected) report_mismatch(entry, entry_words[entry], word, expected, "mismatch");
     end
+    if (int'(word[37:20]) > entry_level[entry]) entry_motion[entry]++;
     entry_words[entry]++;
     if (entry_words[entry] == total && entry_policy[entry] != POLICY_ERROR && entry_policy[entry] != POLICY_CUT_LATE) begin
       if (entry_policy[entry] == POLICY_CUT) fail($sformatf("frame %0d ended normally after it was cut", entry));
@@ -903,7 +980,6 @@ module bru_tb;
   endtask
 
   // register model
-  logic [31:0] reg_model [REG_COUNT];
   int frames_done_model = 0;
   int errors_model = 0;
   logic [1:0] irq_status_model = '0;
@@ -916,6 +992,7 @@ module bru_tb;
       7: return 32'h3F;
       8, 9: return 32'hFFFF;
       10: return 32'hFF;
+      INDEX_MOTION_LEVEL: return MOTION_LEVEL_RESET;
       default: return 32'h0;
     endcase
   endfunction
@@ -927,19 +1004,24 @@ module bru_tb;
       7: return 32'd45;
       8, 9: return 32'h5555;
       10: return 32'd16;
+      INDEX_MOTION_LEVEL: return MOTION_LEVEL_RESET;
       default: return 32'h0;
     endcase
   endfunction
 
   function automatic bit reg_is_rw(int index);
-    return index == 3 || index >= 5;
+    return index == 3 || (index >= 5 && index <= INDEX_MOTION_LEVEL);
   endfunction
+
+  // MOTION_COUNT: the count of the last frame that FRAMES_DONE counted; hresetn clears it, rst_n does not
+  int motion_count_model = 0;
 
   function automatic void reset_fabric_model();
     for (int index = 0; index < REG_COUNT; index++) reg_model[index] = reg_reset_value(index);
     frames_done_model = 0;
     errors_model = 0;
     irq_status_model = '0;
+    motion_count_model = 0;
   endfunction
 
   function automatic void count_error_event();
@@ -947,9 +1029,16 @@ module bru_tb;
     irq_status_model[1] = 1'b1;
   endfunction
 
-  function automatic void count_frame_done();
+  // the words' own count stands; where the START took the case's level it must equal the model's
+  function automatic void count_frame_done(int entry);
+    int frame;
+    frame = slot_frame[entry_slot[entry]];
     frames_done_model++;
     irq_status_model[0] = 1'b1;
+    if (entry_level[entry] == frame_level(frame) && entry_motion[entry] != frame_motion_count(frame))
+      fail($sformatf("frame %0d: %0d words over MOTION_LEVEL %0d, the model counts %0d", entry, entry_motion[entry],
+                     entry_level[entry], frame_motion_count(frame)));
+    motion_count_model = entry_motion[entry];
   endfunction
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
@@ -960,7 +1049,7 @@ module bru_tb;
   function automatic void reg_model_write(logic [11:0] address, logic [31:0] value);
     int index;
     index = int'(address[11:2]);
-    if (address[11:2] > 10'd10) return;
+    if (address[11:2] >= 10'(REG_COUNT)) return;
     if (reg_is_rw(index)) reg_model[index] = value & reg_mask(index);
     if (index == 4) irq_status_model = irq_status_model & ~value[1:0];
   endfunction
@@ -977,6 +1066,7 @@ module bru_tb;
     for (int index = 0; index < REG_COUNT; index++) begin
       if (index == 2 || index == 4) continue;
       if (index == 1) reg_expect(REG_CTRL, 32'h0, what);
+      else if (index == INDEX_MOTION_COUNT) reg_expect(REG_MOTION_COUNT, 32'(motion_count_model), what);
       else reg_expect(12'(4 * index), reg_model[index], what);
     end
   endtask
@@ -1009,6 +1099,7 @@ module bru_tb;
         || status_value[0] !== 1'b0 || status_value[7:2] !== 6'h0)
       fail($sformatf("%s: STATUS %08h, expected FRAMES_DONE %0d ERRORS %0d and not busy", what, status_value,
                      frames_done_model, errors_model));
+    reg_expect(REG_MOTION_COUNT, 32'(motion_count_model), what);
     reg_read(REG_IRQ_STATUS, value);
     if (value !== {30'h0, irq_status_model})
       fail($sformatf("%s: IRQ_STATUS %08h, expected %0h", what, value, irq_status_model));
@@ -1024,9 +1115,9 @@ module bru_tb;
     int frame;
     int field;
     frame = slot_frame[slot];
-    for (int turn = 0; turn < 6; turn++) begin
-      field = (turn + slot) % 6;
-      reg_write(REG_CHANNEL + 12'(4 * field), frame_words[8 * frame + field]);
+    for (int turn = 0; turn < 7; turn++) begin
+      field = (turn + slot) % 7;
+      reg_write(REG_CHANNEL + 12'(4 * field), frame_words[FRAME_TOKENS * frame + field]);
     end
   endtask
 
@@ -1106,7 +1197,7 @@ module bru_tb;
     wait_idle_step($sformatf("frame %0d", entry));
     case (entry_state[entry])
       STATE_CLEAN: begin
-        count_frame_done();
+        count_frame_done(entry);
         check_consumed(entry);
       end
       STATE_TERMINATED: count_error_event();
@@ -1892,6 +1983,7 @@ module bru_tb;
     reg_write(REG_CHANNEL, reg_model[5] ^ 32'h5);
     reg_write(REG_LAMBDA, reg_model[10] ^ 32'h81);
     reg_write(REG_RATIO_X, reg_model[8] ^ 32'h1234);
+    reg_write(REG_MOTION_LEVEL, reg_model[INDEX_MOTION_LEVEL] ^ 32'h2_0001);
     reg_write(REG_CTRL, CTRL_START);
     count_error_event();
     read_status();
@@ -2271,7 +2363,7 @@ module bru_tb;
     if (ahb_irq !== 1'b0) fail("ahb_irq after reset");
 
     // unmapped addresses read 0
-    unmapped = '{12'h02C, 12'h030, 12'h07C, 12'h100, 12'h414, 12'h800, 12'hFFC};
+    unmapped = '{12'h034, 12'h038, 12'h07C, 12'h100, 12'h414, 12'h800, 12'hFFC};
     foreach (unmapped[index]) reg_expect(unmapped[index], 32'h0, "unmapped address");
 
     // a read of any size returns the whole word
@@ -2296,6 +2388,7 @@ module bru_tb;
     reg_write(REG_ID, 32'h0);
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
     reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_MOTION_COUNT, 32'hFFFF_FFFF);
     check_registers("after writes of read-only registers");
     reg_expect(REG_STATUS, 32'h0, "STATUS written");
     reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS written while clear");
@@ -2396,6 +2489,324 @@ module bru_tb;
     end_frame(last_entry, 1'b1);
   endtask
 
+  // motion statistics, release 1.1. Frames of the motion case: 0 level 0 with macroblocks of cost 0, 1 level
+  // 0x3FFFF, 2 a level equal to a macroblock's cost, 3 one below a cost, 4 a frame to end early, 5 a framing
+  // error, 6 and 7 two short frames of different counts
+  localparam int MOTION_FRAMES = 8;
+  localparam int MOTION_CUT = 4;
+  localparam int MOTION_FAULT = 5;
+  localparam int MOTION_SHORT = 6;
+
+  // reads of one register in every hclk cycle, in back-to-back address phases, across a frame's end. ahb_irq
+  // shows IRQ_STATUS DONE, which the frame's end sets in the cycle that FRAMES_DONE counts it: the read whose
+  // data phase lies in that cycle returns the old value, and the next one the new
+  task automatic reads_across_end(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] old_value,
+                                  input logic [31:0] new_value, input string what);
+    bit in_data;
+    bit seen_end;
+    bit have_previous;
+    int after;
+    logic [31:0] value;
+    logic [31:0] previous;
+    @(hclk_sample);
+    #(DRIVE_DELAY_NS);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_haddr = address;
+    in_data = 1'b0;
+    seen_end = 1'b0;
+    have_previous = 1'b0;
+    after = 0;
+    previous = '0;
+    for (int cycle = 0; cycle < 6000 && after < 4; cycle++) begin
+      @(hclk_sample);
+      if (ahb_hready !== 1'b1) fail($sformatf("%s: a read waited", what));
+      if (in_data) begin
+        value = ahb_hrdata & mask;
+        if (!seen_end && ahb_irq === 1'b1) begin
+          seen_end = 1'b1;
+          if (!have_previous || previous !== old_value)
+            fail($sformatf("%s: the read in the cycle of the frame's end returned %08h, expected the old %08h", what,
+                           previous, old_value));
+          if (value !== new_value)
+            fail($sformatf("%s: the read in the cycle after the frame's end returned %08h, expected the new %08h", what,
+                           value, new_value));
+        end else if (!seen_end && value !== old_value) begin
+          fail($sformatf("%s: %08h before the frame's end, expected %08h", what, value, old_value));
+        end else if (seen_end && value !== new_value) begin
+          fail($sformatf("%s: %08h after the frame's end, expected %08h", what, value, new_value));
+        end
+        if (seen_end) after++;
+        previous = value;
+        have_previous = 1'b1;
+      end
+      in_data = 1'b1;
+    end
+    #(DRIVE_DELAY_NS);
+    ahb_idle_junk();
+    @(hclk_sample);
+    #(DRIVE_DELAY_NS);
+    ahb_end_ns = $realtime;
+    if (!seen_end) fail($sformatf("%s: ahb_irq did not rise within 6000 reads", what));
+  endtask
+
+  // a short frame whose count differs from MOTION_COUNT, so that a kept value and a new one differ
+  function automatic int motion_short_frame();
+    return frame_motion_count(MOTION_SHORT) != motion_count_model ? MOTION_SHORT : MOTION_SHORT + 1;
+  endfunction
+
+  task automatic motion_end_reads(input bit read_count);
+    int slot;
+    int entry;
+    int frame;
+    frame = motion_short_frame();
+    reg_write(REG_IRQ_EN, 32'h1);
+    slot = add_slot(frame);
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 1);
+    if (read_count)
+      reads_across_end(REG_MOTION_COUNT, 32'hFFFF_FFFF, 32'(motion_count_model), 32'(frame_motion_count(frame)),
+                       "MOTION_COUNT read in every cycle");
+    else
+      reads_across_end(REG_STATUS, 32'h00FF_FF00, 32'(frames_done_model) << 8, 32'(frames_done_model + 1) << 8,
+                       "FRAMES_DONE read in every cycle");
+    end_frame(entry, 1'b1);
+    reg_write(REG_IRQ_EN, 32'h3);
+  endtask
+
+  // rst_n falling early and late in each clk cycle after the edge that takes a frame's last word, from the
+  // take to past the count's capture on hclk. Either outcome is correct: FRAMES_DONE counts the frame and
+  // MOTION_COUNT takes its count, or the frame is lost to rst_n, counts an error event and leaves MOTION_COUNT
+  // as it was.
+  localparam int MOTION_SWEEP_LAST = 15;
+
+  task automatic motion_reset_sweep();
+    int slot;
+    int entry;
+    int frame;
+    int first_counted;
+    int last_lost;
+    int lead;
+    real offset_ns;
+    first_counted = -1;
+    last_lost = -1;
+    for (int point = 0; point < 2 * (MOTION_SWEEP_LAST + 1); point++) begin
+      lead = point / 2;
+      frame = motion_short_frame();
+      slot = add_slot(frame);
+      configure(slot);
+      start(slot, POLICY_CLEAN, 1'b1);
+      entry = last_entry;
+      wait_closed(entry, frame_limit(entry));
+      if (entry_state[entry] != STATE_CLEAN) fail($sformatf("rst_n sweep: frame %0d did not end normally", entry));
+      wait_cycles(lead);
+      offset_ns = SAMPLE_LEAD_NS + (point % 2 == 0 ? 0.15 : 0.75) * clk_period_ns;
+      #(offset_ns);
+      while ($realtime - clk_rise_ns < 0.05 || $realtime - clk_rise_ns > clk_period_ns - 0.05
+             || $realtime - hclk_rise_ns < 0.05 || $realtime - hclk_rise_ns > hclk_period_ns - 0.05)
+        #0.017;
+      assert_compute_reset(slot + 1);
+      release_compute_later();
+      wait (compute_released);
+      wait_idle("rst_n after the frame's end");
+      read_status();
+      if (status_value[23:8] === 16'(frames_done_model + 1) && status_value[31:24] === 8'(errors_model)) begin
+        count_frame_done(entry);
+        if (first_counted < 0) first_counted = lead;
+      end else if (status_value[23:8] === 16'(frames_done_model) && status_value[31:24] === 8'(errors_model + 1)) begin
+        count_error_event();
+        last_lost = lead;
+      end else begin
+        fail($sformatf("rst_n %0d cycles after the last word: STATUS %08h, expected FRAMES_DONE %0d or ERRORS %0d",
+                       lead, status_value, frames_done_model + 1, errors_model + 1));
+      end
+      check_counts($sformatf("rst_n %0d cycles after the last word", lead));
+      check_registers($sformatf("rst_n %0d cycles after the last word", lead));
+    end
+    note($sformatf("rst_n after the last word: frame lost up to %0d cycles, counted from %0d cycles", last_lost,
+                   first_counted));
+    if (last_lost < 0 || first_counted < 0)
+      fail($sformatf("rst_n sweep: the %0s outcome never seen from 0 to %0d cycles after the last word",
+                     last_lost < 0 ? "lost" : "counted", MOTION_SWEEP_LAST));
+  endtask
+
+  task automatic run_motion();
+    int first;
+    int slot;
+    int entry;
+    if (frame_count != MOTION_FRAMES) begin
+      fail($sformatf("the motion run needs the %0d frames of the motion case", MOTION_FRAMES));
+      return;
+    end
+    reg_write(REG_IRQ_EN, 32'h3);
+
+    // ID, reset values, read-back, read-only count, sub-word writes
+    reg_expect(REG_ID, ID_VALUE, "ID of release 1.1");
+    reg_expect(REG_MOTION_LEVEL, MOTION_LEVEL_RESET, "MOTION_LEVEL after reset");
+    reg_expect(REG_MOTION_COUNT, 32'h0, "MOTION_COUNT after reset");
+    reg_write(REG_MOTION_LEVEL, 32'hFFFF_FFFF);
+    reg_expect(REG_MOTION_LEVEL, MOTION_LEVEL_RESET, "MOTION_LEVEL all ones written");
+    reg_write(REG_MOTION_LEVEL, 32'h0);
+    reg_expect(REG_MOTION_LEVEL, 32'h0, "MOTION_LEVEL zero written");
+    reg_write(REG_MOTION_LEVEL, 32'hA5A5_5A5A);
+    reg_expect(REG_MOTION_LEVEL, 32'h0001_5A5A, "MOTION_LEVEL pattern written");
+    reg_write(REG_MOTION_COUNT, 32'hFFFF_FFFF);
+    ahb_transfer(1'b1, REG_MOTION_LEVEL, 32'h0002_A5A5, 3'd1, 1'b0);
+    ahb_transfer(1'b1, REG_MOTION_LEVEL + 12'h2, 32'h0002_A5A5, 3'd0, 1'b0);
+    check_registers("motion registers");
+
+    // both sources pause after their frame markers, so that each marker stays behind in an emptied input
+    // register while its ingest takes data
+    slot = add_slot(MOTION_SHORT);
+    for (int stream = 0; stream < 2; stream++) source_hold(stream, slot, 1);
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    for (int stream = 0; stream < 2; stream++) wait_stream_step(stream, slot, 1, "frame marker");
+    wait_cycles(300);
+    for (int stream = 0; stream < 2; stream++) source_release(stream);
+    end_frame(last_entry, 1'b1);
+
+    // level 0, a level above every cost, a level equal to a cost and one below a cost, back to back
+    first = slot_count;
+    for (int frame = 0; frame < 4; frame++) void'(add_slot(frame));
+    play(first, first + 3, 1'b1);
+
+    // a level written mid-frame applies from the next START
+    slot = add_slot(1);
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 3);
+    reg_write(REG_MOTION_LEVEL, 32'h0);
+    end_frame(entry, 1'b1);
+    if (motion_count_model != frame_motion_count(1)) fail("a level written mid-frame changed the count");
+    slot = add_slot(1);
+    start(slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+    if (motion_count_model != frame_macroblocks(1)) fail("the next START did not take the level written mid-frame");
+
+    // ABORT: unchanged
+    slot = add_slot(MOTION_CUT);
+    configure(slot);
+    start(slot, POLICY_CUT, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 2);
+    reg_write(REG_CTRL, CTRL_ABORT);
+    end_frame(entry, 1'b1);
+    expect_state(entry, STATE_TERMINATED, "ABORT of a counted frame");
+
+    // framing error: unchanged
+    slot = add_slot(MOTION_FAULT);
+    play(slot, slot, 1'b1);
+
+    // rst_n mid-frame: unchanged; the sources then send the lost frame again and it counts
+    slot = add_slot(MOTION_CUT);
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 2);
+    wait_quiet();
+    assert_compute_reset(slot);
+    count_error_event();
+    release_compute_later();
+    wait (compute_released);
+    wait_idle("rst_n mid-frame");
+    check_counts("rst_n mid-frame");
+    check_registers("rst_n mid-frame");
+    start(slot, POLICY_CLEAN, 1'b1);
+    end_frame(last_entry, 1'b1);
+
+    // refused STARTs, while busy and while idle: unchanged
+    slot = add_slot(MOTION_SHORT);
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 1);
+    reg_write(REG_MOTION_LEVEL, MOTION_LEVEL_RESET);
+    reg_write(REG_CTRL, CTRL_START);
+    count_error_event();
+    end_frame(entry, 1'b1);
+    if (motion_count_model != frame_motion_count(MOTION_SHORT)) fail("a refused START changed the frame's level");
+    reg_write(REG_FRAME_COLS, 32'd0);
+    reg_write(REG_CTRL, CTRL_START);
+    count_error_event();
+    check_counts("refused START while idle");
+    check_registers("refused START while idle");
+
+    // reads in every cycle across the frame's end, of MOTION_COUNT and of FRAMES_DONE
+    motion_end_reads(1'b1);
+    motion_end_reads(1'b0);
+
+    // rst_n in each cycle from the last word taken to the count's capture
+    motion_reset_sweep();
+
+    // hresetn while idle clears it; the first access reads it
+    if (motion_count_model == 0) begin
+      slot = add_slot(MOTION_SHORT);
+      play(slot, slot, 1'b1);
+    end
+    wait_quiet();
+    assert_fabric_reset();
+    hold_reset_length();
+    wait_quiet();
+    hresetn = 1'b1;
+    ahb_transfer(1'b0, REG_MOTION_COUNT, 32'h0, 3'd2, 1'b1);
+    if (ahb_read_data !== 32'h0) fail($sformatf("first read after hresetn: MOTION_COUNT %08h", ahb_read_data));
+    check_registers("after idle hresetn");
+    check_counts("after idle hresetn");
+    reg_write(REG_IRQ_EN, 32'h3);
+
+    // hresetn mid-frame: cleared, and the cut frame not counted
+    slot = add_slot(MOTION_SHORT);
+    play(slot, slot, 1'b1);
+    slot = add_slot(MOTION_CUT);
+    configure(slot);
+    fabric_reset_mid_frame(slot, 0);
+    slot = add_slot(motion_short_frame());
+    play(slot, slot, 1'b1);
+  endtask
+
+  // one frame of 80 x 45 macroblocks, every one over MOTION_LEVEL
+  localparam int FULL_COLS = 80;
+  localparam int FULL_ROWS = 45;
+  localparam int FULL_LEVEL = 4096;
+
+  function automatic void add_generated_frame();
+    int values [FRAME_TOKENS];
+    generated_frame = frame_count;
+    values = '{9, FULL_COLS, FULL_ROWS, 32'h5555, 32'h5555, 16, FULL_LEVEL, FULL_COLS * FULL_ROWS, 0,
+               FULL_COLS * FULL_ROWS};
+    for (int token = 0; token < FRAME_TOKENS; token++)
+      frame_words[FRAME_TOKENS * generated_frame + token] = 32'(values[token]);
+    frame_mv_first[generated_frame] = 0;
+    frame_px_first[generated_frame] = 0;
+    frame_res_first[generated_frame] = 0;
+    frame_mv_length[generated_frame] = 3 * FULL_ROWS * ((3 * FULL_COLS + 1) / 2);
+    frame_px_length[generated_frame] = FULL_COLS * FULL_ROWS * MB_PX_BEATS;
+    case_macroblocks += FULL_COLS * FULL_ROWS;
+  endfunction
+
+  task automatic run_full_frame();
+    int slot;
+    int entry;
+    longint start_cycle;
+    reg_write(REG_IRQ_EN, 32'h3);
+    slot = add_slot(generated_frame);
+    start_cycle = clk_cycles;
+    play(slot, slot, 1'b1);
+    entry = last_entry;
+    if (entry_state[entry] != STATE_CLEAN || entry_words[entry] != FULL_COLS * FULL_ROWS
+        || entry_motion[entry] != FULL_COLS * FULL_ROWS)
+      fail($sformatf("full frame: %0d words, %0d over MOTION_LEVEL %0d, expected %0d of each", entry_words[entry],
+                     entry_motion[entry], FULL_LEVEL, FULL_COLS * FULL_ROWS));
+    note($sformatf("full frame: %0d words, %0d over the level, MOTION_COUNT %0d, %0d clk cycles", entry_words[entry],
+                   entry_motion[entry], motion_count_model, clk_cycles - start_cycle));
+  endtask
+
   // verdict
   task automatic finish_run();
     if (run_finished) return;
@@ -2432,6 +2843,7 @@ module bru_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
       "reset_c", "reset_h", "reset_both": case_name = "reset";
+      "full_frame": case_name = "motion";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2465,6 +2877,7 @@ module bru_tb;
       abandoned = 1'b1;
       @(never);
     end
+    if (test_name == "full_frame") add_generated_frame();
     watchdog_ns = (200000.0 + 30000.0 * real'(case_macroblocks)) * clk_period_ns;
 
     // power-up: both resets at minimum length
@@ -2495,6 +2908,8 @@ module bru_tb;
       "reset_both": run_reset_both();
       "regs": run_registers();
       "ratio": run_ratio();
+      "motion": run_motion();
+      "full_frame": run_full_frame();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -10,6 +10,7 @@ import bru_model as model
 
 
 CASES_FOLDER = Path(__file__).resolve().parents[2] / "tests" / "cases"
+FRAME_TOKENS = 10
 
 
 def tokens(path, digits):
@@ -24,7 +25,7 @@ def read_case(name):
     folder = CASES_FOLDER / name
     counts = tokens(folder / "count.hex", 8)
     frame_tokens = tokens(folder / "frames.hex", 8)
-    frames = [frame_tokens[index:index + 8] for index in range(0, len(frame_tokens), 8)]
+    frames = [frame_tokens[index:index + FRAME_TOKENS] for index in range(0, len(frame_tokens), FRAME_TOKENS)]
     vector_stream = []
     for value in tokens(folder / "mv.hex", 17):
         if value >> 66:
@@ -43,16 +44,22 @@ class CaseFileTest(unittest.TestCase):
     def replay(self, name):
         counts, frames, vector_stream, pixel_stream, words = read_case(name)
         self.assertEqual(counts, [len(frames), len(vector_stream), len(pixel_stream), len(words)])
-        configs = [model.FrameConfig(*frame[:6]) for frame in frames]
+        configs = [model.FrameConfig(*frame[:7]) for frame in frames]
         outcomes = model.run_streams(configs, vector_stream, pixel_stream)
         expected = []
         for frame, outcome in zip(frames, outcomes):
-            expected_words, kind = frame[6], frame[7]
+            expected_words, kind, count = frame[7], frame[8], frame[9]
             self.assertEqual(outcome.error, kind == 1)
             self.assertEqual(expected_words, len(outcome.words))
             if kind != 1:
                 self.assertEqual(expected_words, frame[1] * frame[2])
+                self.assertEqual(count, outcome.motion_count)
+            else:
+                self.assertEqual(count, 0)
             expected.extend(outcome.words)
+        # back-to-back frames differ in MOTION_LEVEL, so a level that applied at once would show
+        levels = [frame[6] for frame in frames]
+        self.assertTrue(all(first != second for first, second in zip(levels, levels[1:])))
         self.assertEqual(words, expected)
         return frames
 
@@ -60,11 +67,12 @@ class CaseFileTest(unittest.TestCase):
         return [(frame[1], frame[2]) for frame in frames]
 
     def kinds(self, frames):
-        return [frame[7] for frame in frames]
+        return [frame[8] for frame in frames]
 
     def test_workload(self):
         frames = self.replay("workload")
-        self.assertEqual([frame[:6] for frame in frames], [[0, 80, 2, 0x5555, 0x5555, 16]])
+        self.assertEqual([frame[:7] for frame in frames], [[0, 80, 2, 0x5555, 0x5555, 16, 400]])
+        self.assertEqual(frames[0][9], 81)
 
     def test_edges(self):
         frames = self.replay("edges")
@@ -85,7 +93,7 @@ class CaseFileTest(unittest.TestCase):
         frames = self.replay("framing")
         self.assertEqual(self.shapes(frames), [(3, 2)] * 19)
         self.assertEqual(self.kinds(frames), [0] + [1, 0] * 9)
-        self.assertEqual([frame[6] for frame in frames if frame[7] == 1], [2, 3, 4, 1, 5, 1, 5, 3, 3])
+        self.assertEqual([frame[7] for frame in frames if frame[8] == 1], [2, 3, 4, 1, 5, 1, 5, 3, 3])
 
     def test_abort(self):
         frames = self.replay("abort")
@@ -99,6 +107,20 @@ class CaseFileTest(unittest.TestCase):
 
     def test_regs(self):
         self.assertEqual(self.shapes(self.replay("regs")), [(2, 1)])
+
+    def test_motion(self):
+        frames = self.replay("motion")
+        self.assertEqual(self.shapes(frames), [(4, 2)] * 4 + [(3, 2)] * 2 + [(2, 1)] * 2)
+        self.assertEqual(self.kinds(frames), [0, 0, 0, 0, 2, 1, 0, 0])
+        self.assertEqual([frame[6] for frame in frames][:2], [0, model.MOTION_LEVEL_RESET])
+        self.assertEqual([frame[9] for frame in frames], [4, 0, 4, 5, 6, 0, 2, 1])
+        _, _, _, _, words = read_case("motion")
+        costs = [model.unpack_result_word(word)["cost"] for word in words]
+        # level 0 leaves the macroblocks of cost 0 out, and a level equal to a cost leaves that macroblock out
+        self.assertEqual(costs[:8].count(0), 4)
+        self.assertIn(frames[2][6], costs[16:24])
+        self.assertIn(frames[3][6] + 1, costs[24:32])
+        self.assertNotEqual(frames[6][9], frames[7][9])
 
     def test_ratio(self):
         frames = self.replay("ratio")

@@ -40,7 +40,8 @@ PYTHON
     continue
   fi
 
-  # every run of the bench; the 400-cycle limit holds at 7 lanes only
+  # every run of the bench at the first clock's period; the 400-cycle limit holds at 7 lanes only
+  period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
   python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > "$dir/runs.txt"
   while read -r plusargs; do
     extra=""
@@ -49,7 +50,7 @@ PYTHON
     fi
     name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
     log="$dir/$name.log"
-    timeout 120 "$dir/obj/bench" $plusargs $extra +period_ns=0.943 > "$log" 2>&1
+    timeout 120 "$dir/obj/bench" $plusargs $extra +period_ns="$period" > "$log" 2>&1
     status=$?
     # only the workload run measures throughput
     figure=$(grep -o "FIGURE mb_cycles [0-9.]*" "$log")

@@ -15,6 +15,9 @@ module bru_ahb_tb;
   localparam logic [11:0] RATIO_X    = 12'h020;
   localparam logic [11:0] RATIO_Y    = 12'h024;
   localparam logic [11:0] LAMBDA     = 12'h028;
+  localparam logic [11:0] MOTION_LEVEL = 12'h02C;
+  localparam logic [11:0] MOTION_COUNT = 12'h030;
+  localparam logic [31:0] ID_VALUE   = 32'h4252_5502;
 
   localparam logic [31:0] START = 32'h1;
   localparam logic [31:0] ABORT = 32'h2;
@@ -40,6 +43,8 @@ module bru_ahb_tb;
   logic [15:0] cfg_ratio_x;
   logic [15:0] cfg_ratio_y;
   logic [7:0]  cfg_lambda;
+  logic [17:0] cfg_motion_level;
+  logic [11:0] frame_motion_count;
   logic        cmd_pending;
   logic        ev_done;
   logic        ev_error;
@@ -80,10 +85,12 @@ module bru_ahb_tb;
     .cfg_ratio_x    (cfg_ratio_x),
     .cfg_ratio_y    (cfg_ratio_y),
     .cfg_lambda     (cfg_lambda),
+    .cfg_motion_level (cfg_motion_level),
     .cmd_pending    (cmd_pending),
     .ev_done        (ev_done),
     .ev_error       (ev_error),
-    .compute_active (compute_active)
+    .compute_active (compute_active),
+    .frame_motion_count (frame_motion_count)
   );
 
   initial begin
@@ -204,7 +211,7 @@ module bru_ahb_tb;
 
   // the reset values
   task automatic test_reset_values;
-    expect_read(ID, 32'h4252_5501, "reset value");
+    expect_read(ID, ID_VALUE, "reset value");
     expect_read(CTRL, 32'd0, "reset value");
     expect_read(STATUS, 32'd0, "reset value");
     expect_read(IRQ_EN, 32'd0, "reset value");
@@ -215,21 +222,23 @@ module bru_ahb_tb;
     expect_read(RATIO_X, 32'h5555, "reset value");
     expect_read(RATIO_Y, 32'h5555, "reset value");
     expect_read(LAMBDA, 32'd16, "reset value");
+    expect_read(MOTION_LEVEL, 32'h3FFFF, "reset value");
+    expect_read(MOTION_COUNT, 32'd0, "reset value");
     check(irq == 1'b0, "irq low status_after reset");
     check(hreadyout == 1'b1, "hreadyout high status_after reset");
   endtask
 
   // read-write registers, read-only registers, sub-word writes, unmapped space
   task automatic test_register_access;
-    logic [11:0] rw_addr [7];
-    logic [31:0] rw_mask [7];
-    logic [31:0] shadow [7];
+    logic [11:0] rw_addr [8];
+    logic [31:0] rw_mask [8];
+    logic [31:0] shadow [8];
     logic [31:0] value;
     logic [11:0] hole;
-    rw_addr = '{IRQ_EN, CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y, LAMBDA};
-    rw_mask = '{32'h3, 32'hF, 32'h7F, 32'h3F, 32'hFFFF, 32'hFFFF, 32'hFF};
+    rw_addr = '{IRQ_EN, CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y, LAMBDA, MOTION_LEVEL};
+    rw_mask = '{32'h3, 32'hF, 32'h7F, 32'h3F, 32'hFFFF, 32'hFFFF, 32'hFF, 32'h3FFFF};
     for (int round = 0; round < 6; round++) begin
-      for (int index = 0; index < 7; index++) begin
+      for (int index = 0; index < 8; index++) begin
         value = (round == 0) ? 32'hFFFF_FFFF : (round == 1) ? 32'd0 : $urandom;
         write_word(rw_addr[index], value);
         shadow[index] = value & rw_mask[index];
@@ -238,7 +247,7 @@ module bru_ahb_tb;
     end
 
     // sub-word writes change nothing; sub-word reads return the word
-    for (int index = 0; index < 7; index++) begin
+    for (int index = 0; index < 8; index++) begin
       write_sized(rw_addr[index], ~shadow[index], 3'd0);
       write_sized(rw_addr[index], ~shadow[index], 3'd1);
       expect_read(rw_addr[index], shadow[index], "sub-word write ignored");
@@ -248,17 +257,19 @@ module bru_ahb_tb;
 
     // read-only registers ignore writes
     write_word(ID, 32'h0);
-    expect_read(ID, 32'h4252_5501, "ID is read-only");
+    expect_read(ID, ID_VALUE, "ID is read-only");
+    write_word(MOTION_COUNT, 32'hFFFF_FFFF);
+    expect_read(MOTION_COUNT, 32'd0, "MOTION_COUNT is read-only");
     write_word(STATUS, 32'hFFFF_FFFF);
     expect_read(STATUS, 32'd0, "STATUS is read-only");
 
     // unmapped offsets read 0 and ignore writes
     for (int trial = 0; trial < 40; trial++) begin
-      hole = (trial == 0) ? 12'h02C : (trial == 1) ? 12'hFFC : (trial == 2) ? 12'h400 : 12'(($urandom_range(11, 1023)) << 2);
+      hole = (trial == 0) ? 12'h034 : (trial == 1) ? 12'hFFC : (trial == 2) ? 12'h400 : 12'(($urandom_range(13, 1023)) << 2);
       write_word(hole, $urandom);
       expect_read(hole, 32'd0, "unmapped");
     end
-    for (int index = 0; index < 7; index++) begin
+    for (int index = 0; index < 8; index++) begin
       expect_read(rw_addr[index], shadow[index], "unmapped writes leave registers alone");
     end
 
@@ -654,6 +665,8 @@ module bru_ahb_tb;
     expect_read(LAMBDA, 32'd16, "LAMBDA back to reset value");
     expect_read(RATIO_X, 32'h5555, "RATIO_X back to reset value");
     expect_read(IRQ_EN, 32'd0, "IRQ_EN back to reset value");
+    expect_read(MOTION_LEVEL, 32'h3FFFF, "MOTION_LEVEL back to reset value");
+    expect_read(MOTION_COUNT, 32'd0, "MOTION_COUNT cleared by hresetn");
     starts_before = start_pulses;
     write_word(CTRL, START);
     idle_cycles(1);
@@ -699,6 +712,35 @@ module bru_ahb_tb;
     check(status_after[31:24] == status_before[31:24], "no error from the wrap run");
   endtask
 
+  // MOTION_COUNT loads the compute count with a counted end event and with nothing else
+  task automatic test_motion_count;
+    write_word(IRQ_STATUS, 32'h3);
+    write_word(FRAME_COLS, 32'd2);
+    write_word(FRAME_ROWS, 32'd1);
+    write_word(MOTION_LEVEL, 32'h1_2345);
+    frame_motion_count = 12'hA5C;
+    write_word(CTRL, START);
+    idle_cycles(1);
+    check(cfg_motion_level == 18'h1_2345, "START captures MOTION_LEVEL");
+    write_word(MOTION_LEVEL, 32'h0_0777);
+    check(cfg_motion_level == 18'h1_2345, "MOTION_LEVEL held while a frame runs");
+    expect_read(MOTION_COUNT, 32'd0, "no frame counted yet");
+    pulse_done();
+    frame_motion_count = 12'h3C1;
+    expect_read(MOTION_COUNT, 32'hA5C, "counted end loads the count");
+
+    // an error end, a refused START and an end with no frame outstanding keep it
+    write_word(CTRL, START);
+    idle_cycles(1);
+    check(cfg_motion_level == 18'h0_0777, "the next START takes the new level");
+    write_word(CTRL, START);
+    pulse_error();
+    expect_read(MOTION_COUNT, 32'hA5C, "error end and refused START keep the count");
+    pulse_done();
+    expect_read(MOTION_COUNT, 32'hA5C, "end event with no frame outstanding keeps the count");
+    write_word(IRQ_STATUS, 32'h3);
+  endtask
+
   initial begin
     checks = 0;
     errors = 0;
@@ -716,6 +758,7 @@ module bru_ahb_tb;
     ev_done = 1'b0;
     ev_error = 1'b0;
     compute_active = 1'b0;
+    frame_motion_count = 12'd0;
     hrst_hclk_n = 1'b0;
     rst_hclk_n = 1'b0;
     repeat (8) @(negedge hclk);
@@ -728,6 +771,7 @@ module bru_ahb_tb;
     test_wait_states();
     test_interrupts();
     test_busy_and_compute_reset();
+    test_motion_count();
     test_fabric_reset();
     if (!$test$plusargs("short")) begin
       test_wrap();

@@ -15,7 +15,10 @@ module bru_xcheck_tb;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
-  localparam logic [31:0] ID_VALUE = 32'h4252_5501;
+  localparam logic [11:0] ADDRESS_MOTION_LEVEL = 12'h02C;
+  localparam logic [11:0] ADDRESS_MOTION_COUNT = 12'h030;
+  localparam logic [31:0] ID_VALUE = 32'h4252_5502;
+  localparam logic [31:0] MOTION_LEVEL_AFTER_RESET = 32'h0003_FFFF;
   localparam logic [31:0] STATUS_AFTER_RESET = 32'h0000_0000;
   localparam logic [31:0] CTRL_START = 32'h0000_0001;
   localparam logic [31:0] CTRL_ABORT = 32'h0000_0002;
@@ -287,6 +290,8 @@ module bru_xcheck_tb;
     @(posedge hclk);
     expect_register(ADDRESS_ID, ID_VALUE, "ID");
     expect_register(ADDRESS_STATUS, STATUS_AFTER_RESET, "STATUS");
+    expect_register(ADDRESS_MOTION_LEVEL, MOTION_LEVEL_AFTER_RESET, "MOTION_LEVEL");
+    expect_register(ADDRESS_MOTION_COUNT, 32'h0, "MOTION_COUNT");
 
     // a START ended by ABORT sends a terminating word, so res_data is seen with res_valid
     ahb_access(1'b1, ADDRESS_CTRL, CTRL_START, read_value);
@@ -301,6 +306,9 @@ module bru_xcheck_tb;
     if (result_cycles_checked == 0) begin
       fail("no result word after START and ABORT, so res_data was never checked");
     end
+
+    // the aborted frame leaves the count at its reset value
+    expect_register(ADDRESS_MOTION_COUNT, 32'h0, "MOTION_COUNT after ABORT");
     if (reads_checked < 2) begin
       fail("fewer than two read data phases checked");
     end

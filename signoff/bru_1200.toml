@@ -1,4 +1,5 @@
-include = ["signoff/bru.limits.toml", "signoff/bru.power.toml"]
+include = ["signoff/bru_1200.limits.toml", "signoff/bru_1200.power.toml"]
+name = "bru_1200"
 design = "design.json"
 patience = 3
 
@@ -113,8 +114,8 @@ reason = "the register slave answers every transfer with OKAY"
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "registers decode word addresses, a transfer is told by HTRANS[1] alone, HSIZE only separates words from smaller sizes, and no register field lies above bit 15"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize[0]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers decode word addresses, a transfer is told by HTRANS[1] alone, HSIZE only separates words from smaller sizes, and no register field lies above bit 17"
 
 [[crossing]]
 scheme = "reset"
@@ -137,9 +138,15 @@ reason = "commands, their acknowledges and the frame-end events cross as toggles
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.cfg_channel_q", "u_ahb.cfg_cols_q", "u_ahb.cfg_rows_q", "u_ahb.cfg_ratio_x_q", "u_ahb.cfg_ratio_y_q", "u_ahb.cfg_lambda_q"]
-to = ["u_cdc.frame_channel_q", "u_cdc.frame_cols_q", "u_cdc.frame_rows_q", "u_cdc.frame_ratio_x_q", "u_cdc.frame_ratio_y_q", "u_cdc.frame_lambda_q"]
+from = ["u_ahb.cfg_channel_q", "u_ahb.cfg_cols_q", "u_ahb.cfg_rows_q", "u_ahb.cfg_ratio_x_q", "u_ahb.cfg_ratio_y_q", "u_ahb.cfg_lambda_q", "u_ahb.cfg_motion_level_q"]
+to = ["u_cdc.frame_channel_q", "u_cdc.frame_cols_q", "u_cdc.frame_rows_q", "u_cdc.frame_ratio_x_q", "u_cdc.frame_ratio_y_q", "u_cdc.frame_lambda_q", "u_cdc.frame_motion_level_q"]
 reason = "the configuration is held on hclk from START until the next START, which waits for the acknowledge; clk loads it on the START toggle's synchronised edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.motion_count_q"]
+to = ["u_ahb.motion_count_q"]
+reason = "the motion count holds from the frame's last result word until the next configuration is captured, which follows the frame-end event; hclk loads it with that event, out of the done toggle's synchroniser"
 
 [[crossing]]
 scheme = "other"
@@ -148,16 +155,16 @@ modes = ["func"]
 reason = "the synchronised resets assert asynchronously and every functional flop uses them at its D input; a flop that samples the assertion mid-cycle takes either value and is reset on the next edge, since each reset is held for at least 24 clk and 8 hclk cycles, and release is synchronous. hresetn also clears the register slave's address-phase flops, whose input the idle bus holds at 0 across both edges of hresetn"
 
 [[rebuilt]]
-committed = "signoff/bru.power.toml"
+committed = "signoff/bru_1200.power.toml"
 built = "build/flow/reports/power_sources.toml"
 
 # hand-off views: each check of `make views-check` passes on the views of this run's layout and fails on a bad
-# copy; the SDC check compares with the figures of the sign-off run of `make signoff` in build/signoff/bru.
+# copy; the SDC check compares with the figures of the sign-off run of `make signoff` in build/signoff/bru_1200.
 # The commands name the copy's own build folder, since a make that starts the run exports the real one.
 [[fault]]
 name = "views_lef_moved_pin"
 build = "checks/views/bad_copy.sh lef build/flow"
-command = "make views-check-lef FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru"
+command = "make views-check-lef FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru_1200"
 says = "views lef: pin mv_tvalid: shapes"
 needs = ["build/flow/views/bru.lef", "build/flow/$layout.def"]
 release = true
@@ -165,7 +172,7 @@ release = true
 [[fault]]
 name = "views_liberty_dropped_arc"
 build = "checks/views/bad_copy.sh liberty build/flow"
-command = "make views-check-liberty FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru"
+command = "make views-check-liberty FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru_1200"
 says = "res_ready: no setup_rising arc"
 needs = ["build/flow/views/bru.v", "build/flow/views/bru_SS.lib", "build/flow/views/bru_FF.lib", "build/flow/views/bru_SS.spef", "build/flow/views/bru_FF.spef", "build/flow/views/bru_func.sdc", "build/flow/views/constraints/func.sdc", "build/flow/views/constraints/common.sdc"]
 release = true
@@ -173,7 +180,7 @@ release = true
 [[fault]]
 name = "views_netlist_changed_cell"
 build = "checks/views/bad_copy.sh netlist build/flow"
-command = "make views-check-netlist FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru"
+command = "make views-check-netlist FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru_1200"
 says = "Verdict: NOT-EQUIVALENT"
 needs = ["build/flow/views/bru.v", "build/flow/1_synth.stages"]
 release = true
@@ -181,7 +188,7 @@ release = true
 [[fault]]
 name = "views_gds_moved_sram"
 build = "checks/views/bad_copy.sh gds build/flow"
-command = "make views-check-gds FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru"
+command = "make views-check-gds FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru_1200"
 says = "views gds: u_cur.u_ram:"
 needs = ["build/flow/bru.gds", "build/flow/$layout.def"]
 release = true
@@ -189,7 +196,7 @@ release = true
 [[fault]]
 name = "views_sdc_changed_budget"
 build = "checks/views/bad_copy.sh sdc build/flow"
-command = "make views-check-sdc FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru"
+command = "make views-check-sdc FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru_1200"
 says = "VIEWS SDC FUNC SS FAIL: setup"
-needs = ["build/flow/views/bru.v", "build/flow/views/bru_SS.spef", "build/flow/views/bru_FF.spef", "build/flow/views/bru_func.sdc", "build/flow/views/bru_shift.sdc", "build/signoff/bru/report.json"]
+needs = ["build/flow/views/bru.v", "build/flow/views/bru_SS.spef", "build/flow/views/bru_FF.spef", "build/flow/views/bru_func.sdc", "build/flow/views/bru_shift.sdc", "build/signoff/bru_1200/report.json"]
 release = true
