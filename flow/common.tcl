@@ -205,3 +205,77 @@ proc report_stage {stage {more {}}} {
   report_clock_skew -hold >> $reports/${stage}_clock_skew.rpt
   report_clock_latency > $reports/${stage}_clock_latency.rpt
 }
+
+# the search and cost stages as the stage balance check defines them, read from its own text
+proc balance_stages {} {
+  set script [file join $::env(ROOT) checks balance.tcl]
+  set handle [open $script]
+  set text [read $handle]
+  close $handle
+  set at [string first "\nset stages \{" $text]
+  if {$at < 0} {
+    error "no stage list in $script"
+  }
+  set command ""
+  foreach line [split [string range $text [expr {$at + 1}] end] \n] {
+    append command $line \n
+    if {[info complete $command]} {
+      break
+    }
+  }
+  set stages [lindex $command 2]
+  if {[llength $stages] == 0 || [llength $stages] % 3} {
+    error "the stage list in $script is not one of stage, start and end registers"
+  }
+  return $stages
+}
+
+proc stage_registers {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} {
+      error "stages: no register matches $pattern"
+    }
+    lappend found {*}$cells
+  }
+  return $found
+}
+
+# worst setup slack and data delay of each search and cost stage in one scene, and their spread; properties
+# read by get_property are in the constraints' units, ps
+proc report_stages {stage scene} {
+  set report [open $::env(FLOW_BUILD)/reports/${stage}_stages.rpt w]
+  puts $report "data delay: arrival at the end register's D pin minus the launch clock's arrival at the start register's clock pin, $scene, late"
+  puts $report [format "%-12s %8s %8s  %s" stage delay_ps slack_ps "worst path"]
+  set delays {}
+  foreach {name from to} [balance_stages] {
+    set ends [stage_registers $to]
+    set pins [get_pins -of_objects $ends -filter "lib_pin_name == D"]
+    set path_ends [find_timing_paths -scenes $scene -from [stage_registers $from] -to $pins -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30]
+    if {![llength $path_ends]} {
+      error "stages: no timed path in stage $name"
+    }
+    set worst ""
+    foreach path_end $path_ends {
+      set slack [get_property $path_end slack]
+      set points [get_property $path_end points]
+      set arrival [get_property [lindex $points end] arrival]
+      set launch [get_property [lindex $points 0] arrival]
+      set start [get_full_name [get_cells -of_objects [get_property [lindex $points 0] pin]]]
+      set end [get_full_name [get_cells -of_objects [get_property [lindex $points end] pin]]]
+      set delay [expr {$arrival - $launch}]
+      if {$worst eq "" || $delay > [lindex $worst 0]} {
+        set worst [list $delay $slack $start $end]
+      }
+    }
+    lassign $worst delay slack start end
+    dict set delays $name $delay
+    puts $report [format "%-12s %8.1f %8.1f  %s -> %s" $name $delay $slack $start $end]
+  }
+  set sorted [lsort -real -index 1 [lmap {name delay} $delays {list $name $delay}]]
+  set spread [expr {[lindex $sorted end 1] - [lindex $sorted 0 1]}]
+  puts $report [format "spread %.1f ps (%s to %s)" $spread [lindex $sorted 0 0] [lindex $sorted end 0]]
+  close $report
+}
