@@ -3,6 +3,8 @@ Baradero-BRU specification
 
 Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For each sub-stream macroblock of a 1280x720 picture it derives three candidate vectors from the main stream's vectors and from its own earlier results, searches +/-3 integer pel and then half-pel around them in a 64x48 background window, and reports the vector of least cost. The sub-stream encoder takes that vector and skips its own search. One unit serves every channel in turn, a frame at a time.
 
+This page describes release 2.0, the 1.2 GHz speed grade: release 1.1's function with a compute clock of 833 ps. Releases 1.0 and 1.1 run at 943 ps, and their own figures are marked as theirs.
+
 The ports, registers, stream framing, result word, frame end and resets are defined in the interface description. This page defines the arithmetic behind the result word, the latencies and throughput, and the structure that implements them.
 
 Rescale
@@ -51,7 +53,7 @@ Cost and select
 Motion statistics
 -----------------
 
-Release 1.1 counts, for each frame, the macroblocks whose final cost is greater than the frame's MOTION_LEVEL, and software reads the count of the last frame that ended without error in MOTION_COUNT (interface description, section Registers). Release 1.0 has neither register.
+For each frame the block counts the macroblocks whose final cost is greater than the frame's MOTION_LEVEL, and software reads the count of the last frame that ended without error in MOTION_COUNT (interface description, section Registers). Both registers were added in release 1.1. Release 1.0 has neither.
 
 - Count: a result word counts when it is taken at the result port, is not a terminating word and carries a cost greater than the frame's level. A cost equal to the level does not count. The compute domain keeps the count in a 12-bit register, enough for the 3,600 macroblocks of an 80 x 45 frame. The comparison is registered ahead of the adder for timing, so a word adds to the count one ``clk`` cycle after it is taken.
 - Level: the ``clk`` copy of the frame's configuration carries MOTION_LEVEL with the other settings and loads it with the START, so a level written while a frame runs applies from the next START.
@@ -94,7 +96,7 @@ bru_rst           reset synchronisers
 - Half-pel search: 18 reference rows, each current row held for two cycles, 32 cycles.
 - Order: C0, C2, then C1, then the half-pel search. The next macroblock's C0 search starts while the half-pel result drains.
 - Context: each macroblock carries its channel, LAMBDA, mvp and frame flags to its result word, so a frame's last macroblock never takes the next frame's settings.
-- Stage balance: after the SRAM output registers, each search-pipeline stage's worst register-to-register delay at SS lies within 188.6 ps (20% of 943 ps) of every other stage's. Stages share logic by moving register boundaries, not by adding stages.
+- Stage balance: from the SRAM output registers to select, each stage's worst register-to-register delay at SS lies within 166.6 ps (20% of 833 ps) of every other stage's. Stages share logic by moving register boundaries, not by adding stages. In releases 1.0 and 1.1 the limit is 188.6 ps (20% of 943 ps).
 
 Memories
 --------
@@ -119,14 +121,14 @@ u_prev                   fakeram7_128x64       final vectors of the previous row
 Clocks and resets
 -----------------
 
-- ``clk``: 943 ps at SS, 0.63 V, 100 C. It clocks everything but the register slave.
+- ``clk``: 833 ps at SS, 0.63 V, 100 C (943 ps in releases 1.0 and 1.1). It clocks everything but the register slave.
 - ``hclk``: 2.5 ns, asynchronous to ``clk``. It clocks ``bru_ahb`` and the fabric ends of ``bru_cdc``.
 - Configuration: captured at START on ``hclk`` and held stable while a request/acknowledge handshake carries it to ``clk``.
 - Commands and events: START, ABORT, frame done and frame error cross as toggles through two-stage synchronisers with edge detectors. BUSY's compute part crosses as a level. Counts and IRQ_STATUS live on ``hclk``.
 - Resets: ``bru_rst`` holds four synchronisers, one for each reset in each domain, each asserting asynchronously and releasing after two edges. Either reset clears both ends of every toggle crossing. A receiving end clears its synchroniser stages and its edge detector's copy on the first edge that sees the reset, so a toggle that the other end cleared first needs two more edges to reach the detector and never arrives as an event.
 - Compute activity: the level behind BUSY is cleared by ``rst_n`` only, and is held until ``hclk`` has taken the frame's end event, so after ``hresetn`` BUSY reads 1 until the compute domain is idle, and a stale end event never meets a new frame.
 - Compute configuration: the ``clk`` copy of the frame's configuration loads only with a START and is not cleared by ``hresetn``, since a frame that is being ended still reads it.
-- Motion count (release 1.1): it crosses as held data, loaded on ``hclk`` with the done event, and is cleared by neither reset (section Motion statistics).
+- Motion count: it crosses as held data, loaded on ``hclk`` with the done event, and is cleared by neither reset (section Motion statistics).
 - Functional flip-flops use the synchronised resets synchronously, since ASAP7 scan flip-flops have no asynchronous reset. A clock gate in front of reset flip-flops has the reset in its enable.
 
 Constraints
@@ -137,7 +139,7 @@ The constraints are in ``constraints/``: ``func.sdc`` and ``shift.sdc`` set each
 ===========================  ==============================================================
 Item                         Value
 ===========================  ==============================================================
-clk                          943 ps in ``func``, 10 ns in ``shift``
+clk                          833 ps in ``func``, 10 ns in ``shift``
 hclk                         2.5 ns in ``func``, 10 ns in ``shift``
 Uncertainty                  setup 28 ps, hold 8 ps, every clock and mode
 Derates                      5% early and late on cells and nets, 10% on the SRAMs
@@ -147,22 +149,49 @@ Driver and load              BUFx4_ASAP7_75t_L, 5 fF
 Fanout                       at most 32
 ===========================  ==============================================================
 
-- Crossings: ``clk`` and ``hclk`` are asynchronous. Every path between them is bounded to 943 ps without clock latency, and its hold is not timed. The schemes are listed in the sign-off configuration.
-- Resets: ``rst_n`` and ``hresetn`` enter their synchronisers asynchronously. Their paths are bounded to 943 ps, and hold is not timed. The path from ``hresetn`` through the ``hclk`` synchronisers' clear to the register slave's read data is bounded to 2.5 ns, since that data is taken an ``hclk`` period later.
+- Crossings: ``clk`` and ``hclk`` are asynchronous. Every path between them is bounded to 833 ps without clock latency, and its hold is not timed. The schemes are listed in the sign-off configuration.
+- Resets: ``rst_n`` and ``hresetn`` enter their synchronisers asynchronously. Their paths are bounded to 833 ps, and hold is not timed. The path from ``hresetn`` through the ``hclk`` synchronisers' clear to the register slave's read data is bounded to 2.5 ns, since that data is taken an ``hclk`` period later.
 - Shift: ``scan_en``, ``test_mode``, ``rst_n`` and ``hresetn`` are held by case analysis, since the resets stay inactive while the chains shift.
 - Scan ports: chains 0 to 14 take the ``res_`` budget on ``clk`` and chain 15 the ``ahb_`` budget on ``hclk``.
+
+Release 2.0: the 1.2 GHz speed grade
+------------------------------------
+
+Release 2.0 is release 1.1's function, bit for bit, closed with a compute clock of 1.2 GHz at the requirements' other targets. Every register, the ID 0x42525502, every result word and both streams' framing are as in release 1.1. The chip's part number tells the grades apart.
+
+- ``clk``: 833 ps at SS, 0.63 V, 100 C, with the same uncertainty and derates as before.
+- ``hclk`` and ``shift``: unchanged, 2.5 ns and 10 ns on both clocks.
+- Port budgets: unchanged in picoseconds, since the neighbours' wires and logic do not shrink with the block's clock. The table gives what each budget leaves inside the block after the 28 ps of setup uncertainty. ``ahb_`` keeps 1.0 ns on ``hclk``.
+
+  ==========  ===========  ===========
+  Group       Budget (ps)  Inside (ps)
+  ==========  ===========  ===========
+  ``pt_``     470          335
+  ``mv_``     380          425
+  ``px_``     330          475
+  ``res_``    420          385
+  ==========  ===========  ===========
+
+- Crossings: every path between ``clk`` and ``hclk`` is bounded to 0.833 ns, one ``clk`` period.
+- SRAM power: the IR-drop check counts each macro reading every cycle at 1.2 GHz, 3.40 mW for each 256x64, 5.66 mW for the 256x128 and 2.27 mW for the 128x64. These are the requirements' figures times 943/833. The limit stays 3% a rail with feed points at 43.2 um.
+- Pipeline: L is 6 cycles. After the SRAM output registers the search chain has four stages (align, absolute, tree, accumulate) and the cost chain six (mv_error, mv_distance, penalty, cost, compare, select), as in release 1.1. Synthesized for 833 ps, this RTL places with a worst setup slack of -28.4 ps at SS on ideal clocks, within 5% of the period, and meets after the clock tree and repair with +21.3 ps at SS (run G1), so no register boundary moves.
+- Throughput: 382 ``clk`` cycles a macroblock at 7 lanes, as in release 1.1 (the locked bench at 833 ps, commit 21dd97b). The limit is 400.
+- Stage balance: 166.6 ps at SS, 20% of 833 ps. The stage spread at placement in run G1 is 88.3 ps, from mv_distance (650.9 ps) to tree (739.2 ps).
+- Vt: SLVT at most 25% of cells, and the repair's lever on the paths that remain short. Run G1 has about 8% SLVT at placement.
+- Outline: a rectangle twice as wide as tall, sized for 54% utilisation of the speed grade's own cells, spare cells included. The pins are on release 1.0's edges, in release 1.0's order and on the same layers, and the floorplan keeps release 1.0's arrangement (section Floorplan), scaled to the outline. The die size is given here once it is set, and its area then joins the limits as a goal. Run G1 used release 1.0's 407-row outline and reached 54.38% after the clock tree and repair, without spare cells.
+- Spare cells: a grid of spare-cell groups over the core outside the macros, about 1% of the cells. Each group holds NAND2, NOR2, INV, BUF and AO/OA gates with their inputs tied and outputs open, and scan flip-flops clocked from the tree as ordinary sinks, with D tied and stitched into their clock's chain. A metal-only ECO then reconnects D and Q only, and needs no new clock buffer.
 
 Floorplan
 ---------
 
 The floorplan follows the data flow: the streams enter on the north edge into the memories that they fill, the search array lies under the memories, and the results leave on the south edge. The pass-through crosses from west to east above the array on its own layers.
 
-- Outline: a rectangle exactly twice as wide as tall, sized so that standard cells, taps and macros cover 54% of the core in the final layout. The clock tree, hold buffers and repair add about 11.1% to the synthesized cell area, as measured on the routed layout, so the outline is sized for the grown area. The outline was frozen with the RTL at 405 rows (die 223.02 x 111.51 um). The stream input registers added later ask for 408 rows, so the outline holds 407 rows, the most that keeps the die within 1% of the frozen one, and the utilisation follows the cells.
+- Outline: a rectangle exactly twice as wide as tall, sized so that standard cells, taps and macros cover 54% of the core in the final layout. The clock tree, hold buffers and repair add about 11.1% to the synthesized cell area, as measured on release 1.0's routed layout, so the outline is sized for the grown area. Release 1.0's outline was frozen with the RTL at 405 rows (die 223.02 x 111.51 um). The stream input registers added later ask for 408 rows, so release 1.0 holds 407 rows, the most that keeps the die within 1% of the frozen one, and release 1.1 keeps that outline. The table gives release 1.0's derivation. Release 2.0 is sized by the same rule for its own cells (section Release 2.0).
 
   ======================================================  ============
   Item                                                    Area (um2)
   ======================================================  ============
-  Synthesized cells, flip-flops counted as scan flops     5,798.7
+  Release 1.0's synthesized cells, as scan flops          5,798.7
   Growth, 11.1%                                           643.7
   Port buffers, 984 x BUFx3                               86.1
   Taps, 3,622                                             105.6
@@ -188,9 +217,9 @@ The floorplan follows the data flow: the streams enter on the north edge into th
 Size
 ----
 
-``LANES`` is 7, the planned value and the most the requirements accept. The trial synthesis gave 30,696 cells at 7 lanes and 25,865 at 4; the stream input registers, scan flip-flops, port buffers, clock tree and hold buffers bring the placed count to 41,902 in sign-off run S3, under the estimate of 48,000. No logic is added to reach the estimate.
+``LANES`` is 7, the planned value and the most the requirements accept. The trial synthesis gave 30,696 cells at 7 lanes and 25,865 at 4. Synthesized for 833 ps, release 2.0's RTL gives 34,405 cells, 8,373 of them registers, and 45,102 instances after the clock tree and repair (run G1). Release 1.0 placed 41,902 cells in sign-off run S3. Both are under the estimate of 48,000, and no logic is added to reach it.
 
 Test
 ----
 
-Full scan with clock gating: every flip-flop but the reset synchronisers is on one of 16 chains, ``hclk`` flip-flops on chains of their own. Clock gates take ``scan_en`` on their test-enable pin. The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 10 ns.
+Full scan with clock gating: every flip-flop but the reset synchronisers is on one of 16 chains, ``hclk`` flip-flops on chains of their own. The spare flip-flops of release 2.0 are on their clock's chain, and the chains are balanced with them in. Clock gates take ``scan_en`` on their test-enable pin. The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 10 ns.
