@@ -13,7 +13,7 @@ All ports are synchronous to ``clk`` except the AHB-Lite ports and ``ahb_irq`` (
 ======================  =====  =====  ==========  ==========================================
 Port                    Dir    Width  Clock       Use
 ======================  =====  =====  ==========  ==========================================
-clk                     in     1      .           compute clock, 943 ps
+clk                     in     1      .           compute clock, 833 ps (943 ps in releases 1.0 and 1.1)
 hclk                    in     1      .           fabric clock, 2.5 ns, asynchronous to clk
 rst_n                   in     1      async       compute-domain reset, active low
 hresetn                 in     1      async       fabric-domain reset, active low
