@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Baradero-BRU is delivered as one flat hard block with its own power grid up to M9. These notes give what chip integration needs beyond the interface description.
+Baradero-BRU is delivered as one flat hard block with its own power grid up to M9. These notes give what chip integration needs beyond the interface description. Their figures are release 1.0's, from sign-off runs S3 and S6, unless a section names another release.
 
 Views
 -----
@@ -58,7 +58,7 @@ hclk   FF      33.9        40.0
 Checks of the views
 -------------------
 
-``make views-check`` runs each check, prints a PASS or FAIL line for it and fails on any failure or on a file that it can't read. It reads the views and the final DEF under ``FLOW_BUILD`` and the sign-off figures from ``VIEWS_SIGNOFF_DIR`` (default ``build/signoff/bru``).
+``make views-check`` runs each check, prints a PASS or FAIL line for it and fails on any failure or on a file that it can't read. It reads the views and the final DEF under ``FLOW_BUILD`` and the sign-off figures from ``VIEWS_SIGNOFF_DIR`` (default ``build/signoff/bru_1200``, the speed grade's sign-off run).
 
 =======  =====  ==========================================================================================
 Check    Limit  Comparison
@@ -136,12 +136,22 @@ Software
 
 A driver writes CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y and LAMBDA, then START, and waits for the DONE or ERROR interrupt before the next START. A START written while BUSY is 1 is refused and counted as an error. The sources must send each frame starting with its marker beat; after an error or abort the block drops the rest of the ended frame by itself.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade: release 1.1's function with ``clk`` at 833 ps at SS. ``make flow-views`` builds its views as above.
+
+- Abstract: it differs from release 1.0's in size only. The pins are the same, on the same edges, in the same order and on the same layers, on an outline sized for the speed grade's own cells. The die size is given here once it is set.
+- Constraints: the port budgets are release 1.0's in picoseconds, and ``hclk``, ``shift``, the uncertainty and the derates are unchanged. The crossings are bounded to one ``clk`` period, 0.833 ns.
+- Supply: the feed points stay at 43.2 um on the M9 stripes. The block's own drop with the SRAMs counted at 1.2 GHz is given here once the speed grade's sign-off run has measured it.
+- Software: as release 1.1. ID reads 0x42525502, and the chip's part number tells the grades apart.
+
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0's layout with the motion-statistics ECO. Its pins, outline, abstract and constraints are release 1.0's, so a top that holds release 1.0 takes release 1.1's views in place of 1.0's without other change. ``make eco1-views`` builds them under ``build/eco1/flow/views``, and the GDS as ``build/eco1/flow/bru.gds``.
+Release 1.1 is release 1.0's layout with the motion-statistics ECO. Its pins, outline, abstract and constraints are release 1.0's, so a top that holds release 1.0 takes release 1.1's views in place of 1.0's without other change. At commit b9e2310, ``make eco1-views`` builds them under ``build/eco1/flow/views``, and the GDS as ``build/eco1/flow/bru.gds``.
 
-- LEF: equal to release 1.0's, checked by ``make eco1-lef-check`` (the release run plants a moved pin in a copy to see the check fail).
+- LEF: equal to release 1.0's, checked by ``make eco1-lef-check`` at that commit (the release run plants a moved pin in a copy to see the check fail).
 - Liberty, SPEF, netlist and GDS: those of the ECO's layout. The checks of the views on sign-off run S7's files pass, with every port group within 5 ps of flat timing (``mv_`` at SS: model 69.71 ps, flat 69.67 ps) and the SDC within 2 ps of sign-off.
 - Scan: chains 1, 2 and 4 hold 557, 543 and 554 flip-flops and chain 15 holds 223. Chains 1, 2 and 15 invert data and chain 4 does not.
 - Hold: the least hold slack at FF is +6.8 ps, inside the block on a new scan link into ``u_cdc.motion_count_q[11]``; the ECO's repair lifted the ``px_tdata`` paths of release 1.0 above that.
