@@ -1,6 +1,35 @@
 Release notes
 =============
 
+Release 2.0, in progress
+------------------------
+
+Release 2.0 is the 1.2 GHz speed grade: release 1.1's function, bit for bit, with ``clk`` at 833 ps at SS, 0.63 V, 100 C (specification, section Release 2.0). It is not signed off yet, and this entry gives only what has been run.
+
+Contents so far
+~~~~~~~~~~~~~~~
+
+- Sources: release 1.1's patched RTL, model, bench, cases and unit benches are the committed sources from commit 21dd97b. The ECO's patch, stages and make targets are not on the main line, and release 1.1 is rebuilt from its own commit.
+- Bench: release 1.1's bench and cases, locked for this release. New draws and case folders run through the bench's plusargs. The 80 x 45 frame is ``make bench-full``.
+- Constraints: ``clk`` at 833 ps in the design description and both modes, with the crossings and reset paths bounded to 833 ps. The port budgets, ``hclk``, ``shift``, the uncertainty and the derates are unchanged.
+- Sign-off: ``signoff/bru_1200.toml`` (name ``bru_1200``) on the limits of ``signoff/bru_1200.limits.toml``, which count the SRAMs at 1.2 GHz. ``make test``, ``make signoff`` and ``make release`` run the speed grade.
+- Pipeline: release 1.1's, with L at 6 cycles and no register boundary moved, since the RTL synthesized for 833 ps meets after the clock tree and repair (run G1).
+
+What was run
+~~~~~~~~~~~~
+
+=====================================  ==========================================================================
+Run                                    Result
+=====================================  ==========================================================================
+Lock check, commit 21dd97b             passes, 53 locked files
+Model tests, commit 21dd97b            94 of 94 pass
+Locked bench at 833 ps, 21dd97b        12 of 12 runs pass, ``FIGURE mb_cycles 382``
+Run G1, synthesis and placement        34,405 cells (8,373 registers); worst setup -28.4 ps at SS on ideal clocks, TNS -88.0 ps, 5 endpoints; stage spread 88.3 ps; no port path fails
+Run G1, clock tree and repair          setup +21.3 ps at SS, hold +10.0 ps at FF; 45,102 instances, 54.38% on release 1.0's 407-row outline
+=====================================  ==========================================================================
+
+Not yet run: the spare-cell stage, the speed grade's own outline, routing, the hand-off views and a sign-off run of ``signoff/bru_1200.toml``.
+
 Release 1.1
 -----------
 
@@ -9,7 +38,7 @@ Release 1.1 adds motion statistics for the recorder's firmware: MOTION_LEVEL, a 
 Contents
 ~~~~~~~~
 
-- RTL: release 1.0's RTL with ``eco/motion_stats.patch`` applied by ``make eco1-source`` to a copy. The committed ``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay release 1.0's, so ``make signoff`` still builds release 1.0.
+- RTL: release 1.0's RTL with ``eco/motion_stats.patch`` applied by ``make eco1-source`` to a copy. At release 1.1's commit the committed ``rtl/``, ``model/``, ``tb/`` and ``tests/`` are release 1.0's, so ``make signoff`` there builds release 1.0.
 - Layout: release 1.0's database with the patch stage ``13_patch`` (the patched netlist's cones of 79 new registers and of ``ahb_hrdata[17:0]`` copied in, 80 dead gates swept, 3 leaf buffers added) and the repair stage ``14_eco``. Outline, pins and every start cell are where release 1.0 has them; 42,382 placed cells and 54.56% utilisation.
 - Scan: 79 new flip-flops, 48 on the ``hclk`` chain (now 223 flops) and 31 on ``clk`` chains 1, 2 and 4 (557, 543 and 554 flops).
 - Views, built by ``make eco1-views`` under ``build/eco1/flow/views``: GDS, LEF (equal to release 1.0's), the final netlist with scan, Liberty at SS and FF, SPEF at SS and FF, and the SDC of ``func`` and ``shift``. The SDC files are release 1.0's constraints.
