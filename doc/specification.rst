@@ -159,7 +159,7 @@ Release 2.0: the 1.2 GHz speed grade
 
 Release 2.0 is release 1.1's function, bit for bit, closed with a compute clock of 1.2 GHz at the requirements' other targets. Every register, the ID 0x42525502, every result word and both streams' framing are as in release 1.1. The chip's part number tells the grades apart.
 
-- ``clk``: 833 ps at SS, 0.63 V, 100 C, with the same uncertainty and derates as before.
+- ``clk``: 833 ps at SS, 0.63 V, 100 C, with the uncertainty and derates of section Constraints.
 - ``hclk`` and ``shift``: unchanged, 2.5 ns and 10 ns on both clocks.
 - Port budgets: unchanged in picoseconds, since the neighbours' wires and logic do not shrink with the block's clock. The table gives what each budget leaves inside the block after the 28 ps of setup uncertainty. ``ahb_`` keeps 1.0 ns on ``hclk``.
 
