@@ -271,7 +271,7 @@ The ECO that adds MOTION_LEVEL and MOTION_COUNT was reviewed against the require
 Findings of the review of release 2.0
 -------------------------------------
 
-The plan of the 1.2 GHz speed grade was reviewed against the requirements, the specification, the run records E1, R4, R5 and S3, their stage, port, hold and shift path reports, and the RTL of the stream slice, sequencer, package, vector ingest and crossings, in the same three hunts as the plan. A row whose test or run has not yet been made is open.
+The plan of the 1.2 GHz speed grade was reviewed against the requirements, the specification, the run records E1, R4, R5 and S3, their stage, port, hold and shift path reports, and the RTL of the stream slice, sequencer, package, vector ingest and crossings, in the same three hunts as the plan. The cost, lane, reference, candidate and result units were not read in full. A row whose test or run has not yet been made is open.
 
 .. list-table::
    :header-rows: 1
