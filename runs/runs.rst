@@ -96,5 +96,25 @@ Each row is one run of the flow on the full design, at 8 threads. Setup is the w
      - 0
      - 6,521
      - 54.56%
+   * - G1, speed grade at 833 ps: placement and clock tree on release 1.0's outline
+     - 5a9a64a
+     - clock tree
+     - -28.4 (placed), 21.3 (after the tree)
+     - -88.0 (placed), 0.0
+     - 10.0 (after the tree)
+     - .
+     - .
+     - 6,476.6 (after the tree)
+     - 54.38% (after the tree)
+   * - G2, speed grade routed on release 1.0's outline, sign-off run S10
+     - 5a9a64a
+     - ECO
+     - 10.9 (flow), 14.1 (sign-off)
+     - 0.0
+     - 5.5 (flow), 8.7 (sign-off)
+     - 0
+     - 0
+     - 6,609.1
+     - 54.93%
 
-Each run with a record has a page of its own in this folder, under the run's name and title: P1, R2, S1, R3, S2, R4, R5, R6, S3, and S5 with S6, the two runs of ``make release`` from a clean checkout (the same layout as R6). E1, release 1.1's ECO, has its own page with its sign-off run S7, and S8 with S9 the runs of both releases from a clean checkout. The full path reports of S3's layout are in the folder of paths.
+Each run with a record has a page of its own in this folder, under the run's name and title: P1, R2, S1, R3, S2, R4, R5, R6, S3, and S5 with S6, the two runs of ``make release`` from a clean checkout (the same layout as R6). E1, release 1.1's ECO, has its own page with its sign-off run S7, and S8 with S9 the runs of both releases from a clean checkout. The speed grade's runs are G1 (placement and clock tree at 833 ps) and G2 with its sign-off run S10. The full path reports of S3's layout are in the folder of paths.
