@@ -1,4 +1,4 @@
-// unit bench of the crossings with their reset synchronisers: ratios, phases and each reset alone
+// unit bench of the crossings with their reset synchronisers: ratios, phases, each reset alone and the motion count
 
 module bru_cdc_tb;
 
@@ -28,6 +28,7 @@ module bru_cdc_tb;
   logic        cmd_start;
   logic        cmd_abort;
   logic [57:0] cfg;
+  logic [17:0] cfg_motion_level;
   logic        cmd_pending;
   logic        ev_done;
   logic        ev_error;
@@ -40,9 +41,13 @@ module bru_cdc_tb;
   logic [15:0] frame_ratio_y;
   logic [7:0]  frame_lambda;
   logic        frame_abort;
+  logic [11:0] frame_motion_count;
   logic        frame_done;
   logic        frame_error;
   logic        frame_active;
+  logic        word_taken;
+  logic        word_taken_term;
+  logic [17:0] word_cost;
 
   real clk_period = 0.943;
   real hclk_period = 2.5;
@@ -69,6 +74,7 @@ module bru_cdc_tb;
   int errors_taken;
 
   logic [57:0] expected_cfg [$];
+  logic [17:0] expected_level [$];
   logic [57:0] held_cfg;
   logic        ending;
   logic        check_activity;
@@ -77,6 +83,13 @@ module bru_cdc_tb;
   logic        clk_run_seen;
   logic        started;
   int          abort_delay_max;
+
+  // motion count reference: words over the level captured by the last frame_start
+  logic [17:0] count_level;
+  int          count_reference;
+  int          count_at_done;
+  int          counts_checked;
+  int          count_max;
 
   bru_rst u_rst (
     .clk         (clk),
@@ -102,6 +115,7 @@ module bru_cdc_tb;
     .cfg_ratio_x    (cfg[40:25]),
     .cfg_ratio_y    (cfg[24:9]),
     .cfg_lambda     (cfg[7:0]),
+    .cfg_motion_level (cfg_motion_level),
     .cmd_pending    (cmd_pending),
     .ev_done        (ev_done),
     .ev_error       (ev_error),
@@ -117,9 +131,13 @@ module bru_cdc_tb;
     .frame_ratio_y  (frame_ratio_y),
     .frame_lambda   (frame_lambda),
     .frame_abort    (frame_abort),
+    .frame_motion_count (frame_motion_count),
     .frame_done     (frame_done),
     .frame_error    (frame_error),
-    .frame_active   (frame_active)
+    .frame_active   (frame_active),
+    .word_taken     (word_taken),
+    .word_taken_term (word_taken_term),
+    .word_cost      (word_cost)
   );
 
   initial begin
@@ -155,6 +173,26 @@ module bru_cdc_tb;
     return value;
   endfunction
 
+  // levels at the ends of the range, and costs at the level and beside it
+  function automatic logic [17:0] random_level;
+    case ($urandom_range(0, 4))
+      0: return 18'd0;
+      1: return 18'h3FFFF;
+      2: return 18'd85170;
+      default: return 18'($urandom_range(1, 4000));
+    endcase
+  endfunction
+
+  function automatic logic [17:0] random_cost(input logic [17:0] level);
+    case ($urandom_range(0, 5))
+      0: return level;
+      1: return level + 18'd1;
+      2: return level - 18'd1;
+      3: return 18'($urandom_range(0, 85170));
+      default: return 18'($urandom_range(0, 5000));
+    endcase
+  endfunction
+
   function automatic real slow_period;
     return (clk_period > hclk_period) ? clk_period : hclk_period;
   endfunction
@@ -164,6 +202,10 @@ module bru_cdc_tb;
     if (started) begin
       if (ev_done) begin
         dones_seen++;
+        // the register slave loads the count with this event
+        counts_checked++;
+        check(frame_motion_count === 12'(count_at_done),
+              $sformatf("motion count %0d at the done event, %0d expected", frame_motion_count, count_at_done));
       end
       if (ev_error) begin
         errors_seen++;
@@ -196,9 +238,14 @@ module bru_cdc_tb;
         check(1'b0, "frame_start with no START sent");
       end
       held_cfg = frame_cfg();
+      if (expected_level.size() > 0) begin
+        count_level = expected_level.pop_front();
+      end
+      count_reference = 0;
       frame_active <= 1'b1;
     end else if (!rst_clk_n) begin
       held_cfg = '0;
+      count_level = '0;
     end else begin
       check(frame_cfg() == held_cfg, "configuration held between starts");
     end
@@ -231,6 +278,7 @@ module bru_cdc_tb;
   always @(dut.done_toggle_q) begin
     if (started && dut.clk_crossing_run) begin
       dones_taken++;
+      count_at_done = count_reference;
     end
   end
 
@@ -243,10 +291,48 @@ module bru_cdc_tb;
   // The bench drives on the falling edges, so that no input changes in the
   // edge that samples it.
 
-  // clk side: a one-cycle frame end
-  task automatic end_frame(input bit with_error);
-    @(negedge clk);
-    if (!rst_clk_n) begin
+  // clk side: result words taken, then a one-cycle frame end; a frame that
+  // ends with an error takes a terminating word last
+  task automatic take_word(input bit terminating, input logic [17:0] cost);
+    word_taken      = 1'b1;
+    word_taken_term = terminating;
+    word_cost       = cost;
+    if (!terminating && cost > count_level) begin
+      count_reference++;
+    end
+  endtask
+
+  task automatic take_words(input bit with_error, input int words, output bit lost);
+    lost = 1'b0;
+    for (int word = 0; word <= words; word++) begin
+      @(negedge clk);
+      word_taken = 1'b0;
+      if (!rst_clk_n) begin
+        lost = 1'b1;
+        return;
+      end
+      if (word < words) begin
+        repeat ($urandom_range(0, 2)) @(negedge clk);
+        if (!rst_clk_n) begin
+          lost = 1'b1;
+          return;
+        end
+        take_word(1'b0, random_cost(count_level));
+      end else if (with_error) begin
+        take_word(1'b1, random_cost(count_level));
+      end
+    end
+  endtask
+
+  task automatic end_frame(input bit with_error, input int words = -1);
+    bit lost;
+    take_words(with_error, (words < 0) ? $urandom_range(0, 6) : words, lost);
+    // the end follows the last word by one cycle, and the terminating word by two
+    if (with_error && !lost) begin
+      @(negedge clk);
+      word_taken = 1'b0;
+    end
+    if (lost || !rst_clk_n) begin
       return;
     end
     frame_done   = !with_error;
@@ -276,9 +362,11 @@ module bru_cdc_tb;
       aborts_sent++;
     end else begin
       cfg       = value;
+      cfg_motion_level = random_level();
       cmd_start = 1'b1;
       starts_sent++;
       expected_cfg.push_back(value);
+      expected_level.push_back(cfg_motion_level);
     end
     @(negedge hclk);
     cmd_start = 1'b0;
@@ -336,7 +424,11 @@ module bru_cdc_tb;
       check(errors_seen == errors_before + 1, "aborted frame ends with one error event");
       check(dones_seen == dones_before, "aborted frame gives no done");
     end else begin
-      end_frame(1'b0);
+      // now and then a frame of up to 3,600 words, for the count's upper bits
+      end_frame(1'b0, ($urandom_range(0, 15) == 0) ? $urandom_range(2000, 3600) : -1);
+      if (count_reference > count_max) begin
+        count_max = count_reference;
+      end
       settle();
       check(dones_seen == dones_before + 1, "frame gives one done event");
       check(errors_seen == errors_before, "frame gives no error event");
@@ -358,6 +450,7 @@ module bru_cdc_tb;
   // after a reset, what was lost in flight is forgotten
   task automatic forget_lost;
     expected_cfg.delete();
+    expected_level.delete();
     starts_sent = starts_seen;
     aborts_sent = aborts_seen;
     dones_taken = dones_seen;
@@ -597,6 +690,15 @@ module bru_cdc_tb;
     frame_done = 1'b0;
     frame_error = 1'b0;
     frame_active = 1'b0;
+    cfg_motion_level = '0;
+    word_taken = 1'b0;
+    word_taken_term = 1'b0;
+    word_cost = '0;
+    count_level = '0;
+    count_reference = 0;
+    count_at_done = 0;
+    counts_checked = 0;
+    count_max = 0;
 
     // both resets from the start, at their minimum length
     rst_n = 1'b0;
@@ -616,8 +718,8 @@ module bru_cdc_tb;
     run_ratio(1.37, 1.91, 10);
 
     if (errors == 0) begin
-      $display("PASS bru_cdc_tb: %0d checks, %0d reset trials; crossings sent before a reset: %0d arrived before it, %0d in flight and arrived, %0d in flight and dropped",
-               checks, trials, inflight_before, inflight_delivered, inflight_dropped);
+      $display("PASS bru_cdc_tb: %0d checks, %0d reset trials; crossings sent before a reset: %0d arrived before it, %0d in flight and arrived, %0d in flight and dropped; %0d motion counts checked, up to %0d",
+               checks, trials, inflight_before, inflight_delivered, inflight_dropped, counts_checked, count_max);
       $finish;
     end else begin
       $display("FAIL bru_cdc_tb: %0d of %0d checks failed", errors, checks);

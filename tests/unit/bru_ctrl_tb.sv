@@ -1,4 +1,4 @@
-// unit bench of frame control through the crossings: register slave, crossings and reset synchronisers together
+// unit bench of frame control through the crossings: register slave, crossings and reset synchronisers together, with the motion count
 
 module bru_ctrl_tb;
 
@@ -9,6 +9,8 @@ module bru_ctrl_tb;
   localparam logic [11:0] CHANNEL    = 12'h014;
   localparam logic [11:0] FRAME_COLS = 12'h018;
   localparam logic [11:0] LAMBDA     = 12'h028;
+  localparam logic [11:0] MOTION_LEVEL = 12'h02C;
+  localparam logic [11:0] MOTION_COUNT = 12'h030;
 
   localparam logic [31:0] START = 32'h1;
   localparam logic [31:0] ABORT = 32'h2;
@@ -41,6 +43,7 @@ module bru_ctrl_tb;
   logic [15:0] cfg_ratio_x;
   logic [15:0] cfg_ratio_y;
   logic [7:0]  cfg_lambda;
+  logic [17:0] cfg_motion_level;
   logic        cmd_pending;
   logic        ev_done;
   logic        ev_error;
@@ -54,9 +57,13 @@ module bru_ctrl_tb;
   logic [15:0] frame_ratio_y;
   logic [7:0]  frame_lambda;
   logic        frame_abort;
+  logic [11:0] frame_motion_count;
   logic        frame_done;
   logic        frame_error;
   logic        frame_active;
+  logic        word_taken;
+  logic        word_taken_term;
+  logic [17:0] word_cost;
 
   real clk_period = 0.943;
   real hclk_period = 2.5;
@@ -70,6 +77,18 @@ module bru_ctrl_tb;
   // frame engine state, on clk
   int work_left;
   int abort_left;
+
+  // motion count reference: the level written, the level each START took,
+  // the engine's count of the running frame, and the count of its last done
+  logic [17:0] level_written;
+  logic [17:0] level_started;
+  logic [17:0] engine_level;
+  int          engine_count;
+  int          done_count;
+  int          count_expected;
+  event        last_word_taken;
+  int          sweep_counted;
+  int          sweep_lost;
 
   bru_rst u_rst (
     .clk         (clk),
@@ -107,10 +126,12 @@ module bru_ctrl_tb;
     .cfg_ratio_x    (cfg_ratio_x),
     .cfg_ratio_y    (cfg_ratio_y),
     .cfg_lambda     (cfg_lambda),
+    .cfg_motion_level (cfg_motion_level),
     .cmd_pending    (cmd_pending),
     .ev_done        (ev_done),
     .ev_error       (ev_error),
-    .compute_active (compute_active)
+    .compute_active (compute_active),
+    .frame_motion_count (frame_motion_count)
   );
 
   bru_cdc u_cdc (
@@ -125,6 +146,7 @@ module bru_ctrl_tb;
     .cfg_ratio_x    (cfg_ratio_x),
     .cfg_ratio_y    (cfg_ratio_y),
     .cfg_lambda     (cfg_lambda),
+    .cfg_motion_level (cfg_motion_level),
     .cmd_pending    (cmd_pending),
     .ev_done        (ev_done),
     .ev_error       (ev_error),
@@ -140,9 +162,13 @@ module bru_ctrl_tb;
     .frame_ratio_y  (frame_ratio_y),
     .frame_lambda   (frame_lambda),
     .frame_abort    (frame_abort),
+    .frame_motion_count (frame_motion_count),
     .frame_done     (frame_done),
     .frame_error    (frame_error),
-    .frame_active   (frame_active)
+    .frame_active   (frame_active),
+    .word_taken     (word_taken),
+    .word_taken_term (word_taken_term),
+    .word_cost      (word_cost)
   );
 
   initial begin
@@ -163,12 +189,35 @@ module bru_ctrl_tb;
     end
   endtask
 
+  // costs at the level and beside it
+  function automatic logic [17:0] random_cost(input logic [17:0] level);
+    case ($urandom_range(0, 5))
+      0: return level;
+      1: return level + 18'd1;
+      2: return level - 18'd1;
+      3: return 18'($urandom_range(0, 85170));
+      default: return 18'($urandom_range(0, 5000));
+    endcase
+  endfunction
+
+  function automatic logic [17:0] random_level;
+    case ($urandom_range(0, 3))
+      0: return 18'd0;
+      1: return 18'h3FFFF;
+      default: return 18'($urandom_range(1, 4000));
+    endcase
+  endfunction
+
   // The frame engine stands for the compute domain: a frame runs for some
   // cycles and ends with done, or ends with an error some cycles after an
-  // abort. Like the real one it is reset by rst_n only.
+  // abort. Like the real one it is reset by rst_n only. Result words are
+  // taken now and then; the frame's last word comes one cycle before done,
+  // and the terminating word one before the error.
   always @(posedge clk) begin
     frame_done <= 1'b0;
     frame_error <= 1'b0;
+    word_taken <= 1'b0;
+    word_taken_term <= 1'b0;
     if (!rst_clk_n) begin
       frame_active <= 1'b0;
       work_left <= 0;
@@ -179,23 +228,46 @@ module bru_ctrl_tb;
         frame_active <= 1'b1;
         work_left <= $urandom_range(100, 300);
         abort_left <= 0;
+        engine_level = level_started;
+        engine_count = 0;
       end else if (frame_active && frame_abort && abort_left == 0) begin
-        abort_left <= $urandom_range(1, 120);
+        abort_left <= $urandom_range(2, 120);
       end else if (frame_active && abort_left == 1) begin
         frame_error <= 1'b1;
         frame_active <= 1'b0;
         abort_left <= 0;
-      end else if (frame_active && abort_left > 1) begin
+      end else if (frame_active && abort_left == 2) begin
+        take_word(1'b1);
+        abort_left <= 1;
+      end else if (frame_active && abort_left > 2) begin
         abort_left <= abort_left - 1;
       end else if (frame_active && work_left == 1) begin
         frame_done <= 1'b1;
         frame_active <= 1'b0;
         work_left <= 0;
+        done_count = engine_count;
       end else if (frame_active) begin
+        if (work_left == 2) begin
+          take_word(1'b0);
+          -> last_word_taken;
+        end else if ($urandom_range(0, 7) == 0) begin
+          take_word(1'b0);
+        end
         work_left <= work_left - 1;
       end
     end
   end
+
+  task automatic take_word(input bit terminating);
+    logic [17:0] cost;
+    cost = random_cost(engine_level);
+    word_taken <= 1'b1;
+    word_taken_term <= terminating;
+    word_cost <= cost;
+    if (!terminating && cost > engine_level) begin
+      engine_count++;
+    end
+  endtask
 
   // one AHB transfer, driven on the falling edge and sampled on the rising edge
   task automatic transfer(input logic write, input logic [11:0] addr, input logic [31:0] data, output logic [31:0] rdata);
@@ -225,11 +297,23 @@ module bru_ctrl_tb;
 
   task automatic write_word(input logic [11:0] addr, input logic [31:0] data);
     logic [31:0] unused;
+    if (addr == CTRL && data[0]) begin
+      level_started = level_written;
+    end
     transfer(1'b1, addr, data, unused);
+    if (addr == MOTION_LEVEL) begin
+      level_written = data[17:0];
+    end
   endtask
 
   task automatic read_word(input logic [11:0] addr, output logic [31:0] data);
     transfer(1'b0, addr, 32'd0, data);
+  endtask
+
+  task automatic check_count(input int expected, input string what);
+    logic [31:0] value;
+    read_word(MOTION_COUNT, value);
+    check(value == 32'(expected), $sformatf("MOTION_COUNT %0d, %0d expected: %s", value, expected, what));
   endtask
 
   task automatic wait_not_busy(input int limit);
@@ -263,13 +347,18 @@ module bru_ctrl_tb;
     started_before = frames_started;
     write_word(IRQ_STATUS, 32'h3);
     write_word(IRQ_EN, 32'h1);
+    write_word(MOTION_LEVEL, 32'(random_level()));
     write_word(CTRL, START);
     for (int frame = 0; frame < frames; frame++) begin
+      // a level written while the frame runs applies from the next START
+      write_word(MOTION_LEVEL, 32'(random_level()));
       wait_irq(4000);
       if (frame < frames - 1) begin
         write_word(CTRL, START);
       end
       write_word(IRQ_STATUS, 32'h1);
+      count_expected = done_count;
+      check_count(count_expected, "after a frame's done");
     end
     wait_not_busy(2000);
     read_word(STATUS, status);
@@ -289,6 +378,7 @@ module bru_ctrl_tb;
     wait_not_busy(2000);
     read_word(STATUS, status);
     check(status[31:24] == status_start[31:24] + 8'd1 && status[23:8] == status_start[23:8], "aborted frame counts one error");
+    check_count(count_expected, "kept through an aborted frame");
     read_word(IRQ_STATUS, status);
     check(status[1], "aborted frame sets ERROR");
     write_word(IRQ_STATUS, 32'h3);
@@ -299,6 +389,7 @@ module bru_ctrl_tb;
     logic [31:0] status_start;
     read_word(STATUS, status_start);
     write_word(LAMBDA, 32'd77);
+    write_word(MOTION_LEVEL, 32'(random_level()));
     write_word(CTRL, START);
     repeat ($urandom_range(2, 10)) @(negedge hclk);
     #($urandom_range(0, 1000) * clk_period / 1000.0);
@@ -308,6 +399,7 @@ module bru_ctrl_tb;
     check(status[1] && !status[0], "COMPUTE_RESET set and BUSY clear");
     check(status[31:24] == status_start[31:24] + 8'd1, "frame lost to rst_n counts one error");
     check(status[23:8] == status_start[23:8], "frame lost counts no done");
+    check_count(count_expected, "kept through rst_n");
     // a CTRL write waits until the compute domain is out of reset
     fork
       begin
@@ -323,6 +415,8 @@ module bru_ctrl_tb;
     read_word(STATUS, status);
     check(status[31:24] == status_start[31:24] + 8'd1, "the lost frame counted once");
     check(status[23:8] == status_start[23:8] + 16'd1, "START held through the reset then ran");
+    count_expected = done_count;
+    check_count(count_expected, "the frame after rst_n");
     read_word(LAMBDA, status);
     check(status == 32'd77, "registers kept through rst_n");
     write_word(IRQ_STATUS, 32'h3);
@@ -336,6 +430,7 @@ module bru_ctrl_tb;
     hresetn = 1'b0;
     #(30.0 * clk_period + 10.0 * hclk_period);
     hresetn = 1'b1;
+    level_written = 18'h3FFFF;
     wait (hrst_hclk_n);
     // a START as early as the bus allows is refused while the old frame runs,
     // else accepted; either way one count, and none for the old frame
@@ -343,17 +438,69 @@ module bru_ctrl_tb;
     wait_not_busy(2000);
     read_word(STATUS, status);
     check(status[23:8] + status[31:24] == 1, $sformatf("after hresetn: %0d done, %0d errors", status[23:8], status[31:24]));
+    // hresetn clears the count and the level; a frame that ran at the reset level counts nothing
+    count_expected = 0;
+    check_count(count_expected, "after hresetn");
+    read_word(MOTION_LEVEL, status);
+    check(status == 32'h3FFFF, "MOTION_LEVEL at its reset value after hresetn");
     write_word(IRQ_STATUS, 32'h3);
+    write_word(MOTION_LEVEL, 32'(random_level()));
     write_word(CTRL, START);
     wait_not_busy(2000);
     read_word(STATUS, status);
     check(status[23:8] + status[31:24] == 2, "the next frame counted");
+    count_expected = done_count;
+    check_count(count_expected, "the frame after hresetn");
+  endtask
+
+  // rst_n alone falling in each clk cycle from the frame's last word to well
+  // after hclk has taken its end: FRAMES_DONE counts the frame and
+  // MOTION_COUNT takes its count, or the frame is lost and MOTION_COUNT keeps
+  // the last one
+  task automatic count_reset_sweep(input int cycles);
+    logic [31:0] status_start;
+    for (int delay = 0; delay < cycles; delay++) begin
+      read_word(STATUS, status_start);
+      write_word(MOTION_LEVEL, 32'((delay % 2 == 0) ? 18'd0 : 18'($urandom_range(1, 5000))));
+      write_word(CTRL, START);
+      @(last_word_taken);
+      repeat (delay) @(posedge clk);
+      #($urandom_range(0, 1000) * clk_period / 1000.0);
+      rst_n = 1'b0;
+      #(30.0 * clk_period + 10.0 * hclk_period);
+      rst_n = 1'b1;
+      wait (rst_clk_n && rst_hclk_n);
+      wait_not_busy(2000);
+      read_word(STATUS, status);
+      if (status[23:8] == status_start[23:8] + 16'd1) begin
+        sweep_counted++;
+        check(status[31:24] == status_start[31:24], $sformatf("rst_n %0d cycles after the last word: counted and no error", delay));
+        count_expected = done_count;
+      end else begin
+        sweep_lost++;
+        check(status[23:8] == status_start[23:8] && status[31:24] == status_start[31:24] + 8'd1,
+              $sformatf("rst_n %0d cycles after the last word: lost with one error", delay));
+      end
+      check_count(count_expected, $sformatf("rst_n %0d cycles after the last word", delay));
+      write_word(IRQ_STATUS, 32'h3);
+    end
   endtask
 
   initial begin
     checks = 0;
     errors = 0;
     frames_started = 0;
+    level_written = 18'h3FFFF;
+    level_started = 18'h3FFFF;
+    engine_level = 18'h3FFFF;
+    engine_count = 0;
+    done_count = 0;
+    count_expected = 0;
+    sweep_counted = 0;
+    sweep_lost = 0;
+    word_taken = 1'b0;
+    word_taken_term = 1'b0;
+    word_cost = '0;
     hsel = 1'b0;
     haddr = 12'd0;
     htrans = 2'b00;
@@ -376,11 +523,13 @@ module bru_ctrl_tb;
         compute_reset_frame();
         fabric_reset_frame();
       end
+      count_reset_sweep(16);
     end
     check(hresp == 1'b0, "hresp is OKAY");
 
     if (errors == 0) begin
-      $display("PASS bru_ctrl_tb: %0d checks", checks);
+      $display("PASS bru_ctrl_tb: %0d checks; rst_n after a frame's last word: %0d frames counted, %0d lost", checks, sweep_counted,
+               sweep_lost);
       $finish;
     end else begin
       $display("FAIL bru_ctrl_tb: %0d of %0d checks failed", errors, checks);
