@@ -46,6 +46,7 @@ class FrameSpec:
     zero_costs: tuple = ()
     level_at_cost: tuple = None
     motion_count: int = None
+    motion: tuple = None
 
 
 def config(channel, cols, rows, ratio_x=0x5555, ratio_y=0x5555, lambda_weight=16):
@@ -149,6 +150,16 @@ def ratio_frames():
     return frames
 
 
+def clamp_frames():
+    # motion of 21 pel across and 14 pel down, then the reverse, at ratio 1: the covering vectors clamp C0 at
+    # 20 and 12 pel, and from the second row on the neighbours' final vectors put mvp beyond both, so C1's
+    # centre clamps too
+    return [
+        FrameSpec(config(2, 4, 3, ratio_x=0xFFFF, ratio_y=0xFFFF, lambda_weight=8), motion=(21, 14)),
+        FrameSpec(config(9, 4, 3, ratio_x=0xFFFF, ratio_y=0xFFFF, lambda_weight=24), motion=(-21, -14)),
+    ]
+
+
 def motion_frames():
     # level 0 with macroblocks of cost 0, level above every cost, a level equal to a macroblock's cost and one
     # below it; a frame for ABORT, rst_n and hresetn, a faulty one, and two short ones of different counts
@@ -176,6 +187,7 @@ CASES = {
     "regs": regs_frames,
     "ratio": ratio_frames,
     "motion": motion_frames,
+    "clamp": clamp_frames,
 }
 
 
@@ -243,6 +255,9 @@ def frame_content(generator, spec):
     background = smooth_background(generator, height, width)
     global_x = generator.randrange(-10, 11)
     global_y = generator.randrange(-6, 7)
+    # a set motion still takes both draws, so that the other frames keep their content
+    if spec.motion is not None:
+        global_x, global_y = spec.motion
 
     tiles = []
     currents = []

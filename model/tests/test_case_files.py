@@ -135,6 +135,24 @@ class CaseFileTest(unittest.TestCase):
                 components.update(model.unpack_vector((beat.data >> (32 * half)) & 0xFFFFFFFF))
         self.assertTrue({-32768, 32767, -6, -2, 2, 6} <= components)
 
+    def test_clamp(self):
+        frames = self.replay("clamp")
+        self.assertEqual(self.shapes(frames), [(4, 3)] * 2)
+        _, _, _, _, words = read_case("clamp")
+        clamped = []
+        for number, frame in enumerate(frames):
+            cols, rows = frame[1], frame[2]
+            fields = [model.unpack_result_word(word) for word in words[12 * number:12 * (number + 1)]]
+            finals = {(field["row"], field["column"]): (field["x"], field["y"]) for field in fields}
+            for row in range(rows):
+                for column in range(cols):
+                    predictor = model.component_median(model.neighbours(finals, row, column, cols))
+                    pel = [model.round_to_pel(component) for component in predictor]
+                    if abs(pel[0]) > model.CENTRE_LIMIT_X and abs(pel[1]) > model.CENTRE_LIMIT_Y:
+                        clamped.append((number, pel[0] > 0, pel[1] > 0))
+        # C1's centre clamps on both axes, in each direction
+        self.assertEqual(sorted(set(clamped)), [(0, True, True), (1, False, False)])
+
 
 if __name__ == "__main__":
     unittest.main()
