@@ -101,6 +101,13 @@ model = ["rtl/sim/fakeram7_128x64.sv"]
 mode = "func"
 workload = "test=workload"
 
+# the locked bench on a further case: C1's centre clamp (tests/cases/clamp)
+[[extra_bench]]
+top = "bru_tb"
+files = ["tb/bru_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=b2b +case=clamp"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
