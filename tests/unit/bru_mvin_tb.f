@@ -1,0 +1,3 @@
+--timescale 1ns/1ps
+rtl/bru_mvin.sv
+tests/unit/bru_mvin_tb.sv
