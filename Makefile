@@ -11,10 +11,10 @@ include flow/Makefile
 include checks/checks.mk
 include checks/views.mk
 
-.PHONY: test model-test cases cases-check bench mutants coverage bench-full lanes early xcheck scan-test signoff release power-sources doc-picture clean
+.PHONY: test model-test cases cases-check bench unit mutants coverage bench-full lanes early xcheck scan-test signoff release power-sources doc-picture clean
 
 # what continuous integration runs: every step, then a count
-TEST_STEPS := model-test cases-check bench mutants bench-full lanes xcheck flow-ci early
+TEST_STEPS := model-test cases-check bench unit mutants bench-full lanes xcheck flow-ci early
 
 test:
 	@passed=0; failed=0; \
@@ -38,6 +38,10 @@ cases-check:
 # bench on the RTL, through the sign-off command
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# unit benches of the register slave, crossings, control, ingests, pass-through, resets, clock gate and SRAM wrappers
+unit:
+	SIMULATE="$(SIMULATE)" tests/unit/run.sh
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
