@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-read_checkpoint 4_clone_registers
+read_checkpoint 4_spares
 read_constraints $::env(FUNC_SDC)
 
 set block [ord::get_db_block]
@@ -200,11 +200,12 @@ dict for {clock numbers} $chains_of {
     drop_unread $old
     $scan_out connect $previous
 
-    puts $record "chain $chain clock $clock length [llength $members] in scan_in\[$chain\] out scan_out\[$chain\]"
+    set spares [llength [lsearch -all -glob [lmap inst $members {$inst getName}] spare_*]]
+    puts $record "chain $chain clock $clock length [llength $members] in scan_in\[$chain\] out scan_out\[$chain\] spares $spares"
     foreach inst $members {
       puts $record "  [$inst getName]"
     }
-    puts "chains: chain $chain on $clock, [llength $members] flops"
+    puts "chains: chain $chain on $clock, [llength $members] flops, $spares of them spares"
   }
 }
 close $record

@@ -53,6 +53,9 @@ place_global_files := $(FLOW_DIR)/4_place_global.tcl $(PLACE_FILES)
 place_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP
 clone_registers_files := $(FLOW_DIR)/4_clone_registers.tcl $(PLACE_FILES)
 clone_registers_settings := $(LAYOUT_SETTINGS) REGISTER_COPIES REGISTER_COPY_CELLS REGISTER_COPY_SPAN REGISTER_COPY_SLACK
+spares_files := $(FLOW_DIR)/4_spares.tcl $(PLACE_FILES)
+spares_settings := $(LAYOUT_SETTINGS) SPARE_TIE SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_PERCENT SPARE_CLOCK SPARE_HCLK_CLOCK \
+                   CELL_GROWTH ROW_HEIGHT SITE MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP SCAN_ENABLE
 scan_chains_files := $(FLOW_DIR)/5_scan_chains.tcl $(PLACE_FILES)
 scan_chains_settings := $(LAYOUT_SETTINGS) SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_STRIPE SCAN_SYNC_DEPTH
 place_files := $(FLOW_DIR)/6_place.tcl $(PLACE_HOOK) $(PLACE_FILES)
@@ -82,7 +85,7 @@ views_settings := $(LAYOUT_SETTINGS) FINAL_STAGE OPEN_LAYOUT RCX_RULES FILL_CELL
 picture_files := $(FLOW_DIR)/picture.tcl
 picture_settings := OPEN_LAYOUT TECH_LEF CELL_LEFS MACRO_LEFS
 
-.PHONY: flow-synth flow-floorplan flow-scan flow-place-global flow-clone flow-chains flow-place flow-timing \
+.PHONY: flow-synth flow-floorplan flow-scan flow-place-global flow-clone flow-spares flow-chains flow-place flow-timing \
         flow-cts flow-route-global flow-route flow-fill flow-final flow-layout flow-gds flow-views flow-run-row \
         flow-picture flow-targets flow-checks flow-io-paths flow-equiv flow-ci flow-clean flow-eco flow-pre-eco FORCE
 
@@ -91,6 +94,7 @@ flow-floorplan: $(B)/2_floorplan.odb
 flow-scan: $(B)/3_scan.odb
 flow-place-global: $(B)/4_place_global.odb
 flow-clone: $(B)/4_clone_registers.odb
+flow-spares: $(B)/4_spares.odb
 flow-chains: $(B)/5_scan_chains.odb
 flow-place: $(B)/6_place.odb
 flow-timing: $(REPORTS)/6_place.figures
@@ -159,8 +163,12 @@ $(B)/4_place_global.odb: $(B)/3_scan.odb $(STAMPS)/place_global.sha256
 $(B)/4_clone_registers.odb: $(B)/4_place_global.odb $(STAMPS)/clone_registers.sha256
 	$(call run_stage,4_clone_registers)
 
+# spare-cell groups, their flops on the clock nets ahead of the stitching and the tree
+$(B)/4_spares.odb: $(B)/4_clone_registers.odb $(STAMPS)/spares.sha256
+	$(call run_stage,4_spares)
+
 # scan chains stitched by location
-$(B)/5_scan_chains.odb: $(B)/4_clone_registers.odb $(STAMPS)/scan_chains.sha256
+$(B)/5_scan_chains.odb: $(B)/4_spares.odb $(STAMPS)/scan_chains.sha256
 	$(call run_stage,5_scan_chains)
 
 # design repair and detailed placement

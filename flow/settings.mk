@@ -135,6 +135,20 @@ REGISTER_COPY_SPAN := 20
 # the lanes lose about 40 ps to the gated clocks' tree and the chains (75 ps placed, 36 ps after the tree)
 REGISTER_COPY_SLACK := 150
 
+# spare cells after global placement, in groups on a square grid over the core outside the macros and the
+# pass-through strips: a tie cell, gates with their inputs on it and outputs open, kept by dont_touch, and scan flops
+# on the port's clock net, data on the tie cell, which the tree takes as sinks and the chains stitch
+SPARE_TIE := TIELOx1_ASAP7_75t_L
+SPARE_GATES := INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AO21x1_ASAP7_75t_L \
+               OA21x2_ASAP7_75t_L
+SPARE_FLOP := SDFHx1_ASAP7_75t_L
+SPARE_FLOPS := 2
+# spare cells in percent of the final cells
+SPARE_PERCENT := 1
+# hclk spare flops go to the groups nearest the hclk flops, which are the register slave's
+SPARE_CLOCK := clk
+SPARE_HCLK_CLOCK := hclk
+
 # clock tree: LVT buffers of x12 class on M5-like wires; the tree's skew stays inside the port skew limit
 CLOCK_WIRE_LAYER := M5
 CTS_BUFFERS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -194,4 +208,5 @@ export TAP_CELL TAP_DISTANCE PDN_STRAP_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_M
 export SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_ENABLE SCAN_STRIPE SCAN_SYNC_DEPTH LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED SLEW_MARGIN
 export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW MACRO_CLOCK_PIN SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 export REGISTER_COPIES REGISTER_COPY_CELLS REGISTER_COPY_SPAN REGISTER_COPY_SLACK
+export SPARE_TIE SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_PERCENT SPARE_CLOCK SPARE_HCLK_CLOCK
 export ROUTE_CONGESTION_ITERATIONS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS FILL_CELLS LAYER_MAP_TECH CELL_GDS RCX_RULES
