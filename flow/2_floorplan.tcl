@@ -68,6 +68,13 @@ puts "floorplan: $signal_ports port buffers, [format %.1f $port_buffer_area] um2
 set growth_area [expr {$cell_area * $::env(CELL_GROWTH) / 100.0}]
 puts "floorplan: growth [format %.1f $growth_area] um2 ($::env(CELL_GROWTH)% of the cells)"
 
+# spare-cell groups join after global placement
+set spare_area 0.0
+foreach name [concat [list $::env(SPARE_TIE)] $::env(SPARE_GATES) [lrepeat $::env(SPARE_FLOPS) $::env(SPARE_FLOP)]] {
+  set spare_area [expr {$spare_area + $::env(SPARE_GROUPS) * [master_area [$db findMaster $name]]}]
+}
+puts "floorplan: $::env(SPARE_GROUPS) spare groups, [format %.1f $spare_area] um2"
+
 # macros
 set macro_names [concat {*}[lmap pair [concat $::env(MACRO_PAIRS_VECTORS) $::env(MACRO_PAIRS_BANKS)] {split $pair :}] u_cur]
 foreach name $macro_names {
@@ -188,7 +195,7 @@ proc insert_taps {} {
 }
 
 # outline sized so that the final cells, taps and macros fill the target share of the core; taps follow the rows
-set final_cell_area [expr {$cell_area + $growth_area + $port_buffer_area}]
+set final_cell_area [expr {$cell_area + $growth_area + $port_buffer_area + $spare_area}]
 set rows [rows_for_area [expr {($final_cell_area + $macro_area) / $target}]]
 puts "floorplan: [format %.2f [expr {100 * $target}]]% asks for $rows rows"
 
@@ -363,11 +370,12 @@ puts $report "rows $rows"
 puts $report "cell_area_um2 [format %.1f $cell_area] (with scan twins)"
 puts $report "port_buffer_area_um2 [format %.1f $port_buffer_area]"
 puts $report "growth_area_um2 [format %.1f $growth_area] ($::env(CELL_GROWTH)% of the cells)"
+puts $report "spare_area_um2 [format %.1f $spare_area] ($::env(SPARE_GROUPS) groups)"
 puts $report "tap_area_um2 [format %.1f $tap_area]"
 puts $report "macro_area_um2 [format %.1f $macro_area]"
 puts $report "core_area_um2 [format %.1f [core_area]]"
 puts $report "utilisation_pct [format %.2f [expr {100 * ($cell_area + $port_buffer_area + $tap_area + $macro_area) / [core_area]}]] (floorplan)"
-puts $report "final_utilisation_pct [format %.2f [expr {100 * ($cell_area + $growth_area + $port_buffer_area + $tap_area + $macro_area) / [core_area]}]] (planned)"
+puts $report "final_utilisation_pct [format %.2f [expr {100 * ($final_cell_area + $tap_area + $macro_area) / [core_area]}]] (planned)"
 foreach name $macro_names {
   set box [$macro($name) getBBox]
   puts $report "macro $name [$macro($name) getName] [$macro($name) getOrient] [format %.3f [microns [$box xMin]]] [format %.3f [microns [$box yMin]]]"

@@ -43,17 +43,8 @@ foreach cell $group_masters {
 }
 set group_size [llength $group_masters]
 
-# group count: the share of the final cells, which the tree, repair and hold buffers grow from those placed now
-set placed_cells 0
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {![[$inst getMaster] isBlock] && $name ne $::env(TAP_CELL)} {
-    incr placed_cells
-  }
-}
-set final_cells [expr {$placed_cells * (1 + $::env(CELL_GROWTH) / 100.0)}]
-set wanted [expr {max(1, round($final_cells * $::env(SPARE_PERCENT) / 100.0 / $group_size))}]
-puts "spares: $placed_cells cells placed, about [format %.0f $final_cells] final, $wanted groups of $group_size cells"
+set wanted $::env(SPARE_GROUPS)
+puts "spares: $wanted groups of $group_size cells"
 
 # keep-outs: each macro with its halo, the west pass-through strip and the strip west of u_cur
 set core_west [microns [$core xMin]]
@@ -129,6 +120,9 @@ for {set step -20} {$step <= 20} {incr step} {
   }
 }
 lassign $best miss pitch count
+if {$miss} {
+  error "spares: no grid pitch gives $wanted groups, the nearest gives $count"
+}
 set points [grid_points $pitch]
 puts "spares: free core [format %.0f $free_area] um2, pitch [format %.2f $pitch] um, $count groups"
 

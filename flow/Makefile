@@ -46,7 +46,8 @@ floorplan_settings := $(LAYOUT_SETTINGS) TRACKS SITE MACRO_NAMES MACRO_PAIRS_VEC
                       CHANNEL_HOLD_BUFFERS CHANNEL_DENSITY HOLD_BUFFER CHANNEL_FLOP PIN_LAYER_NORTH_SOUTH \
                       PIN_LAYER_EAST_WEST PIN_LAYER_OVER_MACRO SIGNAL_LAYERS CLOCK_LAYERS TAP_DISTANCE \
                       PDN_STRAP_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_M7_WIDTH \
-                      PDN_CUT_PITCH_V6 PDN_CUT_PITCH_V7 PDN_CUT_PITCH_V8 SCAN_CHAINS PORT_BUFFER
+                      PDN_CUT_PITCH_V6 PDN_CUT_PITCH_V7 PDN_CUT_PITCH_V8 SCAN_CHAINS PORT_BUFFER \
+                      SPARE_TIE SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_GROUPS
 scan_files := $(FLOW_DIR)/3_scan.tcl $(PLACE_FILES)
 scan_settings := $(LAYOUT_SETTINGS) SCAN_ENABLE
 place_global_files := $(FLOW_DIR)/4_place_global.tcl $(PLACE_FILES)
@@ -54,8 +55,8 @@ place_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE PLACE_DENSITY PLACE_
 clone_registers_files := $(FLOW_DIR)/4_clone_registers.tcl $(PLACE_FILES)
 clone_registers_settings := $(LAYOUT_SETTINGS) REGISTER_COPIES REGISTER_COPY_CELLS REGISTER_COPY_SPAN REGISTER_COPY_SLACK
 spares_files := $(FLOW_DIR)/4_spares.tcl $(PLACE_FILES)
-spares_settings := $(LAYOUT_SETTINGS) SPARE_TIE SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_PERCENT SPARE_CLOCK SPARE_HCLK_CLOCK \
-                   CELL_GROWTH ROW_HEIGHT SITE MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP SCAN_ENABLE
+spares_settings := $(LAYOUT_SETTINGS) SPARE_TIE SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_GROUPS SPARE_CLOCK SPARE_HCLK_CLOCK \
+                   ROW_HEIGHT SITE MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP SCAN_ENABLE
 scan_chains_files := $(FLOW_DIR)/5_scan_chains.tcl $(PLACE_FILES)
 scan_chains_settings := $(LAYOUT_SETTINGS) SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_STRIPE SCAN_SYNC_DEPTH
 place_files := $(FLOW_DIR)/6_place.tcl $(PLACE_HOOK) $(PLACE_FILES)

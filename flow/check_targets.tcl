@@ -1,4 +1,4 @@
-# floorplan and scan targets of a placed DEF: utilisation, outline, macros, keep-outs, pin sides, layers, chains
+# floorplan and scan targets of a placed DEF: utilisation, outline, macros, keep-outs, pin sides, layers, chains, spares
 
 source $::env(FLOW_DIR)/common.tcl
 
@@ -275,6 +275,28 @@ if {$stitched != $::env(SCAN_CHAINS) || $chained != $scan_flops} {
   fail "chains: $stitched of $::env(SCAN_CHAINS) stitched, $chained of $scan_flops scan flops on them"
 } else {
   pass "chains: $stitched stitched, $chained scan flops on them"
+}
+
+# spares: every group whole, each cell of its kind; their flops are among the chained ones above
+set group_masters [concat [list $::env(SPARE_TIE)] $::env(SPARE_GATES) [lrepeat $::env(SPARE_FLOPS) $::env(SPARE_FLOP)]]
+set spare_count 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  incr spare_count
+  set master [[$inst getMaster] getName]
+  if {$master ni $group_masters} {
+    fail "spare [$inst getName] is a $master"
+  }
+  if {$master eq $::env(SPARE_FLOP)} {
+    incr spare_flops
+  }
+}
+set spare_wanted [expr {$::env(SPARE_GROUPS) * [llength $group_masters]}]
+if {$spare_count != $spare_wanted} {
+  fail "spares: $spare_count cells, not $spare_wanted in $::env(SPARE_GROUPS) groups"
+} else {
+  pass "spares: $spare_count cells in $::env(SPARE_GROUPS) groups, $spare_flops flops"
 }
 
 if {$failures} {
