@@ -49,17 +49,20 @@ SYNTH_LATE_DERATE := 1.10
 PORT_BUFFER := BUFx3_ASAP7_75t_L
 CORE_UTILISATION := 54
 # cell area that placement repair, the clock tree, hold buffers and routing repair add to the synthesized cells
-# (flops as their scan twins, port buffers apart), in percent: 5,573.8 um2 grew by 618.6 um2 to the final layout
-CELL_GROWTH := 11.1
+# (flops as their scan twins, port buffers and spares apart), in percent: 5,863.2 um2 grew by 640.3 um2 to the
+# final layout at 411 rows
+CELL_GROWTH := 10.9
 # placed figure, in points: the tree, hold buffers and routing repair add 1.9 points after placement
-# (52.23% placed, 54.03% final), and the placed figure keeps the final check's band of 1 point either way
+# (52.19% placed, 54.04% final at 411 rows), and the placed figure keeps the final check's band of 1 point either way
 UTILISATION_AFTER_PLACEMENT := 1.9
 UTILISATION_BAND := 1.0
 DIE_ASPECT := 2
-# outline frozen with the RTL, in rows: 405 rows give the frozen die of 223.02 x 111.51 um; the stream input
-# registers that came later ask for 408 rows at 54%, and 407 rows (224.10 x 112.05 um, 25,110 um2) keep the die
-# within 1% of the frozen one. Empty sizes the outline from the target utilisation.
-OUTLINE_ROWS := 407
+# outline of the 1.2 GHz grade in rows, from the final figures of release 1.0's 407 rows: 6,609.1 um2 of cells,
+# 105.6 um2 of taps and 6,681.3 um2 of macros in 24,389.0 um2 of core (54.93%), and 60.9 um2 of spares to come.
+# At 54% the core needs (6,609.1 + 60.9 + 6,681.3) / (0.54 - 105.6 / 24,389.0) = 24,925 um2 with taps at the same
+# density, which 411 rows come nearest: 224.10 x 110.97 um of core, 24,868 um2, 54.1% (410 rows 54.4%, 412 rows
+# 53.9%); the die is 226.26 x 113.13 um. Empty sizes the outline from the target utilisation.
+OUTLINE_ROWS := 411
 ROW_HEIGHT := 0.27
 # core margin in rows on every side; the die stays exactly twice as wide as tall
 CORE_MARGIN_ROWS := 4
