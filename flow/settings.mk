@@ -91,11 +91,14 @@ CLOCK_LAYERS := M4-M7
 TAP_CELL := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE := 25
 
-# power grid: M1/M2 rails; M5, M7 and M9 columns and M6 and M8 rows of each net, the two nets 2.7 um apart;
+# power grid: M1/M2 rails; M5, M7 and M9 columns and M6 and M8 rows of each net, the two nets half a pitch apart;
 # pins on M9
-# pitches in um, each net's: M5, M6 and M8 at the strap pitch, M7 and M9 at the mesh pitch
-PDN_STRAP_PITCH := 5.4
-PDN_MESH_PITCH := 5.4
+# pitches in um, each net's: M5, M6 and M8 at the strap pitch, M7 and M9 at the mesh pitch. The drop peaks at the
+# top of the u_vec0/u_vec1 channel, where leaf buffers of the tree and both SRAM clock buffers sit: 3.35% on VDD
+# at 5.4 um, 2.17% on VSS at 4.32 um (run R7). 4.32 um is a tenth of the feed pitch, so every feed point meets its
+# stripe alike.
+PDN_STRAP_PITCH := 4.32
+PDN_MESH_PITCH := 4.32
 # M8 and M9 stripes, in um
 PDN_MESH_WIDTH := 1.6
 # M7 straps under the M9 stripes, in um: a width of the V6 power bar, within M7's 640 nm maximum
