@@ -46,6 +46,8 @@ The worst hold path at sign-off is the same kind as at 407 rows, ``scan_in[15]``
 
 Continuous integration's flow steps pass on the layout (``make -f flow/Makefile flow-ci``): both modes' design checks, the targets (utilisation 52.19% placed, 432 spare cells, 16 chains with 8,461 scan flops), the input-to-output check and eqcheck's proof of the placed netlist, which needs no declaration of the spares. The scan shift test passes on the final netlist: 15 clk chains of 548 and 549 flip-flops, one hclk chain of 227. Sign-off's structure, equiv, rtl and crossings checks pass on the final netlist with the spares and no entry for them, and ``make early`` passes on the placed DEF.
 
+DRC passes on the command's draw of 56 of the die's 276 windows with no judged marker (73,826 markers in 15 rules that stock blocks also break), and LVS passes.
+
 Global routing has 3.5% less M6 capacity than at 407 rows (553,267 against 573,235 tracks) with the denser straps, and uses 25.0% of it.
 
-Not checked: DRC and LVS of the GDS, the hand-off views, gate-level simulation, and the drop at 4.86 um on a layout routed with that grid.
+Not checked: DRC on the other 220 windows, the hand-off views, gate-level simulation, and the drop at 4.86 um on a layout routed with that grid.
