@@ -49,17 +49,20 @@ SYNTH_LATE_DERATE := 1.10
 PORT_BUFFER := BUFx3_ASAP7_75t_L
 CORE_UTILISATION := 54
 # cell area that placement repair, the clock tree, hold buffers and routing repair add to the synthesized cells
-# (flops as their scan twins, port buffers apart), in percent: 5,573.8 um2 grew by 618.6 um2 to the final layout
-CELL_GROWTH := 11.1
+# (flops as their scan twins, port buffers and spares apart), in percent: 5,863.2 um2 grew by 640.3 um2 to the
+# final layout at 411 rows
+CELL_GROWTH := 10.9
 # placed figure, in points: the tree, hold buffers and routing repair add 1.9 points after placement
-# (52.23% placed, 54.03% final), and the placed figure keeps the final check's band of 1 point either way
+# (52.19% placed, 54.04% final at 411 rows), and the placed figure keeps the final check's band of 1 point either way
 UTILISATION_AFTER_PLACEMENT := 1.9
 UTILISATION_BAND := 1.0
 DIE_ASPECT := 2
-# outline frozen with the RTL, in rows: 405 rows give the frozen die of 223.02 x 111.51 um; the stream input
-# registers that came later ask for 408 rows at 54%, and 407 rows (224.10 x 112.05 um, 25,110 um2) keep the die
-# within 1% of the frozen one. Empty sizes the outline from the target utilisation.
-OUTLINE_ROWS := 407
+# outline of the 1.2 GHz grade in rows, from the final figures of release 1.0's 407 rows: 6,609.1 um2 of cells,
+# 105.6 um2 of taps and 6,681.3 um2 of macros in 24,389.0 um2 of core (54.93%), and 60.9 um2 of spares to come.
+# At 54% the core needs (6,609.1 + 60.9 + 6,681.3) / (0.54 - 105.6 / 24,389.0) = 24,925 um2 with taps at the same
+# density, which 411 rows come nearest: 224.10 x 110.97 um of core, 24,868 um2, 54.1% (410 rows 54.4%, 412 rows
+# 53.9%); the die is 226.26 x 113.13 um. Empty sizes the outline from the target utilisation.
+OUTLINE_ROWS := 411
 ROW_HEIGHT := 0.27
 # core margin in rows on every side; the die stays exactly twice as wide as tall
 CORE_MARGIN_ROWS := 4
@@ -88,11 +91,14 @@ CLOCK_LAYERS := M4-M7
 TAP_CELL := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE := 25
 
-# power grid: M1/M2 rails; M5, M7 and M9 columns and M6 and M8 rows of each net, the two nets 2.7 um apart;
+# power grid: M1/M2 rails; M5, M7 and M9 columns and M6 and M8 rows of each net, the two nets half a pitch apart;
 # pins on M9
-# pitches in um, each net's: M5, M6 and M8 at the strap pitch, M7 and M9 at the mesh pitch
-PDN_STRAP_PITCH := 5.4
-PDN_MESH_PITCH := 5.4
+# pitches in um, each net's: M5, M6 and M8 at the strap pitch, M7 and M9 at the mesh pitch. The drop peaks at the
+# top of the u_vec0/u_vec1 channel, where leaf buffers of the tree and both SRAM clock buffers sit: 3.35% on VDD
+# at 5.4 um, 2.17% on VSS at 4.32 um (run R7). 4.32 um is a tenth of the feed pitch, so every feed point meets its
+# stripe alike.
+PDN_STRAP_PITCH := 4.32
+PDN_MESH_PITCH := 4.32
 # M8 and M9 stripes, in um
 PDN_MESH_WIDTH := 1.6
 # M7 straps under the M9 stripes, in um: a width of the V6 power bar, within M7's 640 nm maximum
@@ -134,6 +140,21 @@ REGISTER_COPY_SPAN := 20
 # registers with less setup slack than this at SS after global placement get copies, in ps; their paths into
 # the lanes lose about 40 ps to the gated clocks' tree and the chains (75 ps placed, 36 ps after the tree)
 REGISTER_COPY_SLACK := 150
+
+# spare cells after global placement, in groups on a square grid over the core outside the macros and the
+# pass-through strips: a tie cell, gates with their inputs on it and outputs open, kept by dont_touch, and scan flops
+# on the port's clock net, data on the tie cell, which the tree takes as sinks and the chains stitch
+SPARE_TIE := TIELOx1_ASAP7_75t_L
+SPARE_GATES := INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AO21x1_ASAP7_75t_L \
+               OA21x2_ASAP7_75t_L
+SPARE_FLOP := SDFHx1_ASAP7_75t_L
+SPARE_FLOPS := 2
+# groups for 1% of the final cells: 43,202 cells without spares at 407 rows (taps and macros apart), so
+# 48 groups of 9 make 432 of 43,634
+SPARE_GROUPS := 48
+# hclk spare flops go to the groups nearest the hclk flops, which are the register slave's
+SPARE_CLOCK := clk
+SPARE_HCLK_CLOCK := hclk
 
 # clock tree: LVT buffers of x12 class on M5-like wires; the tree's skew stays inside the port skew limit
 CLOCK_WIRE_LAYER := M5
@@ -194,4 +215,5 @@ export TAP_CELL TAP_DISTANCE PDN_STRAP_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_M
 export SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_ENABLE SCAN_STRIPE SCAN_SYNC_DEPTH LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED SLEW_MARGIN
 export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW MACRO_CLOCK_PIN SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 export REGISTER_COPIES REGISTER_COPY_CELLS REGISTER_COPY_SPAN REGISTER_COPY_SLACK
+export SPARE_TIE SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_GROUPS SPARE_CLOCK SPARE_HCLK_CLOCK
 export ROUTE_CONGESTION_ITERATIONS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS FILL_CELLS LAYER_MAP_TECH CELL_GDS RCX_RULES
