@@ -39,7 +39,7 @@ LAYOUT_SETTINGS := LAYOUT DESIGN_TOP TECH_LEF CELL_LEFS MACRO_LEFS CORNER_LIBS F
 synth_files := $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))) $(FUNC_SDC) $(COMMON_SDC) \
                $(TOOLS_DIR)/synth.tcl
 synth_settings := SYNTHESIS DESIGN_TOP RTL_INCLUDES CORNER_LIBS MACRO_LIBS SDC_HELPER_DIR SYNTH_DONT_USE SYNTH_CLOCK_GATE \
-                  SYNTH_EFFORT SYNTH_LATE_DERATE
+                  SYNTH_EFFORT SYNTH_LATE_DERATE SYNTH_ASYNC_RESETS
 floorplan_files := $(FLOW_DIR)/2_floorplan.tcl $(FLOW_DIR)/power_grid.tcl $(PLACE_FILES)
 floorplan_settings := $(LAYOUT_SETTINGS) TRACKS SITE MACRO_NAMES MACRO_PAIRS_VECTORS MACRO_PAIRS_BANKS CORE_UTILISATION CELL_GROWTH OUTLINE_ROWS \
                       DIE_ASPECT ROW_HEIGHT CORE_MARGIN_ROWS MACRO_HALO MACRO_BACK_GAP PASS_WEST_STRIP PASS_EAST_STRIP \
@@ -140,7 +140,7 @@ $(B)/1_synth.v: $(STAMPS)/synth.sha256
 	rm -rf $(B)/1_synth.stages
 	SYNTH_TOP=$(DESIGN_TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_DEFINES="" \
 	SYNTH_LIBS="$(CORNER_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) SYNTH_THREADS=$(THREADS) \
+	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) SYNTH_ASYNC_RESETS="$(SYNTH_ASYNC_RESETS)" SYNTH_THREADS=$(THREADS) \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_STAGES=$(B)/1_synth.stages \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(REPORTS) \
 	$(SYNTHESIS) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)

@@ -43,6 +43,10 @@ SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_L
 SYNTH_EFFORT := medium
 # late cell derate of synthesis, 5% over the constraints' 1.05, as margin for placement and wires
 SYNTH_LATE_DERATE := 1.10
+# resets whose asynchronous assertion synthesis does not aim at: their bound in the constraints counts from the
+# port without the clock tree, which synthesis's estimate adds, so it read 177 ps out of reach and synthesis then
+# aimed every path 177 ps past the period; layout and sign-off still time the bound
+SYNTH_ASYNC_RESETS := rst_n hresetn
 
 # floorplan
 # utilisation of the final layout: cells, taps and macros over the core
