@@ -36,6 +36,9 @@ read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 # margin for what layout loses: a late cell derate above the constraints' own
 set_timing_derate -late $env(SYNTH_LATE_DERATE) -cell_delay
 
+# the resets' asynchronous assertion is left to layout, which times its bound without the clock tree
+set_false_path -from [get_ports $env(SYNTH_ASYNC_RESETS)]
+
 file mkdir $env(SYNTH_STAGES)
 synthesize -effort $env(SYNTH_EFFORT) -stages $env(SYNTH_STAGES)
 write_hints $env(SYNTH_STAGES)
