@@ -103,8 +103,9 @@ TAP_DISTANCE := 25
 # stripe alike.
 PDN_STRAP_PITCH := 4.32
 PDN_MESH_PITCH := 4.32
-# M8 and M9 stripes, in um
-PDN_MESH_WIDTH := 1.6
+# M8 and M9 stripes, in um: over 1 um wide, a stripe needs 1.0 um to the other net's beside it (the technology
+# LEF's spacing table), and the nets stand 2.16 um apart at the 4.32 um pitch, so 1.15 um leaves 1.01 um
+PDN_MESH_WIDTH := 1.15
 # M7 straps under the M9 stripes, in um: a width of the V6 power bar, within M7's 640 nm maximum
 PDN_M7_WIDTH := 0.288
 # cut pitches in um, x then y: V6 bars 0.288 um long and V7 cuts need 45 nm apart, V8 cuts 57 nm
@@ -195,9 +196,11 @@ ECO_OUTPUT := 12_eco
 ECO_KEEP_FILL := 0
 ECO_SIGNOFF_OUT ?= $(ROOT)/build/signoff/pre-eco
 ECO_PARASITICS_DIR ?= $(ECO_SIGNOFF_OUT)/parasitics
-# ps and percent kept in hand: the parasitics are sign-off's own, so only real misses are repaired
+# ps and percent kept in hand: the parasitics are sign-off's own, so only real misses are repaired, except hold,
+# which keeps 6 ps: the scan-in ports' paths into the chains' first flip-flops read +1.6 ps at FF with none, and
+# the timing models, which leave out the driving cell, read hold about 3 ps lower than sign-off
 ECO_SETUP_MARGIN := 0
-ECO_HOLD_MARGIN := 0
+ECO_HOLD_MARGIN := 6
 ECO_SLEW_MARGIN := 0
 ECO_CAP_MARGIN := 0
 # hold buffers at most, in percent of the cells

@@ -42,7 +42,7 @@ Clock skew, slew                 .                         27 ps, 46.2 ps (sign-
 Overflow, router violations      0, 0                      0, 0
 ===============================  ========================  ==============================
 
-The worst hold path at sign-off is the same kind as at 407 rows, ``scan_in[15]`` through its port buffer to the first flip-flop of the hclk chain (``u_ahb.data_addr_q[5]``), whose clock arrives 7.5 ps after the mean arrival; every other hold path has +8.2 ps or more. The worst setup path is ``u_cand.c1_left_q`` to ``u_cand.c1_x_q[0]``. At placement, before timing repair, the worst setup slack is -55.9 ps on a carry chain in ``u_mvin`` (``r2_high_q[1][7]`` to ``r3_size_q[1][5]``) whose full adders global placement had moved to RVT; repair after the tree closes it.
+The worst hold path at sign-off is the same kind as at 407 rows, ``scan_in[15]`` through its port buffer to the first flip-flop of the hclk chain (``u_ahb.data_addr_q[5]``), whose clock arrives 7.5 ps after the mean arrival; every other hold path has +8.2 ps or more. The worst setup path is ``u_cand.c1_left_q`` to ``u_cand.c1_x_q[0]``. At placement, before timing repair, the worst setup slack is -55.9 ps on a carry chain of RVT full adders in ``u_mvin`` (``r2_high_q[1][7]`` to ``r3_size_q[1][5]``); repair after the tree closes it.
 
 Continuous integration's flow steps pass on the layout (``make -f flow/Makefile flow-ci``): both modes' design checks, the targets (utilisation 52.19% placed, 432 spare cells, 16 chains with 8,461 scan flops), the input-to-output check and eqcheck's proof of the placed netlist, which needs no declaration of the spares. The scan shift test passes on the final netlist: 15 clk chains of 548 and 549 flip-flops, one hclk chain of 227. Sign-off's structure, equiv, rtl and crossings checks pass on the final netlist with the spares and no entry for them, and ``make early`` passes on the placed DEF.
 
