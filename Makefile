@@ -14,7 +14,7 @@ include checks/views.mk
 .PHONY: test model-test cases cases-check bench unit mutants coverage bench-full lanes early xcheck scan-test signoff release power-sources doc-picture clean
 
 # what continuous integration runs: every step, then a count
-TEST_STEPS := model-test cases-check bench unit mutants bench-full lanes xcheck flow-ci early
+TEST_STEPS := model-test cases-check bench unit mutants coverage bench-full lanes xcheck flow-ci early
 
 test:
 	@passed=0; failed=0; \
