@@ -116,5 +116,25 @@ Each row is one run of the flow on the full design, at 8 threads. Setup is the w
      - 0
      - 6,609.1
      - 54.93%
+   * - R7, spare cells, 411-row outline, 4.32 um grid
+     - ccb2625
+     - ECO
+     - 20.6 (flow), 25.1 (sign-off)
+     - 0.0
+     - 2.5 (flow), 2.6 (sign-off)
+     - 0
+     - 0 (flow), 153 on M8 and M9 found later by the ECO's routing
+     - 6,650.5
+     - 54.04%
+   * - G3, synthesis at the period, 1.15 um mesh stripes, sign-off run S11
+     - c931e9f
+     - ECO
+     - 19.4 (flow), 26.3 (sign-off)
+     - 0.0
+     - 3.7 (flow), 5.1 (sign-off)
+     - 0
+     - 0
+     - 6,655.6
+     - 54.06%
 
-Each run with a record has a page of its own in this folder, under the run's name and title: P1, R2, S1, R3, S2, R4, R5, R6, S3, and S5 with S6, the two runs of ``make release`` from a clean checkout (the same layout as R6). E1, release 1.1's ECO, has its own page with its sign-off run S7, and S8 with S9 the runs of both releases from a clean checkout. The speed grade's runs are G1 (placement and clock tree at 833 ps) and G2 with its sign-off run S10. The full path reports of S3's layout are in the folder of paths.
+Each run with a record has a page of its own in this folder, under the run's name and title: P1, R2, S1, R3, S2, R4, R5, R6, S3, and S5 with S6, the two runs of ``make release`` from a clean checkout (the same layout as R6). E1, release 1.1's ECO, has its own page with its sign-off run S7, and S8 with S9 the runs of both releases from a clean checkout. The speed grade's runs are G1 (placement and clock tree at 833 ps), G2 with its sign-off run S10, R7 (spare cells, outline and grid) and G3 with its sign-off run S11. The full path reports in the folder of paths are S11's.
