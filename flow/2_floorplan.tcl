@@ -289,15 +289,22 @@ set pass_in [ports_like {pt_in_data* pt_in_strb* pt_in_ctrl*}]
 set pass_out [ports_like {pt_out_data* pt_out_strb* pt_out_ctrl*}]
 set cur_box [$macro(u_cur) getBBox]
 set pass_y [spread [llength $pass_in] [microns [$core yMin]] [microns [$core yMax]]]
+# east pins: the southmost on M4, the rest on M6 over and beside u_cur, as release 1.0 has them; M4 is the
+# macro's own layer, so no M4 pin may lie over it
+set east_low $::env(PASS_EAST_PINS_LOW)
+set index 0
 foreach in_name $pass_in out_name $pass_out y $pass_y {
   set west_y [track_coordinate $layer_ew $y]
   place_pin -pin_name $in_name -layer $layer_ew -location [list $die_west $west_y] -force_to_die_boundary
-  if {$y >= [microns [$cur_box yMin]] && $y <= [microns [$cur_box yMax]]} {
+  if {$index >= $east_low} {
     set layer $layer_over
+  } elseif {$y >= [microns [$cur_box yMin]]} {
+    error "floorplan: $out_name would lie on $layer_ew over u_cur at y $y um"
   } else {
     set layer $layer_ew
   }
   place_pin -pin_name $out_name -layer $layer -location [list $die_east [track_coordinate $layer $y]] -force_to_die_boundary
+  incr index
 }
 
 # streams on the north edge, above the RAMs they fill
