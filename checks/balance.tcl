@@ -1,6 +1,7 @@
 # stage balance of the search pipeline after the SRAM output registers, at SS with the layout's parasitics
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] stages.tcl]
 
 # Each stage ends at its own registers and starts at the registers that feed its logic in the RTL: the stage
 # before it, and the stage's own registers where they feed back (row shift, accumulators, best so far).
@@ -32,18 +33,6 @@ set stages {
 
 # 20% of the 833 ps period
 set allowed_spread 166.6
-
-proc registers {patterns} {
-  set found {}
-  foreach pattern $patterns {
-    set cells [get_cells -quiet $pattern]
-    if {![llength $cells]} {
-      error "no register matches $pattern"
-    }
-    lappend found {*}$cells
-  }
-  return $found
-}
 
 proc data_pins {cells} {
   set pins [get_pins -quiet -of_objects $cells -filter "lib_pin_name == D"]

@@ -1,52 +1,17 @@
 # full path reports of a final layout in one mode and corner: stages and ports, hold, shift and setup slack by endpoint
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] stages.tcl]
 
 set mode $::env(PATHS_MODE)
 set corner $::env(PATHS_CORNER)
 set paths_dir [file normalize $::env(PATHS_DIR)]
 set run_name $::env(PATHS_RUN)
-set balance_script [file join [file dirname [info script]] balance.tcl]
 set port_prefixes {pt_ mv_ px_ res_ ahb_ scan_}
 set report_fields {slew cap fanout input_pins net}
 
 # endpoints by setup slack, in ps: 10 ps bins to 100 ps, then coarser
 set slack_bins {0 10 20 30 40 50 60 70 80 90 100 200 500 1000}
-
-# the stages as the stage balance check defines them, read from its own text
-proc balance_stages {} {
-  set handle [open [need_file $::balance_script]]
-  set text [read $handle]
-  close $handle
-  set at [string first "\nset stages \{" $text]
-  if {$at < 0} {
-    error "no stage list in $::balance_script"
-  }
-  set command ""
-  foreach line [split [string range $text [expr {$at + 1}] end] \n] {
-    append command $line \n
-    if {[info complete $command]} {
-      break
-    }
-  }
-  set stages [lindex $command 2]
-  if {[llength $stages] == 0 || [llength $stages] % 3} {
-    error "the stage list in $::balance_script is not one of stage, start and end registers"
-  }
-  return $stages
-}
-
-proc registers {patterns} {
-  set found {}
-  foreach pattern $patterns {
-    set cells [get_cells -quiet $pattern]
-    if {![llength $cells]} {
-      error "no register matches $pattern"
-    }
-    lappend found {*}$cells
-  }
-  return $found
-}
 
 proc data_pins {cells} {
   set pins [get_pins -quiet -of_objects $cells -filter "lib_pin_name == D"]

@@ -61,7 +61,7 @@ scan_chains_files := $(FLOW_DIR)/5_scan_chains.tcl $(PLACE_FILES)
 scan_chains_settings := $(LAYOUT_SETTINGS) SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_STRIPE SCAN_SYNC_DEPTH
 place_files := $(FLOW_DIR)/6_place.tcl $(PLACE_HOOK) $(PLACE_FILES)
 place_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SLEW_MARGIN PORT_BUFFER
-place_timing_files := $(FLOW_DIR)/place_timing.tcl $(LAYOUT_FILES)
+place_timing_files := $(FLOW_DIR)/place_timing.tcl $(LAYOUT_FILES) $(ROOT)/checks/stages.tcl $(ROOT)/checks/balance.tcl
 place_timing_settings := $(LAYOUT_SETTINGS)
 cts_files := $(FLOW_DIR)/7_cts.tcl $(LAYOUT_FILES)
 cts_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW MACRO_CLOCK_PIN \
