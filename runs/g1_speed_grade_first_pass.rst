@@ -11,7 +11,7 @@ The plan for the speed grade re-cuts every stage from the SRAM output registers 
 Result
 ------
 
-Synthesis gave 34,405 cells, 8,373 of them registers, with about 8% of the placed cells SLVT (a count of the placed netlist's cell names). Its own estimate of the layout missed the period by 164 ps on control paths into the pixel input buffer (``u_seq.reads_done_q`` to ``u_pxin.buffer_q``, fanout by count only). Placement and its repair took every path but five within the period. Stage report at placement, SS, ideal clocks, with scan flip-flops, clock gates, OCV and uncertainty (``reports/6_place_stages.rpt``)::
+Synthesis gave 34,405 cells, 8,373 of them registers, with about 8% of the placed cells SLVT (a count of the placed netlist's cell names). Its own estimate of the layout missed the period by 164 ps on control paths into the pixel input buffer (``u_seq.reads_done_q`` to ``u_pxin.buffer_q``, fanout by count only). Placement and its repair took every path but five within the period. Stage report at placement, SS, ideal clocks, with scan flip-flops, clock gates, OCV and uncertainty (``reports/6_place_stages.rpt``). The report of this run measured each delay from the start register's output, so its delays leave out clock-to-output (about 80 to 150 ps); the slacks are whole::
 
   stage        delay_ps slack_ps  worst path
   align           688.6     15.8  u_bg2.rd_data_q[57] -> u_ref.half_q[0][101]

@@ -31,7 +31,8 @@ Figure                           R7                          G3 and S11
 ===============================  ==========================  ==========================
 Synthesis estimate               177 ps out of reach         12 ps short (FLOW-044)
 Placed WNS at SS, ideal clocks   -55.9 ps                    +1.4 ps
-Placed stage spread              76.2 ps                     45.8 ps
+Placed stage spread, from the     76.2 ps                     45.8 ps
+start registers' outputs
 Setup after the tree, flow       +25.5 ps                    +18.7 ps
 Setup at SS, sign-off            +25.1 ps                    +26.3 ps
 Hold at FF, sign-off             +2.6 ps                     +5.1 ps
