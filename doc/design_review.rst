@@ -271,7 +271,7 @@ The ECO that adds MOTION_LEVEL and MOTION_COUNT was reviewed against the require
 Findings of the review of release 2.0
 -------------------------------------
 
-The plan of the 1.2 GHz speed grade was reviewed against the requirements, the specification, the run records E1, R4, R5 and S3, their stage, port, hold and shift path reports, and the RTL of the stream slice, sequencer, package, vector ingest and crossings, in the same three hunts as the plan. The cost, lane, reference, candidate and result units were not read in full. A row whose test or run has not yet been made is open.
+The plan of the 1.2 GHz speed grade was reviewed against the requirements, the specification, the run records E1, R4, R5 and S3, their stage, port, hold and shift path reports, and the RTL of the stream slice, sequencer, package, vector ingest and crossings, in the same three hunts as the plan. The cost, lane, reference, candidate and result units were not read in full. Each row names the run that closed it.
 
 .. list-table::
    :header-rows: 1
@@ -287,47 +287,47 @@ The plan of the 1.2 GHz speed grade was reviewed against the requirements, the s
      - At 833 ps every stage slack of release 1.0's S3 falls by 110 ps at SS (align -35.2, tree -77.0, cost -78.4 ps), so no stage can give logic to another. The tree split in two gives stages of about 480 ps beside align's 799 ps, a spread of about 320 ps against 166.6 ps.
      - serious
      - None made. The case rests on release 1.0's netlist, synthesized for 943 ps, with 110 ps taken off each slack. Synthesized for 833 ps, the same RTL places with a worst setup slack of -28.4 ps at SS on ideal clocks and a stage spread of 88.3 ps, and meets after the clock tree and repair, so the pipeline keeps L at 6, four search stages and six cost stages.
-     - run G1: the placed stage report at SS and the setup slack after repair; the locked bench's ``FIGURE mb_cycles`` (382); the balance check of the speed grade's sign-off run
-     - not made, run G1; the balance check on the final layout open
+     - run G1: the placed stage report at SS and the setup slack after repair; the locked bench's ``FIGURE mb_cycles`` (382); the balance check on the final layout (86.3 ps, run S12)
+     - closed, not made; runs G1, G3, G4 (setup +24.5 ps at SS after the tree) and S12
    * - SG-2
      - Stream slices whose data registers load on the registered ready alone. The vector ingest takes a beat every two cycles, so the next cycle's port data overwrites a held beat while its valid stays 1; a registered ``res_ready`` pops a word a cycle late; an entry loaded straight from the pin loses the 20 ps of its enable gate and reads about -15 ps of hold at FF.
      - serious
      - None made. No port path fails at placement in run G1, so the stream slices and the result FIFO stay release 1.1's and the lost beat does not arise.
-     - run G1, port paths at placement; the locked bench's stalls and back-to-back runs at 833 ps; hold at FF in the speed grade's sign-off run
-     - not made, run G1 (hold +10.0 ps at FF after repair); hold in sign-off open
+     - run G1, port paths at placement; the locked bench's stalls and back-to-back runs at 833 ps; setup and hold of the port groups in sign-off (``px_tvalid`` +43.2 ps, ``res_ready`` +49.1 ps, ``mv_tvalid`` +71.9 ps at SS; hold +8.2 ps at FF, run S12)
+     - closed, not made; run S12
    * - SG-3
      - Register copies rest on an unproved netlist: in run R5 the flow's equivalence job gave no answer with copies under 150 ps of slack and exit 2 with every register copied, and no simulation of a copied netlist ran.
      - serious
      - Copies stay off (``REGISTER_COPIES`` 0), and the flow relies on none, so the proof that copies would need does not arise.
-     - the flow's settings; the flow's equivalence proof of the placed netlist in CI
-     - copies off in run G1
+     - the flow's settings; the flow's equivalence proof of the placed netlist in CI; sign-off's equivalence (runs S11 and S12)
+     - closed, copies off
    * - SG-4
      - Spare flip-flops off the chains with tied clocks: the scan shift test fails on flops on no chain, and a later ECO needs a new leaf buffer, since every leaf drives 32 sinks (run E1), which a metal-only change cannot add.
      - serious
      - The flow's spare-cell stage places spare flip-flops clocked from the tree as ordinary sinks, D tied, stitched into their clock's chain, and the chain record counts them (specification, section Release 2.0).
-     - the scan shift test on the final netlist of the speed grade's sign-off run; sign-off's structure and equivalence with the spares in
-     - open
+     - the scan shift test on the final netlist, 16 chains with the 96 spare flip-flops in; sign-off's structure and equivalence with the spares in (runs R7, S11 and S12)
+     - closed
    * - SG-5
      - Release 1.1 is at 54.56% of the 24,389 um2 core, 107 um2 under the top of the 53 to 55% band, and the spare cells add about 0.27 point before the repair at 833 ps, so a fixed outline leaves the band.
      - serious
      - The flow's outline is sized for 54% utilisation of the speed grade's own cells, twice as wide as tall, with pins on release 1.0's edges, in its order and on its layers; its die area joins the limits as a goal once set.
-     - the utilisation check of the speed grade's sign-off run
-     - open; run G1 reached 54.38% on release 1.0's outline without spare cells
+     - the utilisation check on the final layout: 54.03% of a 411-row core, die 226.26 x 113.13 um, pins on release 1.0's edges, order and layers (run S12)
+     - closed; the die area joins the limits as a goal
    * - SG-L1
      - The vector rescale multiplier takes a vector every cycle, so a two-cycle path on it is false.
      - lesser
      - A register stage inside the multiplier is made only if a routed layout shows the path from ``u_cdc.frame_ratio_*`` failing.
-     - setup at SS on the routed layout of the speed grade's sign-off run
-     - open; no path fails after repair in run G1
+     - setup at SS on the routed layout: no path fails, the worst being ``u_cdc.frame_ratio_y_q`` into ``u_mvin.r2_low_q`` with +28.0 ps (run S12). Release 1.1's rescale already registers its partial products (``r2_high_q``, ``r2_low_q``) inside the multiplier, and no multicycle path is set
+     - closed, not made
    * - SG-L2
      - With the SRAMs at 1.2 GHz the clock ratio alone takes the static drop on VDD from 2.55% to about 2.89% (estimate) with feed points at 43.2 um.
      - lesser
      - The feed points stay at 43.2 um. A grid change is tried on the first placement of the speed grade.
-     - sign-off's static IR drop with 3.40, 5.66 and 2.27 mW a macro
-     - open
+     - sign-off's static IR drop with 3.40, 5.66 and 2.27 mW a macro: 2.05% on VDD and 2.92% on VSS with straps at a 4.32 um pitch and 1.15 um M8 and M9 stripes (runs R7, S11 and S12)
+     - closed; 0.08% left to the chip on VSS
    * - SG-L3
      - Release 1.1's mutants met the 85% bar with no margin, and the locked bench cannot change.
      - lesser
      - A surviving mutant gets a test through a new case folder or draw run by the bench's plusargs, or in a unit bench; a missed bar is listed with its survivors.
-     - mutants of the speed grade's sign-off run
-     - open, as the verification runs give
+     - mutants of the speed grade's sign-off run: 27 of 30 and 19 of 20 (runs S11 and S12); survivors 7, 18, 25 and 99, unreachable, and a new case (``clamp``) and unit-bench tests for the branches that no test reached
+     - closed

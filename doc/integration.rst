@@ -141,9 +141,9 @@ Release 2.0
 
 Release 2.0 is the 1.2 GHz speed grade: release 1.1's function with ``clk`` at 833 ps at SS. ``make flow-views`` builds its views as above.
 
-- Abstract: it differs from release 1.0's in size only. The pins are the same, on the same edges, in the same order and on the same layers, on an outline sized for the speed grade's own cells. The die size is given here once it is set.
+- Abstract: it differs from release 1.0's in size only. The pins are the same, on the same edges, in the same order and on the same layers, on an outline sized for the speed grade's own cells: 226.26 x 113.13 um (25,596.8 um2), against release 1.0's 224.10 x 112.05 um. The east pins ``pt_out_data[70]`` and ``[71]`` lie just south of ``u_cur`` on this outline and keep release 1.0's M6.
 - Constraints: the port budgets are release 1.0's in picoseconds, and ``hclk``, ``shift``, the uncertainty and the derates are unchanged. The crossings are bounded to one ``clk`` period, 0.833 ns.
-- Supply: the feed points stay at 43.2 um on the M9 stripes. The block's own drop with the SRAMs counted at 1.2 GHz is given here once the speed grade's sign-off run has measured it.
+- Supply: the feed points stay at 43.2 um on the M9 stripes. The block's own drop with the SRAMs counted at 1.2 GHz is 2.05% on VDD and 2.92% on VSS (run S12), so the chip has 0.08% of the 3% left on VSS. The M9 stripes are 1.15 um wide at a 4.32 um pitch.
 - Software: as release 1.1. ID reads 0x42525502, and the chip's part number tells the grades apart.
 
 Release 1.1

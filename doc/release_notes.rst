@@ -1,34 +1,28 @@
 Release notes
 =============
 
-Release 2.0, in progress
-------------------------
+Release 2.0
+-----------
 
-Release 2.0 is the 1.2 GHz speed grade: release 1.1's function, bit for bit, with ``clk`` at 833 ps at SS, 0.63 V, 100 C (specification, section Release 2.0). It is not signed off yet, and this entry gives only what has been run.
+Release 2.0 is the 1.2 GHz speed grade: release 1.1's function, bit for bit, with ``clk`` at 833 ps at SS, 0.63 V, 100 C (specification, section Release 2.0). Its layout passes sign-off (run S12, ``SIGNOFF PASS bru_1200``); the release run waits for its own issue, once the outline's die area is in the limits.
 
-Contents so far
-~~~~~~~~~~~~~~~
+Contents
+~~~~~~~~
 
-- Sources: release 1.1's patched RTL, model, bench, cases and unit benches are the committed sources from commit 21dd97b. The ECO's patch, stages and make targets are not on the main line, and release 1.1 is rebuilt from its own commit.
-- Bench: release 1.1's bench and cases, locked for this release. New draws and case folders run through the bench's plusargs. The 80 x 45 frame is ``make bench-full``.
+- Sources: release 1.1's patched RTL, model, bench, cases and unit benches are the committed sources from commit 21dd97b, where the RTL is frozen. The ECO's patch, stages and make targets are not on the main line, and release 1.1 is rebuilt from its own commit.
+- Bench: release 1.1's bench and cases, locked for this release, and one further case (``clamp``) run by the bench's plusargs as an extra bench. The 80 x 45 frame is ``make bench-full``, and the nine unit benches ``make unit``.
 - Constraints: ``clk`` at 833 ps in the design description and both modes, with the crossings and reset paths bounded to 833 ps. The port budgets, ``hclk``, ``shift``, the uncertainty and the derates are unchanged.
-- Sign-off: ``signoff/bru_1200.toml`` (name ``bru_1200``) on the limits of ``signoff/bru_1200.limits.toml``, which count the SRAMs at 1.2 GHz. ``make test``, ``make signoff`` and ``make release`` run the speed grade.
-- Pipeline: release 1.1's, with L at 6 cycles and no register boundary moved, since the RTL synthesized for 833 ps meets after the clock tree and repair (run G1).
+- Pipeline: release 1.1's, with L at 6 cycles and no register boundary moved, since the RTL synthesized for 833 ps meets the period (runs G1, G4 and S12).
+- Layout: an outline of 411 rows (226.26 x 113.13 um) for 54% of the speed grade's cells, pins as release 1.0's, 48 spare-cell groups with 96 spare scan flip-flops on the chains, and a power grid at a 4.32 um pitch with 1.15 um M8 and M9 stripes.
+- Sign-off: ``signoff/bru_1200.toml`` (name ``bru_1200``) on the limits of ``signoff/bru_1200.limits.toml``, which count the SRAMs at 1.2 GHz.
 
-What was run
+Known limits
 ~~~~~~~~~~~~
 
-=====================================  ==========================================================================
-Run                                    Result
-=====================================  ==========================================================================
-Lock check, commit 21dd97b             passes, 53 locked files
-Model tests, commit 21dd97b            94 of 94 pass
-Locked bench at 833 ps, 21dd97b        12 of 12 runs pass, ``FIGURE mb_cycles 382``
-Run G1, synthesis and placement        34,405 cells (8,373 registers); worst setup -28.4 ps at SS on ideal clocks, TNS -88.0 ps, 5 endpoints; stage spread 88.3 ps; no port path fails
-Run G1, clock tree and repair          setup +21.3 ps at SS, hold +10.0 ps at FF; 45,102 instances, 54.38% on release 1.0's 407-row outline
-=====================================  ==========================================================================
-
-Not yet run: the spare-cell stage, the speed grade's own outline, routing, the hand-off views and a sign-off run of ``signoff/bru_1200.toml``.
+- The static drop on VSS is 2.92%, which leaves the chip 0.08% of the 3%.
+- Hold at FF is +8.2 ps, on a scan path between two lane accumulators.
+- The locked bench's ``+test=motion`` fails at ``+hclk_ns=9.7`` with no mutant, since its ``rst_n`` sweep is shorter than the ``hclk`` capture at that period; no configuration runs it there.
+- As for release 1.0: typical-only SRAM views, DRC on sign-off's sample of windows, and simultaneous switching at gates whose inputs carry one signal, which neither sign-off nor the timing models time.
 
 Release 1.1
 -----------

@@ -174,12 +174,13 @@ Release 2.0 is release 1.1's function, bit for bit, closed with a compute clock 
 
 - Crossings: every path between ``clk`` and ``hclk`` is bounded to 0.833 ns, one ``clk`` period.
 - SRAM power: the IR-drop check counts each macro reading every cycle at 1.2 GHz, 3.40 mW for each 256x64, 5.66 mW for the 256x128 and 2.27 mW for the 128x64. These are the requirements' figures times 943/833. The limit stays 3% a rail with feed points at 43.2 um.
-- Pipeline: L is 6 cycles. After the SRAM output registers the search chain has four stages (align, absolute, tree, accumulate) and the cost chain six (mv_error, mv_distance, penalty, cost, compare, select), as in release 1.1. Synthesized for 833 ps, this RTL places with a worst setup slack of -28.4 ps at SS on ideal clocks, within 5% of the period, and meets after the clock tree and repair with +21.3 ps at SS (run G1), so no register boundary moves.
+- Pipeline: L is 6 cycles. After the SRAM output registers the search chain has four stages (align, absolute, tree, accumulate) and the cost chain six (mv_error, mv_distance, penalty, cost, compare, select), as in release 1.1. Synthesized for 833 ps, this RTL meets the period after the clock tree and repair, before detailed routing, in every run (+21.3 ps at SS in run G1, +24.5 ps in run G4), and at sign-off with +28.0 ps at SS (run S12), so no register boundary moves. Before any setup repair the placed worst slack moves with the placement: -28.4 ps in run G1, +1.4 ps in run G3 and -55.1 ps in run G4. Synthesis leaves the resets' asynchronous assertion to layout, since its estimate counts the clock tree into the bound that the constraints give from the reset ports, and then aims every path past the period.
 - Throughput: 382 ``clk`` cycles a macroblock at 7 lanes, as in release 1.1 (the locked bench at 833 ps, commit 21dd97b). The limit is 400.
-- Stage balance: 166.6 ps at SS, 20% of 833 ps. The stage spread at placement in run G1 is 88.3 ps, from mv_distance (650.9 ps) to tree (739.2 ps).
-- Vt: SLVT at most 25% of cells, and the repair's lever on the paths that remain short. Run G1 has about 8% SLVT at placement.
-- Outline: a rectangle twice as wide as tall, sized for 54% utilisation of the speed grade's own cells, spare cells included. The pins are on release 1.0's edges, in release 1.0's order and on the same layers, and the floorplan keeps release 1.0's arrangement (section Floorplan), scaled to the outline. The die size is given here once it is set, and its area then joins the limits as a goal. Run G1 used release 1.0's 407-row outline and reached 54.38% after the clock tree and repair, without spare cells.
-- Spare cells: a grid of spare-cell groups over the core outside the macros, about 1% of the cells. Each group holds NAND2, NOR2, INV, BUF and AO/OA gates with their inputs tied and outputs open, and scan flip-flops clocked from the tree as ordinary sinks, with D tied and stitched into their clock's chain. A metal-only ECO then reconnects D and Q only, and needs no new clock buffer.
+- Stage balance: 166.6 ps at SS, 20% of 833 ps. The stages spread by 86.3 ps on the final layout, from accumulate (665.3 ps) to tree (751.5 ps) (run S12).
+- Vt: SLVT at most 25% of cells, and the repair's lever on the paths that remain short. The final layout has 6.63% SLVT (run S12).
+- Outline: a rectangle twice as wide as tall, sized for 54% utilisation of the speed grade's own cells, spare cells included. The pins are on release 1.0's edges, in release 1.0's order and on the same layers, and the floorplan keeps release 1.0's arrangement (section Floorplan), scaled to the outline. The outline holds 411 rows: core 224.10 x 110.97 um, die 226.26 x 113.13 um (25,596.8 um2). The final layout of release 1.1's cells at 407 rows read 54.93% without spare cells; with the spares' area 411 rows give 54.1% by that figure and 412 rows 53.9%, and the final layout reads 54.03% (run S12). Its die area joins the limits as a goal.
+- Spare cells: a grid of spare-cell groups over the core outside the macros, about 1% of the cells. Each group holds NAND2, NOR2, INV, BUF and AO/OA gates with their inputs tied and outputs open, and scan flip-flops clocked from the tree as ordinary sinks, with D tied and stitched into their clock's chain. A metal-only ECO then reconnects D and Q only, and needs no new clock buffer. The flow lays 48 groups on a 15.99 um grid, each a TIELOx1, INVx2, BUFx2, NAND2x1, NOR2x1, AO21x1 and OA21x2 and two SDFHx1 flip-flops, 432 cells in all; the two groups nearest the register slave take ``hclk`` (run R7).
+- Power grid: M5, M6, M7, M8 and M9 straps of each net at a 4.32 um pitch, a tenth of the feed pitch, with M8 and M9 stripes 1.15 um wide, so that the nets keep the 1.0 um that the technology asks beside a stripe over 1 um wide. The drop reads 2.05% on VDD and 2.92% on VSS (run S12).
 
 Floorplan
 ---------
