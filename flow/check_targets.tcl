@@ -111,6 +111,7 @@ set sides {
 }
 set cur_box [[find_macro u_cur] getBBox]
 set misplaced 0
+set east_pins {}
 set top_layer [[$tech findLayer [lindex [split $::env(SIGNAL_LAYERS) -] 1]] getRoutingLevel]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -140,13 +141,23 @@ foreach bterm [$block getBTerms] {
     incr misplaced
   }
   if {[string match pt_out_* $name]} {
-    set over [expr {[$box yMin] >= [$cur_box yMin] && [$box yMax] <= [$cur_box yMax]}]
-    set layer_wanted [expr {$over ? $::env(PIN_LAYER_OVER_MACRO) : $::env(PIN_LAYER_EAST_WEST)}]
-    if {$layer ne $layer_wanted} {
-      fail "pin $name on $layer, not $layer_wanted"
-      incr misplaced
-    }
+    lappend east_pins [list [$box yMin] [$box yMax] $name $layer]
   }
+}
+
+# east pins: release 1.0's layers, the southmost on M4 and the rest on M6, and none on M4 over u_cur
+set index 0
+foreach pin [lsort -integer -index 0 $east_pins] {
+  lassign $pin y_low y_high name layer
+  set layer_wanted [expr {$index < $::env(PASS_EAST_PINS_LOW) ? $::env(PIN_LAYER_EAST_WEST) : $::env(PIN_LAYER_OVER_MACRO)}]
+  if {$layer ne $layer_wanted} {
+    fail "pin $name on $layer, not $layer_wanted"
+    incr misplaced
+  } elseif {$layer ne $::env(PIN_LAYER_OVER_MACRO) && $y_high > [$cur_box yMin]} {
+    fail "pin $name on $layer over u_cur"
+    incr misplaced
+  }
+  incr index
 }
 if {$misplaced == 0} {
   pass "pins: [llength [$block getBTerms]] on their edges and layers"
