@@ -144,6 +144,7 @@ Release 2.0 is the 1.2 GHz speed grade: release 1.1's function with ``clk`` at 8
 - Abstract: it differs from release 1.0's in size only. The pins are the same, on the same edges, in the same order and on the same layers, on an outline sized for the speed grade's own cells: 226.26 x 113.13 um (25,596.8 um2), against release 1.0's 224.10 x 112.05 um. The east pins ``pt_out_data[70]`` and ``[71]`` lie just south of ``u_cur`` on this outline and keep release 1.0's M6.
 - Constraints: the port budgets are release 1.0's in picoseconds, and ``hclk``, ``shift``, the uncertainty and the derates are unchanged. The crossings are bounded to one ``clk`` period, 0.833 ns.
 - Supply: the feed points stay at 43.2 um on the M9 stripes. The block's own drop with the SRAMs counted at 1.2 GHz is 2.05% on VDD and 2.92% on VSS (run S12), so the chip has 0.08% of the 3% left on VSS. The M9 stripes are 1.15 um wide at a 4.32 um pitch.
+- Scan: chain 0 holds 548 ``clk`` flip-flops and gives data as shifted in; chains 1 to 14 hold 549 and invert it; chain 15 holds 227 ``hclk`` flip-flops and inverts it. The 96 spare flip-flops are among them (the scan shift test of run S12).
 - Software: as release 1.1. ID reads 0x42525502, and the chip's part number tells the grades apart.
 
 Release 1.1
