@@ -107,8 +107,8 @@ Open:
 - Hold margin is thin: +8.2 ps at FF on a scan path between two accumulators (S12), and +5.1 ps on `scan_in[4]` in S11's layout.
 - Release run: `make release` waits for its own issue, once the outline is in the limits.
 - Placed timing before any setup repair moves by tens of picoseconds with small changes of the layout: -55.1 ps in G4 against +1.4 ps in G3 for the same netlist, on a ripple chain of full adders into a lane accumulator. The flow repairs setup after the clock tree, where every run met the period.
-- Surviving mutants 7, 18, 25 and 99 in the default draw, and 2, 26, 29, 90, 105 and 114 at seed 2, each unreachable from the ports for the reasons in the S3 record and the verification notes of this release; no test reaches them, and the design was not changed for them.
-- The locked bench's `+test=motion` fails at `+hclk_ns=9.7`, with no mutant: its 16-cycle `rst_n` sweep is shorter than the `hclk` capture at that period. It passes from 4.0 to 7.13 ns, and no configuration runs it at 9.7 ns.
+- Surviving mutants 7, 18, 25 and 99 in the default draw, and 2, 26, 29, 90, 105 and 114 at seed 2, each unreachable from the ports for the reasons in the V1 record (`runs/v1_speed_grade_verification.rst`); no test reaches them, and the design was not changed for them.
+- The locked bench's `+test=motion` fails at `+hclk_ns=9.7`, with no mutant: its 16-cycle `rst_n` sweep is shorter than the `hclk` capture at that period. It passes from 4.0 to 7.13 ns, and no configuration runs it at 9.7 ns (V1).
 - The DRC deck ran on sign-off's sample of 56 of the die's 276 windows, and did not flag the M8 and M9 spacing of R7's mesh, which the router found.
 - RV-4: the current-row and reference-row registers are buffered by repair, not copied (run R5).
 - The SRAM views are typical-only, so SRAM timing and power are estimates. The platform has no SRAM layout: the GDS carries them as black boxes.
