@@ -21,7 +21,7 @@ Unit benches                  ``make unit``                          9 of 9 pass
 Surviving mutants
 -----------------
 
-Each survivor ran on sign-off's mutant bench against all twelve runs of the locked bench, each with four variants (``+seed`` 2, 3, 5 and 7, and ``+hclk_ns`` 1.1 and 9.7), 48 runs a survivor. None was caught. What each changes, and why no input shows it:
+Each survivor ran on sign-off's mutant bench against all twelve runs of the locked bench, with other draws (``+seed`` 2, 3, 5 and 7) and ``hclk`` periods (``+hclk_ns`` 1.1 and 9.7), 48 runs a survivor. None was caught. What each changes, and why no input shows it:
 
 - 3: the reset value of a lane accumulator. The first row of every offset writes it with a read select of 0 before any read. Sign-off proves it equivalent once its proof finishes within the time limit.
 - 7: the reset value of ``u_res.left_x_q``. It is masked at column 0, and C1 waits until the left macroblock's final vector has loaded it.
