@@ -90,3 +90,8 @@ max = 2.02
 [[goal]]                           # throughput: cycles a macroblock, 7 lanes
 figure = "bench_mb_cycles"
 max = 400
+
+[[goal]]                           # outline for 54% utilization of the frozen RTL: die 226.26 x 113.13 um, within 1%
+figure = "die_area_um2"
+min = 25340.0
+max = 25850.0
