@@ -134,6 +134,53 @@ proc north_aligned_y {name} {
   return [expr {floor(([microns [$core yMax]] - [height_of $name]) / $pin_grid) * $pin_grid}]
 }
 
+# Rows end at a macro's keep-out. A rail that ends partway across a strap of its net takes no via there and
+# reaches the next one up to two strap pitches back; on the top rows of the u_prev/u_bg0 pocket that stub of
+# M2 carried a quarter of the VSS drop. So each macro may move east by whole sites to where the rows at its
+# open sides end nearest past a strap of either net.
+proc rail_stub {edge side} {
+  global site_width
+  set core [[ord::get_db_block] getCoreArea]
+  set first [expr {[microns [$core xMin]] + $::env(PDN_MESH_PITCH) / 2}]
+  set pitch $::env(PDN_STRAP_PITCH)
+  set reach [expr {$::env(PDN_M5_WIDTH) / 2 + $site_width}]
+  set longest 0.0
+  foreach net_offset [list 0.0 [expr {$pitch / 2}]] {
+    set origin [expr {$first + $net_offset}]
+    if {$side eq "west"} {
+      set column [expr {$origin + floor(($edge - $reach - $origin) / $pitch) * $pitch}]
+      set stub [expr {$edge - $column}]
+    } else {
+      set column [expr {$origin + ceil(($edge + $reach - $origin) / $pitch) * $pitch}]
+      set stub [expr {$column - $edge}]
+    }
+    set longest [expr {max($longest, $stub)}]
+  }
+  return $longest
+}
+
+proc place_for_rails {name x west_open east_open} {
+  global halo site_width
+  set best_x $x
+  set best_stub Inf
+  for {set step 0} {$step <= $::env(MACRO_RAIL_STEPS)} {incr step} {
+    set candidate [expr {$x + $step * $site_width}]
+    set stub 0.0
+    if {$west_open} {
+      set stub [expr {max($stub, [rail_stub [expr {$candidate - $halo}] west])}]
+    }
+    if {$east_open} {
+      set stub [expr {max($stub, [rail_stub [expr {$candidate + [width_of $name] + $halo}] east])}]
+    }
+    if {$stub < $best_stub - 1e-6} {
+      set best_stub $stub
+      set best_x $candidate
+    }
+  }
+  puts "floorplan: $name [format %.3f [expr {$best_x - $x}]] um east, longest rail stub [format %.2f $best_stub] um"
+  return $best_x
+}
+
 # back-to-back macros stand a gap apart, since their M4 obstructions need the layer's spacing between them;
 # their keep-out comes from the rows cut around them
 set_macro_base_halo {0 0}
@@ -166,11 +213,18 @@ proc place_macros {} {
     foreach pair $group_pairs {
       lassign $pair west east
       set x [expr {ceil($x / 0.054 - 1e-9) * 0.054}]
+      set x [place_for_rails $west $x [expr {$pair eq [lindex $group_pairs 0]}] 1]
       place_macro -macro_name [$::macro($west) getName] -location [list $x [north_aligned_y $west]] -orientation MY -exact -allow_overlap
       set x [expr {$x + [width_of $west] + $channel($pair)}]
+      set x [place_for_rails $east $x 1 [expr {$pair eq [lindex $group_pairs end]}]]
       place_macro -macro_name [$::macro($east) getName] -location [list $x [north_aligned_y $east]] -orientation R0 -exact -allow_overlap
       set x [expr {$x + [width_of $east] + $::env(MACRO_BACK_GAP)}]
     }
+  }
+
+  set bank_east [expr {[microns [[$::macro([lindex $bank_pairs end end]) getBBox] xMax]] + $::halo}]
+  if {$bank_east > $cur_x - $::halo - $::env(PASS_EAST_STRIP)} {
+    error "floorplan: the banks reach into the pass-through strip west of u_cur"
   }
 
   # earlier rounds' places are overwritten, so overlaps are checked only once all stand

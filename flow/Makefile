@@ -42,10 +42,10 @@ synth_settings := SYNTHESIS DESIGN_TOP RTL_INCLUDES CORNER_LIBS MACRO_LIBS SDC_H
                   SYNTH_EFFORT SYNTH_LATE_DERATE SYNTH_ASYNC_RESETS
 floorplan_files := $(FLOW_DIR)/2_floorplan.tcl $(FLOW_DIR)/power_grid.tcl $(PLACE_FILES)
 floorplan_settings := $(LAYOUT_SETTINGS) TRACKS SITE MACRO_NAMES MACRO_PAIRS_VECTORS MACRO_PAIRS_BANKS CORE_UTILISATION CELL_GROWTH OUTLINE_ROWS \
-                      DIE_ASPECT ROW_HEIGHT CORE_MARGIN_ROWS MACRO_HALO MACRO_BACK_GAP PASS_WEST_STRIP PASS_EAST_STRIP \
+                      DIE_ASPECT ROW_HEIGHT CORE_MARGIN_ROWS MACRO_HALO MACRO_BACK_GAP MACRO_RAIL_STEPS PASS_WEST_STRIP PASS_EAST_STRIP \
                       CHANNEL_HOLD_BUFFERS CHANNEL_DENSITY HOLD_BUFFER CHANNEL_FLOP PIN_LAYER_NORTH_SOUTH \
                       PIN_LAYER_EAST_WEST PIN_LAYER_OVER_MACRO PASS_EAST_PINS_LOW SIGNAL_LAYERS CLOCK_LAYERS TAP_DISTANCE \
-                      PDN_STRAP_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_M7_WIDTH \
+                      PDN_STRAP_PITCH PDN_MESH_PITCH PDN_M5_WIDTH PDN_MESH_WIDTH PDN_M7_WIDTH \
                       PDN_CUT_PITCH_V6 PDN_CUT_PITCH_V7 PDN_CUT_PITCH_V8 SCAN_CHAINS PORT_BUFFER \
                       SPARE_TIE SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_GROUPS
 scan_files := $(FLOW_DIR)/3_scan.tcl $(PLACE_FILES)

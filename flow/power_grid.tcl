@@ -24,8 +24,8 @@ set row_offset 0.513
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 straps of 0.216 um, wide enough for four V5 bars under each M6 row
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing [net_spacing 0.216] -pitch $strap_pitch -offset $column_offset
+set m5_width $::env(PDN_M5_WIDTH)
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [net_spacing $m5_width] -pitch $strap_pitch -offset $column_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [net_spacing 0.288] -pitch $strap_pitch -offset $row_offset
 
 # mesh
