@@ -11,7 +11,7 @@ include flow/Makefile
 include checks/checks.mk
 include checks/views.mk
 
-.PHONY: test model-test cases cases-check bench unit mutants coverage bench-full lanes early xcheck scan-test signoff release power-sources doc-picture clean
+.PHONY: test model-test cases cases-check bench unit mutants coverage bench-full lanes early xcheck scan-test signoff release power-sources doc-picture spare-table clean
 
 # what continuous integration runs: every step, then a count
 TEST_STEPS := model-test cases-check bench unit mutants coverage bench-full lanes xcheck flow-ci early
@@ -99,6 +99,12 @@ doc-picture: flow-final
 	PICTURE_DEF=$(FLOW_BUILD)/$(FINAL_STAGE).def PICTURE_PNG=$(CURDIR)/doc/images/bru_layout.png PICTURE_RESOLUTION=0.3 \
 	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	$(OPEN_LAYOUT) $(FLOW_DIR)/picture.tcl > build/doc_picture.log 2>&1
+
+# the spare cells of the final layout, a table for the integration notes
+spare-table: flow-final
+	SPARE_TABLE=$(CURDIR)/doc/spare_cells.rst FINAL_STAGE=$(FINAL_STAGE) $(LAYOUT) $(FLOW_DIR)/spare_table.tcl > build/spare_table.log 2>&1 \
+	  || (tail -5 build/spare_table.log; exit 1)
+	tail -1 build/spare_table.log
 
 # the supply feed points that the flow derives from the final die
 power-sources: flow-final
