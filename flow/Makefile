@@ -81,7 +81,7 @@ eco_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS RO
                 ECO_HOLD_BUFFER_PERCENT SCAN_ENABLE
 gds_files := $(FLOW_DIR)/stream_gds.py
 gds_settings := FINAL_STAGE STREAM DESIGN_TOP LAYER_MAP_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS MACRO_NAMES
-views_files := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_corner.tcl $(FLOW_DIR)/views_spef.tcl $(VIEWS_HOOK) $(LAYOUT_FILES)
+views_files := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_corner.tcl $(FLOW_DIR)/views_sdc.tcl $(FLOW_DIR)/views_spef.tcl $(VIEWS_HOOK) $(LAYOUT_FILES)
 views_settings := $(LAYOUT_SETTINGS) FINAL_STAGE OPEN_LAYOUT RCX_RULES FILL_CELLS
 picture_files := $(FLOW_DIR)/picture.tcl
 picture_settings := OPEN_LAYOUT TECH_LEF CELL_LEFS MACRO_LEFS
@@ -116,9 +116,10 @@ flow-final:
 
 flow-layout: $(B)/$(FINAL_STAGE).odb $(B)/bru.gds $(B)/$(FINAL_STAGE).png
 
-# hand-off views: netlist, SPEF at SS and FF, abstract LEF, Liberty at SS and FF, the constraints of each mode
-VIEW_FILES := $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc \
-              $(foreach corner,SS FF,$(VIEWS)/$(DESIGN_TOP)_$(corner).spef $(VIEWS)/$(DESIGN_TOP)_$(corner).lib)
+# hand-off views: netlist, abstract LEF, and at SS and FF the SPEF, Liberty and the constraints of each mode
+VIEW_FILES := $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).lef \
+              $(foreach corner,SS FF,$(VIEWS)/$(DESIGN_TOP)_$(corner).spef $(VIEWS)/$(DESIGN_TOP)_$(corner).lib \
+                $(VIEWS)/$(DESIGN_TOP)_func_$(corner).sdc $(VIEWS)/$(DESIGN_TOP)_shift_$(corner).sdc)
 flow-views: $(VIEW_FILES) $(B)/bru.gds
 
 $(LOGS) $(REPORTS) $(STAMPS) $(VIEWS):
@@ -240,9 +241,16 @@ VIEW_SPEF := $(foreach corner,SS FF,$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)
 $(VIEW_SPEF) &: $(B)/$(FINAL_STAGE).odb $(STAMPS)/views.sha256 | $(VIEWS)
 	$(OPEN_LAYOUT) $(FLOW_DIR)/views_spef.tcl > $(LOGS)/views_spef.log 2>&1 || (tail -20 $(LOGS)/views_spef.log; exit 1)
 
-$(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc &: \
-  $(B)/$(FINAL_STAGE).odb $(VIEW_SPEF) $(STAMPS)/views.sha256 | $(VIEWS)
+$(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).lef &: $(B)/$(FINAL_STAGE).odb $(STAMPS)/views.sha256 | $(VIEWS)
 	$(call run_stage,views)
+
+# each corner's constraints of each mode in a session of its own, as sign-off times them
+$(VIEWS)/$(DESIGN_TOP)_func_%.sdc $(VIEWS)/$(DESIGN_TOP)_shift_%.sdc &: $(B)/$(FINAL_STAGE).def $(VIEWS)/$(DESIGN_TOP)_%.spef \
+  $(STAMPS)/views.sha256
+	for mode in func shift; do \
+	  VIEW_CORNER=$* VIEW_MODE=$$mode $(OPEN_LAYOUT) $(FLOW_DIR)/views_sdc.tcl > $(LOGS)/views_sdc_$${mode}_$*.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_sdc_$${mode}_$*.log; exit 1; }; \
+	done
 
 # each corner's timing model in a session of its own, with that corner's libraries alone
 $(VIEWS)/$(DESIGN_TOP)_%.lib: $(B)/$(FINAL_STAGE).odb $(VIEWS)/$(DESIGN_TOP)_%.spef $(VIEW_SDC) $(STAMPS)/views.sha256

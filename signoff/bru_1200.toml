@@ -205,5 +205,5 @@ name = "views_sdc_changed_budget"
 build = "checks/views/bad_copy.sh sdc build/flow"
 command = "make views-check-sdc FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru_1200"
 says = "VIEWS SDC FUNC SS FAIL: setup"
-needs = ["build/flow/views/bru.v", "build/flow/views/bru_SS.spef", "build/flow/views/bru_FF.spef", "build/flow/views/bru_func.sdc", "build/flow/views/bru_shift.sdc", "build/signoff/bru_1200/report.json"]
+needs = ["build/flow/views/bru.v", "build/flow/views/bru_SS.spef", "build/flow/views/bru_FF.spef", "build/flow/views/bru_func_SS.sdc", "build/flow/views/bru_func_FF.sdc", "build/flow/views/bru_shift_SS.sdc", "build/flow/views/bru_shift_FF.sdc", "build/signoff/bru_1200/report.json"]
 release = true

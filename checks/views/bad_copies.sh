@@ -31,7 +31,7 @@ make_case lef views/bru.lef
 make_case liberty views/bru_SS.lib views/bru_FF.lib
 make_case netlist views/bru.v
 make_case gds bru.gds
-make_case sdc views/bru_func.sdc
+make_case sdc views/bru_func_SS.sdc
 for case in lef liberty netlist gds sdc; do
   "$here/bad_copy.sh" $case "$scratch/$case" || exit 2
 done

@@ -82,7 +82,7 @@ PY
 
   sdc)
     # mv_tvalid's input budget raised from 380 ps to 900 ps in func
-    file=$build/views/bru_func.sdc
+    file=$build/views/bru_func_SS.sdc
     sed -i -E 's/^set_input_delay 380\.0000 (.*-max .*\[get_ports \{mv_tvalid\}\])$/set_input_delay 900.0000 \1/' "$file"
     grep -q '^set_input_delay 900.0000 .*mv_tvalid' "$file" || exit 2
     echo "bad copy: mv_tvalid's setup budget 900 ps in $file"

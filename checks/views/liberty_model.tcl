@@ -114,7 +114,7 @@ run_check "views liberty $corner" {
   # clocks as written for the block, propagated, since an ideal clock takes the model's clock tree delay off
   # the capture a second time; each budget counts from the arrival at a register, which the model holds inside
   # its arcs, so the external delays move by that register's late arrival for setup and its early one for hold
-  set sdc_text [read_text [view_file ${top}_func.sdc]]
+  set sdc_text [read_text [view_file ${top}_func_$corner.sdc]]
   set clocks 0
   foreach {match name period} [regexp -all -inline -line {^create_clock -name (\S+) -period (\S+)} $sdc_text] {
     create_clock -name $name -period $period [get_ports $name]
@@ -125,10 +125,10 @@ run_check "views liberty $corner" {
     set_clock_uncertainty -$kind $value [get_clocks $name]
   }
   if {$clocks == 0} {
-    error "no clocks in ${top}_func.sdc"
+    error "no clocks in ${top}_func_$corner.sdc"
   }
   set arrival [dict get $flat arrival]
-  dict for {port budget} [sdc_budgets [view_file ${top}_func.sdc]] {
+  dict for {port budget} [sdc_budgets [view_file ${top}_func_$corner.sdc]] {
     set clock [dict get $budget clock]
     set early [dict get $arrival $clock early]
     set late [dict get $arrival $clock late]
@@ -148,7 +148,7 @@ run_check "views liberty $corner" {
     incr derates
   }
   if {$derates == 0} {
-    error "no overall derates in ${top}_func.sdc"
+    error "no overall derates in ${top}_func_$corner.sdc"
   }
   foreach {match value name} [regexp -all -inline -line {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$} $sdc_text] {
     set_load -pin_load $value [get_ports $name]

@@ -37,7 +37,7 @@ proc worst_slack {side} {
 run_check "views sdc $mode $corner" {
   set signoff_setup [signoff_figure setup_slack_${mode}_${corner}_ns]
   set signoff_hold [signoff_figure hold_slack_${mode}_${corner}_ns]
-  read_flat $corner [view_file ${top}_$mode.sdc]
+  read_flat $corner [view_file ${top}_${mode}_$corner.sdc]
   set problems {}
   foreach {side expected} [list max $signoff_setup min $signoff_hold] {
     set name [dict get {max setup min hold} $side]
