@@ -21,20 +21,20 @@ bru_1200,bench_cycles,63084
 bru_1200,bench_frame_end_ns,51627.7
 bru_1200,bench_frame_start_ns,1032.9
 bru_1200,bench_mb_cycles,382
-bru_1200,cell_area_um2,6649.27
+bru_1200,cell_area_um2,6741.57
 bru_1200,core_area_um2,24868.4
 bru_1200,die_area_um2,25596.8
 bru_1200,die_aspect,2
 bru_1200,excepted_endpoints,14606
 bru_1200,exceptions,15
-bru_1200,hold_slack_ns,0.00824
+bru_1200,hold_slack_ns,0.008366
 bru_1200,max_delays_ns,3.333
 bru_1200,period_ns,0.833
-bru_1200,power_mw,85.2297
-bru_1200,setup_slack_ns,0.027958
+bru_1200,power_mw,85.6932
+bru_1200,setup_slack_ns,0.02879
 bru_1200,synth_cells,35239
 bru_1200,timed_endpoints,35985
-bru_1200,wire_length_um,346078
+bru_1200,wire_length_um,344164
 bru_eco1,bench_cycles,63059
 bru_eco1,bench_frame_end_ns,58434.9
 bru_eco1,bench_frame_start_ns,1158.9
