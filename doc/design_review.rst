@@ -271,7 +271,7 @@ The ECO that adds MOTION_LEVEL and MOTION_COUNT was reviewed against the require
 Findings of the review of release 2.0
 -------------------------------------
 
-The plan of the 1.2 GHz speed grade was reviewed against the requirements, the specification, the run records E1, R4, R5 and S3, their stage, port, hold and shift path reports, and the RTL of the stream slice, sequencer, package, vector ingest and crossings, in the same three hunts as the plan. The cost, lane, reference, candidate and result units were not read in full. Each row names the run that closed it.
+The plan of the 1.2 GHz speed grade was reviewed against the requirements, the specification, the run records E1, R4, R5 and S3, their stage, port, hold and shift path reports, and the RTL of the stream slice, sequencer, package, vector ingest and crossings, in the same three hunts as the plan. The cost, lane, reference, candidate and result units were not read in full. Each row names the run that closed it. Row SG-L4 was raised later, from the drop map of sign-off run S12.
 
 .. list-table::
    :header-rows: 1
@@ -323,11 +323,17 @@ The plan of the 1.2 GHz speed grade was reviewed against the requirements, the s
      - With the SRAMs at 1.2 GHz the clock ratio alone takes the static drop on VDD from 2.55% to about 2.89% (estimate) with feed points at 43.2 um.
      - lesser
      - The feed points stay at 43.2 um. A grid change is tried on the first placement of the speed grade.
-     - sign-off's static IR drop with 3.40, 5.66 and 2.27 mW a macro: 2.05% on VDD and 2.92% on VSS with straps at a 4.32 um pitch and 1.15 um M8 and M9 stripes (runs R7, S11 and S12)
-     - closed; 0.08% left to the chip on VSS
+     - sign-off's static IR drop with 3.40, 5.66 and 2.27 mW a macro: 2.05% on VDD and 2.92% on VSS with straps at a 4.32 um pitch and 1.15 um M8 and M9 stripes (runs R7, S11 and S12), then 1.81% and 2.61% with the macros moved for the rails (run S13)
+     - closed; 0.39% left to the chip on VSS
    * - SG-L3
      - Release 1.1's mutants met the 85% bar with no margin, and the locked bench cannot change.
      - lesser
      - A surviving mutant gets a test through a new case folder or draw run by the bench's plusargs, or in a unit bench; a missed bar is listed with its survivors.
      - mutants of the speed grade's sign-off run: 27 of 30 and 19 of 20 (runs S11 and S12); survivors 7, 18, 25 and 99, unreachable, and a new case (``clamp``) and unit-bench tests for the branches that no test reached
+     - closed
+   * - SG-L4
+     - The drop of S12 peaks on VSS at 2.92% on the top rows west of ``u_bg0``, and on VDD east of ``u_vec2``. The rows there end on the centre line of a strap of the peaking net, so the rail takes no via on it and reaches the next strap 4.1 um back: a quarter of the peak's 20.5 mV lies in that stub of M2 rail. Rows at other open sides of the macros end up to 3.9 um short of a strap of one net.
+     - lesser
+     - The floorplan moves each macro east by up to 30 sites, so that the rows at its open sides end just past a strap; the longest stub of either rail at an open side is then about 2.4 um. Feed points, straps and widths are unchanged.
+     - sign-off's static IR drop on the moved layout: 1.81% on VDD and 2.61% on VSS, both lower than S12's, with every check passing (run S13; record of G5 and S13)
      - closed

@@ -146,5 +146,15 @@ Each row is one run of the flow on the full design, at 8 threads. Setup is the w
      - 0
      - 6,649.3
      - 54.03%
+   * - G5, rows at the macros' sides ending past a power strap, sign-off run S13
+     - 53ffcb4
+     - ECO
+     - 23.8 (flow), 28.8 (sign-off)
+     - 0.0
+     - 8.3 (flow), 8.4 (sign-off)
+     - 0
+     - 0
+     - 6,741.6
+     - 54.40%
 
-Each run with a record has a page of its own in this folder, under the run's name and title: P1, R2, S1, R3, S2, R4, R5, R6, S3, and S5 with S6, the two runs of ``make release`` from a clean checkout (the same layout as R6). E1, release 1.1's ECO, has its own page with its sign-off run S7, and S8 with S9 the runs of both releases from a clean checkout. The speed grade's runs are G1 (placement and clock tree at 833 ps), G2 with its sign-off run S10, R7 (spare cells, outline and grid) G3 with its sign-off run S11, and G4 with its sign-off run S12, the speed grade's recorded run. V1 records the verification of the speed grade's RTL, which has no layout. The full path reports in the folder of paths are S12's.
+Each run with a record has a page of its own in this folder, under the run's name and title: P1, R2, S1, R3, S2, R4, R5, R6, S3, and S5 with S6, the two runs of ``make release`` from a clean checkout (the same layout as R6). E1, release 1.1's ECO, has its own page with its sign-off run S7, and S8 with S9 the runs of both releases from a clean checkout. The speed grade's runs are G1 (placement and clock tree at 833 ps), G2 with its sign-off run S10, R7 (spare cells, outline and grid) G3 with its sign-off run S11, G4 with its sign-off run S12, and G5 with its sign-off run S13, the speed grade's recorded run, which moved the macros for the power grid's rails. V1 records the verification of the speed grade's RTL, which has no layout. The full path reports in the folder of paths are S12's.
