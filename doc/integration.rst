@@ -18,12 +18,14 @@ Liberty     ``bru_SS.lib``,         the timing model of the ``func`` mode at one
             ``bru_FF.lib``
 SPEF        ``bru_SS.spef``,        the parasitics of the final layout, extracted from the final DEF as sign-off extracts them
             ``bru_FF.spef``
-SDC         ``bru_func.sdc``,       each mode's constraints as the block was closed, with every port budget tied to the clock pin of one register
-            ``bru_shift.sdc``
+SDC         ``bru_func_SS.sdc``,    each mode's constraints at one corner as the block was closed, with every port budget tied to the clock pin of one register
+            ``bru_func_FF.sdc``,
+            ``bru_shift_SS.sdc``,
+            ``bru_shift_FF.sdc``
 ==========  ======================  ==================================================================
 
 - SPEF: the platform's extraction rules hold one model, so both files carry the same values, as sign-off's do.
-- SDC: each budget counts from a register whose clock arrival lies nearest the mean of all registers at SS and at FF (``-reference_pin``). The driving cells name no library, so the file reads at either corner.
+- SDC: each budget counts from the register whose clock arrival lies nearest the mean of all registers at the file's corner (``-reference_pin``), as sign-off picks it, one corner to a session. The driving cells name no library. Release 1.0 and 1.1 wrote one file for each mode, tied to a register near the mean of both corners together.
 - SRAMs: the platform has no layout for them and a typical view only, so every figure through an SRAM is an estimate.
 
 Corners
@@ -139,13 +141,58 @@ A driver writes CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y and LAMBDA, th
 Release 2.0
 -----------
 
-Release 2.0 is the 1.2 GHz speed grade: release 1.1's function with ``clk`` at 833 ps at SS. ``make flow-views`` builds its views as above.
+Release 2.0 is the 1.2 GHz speed grade: release 1.1's function with ``clk`` at 833 ps at SS. ``make flow-views`` builds its views as above, and the figures of this section are those of the release run S15, which rebuilt the layout of sign-off run S13 byte for byte.
 
-- Abstract: it differs from release 1.0's in size only. The pins are the same, on the same edges, in the same order and on the same layers, on an outline sized for the speed grade's own cells: 226.26 x 113.13 um (25,596.8 um2), against release 1.0's 224.10 x 112.05 um. The east pins ``pt_out_data[70]`` and ``[71]`` lie just south of ``u_cur`` on this outline and keep release 1.0's M6.
+- Abstract: it differs from release 1.0's in size only. The pins are the same, on the same edges, in the same order and on the same layers, on an outline sized for the speed grade's own cells: 226.26 x 113.13 um (25,596.8 um2), against release 1.0's 224.10 x 112.05 um. The east pins ``pt_out_data[70]`` and ``[71]`` lie just south of ``u_cur`` on this outline and keep release 1.0's M6. Along each edge the pins follow the outline and the macros, as the table below gives.
+- Timing views: Liberty at SS and FF, each written at 833 ps in a session with that corner's libraries alone from the ``func`` constraints; SPEF at SS and FF of the final layout; the SDC of each mode at each corner. The checks of the views pass on S15's files, every Liberty port group within 5 ps of flat timing and every SDC within 0.00 ps of sign-off.
 - Constraints: the port budgets are release 1.0's in picoseconds, and ``hclk``, ``shift``, the uncertainty and the derates are unchanged. The crossings are bounded to one ``clk`` period, 0.833 ns.
-- Supply: the feed points stay at 43.2 um on the M9 stripes. The block's own drop with the SRAMs counted at 1.2 GHz is 2.05% on VDD and 2.92% on VSS (run S12), so the chip has 0.08% of the 3% left on VSS. The M9 stripes are 1.15 um wide at a 4.32 um pitch.
-- Scan: chain 0 holds 548 ``clk`` flip-flops and gives data as shifted in; chains 1 to 14 hold 549 and invert it; chain 15 holds 227 ``hclk`` flip-flops and inverts it. The 96 spare flip-flops are among them (the scan shift test of run S12).
+- Supply: the feed points stay at 43.2 um on the M9 stripes, which are 1.15 um wide at a 4.32 um pitch a net, the nets 2.16 um apart. The block's own drop with the SRAMs counted at 1.2 GHz is 1.81% on VDD and 2.61% on VSS, so the chip has 1.19% of the 3% left on VDD and 0.39% on VSS.
+- Clocks: the mean ``clk`` arrival at the registers is 198.6 ps at SS and 118.5 ps at FF, with 30.1 ps of skew at SS, flip-flops and SRAM clock pins together; ``hclk`` arrives at 75.4 ps at SS and 45.2 ps at FF.
 - Software: as release 1.1. ID reads 0x42525502, and the chip's part number tells the grades apart.
+
+==============  =====  ===========  ===================================
+Edge            Layer  Pins         Span in S15 (um)
+==============  =====  ===========  ===================================
+West            M4     296          y 1.26 to 111.85
+East            M4     70           y 1.26 to 27.13
+East            M6     226          y 27.54 to 111.89, over ``u_cur``
+North, mv_*     M5     68           x 18.16 to 98.51
+North, px_*     M5     133          x 112.91 to 193.84
+South, ahb_*    M5     87           x 1.64 to 102.59
+South, others   M5     6 and 32     x 103.74 to 147.13
+South, res_*    M5     66           x 148.33 to 224.60
+==============  =====  ===========  ===================================
+
+Arrival of the reference register in S15's SDC views, without a driving cell on the clock ports:
+
+=====  ======  ==========  =========
+Clock  Corner  Early (ps)  Late (ps)
+=====  ======  ==========  =========
+clk    SS      160.6       188.8
+clk    FF      100.7       116.9
+hclk   SS      52.6        63.4
+hclk   FF      34.3        40.5
+=====  ======  ==========  =========
+
+Scan
+~~~~
+
+The chains hold the 96 spare flip-flops with the rest. ASAP7's scan flip-flops have only an inverted output, so a chain inverts data when its length is odd. The scan shift test of S15 gave these lengths:
+
+===================================  =====  ==========  ====================
+Chains                               Clock  Flip-flops  Data at ``scan_out``
+===================================  =====  ==========  ====================
+0                                    clk    548         as shifted in
+1 to 14                              clk    549         inverted
+15                                   hclk   227         inverted
+===================================  =====  ==========  ====================
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change takes its gates and flip-flops from 48 spare groups on a 15.99 um grid over the core, outside the macros' keep-outs and the pass-through strips. Each group is one row tall and holds a TIELOx1, whose output ties every gate input and flip-flop D of the group, and an INVx2, BUFx2, NAND2x1, NOR2x1, AO21x1, OA21x2 and two SDFHx1. The gates' outputs are open. Each flip-flop is clocked from the tree as an ordinary sink and stitched into its clock's chain, so a change reconnects its D and Q only and keeps its place in the chain. The two groups nearest the register slave are on ``hclk``. The table is written from the final layout by ``flow/spare_table.tcl`` (``make spare-table``); a place counts the flip-flops from ``scan_in``, the first being 1.
+
+.. include:: spare_cells.rst
 
 Release 1.1
 -----------

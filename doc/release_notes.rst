@@ -4,25 +4,46 @@ Release notes
 Release 2.0
 -----------
 
-Release 2.0 is the 1.2 GHz speed grade: release 1.1's function, bit for bit, with ``clk`` at 833 ps at SS, 0.63 V, 100 C (specification, section Release 2.0). Its layout passes sign-off (run S12, ``SIGNOFF PASS bru_1200``); the release run waits for its own issue, once the outline's die area is in the limits.
+Release 2.0 is the 1.2 GHz speed grade: release 1.1's function, bit for bit, with ``clk`` at 833 ps at SS, 0.63 V, 100 C (specification, section Release 2.0). It is the layout of commit 53ffcb4 (run G5), signed off by sign-off run S13 and rebuilt by ``make release`` from a clean checkout of commit 34f2a95 as run S15, which passed the release bars. The commits after 34f2a95 change records and documents only.
 
-Contents
-~~~~~~~~
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Sources: release 1.1's patched RTL, model, bench, cases and unit benches are the committed sources from commit 21dd97b, where the RTL is frozen. The ECO's patch, stages and make targets are not on the main line, and release 1.1 is rebuilt from its own commit.
-- Bench: release 1.1's bench and cases, locked for this release, and one further case (``clamp``) run by the bench's plusargs as an extra bench. The 80 x 45 frame is ``make bench-full``, and the nine unit benches ``make unit``.
-- Constraints: ``clk`` at 833 ps in the design description and both modes, with the crossings and reset paths bounded to 833 ps. The port budgets, ``hclk``, ``shift``, the uncertainty and the derates are unchanged.
-- Pipeline: release 1.1's, with L at 6 cycles and no register boundary moved, since the RTL synthesized for 833 ps meets the period (runs G1, G4 and S12).
-- Layout: an outline of 411 rows (226.26 x 113.13 um) for 54% of the speed grade's cells, pins as release 1.0's, 48 spare-cell groups with 96 spare scan flip-flops on the chains, and a power grid at a 4.32 um pitch with 1.15 um M8 and M9 stripes.
-- Sign-off: ``signoff/bru_1200.toml`` (name ``bru_1200``) on the limits of ``signoff/bru_1200.limits.toml``, which count the SRAMs at 1.2 GHz.
+- Clock: ``clk`` at 833 ps in the design description and both modes, with the crossings and reset paths bounded to 833 ps. The port budgets in picoseconds, ``hclk``, ``shift``, the uncertainty and the derates are unchanged.
+- Synthesis: the resets' asynchronous assertion (``rst_n``, ``hresetn``) is left out of synthesis's timing. Synthesis counted the clock tree into the bound that the constraints give from the reset ports, found the clock 177 ps out of reach and then aimed every path past 833 ps. Layout and sign-off still time that bound. Synthesized so, release 1.1's RTL meets 833 ps with L at 6 cycles and no register boundary moved (runs G1, G3 and G5).
+- Outline: 411 rows, 226.26 x 113.13 um (25,596.8 um2), sized for 54% utilisation of the speed grade's own cells with the spare cells in. Release 1.0's outline is 224.10 x 112.05 um.
+- Floorplan: release 1.0's arrangement scaled to the outline. Each macro of the north row moves east by 0.27 to 2.05 um from its packed place, so that the rows at its open sides end just past a power strap (run S13).
+- Power grid: M5 to M9 straps of each net at a 4.32 um pitch with M8 and M9 stripes 1.15 um wide, in place of 5.4 um and 1.6 um. The feed points stay at 43.2 um.
+- Spare cells: 48 groups over the core, 432 cells, of which 96 are scan flip-flops clocked from the tree and stitched into their clock's chain, for metal-only changes. ``make spare-table`` lists them from the final layout in the integration notes.
+- Views: the SDC of each mode is written at SS and at FF, each tied to the register nearest that corner's mean clock arrival, as sign-off ties it.
+- Unchanged: the function, every register and result word, ID 0x42525502, the pins' edges, order and layers, and the scan architecture with 16 chains.
+- Sources: release 1.1's patched RTL, model, bench, cases and unit benches are the committed sources from commit 21dd97b, where the RTL is frozen. The ECO's patch, stages and make targets left the main line, and release 1.1 is rebuilt from its own commit.
+- Sign-off: ``signoff/bru_1200.toml`` (name ``bru_1200``) on the locked limits of ``signoff/bru_1200.limits.toml``, which count the SRAMs at 1.2 GHz and hold the outline's die area as a goal of 25,340 to 25,850 um2.
+
+What was run
+~~~~~~~~~~~~
+
+====================================  ==========================================================================
+Run                                   Result
+====================================  ==========================================================================
+Sign-off S13, ``--record``            SIGNOFF PASS bru_1200, 29 checks, both modes at SS, TT and FF: setup +28.8 ps at SS, hold +8.4 ps at FF, IR drop 1.81% on VDD and 2.61% on VSS
+``make release``, clean, S15          sign-off run: SIGNOFF PASS bru_1200, 30 checks, S13's figures to the last digit, the die area goal met; release run: SIGNOFF PASS bru_1200, 31 checks, the five faults of the views caught
+Own measurements on S15's files       7 of 7 pass: utilisation 54.40%, clocks, stage balance 73.7 ps, SLVT 6.65%, fanout 32, both latencies, no input-to-output path
+Scan shift test on S15's netlist      16 chains, from zeros, ones, random and unknown
+Checks of the views, S15              Liberty at SS and FF, LEF, netlist, SDC at both corners in both modes and GDS pass
+Lanes regression                      48 of 48 runs bit-exact at LANES 4 to 7 (CI)
+80 x 45 frame, unit benches           3,600 macroblocks bit-exact; nine unit benches pass (CI)
+CI, ``.ci/run``                       11 of 11 steps in a fresh clone with an empty HOME
+====================================  ==========================================================================
 
 Known limits
 ~~~~~~~~~~~~
 
-- The static drop on VSS is 2.92%, which leaves the chip 0.08% of the 3%.
-- Hold at FF is +8.2 ps, on a scan path between two lane accumulators.
+- IR drop: the block's own static drop is 1.81% on VDD and 2.61% on VSS with feed points at 43.2 um, which leaves the chip 0.39% of the 3% on VSS.
+- Hold at FF is +8.4 ps, on the scan path from a spare flip-flop into the reference row register.
 - The locked bench's ``+test=motion`` fails at ``+hclk_ns=9.7`` with no mutant, since its ``rst_n`` sweep is shorter than the ``hclk`` capture at that period; no configuration runs it there.
-- As for release 1.0: typical-only SRAM views, DRC on sign-off's sample of windows, and simultaneous switching at gates whose inputs carry one signal, which neither sign-off nor the timing models time.
+- Mutants 7, 18, 25 and 99 of the default draw survive, each unreachable from the ports (run V1).
+- As for release 1.0: typical-only SRAM views and no SRAM layout, DRC on sign-off's sample of 56 of the die's 276 windows, register copies off, and simultaneous switching at gates whose inputs carry one signal, which neither sign-off nor the timing models time.
 
 Release 1.1
 -----------

@@ -174,13 +174,13 @@ Release 2.0 is release 1.1's function, bit for bit, closed with a compute clock 
 
 - Crossings: every path between ``clk`` and ``hclk`` is bounded to 0.833 ns, one ``clk`` period.
 - SRAM power: the IR-drop check counts each macro reading every cycle at 1.2 GHz, 3.40 mW for each 256x64, 5.66 mW for the 256x128 and 2.27 mW for the 128x64. These are the requirements' figures times 943/833. The limit stays 3% a rail with feed points at 43.2 um.
-- Pipeline: L is 6 cycles. After the SRAM output registers the search chain has four stages (align, absolute, tree, accumulate) and the cost chain six (mv_error, mv_distance, penalty, cost, compare, select), as in release 1.1. Synthesized for 833 ps, this RTL meets the period after the clock tree and repair, before detailed routing, in every run (+21.3 ps at SS in run G1, +24.5 ps in run G4), and at sign-off with +28.0 ps at SS (run S12), so no register boundary moves. Before any setup repair the placed worst slack moves with the placement: -28.4 ps in run G1, +1.4 ps in run G3 and -55.1 ps in run G4. Synthesis leaves the resets' asynchronous assertion to layout, since its estimate counts the clock tree into the bound that the constraints give from the reset ports, and then aims every path past the period.
+- Pipeline: L is 6 cycles. After the SRAM output registers the search chain has four stages (align, absolute, tree, accumulate) and the cost chain six (mv_error, mv_distance, penalty, cost, compare, select), as in release 1.1. Synthesized for 833 ps, this RTL meets the period after the clock tree and repair, before detailed routing, in every run (+21.3 ps at SS in run G1, +24.5 ps in run G4), and at sign-off with +28.8 ps at SS (runs S13 and S15), so no register boundary moves. Before any setup repair the placed worst slack moves with the placement: -28.4 ps in run G1, +1.4 ps in run G3, -55.1 ps in run G4 and -4.4 ps in run G5. Synthesis leaves the resets' asynchronous assertion to layout, since its estimate counts the clock tree into the bound that the constraints give from the reset ports, and then aims every path past the period.
 - Throughput: 382 ``clk`` cycles a macroblock at 7 lanes, as in release 1.1 (the locked bench at 833 ps, commit 21dd97b). The limit is 400.
-- Stage balance: 166.6 ps at SS, 20% of 833 ps. The stages spread by 86.3 ps on the final layout, from accumulate (665.3 ps) to tree (751.5 ps) (run S12).
-- Vt: SLVT at most 25% of cells, and the repair's lever on the paths that remain short. The final layout has 6.63% SLVT (run S12).
-- Outline: a rectangle twice as wide as tall, sized for 54% utilisation of the speed grade's own cells, spare cells included. The pins are on release 1.0's edges, in release 1.0's order and on the same layers, and the floorplan keeps release 1.0's arrangement (section Floorplan), scaled to the outline. The outline holds 411 rows: core 224.10 x 110.97 um, die 226.26 x 113.13 um (25,596.8 um2). The final layout of release 1.1's cells at 407 rows read 54.93% without spare cells; with the spares' area 411 rows give 54.1% by that figure and 412 rows 53.9%, and the final layout reads 54.03% (run S12). Its die area joins the limits as a goal.
+- Stage balance: 166.6 ps at SS, 20% of 833 ps. The stages spread by 73.7 ps on the final layout, from accumulate (670.3 ps) to tree (744.1 ps) (run S15).
+- Vt: SLVT at most 25% of cells, and the repair's lever on the paths that remain short. The final layout has 6.65% SLVT (run S15).
+- Outline: a rectangle twice as wide as tall, sized for 54% utilisation of the speed grade's own cells, spare cells included. The pins are on release 1.0's edges, in release 1.0's order and on the same layers, and the floorplan keeps release 1.0's arrangement (section Floorplan), scaled to the outline. The outline holds 411 rows: core 224.10 x 110.97 um, die 226.26 x 113.13 um (25,596.8 um2). The final layout of release 1.1's cells at 407 rows read 54.93% without spare cells; with the spares' area 411 rows give 54.1% by that figure and 412 rows 53.9%, and the final layout reads 54.40% (run S15), after the macros moved for the power grid's rails. Its die area joins the limits as a goal.
 - Spare cells: a grid of spare-cell groups over the core outside the macros, about 1% of the cells. Each group holds NAND2, NOR2, INV, BUF and AO/OA gates with their inputs tied and outputs open, and scan flip-flops clocked from the tree as ordinary sinks, with D tied and stitched into their clock's chain. A metal-only ECO then reconnects D and Q only, and needs no new clock buffer. The flow lays 48 groups on a 15.99 um grid, each a TIELOx1, INVx2, BUFx2, NAND2x1, NOR2x1, AO21x1 and OA21x2 and two SDFHx1 flip-flops, 432 cells in all; the two groups nearest the register slave take ``hclk`` (run R7).
-- Power grid: M5, M6, M7, M8 and M9 straps of each net at a 4.32 um pitch, a tenth of the feed pitch, with M8 and M9 stripes 1.15 um wide, so that the nets keep the 1.0 um that the technology asks beside a stripe over 1 um wide. The drop reads 2.05% on VDD and 2.92% on VSS (run S12).
+- Power grid: M5, M6, M7, M8 and M9 straps of each net at a 4.32 um pitch, a tenth of the feed pitch, with M8 and M9 stripes 1.15 um wide, so that the nets keep the 1.0 um that the technology asks beside a stripe over 1 um wide. The macros stand where the rows at their sides end just past a strap (section Floorplan). The drop reads 1.81% on VDD and 2.61% on VSS (run S13).
 
 Floorplan
 ---------
@@ -204,7 +204,7 @@ The floorplan follows the data flow: the streams enter on the north edge into th
   ======================================================  ============
 
 - Utilisation band: whole rows move the figure by up to 0.13 point, and routed runs on one outline spread over 0.3 point, so the final figure is held to 54% +/- 1 point and the placed figure, before the tree, to 52.1% +/- 1 point.
-- North row: ``u_vec0``/``u_vec1`` and ``u_vec2``/``u_prev`` at the west under ``mv_*``, ``u_bg0``/``u_bg1`` and ``u_bg2``/``u_bg3`` at the centre-east under ``px_*``. Each pair faces its pins across one channel (west macro mirrored, east macro R0), and back-to-back macros stand 0.108 um apart.
+- North row: ``u_vec0``/``u_vec1`` and ``u_vec2``/``u_prev`` at the west under ``mv_*``, ``u_bg0``/``u_bg1`` and ``u_bg2``/``u_bg3`` at the centre-east under ``px_*``. Each pair faces its pins across one channel (west macro mirrored, east macro R0), and back-to-back macros stand 0.108 um apart. Each macro then moves east by up to 30 sites, so that the rows at its open sides (a channel, a pocket or a strip, not the back-to-back gap) end just past a power strap. A rail that ends partway across a strap of its net takes no via on it, and in release 2.0's run S12 such a stub of M2 rail carried a quarter of the peak drop on VSS. Release 2.0 moves its macros by 0.27 to 2.05 um, and the longest stub of either rail at an open side is about 2.4 um.
 - Channels: each facing pair's channel holds the output registers and about five hold buffers for every input pin, at a density of 0.5.
 - ``u_cur``: R0 against the east edge, north-aligned. Its pins, on its west edge, face the lanes.
 - Halo: 1.08 um of the core around every macro carries no row.

@@ -2,7 +2,7 @@
 
 Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For every 16x16 macroblock of a camera's 1280x720 sub-stream it rescales the main stream's motion vectors, builds three candidates, searches +/-3 integer pel and then half-pel around them in a 64x48 background window with seven SAD lanes, and hands the vector of least cost to the sub-stream encoder. It also carries the decoder's 296-bit write bus across the die with a fixed delay of two cycles. The block is written in SystemVerilog and hardened flat in ASAP7 with nine SRAM macros. The main line is release 2.0, the 1.2 GHz speed grade, with the compute clock at 833 ps (SS, 0.63 V, 100 C); releases 1.0 and 1.1 run at 943 ps.
 
-![Routed layout of release 2.0, run G4 (sign-off run S12)](doc/images/bru_layout.png)
+![Routed layout of release 2.0, run G5 (release run S15)](doc/images/bru_layout.png)
 
 ## Releases
 
@@ -10,40 +10,40 @@ Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For every 16x
 | --- | --- | --- | --- | --- |
 | 1.0 | d99019d | `make release` | S3, S6 | 943 ps at SS |
 | 1.1 | b9e2310 | `make eco1-release` | S7, S9 | 943 ps at SS |
-| 2.0 | main line; RTL frozen at 21dd97b; layout of 21e9250 | `make signoff` (`make release` waits for its own issue) | S10 (first pass), S11, S12 | 833 ps at SS |
+| 2.0 | 34f2a95 | `make release` | S13, S15 | 833 ps at SS |
 
-Each release is rebuilt from a checkout of its commit with an empty build folder. The lock holds the speed grade's bench and cases, which are release 1.1's. A rebuild of release 1.0 from its commit therefore reads a lock difference on `tb/bru_tb.sv` and the case files in its `lock` check, since that commit holds release 1.0's bench. Release 1.1's commit reads its bench from the patched copy, so its committed bench also differs from the lock.
+Each release is rebuilt from a checkout of its commit with an empty build folder. The lock beside the project holds the speed grade's limits, with the outline's die area as a goal, and release 1.1's bench and cases, which the speed grade runs. A rebuild of release 1.0 (d99019d) or 1.1 (b9e2310) beside it runs every check as before, but its `lock` check fails on 16 of the 53 locked files: `signoff/bru_1200.limits.toml`, which those commits lack, and `tb/bru_tb.sv` with 14 case files, which they hold in release 1.0's form. Its verdict is therefore `SIGNOFF FAIL` on the lock check alone (run S16, a whole rebuild of release 1.0 in which every other check passed with S3's figures, and a lock-only run at b9e2310). Checked out where no lock lies beside the project, the lock check reads N/A.
 
-Release 1.0 is the design of commit b9156fe, signed off by S3 (`runs/s3_signoff.rst`) and rebuilt by `make release` from a clean checkout of 6c962d3 as S6 (`runs/s5_release.rst`); commit d99019d records both. Release 1.1 adds MOTION_LEVEL and MOTION_COUNT (ID 0x42525502) as an ECO on release 1.0's routed database, signed off by S7 on commit 16f7837 (`runs/e1_motion_eco.rst`) and rebuilt by `make eco1-release` from a clean checkout of 5250c00 as S9 (`runs/s8_s9_both_releases.rst`); commit b9e2310 records both. Release 2.0 is release 1.1's function closed at 1.2 GHz. `doc/release_notes.rst` gives each release's contents and known limits.
+Release 1.0 is the design of commit b9156fe, signed off by S3 (`runs/s3_signoff.rst`) and rebuilt by `make release` from a clean checkout of 6c962d3 as S6 (`runs/s5_release.rst`); commit d99019d records both. Release 1.1 adds MOTION_LEVEL and MOTION_COUNT (ID 0x42525502) as an ECO on release 1.0's routed database, signed off by S7 on commit 16f7837 (`runs/e1_motion_eco.rst`) and rebuilt by `make eco1-release` from a clean checkout of 5250c00 as S9 (`runs/s8_s9_both_releases.rst`); commit b9e2310 records both. Release 2.0 is release 1.1's function closed at 1.2 GHz: the layout of commit 53ffcb4 (run G5), signed off by S13 (`runs/s13_rail_stubs.rst`) and rebuilt by `make release SIGNOFF_JOBS=6` from a clean checkout of 34f2a95 as S15 (`runs/s14_s15_releases.rst`); the commits after 34f2a95 change records and documents only. `doc/release_notes.rst` gives each release's contents and known limits.
 
 ## Targets and results
 
-Release 2.0's layout of commit 21e9250 (run G4) gave `SIGNOFF PASS bru_1200: 29 passed` in sign-off run S12 (`make signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`, record in `runs/s12_speed_grade_pins.rst`, figures in `runs/signoff.csv` under `bru_1200`), with the project's own measurements (7 of 7), the scan shift test and the five checks of the views passing. The layout of commit c931e9f, which differs in the layer of two pins, passed as S11 (`runs/s11_speed_grade_signoff.rst`). The 2.0 column comes from S12 and from the project's own scripts on S12's files unless a cell names another run. The release run waits for its own issue, once the outline's die area is in the limits. The columns of releases 1.0 and 1.1 come from S3 and S7 at 943 ps. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
+Release 2.0 is the layout of commit 53ffcb4 (run G5). `make release SIGNOFF_JOBS=6` from a clean checkout of 34f2a95, with an empty build folder and the flow at 8 threads, rebuilt it byte for byte as run S15: its sign-off run gave `SIGNOFF PASS bru_1200: 30 passed` with the record check within 2% of S13 (every figure equal), and its release run `SIGNOFF PASS bru_1200: 31 passed` with the faults check, which takes each check of the views to a bad copy. The project's own measurements (7 of 7), the scan shift test and the checks of the views passed on S15's files. The 2.0 column comes from S15 and from the project's own scripts on S15's files unless a cell names another run (records in `runs/s13_rail_stubs.rst` and `runs/s14_s15_releases.rst`, figures in `runs/signoff.csv` under `bru_1200`, written by S13). The columns of releases 1.0 and 1.1 come from S3 and S7 at 943 ps. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
 
-| Target | Specification | Release 2.0, S12 | Release 1.0, S3 | Release 1.1, S7 |
+| Target | Specification | Release 2.0, S15 | Release 1.0, S3 | Release 1.1, S7 |
 | --- | --- | --- | --- | --- |
-| Compute clock `clk` | 833 ps at SS, 0.63 V, 100 C (943 ps for 1.0 and 1.1) | setup +28.0 ps at SS, hold +8.2 ps at FF | setup +31.6 ps at SS, hold +5.5 ps at FF | setup +30.9 ps at SS, hold +6.8 ps at FF |
-| Placed timing | within 5% of the period at SS before detailed routing | +24.5 ps at SS after the tree and repair, +19.5 ps at global route; before setup repair -55.1 ps (G4) and +1.4 ps (G3) | -10.7 ps (P1) | . |
+| Compute clock `clk` | 833 ps at SS, 0.63 V, 100 C (943 ps for 1.0 and 1.1) | setup +28.8 ps at SS, hold +8.4 ps at FF | setup +31.6 ps at SS, hold +5.5 ps at FF | setup +30.9 ps at SS, hold +6.8 ps at FF |
+| Placed timing | within 5% of the period at SS before detailed routing | -4.4 ps at SS before setup repair, +29.6 ps after the tree and repair, +19.7 ps at global route (G5) | -10.7 ps (P1) | . |
 | Fabric clock `hclk` | 2.5 ns, asynchronous | met in both modes | met in both modes | met in both modes |
-| Scan shift | 10 ns on both clocks | setup +625 ps at SS | setup +674 ps at SS | setup +672 ps at SS |
+| Scan shift | 10 ns on both clocks | setup +608.9 ps at SS | setup +674 ps at SS | setup +672 ps at SS |
 | Uncertainty, derates | 28 ps setup, 8 ps hold; 5% OCV, 10% on SRAMs | as specified | as specified | as specified |
-| Port budgets | pt_ 470, mv_ 380, px_ 330, res_ 420 ps; ahb_ 1.0 ns | as specified; worst port path `px_tvalid` +43.2 ps; port skew 11.7 ps | as specified; port skew 11.2 ps | as specified; port skew 11.1 ps |
+| Port budgets | pt_ 470, mv_ 380, px_ 330, res_ 420 ps; ahb_ 1.0 ns | as specified; worst port path `res_ready` +28.8 ps; port skew 12.0 ps | as specified; port skew 11.2 ps | as specified; port skew 11.1 ps |
 | Ports | no input reaches an output in `func` | none but the asynchronous assertion of `hresetn` | none but `hresetn` | none but `hresetn` |
 | Pass-through latency | exactly 2 cycles | 296 of 296 bits in 2 stages; checked every cycle by the bench | 296 of 296 bits in 2 stages | 296 of 296 bits in 2 stages |
 | Search latency L | at most 10 cycles | 6 cycles | 6 cycles | 6 cycles |
 | Throughput, 7 lanes | at most 400 cycles a macroblock | 382 | 382 | 382 |
 | Throughput, 4 to 6 lanes | about 730 | 718 (`make lanes`, 48 of 48 runs bit-exact) | 718 | 718 |
-| Stage balance | within 166.6 ps at SS (188.6 ps for 1.0 and 1.1) | spread 86.3 ps | spread 100.9 ps | spread 100.9 ps |
+| Stage balance | within 166.6 ps at SS (188.6 ps for 1.0 and 1.1) | spread 73.7 ps | spread 100.9 ps | spread 100.9 ps |
 | Fanout | at most 32 sinks on a data net | 32 | 32 | 32 |
-| Vt mix | SLVT at most 25% of cells | 6.63% | 5.42% | 5.56% |
-| Outline | twice as wide as tall, sized for 54% of the release's own cells | 226.26 x 113.13 um, 25,596.8 um2, 411 rows, 2.000 | 224.10 x 112.05 um, 25,110 um2, 2.000 | unchanged (frozen) |
-| Utilisation | 54% | 54.03% | 54.30% | 54.56% |
+| Vt mix | SLVT at most 25% of cells | 6.65% | 5.42% | 5.56% |
+| Outline | twice as wide as tall, sized for 54% of the release's own cells | 226.26 x 113.13 um, 25,596.8 um2 (goal 25,340 to 25,850 um2), 411 rows, 2.000 | 224.10 x 112.05 um, 25,110 um2, 2.000 | unchanged (frozen) |
+| Utilisation | 54% | 54.40% | 54.30% | 54.56% |
 | Spare cells | about 1% of the cells (2.0) | 432 in 48 groups, 96 of them scan flip-flops on their clock's chains | none | none |
-| IR drop | at most 3% a rail; SRAMs at 3.40, 5.66 and 2.27 mW for 2.0 | VDD 2.05%, VSS 2.92% with feed points at 43.2 um | VDD 2.55%, VSS 1.79% | VDD 2.55%, VSS 1.79% |
-| Cells | about 48,000 placed | 43,444 placed; 35,239 synthesized (8,373 registers) | 41,902 | 42,382 |
+| IR drop | at most 3% a rail; SRAMs at 3.40, 5.66 and 2.27 mW for 2.0 | VDD 1.81%, VSS 2.61% with feed points at 43.2 um | VDD 2.55%, VSS 1.79% | VDD 2.55%, VSS 1.79% |
+| Cells | about 48,000 placed | 44,497 placed; 35,239 synthesized (8,373 registers) | 41,902 | 42,382 |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, power to M9 | signals M2 to M7, power to M9 | unchanged |
-| Clock tree | . | `clk` insertion 187.5 ps, skew 27.7 ps at SS, pin slew 41.8 ps at TT | `clk` insertion 184.5 ps, skew 25.4 ps at SS | `clk` insertion 184.2 ps, skew 25.4 ps at SS |
-| Power | . | 85.2 mW at TT on the workload, 62.1 mW of it in the SRAMs | 74.9 mW, 55.0 mW in the SRAMs | 75.0 mW |
+| Clock tree | . | `clk` insertion 198.6 ps, skew 30.1 ps at SS (20.7 ps among flip-flops), pin slew 32.4 ps at TT | `clk` insertion 184.5 ps, skew 25.4 ps at SS | `clk` insertion 184.2 ps, skew 25.4 ps at SS |
+| Power | . | 85.7 mW at TT on the workload, 62.1 mW of it in the SRAMs | 74.9 mW, 55.0 mW in the SRAMs | 75.0 mW |
 | Bench | bit-exact, both latencies | 12 runs and the extra case `clamp`, 16 of 16 items, also on both netlists | 11 runs, 15 of 15 items | 12 runs, 16 of 16 items |
 | Coverage | 90% of lines and branches | 99.46% and 98.05% (99.3% and 97.9% by the locked bench alone) | 99.3% and 97.8% | 99.3% and 97.9% |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 95% | 90% and 95% | 86.7% and 95% |
@@ -64,12 +64,13 @@ Release 2.0's layout of commit 21e9250 (run G4) gave `SIGNOFF PASS bru_1200: 29 
 - `make early`: the sign-off command's early check of constraints and taps on the placed design.
 - `make scan-test`: the scan shift test through every chain of the final netlist.
 - `make signoff`: the whole flow to GDS with the ECO stage, the hand-off views, a whole sign-off run of `signoff/bru_1200.toml` in `build/signoff/bru_1200`, the project's own measurements, the scan shift test and the checks of the views.
-- `make release`: all of `make signoff`, then the release run, whose faults check plants a bad copy of each view and requires its check to pass on the views and fail on the copy.
+- `make release`: all of `make signoff`, then the release run in `build/signoff/release`, whose faults check plants a bad copy of each view and requires its check to pass on the views and fail on the copy.
 - `make flow-final`: the layout alone under `build/flow/`: the flow to `11_final`, sign-off's extraction of it, the ECO stage `12_eco` at those parasitics, the GDS, the pictures and the run's row of figures.
-- `make flow-views`: the hand-off views under `build/flow/views/`: GDS (`build/flow/bru.gds`, the SRAMs as the platform's black boxes), abstract LEF, the final netlist with scan, Liberty at SS and FF, SPEF at SS and FF, and the SDC of `func` and `shift`.
+- `make flow-views`: the hand-off views under `build/flow/views/`: GDS (`build/flow/bru.gds`, the SRAMs as the platform's black boxes), abstract LEF, the final netlist with scan, Liberty at SS and FF, SPEF at SS and FF, and the SDC of `func` and `shift` at SS and at FF.
 - `make views-check`: the project's checks of the views against the final layout and a sign-off run (`VIEWS_SIGNOFF_DIR`, default `build/signoff/bru_1200`).
 - `make path-reports CHECK_DIR=build/signoff/bru_1200`: the full path reports of a final layout into `runs/paths/`.
 - `make doc-picture`: the layout picture of this page from the final DEF.
+- `make spare-table`: the table of spare cells in the integration notes (`doc/spare_cells.rst`), from the final layout.
 - `make power-sources`: the supply feed points that the flow derives from the final die, into `signoff/bru_1200.power.toml`.
 
 The build folder `build/` is created on first use. Every result is rebuilt from committed files.
@@ -85,31 +86,34 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 - `doc/design_review.rst`: the reviews of the plan, of the layout, of release 1.1's ECO and of release 2.0, with the test or run that covers each finding.
 - `doc/integration.rst`: the hand-off views, their checks and the notes for chip integration.
 - `doc/release_notes.rst`: what each release contains, what was run on it, and its known limits.
-- `runs/`: the table of layout runs, a record of each run that decided something, and the path reports of S12.
+- `runs/`: the table of layout runs, a record of each run that decided something, and the path reports of S15's layout.
 
 ## Closed and open
 
 The RTL is frozen at commit 21dd97b, release 1.1's function merged into the main line, and has not changed since. `LANES` is 7.
 
 Closed:
-- Sign-off of the speed grade: every check of the sign-off command on the layout of commit 21e9250, in both modes at SS, TT and FF (S12, and S11 on c931e9f), the own measurements, the scan shift test with the spare flip-flops in the chains, and the five checks of the views.
-- One source line: release 1.1's RTL, model, bench, cases and unit benches are the committed sources, and the lock check passes with 53 locked files.
-- The pipeline is not re-cut (SG-1): synthesized for 833 ps, the RTL meets the period after the tree and repair, before detailed routing, in every run (+21.3 ps in G1, +18.7 ps in G3, +24.5 ps in G4), and the stages spread by 86.3 ps on the final layout. L stays 6 (runs G1 and S12).
-- The stream slices and result FIFO stay release 1.1's (SG-2): the worst port paths read +43.2 ps (`px_tvalid`), +49.1 ps (`res_ready`) and +71.9 ps (`mv_tvalid`) at SS, and hold passes at FF (S12).
+- Release 2.0: `make release` from a clean checkout of 34f2a95 with an empty build folder rebuilt G5's layout byte for byte and passed its sign-off run (30 checks), its release run (31 checks, the five faults of the views caught), the own measurements, the scan shift test and the checks of the views (S15).
+- Sign-off of the speed grade: every check of the sign-off command on the layout of commit 53ffcb4, in both modes at SS, TT and FF, with the outline's die area goal met (S13 and S15).
+- Lock: `signoff lock` passes with 53 locked files, the speed grade's limits with the die area goal, and an empty pending list; no item is pending.
+- One source line: release 1.1's RTL, model, bench, cases and unit benches are the committed sources.
+- The pipeline is not re-cut (SG-1): synthesized for 833 ps, the RTL meets the period after the tree and repair, before detailed routing, in every run (+21.3 ps in G1, +18.7 ps in G3, +24.5 ps in G4, +29.6 ps in G5), and the stages spread by 73.7 ps on the final layout. L stays 6 (runs G1 and S15).
+- The stream slices and result FIFO stay release 1.1's (SG-2): the worst port path is `res_ready` into the result FIFO at +28.8 ps at SS, and hold passes at FF (S15).
 - Register copies stay off, and the flow relies on none (SG-3).
-- Spare cells (SG-4): 48 groups, 432 cells with 96 scan flip-flops on their clock's chains (run R7).
-- Outline (SG-5): 411 rows, 226.26 x 113.13 um, 25,596.8 um2, at 54.03% (S12), with the pins on release 1.0's edges, order and layers. Its die area is for the limits as a goal.
-- IR drop with the SRAMs at 1.2 GHz (SG-L2): a 4.32 um strap and mesh pitch with 1.15 um M8 and M9 stripes (runs R7, S11 and S12).
-- The unit benches, now run by `make unit` and CI, connect release 1.1's motion ports and check the count through each reset; they also reach the ingests' kill at a marker's take and the held skip count. The case `clamp` reaches C1's centre clamp.
+- Spare cells (SG-4): 48 groups, 432 cells with 96 scan flip-flops on their clock's chains (run R7), listed with their places in the integration notes.
+- Outline (SG-5): 411 rows, 226.26 x 113.13 um, 25,596.8 um2, at 54.40% (S15), with the pins on release 1.0's edges, order and layers, inside the limits' die area goal.
+- IR drop with the SRAMs at 1.2 GHz (SG-L2, SG-L4): a 4.32 um strap and mesh pitch with 1.15 um M8 and M9 stripes (runs R7, S11 and S12), and the macros moved so that the rows at their open sides end just past a strap (run S13): 1.81% on VDD and 2.61% on VSS.
+- The unit benches, run by `make unit` and CI, connect release 1.1's motion ports and check the count through each reset; they also reach the ingests' kill at a marker's take and the held skip count. The case `clamp` reaches C1's centre clamp.
 
 Open:
-- The drop on VSS is 2.92%, which leaves the chip 0.08% of the 3% (S12). Three other legal meshes tried on S11's layout gave no lower peak (S11 record).
-- Hold margin is thin: +8.2 ps at FF on a scan path between two accumulators (S12), and +5.1 ps on `scan_in[4]` in S11's layout.
-- Release run: `make release` waits for its own issue, once the outline is in the limits.
-- Placed timing before any setup repair moves by tens of picoseconds with small changes of the layout: -55.1 ps in G4 against +1.4 ps in G3 for the same netlist, on a ripple chain of full adders into a lane accumulator. The flow repairs setup after the clock tree, where every run met the period.
+- The drop on VSS is 2.61%, which leaves the chip 0.39% of the 3% (S15). The new peak lies at the other end of the pocket between `u_prev` and `u_bg0`; its path was not read.
+- Hold margin is thin: +8.4 ps at FF on the scan path from a spare flip-flop into the reference row register (S15).
+- Placed timing before any setup repair moves by tens of picoseconds with small changes of the layout: +1.4 ps in G3, -55.1 ps in G4 and -4.4 ps in G5 for the same netlist. The flow repairs setup after the clock tree, where every run met the period.
+- The project's path reports time the port budgets from a register that its own timer session picks, and its clock gate view differs from sign-off's, so their port slacks can differ from sign-off's by about 2 ps: `res_ready` reads +30.8 ps there against sign-off's +28.8 ps.
 - Surviving mutants 7, 18, 25 and 99 in the default draw, and 2, 26, 29, 90, 105 and 114 at seed 2, each unreachable from the ports for the reasons in the V1 record (`runs/v1_speed_grade_verification.rst`); no test reaches them, and the design was not changed for them.
 - The locked bench's `+test=motion` fails at `+hclk_ns=9.7`, with no mutant: its 16-cycle `rst_n` sweep is shorter than the `hclk` capture at that period. It passes from 4.0 to 7.13 ns, and no configuration runs it at 9.7 ns (V1).
 - The DRC deck ran on sign-off's sample of 56 of the die's 276 windows, and did not flag the M8 and M9 spacing of R7's mesh, which the router found.
 - RV-4: the current-row and reference-row registers are buffered by repair, not copied (run R5).
 - The SRAM views are typical-only, so SRAM timing and power are estimates. The platform has no SRAM layout: the GDS carries them as black boxes.
 - Simultaneous switching at a gate whose inputs carry one signal is timed neither by sign-off nor by the Liberty models (S3 record, Views).
+- Releases 1.0 and 1.1 rebuilt beside the current lock read `SIGNOFF FAIL` on the lock check alone, as the section Releases says.
