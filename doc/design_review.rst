@@ -287,37 +287,37 @@ The plan of the 1.2 GHz speed grade was reviewed against the requirements, the s
      - At 833 ps every stage slack of release 1.0's S3 falls by 110 ps at SS (align -35.2, tree -77.0, cost -78.4 ps), so no stage can give logic to another. The tree split in two gives stages of about 480 ps beside align's 799 ps, a spread of about 320 ps against 166.6 ps.
      - serious
      - None made. The case rests on release 1.0's netlist, synthesized for 943 ps, with 110 ps taken off each slack. Synthesized for 833 ps, the same RTL places with a worst setup slack of -28.4 ps at SS on ideal clocks and a stage spread of 88.3 ps, and meets after the clock tree and repair, so the pipeline keeps L at 6, four search stages and six cost stages.
-     - run G1: the placed stage report at SS and the setup slack after repair; the locked bench's ``FIGURE mb_cycles`` (382); the balance check on the final layout (86.3 ps, run S12)
-     - closed, not made; runs G1, G3, G4 (setup +24.5 ps at SS after the tree) and S12
+     - run G1: the placed stage report at SS and the setup slack after repair; the locked bench's ``FIGURE mb_cycles`` (382); the balance check on the final layout (73.7 ps, run S15)
+     - closed, not made; runs G1, G3, G4, G5 (setup +29.6 ps at SS after the tree) and S15
    * - SG-2
      - Stream slices whose data registers load on the registered ready alone. The vector ingest takes a beat every two cycles, so the next cycle's port data overwrites a held beat while its valid stays 1; a registered ``res_ready`` pops a word a cycle late; an entry loaded straight from the pin loses the 20 ps of its enable gate and reads about -15 ps of hold at FF.
      - serious
      - None made. No port path fails at placement in run G1, so the stream slices and the result FIFO stay release 1.1's and the lost beat does not arise.
-     - run G1, port paths at placement; the locked bench's stalls and back-to-back runs at 833 ps; setup and hold of the port groups in sign-off (``px_tvalid`` +43.2 ps, ``res_ready`` +49.1 ps, ``mv_tvalid`` +71.9 ps at SS; hold +8.2 ps at FF, run S12)
-     - closed, not made; run S12
+     - run G1, port paths at placement; the locked bench's stalls and back-to-back runs at 833 ps; setup and hold of the port groups in sign-off (``res_ready`` +28.8 ps at SS in sign-off, hold +8.4 ps at FF, run S15; the project's path reports read ``mv_tvalid`` +31.5 ps and ``px_tvalid`` +49.6 ps)
+     - closed, not made; run S15
    * - SG-3
      - Register copies rest on an unproved netlist: in run R5 the flow's equivalence job gave no answer with copies under 150 ps of slack and exit 2 with every register copied, and no simulation of a copied netlist ran.
      - serious
      - Copies stay off (``REGISTER_COPIES`` 0), and the flow relies on none, so the proof that copies would need does not arise.
-     - the flow's settings; the flow's equivalence proof of the placed netlist in CI; sign-off's equivalence (runs S11 and S12)
+     - the flow's settings; the flow's equivalence proof of the placed netlist in CI; sign-off's equivalence (runs S11, S12 and S15)
      - closed, copies off
    * - SG-4
      - Spare flip-flops off the chains with tied clocks: the scan shift test fails on flops on no chain, and a later ECO needs a new leaf buffer, since every leaf drives 32 sinks (run E1), which a metal-only change cannot add.
      - serious
      - The flow's spare-cell stage places spare flip-flops clocked from the tree as ordinary sinks, D tied, stitched into their clock's chain, and the chain record counts them (specification, section Release 2.0).
-     - the scan shift test on the final netlist, 16 chains with the 96 spare flip-flops in; sign-off's structure and equivalence with the spares in (runs R7, S11 and S12)
+     - the scan shift test on the final netlist, 16 chains with the 96 spare flip-flops in; sign-off's structure and equivalence with the spares in (runs R7, S11, S12 and S15)
      - closed
    * - SG-5
      - Release 1.1 is at 54.56% of the 24,389 um2 core, 107 um2 under the top of the 53 to 55% band, and the spare cells add about 0.27 point before the repair at 833 ps, so a fixed outline leaves the band.
      - serious
      - The flow's outline is sized for 54% utilisation of the speed grade's own cells, twice as wide as tall, with pins on release 1.0's edges, in its order and on its layers; its die area joins the limits as a goal once set.
-     - the utilisation check on the final layout: 54.03% of a 411-row core, die 226.26 x 113.13 um, pins on release 1.0's edges, order and layers (run S12)
-     - closed; the die area joins the limits as a goal
+     - the utilisation check on the final layout: 54.40% of a 411-row core, die 226.26 x 113.13 um inside the limits' goal of 25,340 to 25,850 um2, pins on release 1.0's edges, order and layers (run S15)
+     - closed; the die area is in the limits as a goal
    * - SG-L1
      - The vector rescale multiplier takes a vector every cycle, so a two-cycle path on it is false.
      - lesser
      - A register stage inside the multiplier is made only if a routed layout shows the path from ``u_cdc.frame_ratio_*`` failing.
-     - setup at SS on the routed layout: no path fails, the worst being ``u_cdc.frame_ratio_y_q`` into ``u_mvin.r2_low_q`` with +28.0 ps (run S12). Release 1.1's rescale already registers its partial products (``r2_high_q``, ``r2_low_q``) inside the multiplier, and no multicycle path is set
+     - setup at SS on the routed layout: no path fails. In run S12 the worst was ``u_cdc.frame_ratio_y_q`` into ``u_mvin.r2_low_q`` with +28.0 ps; in run S15 it is ``res_ready`` into the result FIFO with +28.8 ps. Release 1.1's rescale already registers its partial products (``r2_high_q``, ``r2_low_q``) inside the multiplier, and no multicycle path is set
      - closed, not made
    * - SG-L2
      - With the SRAMs at 1.2 GHz the clock ratio alone takes the static drop on VDD from 2.55% to about 2.89% (estimate) with feed points at 43.2 um.
