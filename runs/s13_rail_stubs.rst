@@ -104,4 +104,6 @@ The own measurements passed 7 of 7 (utilisation 54.40%, balance 73.7 ps at SS fr
 
 The make failed on one check of the views: the SDC of ``func`` at SS read 30.81 ps of setup slack against sign-off's 28.79 ps, 0.02 ps over the 2 ps limit. The layout tool had written the constraints in one session with both corners loaded, and tied every ``clk`` budget to ``u_cost.sad_q[2][4][12]``, whose arrival lies nearest the mean of both corners together; sign-off, one corner to a session, ties them to ``g_lane[4].u_lane.g_acc[0].value_q[15]``, 2 ps later at SS. The views now hold the constraints of each mode at each corner (``bru_func_SS.sdc`` and the like), written by the open timer from the final DEF and that corner's SPEF view, one session each (commit 4f31f2a). On G5's layout the checks of the views then passed, the four SDC checks within 0.00 ps of sign-off, and each check failed on its bad copy (``checks/views/bad_copies.sh``).
 
-Not checked: DRC on the other 220 windows; the new VSS peak's own path, which lies at the pocket's other end, east of ``u_prev``.
+The new VSS peak, 18.3 mV at (100.47, 111.78), lies at the pocket's other end, east of ``u_prev``, and was read the same way on S13's sign-off layout (node voltages within 1.4 uV of sign-off's map). Its rail stub runs 2.1 um to the strap at x 102.60 and carries 2.5 mV (14%), against 5.1 mV at S12's peak. The M9 stripe south (4.7 mV), the M8 row to the feed stripe (4.7 mV) and the last 0.85 um of M9 into the feed point (3.3 mV) now carry 70% of the peak, all of it in the feed point's neighbourhood and the stripes that the LEF's spacing bounds.
+
+Not checked: DRC on the other 220 windows.

@@ -106,7 +106,7 @@ Closed:
 - The unit benches, run by `make unit` and CI, connect release 1.1's motion ports and check the count through each reset; they also reach the ingests' kill at a marker's take and the held skip count. The case `clamp` reaches C1's centre clamp.
 
 Open:
-- The drop on VSS is 2.61%, which leaves the chip 0.39% of the 3% (S15). The new peak lies at the other end of the pocket between `u_prev` and `u_bg0`; its path was not read.
+- The drop on VSS is 2.61%, which leaves the chip 0.39% of the 3% (S15). The new peak lies at the other end of the pocket between `u_prev` and `u_bg0`, and 70% of it lies in the M9 and M8 stripes and the feed point's neighbourhood, which the feed pitch and the LEF's spacing bound (S13 record).
 - Hold margin is thin: +8.4 ps at FF on the scan path from a spare flip-flop into the reference row register (S15).
 - Placed timing before any setup repair moves by tens of picoseconds with small changes of the layout: +1.4 ps in G3, -55.1 ps in G4 and -4.4 ps in G5 for the same netlist. The flow repairs setup after the clock tree, where every run met the period.
 - The project's path reports time the port budgets from a register that its own timer session picks, and its clock gate view differs from sign-off's, so their port slacks can differ from sign-off's by about 2 ps: `res_ready` reads +30.8 ps there against sign-off's +28.8 ps.
