@@ -95,6 +95,7 @@ The RTL is frozen at commit 21dd97b, release 1.1's function merged into the main
 Closed:
 - Release 2.0: `make release` from a clean checkout of 34f2a95 with an empty build folder rebuilt G5's layout byte for byte and passed its sign-off run (30 checks), its release run (31 checks, the five faults of the views caught), the own measurements, the scan shift test and the checks of the views (S15).
 - Sign-off of the speed grade: every check of the sign-off command on the layout of commit 53ffcb4, in both modes at SS, TT and FF, with the outline's die area goal met (S13 and S15).
+- CI: `.ci/run` in a fresh clone of d4fbc2f, with the lock beside it and an empty HOME, passed 11 of 11 steps in 13.7 minutes; the commits after it change records and documents only.
 - Lock: `signoff lock` passes with 53 locked files, the speed grade's limits with the die area goal, and an empty pending list; no item is pending.
 - One source line: release 1.1's RTL, model, bench, cases and unit benches are the committed sources.
 - The pipeline is not re-cut (SG-1): synthesized for 833 ps, the RTL meets the period after the tree and repair, before detailed routing, in every run (+21.3 ps in G1, +18.7 ps in G3, +24.5 ps in G4, +29.6 ps in G5), and the stages spread by 73.7 ps on the final layout. L stays 6 (runs G1 and S15).
