@@ -33,7 +33,7 @@ Scan shift test on S15's netlist      16 chains, from zeros, ones, random and un
 Checks of the views, S15              Liberty at SS and FF, LEF, netlist, SDC at both corners in both modes and GDS pass
 Lanes regression                      48 of 48 runs bit-exact at LANES 4 to 7 (CI)
 80 x 45 frame, unit benches           3,600 macroblocks bit-exact; nine unit benches pass (CI)
-CI, ``.ci/run`` on d4fbc2f           11 of 11 steps in a fresh clone with the lock beside it and an empty HOME, in 13.7 minutes
+CI (``.ci/run``), d4fbc2f             11 of 11 steps in a fresh clone with the lock beside it and an empty HOME, in 13.7 minutes
 ====================================  ==========================================================================
 
 Known limits
