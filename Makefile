@@ -10,6 +10,7 @@ SIGNOFF_FLAGS ?=
 include flow/Makefile
 include checks/checks.mk
 include checks/views.mk
+include eco/eco21.mk
 
 .PHONY: test model-test cases cases-check bench unit mutants coverage bench-full lanes early xcheck scan-test signoff release power-sources doc-picture spare-table clean
 

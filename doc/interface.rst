@@ -139,16 +139,16 @@ Registers
 
 The AHB-Lite slave decodes ``ahb_haddr[11:2]``. It answers every transfer with OKAY. A read of any size returns the whole 32-bit word. A write of less than a word (``ahb_hsize`` below 2) is ignored. A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1. Reads and writes have no wait state, except a write of CTRL (section Control). Addresses not listed read 0 and ignore writes.
 
-Release 1.1 adds MOTION_LEVEL and MOTION_COUNT and changes the ID. Release 1.0 reads ID 0x42525501 and reads 0 at offsets 0x02C and 0x030, as at any address not listed.
+Release 1.1 adds MOTION_LEVEL and MOTION_COUNT and changes the ID. Release 1.0 reads ID 0x42525501 and reads 0 at offsets 0x02C and 0x030, as at any address not listed. Release 2.1 adds the MOTION interrupt in bit 2 of IRQ_EN and IRQ_STATUS and changes the ID again. Releases 1.1 and 2.0 read ID 0x42525502, and bit 2 of both registers reads 0 and ignores writes there.
 
 =======  ============  ======  ===========  ================================================
 Offset   Name          Access  Reset        Fields
 =======  ============  ======  ===========  ================================================
-0x000    ID            RO      0x42525502   identification; 0x42525501 in release 1.0
+0x000    ID            RO      0x42525503   identification; 0x42525502 in 1.1 and 2.0, 0x42525501 in 1.0
 0x004    CTRL          WO      0            [0] START, [1] ABORT; reads 0
 0x008    STATUS        RO      0            [0] BUSY, [1] COMPUTE_RESET, [23:8] FRAMES_DONE, [31:24] ERRORS
-0x00C    IRQ_EN        RW      0            [0] DONE, [1] ERROR
-0x010    IRQ_STATUS    RW1C    0            [0] DONE, [1] ERROR
+0x00C    IRQ_EN        RW      0            [0] DONE, [1] ERROR, [2] MOTION (release 2.1)
+0x010    IRQ_STATUS    RW1C    0            [0] DONE, [1] ERROR, [2] MOTION (release 2.1)
 0x014    CHANNEL       RW      0            [3:0] channel number
 0x018    FRAME_COLS    RW      80           [6:0] macroblock columns, 1 to 80 for a START
 0x01C    FRAME_ROWS    RW      45           [5:0] macroblock rows, 1 to 45 for a START
@@ -165,7 +165,8 @@ Offset   Name          Access  Reset        Fields
 - FRAMES_DONE: frames ended without error; it wraps.
 - ERRORS: error events (below); it wraps.
 - IRQ_STATUS: DONE is set by each frame that ends without error, ERROR by each error event. Writing 1 clears a bit; a set in the same cycle wins.
-- ``ahb_irq``: 1 while any bit of IRQ_STATUS and the same bit of IRQ_EN are both 1.
+- MOTION (release 2.1): set by each frame that ends without error and leaves MOTION_COUNT above 0. It is set on the ``hclk`` edge after the one that sets DONE, counts the frame in FRAMES_DONE and loads MOTION_COUNT, so a read in the cycle after that edge returns DONE 1 and MOTION still 0, and a read one cycle later returns MOTION 1. A frame that ends with MOTION_COUNT 0 leaves MOTION unchanged, as do a frame ended by an error or abort, a refused START and a frame lost to ``rst_n``. MOTION_COUNT itself is not cleared by the clear of MOTION.
+- ``ahb_irq``: 1 while any of bits 0 to 2 of IRQ_STATUS and the same bit of IRQ_EN are both 1 (bits 0 and 1 before release 2.1). It is a combination of register outputs, so it changes only after an ``hclk`` edge.
 - MOTION_LEVEL (release 1.1): part of the frame's configuration, like LAMBDA. START captures it, and a write while a frame runs applies from the next START. Its reset value lies above every cost (85,170 at most), so a frame under the reset value counts no macroblock.
 - MOTION_COUNT (release 1.1): for the last frame that ended without error, the number of its macroblocks whose final cost (result word bits [37:20]) is greater than the MOTION_LEVEL that its START captured. A macroblock whose cost equals the level is not counted, and a terminating word is never counted. MOTION_COUNT takes the new value in the same ``hclk`` cycle in which FRAMES_DONE counts the frame, so a read in that cycle returns the old value of both, and a read in the next cycle the new value of both. A frame of 80 x 45 macroblocks counts at most 3,600.
 - MOTION_COUNT and frame ends: a frame that ends with an error or abort, a refused START and a frame lost to ``rst_n`` leave it unchanged. ``hresetn`` clears it, and ``rst_n`` alone does not.
@@ -192,8 +193,8 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage synchroniser in each domain. Each must be held low for at least 8 ``hclk`` cycles and 24 ``clk`` cycles, with both clocks running. The other domain sees a reset's assertion and release through synchronisers of its own, and ignores crossing events until both ends of every crossing are clear.
 
-- ``rst_n`` alone: the compute domain returns to idle. A running frame is lost, its words not yet taken and the beats held in the input registers are discarded, and no terminating word is sent. A frame marker held in an input register is discarded too, so after the release each source must start at a frame marker, as a source that shares ``rst_n`` does. ``mv_tready``, ``px_tready`` and ``res_valid`` are 0 from the first rising edge of ``clk`` in reset until the release. In the fabric domain COMPUTE_RESET is 1, CTRL writes wait, and a frame that was running clears BUSY and counts an error event. The registers keep their values, MOTION_COUNT among them. When ``rst_n`` falls after a frame's last word is taken and before FRAMES_DONE has counted the frame, the frame has one of two outcomes, and which one depends on the timing: either FRAMES_DONE counts it and MOTION_COUNT takes its count, or it is lost to ``rst_n``, counts an error event and leaves MOTION_COUNT unchanged. MOTION_COUNT never takes any other value.
-- ``hresetn`` alone: the registers return to their reset values, MOTION_COUNT to 0 and MOTION_LEVEL to 0x3FFFF, ``ahb_hreadyout`` is 1 and the slave takes no transfer. A running frame in the compute domain is ended as by ABORT. After the release BUSY reads 1 until the compute domain is idle, and the end of that frame is not counted.
+- ``rst_n`` alone: the compute domain returns to idle. A running frame is lost, its words not yet taken and the beats held in the input registers are discarded, and no terminating word is sent. A frame marker held in an input register is discarded too, so after the release each source must start at a frame marker, as a source that shares ``rst_n`` does. ``mv_tready``, ``px_tready`` and ``res_valid`` are 0 from the first rising edge of ``clk`` in reset until the release. In the fabric domain COMPUTE_RESET is 1, CTRL writes wait, and a frame that was running clears BUSY and counts an error event. The registers keep their values, MOTION_COUNT among them. When ``rst_n`` falls after a frame's last word is taken and before FRAMES_DONE has counted the frame, the frame has one of two outcomes, and which one depends on the timing: either FRAMES_DONE counts it, MOTION_COUNT takes its count and, in release 2.1, MOTION is set one cycle later if that count is above 0, or it is lost to ``rst_n``, counts an error event and leaves MOTION_COUNT and MOTION unchanged. MOTION_COUNT never takes any other value. ``rst_n`` alone neither sets nor clears MOTION or IRQ_EN.
+- ``hresetn`` alone: the registers return to their reset values, MOTION_COUNT to 0 and MOTION_LEVEL to 0x3FFFF, ``ahb_hreadyout`` is 1 and the slave takes no transfer. The registers clear on the first rising edge of ``hclk`` after ``hresetn`` falls, so ``ahb_irq`` falls on that edge, whichever bits of IRQ_STATUS raised it, MOTION included. A MOTION set that is still due from a frame's end is dropped. A running frame in the compute domain is ended as by ABORT. After the release BUSY reads 1 until the compute domain is idle, and the end of that frame is not counted.
 - Both: both domains return to their reset values.
 - The pass-through is not reset by either.
 - Streams and result port: they share ``rst_n`` with their partners, as AXI4-Stream's ARESETn does; a beat offered in the cycle that enters reset is not taken.
