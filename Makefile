@@ -11,6 +11,7 @@ include flow/Makefile
 include checks/checks.mk
 include checks/views.mk
 include eco/eco21.mk
+include eco/bench21.mk
 
 .PHONY: test model-test cases cases-check bench unit mutants coverage bench-full lanes early xcheck scan-test signoff release power-sources doc-picture spare-table clean
 
