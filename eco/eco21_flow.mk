@@ -34,3 +34,14 @@ $(B)/13_patch.odb: $(STAMPS)/patch.sha256
 	cp $(ECO_START_BUILD)/$(ECO_START_STAGE).odb $(B)/$(ECO_START).odb
 	cp $(ECO_START_CHAINS) $(B)/13_patch.chains
 	ECO_OUTPUT=13_patch $(LAYOUT) $(ECO_DIR)/13_patch.tcl > $(LOGS)/13_patch.log 2>&1 || (tail -20 $(LOGS)/13_patch.log; exit 1)
+
+# the changed nets routed on M2 to M5, every other net held as it was
+ECO_ROUTE_LAYERS := M2-M5
+route_changed_files := $(ECO_DIR)/route_changed.tcl $(FLOW_DIR)/common.tcl
+route_changed_settings := $(LAYOUT_SETTINGS) ECO_ROUTE_LAYERS ROUTE_CALLS FILL_CELLS
+
+$(B)/14_eco.odb: $(B)/13_patch.odb $(STAMPS)/route_changed.sha256
+	ECO_ROUTE_INPUT=13_patch ECO_ROUTE_NETS=$(REPORTS)/13_patch.record ECO_ROUTE_OUTPUT=14_eco ECO_ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) \
+	$(LAYOUT) $(ECO_DIR)/route_changed.tcl > $(LOGS)/14_eco.log 2>&1 || (tail -20 $(LOGS)/14_eco.log; exit 1)
+
+eco21-layout: $(B)/14_eco.odb $(B)/bru.gds $(B)/14_eco.png

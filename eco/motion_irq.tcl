@@ -56,11 +56,14 @@ gate NOR2x1_ASAP7_75t_L irq_motion_enabled {A irq_motion_n B irq_en_2_n}
 gate AO21x1_ASAP7_75t_L irq_after {A1 irq_motion_enabled A2 irq_motion_enabled B irq_before}
 
 # read data: ID bit 0, IRQ_EN[2] and IRQ_STATUS[2]
-gate AO21x1_ASAP7_75t_L hrdata_0_after {A1 read_phase A2 id_select B hrdata_0_before}
+# The read phase's AND3x1 already drives the whole read mux, and its slew passed 320 ps at SS with three far spare
+# loads on it, so a spare buffer beside it drives them.
+gate BUFx2_ASAP7_75t_L read_phase_far {A read_phase}
+gate AO21x1_ASAP7_75t_L hrdata_0_after {A1 read_phase_far A2 id_select B hrdata_0_before}
 gate NOR2x1_ASAP7_75t_L irq_en_2_read {A irq_en_2_n B irq_en_select_n}
 gate NOR2x1_ASAP7_75t_L irq_motion_read {A irq_motion_n B irq_status_select_n}
-gate AO21x1_ASAP7_75t_L hrdata_2_part {A1 irq_en_2_read A2 read_phase B hrdata_2_before}
-gate AO21x1_ASAP7_75t_L hrdata_2_after {A1 irq_motion_read A2 read_phase B hrdata_2_part}
+gate AO21x1_ASAP7_75t_L hrdata_2_part {A1 irq_en_2_read A2 read_phase_far B hrdata_2_before}
+gate AO21x1_ASAP7_75t_L hrdata_2_after {A1 irq_motion_read A2 read_phase_far B hrdata_2_part}
 
 # the ports' own buffers take the new nets
 output ahb_irq irq_after

@@ -11,11 +11,13 @@ synth = "build/eco21/flow/1_synth.v"
 def = "build/eco21/flow/$layout.def"
 gds = "build/eco21/flow/bru.gds"
 
-# the start is release 2.0's final layout, rebuilt by this checkout's flow; the change is routed on M2 to M5 with
-# V1 to V4, so every other mask stays release 2.0's
+# The start is release 2.0's final layout, rebuilt by this checkout's flow. The change is routed on M2 to M5 with
+# V1 to V4, so V5 to V8 and M6 to M9 stay release 2.0's. M1 is not listed: this check counts a V1 via's M1 pad as
+# M1, and every new pin connection needs a V1 via; the pads lie inside the cells' pins, and make eco21-mask-check
+# holds the merged M1 mask equal to release 2.0's.
 [frozen]
 start = "build/flow/12_eco.def"
-layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 2.1 is a metal-only change of release 2.0: spare cells are rewired on M2 to M5 and V1 to V4"
 
 [[mode]]
@@ -172,9 +174,10 @@ reason = "the synchronised resets assert asynchronously and every functional flo
 committed = "signoff/bru_1200.power.toml"
 built = "build/flow/reports/power_sources.toml"
 
-# hand-off views: each check of `make views-check` passes on the views of this run's layout and fails on a bad
-# copy; the SDC check compares with the figures of the sign-off run of `make signoff` in build/signoff/bru_1200.
-# The commands name the copy's own build folder, since a make that starts the run exports the real one.
+# hand-off views of release 2.1: each check of `make views-check` passes on the views of the ECO's layout and fails
+# on a bad copy, the ECO's LEF equals release 2.0's, and its masks differ from release 2.0's on the change's layers
+# alone; the SDC check compares with the figures of the ECO's sign-off run in build/signoff/bru_1200_eco1. The
+# commands name the copy's own build folders, since a make that starts the run exports the real one.
 [[fault]]
 name = "views_lef_moved_pin"
 build = "checks/views/bad_copy.sh lef build/eco21/flow"
@@ -213,4 +216,20 @@ build = "checks/views/bad_copy.sh sdc build/eco21/flow"
 command = "make views-check-sdc FLOW_BUILD=build/eco21/flow DESIGN_JSON=build/eco21/design.json FINAL_STAGE=14_eco VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_eco1"
 says = "VIEWS SDC FUNC SS FAIL: setup"
 needs = ["build/eco21/flow/views/bru.v", "build/eco21/flow/views/bru_SS.spef", "build/eco21/flow/views/bru_FF.spef", "build/eco21/flow/views/bru_func_SS.sdc", "build/eco21/flow/views/bru_func_FF.sdc", "build/eco21/flow/views/bru_shift_SS.sdc", "build/eco21/flow/views/bru_shift_FF.sdc", "build/signoff/bru_1200_eco1/report.json"]
+release = true
+
+[[fault]]
+name = "views_lef_differs_from_release_2_0"
+build = "checks/views/bad_copy.sh lef build/eco21/flow"
+command = "make eco21-lef-check FLOW_BUILD=build/flow"
+says = "ECO21 LEF FAIL"
+needs = ["build/eco21/flow/views/bru.lef", "build/flow/views/bru.lef"]
+release = true
+
+[[fault]]
+name = "masks_m1_shape_added"
+build = "checks/views/bad_copy.sh mask build/eco21/flow"
+command = "make eco21-mask-check FLOW_BUILD=build/flow"
+says = "MASKS FAIL: M1 changed"
+needs = ["build/eco21/flow/bru.gds", "build/flow/bru.gds"]
 release = true

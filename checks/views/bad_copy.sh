@@ -1,7 +1,8 @@
 #!/bin/bash
 # Damages one view in a flow build folder, in place: a moved LEF pin, a dropped Liberty arc, a changed netlist
-# cell, a shifted SRAM in the GDS or a changed SDC budget. Only for copies: the release's faults and bad_copies.sh.
-# Usage: checks/views/bad_copy.sh lef|liberty|netlist|gds|sdc FLOW_BUILD
+# cell, a shifted SRAM in the GDS, a changed SDC budget or an M1 shape added to the GDS. Only for copies: the
+# release's faults and bad_copies.sh.
+# Usage: checks/views/bad_copy.sh lef|liberty|netlist|gds|sdc|mask FLOW_BUILD
 
 set -u
 case=$1
@@ -86,6 +87,23 @@ PY
     sed -i -E 's/^set_input_delay 380\.0000 (.*-max .*\[get_ports \{mv_tvalid\}\])$/set_input_delay 900.0000 \1/' "$file"
     grep -q '^set_input_delay 900.0000 .*mv_tvalid' "$file" || exit 2
     echo "bad copy: mv_tvalid's setup budget 900 ps in $file"
+    ;;
+
+  mask)
+    # an M1 square of 0.1 um in the top cell, 2 um inside the die's south-west corner
+    ${PYTHON_EXE:-python3} - "$build/bru.gds" <<'PY'
+import sys
+import klayout.db as db
+path = sys.argv[1]
+stream = db.Layout()
+stream.read(path)
+top = stream.top_cells()[0]
+corner = round(2.0 / stream.dbu)
+side = round(0.1 / stream.dbu)
+top.shapes(stream.layer(19, 0)).insert(db.Box(corner, corner, corner + side, corner + side))
+stream.write(path)
+print(f"bad copy: an M1 square added in {path}")
+PY
     ;;
 
   *)
