@@ -80,10 +80,12 @@ check-io-paths:
 PATHS_DIR ?= $(ROOT)/runs/paths
 PATHS_RUN ?= $(abspath $(CHECK_DIR))
 PATHS_SESSIONS := func:SS func:FF shift:SS shift:FF
+# ports and register pins whose worst paths are reported on their own, as PATHS_PORTS="..." PATHS_PINS="..."
+PATHS_FOCUS ?=
 .PHONY: path-reports
 path-reports:
 	@for session in $(PATHS_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
 	  ($(call own_check,paths_$${mode}_$${corner},PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DIR="$(abspath $(PATHS_DIR))" \
-	    PATHS_RUN="$(PATHS_RUN)" $(CHECK_TIMER) $(CHECKS_DIR)/paths.tcl)) || exit 1; \
+	    PATHS_RUN="$(PATHS_RUN)" $(PATHS_FOCUS) $(CHECK_TIMER) $(CHECKS_DIR)/paths.tcl)) || exit 1; \
 	done

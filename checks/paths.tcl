@@ -139,6 +139,29 @@ proc slack_bins_report {} {
   close $handle
 }
 
+# the worst path of each named port and register pin, where a change added paths: PATHS_PORTS and PATHS_PINS
+proc focus_reports {side} {
+  set kind [expr {$side eq "max" ? "setup" : "hold"}]
+  set handle [open_report ${kind}_focus_$::mode\_$::corner.rpt]
+  puts $handle "worst $kind path from or to each port, and to each register pin, that the change named"
+  foreach name $::env(PATHS_PORTS) {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      error "no port $name"
+    }
+    set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    report_worst $handle "port $name" $side [list $option $port]
+  }
+  foreach name $::env(PATHS_PINS) {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "no pin $name"
+    }
+    report_worst $handle "pin $name" $side [list -to $pin]
+  }
+  close $handle
+}
+
 run_check paths {
   # clk and hclk are asynchronous, so they have no common period
   suppress_msg 1010
@@ -155,11 +178,17 @@ run_check paths {
       stage_reports
       port_reports
       slack_bins_report
+      if {[info exists ::env(PATHS_PORTS)]} {
+        focus_reports max
+      }
     }
     func,FF - shift,FF {
       set handle [open_report hold_$mode\_$corner.rpt]
       report_worst $handle "worst hold path" min {}
       close $handle
+      if {$mode eq "func" && [info exists ::env(PATHS_PORTS)]} {
+        focus_reports min
+      }
     }
     shift,SS {
       set handle [open_report setup_$mode\_$corner.rpt]

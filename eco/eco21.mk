@@ -37,7 +37,7 @@ ECO21_MAKE = $(MAKE) --no-print-directory -f eco/eco21_flow.mk FLOW_BUILD=$(ECO2
 ECO21_ON = FLOW_BUILD=$(ECO21_FLOW) DESIGN_JSON=$(ROOT)/$(ECO21_DESIGN) FINAL_STAGE=14_eco
 
 .PHONY: eco21-patch eco21-layout eco21-views eco21-lef-check eco21-mask-check eco21-scan-test eco21-signoff eco21-release \
-        eco21-spare-table eco21-pictures
+        eco21-spare-table eco21-pictures eco21-path-reports
 
 # the patch on release 2.0's final database, which the default build folder holds
 eco21-patch: eco21-synth flow-final
@@ -84,6 +84,12 @@ eco21-signoff: eco21-views flow-views
 
 eco21-release: eco21-signoff
 	$(SIGNOFF) run $(ECO21_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco21-release
+
+# path reports of the ECO's sign-off run, with the new port paths and the new flip-flops' inputs on their own
+eco21-path-reports:
+	$(MAKE) --no-print-directory path-reports CHECK_DIR=$(ECO21_SIGNOFF_OUT) CHECK_WORK=$(ECO21_DIR)/checks \
+	  PATHS_DIR=$(ROOT)/runs/paths/eco21 \
+	  PATHS_FOCUS='PATHS_PORTS="ahb_hwdata[2] ahb_hrdata[0] ahb_hrdata[2] ahb_irq" PATHS_PINS="spare_r0_c3_flop1/D spare_r0_c4_flop0/D spare_r0_c4_flop1/D"'
 
 # the spare cells of the ECO's layout, with each used spare's new function, for the integration notes
 eco21-spare-table: eco21-layout

@@ -108,7 +108,7 @@ model = ["rtl/sim/fakeram7_128x64.sv"]
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,cases=cases"        # the workload run, on the patched copy's cases
 
 # the bench on a further case: C1's centre clamp (tests/cases/clamp)
 [[extra_bench]]
@@ -169,6 +169,12 @@ scheme = "other"
 from = ["hresetn", "rst_n"]
 modes = ["func"]
 reason = "the synchronised resets assert asynchronously and every functional flop uses them at its D input; a flop that samples the assertion mid-cycle takes either value and is reset on the next edge, since each reset is held for at least 24 clk and 8 hclk cycles, and release is synchronous. hresetn also clears the register slave's address-phase flops, whose input the idle bus holds at 0 across both edges of hresetn"
+
+# the ECO's own target: no more nets routed again than the patch's record gives (66: 26 new, 26 tapped, 14 that
+# lost a pin, such as tie nets and the output buffers' old inputs)
+[[goal]]
+figure = "nets_rerouted"
+max = 66
 
 [[rebuilt]]
 committed = "signoff/bru_1200.power.toml"
