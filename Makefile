@@ -16,7 +16,8 @@ include eco/bench21.mk
 .PHONY: test model-test cases cases-check bench unit mutants coverage bench-full lanes early xcheck scan-test signoff release power-sources doc-picture spare-table clean
 
 # what continuous integration runs: every step, then a count
-TEST_STEPS := model-test cases-check bench unit mutants coverage bench-full lanes xcheck flow-ci early
+TEST_STEPS := model-test cases-check bench unit mutants coverage bench-full lanes xcheck flow-ci early \
+              eco21-model-test eco21-cases-check eco21-bench eco21-unit eco21-mutants eco21-coverage eco21-xcheck
 
 test:
 	@passed=0; failed=0; \

@@ -337,3 +337,91 @@ The plan of the 1.2 GHz speed grade was reviewed against the requirements, the s
      - The floorplan moves each macro east by up to 30 sites, so that the rows at its open sides end just past a strap; the longest stub of either rail at an open side is then about 2.4 um. Feed points, straps and widths are unchanged.
      - sign-off's static IR drop on the moved layout: 1.81% on VDD and 2.61% on VSS, both lower than S12's, with every check passing (run S13; record of G5 and S13)
      - closed
+
+Findings of the review of release 2.1
+-------------------------------------
+
+The plan of the motion interrupt as a metal-only ECO was reviewed against the requirements, the plan's release 2.1 section, the interface's registers, resets and test mode, the integration notes' spare cells and the spare-cell table, the RTL of the register slave, crossings and resets, the constraints, the speed grade's sign-off configuration, the E1 record and the sign-off tool's notes on frozen, equivalence and ECOs, in the same three hunts. Rows M21-L10 and M21-L11 were raised later, by sign-off runs on the routed patch (record E2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - M21-1
+     - With two spare flip-flops, MOTION could only use the count as taken at the frame's end by reading ``u_cdc.motion_count_q`` (``clk``) through a 12-input OR into a flip-flop on ``hclk``: an unlisted crossing bounded to 833 ps through five to seven spare gates, which sign-off's crossings check fails.
+     - serious
+     - MOTION is set one ``hclk`` cycle after DONE from the slave's own MOTION_COUNT, qualified by the frame-end event delayed in a third ``hclk`` spare flip-flop. Every new path starts and ends on ``hclk``, and the crossing entries are release 2.0's.
+     - bench ``test=motion``: MOTION one ``hclk`` cycle after DONE for counts of 0 and above, and ``rst_n`` falling on each ``clk`` cycle from the last word to the capture; sign-off's crossings check on the ECO's layout (record E2)
+     - closed
+   * - M21-L1
+     - Spare gates: the plan counted 336 gates; the 48 TIELOx1 drive ties only.
+     - lesser
+     - 288 logic gates, six a group; the change takes 26 of them and 3 of the 4 ``hclk`` flip-flops.
+     - the patch's record (record E2)
+     - closed
+   * - M21-L2
+     - New loads on ``ahb_hwdata[2]`` straight from the port, or a new output driver for ``ahb_irq``, fail the port-buffer check, as release 1.1's ECO did on two ``ahb_hwdata`` bits.
+     - lesser
+     - The patch reads ``ahb_hwdata[2]`` on its input buffer's net and drives the existing output buffers of ``ahb_irq``, ``ahb_hrdata[0]`` and ``ahb_hrdata[2]``.
+     - sign-off's electrical check on the ECO's layout (record E2)
+     - closed
+   * - M21-L3
+     - ``ahb_hwdata[2]``, ``ahb_hrdata[0]`` and ``ahb_hrdata[2]`` gain port paths at 1.0 ns besides ``ahb_irq``.
+     - lesser
+     - All four are timed with the ``ahb_`` budgets.
+     - path reports of the new port paths in ``runs/paths/eco21`` (record E2)
+     - closed
+   * - M21-L4
+     - A MOTION term gated by the synchronised reset would fall at ``hresetn``'s assertion while DONE's and ERROR's fall at the first ``hclk`` edge, and would add an input-to-output path from ``hresetn``.
+     - lesser
+     - MOTION's flip-flops clear through D like the rest of the slave, so every term of ``ahb_irq`` falls at the first ``hclk`` edge; the interface says so.
+     - bench ``test=reset_h``; the own input-to-output check
+     - closed
+   * - M21-L5
+     - Release 2.0's bench reads ID 0x42525502, so 2.1's bench on the main line would fail release 2.0.
+     - lesser
+     - Release 2.1's change is a patch applied to a copy (``eco/motion_irq.patch``); the main line keeps 2.0's sources.
+     - ``make bench`` and ``make eco21-bench`` in CI
+     - closed
+   * - M21-L6
+     - A renamed spare counts as a cell removed and one added, against goals of 0.
+     - lesser
+     - Used spares keep their instance names.
+     - sign-off's frozen check: 0 cells added, removed, moved and resized (record E2)
+     - closed
+   * - M21-L7
+     - Release 2.0 has data nets at exactly 32 sinks; a tapped net could pass the fanout limit.
+     - lesser
+     - The patch stage stops on any changed net over 32 sinks; a spare BUFx2 would split it. No tapped net needed one.
+     - sign-off's electrical check (record E2)
+     - closed
+   * - M21-L8
+     - ``spare_r0_c3_flop0`` drives ``scan_out[15]``; a new function there changes the chain's end.
+     - lesser
+     - It stays spare; the change takes the flip-flops at places 226, 192 and 191 of chain 15.
+     - the scan shift test on the ECO's netlist, chain lengths unchanged (record E2)
+     - closed
+   * - M21-L9
+     - The router frees nets for pin access, and M5 to M7 carry straps, so the change could reroute other nets or break strap spacing.
+     - lesser
+     - Every net but the changed ones is held as a special net while the router runs, and nets freed for access are counted and listed; new wires keep to M2 to M5 and route around the straps.
+     - the routing stage's record and sign-off's routing and frozen checks (record E2)
+     - closed
+   * - M21-L10
+     - Sign-off's frozen layer M1 counts the M1 pad of each new V1 via as a change of M1, and every new connection to a cell pin needs a V1 via, so M1 cannot stay in the frozen layers of a metal-only change.
+     - lesser
+     - The configuration freezes V5 to V8 and M6 to M9. ``checks/masks.py`` compares each mask of the ECO's GDS with release 2.0's, merged flat, and allows only V1 to V4 and M2 to M5 to differ; the new pads lie inside the cells' pins, so M1 is unchanged.
+     - ``make eco21-mask-check``, seen to fail on an M1 shape added; the release run's fault ``masks_m1_shape_added`` (record E2)
+     - closed
+   * - M21-L11
+     - Three far spare loads on the read phase's AND3x1, which already drives the whole read mux, took its slew to 348 ps at SS against the limit of 320 ps.
+     - lesser
+     - A spare BUFx2 beside the read mux drives the far taps.
+     - sign-off's electrical check on the routed patch (record E2)
+     - closed

@@ -3,7 +3,7 @@ Baradero-BRU specification
 
 Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For each sub-stream macroblock of a 1280x720 picture it derives three candidate vectors from the main stream's vectors and from its own earlier results, searches +/-3 integer pel and then half-pel around them in a 64x48 background window, and reports the vector of least cost. The sub-stream encoder takes that vector and skips its own search. One unit serves every channel in turn, a frame at a time.
 
-This page describes release 2.0, the 1.2 GHz speed grade: release 1.1's function with a compute clock of 833 ps. Releases 1.0 and 1.1 run at 943 ps, and their own figures are marked as theirs.
+This page describes release 2.0, the 1.2 GHz speed grade: release 1.1's function with a compute clock of 833 ps, and release 2.1, which adds a motion interrupt to it (section Release 2.1). Releases 1.0 and 1.1 run at 943 ps, and their own figures are marked as theirs.
 
 The ports, registers, stream framing, result word, frame end and resets are defined in the interface description. This page defines the arithmetic behind the result word, the latencies and throughput, and the structure that implements them.
 
@@ -181,6 +181,17 @@ Release 2.0 is release 1.1's function, bit for bit, closed with a compute clock 
 - Outline: a rectangle twice as wide as tall, sized for 54% utilisation of the speed grade's own cells, spare cells included. The pins are on release 1.0's edges, in release 1.0's order and on the same layers, and the floorplan keeps release 1.0's arrangement (section Floorplan), scaled to the outline. The outline holds 411 rows: core 224.10 x 110.97 um, die 226.26 x 113.13 um (25,596.8 um2). The final layout of release 1.1's cells at 407 rows read 54.93% without spare cells; with the spares' area 411 rows give 54.1% by that figure and 412 rows 53.9%, and the final layout reads 54.40% (run S15), after the macros moved for the power grid's rails. Its die area joins the limits as a goal.
 - Spare cells: a grid of spare-cell groups over the core outside the macros, about 1% of the cells. Each group holds NAND2, NOR2, INV, BUF and AO/OA gates with their inputs tied and outputs open, and scan flip-flops clocked from the tree as ordinary sinks, with D tied and stitched into their clock's chain. A metal-only ECO then reconnects D and Q only, and needs no new clock buffer. The flow lays 48 groups on a 15.99 um grid, each a TIELOx1, INVx2, BUFx2, NAND2x1, NOR2x1, AO21x1 and OA21x2 and two SDFHx1 flip-flops, 432 cells in all; the two groups nearest the register slave take ``hclk`` (run R7).
 - Power grid: M5, M6, M7, M8 and M9 straps of each net at a 4.32 um pitch, a tenth of the feed pitch, with M8 and M9 stripes 1.15 um wide, so that the nets keep the 1.0 um that the technology asks beside a stripe over 1 um wide. The macros stand where the rows at their sides end just past a strap (section Floorplan). The drop reads 1.81% on VDD and 2.61% on VSS (run S13).
+
+Release 2.1: the motion interrupt
+---------------------------------
+
+Release 2.1 adds a motion interrupt to release 2.0 and reads ID 0x42525503 (interface description, section Registers). Everything else, every other register and field, every result word, both streams' framing and the pass-through, is release 2.0's bit for bit. It is made as a metal-only change of release 2.0's routed database, on the spare cells that release 2.0 placed for it.
+
+- Event: the register slave's frame-end event, the one that sets DONE, counts FRAMES_DONE and loads MOTION_COUNT, is delayed by one ``hclk`` cycle in a register of its own. In that cycle MOTION_COUNT holds the frame's count, so the delayed event and a count above 0 set MOTION. Every new path starts and ends on ``hclk``, and the crossings are release 2.0's: the count crosses to ``hclk`` only into MOTION_COUNT, as before.
+- Registers: IRQ_EN[2], IRQ_STATUS[2] and the delayed event, three flip-flops without a reset pin. Like every ``hclk`` flip-flop of the slave, they clear through D on ``hclk`` edges while the synchronised ``hresetn`` is low. ``rst_n`` does not reach them.
+- Interrupt: ``ahb_irq`` takes the third term, IRQ_STATUS[2] and IRQ_EN[2], ahead of the port's own output buffer.
+- Cells: the change is 26 gates and the three flip-flops, each a spare cell of release 2.0 in its place. The flip-flops are the spares of chain 15 at places 226, 192 and 191 by the register slave, so the chains keep their lengths. Each gate is the free spare of its kind nearest the cells whose nets it joins. No cell is added, removed, moved, resized or swapped.
+- Masks: the changed nets are routed on M2 to M5 with V1 to V4, every other net's wires held. M1, V5 to V8 and M6 to M9 are release 2.0's.
 
 Floorplan
 ---------

@@ -110,12 +110,13 @@ model = ["rtl/sim/fakeram7_128x64.sv"]
 mode = "func"
 workload = "test=workload,cases=cases"        # the workload run, on the patched copy's cases
 
-# the bench on a further case: C1's centre clamp (tests/cases/clamp)
+# the patched bench on a further case, C1's centre clamp (tests/cases/clamp), and its motion test with hclk at
+# 9.7 ns, where the rst_n sweep must reach past the frame's capture on hclk
 [[extra_bench]]
 top = "bru_tb"
-files = ["tb/bru_tb.sv"]
+files = ["build/eco21/src/tb/bru_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=b2b +case=clamp +cases=build/eco21/src/tests/cases"]
+plusargs = ["+test=b2b +case=clamp +cases=build/eco21/src/tests/cases", "+test=motion +hclk_ns=9.7 +cases=build/eco21/src/tests/cases"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
