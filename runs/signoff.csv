@@ -35,6 +35,24 @@ bru_1200,setup_slack_ns,0.02879
 bru_1200,synth_cells,35239
 bru_1200,timed_endpoints,35985
 bru_1200,wire_length_um,344164
+bru_1200_eco1,bench_cycles,63084
+bru_1200_eco1,bench_frame_end_ns,51627.7
+bru_1200_eco1,bench_frame_start_ns,1032.9
+bru_1200_eco1,bench_mb_cycles,382
+bru_1200_eco1,cell_area_um2,6741.57
+bru_1200_eco1,core_area_um2,24868.4
+bru_1200_eco1,die_area_um2,25596.8
+bru_1200_eco1,die_aspect,2
+bru_1200_eco1,excepted_endpoints,14612
+bru_1200_eco1,exceptions,15
+bru_1200_eco1,hold_slack_ns,0.008366
+bru_1200_eco1,max_delays_ns,3.333
+bru_1200_eco1,period_ns,0.833
+bru_1200_eco1,power_mw,85.6993
+bru_1200_eco1,setup_slack_ns,0.029738
+bru_1200_eco1,synth_cells,35608
+bru_1200_eco1,timed_endpoints,35991
+bru_1200_eco1,wire_length_um,345691
 bru_eco1,bench_cycles,63059
 bru_eco1,bench_frame_end_ns,58434.9
 bru_eco1,bench_frame_start_ns,1158.9
