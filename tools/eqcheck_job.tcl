@@ -32,8 +32,11 @@ set handle [open $inputs/netlist.v w]
 puts -nonewline $handle "$header$body"
 close $handle
 
-# the synthesis stages guide the proof
-file copy -force $env(EQUIV_STAGES) $inputs/stages
+# the synthesis stages guide the proof, where they are the netlist's own
+set hints [expr {$env(EQUIV_STAGES) ne ""}]
+if {$hints} {
+  file copy -force $env(EQUIV_STAGES) $inputs/stages
+}
 
 # job: two clocks, so no pulse rule; scan enable held low as in functional mode
 set findings [open $inputs/ref.findings]
@@ -51,7 +54,9 @@ puts $job "mode: replace"
 puts $job "golden_x: [expr {$dont_care ? {dont_care} : {free}}]"
 puts $job "coarse_cells: true"
 puts $job "clock: \['clk', 'hclk'\]"
-puts $job "hints: \['in/stages'\]"
+if {$hints} {
+  puts $job "hints: \['in/stages'\]"
+}
 puts $job "clock_gates: as_enables"
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
