@@ -33,8 +33,10 @@ eco21-diff:
 
 ECO21_MAKE = $(MAKE) --no-print-directory -f eco/eco21_flow.mk FLOW_BUILD=$(ECO21_FLOW) DESIGN_JSON=$(ROOT)/$(ECO21_DESIGN)
 
-# the same make, on the ECO's build folder, patched design and final stage
-ECO21_ON = FLOW_BUILD=$(ECO21_FLOW) DESIGN_JSON=$(ROOT)/$(ECO21_DESIGN) FINAL_STAGE=14_eco
+# the same make, on the ECO's build folder, patched design and final stage. The ECO's netlist is release 2.0's
+# synthesis with the patch, so the patched RTL's own synthesis stages mislead the equivalence job, which then
+# pairs no register (no answer); it runs without them.
+ECO21_ON = FLOW_BUILD=$(ECO21_FLOW) DESIGN_JSON=$(ROOT)/$(ECO21_DESIGN) FINAL_STAGE=14_eco EQUIV_HINTS=
 
 .PHONY: eco21-patch eco21-layout eco21-views eco21-lef-check eco21-mask-check eco21-scan-test eco21-signoff eco21-release \
         eco21-spare-table eco21-pictures eco21-path-reports

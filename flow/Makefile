@@ -280,10 +280,12 @@ flow-checks: $(CHECK_ODB)
 EQUIV_NETLIST ?= $(B)/6_place.v
 EQUIV_NEEDS ?= $(B)/6_place.odb
 EQUIV_DIR ?= $(B)/equiv
+# the synthesis stages that guide the proof; empty for a netlist that another synthesis made
+EQUIV_HINTS ?= $(B)/1_synth.stages
 flow-equiv: $(EQUIV_NEEDS)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	EQUIV_DIR=$$(realpath $(EQUIV_DIR)) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_STAGES=$(B)/1_synth.stages \
+	EQUIV_DIR=$$(realpath $(EQUIV_DIR)) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_STAGES=$(EQUIV_HINTS) \
 	EQUIV_TOP=$(DESIGN_TOP) EQUIV_FILES="$(RTL_FILES)" EQUIV_INCLUDES="$(RTL_INCLUDES)" \
 	EQUIV_LIBS="$(CORNER_LIBS)" EQUIV_MACRO_LIBS="$(MACRO_LIBS)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
 	$(EQUIV_JOB) > $(LOGS)/equiv_job.log 2>&1 || (tail -20 $(LOGS)/equiv_job.log; exit 1)

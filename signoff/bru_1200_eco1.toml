@@ -204,7 +204,7 @@ release = true
 [[fault]]
 name = "views_netlist_changed_cell"
 build = "checks/views/bad_copy.sh netlist build/eco21/flow"
-command = "make views-check-netlist FLOW_BUILD=build/eco21/flow DESIGN_JSON=build/eco21/design.json FINAL_STAGE=14_eco VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_eco1"
+command = "make views-check-netlist FLOW_BUILD=build/eco21/flow DESIGN_JSON=build/eco21/design.json FINAL_STAGE=14_eco EQUIV_HINTS= VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_eco1"
 says = "Verdict: NOT-EQUIVALENT"
 needs = ["build/eco21/flow/views/bru.v", "build/eco21/flow/1_synth.stages"]
 release = true
