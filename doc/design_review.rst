@@ -357,12 +357,12 @@ The plan of the motion interrupt as a metal-only ECO was reviewed against the re
      - With two spare flip-flops, MOTION could only use the count as taken at the frame's end by reading ``u_cdc.motion_count_q`` (``clk``) through a 12-input OR into a flip-flop on ``hclk``: an unlisted crossing bounded to 833 ps through five to seven spare gates, which sign-off's crossings check fails.
      - serious
      - MOTION is set one ``hclk`` cycle after DONE from the slave's own MOTION_COUNT, qualified by the frame-end event delayed in a third ``hclk`` spare flip-flop. Every new path starts and ends on ``hclk``, and the crossing entries are release 2.0's.
-     - bench ``test=motion``: MOTION one ``hclk`` cycle after DONE for counts of 0 and above, and ``rst_n`` falling on each ``clk`` cycle from the last word to the capture; sign-off's crossings check on the ECO's layout (record E2)
+     - bench ``test=motion``: IRQ_STATUS read in every ``hclk`` cycle across a frame's end, MOTION one cycle after DONE for counts of 0 and above, and ``rst_n`` falling early and late in each ``clk`` cycle from the last word to past the capture, also at ``+hclk_ns=9.7``; sign-off's crossings check on the ECO's layout (run S17, record E2)
      - closed
    * - M21-L1
      - Spare gates: the plan counted 336 gates; the 48 TIELOx1 drive ties only.
      - lesser
-     - 288 logic gates, six a group; the change takes 26 of them and 3 of the 4 ``hclk`` flip-flops.
+     - 288 logic gates, six a group; the change takes 26 of them, in 11 groups, and 3 of the 4 ``hclk`` flip-flops.
      - the patch's record (record E2)
      - closed
    * - M21-L2
@@ -381,7 +381,7 @@ The plan of the motion interrupt as a metal-only ECO was reviewed against the re
      - A MOTION term gated by the synchronised reset would fall at ``hresetn``'s assertion while DONE's and ERROR's fall at the first ``hclk`` edge, and would add an input-to-output path from ``hresetn``.
      - lesser
      - MOTION's flip-flops clear through D like the rest of the slave, so every term of ``ahb_irq`` falls at the first ``hclk`` edge; the interface says so.
-     - bench ``test=reset_h``; the own input-to-output check
+     - bench, every run: ``ahb_irq`` changes only on an ``hclk`` edge and falls at the first edge of ``hresetn``; ``test=motion``: ``hresetn`` with ``ahb_irq`` raised by MOTION, DONE and ERROR alone; the own input-to-output check (record E2)
      - closed
    * - M21-L5
      - Release 2.0's bench reads ID 0x42525502, so 2.1's bench on the main line would fail release 2.0.
