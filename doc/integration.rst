@@ -138,6 +138,26 @@ Software
 
 A driver writes CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y and LAMBDA, then START, and waits for the DONE or ERROR interrupt before the next START. A START written while BUSY is 1 is refused and counted as an error. The sources must send each frame starting with its marker beat; after an error or abort the block drops the rest of the ended frame by itself.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's layout with the motion interrupt, made by a metal-only change: every cell, pin, the outline and the clock tree are release 2.0's, so a top that holds release 2.0 takes release 2.1's views in place of 2.0's without other change. ``make eco21-views`` builds them under ``build/eco21/flow/views``, and the GDS as ``build/eco21/flow/bru.gds``. The figures of this section are those of sign-off run S17.
+
+- LEF: equal to release 2.0's, checked by ``make eco21-lef-check`` (the release run plants a moved pin in a copy to see the check fail).
+- Liberty, SPEF, netlist, SDC and GDS: those of the ECO's layout. The checks of the views pass, every Liberty port group within 5 ps of flat timing and the SDC of both modes within 0.01 ps of sign-off at SS and FF. The netlist view is proved equal to release 2.1's RTL.
+- Masks: V1 to V4 and M2 to M5 change; V0, M1, V5 to V8 and M6 to M9 are release 2.0's, as ``make eco21-mask-check`` shows on the merged layers of both GDS files. The new V1 vias' M1 pads lie inside the cells' pins.
+- Timing: as release 2.0 at 833 ps. The worst setup slack is +29.7 ps at SS, on ``res_ready`` into the result FIFO, and the worst hold slack +8.4 ps at FF, on release 2.0's scan path from a spare flip-flop. The new paths of ``ahb_hwdata[2]``, ``ahb_hrdata[0]``, ``ahb_hrdata[2]`` and ``ahb_irq`` keep at least +630 ps of setup at SS and +24 ps of hold at FF within the ``ahb_`` budgets of 1.0 ns.
+- Supply: the drop is release 2.0's, 1.81% on VDD and 2.61% on VSS, and power 85.7 mW at TT on the workload.
+- Scan: the chains are release 2.0's, 548, 14 x 549 and 227 flip-flops. The three used spare flip-flops keep their places 226, 192 and 191 of chain 15.
+- Software: ID reads 0x42525503. A driver that sets IRQ_EN[2] gets an interrupt one ``hclk`` cycle after DONE for each frame that ends with MOTION_COUNT above 0, and clears it by writing 1 to IRQ_STATUS[2]. Nothing else changes.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The change takes 29 spares of 11 groups: the ``hclk`` flip-flops ``spare_r0_c3_flop1`` (IRQ_EN[2]), ``spare_r0_c4_flop0`` (IRQ_STATUS[2]) and ``spare_r0_c4_flop1`` (the frame-end event one cycle late), and 26 gates. ``spare_r0_c3_flop0``, which drives ``scan_out[15]``, stays spare, and so do 262 gates and 93 flip-flops for later changes. The table is written from the ECO's final layout and the patch's record by ``flow/spare_table.tcl`` (``make eco21-spare-table``); its last column gives each used spare's function as a flip-flop of the register slave, or as the gate that drives the net named there (``eco/motion_irq.tcl`` gives the logic of each).
+
+.. include:: spare_cells_2_1.rst
+
 Release 2.0
 -----------
 

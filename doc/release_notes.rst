@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 adds a motion interrupt to the 1.2 GHz speed grade: IRQ_EN[2] and IRQ_STATUS[2] MOTION, set one ``hclk`` cycle after DONE by each frame that ends without error with MOTION_COUNT above 0, and a third term of ``ahb_irq``. ID reads 0x42525503. It is a metal-only change of release 2.0's routed database on its spare cells, signed off by sign-off run S17 and released by ``make eco21-release`` from a clean checkout (run S18).
+
+Contents
+~~~~~~~~
+
+- RTL: release 2.0's RTL with ``eco/motion_irq.patch`` applied by ``make eco21-source`` to a copy, with the patch's model, cases, bench and unit benches. The committed ``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay release 2.0's, so ``make release`` still builds release 2.0 from the same checkout.
+- Layout: release 2.0's database, rebuilt by this checkout's flow, with the patch stage ``13_patch`` (26 spare gates and 3 spare flip-flops wired, ``eco/motion_irq.tcl``) and the routing stage ``14_eco`` (66 nets routed on M2 to M5, every other net held). No cell is added, removed, moved, resized or swapped.
+- Changed masks: V1, V2, V3, V4, M2, M3, M4 and M5. Unchanged: every base layer, V0, M1, V5 to V8 and M6 to M9.
+- Views, built by ``make eco21-views`` under ``build/eco21/flow/views``: GDS, LEF (equal to release 2.0's), the final netlist with scan, Liberty and SPEF at SS and FF, and the SDC of ``func`` and ``shift`` at SS and FF.
+- Software: the new ID and the MOTION bits (interface description, section Registers). Drivers of release 2.0 run unchanged, since IRQ_EN[2] resets to 0.
+
+What was run
+~~~~~~~~~~~~
+
+====================================  ==========================================================================
+Run                                   Result
+====================================  ==========================================================================
+Sign-off S17, ``--record``            SIGNOFF PASS bru_1200_eco1, 30 checks, both modes at SS, TT and FF: setup +29.7 ps at SS, hold +8.4 ps at FF, IR drop 1.81% on VDD and 2.61% on VSS, 0 cells added, removed, moved or resized, 66 nets rerouted
+Own measurements on S17's files       7 of 7 pass: utilisation 54.40%, clocks, stage balance 73.7 ps, SLVT 6.65%, fanout 32, both latencies, no input-to-output path
+Scan shift test on S17's netlist      16 chains of release 2.0's lengths, from zeros, ones, random and unknown
+Checks of the views, S17              Liberty at SS and FF, LEF, SDC at both corners in both modes and GDS pass; the netlist passes without synthesis hints (record E2); the LEF equals release 2.0's; the masks differ on V1 to V4 and M2 to M5 alone
+Bench and unit benches, 2.1           12 runs in 10.4 s and the extra runs (case clamp, ``test=motion`` at ``+hclk_ns=9.7``); 9 unit benches; 99 model tests; the 80 x 45 frame
+Coverage and mutants, S17             99.47% of lines, 98.05% of branches; 27 of 30 and 19 of 20 mutants caught
+====================================  ==========================================================================
+
+Known limits
+~~~~~~~~~~~~
+
+- The late frame-end flip-flop's clear through ``hresetn`` cannot be seen at the ports, since ``hresetn`` also clears MOTION_COUNT, which qualifies the set; a mutant there would survive.
+- Sign-off's frozen check counts a V1 via's M1 pad as a change of M1, so its frozen layers are V5 to V8 and M6 to M9, and the project's mask check holds M1 (review row M21-L10).
+- The change's wires run up to 45 um, from the slave to spare groups as far as the third row of groups; 262 spare gates and 93 spare flip-flops remain for later changes.
+- As for release 2.0: the drop on VSS leaves the chip 0.39% of the 3%, hold at FF is +8.4 ps, the SRAM views are typical-only, DRC ran on sign-off's sample of the die's windows, and register copies are off.
+
 Release 2.0
 -----------
 
@@ -41,7 +77,7 @@ Known limits
 
 - IR drop: the block's own static drop is 1.81% on VDD and 2.61% on VSS with feed points at 43.2 um, which leaves the chip 0.39% of the 3% on VSS.
 - Hold at FF is +8.4 ps, on the scan path from a spare flip-flop into the reference row register.
-- The locked bench's ``+test=motion`` fails at ``+hclk_ns=9.7`` with no mutant, since its ``rst_n`` sweep is shorter than the ``hclk`` capture at that period; no configuration runs it there.
+- The locked bench's ``+test=motion`` fails at ``+hclk_ns=9.7`` with no mutant, since its ``rst_n`` sweep is shorter than the ``hclk`` capture at that period; no configuration runs it there. Release 2.1's bench mends this.
 - Mutants 7, 18, 25 and 99 of the default draw survive, each unreachable from the ports (run V1).
 - As for release 1.0: typical-only SRAM views and no SRAM layout, DRC on sign-off's sample of 56 of the die's 276 windows, register copies off, and simultaneous switching at gates whose inputs carry one signal, which neither sign-off nor the timing models time.
 
