@@ -156,5 +156,15 @@ Each row is one run of the flow on the full design, at 8 threads. Setup is the w
      - 0
      - 6,741.6
      - 54.40%
+   * - E2, release 2.1's metal-only ECO on G5's database, sign-off run S17
+     - 1059fb2
+     - routing of the changed nets
+     - 29.7 (sign-off)
+     - 0.0
+     - 8.4 (sign-off)
+     - .
+     - 0
+     - 6,741.6
+     - 54.40%
 
-Each run with a record has a page of its own in this folder, under the run's name and title: P1, R2, S1, R3, S2, R4, R5, R6, S3, and S5 with S6, the two runs of ``make release`` from a clean checkout (the same layout as R6). E1, release 1.1's ECO, has its own page with its sign-off run S7, and S8 with S9 the runs of both releases from a clean checkout. The speed grade's runs are G1 (placement and clock tree at 833 ps), G2 with its sign-off run S10, R7 (spare cells, outline and grid) G3 with its sign-off run S11, G4 with its sign-off run S12, and G5 with its sign-off run S13, the speed grade's recorded run, which moved the macros for the power grid's rails. S14 and S15 are the runs of ``make release`` from a clean checkout of G4's and G5's layouts, S15 the release of 2.0, and S16 a rebuild of release 1.0 beside the speed grade's lock; they share one page. V1 records the verification of the speed grade's RTL, which has no layout. The full path reports in the folder of paths are those of S15's layout.
+Each run with a record has a page of its own in this folder, under the run's name and title: P1, R2, S1, R3, S2, R4, R5, R6, S3, and S5 with S6, the two runs of ``make release`` from a clean checkout (the same layout as R6). E1, release 1.1's ECO, has its own page with its sign-off run S7, and S8 with S9 the runs of both releases from a clean checkout. The speed grade's runs are G1 (placement and clock tree at 833 ps), G2 with its sign-off run S10, R7 (spare cells, outline and grid) G3 with its sign-off run S11, G4 with its sign-off run S12, and G5 with its sign-off run S13, the speed grade's recorded run, which moved the macros for the power grid's rails. S14 and S15 are the runs of ``make release`` from a clean checkout of G4's and G5's layouts, S15 the release of 2.0, and S16 a rebuild of release 1.0 beside the speed grade's lock; they share one page. V1 records the verification of the speed grade's RTL, which has no layout. E2 is release 2.1's metal-only ECO on G5's database, with its sign-off run S17 and S18, the run of ``make eco21-release`` from a clean checkout. The full path reports in the folder of paths are those of S15's layout, and those in ``paths/eco21`` of S17's.
