@@ -141,7 +141,7 @@ A driver writes CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y and LAMBDA, th
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0's layout with the motion interrupt, made by a metal-only change: every cell, pin, the outline and the clock tree are release 2.0's, so a top that holds release 2.0 takes release 2.1's views in place of 2.0's without other change. ``make eco21-views`` builds them under ``build/eco21/flow/views``, and the GDS as ``build/eco21/flow/bru.gds``. The figures of this section are those of sign-off run S17.
+Release 2.1 is release 2.0's layout with the motion interrupt, made by a metal-only change: every cell, pin, the outline and the clock tree are release 2.0's, so a top that holds release 2.0 takes release 2.1's views in place of 2.0's without other change. ``make eco21-views`` builds them under ``build/eco21/flow/views``, and the GDS as ``build/eco21/flow/bru.gds``. The figures of this section are those of sign-off run S17, which the release run S18 repeated from a clean checkout to the last digit.
 
 - LEF: equal to release 2.0's, checked by ``make eco21-lef-check`` (the release run plants a moved pin in a copy to see the check fail).
 - Liberty, SPEF, netlist, SDC and GDS: those of the ECO's layout. The checks of the views pass, every Liberty port group within 5 ps of flat timing and the SDC of both modes within 0.01 ps of sign-off at SS and FF. The netlist view is proved equal to release 2.1's RTL.

@@ -22,11 +22,13 @@ What was run
 Run                                   Result
 ====================================  ==========================================================================
 Sign-off S17, ``--record``            SIGNOFF PASS bru_1200_eco1, 30 checks, both modes at SS, TT and FF: setup +29.7 ps at SS, hold +8.4 ps at FF, IR drop 1.81% on VDD and 2.61% on VSS, 0 cells added, removed, moved or resized, 66 nets rerouted
+``make eco21-release``, S18           sign-off run: SIGNOFF PASS bru_1200_eco1, 31 checks, S17's figures to the last digit, the same DEF; release run: SIGNOFF PASS bru_1200_eco1, 32 checks, seven faults caught (the five views', the LEF against release 2.0's and an M1 shape in the GDS); own measurements, scan shift test, checks of the views, LEF and masks pass
 Own measurements on S17's files       7 of 7 pass: utilisation 54.40%, clocks, stage balance 73.7 ps, SLVT 6.65%, fanout 32, both latencies, no input-to-output path
 Scan shift test on S17's netlist      16 chains of release 2.0's lengths, from zeros, ones, random and unknown
 Checks of the views, S17              Liberty at SS and FF, LEF, SDC at both corners in both modes and GDS pass; the netlist passes without synthesis hints (record E2); the LEF equals release 2.0's; the masks differ on V1 to V4 and M2 to M5 alone
 Bench and unit benches, 2.1           12 runs in 10.4 s and the extra runs (case clamp, ``test=motion`` at ``+hclk_ns=9.7``); 9 unit benches; 99 model tests; the 80 x 45 frame
-Coverage and mutants, S17             99.47% of lines, 98.05% of branches; 27 of 30 and 19 of 20 mutants caught
+Coverage and mutants, S17             99.47% of lines, 98.05% of branches; 27 of 30 and 19 of 20 mutants caught (S18's release run, the bench alone: 99.31% and 97.86%)
+CI, ``.ci/run`` on 0a60fbf            18 of 18 steps in a fresh clone with the lock beside it and an empty HOME, in 19.6 minutes
 ====================================  ==========================================================================
 
 Known limits

@@ -74,6 +74,18 @@ The pictures show the used spares and the 66 rerouted nets alone, with the macro
 
 .. image:: ../doc/images/bru_eco21_spares.png
 
+Release run S18
+---------------
+
+``make eco21-release SIGNOFF_JOBS=8`` from a clean clone of commit e1dc130, beside the lock and with an empty build folder, ran in 74.5 minutes and ended with status 0. The flow rebuilt release 2.0's ``12_eco`` with the same DEF as the working build, and the patch and routing stages the same ``14_eco.def``. Its sign-off run gave ``SIGNOFF PASS bru_1200_eco1: 31 passed; not applicable: antenna, levels, faults`` with the record check 20 of 20 (every figure equal to S17's), and then every own check passed: the measurements 7 of 7, the scan shift test, the five checks of the views (the netlist proved equal to the patched RTL), the LEF equal to release 2.0's, and ``masks changed: V1 M2 V2 M3 V3 M4 V4 M5``. Its release run gave ``SIGNOFF PASS bru_1200_eco1: 32 passed; not applicable: antenna, levels``::
+
+    faults   views_lef_differs_from_release_2_0   the command exited with 2 and printed 'ECO21 LEF FAIL'
+    faults   masks_m1_shape_added                 the command exited with 2 and printed 'MASKS FAIL: M1 changed'
+    faults   views_netlist_changed_cell           the command exited with 2 and printed 'Verdict: NOT-EQUIVALENT'
+    coverage lines                                99.313 % (at least 90), the bench alone
+    mutants  all                                  90 % (at least 85), 27 of 30 caught
+    record   setup_slack_ns                       0.029738, recorded as 0.029738
+
 What failed on the way
 ----------------------
 

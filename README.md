@@ -19,7 +19,7 @@ Release 1.0 is the design of commit b9156fe, signed off by S3 (`runs/s3_signoff.
 
 ## Targets and results
 
-Release 2.0 is the layout of commit 53ffcb4 (run G5). `make release SIGNOFF_JOBS=6` from a clean checkout of 34f2a95, with an empty build folder and the flow at 8 threads, rebuilt it byte for byte as run S15: its sign-off run gave `SIGNOFF PASS bru_1200: 30 passed` with the record check within 2% of S13 (every figure equal), and its release run `SIGNOFF PASS bru_1200: 31 passed` with the faults check, which takes each check of the views to a bad copy. The project's own measurements (7 of 7), the scan shift test and the checks of the views passed on S15's files. The 2.0 column comes from S15 and from the project's own scripts on S15's files unless a cell names another run (records in `runs/s13_rail_stubs.rst` and `runs/s14_s15_releases.rst`, figures in `runs/signoff.csv` under `bru_1200`, written by S13). The columns of releases 1.0 and 1.1 come from S3 and S7 at 943 ps. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
+Release 2.0 is the layout of commit 53ffcb4 (run G5). `make release SIGNOFF_JOBS=6` from a clean checkout of 34f2a95, with an empty build folder and the flow at 8 threads, rebuilt it byte for byte as run S15: its sign-off run gave `SIGNOFF PASS bru_1200: 30 passed` with the record check within 2% of S13 (every figure equal), and its release run `SIGNOFF PASS bru_1200: 31 passed` with the faults check, which takes each check of the views to a bad copy. The project's own measurements (7 of 7), the scan shift test and the checks of the views passed on S15's files. The 2.0 column comes from S15 and from the project's own scripts on S15's files unless a cell names another run (records in `runs/s13_rail_stubs.rst` and `runs/s14_s15_releases.rst`, figures in `runs/signoff.csv` under `bru_1200`, written by S13). The 2.1 column comes from sign-off run S17 on commit 1059fb2 and the project's own scripts on its files (record `runs/e2_motion_irq_eco.rst`, figures in `runs/signoff.csv` under `bru_1200_eco1`); `make eco21-release` from a clean checkout of e1dc130 repeated every figure as S18, and the lanes regression of the patched copy ran on the working build. The columns of releases 1.0 and 1.1 come from S3 and S7 at 943 ps. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
 
 | Target | Specification | Release 2.1, S17 | Release 2.0, S15 | Release 1.0, S3 | Release 1.1, S7 |
 | --- | --- | --- | --- | --- | --- |
@@ -104,12 +104,12 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 The RTL is frozen at commit 21dd97b, release 1.1's function merged into the main line, and has not changed since. `LANES` is 7. Release 2.1's RTL change lives in `eco/motion_irq.patch`.
 
 Closed:
-- Release 2.1 (S17, record E2): the motion interrupt on 29 spare cells of release 2.0's layout, 0 cells added, removed, moved or resized, 66 nets rerouted on M2 to M5, and the masks V1 to V4 and M2 to M5 changed; `SIGNOFF PASS bru_1200_eco1` with 30 checks on commit 1059fb2, with frozen, equiv, rtl and crossings among them, setup +29.7 ps at SS and hold +8.4 ps at FF; own measurements 7 of 7, scan shift test, LEF equal to release 2.0's and the mask check passed. RELEASE21
+- Release 2.1 (S17, record E2): the motion interrupt on 29 spare cells of release 2.0's layout, 0 cells added, removed, moved or resized, 66 nets rerouted on M2 to M5, and the masks V1 to V4 and M2 to M5 changed; `SIGNOFF PASS bru_1200_eco1` with 30 checks on commit 1059fb2, with frozen, equiv, rtl and crossings among them, setup +29.7 ps at SS and hold +8.4 ps at FF; own measurements 7 of 7, scan shift test, LEF equal to release 2.0's and the mask check passed. `make eco21-release` from a clean checkout of e1dc130 with an empty build folder rebuilt the layout byte for byte (the same DEF) in 74.5 minutes as S18: its sign-off run gave `SIGNOFF PASS bru_1200_eco1: 31 passed` with the record within 2% of S17 (every figure equal), then the own measurements, scan shift test, checks of the views (the netlist's among them), LEF and mask checks passed, and its release run gave `SIGNOFF PASS bru_1200_eco1: 32 passed` with the seven faults caught.
 - Review of release 2.1: M21-1 (no new crossing) and the lesser rows, with M21-L10 (sign-off's frozen M1 and V1 via pads) and M21-L11 (the read phase's slew) raised by the routed patch.
 - Release 2.1's bench runs the `rst_n` sweep past the capture at any `hclk` period it accepts, and passes at 9.7 ns as an extra run of its configuration.
 - Release 2.0: `make release` from a clean checkout of 34f2a95 with an empty build folder rebuilt G5's layout byte for byte and passed its sign-off run (30 checks), its release run (31 checks, the five faults of the views caught), the own measurements, the scan shift test and the checks of the views (S15).
 - Sign-off of the speed grade: every check of the sign-off command on the layout of commit 53ffcb4, in both modes at SS, TT and FF, with the outline's die area goal met (S13 and S15).
-- CI: `.ci/run` in a fresh clone of d4fbc2f, with the lock beside it and an empty HOME, passed 11 of 11 steps in 13.7 minutes; the commits after it change records and documents only.
+- CI: `.ci/run` in a fresh clone of 0a60fbf, with the lock beside it and an empty HOME, passed 18 of 18 steps in 19.6 minutes, release 2.1's bench, unit benches, mutants and coverage among them; the commits after it change records and documents only.
 - Lock: `signoff lock` passes with the 3 locked limits files; no item is pending.
 - One source line: release 1.1's RTL, model, bench, cases and unit benches are the committed sources.
 - The pipeline is not re-cut (SG-1): synthesized for 833 ps, the RTL meets the period after the tree and repair, before detailed routing, in every run (+21.3 ps in G1, +18.7 ps in G3, +24.5 ps in G4, +29.6 ps in G5), and the stages spread by 73.7 ps on the final layout. L stays 6 (runs G1 and S15).
