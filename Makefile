@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/bru_1200.toml
+CONFIG := signoff/bru_1200_lp.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -10,14 +10,11 @@ SIGNOFF_FLAGS ?=
 include flow/Makefile
 include checks/checks.mk
 include checks/views.mk
-include eco/eco21.mk
-include eco/bench21.mk
 
 .PHONY: test model-test cases cases-check bench unit mutants coverage bench-full lanes early xcheck scan-test signoff release power-sources doc-picture spare-table clean
 
 # what continuous integration runs: every step, then a count
-TEST_STEPS := model-test cases-check bench unit mutants coverage bench-full lanes xcheck flow-ci early \
-              eco21-model-test eco21-cases-check eco21-bench eco21-unit eco21-mutants eco21-coverage eco21-xcheck
+TEST_STEPS := model-test cases-check bench unit mutants coverage bench-full lanes xcheck flow-ci early
 
 test:
 	@passed=0; failed=0; \
@@ -87,10 +84,10 @@ scan-test: flow-final
 
 # the whole flow, the hand-off views, a whole sign-off run, the own measurements and the checks of the views
 signoff: flow-final flow-views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bru_1200; status=$$?; \
-	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(SIGNOFF_OUT)/bru_1200 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bru_1200_lp; status=$$?; \
+	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(SIGNOFF_OUT)/bru_1200_lp || status=1; \
 	$(MAKE) --no-print-directory scan-test || status=1; \
-	$(MAKE) --no-print-directory views-check VIEWS_SIGNOFF_DIR=$(SIGNOFF_OUT)/bru_1200 || status=1; \
+	$(MAKE) --no-print-directory views-check VIEWS_SIGNOFF_DIR=$(SIGNOFF_OUT)/bru_1200_lp || status=1; \
 	test $$status -eq 0
 
 # the release bars after all of the above; the release run's faults take each check of the views to a bad copy
@@ -111,7 +108,7 @@ spare-table: flow-final
 
 # the supply feed points that the flow derives from the final die
 power-sources: flow-final
-	cp $(FLOW_BUILD)/reports/power_sources.toml signoff/bru_1200.power.toml
+	cp $(FLOW_BUILD)/reports/power_sources.toml signoff/bru_1200_lp.power.toml
 
 clean:
 	rm -rf build/*

@@ -9,7 +9,7 @@ include $(ROOT)/flow/settings.mk
 endif
 
 # a sign-off run's folder (layout/, parasitics/, report.json), or the flow's build folder (11_final.*, views/)
-CHECK_DIR ?= $(ROOT)/build/signoff/bru_1200
+CHECK_DIR ?= $(ROOT)/build/signoff/bru_1200_lp
 CHECK_WORK ?= $(ROOT)/build/checks
 CHECK_THREADS ?= 4
 CHECK_SDC_DIR ?= $(ROOT)/constraints

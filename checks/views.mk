@@ -7,7 +7,7 @@ VIEWS_BUILD ?= $(FLOW_BUILD)
 VIEWS_DIR ?= $(VIEWS_BUILD)/views
 VIEWS_DEF ?= $(VIEWS_BUILD)/$(FINAL_STAGE).def
 VIEWS_GDS ?= $(VIEWS_BUILD)/$(DESIGN_TOP).gds
-VIEWS_SIGNOFF_DIR ?= $(ROOT)/build/signoff/bru_1200
+VIEWS_SIGNOFF_DIR ?= $(ROOT)/build/signoff/bru_1200_lp
 VIEWS_WORK ?= $(VIEWS_BUILD)/views_check
 
 # limits: port group slack of the model against flat timing, and of the written constraints against sign-off, in ps

@@ -207,7 +207,7 @@ $(B)/bru.gds: $(B)/$(FINAL_STAGE).odb $(STAMPS)/gds.sha256
 	$(STREAM) $(FLOW_DIR)/stream_gds.py > $(LOGS)/stream_gds.log 2>&1 || (tail -20 $(LOGS)/stream_gds.log; exit 1)
 
 # sign-off's extraction of the final layout; the configuration names the final DEF of the default build folder
-ECO_SIGNOFF_CONFIG ?= $(ROOT)/signoff/bru_1200.toml
+ECO_SIGNOFF_CONFIG ?= $(ROOT)/signoff/bru_1200_lp.toml
 SIGNOFF ?= signoff
 $(ECO_SIGNOFF_OUT)/parasitics/SS.spef $(ECO_SIGNOFF_OUT)/parasitics/FF.spef &: $(B)/11_final.odb
 	cd $(ROOT) && $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D layout=11_final --only parasitics --out $(ECO_SIGNOFF_OUT) \

@@ -372,6 +372,14 @@ def next_motion_count(previous, outcome):
     return outcome.motion_count
 
 
+def next_motion(previous, outcome):
+    # release 2.1: IRQ_STATUS MOTION after a frame's end; a frame that ends with an error, or whose count is 0,
+    # leaves it as it was
+    if outcome.error:
+        return previous
+    return previous or outcome.motion_count > 0
+
+
 # stream layout
 
 def pack_vector(vector):

@@ -162,7 +162,8 @@ def clamp_frames():
 
 def motion_frames():
     # level 0 with macroblocks of cost 0, level above every cost, a level equal to a macroblock's cost and one
-    # below it; a frame for ABORT, rst_n and hresetn, a faulty one, and two short ones of different counts
+    # below it; a frame for ABORT, rst_n and hresetn, a faulty one, two short ones of different counts, and a short
+    # one of count 0, which sets no MOTION interrupt
     return [
         FrameSpec(config(1, 4, 2, lambda_weight=0), motion_level=0, zero_costs=(1, 6), motion_count=4),
         FrameSpec(config(2, 4, 2), motion_level=model.MOTION_LEVEL_RESET, motion_count=0),
@@ -173,6 +174,7 @@ def motion_frames():
                   motion_level=1000),
         FrameSpec(config(7, 2, 1, lambda_weight=0), motion_level=0, motion_count=2),
         FrameSpec(config(8, 2, 1), level_at_cost=(0, 0), motion_count=1),
+        FrameSpec(config(9, 2, 1), motion_level=model.MOTION_LEVEL_RESET, motion_count=0),
     ]
 
 

@@ -32,10 +32,18 @@ module bru_tb;
   localparam int REG_COUNT = 13;
   localparam int INDEX_MOTION_LEVEL = 11;
   localparam int INDEX_MOTION_COUNT = 12;
-  localparam logic [31:0] ID_VALUE = 32'h4252_5502;
+  localparam logic [31:0] ID_VALUE = 32'h4252_5503;
   localparam logic [31:0] MOTION_LEVEL_RESET = 32'h3FFFF;
   localparam logic [31:0] CTRL_START = 32'h1;
   localparam logic [31:0] CTRL_ABORT = 32'h2;
+  localparam logic [31:0] IRQ_DONE = 32'h1;
+  localparam logic [31:0] IRQ_ERROR = 32'h2;
+  localparam logic [31:0] IRQ_MOTION = 32'h4;
+  localparam logic [31:0] IRQ_ALL = 32'h7;
+
+  // hclk periods that a run may take; the ratio run's second half runs at 0.61 ns
+  localparam real HCLK_MIN_NS = 0.6;
+  localparam real HCLK_MAX_NS = 10.0;
 
   // minimum reset length of the interface description
   localparam int RESET_CLK_CYCLES = 24;
@@ -843,6 +851,37 @@ module bru_tb;
     fabric_release_edges = hresetn ? fabric_release_edges + 1 : 0;
   end
 
+  // ahb_irq combines register outputs, so it changes only in the time step of a rising edge of hclk
+  realtime hclk_edge_ns = -1.0;
+  bit irq_change_reported = 1'b0;
+
+  always @(posedge hclk) hclk_edge_ns = $realtime;
+
+  always @(ahb_irq) begin : irq_edge_rule
+    if (hclk_cycles >= 2 && $realtime != hclk_edge_ns && !irq_change_reported) begin
+      fail($sformatf("ahb_irq changed to %b at %0.3f ns, not on a rising edge of hclk", ahb_irq, $realtime));
+      irq_change_reported = 1'b1;
+    end
+  end
+
+  // ahb_irq at hresetn's assertion: the registers clear through D, so a 1 holds until the first hclk edge and is 0
+  // from that edge on, whichever bit raised it
+  longint fabric_irq_falls = 0;
+
+  always @(negedge hresetn) begin : fabric_reset_irq
+    longint edge_count;
+    bit held;
+    if (settings_ready && ahb_irq === 1'b1) begin
+      edge_count = hclk_cycles;
+      @(hclk_sample);
+      held = hclk_cycles != edge_count || ahb_irq === 1'b1;
+      if (!held) fail("ahb_irq fell before the first hclk edge after hresetn fell");
+      if (hclk_cycles == edge_count) @(hclk_sample);
+      if (ahb_irq !== 1'b0) fail($sformatf("ahb_irq %b after the first hclk edge of hresetn, not 0", ahb_irq));
+      else if (held) fabric_irq_falls++;
+    end
+  end
+
   // a point at least a fifth of a period from every rising edge of both clocks
   task automatic wait_quiet();
     real since_clk;
@@ -982,11 +1021,11 @@ module bru_tb;
   // register model
   int frames_done_model = 0;
   int errors_model = 0;
-  logic [1:0] irq_status_model = '0;
+  logic [2:0] irq_status_model = '0;
 
   function automatic logic [31:0] reg_mask(int index);
     case (index)
-      3: return 32'h3;
+      3: return IRQ_ALL;
       5: return 32'hF;
       6: return 32'h7F;
       7: return 32'h3F;
@@ -1029,7 +1068,8 @@ module bru_tb;
     irq_status_model[1] = 1'b1;
   endfunction
 
-  // the words' own count stands; where the START took the case's level it must equal the model's
+  // the words' own count stands; where the START took the case's level it must equal the model's. MOTION is set
+  // with a count above 0, one hclk cycle after DONE
   function automatic void count_frame_done(int entry);
     int frame;
     frame = slot_frame[entry_slot[entry]];
@@ -1039,6 +1079,7 @@ module bru_tb;
       fail($sformatf("frame %0d: %0d words over MOTION_LEVEL %0d, the model counts %0d", entry, entry_motion[entry],
                      entry_level[entry], frame_motion_count(frame)));
     motion_count_model = entry_motion[entry];
+    if (motion_count_model > 0) irq_status_model[2] = 1'b1;
   endfunction
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
@@ -1051,7 +1092,7 @@ module bru_tb;
     index = int'(address[11:2]);
     if (address[11:2] >= 10'(REG_COUNT)) return;
     if (reg_is_rw(index)) reg_model[index] = value & reg_mask(index);
-    if (index == 4) irq_status_model = irq_status_model & ~value[1:0];
+    if (index == 4) irq_status_model = irq_status_model & ~value[2:0];
   endfunction
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
@@ -1087,8 +1128,8 @@ module bru_tb;
 
   task automatic check_irq_line(input string what);
     repeat (2) @(hclk_sample);
-    if (ahb_irq !== |(irq_status_model & reg_model[3][1:0]))
-      fail($sformatf("%s: ahb_irq %b with IRQ_STATUS %b and IRQ_EN %b", what, ahb_irq, irq_status_model, reg_model[3][1:0]));
+    if (ahb_irq !== |(irq_status_model & reg_model[3][2:0]))
+      fail($sformatf("%s: ahb_irq %b with IRQ_STATUS %b and IRQ_EN %b", what, ahb_irq, irq_status_model, reg_model[3][2:0]));
   endtask
 
   // counts, IRQ_STATUS and ahb_irq against the frames run; IRQ_STATUS is cleared after
@@ -1101,10 +1142,10 @@ module bru_tb;
                      frames_done_model, errors_model));
     reg_expect(REG_MOTION_COUNT, 32'(motion_count_model), what);
     reg_read(REG_IRQ_STATUS, value);
-    if (value !== {30'h0, irq_status_model})
+    if (value !== {29'h0, irq_status_model})
       fail($sformatf("%s: IRQ_STATUS %08h, expected %0h", what, value, irq_status_model));
     check_irq_line(what);
-    reg_write(REG_IRQ_STATUS, 32'h3);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
     reg_expect(REG_IRQ_STATUS, 32'h0, {what, ", after clearing"});
     check_irq_line({what, ", after clearing"});
   endtask
@@ -1566,7 +1607,7 @@ module bru_tb;
     real mean;
     int entry;
     for (int frame = 0; frame < frame_count; frame++) void'(add_slot(frame));
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
     play(0, slot_count - 1, 1'b1);
     entry = 0;
     if (entry_words[entry] < 2) begin
@@ -1585,7 +1626,7 @@ module bru_tb;
   task automatic run_passes(input int passes, input bit quick_first);
     for (int pass = 0; pass < passes; pass++)
       for (int frame = 0; frame < frame_count; frame++) void'(add_slot(frame));
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
     for (int pass = 0; pass < passes; pass++) begin
       case (pass)
         0: begin
@@ -1734,7 +1775,7 @@ module bru_tb;
   task automatic run_stalls();
     for (int pass = 0; pass < 3; pass++)
       for (int frame = 0; frame < frame_count; frame++) void'(add_slot(frame));
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
 
     // gaps on both streams, res_ready random with long lows
     source_traffic(35, 0);
@@ -1766,7 +1807,7 @@ module bru_tb;
   task automatic run_ratio();
     for (int pass = 0; pass < 2; pass++)
       for (int frame = 0; frame < frame_count; frame++) void'(add_slot(frame));
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
     note($sformatf("ratio: hclk %0.3f ns", hclk_period_ns));
     play(0, frame_count - 1, 1'b1);
     hclk_period_ns = 0.61;
@@ -1861,7 +1902,7 @@ module bru_tb;
     int entry;
     int next;
     string only;
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
     if ($value$plusargs("only=%s", only)) begin
       run_ended_frames(only);
       return;
@@ -2017,7 +2058,7 @@ module bru_tb;
     bit seen_reset;
     bit seen_idle_in_reset;
     realtime write_done_ns;
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
 
     // mid-frame at minimum length; a START written in reset waits
     slot = add_slot(cut_frame(0));
@@ -2142,7 +2183,7 @@ module bru_tb;
     expect_state(entry, STATE_TERMINATED, "hresetn mid-frame");
     wait_idle("after hresetn");
     check_counts("after hresetn, the cut frame not counted");
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
   endtask
 
   // hresetn in each clk cycle around the start of the last macroblock, held by its last pixel beat; lead
@@ -2177,12 +2218,12 @@ module bru_tb;
     if (entry_words[entry] < frame_macroblocks(frame) - 1) fail("words lost to hresetn");
     wait_idle("after hresetn at the last macroblock");
     check_counts("after hresetn at the last macroblock, the cut frame not counted");
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
   endtask
 
   task automatic run_reset_fabric();
     int slot;
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
 
     for (int lead = -4; lead <= 5; lead++) fabric_reset_at_last_start(cut_frame(lead + 4), lead);
 
@@ -2213,7 +2254,7 @@ module bru_tb;
     reg_model_write(REG_LAMBDA, 32'h77);
     check_registers("after idle hresetn");
     check_counts("after idle hresetn");
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
     slot = add_slot(clean_frame(2));
     configure(slot);
     start(slot, POLICY_CLEAN, 1'b1);
@@ -2227,7 +2268,7 @@ module bru_tb;
     int step;
     real offset_ns;
     for (int phase = 0; phase < 30; phase++) begin
-      reg_write(REG_IRQ_EN, 32'h3);
+      reg_write(REG_IRQ_EN, IRQ_ALL);
       slot = add_slot(phase < 24 ? clean_frame(phase) : cut_frame(phase));
       configure(slot);
       if (phase < 16) begin
@@ -2260,7 +2301,7 @@ module bru_tb;
       read_status();
       if (status_value !== 32'h0) fail($sformatf("both resets at phase %0d: STATUS %08h", phase, status_value));
       check_registers($sformatf("both resets at phase %0d", phase));
-      reg_write(REG_IRQ_EN, 32'h3);
+      reg_write(REG_IRQ_EN, IRQ_ALL);
       slot = add_slot(clean_frame(phase));
       configure(slot);
       start(slot, POLICY_CLEAN, 1'b1);
@@ -2421,24 +2462,33 @@ module bru_tb;
     write_then_read(REG_LAMBDA, 32'h5A, value);
     if (value !== 32'h5A) fail($sformatf("read right after a write of LAMBDA: %08h", value));
 
-    // a frame with IRQ_EN 0: DONE is set, ahb_irq stays 0
+    // a frame with IRQ_EN 0: DONE is set, and MOTION with it, since the frame counts macroblocks over its level;
+    // ahb_irq stays 0
     reg_write(REG_IRQ_EN, 32'h0);
     slot = add_slot(0);
     configure(slot);
     start(slot, POLICY_CLEAN, 1'b1);
     end_frame(last_entry, 1'b0);
-    reg_expect(REG_IRQ_STATUS, 32'h1, "DONE after a frame");
+    reg_expect(REG_IRQ_STATUS, {29'h0, irq_status_model}, "DONE and MOTION after a frame");
     check_irq_line("IRQ_EN 0");
-    reg_write(REG_IRQ_EN, 32'h2);
+    reg_write(REG_IRQ_EN, IRQ_ERROR);
     check_irq_line("IRQ_EN ERROR only");
-    reg_write(REG_IRQ_EN, 32'h1);
+    reg_write(REG_IRQ_EN, IRQ_MOTION);
+    check_irq_line("IRQ_EN MOTION only");
+    reg_write(REG_IRQ_EN, IRQ_DONE);
     check_irq_line("IRQ_EN DONE");
-    reg_write(REG_IRQ_STATUS, 32'h2);
-    reg_expect(REG_IRQ_STATUS, 32'h1, "clearing ERROR leaves DONE");
+    reg_write(REG_IRQ_STATUS, IRQ_ERROR);
+    reg_expect(REG_IRQ_STATUS, {29'h0, irq_status_model}, "clearing ERROR leaves DONE and MOTION");
     check_irq_line("after clearing ERROR");
-    reg_write(REG_IRQ_STATUS, 32'h1);
-    reg_expect(REG_IRQ_STATUS, 32'h0, "DONE cleared");
+    reg_write(REG_IRQ_STATUS, IRQ_DONE);
+    reg_expect(REG_IRQ_STATUS, {29'h0, irq_status_model}, "DONE cleared");
     check_irq_line("after clearing DONE");
+    reg_write(REG_IRQ_EN, IRQ_MOTION);
+    check_irq_line("IRQ_EN MOTION after clearing DONE");
+    reg_write(REG_IRQ_STATUS, IRQ_MOTION);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "MOTION cleared");
+    check_irq_line("after clearing MOTION");
+    reg_write(REG_IRQ_EN, IRQ_DONE);
 
     // STARTs refused for illegal sizes
     refused_start(0, 1);
@@ -2455,7 +2505,7 @@ module bru_tb;
     check_counts("after refused STARTs");
 
     // a START held behind another slave's wait states is taken once
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
     slot = add_slot(0);
     configure(slot);
     entry = open_entry(slot, POLICY_CLEAN);
@@ -2489,13 +2539,14 @@ module bru_tb;
     end_frame(last_entry, 1'b1);
   endtask
 
-  // motion statistics, release 1.1. Frames of the motion case: 0 level 0 with macroblocks of cost 0, 1 level
-  // 0x3FFFF, 2 a level equal to a macroblock's cost, 3 one below a cost, 4 a frame to end early, 5 a framing
-  // error, 6 and 7 two short frames of different counts
-  localparam int MOTION_FRAMES = 8;
+  // motion statistics, release 1.1, and the MOTION interrupt, release 2.1. Frames of the motion case: 0 level 0
+  // with macroblocks of cost 0, 1 level 0x3FFFF, 2 a level equal to a macroblock's cost, 3 one below a cost, 4 a
+  // frame to end early, 5 a framing error, 6 and 7 two short frames of different counts, 8 a short frame of count 0
+  localparam int MOTION_FRAMES = 9;
   localparam int MOTION_CUT = 4;
   localparam int MOTION_FAULT = 5;
   localparam int MOTION_SHORT = 6;
+  localparam int MOTION_ZERO = 8;
 
   // reads of one register in every hclk cycle, in back-to-back address phases, across a frame's end. ahb_irq
   // shows IRQ_STATUS DONE, which the frame's end sets in the cycle that FRAMES_DONE counts it: the read whose
@@ -2575,14 +2626,227 @@ module bru_tb;
       reads_across_end(REG_STATUS, 32'h00FF_FF00, 32'(frames_done_model) << 8, 32'(frames_done_model + 1) << 8,
                        "FRAMES_DONE read in every cycle");
     end_frame(entry, 1'b1);
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
   endtask
 
-  // rst_n falling early and late in each clk cycle after the edge that takes a frame's last word, from the
-  // take to past the count's capture on hclk. Either outcome is correct: FRAMES_DONE counts the frame and
-  // MOTION_COUNT takes its count, or the frame is lost to rst_n, counts an error event and leaves MOTION_COUNT
-  // as it was.
-  localparam int MOTION_SWEEP_LAST = 15;
+  // reads of IRQ_STATUS in every hclk cycle across a frame's end, with IRQ_EN MOTION alone: the first read that
+  // shows DONE shows MOTION 0 and ahb_irq 0, and one cycle later MOTION and ahb_irq are 1 if the frame's count
+  // is above 0
+  task automatic motion_reads_across_end(input bit motion_expected, input string what);
+    bit in_data;
+    int after;
+    logic [31:0] expected;
+    bit irq_expected;
+    @(hclk_sample);
+    #(DRIVE_DELAY_NS);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_haddr = REG_IRQ_STATUS;
+    in_data = 1'b0;
+    after = 0;
+    for (int cycle = 0; cycle < 6000 && after < 4; cycle++) begin
+      @(hclk_sample);
+      if (ahb_hready !== 1'b1) fail($sformatf("%s: a read waited", what));
+      if (in_data) begin
+        if (after == 0 && ahb_hrdata[0] !== 1'b1) begin
+          if (ahb_hrdata !== 32'h0 || ahb_irq !== 1'b0)
+            fail($sformatf("%s: before DONE, IRQ_STATUS %08h and ahb_irq %b, expected 0 and 0", what, ahb_hrdata, ahb_irq));
+        end else begin
+          expected = after > 0 && motion_expected ? IRQ_DONE | IRQ_MOTION : IRQ_DONE;
+          irq_expected = after > 0 && motion_expected;
+          if (ahb_hrdata !== expected || ahb_irq !== irq_expected)
+            fail($sformatf("%s: read %0d after DONE's edge: IRQ_STATUS %08h and ahb_irq %b, expected %08h and %b", what,
+                           after + 1, ahb_hrdata, ahb_irq, expected, irq_expected));
+          after++;
+        end
+      end
+      in_data = 1'b1;
+    end
+    #(DRIVE_DELAY_NS);
+    ahb_idle_junk();
+    @(hclk_sample);
+    #(DRIVE_DELAY_NS);
+    ahb_end_ns = $realtime;
+    if (after == 0) fail($sformatf("%s: DONE not read within 6000 reads", what));
+  endtask
+
+  task automatic motion_cycle_step(input int frame, input string what);
+    int slot;
+    int entry;
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    reg_write(REG_IRQ_EN, IRQ_MOTION);
+    slot = add_slot(frame);
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 1);
+    motion_reads_across_end(frame_motion_count(frame) > 0, what);
+    end_frame(entry, 1'b1);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
+  endtask
+
+  // W1C writes of MOTION alone in every hclk cycle across the end of a frame of count above 0, with IRQ_EN MOTION
+  // alone: the set wins over the clear in its own cycle and the next write clears it, so ahb_irq is 1 in exactly
+  // one cycle, and DONE stays
+  task automatic motion_clear_race_step();
+    int slot;
+    int entry;
+    int high_cycles;
+    int after;
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    reg_write(REG_IRQ_EN, IRQ_MOTION);
+    slot = add_slot(motion_short_frame());
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    entry = last_entry;
+    wait_words(entry, 1);
+    @(hclk_sample);
+    #(DRIVE_DELAY_NS);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_haddr = REG_IRQ_STATUS;
+    ahb_hwdata = IRQ_MOTION;
+    high_cycles = 0;
+    after = 0;
+    for (int cycle = 0; cycle < 6000 && after < 6; cycle++) begin
+      @(hclk_sample);
+      if (ahb_hready !== 1'b1) fail("MOTION cleared in every cycle: a write waited");
+      if (ahb_irq === 1'b1) high_cycles++;
+      if (high_cycles > 0) after++;
+    end
+    #(DRIVE_DELAY_NS);
+    ahb_idle_junk();
+    @(hclk_sample);
+    #(DRIVE_DELAY_NS);
+    ahb_end_ns = $realtime;
+    if (high_cycles != 1)
+      fail($sformatf("MOTION cleared in every cycle across the frame's end: ahb_irq 1 in %0d cycles, expected 1",
+                     high_cycles));
+    end_frame(entry, 1'b0);
+    reg_model_write(REG_IRQ_STATUS, IRQ_MOTION);
+    check_counts("after MOTION cleared in every cycle");
+    reg_write(REG_IRQ_EN, IRQ_ALL);
+  endtask
+
+  // rst_n alone, while idle: IRQ_EN and IRQ_STATUS keep their values, and ahb_irq holds throughout
+  task automatic compute_reset_keeps_step(input string what);
+    bit level;
+    bit reported;
+    level = |(irq_status_model & reg_model[3][2:0]);
+    reported = 1'b0;
+    wait_quiet();
+    assert_compute_reset(slot_after_last_start());
+    release_compute_later();
+    for (int cycle = 0; !compute_released || cycle < 4; ) begin
+      @(hclk_sample);
+      if (compute_released) cycle++;
+      if (!reported && ahb_irq !== level) begin
+        fail($sformatf("%s: ahb_irq %b during rst_n, expected %b", what, ahb_irq, level));
+        reported = 1'b1;
+      end
+    end
+    reg_expect(REG_IRQ_STATUS, {29'h0, irq_status_model}, what);
+    check_registers(what);
+  endtask
+
+  // hresetn alone, while idle, with ahb_irq raised by the bits of enable: the fabric-reset monitor sees ahb_irq
+  // hold until the first hclk edge and fall at it; the registers then read their reset values
+  task automatic fabric_reset_irq_step(input logic [31:0] enable, input string what);
+    longint falls;
+    reg_write(REG_IRQ_EN, enable);
+    check_irq_line(what);
+    if (ahb_irq !== 1'b1) fail($sformatf("%s: ahb_irq %b before hresetn, expected 1", what, ahb_irq));
+    falls = fabric_irq_falls;
+    wait_quiet();
+    assert_fabric_reset();
+    hold_reset_length();
+    wait_quiet();
+    hresetn = 1'b1;
+    if (fabric_irq_falls != falls + 1) fail($sformatf("%s: ahb_irq did not fall at the first hclk edge of hresetn", what));
+    check_registers({what, ", after hresetn"});
+    check_counts({what, ", after hresetn"});
+    reg_write(REG_IRQ_EN, IRQ_ALL);
+  endtask
+
+  // hresetn in the hclk cycle after DONE's edge, before MOTION's: the MOTION set still due is dropped
+  task automatic fabric_reset_motion_due_step();
+    int slot;
+    int entry;
+    longint deadline;
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    reg_write(REG_IRQ_EN, IRQ_DONE);
+    slot = add_slot(motion_short_frame());
+    configure(slot);
+    start(slot, POLICY_CLEAN, 1'b1);
+    entry = last_entry;
+    wait_closed(entry, frame_limit(entry));
+    deadline = hclk_cycles + 400;
+    while (ahb_irq !== 1'b1 && hclk_cycles < deadline) #0.02;
+    if (ahb_irq !== 1'b1) abandon("hresetn before MOTION's set: DONE never raised ahb_irq");
+    #(0.25 * hclk_period_ns);
+    while ($realtime - clk_rise_ns < 0.05 || $realtime - clk_rise_ns > clk_period_ns - 0.05) #0.017;
+    assert_fabric_reset();
+    hold_reset_length();
+    wait_quiet();
+    hresetn = 1'b1;
+    check_counts("hresetn between DONE's edge and MOTION's");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "hresetn between DONE's edge and MOTION's, later");
+    reg_write(REG_IRQ_EN, IRQ_ALL);
+  endtask
+
+  // MOTION's bits: enable, mask, write-1-to-clear, and what each reset does to them
+  task automatic motion_status_step();
+    int slot;
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    slot = add_slot(motion_short_frame());
+    play(slot, slot, 1'b0);
+    reg_expect(REG_IRQ_STATUS, IRQ_DONE | IRQ_MOTION, "DONE and MOTION after a frame");
+    reg_write(REG_IRQ_STATUS, 32'h0);
+    reg_expect(REG_IRQ_STATUS, {29'h0, irq_status_model}, "IRQ_STATUS written 0");
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFF8);
+    reg_expect(REG_IRQ_STATUS, {29'h0, irq_status_model}, "IRQ_STATUS written 1 above bit 2");
+    reg_write(REG_IRQ_STATUS, IRQ_DONE | IRQ_ERROR);
+    reg_expect(REG_IRQ_STATUS, IRQ_MOTION, "DONE and ERROR cleared, MOTION kept");
+    for (int enable = 0; enable < 8; enable++) begin
+      reg_write(REG_IRQ_EN, 32'(enable) | 32'hFFFF_FFF8);
+      reg_expect(REG_IRQ_EN, 32'(enable), "IRQ_EN read back");
+      check_irq_line($sformatf("MOTION alone with IRQ_EN %0d", enable));
+    end
+    reg_write(REG_IRQ_EN, IRQ_MOTION);
+    compute_reset_keeps_step("rst_n with MOTION and IRQ_EN MOTION");
+    reg_write(REG_IRQ_STATUS, IRQ_MOTION);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "MOTION cleared");
+    reg_expect(REG_MOTION_COUNT, 32'(motion_count_model), "MOTION_COUNT after MOTION cleared");
+    check_irq_line("MOTION cleared");
+
+    // hresetn with ahb_irq raised by MOTION, DONE and ERROR in turn
+    slot = add_slot(motion_short_frame());
+    play(slot, slot, 1'b0);
+    reg_write(REG_IRQ_STATUS, IRQ_DONE);
+    fabric_reset_irq_step(IRQ_MOTION, "hresetn with ahb_irq from MOTION");
+    slot = add_slot(motion_short_frame());
+    play(slot, slot, 1'b0);
+    reg_write(REG_IRQ_STATUS, IRQ_MOTION);
+    fabric_reset_irq_step(IRQ_DONE, "hresetn with ahb_irq from DONE");
+    reg_write(REG_FRAME_COLS, 32'd0);
+    reg_write(REG_CTRL, CTRL_START);
+    count_error_event();
+    fabric_reset_irq_step(IRQ_ERROR, "hresetn with ahb_irq from ERROR");
+  endtask
+
+  // rst_n falling early and late in each clk cycle after the edge that takes a frame's last word, from the take
+  // until MOTION is set. Either outcome is correct: FRAMES_DONE counts the frame, MOTION_COUNT takes its count and
+  // MOTION is set if that count is above 0, or the frame is lost to rst_n, counts an error event and leaves
+  // MOTION_COUNT and MOTION as they were. IRQ_EN holds MOTION alone, or DONE alone in every fourth point, whose
+  // frame counts 0, so that ahb_irq tells whether rst_n fell after the capture. The sweep covers at least
+  // MOTION_SWEEP_LEADS cycles and ends once rst_n has fallen after MOTION's set in MOTION_SWEEP_SETTLED points in a
+  // row; it fails if that takes longer than 16 hclk periods and 32 clk cycles.
+  localparam int MOTION_SWEEP_LEADS = 16;
+  localparam int MOTION_SWEEP_SETTLED = 4;
 
   task automatic motion_reset_sweep();
     int slot;
@@ -2591,12 +2855,26 @@ module bru_tb;
     int first_counted;
     int last_lost;
     int lead;
+    int lead_limit;
+    int settled;
+    bit zero_count;
+    bit captured;
+    bit counted;
     real offset_ns;
     first_counted = -1;
     last_lost = -1;
-    for (int point = 0; point < 2 * (MOTION_SWEEP_LAST + 1); point++) begin
+    settled = 0;
+    lead = 0;
+    lead_limit = int'($ceil(16.0 * hclk_period_ns / clk_period_ns)) + 32;
+    for (int point = 0; settled < MOTION_SWEEP_SETTLED || point < 2 * MOTION_SWEEP_LEADS; point++) begin
       lead = point / 2;
-      frame = motion_short_frame();
+      if (lead > lead_limit) begin
+        fail($sformatf("rst_n sweep: MOTION not yet set when rst_n fell %0d clk cycles after the last word", lead_limit));
+        break;
+      end
+      zero_count = point % 4 == 3;
+      frame = zero_count ? MOTION_ZERO : motion_short_frame();
+      reg_write(REG_IRQ_EN, zero_count ? IRQ_DONE : IRQ_MOTION);
       slot = add_slot(frame);
       configure(slot);
       start(slot, POLICY_CLEAN, 1'b1);
@@ -2609,29 +2887,38 @@ module bru_tb;
       while ($realtime - clk_rise_ns < 0.05 || $realtime - clk_rise_ns > clk_period_ns - 0.05
              || $realtime - hclk_rise_ns < 0.05 || $realtime - hclk_rise_ns > hclk_period_ns - 0.05)
         #0.017;
+      captured = ahb_irq === 1'b1;
       assert_compute_reset(slot + 1);
       release_compute_later();
       wait (compute_released);
       wait_idle("rst_n after the frame's end");
       read_status();
+      counted = 1'b0;
       if (status_value[23:8] === 16'(frames_done_model + 1) && status_value[31:24] === 8'(errors_model)) begin
         count_frame_done(entry);
+        counted = 1'b1;
         if (first_counted < 0) first_counted = lead;
       end else if (status_value[23:8] === 16'(frames_done_model) && status_value[31:24] === 8'(errors_model + 1)) begin
         count_error_event();
         last_lost = lead;
+        if (captured)
+          fail($sformatf("rst_n %0d cycles after the last word, after ahb_irq rose: the frame was lost", lead));
       end else begin
         fail($sformatf("rst_n %0d cycles after the last word: STATUS %08h, expected FRAMES_DONE %0d or ERRORS %0d",
                        lead, status_value, frames_done_model + 1, errors_model + 1));
       end
+      if (!zero_count) settled = captured ? settled + 1 : 0;
+      note($sformatf("rst_n %0d cycles after the last word, %s in the cycle, count %0d: %s, ahb_irq %b at the fall", lead,
+                     point % 2 == 0 ? "early" : "late", frame_motion_count(frame), counted ? "counted" : "lost", captured));
       check_counts($sformatf("rst_n %0d cycles after the last word", lead));
       check_registers($sformatf("rst_n %0d cycles after the last word", lead));
     end
-    note($sformatf("rst_n after the last word: frame lost up to %0d cycles, counted from %0d cycles", last_lost,
-                   first_counted));
+    reg_write(REG_IRQ_EN, IRQ_ALL);
+    note($sformatf("rst_n after the last word, 0 to %0d cycles: frame lost up to %0d cycles, counted from %0d cycles", lead,
+                   last_lost, first_counted));
     if (last_lost < 0 || first_counted < 0)
       fail($sformatf("rst_n sweep: the %0s outcome never seen from 0 to %0d cycles after the last word",
-                     last_lost < 0 ? "lost" : "counted", MOTION_SWEEP_LAST));
+                     last_lost < 0 ? "lost" : "counted", lead));
   endtask
 
   task automatic run_motion();
@@ -2642,10 +2929,10 @@ module bru_tb;
       fail($sformatf("the motion run needs the %0d frames of the motion case", MOTION_FRAMES));
       return;
     end
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
 
     // ID, reset values, read-back, read-only count, sub-word writes
-    reg_expect(REG_ID, ID_VALUE, "ID of release 1.1");
+    reg_expect(REG_ID, ID_VALUE, "ID of release 2.1");
     reg_expect(REG_MOTION_LEVEL, MOTION_LEVEL_RESET, "MOTION_LEVEL after reset");
     reg_expect(REG_MOTION_COUNT, 32'h0, "MOTION_COUNT after reset");
     reg_write(REG_MOTION_LEVEL, 32'hFFFF_FFFF);
@@ -2741,7 +3028,17 @@ module bru_tb;
     motion_end_reads(1'b1);
     motion_end_reads(1'b0);
 
-    // rst_n in each cycle from the last word taken to the count's capture
+    // MOTION one hclk cycle after DONE with a count above 0, and never with a count of 0; each frame follows one of
+    // the other kind
+    motion_cycle_step(MOTION_ZERO, "IRQ_STATUS read in every cycle, count 0");
+    motion_cycle_step(motion_short_frame(), "IRQ_STATUS read in every cycle, count above 0");
+
+    // a set in the cycle of a clear, MOTION's bits under each reset alone, and hresetn before a set still due
+    motion_clear_race_step();
+    motion_status_step();
+    fabric_reset_motion_due_step();
+
+    // rst_n in each cycle from the last word taken to MOTION's set
     motion_reset_sweep();
 
     // hresetn while idle clears it; the first access reads it
@@ -2758,7 +3055,7 @@ module bru_tb;
     if (ahb_read_data !== 32'h0) fail($sformatf("first read after hresetn: MOTION_COUNT %08h", ahb_read_data));
     check_registers("after idle hresetn");
     check_counts("after idle hresetn");
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
 
     // hresetn mid-frame: cleared, and the cut frame not counted
     slot = add_slot(MOTION_SHORT);
@@ -2794,7 +3091,7 @@ module bru_tb;
     int slot;
     int entry;
     longint start_cycle;
-    reg_write(REG_IRQ_EN, 32'h3);
+    reg_write(REG_IRQ_EN, IRQ_ALL);
     slot = add_slot(generated_frame);
     start_cycle = clk_cycles;
     play(slot, slot, 1'b1);
@@ -2872,7 +3169,10 @@ module bru_tb;
     settings_ready = 1'b1;
     note($sformatf("test %s, case %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, case_folder, seed, clk_period_ns,
                    hclk_period_ns));
-    if (test_name == "" || !load_case()) begin
+    if (hclk_period_ns < HCLK_MIN_NS || hclk_period_ns > HCLK_MAX_NS)
+      fail($sformatf("+hclk_ns=%0.3f lies outside the bench's range of %0.2f to %0.2f ns", hclk_period_ns, HCLK_MIN_NS,
+                     HCLK_MAX_NS));
+    if (test_name == "" || error_count > 0 || !load_case()) begin
       if (test_name == "") fail("no +test=NAME");
       abandoned = 1'b1;
       @(never);

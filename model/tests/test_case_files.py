@@ -110,10 +110,11 @@ class CaseFileTest(unittest.TestCase):
 
     def test_motion(self):
         frames = self.replay("motion")
-        self.assertEqual(self.shapes(frames), [(4, 2)] * 4 + [(3, 2)] * 2 + [(2, 1)] * 2)
-        self.assertEqual(self.kinds(frames), [0, 0, 0, 0, 2, 1, 0, 0])
+        self.assertEqual(self.shapes(frames), [(4, 2)] * 4 + [(3, 2)] * 2 + [(2, 1)] * 3)
+        self.assertEqual(self.kinds(frames), [0, 0, 0, 0, 2, 1, 0, 0, 0])
         self.assertEqual([frame[6] for frame in frames][:2], [0, model.MOTION_LEVEL_RESET])
-        self.assertEqual([frame[9] for frame in frames], [4, 0, 4, 5, 6, 0, 2, 1])
+        self.assertEqual(frames[8][6], model.MOTION_LEVEL_RESET)
+        self.assertEqual([frame[9] for frame in frames], [4, 0, 4, 5, 6, 0, 2, 1, 0])
         _, _, _, _, words = read_case("motion")
         costs = [model.unpack_result_word(word)["cost"] for word in words]
         # level 0 leaves the macroblocks of cost 0 out, and a level equal to a cost leaves that macroblock out

@@ -1,4 +1,5 @@
-"""MOTION_COUNT of release 1.1: the count of a frame's macroblocks over its level, and what ends keep it."""
+"""MOTION_COUNT of release 1.1 and the MOTION interrupt of release 2.1: the count of a frame's macroblocks over its
+level, the interrupt that a count above 0 sets, and what ends keep both."""
 
 import sys
 import unittest
@@ -84,6 +85,56 @@ class MotionFrameTest(unittest.TestCase):
         self.assertEqual(len(outcomes[0].words), 1)
         self.assertEqual(model.next_motion_count(7, outcomes[0]), 7)
         self.assertEqual(model.next_motion_count(7, outcomes[1]), 2)
+
+
+class MotionInterruptTest(unittest.TestCase):
+    def outcomes(self, levels):
+        configs = []
+        vector_stream = []
+        pixel_stream = []
+        for level in levels:
+            config, vectors, pixels = flat_frame(2, level)
+            configs.append(config)
+            vector_stream += vectors
+            pixel_stream += pixels
+        return model.run_streams(configs, vector_stream, pixel_stream)
+
+    def test_count_above_zero_sets(self):
+        outcome = self.outcomes([255])[0]
+        self.assertEqual(outcome.motion_count, 2)
+        self.assertTrue(model.next_motion(False, outcome))
+        self.assertTrue(model.next_motion(True, outcome))
+
+    def test_count_zero_leaves_it(self):
+        # every macroblock costs 256, which a level of 256 leaves out
+        outcome = self.outcomes([256])[0]
+        self.assertEqual(outcome.motion_count, 0)
+        self.assertFalse(model.next_motion(False, outcome))
+        self.assertTrue(model.next_motion(True, outcome))
+
+    def test_error_frame_leaves_it(self):
+        # the faulty frame's word lies over level 0, and the count is still not taken
+        config, vector_stream, pixel_stream = flat_frame(2, 0)
+        faulty = list(pixel_stream)
+        beat = faulty[model.MACROBLOCK_BEATS + 100]
+        faulty[model.MACROBLOCK_BEATS + 100] = model.Beat(beat.data, 1, beat.user)
+        outcome = model.run_streams([config], vector_stream, faulty)[0]
+        self.assertTrue(outcome.error)
+        self.assertEqual(model.motion_count(outcome.words, 0), 1)
+        self.assertFalse(model.next_motion(False, outcome))
+        self.assertTrue(model.next_motion(True, outcome))
+
+    def test_frames_in_turn(self):
+        # counts 2, 0 and 2, with MOTION cleared after each frame as the driver does
+        outcomes = self.outcomes([0, model.MOTION_LEVEL_RESET, 255])
+        self.assertEqual([model.next_motion(False, outcome) for outcome in outcomes], [True, False, True])
+        # not cleared in between: a count of 0 keeps the earlier set
+        motion = False
+        states = []
+        for outcome in outcomes:
+            motion = model.next_motion(motion, outcome)
+            states.append(motion)
+        self.assertEqual(states, [True, True, True])
 
 
 if __name__ == "__main__":

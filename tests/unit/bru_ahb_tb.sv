@@ -1,4 +1,4 @@
-// unit bench of the register slave: map, control, wait states, counts and resets
+// unit bench of the register slave: map, control, wait states, counts, interrupts and resets
 
 module bru_ahb_tb;
 
@@ -17,7 +17,7 @@ module bru_ahb_tb;
   localparam logic [11:0] LAMBDA     = 12'h028;
   localparam logic [11:0] MOTION_LEVEL = 12'h02C;
   localparam logic [11:0] MOTION_COUNT = 12'h030;
-  localparam logic [31:0] ID_VALUE   = 32'h4252_5502;
+  localparam logic [31:0] ID_VALUE   = 32'h4252_5503;
 
   localparam logic [31:0] START = 32'h1;
   localparam logic [31:0] ABORT = 32'h2;
@@ -236,7 +236,7 @@ module bru_ahb_tb;
     logic [31:0] value;
     logic [11:0] hole;
     rw_addr = '{IRQ_EN, CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y, LAMBDA, MOTION_LEVEL};
-    rw_mask = '{32'h3, 32'hF, 32'h7F, 32'h3F, 32'hFFFF, 32'hFFFF, 32'hFF, 32'h3FFFF};
+    rw_mask = '{32'h7, 32'hF, 32'h7F, 32'h3F, 32'hFFFF, 32'hFFFF, 32'hFF, 32'h3FFFF};
     for (int round = 0; round < 6; round++) begin
       for (int index = 0; index < 8; index++) begin
         value = (round == 0) ? 32'hFFFF_FFFF : (round == 1) ? 32'd0 : $urandom;
@@ -741,6 +741,192 @@ module bru_ahb_tb;
     write_word(IRQ_STATUS, 32'h3);
   endtask
 
+  // IRQ_STATUS and irq sampled at each rising edge over WATCH_CYCLES back-to-back transfers of IRQ_STATUS, reads or
+  // writes of write_value, with ev_done high for the cycle before edge done_cycle
+  localparam int WATCH_CYCLES = 12;
+  logic [31:0] watch_data [WATCH_CYCLES];
+  logic        watch_irq [WATCH_CYCLES];
+
+  task automatic watch_irq_status(input int done_cycle, input logic write, input logic [31:0] write_value);
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = IRQ_STATUS;
+    hwrite = write;
+    hsize  = 3'd2;
+    hwdata = write_value;
+    ev_done = done_cycle == 0;
+    for (int cycle = 0; cycle < WATCH_CYCLES; cycle++) begin
+      @(posedge hclk);
+      watch_data[cycle] = hrdata;
+      watch_irq[cycle] = irq;
+      @(negedge hclk);
+      ev_done = cycle + 1 == done_cycle;
+    end
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    ev_done = 1'b0;
+    @(negedge hclk);
+  endtask
+
+  // the first read that shows DONE shows MOTION 0 and irq 0; from the next on, MOTION and irq follow motion
+  task automatic check_done_then_motion(input logic motion, input string what);
+    int first;
+    first = -1;
+    for (int cycle = 1; cycle < WATCH_CYCLES; cycle++) begin
+      if (first < 0 && watch_data[cycle][0] === 1'b1) first = cycle;
+      if (first < 0) begin
+        check(watch_data[cycle] === 32'h0 && watch_irq[cycle] === 1'b0,
+              $sformatf("%s: before DONE, IRQ_STATUS 0x%08h irq %b", what, watch_data[cycle], watch_irq[cycle]));
+      end else if (cycle == first) begin
+        check(watch_data[cycle] === 32'h1 && watch_irq[cycle] === 1'b0,
+              $sformatf("%s: read with DONE, IRQ_STATUS 0x%08h irq %b, expected 0x1 and 0", what, watch_data[cycle],
+                        watch_irq[cycle]));
+      end else begin
+        check(watch_data[cycle] === {29'd0, motion, 2'b01} && watch_irq[cycle] === motion,
+              $sformatf("%s: %0d cycles after DONE, IRQ_STATUS 0x%08h irq %b, expected MOTION %b", what, cycle - first,
+                        watch_data[cycle], watch_irq[cycle], motion));
+      end
+    end
+    check(first > 0 && first < WATCH_CYCLES - 3, $sformatf("%s: DONE read in cycle %0d", what, first));
+  endtask
+
+  // a START, a frame end with the given count, watched with IRQ_EN MOTION alone
+  task automatic motion_frame(input logic [11:0] count, input string what);
+    write_word(IRQ_STATUS, 32'h7);
+    write_word(IRQ_EN, 32'h4);
+    write_word(CTRL, START);
+    frame_motion_count = count;
+    watch_irq_status(4, 1'b0, 32'd0);
+    check_done_then_motion(count != 12'd0, what);
+    expect_read(MOTION_COUNT, {20'd0, count}, {what, ": MOTION_COUNT"});
+  endtask
+
+  // IRQ_EN[2] and IRQ_STATUS[2], MOTION: set one cycle after DONE by a counted end whose count is above 0
+  task automatic test_motion_interrupt;
+    int high;
+    int first_high;
+    write_word(IRQ_STATUS, 32'h7);
+    expect_read(IRQ_STATUS, 32'h0, "all cleared");
+
+    // counts above 0 and of 0, each after the other kind
+    motion_frame(12'h005, "count 5");
+    motion_frame(12'h000, "count 0 after count 5");
+    motion_frame(12'hFFF, "count 4095 after count 0");
+    motion_frame(12'h001, "count 1 after count 4095");
+
+    // error end, refused START and an end with no frame outstanding, MOTION_COUNT at 1
+    write_word(IRQ_STATUS, 32'h7);
+    frame_motion_count = 12'h7E7;
+    write_word(CTRL, START);
+    pulse_error();
+    idle_cycles(3);
+    expect_read(IRQ_STATUS, 32'h2, "error end sets no MOTION");
+    write_word(FRAME_COLS, 32'd0);
+    write_word(CTRL, START);
+    write_word(FRAME_COLS, 32'd1);
+    idle_cycles(3);
+    expect_read(IRQ_STATUS, 32'h2, "refused START sets no MOTION");
+    pulse_done();
+    idle_cycles(3);
+    expect_read(IRQ_STATUS, 32'h2, "end with no frame outstanding sets no MOTION");
+    expect_read(MOTION_COUNT, 32'h1, "count kept");
+
+    // a set in the cycle of a clear wins: clears of MOTION alone in every cycle leave irq 1 for one cycle
+    write_word(IRQ_STATUS, 32'h7);
+    write_word(IRQ_EN, 32'h4);
+    write_word(CTRL, START);
+    frame_motion_count = 12'h00A;
+    watch_irq_status(4, 1'b1, 32'h4);
+    high = 0;
+    first_high = -1;
+    for (int cycle = 0; cycle < WATCH_CYCLES; cycle++) begin
+      if (watch_irq[cycle] === 1'b1) begin
+        high++;
+        if (first_high < 0) first_high = cycle;
+      end
+    end
+    check(high == 1, $sformatf("MOTION cleared in every cycle: irq 1 in %0d cycles, expected 1", high));
+    expect_read(IRQ_STATUS, 32'h1, "MOTION cleared in every cycle, DONE kept");
+
+    // write 1 to clear, bit by bit; the count stays
+    write_word(IRQ_STATUS, 32'h7);
+    write_word(CTRL, START);
+    frame_motion_count = 12'h00B;
+    pulse_done();
+    idle_cycles(2);
+    expect_read(IRQ_STATUS, 32'h5, "DONE and MOTION");
+    write_word(IRQ_STATUS, 32'h0);
+    expect_read(IRQ_STATUS, 32'h5, "write 0 keeps MOTION");
+    write_word(IRQ_STATUS, 32'hFFFF_FFF8);
+    expect_read(IRQ_STATUS, 32'h5, "write above bit 2 keeps MOTION");
+    write_word(IRQ_STATUS, 32'h3);
+    expect_read(IRQ_STATUS, 32'h4, "write 3 keeps MOTION");
+
+    // enable bit by bit
+    for (int enable = 0; enable < 8; enable++) begin
+      write_word(IRQ_EN, 32'(enable));
+      expect_read(IRQ_EN, 32'(enable), "IRQ_EN read back");
+      idle_cycles(1);
+      check(irq == enable[2], $sformatf("MOTION alone, IRQ_EN %0d: irq %b", enable, irq));
+    end
+
+    // compute reset alone keeps MOTION, IRQ_EN and irq
+    write_word(IRQ_EN, 32'h4);
+    @(negedge hclk);
+    rst_hclk_n = 1'b0;
+    repeat (10) begin
+      @(negedge hclk);
+      check(irq == 1'b1, "irq held through compute reset");
+    end
+    rst_hclk_n = 1'b1;
+    idle_cycles(2);
+    check(irq == 1'b1, "irq held after compute reset");
+    expect_read(IRQ_STATUS, 32'h4, "MOTION kept through compute reset");
+    expect_read(IRQ_EN, 32'h4, "IRQ_EN kept through compute reset");
+    write_word(IRQ_STATUS, 32'h4);
+    expect_read(IRQ_STATUS, 32'h0, "MOTION cleared");
+    expect_read(MOTION_COUNT, 32'h00B, "MOTION_COUNT kept by MOTION's clear");
+
+    // hresetn: irq holds until the first rising edge and falls at it; MOTION and IRQ_EN clear
+    write_word(CTRL, START);
+    pulse_done();
+    idle_cycles(2);
+    write_word(IRQ_STATUS, 32'h3);
+    write_word(IRQ_EN, 32'h4);
+    idle_cycles(1);
+    check(irq == 1'b1, "irq from MOTION before hresetn");
+    @(negedge hclk);
+    hrst_hclk_n = 1'b0;
+    #(HCLK_PERIOD / 4.0);
+    check(irq == 1'b1, "irq holds after hresetn falls, before the rising edge");
+    @(posedge hclk);
+    #(HCLK_PERIOD / 4.0);
+    check(irq == 1'b0, "irq falls at the first rising edge of hresetn");
+    repeat (8) @(negedge hclk);
+    hrst_hclk_n = 1'b1;
+    expect_read(IRQ_STATUS, 32'h0, "MOTION cleared by hresetn");
+    expect_read(IRQ_EN, 32'h0, "IRQ_EN cleared by hresetn");
+
+    // hresetn in the cycle after DONE's edge drops the MOTION set still due
+    write_word(IRQ_EN, 32'h1);
+    write_word(CTRL, START);
+    frame_motion_count = 12'h00C;
+    @(negedge hclk);
+    ev_done = 1'b1;
+    @(negedge hclk);
+    ev_done = 1'b0;
+    for (int cycle = 0; cycle < 4 && irq !== 1'b1; cycle++) @(negedge hclk);
+    check(irq == 1'b1, "DONE before hresetn");
+    hrst_hclk_n = 1'b0;
+    repeat (8) @(negedge hclk);
+    hrst_hclk_n = 1'b1;
+    idle_cycles(3);
+    expect_read(IRQ_STATUS, 32'h0, "MOTION set still due dropped by hresetn");
+    expect_read(MOTION_COUNT, 32'h0, "MOTION_COUNT cleared by hresetn");
+    frame_motion_count = 12'd0;
+  endtask
+
   initial begin
     checks = 0;
     errors = 0;
@@ -772,6 +958,7 @@ module bru_ahb_tb;
     test_interrupts();
     test_busy_and_compute_reset();
     test_motion_count();
+    test_motion_interrupt();
     test_fabric_reset();
     if (!$test$plusargs("short")) begin
       test_wrap();

@@ -345,7 +345,7 @@ module bru_ctrl_tb;
     int started_before;
     read_word(STATUS, status_start);
     started_before = frames_started;
-    write_word(IRQ_STATUS, 32'h3);
+    write_word(IRQ_STATUS, 32'h7);
     write_word(IRQ_EN, 32'h1);
     write_word(MOTION_LEVEL, 32'(random_level()));
     write_word(CTRL, START);
@@ -381,7 +381,7 @@ module bru_ctrl_tb;
     check_count(count_expected, "kept through an aborted frame");
     read_word(IRQ_STATUS, status);
     check(status[1], "aborted frame sets ERROR");
-    write_word(IRQ_STATUS, 32'h3);
+    write_word(IRQ_STATUS, 32'h7);
   endtask
 
   // rst_n alone mid-frame
@@ -419,7 +419,7 @@ module bru_ctrl_tb;
     check_count(count_expected, "the frame after rst_n");
     read_word(LAMBDA, status);
     check(status == 32'd77, "registers kept through rst_n");
-    write_word(IRQ_STATUS, 32'h3);
+    write_word(IRQ_STATUS, 32'h7);
   endtask
 
   // hresetn alone mid-frame: the old frame keeps BUSY and is not counted
@@ -443,7 +443,7 @@ module bru_ctrl_tb;
     check_count(count_expected, "after hresetn");
     read_word(MOTION_LEVEL, status);
     check(status == 32'h3FFFF, "MOTION_LEVEL at its reset value after hresetn");
-    write_word(IRQ_STATUS, 32'h3);
+    write_word(IRQ_STATUS, 32'h7);
     write_word(MOTION_LEVEL, 32'(random_level()));
     write_word(CTRL, START);
     wait_not_busy(2000);
@@ -454,12 +454,14 @@ module bru_ctrl_tb;
   endtask
 
   // rst_n alone falling in each clk cycle from the frame's last word to well
-  // after hclk has taken its end: FRAMES_DONE counts the frame and
-  // MOTION_COUNT takes its count, or the frame is lost and MOTION_COUNT keeps
-  // the last one
+  // after hclk has taken its end: FRAMES_DONE counts the frame, MOTION_COUNT
+  // takes its count and MOTION is set if that count is above 0, or the frame
+  // is lost and MOTION_COUNT and MOTION keep their values
   task automatic count_reset_sweep(input int cycles);
     logic [31:0] status_start;
+    logic counted;
     for (int delay = 0; delay < cycles; delay++) begin
+      write_word(IRQ_STATUS, 32'h7);
       read_word(STATUS, status_start);
       write_word(MOTION_LEVEL, 32'((delay % 2 == 0) ? 18'd0 : 18'($urandom_range(1, 5000))));
       write_word(CTRL, START);
@@ -472,7 +474,8 @@ module bru_ctrl_tb;
       wait (rst_clk_n && rst_hclk_n);
       wait_not_busy(2000);
       read_word(STATUS, status);
-      if (status[23:8] == status_start[23:8] + 16'd1) begin
+      counted = status[23:8] == status_start[23:8] + 16'd1;
+      if (counted) begin
         sweep_counted++;
         check(status[31:24] == status_start[31:24], $sformatf("rst_n %0d cycles after the last word: counted and no error", delay));
         count_expected = done_count;
@@ -482,7 +485,11 @@ module bru_ctrl_tb;
               $sformatf("rst_n %0d cycles after the last word: lost with one error", delay));
       end
       check_count(count_expected, $sformatf("rst_n %0d cycles after the last word", delay));
-      write_word(IRQ_STATUS, 32'h3);
+      read_word(IRQ_STATUS, status);
+      check(status[2] == (counted && count_expected != 0),
+            $sformatf("rst_n %0d cycles after the last word: MOTION %b, %s with count %0d", delay, status[2],
+                      counted ? "counted" : "lost", count_expected));
+      write_word(IRQ_STATUS, 32'h7);
     end
   endtask
 

@@ -15,13 +15,16 @@ module bru_xcheck_tb;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_IRQ_EN = 12'h00C;
+  localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h010;
   localparam logic [11:0] ADDRESS_MOTION_LEVEL = 12'h02C;
   localparam logic [11:0] ADDRESS_MOTION_COUNT = 12'h030;
-  localparam logic [31:0] ID_VALUE = 32'h4252_5502;
+  localparam logic [31:0] ID_VALUE = 32'h4252_5503;
   localparam logic [31:0] MOTION_LEVEL_AFTER_RESET = 32'h0003_FFFF;
   localparam logic [31:0] STATUS_AFTER_RESET = 32'h0000_0000;
   localparam logic [31:0] CTRL_START = 32'h0000_0001;
   localparam logic [31:0] CTRL_ABORT = 32'h0000_0002;
+  localparam logic [31:0] IRQ_ERROR = 32'h0000_0002;
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [2:0] HSIZE_WORD = 3'b010;
@@ -292,6 +295,8 @@ module bru_xcheck_tb;
     expect_register(ADDRESS_STATUS, STATUS_AFTER_RESET, "STATUS");
     expect_register(ADDRESS_MOTION_LEVEL, MOTION_LEVEL_AFTER_RESET, "MOTION_LEVEL");
     expect_register(ADDRESS_MOTION_COUNT, 32'h0, "MOTION_COUNT");
+    expect_register(ADDRESS_IRQ_EN, 32'h0, "IRQ_EN");
+    expect_register(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS");
 
     // a START ended by ABORT sends a terminating word, so res_data is seen with res_valid
     ahb_access(1'b1, ADDRESS_CTRL, CTRL_START, read_value);
@@ -307,8 +312,9 @@ module bru_xcheck_tb;
       fail("no result word after START and ABORT, so res_data was never checked");
     end
 
-    // the aborted frame leaves the count at its reset value
+    // the aborted frame leaves the count at its reset value and sets ERROR alone
     expect_register(ADDRESS_MOTION_COUNT, 32'h0, "MOTION_COUNT after ABORT");
+    expect_register(ADDRESS_IRQ_STATUS, IRQ_ERROR, "IRQ_STATUS after ABORT");
     if (reads_checked < 2) begin
       fail("fewer than two read data phases checked");
     end

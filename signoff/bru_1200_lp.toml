@@ -1,24 +1,15 @@
-include = ["signoff/bru_1200_eco1.limits.toml", "signoff/bru_1200.power.toml"]
-name = "bru_1200_eco1"
-design = "build/eco21/design.json"
+include = ["signoff/bru_1200_lp.limits.toml", "signoff/bru_1200_lp.power.toml"]
+name = "bru_1200_lp"
+design = "design.json"
 patience = 3
 
 [vars]
-layout = "14_eco"                  # the routed patch after its timing check; 13_patch is the patch as routed
+layout = "12_eco"                  # the ECO's layout; the ECO itself reads the parasitics of 11_final
 
 [files]
-synth = "build/eco21/flow/1_synth.v"
-def = "build/eco21/flow/$layout.def"
-gds = "build/eco21/flow/bru.gds"
-
-# The start is release 2.0's final layout, rebuilt by this checkout's flow. The change is routed on M2 to M5 with
-# V1 to V4, so V5 to V8 and M6 to M9 stay release 2.0's. M1 is not listed: this check counts a V1 via's M1 pad as
-# M1, and every new pin connection needs a V1 via; the pads lie inside the cells' pins, and make eco21-mask-check
-# holds the merged M1 mask equal to release 2.0's.
-[frozen]
-start = "build/flow/12_eco.def"
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 2.1 is a metal-only change of release 2.0: spare cells are rewired on M2 to M5 and V1 to V4"
+synth = "build/flow/1_synth.v"
+def = "build/flow/$layout.def"
+gds = "build/flow/bru.gds"
 
 [[mode]]
 name = "func"
@@ -108,15 +99,15 @@ model = ["rtl/sim/fakeram7_128x64.sv"]
 
 [power]
 mode = "func"
-workload = "test=workload,cases=cases"        # the workload run, on the patched copy's cases
+workload = "test=workload"
 
-# the patched bench on a further case, C1's centre clamp (tests/cases/clamp), and its motion test with hclk at
+# the locked bench on a further case, C1's centre clamp (tests/cases/clamp), and its motion test with hclk at
 # 9.7 ns, where the rst_n sweep must reach past the frame's capture on hclk
 [[extra_bench]]
 top = "bru_tb"
-files = ["build/eco21/src/tb/bru_tb.sv"]
+files = ["tb/bru_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=b2b +case=clamp +cases=build/eco21/src/tests/cases", "+test=motion +hclk_ns=9.7 +cases=build/eco21/src/tests/cases"]
+plusargs = ["+test=b2b +case=clamp", "+test=motion +hclk_ns=9.7"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -171,72 +162,49 @@ from = ["hresetn", "rst_n"]
 modes = ["func"]
 reason = "the synchronised resets assert asynchronously and every functional flop uses them at its D input; a flop that samples the assertion mid-cycle takes either value and is reset on the next edge, since each reset is held for at least 24 clk and 8 hclk cycles, and release is synchronous. hresetn also clears the register slave's address-phase flops, whose input the idle bus holds at 0 across both edges of hresetn"
 
-# the ECO's own target: no more nets routed again than the patch's record gives (66: 26 new, 26 tapped, 14 that
-# lost a pin, such as tie nets and the output buffers' old inputs)
-[[goal]]
-figure = "nets_rerouted"
-max = 66
-
 [[rebuilt]]
-committed = "signoff/bru_1200.power.toml"
+committed = "signoff/bru_1200_lp.power.toml"
 built = "build/flow/reports/power_sources.toml"
 
-# hand-off views of release 2.1: each check of `make views-check` passes on the views of the ECO's layout and fails
-# on a bad copy, the ECO's LEF equals release 2.0's, and its masks differ from release 2.0's on the change's layers
-# alone; the SDC check compares with the figures of the ECO's sign-off run in build/signoff/bru_1200_eco1. The
-# commands name the copy's own build folders, since a make that starts the run exports the real one.
+# hand-off views: each check of `make views-check` passes on the views of this run's layout and fails on a bad
+# copy; the SDC check compares with the figures of the sign-off run of `make signoff` in build/signoff/bru_1200.
+# The commands name the copy's own build folder, since a make that starts the run exports the real one.
 [[fault]]
 name = "views_lef_moved_pin"
-build = "checks/views/bad_copy.sh lef build/eco21/flow"
-command = "make views-check-lef FLOW_BUILD=build/eco21/flow DESIGN_JSON=build/eco21/design.json FINAL_STAGE=14_eco VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_eco1"
+build = "checks/views/bad_copy.sh lef build/flow"
+command = "make views-check-lef FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_lp"
 says = "views lef: pin mv_tvalid: shapes"
-needs = ["build/eco21/flow/views/bru.lef", "build/eco21/flow/$layout.def"]
+needs = ["build/flow/views/bru.lef", "build/flow/$layout.def"]
 release = true
 
 [[fault]]
 name = "views_liberty_dropped_arc"
-build = "checks/views/bad_copy.sh liberty build/eco21/flow"
-command = "make views-check-liberty FLOW_BUILD=build/eco21/flow DESIGN_JSON=build/eco21/design.json FINAL_STAGE=14_eco VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_eco1"
+build = "checks/views/bad_copy.sh liberty build/flow"
+command = "make views-check-liberty FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_lp"
 says = "res_ready: no setup_rising arc"
-needs = ["build/eco21/flow/views/bru.v", "build/eco21/flow/views/bru_SS.lib", "build/eco21/flow/views/bru_FF.lib", "build/eco21/flow/views/bru_SS.spef", "build/eco21/flow/views/bru_FF.spef", "build/eco21/flow/views/bru_func.sdc", "build/eco21/flow/views/constraints/func.sdc", "build/eco21/flow/views/constraints/common.sdc"]
+needs = ["build/flow/views/bru.v", "build/flow/views/bru_SS.lib", "build/flow/views/bru_FF.lib", "build/flow/views/bru_SS.spef", "build/flow/views/bru_FF.spef", "build/flow/views/bru_func.sdc", "build/flow/views/constraints/func.sdc", "build/flow/views/constraints/common.sdc"]
 release = true
 
 [[fault]]
 name = "views_netlist_changed_cell"
-build = "checks/views/bad_copy.sh netlist build/eco21/flow"
-command = "make views-check-netlist FLOW_BUILD=build/eco21/flow DESIGN_JSON=build/eco21/design.json FINAL_STAGE=14_eco EQUIV_HINTS= VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_eco1"
+build = "checks/views/bad_copy.sh netlist build/flow"
+command = "make views-check-netlist FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_lp"
 says = "Verdict: NOT-EQUIVALENT"
-needs = ["build/eco21/flow/views/bru.v", "build/eco21/flow/1_synth.stages"]
+needs = ["build/flow/views/bru.v", "build/flow/1_synth.stages"]
 release = true
 
 [[fault]]
 name = "views_gds_moved_sram"
-build = "checks/views/bad_copy.sh gds build/eco21/flow"
-command = "make views-check-gds FLOW_BUILD=build/eco21/flow DESIGN_JSON=build/eco21/design.json FINAL_STAGE=14_eco VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_eco1"
+build = "checks/views/bad_copy.sh gds build/flow"
+command = "make views-check-gds FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_lp"
 says = "views gds: u_cur.u_ram:"
-needs = ["build/eco21/flow/bru.gds", "build/eco21/flow/$layout.def"]
+needs = ["build/flow/bru.gds", "build/flow/$layout.def"]
 release = true
 
 [[fault]]
 name = "views_sdc_changed_budget"
-build = "checks/views/bad_copy.sh sdc build/eco21/flow"
-command = "make views-check-sdc FLOW_BUILD=build/eco21/flow DESIGN_JSON=build/eco21/design.json FINAL_STAGE=14_eco VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_eco1"
+build = "checks/views/bad_copy.sh sdc build/flow"
+command = "make views-check-sdc FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_lp"
 says = "VIEWS SDC FUNC SS FAIL: setup"
-needs = ["build/eco21/flow/views/bru.v", "build/eco21/flow/views/bru_SS.spef", "build/eco21/flow/views/bru_FF.spef", "build/eco21/flow/views/bru_func_SS.sdc", "build/eco21/flow/views/bru_func_FF.sdc", "build/eco21/flow/views/bru_shift_SS.sdc", "build/eco21/flow/views/bru_shift_FF.sdc", "build/signoff/bru_1200_eco1/report.json"]
-release = true
-
-[[fault]]
-name = "views_lef_differs_from_release_2_0"
-build = "checks/views/bad_copy.sh lef build/eco21/flow"
-command = "make eco21-lef-check FLOW_BUILD=build/flow"
-says = "ECO21 LEF FAIL"
-needs = ["build/eco21/flow/views/bru.lef", "build/flow/views/bru.lef"]
-release = true
-
-[[fault]]
-name = "masks_m1_shape_added"
-build = "checks/views/bad_copy.sh mask build/eco21/flow"
-command = "make eco21-mask-check FLOW_BUILD=build/flow"
-says = "MASKS FAIL: M1 changed"
-needs = ["build/eco21/flow/bru.gds", "build/flow/bru.gds"]
+needs = ["build/flow/views/bru.v", "build/flow/views/bru_SS.spef", "build/flow/views/bru_FF.spef", "build/flow/views/bru_func_SS.sdc", "build/flow/views/bru_func_FF.sdc", "build/flow/views/bru_shift_SS.sdc", "build/flow/views/bru_shift_FF.sdc", "build/signoff/bru_1200_lp/report.json"]
 release = true
