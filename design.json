@@ -6,6 +6,7 @@
     "rtl/bru_reset_sync.sv",
     "rtl/bru_rst.sv",
     "rtl/bru_pt.sv",
+    "rtl/bru_sram_icg.sv",
     "rtl/bru_sram_256x64.sv",
     "rtl/bru_sram_256x128.sv",
     "rtl/bru_sram_128x64.sv",

@@ -13,6 +13,7 @@ module bru_sram_256x64 (
 );
 
   logic        ram_enable;
+  logic        ram_clk;
   logic        ram_write;
   logic [7:0]  ram_addr;
   logic [63:0] ram_rd_out;
@@ -26,8 +27,15 @@ module bru_sram_256x64 (
   assign ram_addr   = rd_en ? rd_addr : wr_addr;
   assign ram_enable = (rd_en | wr_en) & !scan_en;
 
+  // the macro's clock runs only in the cycles in which it is enabled
+  bru_sram_icg u_ram_icg (
+    .clk  (clk),
+    .en   (ram_enable),
+    .gclk (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ram_enable),
     .we_in   (ram_write),
     .addr_in (ram_addr),
