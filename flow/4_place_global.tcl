@@ -64,5 +64,34 @@ hold_in_strip pass_second pt_out_* [expr {$cur_west - $::env(PASS_EAST_STRIP)}] 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
+# each SRAM clock gate beside its macro's clock pin, in the pin channel, ahead of the chains and the tree;
+# legalisation moves it to the nearest free sites, and the tree then takes its clock pin as a sink
+set gates 0
+foreach macro [macro_instances] {
+  set pin [$macro findITerm $::env(MACRO_CLOCK_PIN)]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set gate [$driver getInst]
+  set master [$gate getMaster]
+  if {![string match $::env(MACRO_CLOCK_GATE) [$master getName]]} continue
+
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$macro getBBox]
+  set gap [dbu $halo]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set x [expr {[$box xMin] - $gap - [$master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  set row_height [dbu $::env(ROW_HEIGHT)]
+  set y [expr {min($pin_y, [$core yMax] - $row_height)}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "placement: [$gate getName] at [format %.2f [microns $x]] [format %.2f [microns $y]] um, beside [$macro getName]"
+  incr gates
+}
+puts "placement: $gates SRAM clock gates beside their macros"
+
 write_checkpoint_files 4_place_global
 exit

@@ -17,13 +17,24 @@ foreach inst [$block getInsts] {
 }
 
 # the tree builder puts macros on a tree of their own, clocked apart from their registers,
-# so the SRAM clock pins leave their net while the trees are built
+# so the SRAM clock pins leave their net while the trees are built. A gated SRAM goes back onto its
+# gate's output, which drives it alone; the others get a leaf buffer of the register tree.
 set macro_clocks {}
+set gated_macros {}
 foreach inst [macro_instances] {
   set pin [$inst findITerm $::env(MACRO_CLOCK_PIN)]
   set net [$pin getNet]
   if {$net eq "NULL"} {
     error "clock tree: [$inst getName] has no clock"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match $::env(MACRO_CLOCK_GATE) [[[$driver getInst] getMaster] getName]]} {
+    if {[llength [$net getITerms]] != 2} {
+      error "clock tree: the gate of [$inst getName] drives more than its macro"
+    }
+    dict set gated_macros [$inst getName] [list $pin $net]
+    $pin disconnect
+    continue
   }
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -38,7 +49,7 @@ foreach inst [macro_instances] {
   dict set macro_clocks [$inst getName] [list $pin $sinks]
   $pin disconnect
 }
-puts "clock tree: [dict size $macro_clocks] SRAM clock pins off the tree"
+puts "clock tree: [dict size $macro_clocks] SRAM clock pins off the tree, [dict size $gated_macros] behind their gates"
 
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
@@ -72,6 +83,12 @@ dict for {name entry} $macro_clocks {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "clock tree: $name on [$buffer getName], a copy of [$leaf_buffer getName] beside [[$nearest getInst] getName]"
+}
+dict for {name entry} $gated_macros {
+  lassign $entry pin net
+  $pin connect $net
+  set gate [[$net getFirstOutput] getInst]
+  puts "clock tree: $name on its gate [$gate getName]"
 }
 global_connect
 detailed_placement

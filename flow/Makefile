@@ -51,7 +51,8 @@ floorplan_settings := $(LAYOUT_SETTINGS) TRACKS SITE MACRO_NAMES MACRO_PAIRS_VEC
 scan_files := $(FLOW_DIR)/3_scan.tcl $(PLACE_FILES)
 scan_settings := $(LAYOUT_SETTINGS) SCAN_ENABLE
 place_global_files := $(FLOW_DIR)/4_place_global.tcl $(PLACE_FILES)
-place_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP
+place_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP \
+                         MACRO_CLOCK_PIN MACRO_CLOCK_GATE ROW_HEIGHT
 clone_registers_files := $(FLOW_DIR)/4_clone_registers.tcl $(PLACE_FILES)
 clone_registers_settings := $(LAYOUT_SETTINGS) REGISTER_COPIES REGISTER_COPY_CELLS REGISTER_COPY_SPAN REGISTER_COPY_SLACK
 spares_files := $(FLOW_DIR)/4_spares.tcl $(PLACE_FILES)
@@ -64,7 +65,7 @@ place_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SLEW_MARGIN PORT_BUFFER
 place_timing_files := $(FLOW_DIR)/place_timing.tcl $(LAYOUT_FILES) $(ROOT)/checks/stages.tcl $(ROOT)/checks/balance.tcl
 place_timing_settings := $(LAYOUT_SETTINGS)
 cts_files := $(FLOW_DIR)/7_cts.tcl $(LAYOUT_FILES)
-cts_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW MACRO_CLOCK_PIN \
+cts_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW MACRO_CLOCK_PIN MACRO_CLOCK_GATE \
                 SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 route_global_files := $(FLOW_DIR)/8_route_global.tcl $(LAYOUT_FILES)
 route_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SLEW_MARGIN SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CONGESTION_ITERATIONS \
