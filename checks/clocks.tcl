@@ -147,6 +147,35 @@ proc measure_session {mode corner} {
       puts "$name $mode $corner: this mode sets no clock-path slew limit on $name"
     }
   }
+
+  # slew at each SRAM clock pin, gated or not, against the tree's own limit at SS
+  set limit $::env(CHECK_MACRO_CLOCK_SLEW_PS)
+  set macro_pins {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_memory]} {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq $::env(CHECK_MACRO_CLOCK_PIN)} {
+          lappend macro_pins $pin
+        }
+      }
+    }
+  }
+  if {![llength $macro_pins]} {
+    lappend problems "no SRAM clock pin found"
+  }
+  foreach pin $macro_pins {
+    set slew [get_property $pin slew_max]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set driver_cell [expr {[llength $driver] ? [get_property [get_cells -of_objects $driver] ref_name] : "none"}]
+    if {![string is double -strict $slew]} {
+      lappend problems "no slew at [get_full_name $pin]"
+      continue
+    }
+    puts [format "%-6s %-3s SRAM clock pin %-22s slew %6s ps from %s" $mode $corner [get_full_name $pin] [picoseconds $slew] $driver_cell]
+    if {$slew > $limit} {
+      lappend problems "SRAM clock pin [get_full_name $pin] at [picoseconds $slew] ps, over $limit ps, in $mode at $corner"
+    }
+  }
   return $problems
 }
 
@@ -170,9 +199,14 @@ run_check clocks {
       }
     }
   } else {
-    puts "no constraint file sets set_max_transition -clock_path, so clock-path slew is not measured here"
-    set sessions {func:SS func:FF}
+    puts "no constraint file sets set_max_transition -clock_path, so clock-path slew is measured at the SRAM clock pins alone"
+    foreach mode $::env(CHECK_MODES) {
+      foreach corner {SS TT FF} {
+        lappend sessions $mode:$corner
+      }
+    }
   }
+  puts "SRAM clock pins: slew in each mode at SS, TT and FF, at most $::env(CHECK_MACRO_CLOCK_SLEW_PS) ps, the tree's limit at SS"
   puts "insertion: nominal arrival of the rising edge at each register clock pin from the clock's source edge, in ps"
   puts "skew: latest minus earliest of those arrivals, flops and SRAM clock pins together"
   set failed {}

@@ -37,7 +37,7 @@ views_session = mkdir -p $(VIEWS_WORK) && $(VIEWS_ENV) $(2) > $(VIEWS_WORK)/$(1)
     echo "VIEWS $(1) FAIL: ended with status $$session_status, log $(VIEWS_WORK)/$(1).log"; fi; \
   test $$session_status -eq 0
 
-VIEWS_CHECKS := views-check-liberty views-check-lef views-check-netlist views-check-sdc views-check-gds
+VIEWS_CHECKS := views-check-liberty views-check-lef views-check-netlist views-check-sdc views-check-gds lef-check
 
 .PHONY: views-check $(VIEWS_CHECKS)
 
@@ -88,3 +88,16 @@ views-check-sdc:
 
 views-check-gds:
 	@$(call views_session,gds,$(STREAM) $(VIEWS_CHECKS_DIR)/gds.py)
+
+# the abstract is release 2.0's, so that integration keeps its floorplan; comment lines aside, the files are equal
+LEF_REFERENCE := $(ROOT)/views/bru_release_2_0.lef
+lef-check:
+	@mkdir -p $(VIEWS_WORK); \
+	grep -v '^#' $(LEF_REFERENCE) > $(VIEWS_WORK)/lef_reference.lef || { echo "LEF FAIL: no $(LEF_REFERENCE)"; exit 1; }; \
+	grep -v '^#' $(VIEWS_DIR)/$(DESIGN_TOP).lef > $(VIEWS_WORK)/lef_built.lef || { echo "LEF FAIL: no $(VIEWS_DIR)/$(DESIGN_TOP).lef"; exit 1; }; \
+	if cmp -s $(VIEWS_WORK)/lef_reference.lef $(VIEWS_WORK)/lef_built.lef; then \
+	  echo "LEF PASS: $(DESIGN_TOP).lef equals release 2.0's"; \
+	else \
+	  diff $(VIEWS_WORK)/lef_reference.lef $(VIEWS_WORK)/lef_built.lef | head -10; \
+	  echo "LEF FAIL: $(DESIGN_TOP).lef differs from release 2.0's"; exit 1; \
+	fi

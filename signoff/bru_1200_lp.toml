@@ -208,3 +208,11 @@ command = "make views-check-sdc FLOW_BUILD=build/flow DESIGN_JSON=design.json VI
 says = "VIEWS SDC FUNC SS FAIL: setup"
 needs = ["build/flow/views/bru.v", "build/flow/views/bru_SS.spef", "build/flow/views/bru_FF.spef", "build/flow/views/bru_func_SS.sdc", "build/flow/views/bru_func_FF.sdc", "build/flow/views/bru_shift_SS.sdc", "build/flow/views/bru_shift_FF.sdc", "build/signoff/bru_1200_lp/report.json"]
 release = true
+
+[[fault]]
+name = "lef_differs_from_release_2_0"
+build = "checks/views/bad_copy.sh lef build/flow"
+command = "make lef-check FLOW_BUILD=build/flow DESIGN_JSON=design.json"
+says = "LEF FAIL: bru.lef differs from release 2.0's"
+needs = ["build/flow/views/bru.lef"]
+release = true
