@@ -623,6 +623,7 @@ module bru
   ) u_cost (
     .clk            (clk),
     .rst_n          (rst_clk_n),
+    .scan_en        (scan_en),
     .p4_step        (p4_step),
     .lane_sad       (lane_sad),
     .ctx_lambda     (ctx_lambda),

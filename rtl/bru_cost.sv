@@ -7,6 +7,7 @@ module bru_cost
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  step_t       p4_step,
   input  logic [15:0] lane_sad [LANES],
   input  logic [7:0]  ctx_lambda [2],
@@ -122,6 +123,7 @@ module bru_cost
   logic [9:0]  best_mv_y;
   logic [9:0]  pos_x [7];
   logic [9:0]  pos_y [7];
+  logic        stage_clk [1:5];
 
   // group tag, registered beside the lanes' SADs
   always_ff @(posedge clk) begin
@@ -189,13 +191,31 @@ module bru_cost
     end
   end
 
+  // Stage k's registers are read only in the cycle after group_q[k-1] is
+  // valid, about one cycle in seventeen, so each stage is clocked only when
+  // its group arrives, and in reset.
+  for (genvar stage = 1; stage <= 5; stage++) begin : g_stage_icg
+    bru_icg u_icg (
+      .clk     (clk),
+      .en      (group_q[stage-1].valid | !rst_n),
+      .test_en (scan_en),
+      .gclk    (stage_clk[stage])
+    );
+  end
+
   // stage 1: vector errors against mvp
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     if (!rst_n) begin
       lambda_q[1] <= '0;
-      lambda_q[2] <= '0;
     end else begin
       lambda_q[1] <= ctx_lambda[group_q[0].slot];
+    end
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    if (!rst_n) begin
+      lambda_q[2] <= '0;
+    end else begin
       lambda_q[2] <= lambda_q[1];
     end
   end
@@ -209,7 +229,7 @@ module bru_cost
       assign sad = '0;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[1]) begin
       if (!rst_n) begin
         sad_q[1][k] <= '0;
         err_x_q[k]  <= '0;
@@ -222,7 +242,7 @@ module bru_cost
     end
 
     // stage 2: vector difference
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[2]) begin
       if (!rst_n) begin
         sad_q[2][k] <= '0;
         diff_q[k]   <= '0;
@@ -233,7 +253,7 @@ module bru_cost
     end
 
     // stage 3: lambda times the difference, as two partial products
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[3]) begin
       if (!rst_n) begin
         sad_q[3][k]       <= '0;
         product_high_q[k] <= '0;
@@ -247,7 +267,7 @@ module bru_cost
 
     // stage 4: (4 SAD + lambda x difference) >> 2 equals SAD plus the shifted
     // penalty, and a lane outside the group never wins
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[4]) begin
       if (!rst_n) begin
         position_q[k] <= '0;
       end else if ((k < LANES) && group_q[3].lanes[k]) begin
@@ -267,7 +287,7 @@ module bru_cost
   assign level2[0] = lesser(level1[0], level1[1]);
   assign level2[1] = lesser(level1[2], level1[3]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     if (!rst_n) begin
       pair_q[0] <= '0;
       pair_q[1] <= '0;
