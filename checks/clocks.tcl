@@ -48,6 +48,26 @@ proc show {value} {
   return [picoseconds $value]
 }
 
+# an SRAM clock pin driven by a clock gate whose enable and test enable are both 0 under case analysis
+proc gate_held_off {pin} {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $cell is_memory]} {
+    return 0
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1 || ![get_property [get_cells -of_objects $driver] is_clock_gate]} {
+    return 0
+  }
+  set gate [get_cells -of_objects $driver]
+  foreach input {ENA SE} {
+    set input_pin [get_pins -of_objects $gate -filter "lib_pin_name == $input"]
+    if {[sta::pin_sim_logic_value $input_pin] ne "0"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # one mode at one corner
 proc measure_session {mode corner} {
   set ::clock_slew_limits {}
@@ -87,8 +107,26 @@ proc measure_session {mode corner} {
     if {$buffers == 0} {
       lappend problems "$name has no clock tree"
     }
-    if {[llength $registers] == 0 || [llength $registers] != [llength $sinks]} {
+    # an SRAM whose clock gate the mode's case analysis holds off is clocked in no cycle of that mode
+    set reached [dict create]
+    foreach pin $sinks {
+      dict set reached [get_full_name $pin] 1
+    }
+    set held_off {}
+    set unreached 0
+    foreach pin $registers {
+      if {[dict exists $reached [get_full_name $pin]]} continue
+      if {[gate_held_off $pin]} {
+        lappend held_off [get_full_name $pin]
+      } else {
+        incr unreached
+      }
+    }
+    if {[llength $registers] == 0 || $unreached} {
       lappend problems "$name: the tree reaches [llength $sinks] of [llength $registers] register clock pins"
+    }
+    if {[llength $held_off]} {
+      puts "$name $mode $corner: [llength $held_off] SRAM clock pins behind gates that case analysis holds off: [join $held_off {, }]"
     }
     foreach net $nets {
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {

@@ -46,11 +46,13 @@ foreach entry $kept {
   puts "scan: kept $entry"
 }
 
-# clock gates whose test enable synthesis tied low take the scan enable
+# clock gates whose test enable synthesis tied low take the scan enable. The SRAM clock gates keep
+# theirs tied low: the macros are disabled while scan_en is 1, so their clocks stay off in shift.
 set gates 0
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SE]
-  if {![string match ICG* [[$inst getMaster] getName]] || $enable eq "NULL"} continue
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] || $enable eq "NULL" || [string match $::env(MACRO_CLOCK_GATE) $master]} continue
   set net [$enable getNet]
   if {$net ne "NULL" && $net eq $scan_enable} continue
   set tied 0
@@ -69,6 +71,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan: $gates clock gates take the scan enable"
+
+# each SRAM clock gate's test enable stays on a tie-low cell
+set sram_gates 0
+foreach inst [$block getInsts] {
+  if {![string match $::env(MACRO_CLOCK_GATE) [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    error "scan: SRAM clock gate [$inst getName] has its test enable off its tie-low cell"
+  }
+  incr sram_gates
+}
+puts "scan: $sram_gates SRAM clock gates keep their test enable tied low"
 
 # tie cells left without loads
 foreach inst [$block getInsts] {

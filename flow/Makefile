@@ -49,7 +49,7 @@ floorplan_settings := $(LAYOUT_SETTINGS) TRACKS SITE MACRO_NAMES MACRO_PAIRS_VEC
                       PDN_CUT_PITCH_V6 PDN_CUT_PITCH_V7 PDN_CUT_PITCH_V8 SCAN_CHAINS PORT_BUFFER \
                       SPARE_TIE SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_GROUPS
 scan_files := $(FLOW_DIR)/3_scan.tcl $(PLACE_FILES)
-scan_settings := $(LAYOUT_SETTINGS) SCAN_ENABLE
+scan_settings := $(LAYOUT_SETTINGS) SCAN_ENABLE MACRO_CLOCK_GATE
 place_global_files := $(FLOW_DIR)/4_place_global.tcl $(PLACE_FILES)
 place_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP \
                          MACRO_CLOCK_PIN MACRO_CLOCK_GATE ROW_HEIGHT
