@@ -47,6 +47,8 @@ class FrameSpec:
     level_at_cost: tuple = None
     motion_count: int = None
     motion: tuple = None
+    corner_ties: dict = field(default_factory=dict)
+    window_edges: dict = field(default_factory=dict)
 
 
 def config(channel, cols, rows, ratio_x=0x5555, ratio_y=0x5555, lambda_weight=16):
@@ -178,6 +180,14 @@ def motion_frames():
     ]
 
 
+def window_frames():
+    # zero-cost corners at (-1, -3) and (+1, 0) pel from C0, so that raster order alone picks the vector among
+    # tied positions; true offsets on the right and left edges of C0's window, with main-stream x components
+    # whose rescale lies on a rounding boundary of the centre
+    return [FrameSpec(config(5, 4, 1, lambda_weight=0), corner_ties={0: (-1, -3), 2: (1, 0)},
+                      window_edges={1: 137, 3: -137})]
+
+
 CASES = {
     "workload": workload_frames,
     "edges": edges_frames,
@@ -190,6 +200,7 @@ CASES = {
     "ratio": ratio_frames,
     "motion": motion_frames,
     "clamp": clamp_frames,
+    "window": window_frames,
 }
 
 
@@ -425,6 +436,56 @@ def apply_lone_medians(name, spec, vectors, motions):
             vectors[3 * index + position // 3][position % 3] = (columns[0][position], columns[1][position])
 
 
+CORNER_INSIDE_LEVEL = 60
+CORNER_OUTSIDE_LEVEL = 200
+
+
+def covering_positions(frame, index):
+    row, column = divmod(index, frame.cols)
+    return [(vector_row, vector_column) for vector_row in range(3 * row, 3 * row + 3)
+            for vector_column in range(3 * column, 3 * column + 3)]
+
+
+def apply_corner_ties(name, spec, vectors, tiles, currents):
+    # C0 at the zero vector, a flat current block, and a tile equal to it right of and below the corner, so that
+    # every searched position with x and y at or past the corner costs 0 at LAMBDA 0 and the others cost more
+    frame = spec.config
+    for index, (corner_x, corner_y) in sorted(spec.corner_ties.items()):
+        if frame.lambda_weight != 0 or index >= frame.cols:
+            raise ValueError(f"{name} macroblock {index}: corner ties need LAMBDA 0 and the first row")
+        for vector_row, vector_column in covering_positions(frame, index):
+            vectors[vector_row][vector_column] = (0, 0)
+        tile = np.full((model.TILE_HEIGHT, model.TILE_WIDTH), CORNER_OUTSIDE_LEVEL, dtype=np.int32)
+        tile[model.TILE_TOP + corner_y:, model.TILE_LEFT + corner_x:] = CORNER_INSIDE_LEVEL
+        current = np.full((16, 16), CORNER_INSIDE_LEVEL, dtype=np.int32)
+        choice = model.integer_select(current, tile, ((0, 0), (0, 0), (0, 0)), (0, 0), 0)
+        tied = sum(model.integer_sad(current, tile, x, y) == 0 for x in model.SEARCH_OFFSETS
+                   for y in model.SEARCH_OFFSETS)
+        if (choice.x, choice.y, choice.cost) != (corner_x, corner_y, 0) or tied < 2:
+            raise AssertionError(f"{name} macroblock {index}: no tie with its first position at the corner")
+        tiles[index] = tile.astype(np.uint8)
+        currents[index] = current.astype(np.uint8)
+
+
+def apply_window_edges(name, spec, vectors, tiles, currents):
+    # every covering vector at (x, 0), whose rescaled x is the smallest magnitude that rounds to its centre; the
+    # current block is the tile's own block on the outer edge of C0's window, which a centre one pel nearer the
+    # middle misses, and lies beyond the zero vector's window, which C1 and C2 search in the first row
+    frame = spec.config
+    for index, main_x in sorted(spec.window_edges.items()):
+        if index >= frame.cols:
+            raise ValueError(f"{name} macroblock {index}: window edges need the first row, where C1 is zero")
+        scaled = model.clamp(model.rescale(main_x, frame.ratio_x), model.RESCALE_LIMIT_X)
+        centre_x = model.clamp(model.round_to_pel(scaled), model.CENTRE_LIMIT_X)
+        side = 1 if scaled > 0 else -1
+        nearer = model.clamp(model.round_to_pel(scaled - side), model.CENTRE_LIMIT_X)
+        if nearer == centre_x or abs(centre_x) < 4:
+            raise AssertionError(f"{name} macroblock {index}: rescaled x {scaled} lies on no rounding boundary")
+        for vector_row, vector_column in covering_positions(frame, index):
+            vectors[vector_row][vector_column] = (main_x, 0)
+        currents[index] = model.reference_block(tiles[index], centre_x + 3 * side, 0).astype(np.uint8)
+
+
 # faults
 
 def replace_beat(beats, index, last=None, user=None):
@@ -485,6 +546,8 @@ def build_case(name):
         vectors, spare_halves, tiles, currents, motions = frame_content(generator, spec)
         apply_tied_medians(name, spec, vectors, motions)
         apply_lone_medians(name, spec, vectors, motions)
+        apply_corner_ties(name, spec, vectors, tiles, currents)
+        apply_window_edges(name, spec, vectors, tiles, currents)
         frame_vectors = model.vector_beats(spec.config, vectors, spare_halves)
         frame_pixels = model.pixel_beats(spec.config, tiles, currents)
         if spec.fault is not None:

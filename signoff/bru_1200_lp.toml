@@ -109,6 +109,22 @@ files = ["tb/bru_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=b2b +case=clamp", "+test=motion +hclk_ns=9.7"]
 
+# the locked bench on the case window (tests/cases/window): zero-cost ties that raster order alone breaks, and true
+# offsets on the outer edge of C0's window, whose rescaled centre lies one quarter-pel past a rounding boundary
+[[extra_bench]]
+top = "bru_tb"
+files = ["tb/bru_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=b2b +case=window"]
+
+# each reset's release at four phases and three hclk periods: no stream beat and no register data phase ends
+# before the logic leaves reset, two edges after its reset port rises
+[[extra_bench]]
+top = "bru_release_tb"
+files = ["tests/bru_release_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+phases=4"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
