@@ -95,8 +95,11 @@ module bru_cost
   endfunction
 
   group_t      group_q [0:5];
-  logic [7:0]  lambda_q [1:2];
-  logic [15:0] sad_q [1:3][7];
+  logic [7:0]  lambda1_q;
+  logic [7:0]  lambda2_q;
+  logic [15:0] sad1_q [7];
+  logic [15:0] sad2_q [7];
+  logic [15:0] sad3_q [7];
   logic [9:0]  err_x_q [7];
   logic [9:0]  err_y_q [7];
   logic [8:0]  diff_q [7];
@@ -206,17 +209,17 @@ module bru_cost
   // stage 1: vector errors against mvp
   always_ff @(posedge stage_clk[1]) begin
     if (!rst_n) begin
-      lambda_q[1] <= '0;
+      lambda1_q <= '0;
     end else begin
-      lambda_q[1] <= ctx_lambda[group_q[0].slot];
+      lambda1_q <= ctx_lambda[group_q[0].slot];
     end
   end
 
   always_ff @(posedge stage_clk[2]) begin
     if (!rst_n) begin
-      lambda_q[2] <= '0;
+      lambda2_q <= '0;
     end else begin
-      lambda_q[2] <= lambda_q[1];
+      lambda2_q <= lambda1_q;
     end
   end
 
@@ -231,11 +234,11 @@ module bru_cost
 
     always_ff @(posedge stage_clk[1]) begin
       if (!rst_n) begin
-        sad_q[1][k] <= '0;
+        sad1_q[k]   <= '0;
         err_x_q[k]  <= '0;
         err_y_q[k]  <= '0;
       end else begin
-        sad_q[1][k] <= sad;
+        sad1_q[k]   <= sad;
         err_x_q[k]  <= pos_x[k] - ctx_mvp_x[group_q[0].slot];
         err_y_q[k]  <= pos_y[k] - ctx_mvp_y[group_q[0].slot];
       end
@@ -244,10 +247,10 @@ module bru_cost
     // stage 2: vector difference
     always_ff @(posedge stage_clk[2]) begin
       if (!rst_n) begin
-        sad_q[2][k] <= '0;
+        sad2_q[k]   <= '0;
         diff_q[k]   <= '0;
       end else begin
-        sad_q[2][k] <= sad_q[1][k];
+        sad2_q[k]   <= sad1_q[k];
         diff_q[k]   <= 9'(magnitude(err_x_q[k])) + 9'(magnitude(err_y_q[k]));
       end
     end
@@ -255,13 +258,13 @@ module bru_cost
     // stage 3: lambda times the difference, as two partial products
     always_ff @(posedge stage_clk[3]) begin
       if (!rst_n) begin
-        sad_q[3][k]       <= '0;
+        sad3_q[k]         <= '0;
         product_high_q[k] <= '0;
         product_low_q[k]  <= '0;
       end else begin
-        sad_q[3][k]       <= sad_q[2][k];
-        product_high_q[k] <= 13'(lambda_q[2]) * 13'(diff_q[k][8:4]);
-        product_low_q[k]  <= 12'(lambda_q[2]) * 12'(diff_q[k][3:0]);
+        sad3_q[k]         <= sad2_q[k];
+        product_high_q[k] <= 13'(lambda2_q) * 13'(diff_q[k][8:4]);
+        product_low_q[k]  <= 12'(lambda2_q) * 12'(diff_q[k][3:0]);
       end
     end
 
@@ -271,7 +274,7 @@ module bru_cost
       if (!rst_n) begin
         position_q[k] <= '0;
       end else if ((k < LANES) && group_q[3].lanes[k]) begin
-        position_q[k].cost <= 17'(({3'd0, sad_q[3][k], 2'd0} + {4'd0, product_high_q[k], 4'd0} + 21'(product_low_q[k])) >> 2);
+        position_q[k].cost <= 17'(({3'd0, sad3_q[k], 2'd0} + {4'd0, product_high_q[k], 4'd0} + 21'(product_low_q[k])) >> 2);
         position_q[k].key  <= lane_key(k, group_q[3]);
       end else begin
         position_q[k] <= '1;
