@@ -18,12 +18,12 @@ set stages {
   accumulate  {g_lane*.u_lane.low_sum_q* g_lane*.u_lane.high_sum_q* g_lane*.u_lane.g_acc*.value_q*}
               {g_lane*.u_lane.g_acc*.value_q* g_lane*.u_lane.sad_q*}
   mv_error    {g_lane*.u_lane.sad_q* u_cost.group_q[0]* u_cost.int_best_q*}
-              {u_cost.sad_q[1]* u_cost.err_x_q* u_cost.err_y_q*}
-  mv_distance {u_cost.sad_q[1]* u_cost.err_x_q* u_cost.err_y_q*}
-              {u_cost.sad_q[2]* u_cost.diff_q*}
-  penalty     {u_cost.sad_q[2]* u_cost.diff_q* u_cost.lambda_q[2]*}
-              {u_cost.sad_q[3]* u_cost.product_high_q* u_cost.product_low_q*}
-  cost        {u_cost.sad_q[3]* u_cost.product_high_q* u_cost.product_low_q* u_cost.group_q[3]*}
+              {u_cost.sad1_q* u_cost.err_x_q* u_cost.err_y_q*}
+  mv_distance {u_cost.sad1_q* u_cost.err_x_q* u_cost.err_y_q*}
+              {u_cost.sad2_q* u_cost.diff_q*}
+  penalty     {u_cost.sad2_q* u_cost.diff_q* u_cost.lambda2_q*}
+              {u_cost.sad3_q* u_cost.product_high_q* u_cost.product_low_q*}
+  cost        {u_cost.sad3_q* u_cost.product_high_q* u_cost.product_low_q* u_cost.group_q[3]*}
               {u_cost.position_q*}
   compare     {u_cost.position_q*}
               {u_cost.pair_q*}
