@@ -188,6 +188,17 @@ def window_frames():
                       window_edges={1: 137, 3: -137})]
 
 
+def overlap_frames():
+    # px_tuser 3 on beats 4, 8 and 12 of the third macroblock's tile: the ingest holds that tile until the first
+    # macroblock's reads end, which also starts the second, so the framing error lands while both are in flight
+    frames = [FrameSpec(config(0, 3, 1))]
+    for number, beat in enumerate((4, 8, 12)):
+        frames.append(FrameSpec(config(number + 1, 3, 1, lambda_weight=8 * number), kind=KIND_FRAMING,
+                                fault=("pixel_user", 2, beat, 3), expected_words=2))
+        frames.append(FrameSpec(config(number + 8, 3, 1)))
+    return frames
+
+
 CASES = {
     "workload": workload_frames,
     "edges": edges_frames,
@@ -201,6 +212,7 @@ CASES = {
     "motion": motion_frames,
     "clamp": clamp_frames,
     "window": window_frames,
+    "overlap": overlap_frames,
 }
 
 

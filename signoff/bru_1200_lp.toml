@@ -125,6 +125,14 @@ files = ["tests/bru_release_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+phases=4"]
 
+# the locked bench on the case overlap (tests/cases/overlap): pixel framing errors taken while the second
+# macroblock's searches start and the first one's half-pel result drains, so the kill finds two macroblocks in flight
+[[extra_bench]]
+top = "bru_tb"
+files = ["tb/bru_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=framing +case=overlap"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
