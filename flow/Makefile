@@ -52,7 +52,7 @@ scan_files := $(FLOW_DIR)/3_scan.tcl $(PLACE_FILES)
 scan_settings := $(LAYOUT_SETTINGS) SCAN_ENABLE MACRO_CLOCK_GATE
 place_global_files := $(FLOW_DIR)/4_place_global.tcl $(PLACE_FILES)
 place_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP \
-                         MACRO_CLOCK_PIN MACRO_CLOCK_GATE ROW_HEIGHT
+                         MACRO_CLOCK_PIN MACRO_CLOCK_GATE MACRO_CLOCK_GATE_REACH
 clone_registers_files := $(FLOW_DIR)/4_clone_registers.tcl $(PLACE_FILES)
 clone_registers_settings := $(LAYOUT_SETTINGS) REGISTER_COPIES REGISTER_COPY_CELLS REGISTER_COPY_SPAN REGISTER_COPY_SLACK
 spares_files := $(FLOW_DIR)/4_spares.tcl $(PLACE_FILES)
