@@ -70,18 +70,90 @@ foreach exception $::exceptions {
 }
 puts "CHECK $mode: [llength $::exceptions] exceptions, [llength $::empty_queries] empty queries"
 
+# An SRAM whose clock gate the mode's case analysis holds off, enable and test enable both 0, takes no clock
+# edge in that mode: its clock pin is unclocked, and its inputs and the registers that it alone feeds have no
+# check. Those pins, and no others, may stand in check_setup's lists.
+proc held_off_sram {cell} {
+  if {![get_property $cell is_memory]} {
+    return 0
+  }
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $::env(MACRO_CLOCK_PIN)"]
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return 0
+  }
+  set gate [get_cells -quiet -of_objects $driver]
+  if {![get_property $gate is_clock_gate]} {
+    return 0
+  }
+  foreach input {ENA SE} {
+    if {[sta::pin_sim_logic_value [get_pins -quiet -of_objects $gate -filter "lib_pin_name == $input"]] ne "0"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc behind_held_off_sram {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  if {[held_off_sram [get_cells -quiet -of_objects $pin]]} {
+    return 1
+  }
+  # a register's data pin driven by such an SRAM's output, through buffers and inverters
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return 0
+    }
+    set cell [get_cells -quiet -of_objects $driver]
+    if {[held_off_sram $cell]} {
+      return 1
+    }
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      return 0
+    }
+    set pin [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $pin] != 1} {
+      return 0
+    }
+  }
+  return 0
+}
+
 # every endpoint constrained, every input and output with its delay
 set setup_report $::env(FLOW_BUILD)/reports/check_setup_$mode.rpt
 check_setup -verbose > $setup_report
 set handle [open $setup_report]
 set findings [string trim [read $handle]]
 close $handle
-if {$findings ne ""} {
-  foreach line [split $findings "\n"] {
-    if {[string match Warning* $line]} {
-      fail "check_setup: $line"
+set warning ""
+set held_off 0
+foreach line [concat [split $findings "\n"] [list "Warning: end"]] {
+  if {[string match Warning* $line]} {
+    if {$warning ne "" && ($others || !$items)} {
+      fail "check_setup: $warning ($others of $items listed not behind a held-off SRAM, such as $example)"
+    }
+    set warning $line
+    set items 0
+    set others 0
+    set example ""
+  } elseif {[string trim $line] ne ""} {
+    incr items
+    if {[behind_held_off_sram [string trim $line]]} {
+      incr held_off
+    } else {
+      incr others
+      if {$example eq ""} {
+        set example [string trim $line]
+      }
     }
   }
+}
+if {$held_off} {
+  puts "CHECK $mode: $held_off pins of SRAMs whose clock gate case analysis holds off, or of registers that only they feed, in check_setup's lists"
 }
 
 # macros: placed and fixed inside the core, on the manufacturing grid, apart from each other
