@@ -147,6 +147,7 @@ def name_row(name):
         (r"spare_", "spare cells"),
         (r"(FILLER|TAP_|PHY_EDGE|DECAP)", "fill and taps"),
         (r"_\d+_$", None),
+        (r"remap\d+$", None),
     ]
     for pattern, row in patterns:
         if re.match(pattern, name):
