@@ -425,3 +425,73 @@ The plan of the motion interrupt as a metal-only ECO was reviewed against the re
      - A spare BUFx2 beside the read mux drives the far taps.
      - sign-off's electrical check on the routed patch (record E2)
      - closed
+
+Findings of the review of release 2.2
+-------------------------------------
+
+The plan of the power recovery was reviewed against the requirements, the whole plan with its release 2.2 section, the kit's Liberty, LEF and simulation models of the three SRAM macros, the standard-cell Liberty and the sign-off command's notes on power, timing and closing, in the same three hunts. Rows R22-1 and R22-L1 come from a second review, of the code: the SRAM wrappers and their gate, the flow's placement and tree scripts for the gates, and the cost unit's stage gates, which the plan left to the power report. Row R22-L2 comes from the gates' places in the final DEF of run G8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - LP-1
+     - The plan's first section puts flip-flops, the tree and most logic on LVT, while its release 2.2 section had synthesis map to RVT. In the SS Liberty RVT is 1.23 to 1.32 times slower (DFFHQNx1 clock to output 71.4 against 94.5 ps), so stages near the 805 ps left after uncertainty miss by 150 ps or more, and SLVT at 25% of cells cannot win it back.
+     - serious
+     - The first section's rule stands: LVT for flip-flops, the tree and most logic, SLVT by repair, RVT free. Release 2.2 makes no Vt change, since standard-cell leakage is 0.060 mW (record P2).
+     - the Vt mix of the final netlist: LVT 39.87%, RVT 53.63%, SLVT 6.50% of 44,855 cells (S25), against 39.91%, 53.44% and 6.65% of 44,497 (S15); setup +39.7 ps at SS (S25)
+     - closed
+   * - LP-L1
+     - The plan gave 1.2 mW of standard-cell leakage, which is the nine macros' 128.9 uW each.
+     - lesser
+     - The figure is read from sign-off's power report.
+     - record P2: 1.220 mW of leakage in S15, 1.160 mW of it the macros', 0.060 mW the standard cells'
+     - closed
+   * - LP-L2
+     - The macro clock pin loads 25 fF; an ICGx1 gives about 195 ps of slew at TT.
+     - lesser
+     - The gate is named in its wrapper. ICGx4 gives about 72 ps and ICGx5 60 ps at SS into 23 fF, over the tree's 50 ps, so the wrappers take ICGx8DC, 37 ps at SS into 23 fF.
+     - the clock check's SRAM clock-pin slew in both modes at SS, TT and FF against 50 ps: the gated pins 32.4 to 33.2 ps at SS (S25's files)
+     - closed
+   * - LP-L3
+     - With an ICGx4 at SS the gate adds about 60 ps to the clock path and needs 47 ps of enable setup, so its enable has about 55 ps less than ``ce_in``, and less still if taken after ``ce_in``'s hold buffers.
+     - lesser
+     - The gate's enable is the wrapper's ``ram_enable``, the net that reaches ``ce_in`` ahead of the hold buffers, which repair places at the macro's pins; no request moves a cycle earlier.
+     - the gates' enable paths in the path reports of S25: setup at least +221.0 ps at SS (``u_bg3``), hold at least +100.3 ps at FF (``u_bg0``)
+     - closed
+   * - LP-L4
+     - ``u_cur`` is enabled in 368 of 382 cycles; its gate would save 0.1 mW and take about 55 ps from the tightest SRAM port's enable.
+     - lesser
+     - ``u_cur`` keeps its ungated clock.
+     - the wrappers' unit bench: ``u_cur``'s macro sees an edge in every cycle
+     - closed
+   * - LP-L5
+     - At 833 ps the floor that 16 channels at 15 frames/s set is 1,389 cycles a macroblock; the specification quoted only 1,227, the figure at 943 ps.
+     - lesser
+     - The specification gives the floor at both clocks (section Latency and throughput).
+     - .
+     - closed
+   * - R22-1
+     - Scan insertion puts the test enable of every clock gate that synthesis tied low on ``scan_en``. The SRAM gates tie it low on purpose, so in the first layout (run G6) the eight macros took an edge in every shift cycle, against the plan and the RTL; sign-off's equivalence and gate simulation hold ``scan_en`` at 0 and did not see it, and the clock check failed in ``shift`` (8,239 of 8,247 clock pins reached).
+     - serious
+     - The scan stage leaves the SRAM gates' test enable on its tie cell and stops on a gate whose test enable is anywhere else. The clock check accepts, in a mode, only those SRAM clock pins whose gate case analysis holds off.
+     - the scan stage's log (8 gates tied low); the clock check and the flow's design check in ``shift``, which name the eight held-off pins (S25's files, CI); the wrappers' unit bench fails on a copy with the test enable on ``scan_en``
+     - closed
+   * - R22-L1
+     - A gated macro takes its clock an ICGx8DC later than the flip-flops of its leaf, so the gated macros arrive 19 to 39 ps after the flip-flops' mean at SS in run G6, against 14 to 22 ps in release 2.1, looser than the plan's "balanced as before".
+     - lesser
+     - None made. The later macro clock adds hold margin at the macro inputs and takes setup from the read data, whose register sits behind a clock gate of its own; every check of sign-off's timing passes.
+     - the clock check on S25's files: the gated macros up to 42.1 ps after the flip-flops' mean at SS (232.3 against 190.2 ps), ``u_cur`` 9.9 ps after; sign-off's slack passes at SS and FF (S25)
+     - open, within the limits
+   * - R22-L2
+     - A gate placed beside its pin after global placement can find its sites taken: in run G8 ``u_bg2``'s gate overlapped ``u_bg3``'s in their shared channel and was legalised 26.2 um away, past ``u_bg3``, and its pin's slew rose to 48.6 ps at SS.
+     - lesser
+     - The gates are set on legal sites at the ends of their pin-channel rows before global placement, one row apart in a shared channel, and held firm.
+     - the gates' places in the final DEF, 2.6 to 2.9 um from their pins, and the clock check's SRAM clock-pin slew, at most 33.2 ps at SS (run S25)
+     - closed

@@ -206,4 +206,4 @@ Test mode
 
 - ``scan_en`` 1 shifts the 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, on both clocks at 10 ns. Flip-flops of ``hclk`` lie on chains of their own.
 - ``test_mode`` 1 makes each reset synchroniser pass its reset port straight through, and keeps the SRAMs disabled while ``scan_en`` is 1.
-- Every flip-flop except the reset synchronisers is on a chain. Clock gates take ``scan_en`` on their test-enable pin.
+- Every flip-flop except the reset synchronisers is on a chain. Clock gates take ``scan_en`` on their test-enable pin, except the SRAM clock gates of release 2.2, whose test enable is tied low, so that the clocks of the eight gated macros stop while ``scan_en`` is 1.

@@ -3,7 +3,7 @@ Baradero-BRU specification
 
 Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For each sub-stream macroblock of a 1280x720 picture it derives three candidate vectors from the main stream's vectors and from its own earlier results, searches +/-3 integer pel and then half-pel around them in a 64x48 background window, and reports the vector of least cost. The sub-stream encoder takes that vector and skips its own search. One unit serves every channel in turn, a frame at a time.
 
-This page describes release 2.0, the 1.2 GHz speed grade: release 1.1's function with a compute clock of 833 ps, and release 2.1, which adds a motion interrupt to it (section Release 2.1). Releases 1.0 and 1.1 run at 943 ps, and their own figures are marked as theirs.
+This page describes release 2.2, the 1.2 GHz speed grade with its power recovered: release 2.1's function, bit for bit, with the SRAM clocks and the cost unit's stages gated (section Release 2.2). Release 2.0 is release 1.1's function with a compute clock of 833 ps (section Release 2.0), and release 2.1 adds a motion interrupt to it (section Release 2.1). Releases 1.0 and 1.1 run at 943 ps, and their own figures are marked as theirs.
 
 The ports, registers, stream framing, result word, frame end and resets are defined in the interface description. This page defines the arithmetic behind the result word, the latencies and throughput, and the structure that implements them.
 
@@ -68,7 +68,7 @@ Latency and throughput
 
 - Pass-through: exactly 2 ``clk`` cycles, for all 296 bits.
 - Search latency L: from the cycle in which a reference-row read address is at the bank pins to the cycle in which that row's first sums are in the lane accumulators, a constant of at most 10 cycles. The sequencer prefetches on L. An assertion in the RTL carries a tag from the address register to the accumulator enable and checks L every cycle.
-- Throughput: with 7 lanes a macroblock takes at most 400 ``clk`` cycles on average, with both streams offering data whenever the unit is ready and ``res_ready`` 1. The workload run prints ``FIGURE mb_cycles N``, the mean number of cycles between consecutive results over at least two full rows of 80 macroblocks. With 4 lanes it takes about 730 cycles. Sixteen channels at 15 frames/s need 1,227 cycles or less.
+- Throughput: with 7 lanes a macroblock takes at most 400 ``clk`` cycles on average, with both streams offering data whenever the unit is ready and ``res_ready`` 1. The workload run prints ``FIGURE mb_cycles N``, the mean number of cycles between consecutive results over at least two full rows of 80 macroblocks. With 4 lanes it takes about 730 cycles. Sixteen channels at 15 frames/s of 3,600 macroblocks leave 1,157 ns a macroblock: 1,389 cycles at 833 ps, and 1,227 cycles at the 943 ps of releases 1.0 and 1.1.
 
 Units
 -----
@@ -101,7 +101,7 @@ bru_rst           reset synchronisers
 Memories
 --------
 
-All nine are single-port ASAP7 fakeram macros behind wrappers. A read and a write never share a cycle, and reads win. Read data is valid only in the cycle after a read and is captured by the wrapper's output register in that cycle, so it reaches the logic 2 cycles after the address. The macros are disabled while ``scan_en`` is 1.
+All nine are single-port ASAP7 fakeram macros behind wrappers. A read and a write never share a cycle, and reads win. Read data is valid only in the cycle after a read and is captured by the wrapper's output register in that cycle, so it reaches the logic 2 cycles after the address. The macros are disabled while ``scan_en`` is 1. In release 2.2 each macro but ``u_cur`` takes its clock through a clock gate that opens in exactly the cycles in which the macro is enabled (section Release 2.2).
 
 =======================  ====================  ====================================================
 Instance                 Macro                 Contents
@@ -193,6 +193,36 @@ Release 2.1 adds a motion interrupt to release 2.0 and reads ID 0x42525503 (inte
 - Cells: the change is 26 gates and the three flip-flops, each a spare cell of release 2.0 in its place. The flip-flops are the spares of chain 15 at places 226, 192 and 191 by the register slave, so the chains keep their lengths. Each gate is the free spare of its kind nearest the cells whose nets it joins. No cell is added, removed, moved, resized or swapped.
 - Masks: the changed nets are routed on M2 to M5 with V1 to V4, every other net's wires held. M1, V5 to V8 and M6 to M9 are release 2.0's.
 
+Release 2.2: power recovery
+---------------------------
+
+Release 2.2 is release 2.1's function, bit for bit, with the power that the workload showed to be wasted taken out where it arises. Every register, the ID 0x42525503, every result word, both streams' framing, the pass-through and every cycle count are release 2.1's, so software cannot tell the releases apart; the part number does. The outline, pins, macro places and power grid are release 2.0's, and the abstract equals release 2.0's. The limit is 70.0 mW at TT on the locked workload with ``clk`` at 833 ps, and every other limit of the speed grade holds.
+
+- Where the power went: release 2.0 read 85.7 mW (run S15, record P2). The SRAMs took 62.1 mW of it: the limits' fixed 31.73 mW, 1.16 mW of leakage, and 29.06 mW at their clock pins, whose models charge 1.345 pJ on each edge whether or not the macro is enabled. The four banks are enabled in 180 of a macroblock's 382 cycles, the vector RAMs in 4 and ``u_prev`` in 3. The standard cells took 23.6 mW, 0.06 mW of it leakage.
+- SRAM clock gates: the wrappers of the four banks, the three vector RAMs and ``u_prev`` clock their macro through ``bru_sram_icg``, an ICGx8DC whose enable is the term that drives the macro's ``ce_in``: a read or a write, with ``scan_en`` low. The macro thus sees an edge in exactly the cycles in which it is enabled, and every access, a read that wins over a held write included, is as before; the read-data register still takes each read in the following cycle. The gate's test enable is tied low, since the macro is disabled while ``scan_en`` is 1, so the macro's clock stops in ``shift``. ``u_cur``, enabled in 368 of 382 cycles, keeps its ungated clock.
+- Gate size: the macro clock pin loads 25 fF. Into 23 fF at SS an ICGx4 gives 72 ps of slew and an ICGx5 60 ps, over the tree's 50 ps, and an ICGx8DC 37 ps.
+- Gate place: each gate is fixed before global placement on the row of its macro's clock pin, at the row's end in the pin channel, 1 to 5 um from the pin. Where two facing macros share a channel, the second gate takes the row below. The clock tree takes the gate's clock pin as a sink, as it does a register's, and the gated net drives the macro pin alone.
+- Cost unit: the registers of its five stages from vector error to the first compare levels, 955 flip-flops, load in every cycle in release 2.1, but a stage is read only in the cycle after its group reaches it, about one cycle in seventeen. Each stage now takes its clock through a ``bru_icg`` of its own, opened by the previous stage's group valid or by reset. The registers then hold between groups, and nothing reads them there.
+- Other consumers: the lanes' differences and sums, the pass-through, the candidate builder's and the vector ingest's enabled registers, the result FIFO, the sequencer's context and the stream slices were each traced (record P2). The pass-through's registers load new data in every cycle by function. The other changes save 0.4 to 0.9 mW each and touch stages or port paths with 30 to 60 ps of slack at SS, so they are not made.
+- Vt: the rule of section Release 2.0 stands, and no Vt change is made.
+
+The workload's power by group, at TT with ``clk`` at 833 ps, in mW. Release 2.0's figures are run S15's, the SRAM gates alone run S19's (layout G6), and release 2.2's run S25's (layout G9, ``make release`` from a clean checkout):
+
+==========================  =====================  ==================  =====================
+Group                       Release 2.0, S15       SRAM gates, S19     Release 2.2, S25
+==========================  =====================  ==================  =====================
+Power                       85.69                  65.29               63.21
+SRAMs                       62.12                  42.32               42.28
+Sequential                  11.65                  11.71               10.28
+Combinational               7.30                   7.22                6.82
+Clock tree and gates        4.62                   4.04                3.84
+Leakage, all cells          1.22                   1.22                1.22
+==========================  =====================  ==================  =====================
+
+- SRAMs: each bank's clock-pin power falls from 3.24 to 1.49 mW, each vector RAM's to 0.03 mW and ``u_prev``'s to 0.02 mW, in proportion to the cycles in which each is enabled. ``u_cur`` stays at 3.23 mW. The limits' fixed 31.73 mW and the 1.16 mW of leakage do not move. The thirteen new gates take 0.05 mW.
+- Cost unit: 2.13 mW in S15 and 0.51 mW in S25 (record P2's script).
+- Timing: the worst setup slack at SS is +39.7 ps and the worst hold slack at FF +6.2 ps (S25), against +28.8 and +8.4 ps in release 2.0 (S15). L stays 6 and a macroblock takes 382 cycles.
+
 Floorplan
 ---------
 
@@ -224,7 +254,7 @@ The floorplan follows the data flow: the streams enter on the north edge into th
 - Routing: signals on M2 to M7, clocks on M4 to M7; M1 carries only the pin-access vias, and M8 and M9 carry power only.
 - Power: M1/M2 rails. Each net has columns on M5 (0.216 um), M7 (0.288 um) and M9 (1.6 um) and rows on M6 (0.288 um) and M8 (1.6 um), all at a 5.4 um pitch, the two nets 2.7 um apart. A net's columns lie on one line and its rows on another, so M5 to M9 meet in one stack wherever they cross. M7 allows at most 640 nm across, so the stack carries M7 straps of its own, joined to M6 by four V6 bars of the strap's width. The pins are on M9. The IR-drop check feeds each rail from M9 points at a 43.2 um bump pitch, 1.6 um square.
 - Taps: TAPCELL_ASAP7_75t_L every 25 um.
-- Clock tree: LVT BUFx8 and BUFx12f buffers with a BUFx16f root on M5-like wires, at most 30 ps of skew and 50 ps of slew at SS. The SRAM clock pins hang on the register tree through copies of the nearest leaf buffer.
+- Clock tree: LVT BUFx8 and BUFx12f buffers with a BUFx16f root on M5-like wires, at most 30 ps of skew and 50 ps of slew at SS. ``u_cur``'s clock pin hangs on the register tree through a copy of the nearest leaf buffer. Each other SRAM's clock gate stands in the pin channel beside the macro's clock pin, and the tree takes the gate's clock pin as a sink like a register's.
 
 Size
 ----
@@ -234,4 +264,4 @@ Size
 Test
 ----
 
-Full scan with clock gating: every flip-flop but the reset synchronisers is on one of 16 chains, ``hclk`` flip-flops on chains of their own. The spare flip-flops of release 2.0 are on their clock's chain, and the chains are balanced with them in. Clock gates take ``scan_en`` on their test-enable pin. The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 10 ns.
+Full scan with clock gating: every flip-flop but the reset synchronisers is on one of 16 chains, ``hclk`` flip-flops on chains of their own. The spare flip-flops of release 2.0 are on their clock's chain, and the chains are balanced with them in. Clock gates take ``scan_en`` on their test-enable pin, except the SRAM clock gates, whose test enable stays tied low, since the macros are disabled while ``scan_en`` is 1. The ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 10 ns.
