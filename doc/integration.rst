@@ -130,7 +130,7 @@ Chains                               Clock  Flip-flops  Data at ``scan_out``
 15                                   hclk   175         inverted
 ===================================  =====  ==========  ====================
 
-- ``scan_en``: also drives the test enable of every clock gate and disables the SRAMs.
+- ``scan_en``: also drives the test enable of every clock gate but the SRAM clock gates of release 2.2, and disables the SRAMs.
 - ``test_mode``: passes both reset ports straight to the logic, so the tester controls the resets directly.
 
 Software
@@ -138,14 +138,31 @@ Software
 
 A driver writes CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y and LAMBDA, then START, and waits for the DONE or ERROR interrupt before the next START. A START written while BUSY is 1 is refused and counted as an error. The sources must send each frame starting with its marker beat; after an error or abort the block drops the rest of the ended frame by itself.
 
+Release 2.2
+-----------
+
+Release 2.2 is a new layout of the speed grade with release 2.1's function, in release 2.0's outline. Its abstract equals release 2.0's, so a top that holds release 2.0 or 2.1 takes release 2.2's views in place of theirs, and its floorplan does not change. ``make flow-views`` builds them under ``build/flow/views``, and the GDS as ``build/flow/bru.gds``. The figures of this section are those of run S25, ``make release`` from a clean checkout of commit ef7458d.
+
+- LEF: equal to release 2.0's (``views/bru_release_2_0.lef``), checked by ``make lef-check``; the release run plants a moved pin in a copy to see the check fail.
+- Liberty, SPEF, netlist, SDC and GDS: those of the new layout. The checks of the views pass: Liberty at SS and FF within 5 ps of flat timing, the LEF against the DEF, the netlist proved equal to the RTL, the SDC of both modes at SS and FF within 2 ps of sign-off, and the GDS.
+- SRAM clock gates: eight ICGx8DC cells, one beside each SRAM but ``u_cur``, in the block's own tree. They add no port and no pin load. At the ``clk`` pin nothing changes for the top, and the port budgets still count from the mean arrival at the registers, 190.2 ps at SS and 113.2 ps at FF.
+- Timing: the worst setup slack is +39.7 ps at SS and the worst hold slack +6.2 ps at FF; the port groups keep their budgets, port skew 9.2 ps at SS.
+- Power: 63.21 mW at TT on the workload at 833 ps, 42.28 mW of it in the SRAMs, against 85.7 mW in releases 2.0 and 2.1. The SRAM models are typical-only and abstract, and the workload's activity has no glitches, so the figures are estimates. The limits' fixed SRAM power (each macro reading every cycle) is unchanged, so the IR-drop budget is counted as before.
+- Supply: the block's own drop at TT on the workload is 1.30% on VDD and 1.78% on VSS with feed points at 43.2 um, so the chip has 1.70% of the 3% left on VDD and 1.22% on VSS.
+- Scan: 16 chains, 548 and 14 x 549 ``clk`` flip-flops and 230 ``hclk`` flip-flops; chain 15 holds release 2.1's three new register-slave flip-flops as ordinary scan flip-flops. The SRAM gates' test enable is tied low, so the eight gated macros take no clock while ``scan_en`` is 1; ``u_cur`` is clocked and disabled, as before.
+- Spare cells: 48 groups of the new layout on the same grid as release 2.0's, none used. The table is written from the final layout by ``flow/spare_table.tcl`` (``make spare-table``); a place counts the flip-flops from ``scan_in``, the first being 1.
+- Software: as release 2.1; ID reads 0x42525503.
+
+.. include:: spare_cells.rst
+
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0's layout with the motion interrupt, made by a metal-only change: every cell, pin, the outline and the clock tree are release 2.0's, so a top that holds release 2.0 takes release 2.1's views in place of 2.0's without other change. ``make eco21-views`` builds them under ``build/eco21/flow/views``, and the GDS as ``build/eco21/flow/bru.gds``. The figures of this section are those of sign-off run S17, which the release run S18 repeated from a clean checkout to the last digit.
+Release 2.1 is release 2.0's layout with the motion interrupt, made by a metal-only change: every cell, pin, the outline and the clock tree are release 2.0's, so a top that holds release 2.0 takes release 2.1's views in place of 2.0's without other change. At commit e1dc130, ``make eco21-views`` builds them under ``build/eco21/flow/views``, and the GDS as ``build/eco21/flow/bru.gds``. The figures of this section are those of sign-off run S17, which the release run S18 repeated from a clean checkout to the last digit.
 
-- LEF: equal to release 2.0's, checked by ``make eco21-lef-check`` (the release run plants a moved pin in a copy to see the check fail).
+- LEF: equal to release 2.0's, checked by ``make eco21-lef-check`` at that commit (the release run plants a moved pin in a copy to see the check fail).
 - Liberty, SPEF, netlist, SDC and GDS: those of the ECO's layout. The checks of the views pass, every Liberty port group within 5 ps of flat timing and the SDC of both modes within 0.01 ps of sign-off at SS and FF. The netlist view is proved equal to release 2.1's RTL.
-- Masks: V1 to V4 and M2 to M5 change; V0, M1, V5 to V8 and M6 to M9 are release 2.0's, as ``make eco21-mask-check`` shows on the merged layers of both GDS files. The new V1 vias' M1 pads lie inside the cells' pins.
+- Masks: V1 to V4 and M2 to M5 change; V0, M1, V5 to V8 and M6 to M9 are release 2.0's, as ``make eco21-mask-check`` at that commit shows on the merged layers of both GDS files. The new V1 vias' M1 pads lie inside the cells' pins.
 - Timing: as release 2.0 at 833 ps. The worst setup slack is +29.7 ps at SS, on ``res_ready`` into the result FIFO, and the worst hold slack +8.4 ps at FF, on release 2.0's scan path from a spare flip-flop. The new paths of ``ahb_hwdata[2]``, ``ahb_hrdata[0]``, ``ahb_hrdata[2]`` and ``ahb_irq`` keep at least +630 ps of setup at SS and +24 ps of hold at FF within the ``ahb_`` budgets of 1.0 ns.
 - Supply: the drop is release 2.0's, 1.81% on VDD and 2.61% on VSS, and power 85.7 mW at TT on the workload.
 - Scan: the chains are release 2.0's, 548, 14 x 549 and 227 flip-flops. The three used spare flip-flops keep their places 226, 192 and 191 of chain 15.
@@ -154,9 +171,7 @@ Release 2.1 is release 2.0's layout with the motion interrupt, made by a metal-o
 Spare cells used
 ~~~~~~~~~~~~~~~~
 
-The change takes 29 spares of 11 groups: the ``hclk`` flip-flops ``spare_r0_c3_flop1`` (IRQ_EN[2]), ``spare_r0_c4_flop0`` (IRQ_STATUS[2]) and ``spare_r0_c4_flop1`` (the frame-end event one cycle late), and 26 gates. ``spare_r0_c3_flop0``, which drives ``scan_out[15]``, stays spare, and so do 262 gates and 93 flip-flops for later changes. The table is written from the ECO's final layout and the patch's record by ``flow/spare_table.tcl`` (``make eco21-spare-table``); its last column gives each used spare's function as a flip-flop of the register slave, or as the gate that drives the net named there (``eco/motion_irq.tcl`` gives the logic of each).
-
-.. include:: spare_cells_2_1.rst
+The change takes 29 spares of 11 groups: the ``hclk`` flip-flops ``spare_r0_c3_flop1`` (IRQ_EN[2]), ``spare_r0_c4_flop0`` (IRQ_STATUS[2]) and ``spare_r0_c4_flop1`` (the frame-end event one cycle late), and 26 gates. ``spare_r0_c3_flop0``, which drives ``scan_out[15]``, stays spare, and so do 262 gates and 93 flip-flops for later changes. At commit e1dc130, ``make eco21-spare-table`` writes the table of the used spares from the ECO's final layout and the patch's record, with each one's function (``doc/spare_cells_2_1.rst`` there). Release 2.2 is a new layout with spare groups of its own, so release 2.1's table does not apply to it.
 
 Release 2.0
 -----------
@@ -210,9 +225,7 @@ Chains                               Clock  Flip-flops  Data at ``scan_out``
 Spare cells
 ~~~~~~~~~~~
 
-A metal-only change takes its gates and flip-flops from 48 spare groups on a 15.99 um grid over the core, outside the macros' keep-outs and the pass-through strips. Each group is one row tall and holds a TIELOx1, whose output ties every gate input and flip-flop D of the group, and an INVx2, BUFx2, NAND2x1, NOR2x1, AO21x1, OA21x2 and two SDFHx1. The gates' outputs are open. Each flip-flop is clocked from the tree as an ordinary sink and stitched into its clock's chain, so a change reconnects its D and Q only and keeps its place in the chain. The two groups nearest the register slave are on ``hclk``. The table is written from the final layout by ``flow/spare_table.tcl`` (``make spare-table``); a place counts the flip-flops from ``scan_in``, the first being 1.
-
-.. include:: spare_cells.rst
+A metal-only change takes its gates and flip-flops from 48 spare groups on a 15.99 um grid over the core, outside the macros' keep-outs and the pass-through strips. Each group is one row tall and holds a TIELOx1, whose output ties every gate input and flip-flop D of the group, and an INVx2, BUFx2, NAND2x1, NOR2x1, AO21x1, OA21x2 and two SDFHx1. The gates' outputs are open. Each flip-flop is clocked from the tree as an ordinary sink and stitched into its clock's chain, so a change reconnects its D and Q only and keeps its place in the chain. The two groups nearest the register slave are on ``hclk``. At commit 34f2a95, ``make spare-table`` writes release 2.0's table from its final layout; the table of section Release 2.2 is that of the current layout.
 
 Release 1.1
 -----------

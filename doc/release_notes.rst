@@ -1,6 +1,84 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 is the 1.2 GHz speed grade with its power recovered: release 2.1's function, bit for bit, with ID 0x42525503 and every cycle count unchanged, on a new layout in release 2.0's outline with release 2.0's abstract. The workload's power at TT falls from 85.7 mW (release 2.0, run S15) to 63.21 mW, against the specification's ceiling of 70.0 mW. It is the layout of commit ef7458d (run G9), released by ``make release SIGNOFF_FLAGS=--record`` from a clean checkout of that commit as run S25, whose sign-off run recorded its figures. The commits after it change the CI design check, the power-by-unit script, records and documents, none of which the release runs.
+
+Contents
+~~~~~~~~
+
+- SRAM clock gates: the four banks, the three vector RAMs and ``u_prev`` take their clock through an ICGx8DC of their own, which opens in exactly the cycles in which the macro is read or written and stays shut while ``scan_en`` is 1. ``u_cur`` keeps its ungated clock.
+- Cost unit: the five stages from vector error to the first compare levels, 955 flip-flops, are clocked only in the cycle after their group reaches them.
+- Sources: one line again. Release 2.1's RTL, model, cases, bench, unit benches and four-state bench are the committed sources, and release 2.1's patch and ECO stages have left the main line.
+- Layout: the whole flow from synthesis to GDS with the ECO stage, on release 2.0's outline, pins, macro places and power grid, with 48 spare groups. The SRAM gates are fixed beside their macros' clock pins before placement.
+- Views, built by ``make flow-views``: GDS, LEF (equal to release 2.0's, ``make lef-check``), the final netlist with scan, Liberty and SPEF at SS and FF, and the SDC of ``func`` and ``shift`` at SS and FF.
+- Software: no change.
+
+Power by group
+~~~~~~~~~~~~~~
+
+At TT on the locked workload with ``clk`` at 833 ps, in mW. The SRAM figures rest on the kit's typical-only abstract models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.0, S15
+     - Release 2.2, S25
+   * - Power
+     - 85.69
+     - 63.21
+   * - SRAMs
+     - 62.12
+     - 42.28
+   * - Sequential
+     - 11.65
+     - 10.28
+   * - Combinational
+     - 7.30
+     - 6.82
+   * - Clock tree and gates
+     - 4.62
+     - 3.84
+   * - Leakage, all cells
+     - 1.22
+     - 1.22
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make release``, S25
+     - sign-off run, ``--record``: SIGNOFF PASS bru_1200_lp: 29 passed; release run: SIGNOFF PASS bru_1200_lp: 31 passed; not applicable: frozen, antenna, levels (faults 6 of 6: the five views and the LEF against release 2.0's; record 20 of 20)
+   * - Own measurements on S25's files
+     - 7 of 7 pass: utilisation 54.45%, clocks (the eight gated SRAM pins held off in ``shift``), stage balance 73.9 ps, SLVT 6.50%, fanout 32, both latencies, no input-to-output path but from ``hresetn``
+   * - Scan shift test on S25's netlist
+     - 16 chains of 548, 14 x 549 and 230 flip-flops, from zeros, ones, random and unknown
+   * - Checks of the views, S25
+     - Liberty at SS and FF, LEF, netlist proved equal to the RTL, SDC at both corners in both modes, GDS, and the LEF equal to release 2.0's
+   * - Sign-off S22, layout G8
+     - SIGNOFF PASS bru_1200_lp, 29 checks, 63.20 mW; not released, since one SRAM gate stood 26 um from its macro (record G6 to G9)
+   * - Verification of the RTL (record V2)
+     - lanes regression 48 of 48 (718 cycles at 4 to 6 lanes, 382 at 7), four-state check, the 80 x 45 frame, 9 unit benches, 99 model tests; mutants at seeds 2 and 3: 27/30 and 17/20, 26/30 and 18/20
+   * - CI, ``.ci/run`` on 4c50afd        @
+     - CI@
+
+Known limits
+~~~~~~~~~~~~
+
+- Power and drop are estimates: the SRAM models are typical-only and abstract, and the workload's activity comes from a simulation without delays, so glitch power is not counted.
+- A gated macro takes its clock an ICGx8DC after its leaf: the gated macros arrive up to 42.1 ps after the flip-flops' mean at SS, against ``u_cur``'s 9.9 ps (review row R22-L1). Every timing check passes.
+- Hold at FF is +6.2 ps, on ``mv_tdata[3]`` into the vector stream's input register with the specification's minimum input delay of 0 ps.
+- Six further standard-cell changes traced in record P2 are not made, and synthesis's own clock gating takes no enable while the registers are kept one to one for the equivalence checks.
+- The mutant draws at seeds 2 and 3 leave survivors that no port shows (record V2); the case ``overlap``, which kills seed 3's mutant 33, rests on a timing window of about 11 cycles.
+- As for release 2.0: the DRC deck ran on the sign-off command's sample of the die's windows, and register copies are off.
+
 Release 2.1
 -----------
 
@@ -158,3 +236,158 @@ Known limits
 - Register copies: the flow's stage that copies the current-row and reference-row registers is off, since the equivalence proof does not close with copies.
 - Liberty models: they are timed as sign-off times the block, so a gate whose inputs carry one signal and switch together is not slowed for it. The largest such delay seen is 5.2 ps, on ``mv_tvalid``'s path at SS, which has 69.7 ps of slack.
 - Scan: the shift test runs without delays; shift timing is left to sign-off, which passes.
+
+Figures of releases 1.0, 1.1 and 2.0
+------------------------------------
+
+These columns stood in the README until release 2.2. Release 2.0's come from release run S15 and the project's own scripts on its files, release 1.0's from sign-off run S3 and release 1.1's from S7, at 943 ps. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 24 22 22
+
+   * - Target
+     - Specification
+     - Release 2.0, S15
+     - Release 1.0, S3
+     - Release 1.1, S7
+   * - Compute clock ``clk``
+     - 833 ps at SS, 0.63 V, 100 C (943 ps for 1.0 and 1.1)
+     - setup +28.8 ps at SS, hold +8.4 ps at FF
+     - setup +31.6 ps at SS, hold +5.5 ps at FF
+     - setup +30.9 ps at SS, hold +6.8 ps at FF
+   * - Placed timing
+     - within 5% of the period at SS before detailed routing
+     - -4.4 ps at SS before setup repair, +29.6 ps after the tree and repair, +19.7 ps at global route (G5)
+     - -10.7 ps (P1)
+     - .
+   * - Fabric clock ``hclk``
+     - 2.5 ns, asynchronous
+     - met in both modes
+     - met in both modes
+     - met in both modes
+   * - Scan shift
+     - 10 ns on both clocks
+     - setup +608.9 ps at SS
+     - setup +674 ps at SS
+     - setup +672 ps at SS
+   * - Uncertainty, derates
+     - 28 ps setup, 8 ps hold; 5% OCV, 10% on SRAMs
+     - as specified
+     - as specified
+     - as specified
+   * - Port budgets
+     - ``pt_`` 470, ``mv_`` 380, ``px_`` 330, ``res_`` 420 ps; ``ahb_`` 1.0 ns
+     - as specified; worst port path ``res_ready`` +28.8 ps; port skew 12.0 ps
+     - as specified; port skew 11.2 ps
+     - as specified; port skew 11.1 ps
+   * - Ports
+     - no input reaches an output in ``func``
+     - none but the asynchronous assertion of ``hresetn``
+     - none but ``hresetn``
+     - none but ``hresetn``
+   * - Pass-through latency
+     - exactly 2 cycles
+     - 296 of 296 bits in 2 stages; checked every cycle by the bench
+     - 296 of 296 bits in 2 stages
+     - 296 of 296 bits in 2 stages
+   * - Search latency L
+     - at most 10 cycles
+     - 6 cycles
+     - 6 cycles
+     - 6 cycles
+   * - Throughput, 7 lanes
+     - at most 400 cycles a macroblock
+     - 382
+     - 382
+     - 382
+   * - Throughput, 4 to 6 lanes
+     - about 730
+     - 718 (``make lanes``, 48 of 48 runs bit-exact)
+     - 718
+     - 718
+   * - Stage balance
+     - within 166.6 ps at SS (188.6 ps for 1.0 and 1.1)
+     - spread 73.7 ps
+     - spread 100.9 ps
+     - spread 100.9 ps
+   * - Fanout
+     - at most 32 sinks on a data net
+     - 32
+     - 32
+     - 32
+   * - Vt mix
+     - SLVT at most 25% of cells
+     - 6.65%
+     - 5.42%
+     - 5.56%
+   * - Outline
+     - twice as wide as tall, sized for 54% of the release's own cells
+     - 226.26 x 113.13 um, 25,596.8 um2 (goal 25,340 to 25,850 um2), 411 rows, 2.000
+     - 224.10 x 112.05 um, 25,110 um2, 2.000
+     - unchanged (frozen)
+   * - Utilisation
+     - 54%
+     - 54.40%
+     - 54.30%
+     - 54.56%
+   * - Spare cells
+     - about 1% of the cells (2.0)
+     - 432 in 48 groups, 96 of them scan flip-flops on their clock's chains
+     - none
+     - none
+   * - IR drop
+     - at most 3% a rail; SRAMs at 3.40, 5.66 and 2.27 mW for 2.0
+     - VDD 1.81%, VSS 2.61% with feed points at 43.2 um
+     - VDD 2.55%, VSS 1.79%
+     - VDD 2.55%, VSS 1.79%
+   * - Cells
+     - about 48,000 placed
+     - 44,497 placed; 35,239 synthesized (8,373 registers)
+     - 41,902
+     - 42,382
+   * - Routing layers
+     - signals M1 to M7, power M8 and M9
+     - signals M2 to M7, power to M9
+     - signals M2 to M7, power to M9
+     - unchanged
+   * - Clock tree
+     - .
+     - ``clk`` insertion 198.6 ps, skew 30.1 ps at SS (20.7 ps among flip-flops), pin slew 32.4 ps at TT
+     - ``clk`` insertion 184.5 ps, skew 25.4 ps at SS
+     - ``clk`` insertion 184.2 ps, skew 25.4 ps at SS
+   * - Power
+     - .
+     - 85.7 mW at TT on the workload, 62.1 mW of it in the SRAMs
+     - 74.9 mW, 55.0 mW in the SRAMs
+     - 75.0 mW
+   * - Bench
+     - bit-exact, both latencies
+     - 12 runs and the extra case ``clamp``, 16 of 16 items, also on both netlists
+     - 11 runs, 15 of 15 items
+     - 12 runs, 16 of 16 items
+   * - Coverage
+     - 90% of lines and branches
+     - 99.46% and 98.05% (99.3% and 97.9% by the locked bench alone)
+     - 99.3% and 97.8%
+     - 99.3% and 97.9%
+   * - Mutants
+     - 85% of 30, 70% of 20 in control
+     - 90% and 95%
+     - 90% and 95%
+     - 86.7% and 95%
+   * - DRC
+     - no rule beyond a stock block's
+     - clean on sign-off's 56 of 276 windows
+     - clean
+     - clean
+   * - LVS
+     - clean
+     - clean
+     - clean
+     - clean
+   * - Scan
+     - 16 chains, full scan
+     - 15 chains of 548 to 549 ``clk`` flops and one of 227 ``hclk`` flops shift correctly
+     - 15 chains of 540 to 541 and one of 175
+     - 15 chains of 540 to 557 and one of 223
