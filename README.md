@@ -94,7 +94,7 @@ Closed:
 - Sources on one line: release 2.1's patched sources are the committed ones; the lock passes with 60 files and no pending row.
 - The abstract equals release 2.0's (`make lef-check`, a release fault).
 - Releases 2.0 and 2.1 build from their commits (table above).
-- CI: `.ci/run` in a fresh clone of 4c50afd, with the lock beside it and an empty HOME, passed 11 of 11 steps in 18.0 minutes; the commits after it change records, documents, the power-by-unit script and the committed reports.
+- CI: `.ci/run` in a fresh clone of 515d48c, with the lock beside it and an empty HOME, passed 11 of 11 steps in 19.6 minutes (and in 18.0 minutes on 4c50afd); the commits after 515d48c change documents only.
 
 Open:
 - The SRAM views are typical-only and abstract, so every power, drop and SRAM timing figure is an estimate; the workload's activity has no glitches.
