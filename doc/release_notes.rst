@@ -66,8 +66,8 @@ What was run
      - SIGNOFF PASS bru_1200_lp, 29 checks, 63.20 mW; not released, since one SRAM gate stood 26 um from its macro (record G6 to G9)
    * - Verification of the RTL (record V2)
      - lanes regression 48 of 48 (718 cycles at 4 to 6 lanes, 382 at 7), four-state check, the 80 x 45 frame, 9 unit benches, 99 model tests; mutants at seeds 2 and 3: 27/30 and 17/20, 26/30 and 18/20
-   * - CI, ``.ci/run`` on 4c50afd        @
-     - CI@
+   * - CI, ``.ci/run`` on 515d48c
+     - 11 of 11 steps in a fresh clone with the lock beside it and an empty HOME, in 19.6 minutes (18.0 minutes on 4c50afd)
 
 Known limits
 ~~~~~~~~~~~~
