@@ -9,8 +9,16 @@ set block [ord::get_db_block]
 set span [dbu $::env(REGISTER_COPY_SPAN)]
 set slack_limit $::env(REGISTER_COPY_SLACK)
 
+# each copy beside its original and the inverter of the copy's complement, for the equivalence job and the records;
+# names as the netlist writes them
+set pairs_file $::env(FLOW_BUILD)/reports/4_clone_registers.pairs
+proc netlist_name {name} {
+  return [string map {\\ {}} $name]
+}
+
 if {!$::env(REGISTER_COPIES)} {
   puts "copies: off"
+  close [open $pairs_file w]
   write_checkpoint_files 4_clone_registers
   exit
 }
@@ -107,6 +115,9 @@ if {![llength $candidates]} {
   error "copies: no register matches $::env(REGISTER_COPY_CELLS)"
 }
 set registers {}
+set table [open $::env(FLOW_BUILD)/reports/4_clone_registers.slack w]
+puts $table "register\tslack_ps\tsinks\textent_um\trepeaters"
+set histogram {}
 foreach cell $candidates {
   set inst [sta::sta_to_db_inst $cell]
   if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -114,12 +125,23 @@ foreach cell $candidates {
   }
   set slack [get_property [get_pins -of_objects $cell -filter "lib_pin_name == QN"] slack_max]
   lassign [output_tree [[$inst findITerm QN] getNet] 0] repeaters sinks
-  if {$slack >= $slack_limit || [lindex [extent $sinks] 0] <= $span} continue
+  set size [lindex [extent $sinks] 0]
+  puts $table [format "%s\t%.1f\t%d\t%.1f\t%d" [$inst getName] $slack [llength $sinks] [expr {double($size) / [$block getDbUnitsPerMicron]}] [llength $repeaters]]
+  dict incr histogram [expr {int(floor($slack / 10.0)) * 10}]
+  if {$slack >= $slack_limit || $size <= $span} continue
   lappend registers [list $inst $repeaters $sinks]
+}
+close $table
+
+# slack of the candidates in 10 ps bins, for the choice of the limit
+foreach bin [lsort -integer [dict keys $histogram]] {
+  puts [format "copies: slack %4d to %4d ps: %d registers" $bin [expr {$bin + 10}] [dict get $histogram $bin]]
 }
 
 set copies 0
 set inverters 0
+set drivers {}
+set copy_pairs {}
 foreach entry $registers {
   lassign $entry original repeaters sinks
   set name [$original getName]
@@ -167,7 +189,9 @@ foreach entry $registers {
       [$driver findITerm QN] connect [odb::dbNet_create $block "${name}_copy${number}_qn"]
       place_at $driver $point
       incr copies
+      lappend copy_pairs [list [$driver getName] $name]
     }
+    lappend drivers $driver
     set output [[$driver findITerm QN] getNet]
     set complement ""
     foreach sink $group {
@@ -190,6 +214,43 @@ foreach entry $registers {
   puts "copies: $name drives [llength $sinks] pins in [llength $groups] clusters"
 }
 puts "copies: [llength $registers] registers, $copies copies, $inverters inverters"
+
+# each copied register and each copy sized by its cluster's load: the smallest of the allowed scan flops whose
+# worst slack at placement lies within the tolerance of the best one's; repair sizes no flip-flop
+set sizes [lmap name $::env(REGISTER_COPY_SIZES) {[ord::get_db] findMaster $name}]
+set tolerance $::env(REGISTER_COPY_SIZE_TOLERANCE)
+estimate_parasitics -placement
+set chosen_sizes {}
+set size_table [open $::env(FLOW_BUILD)/reports/4_clone_registers.sizes w]
+puts $size_table "driver\t[join $::env(REGISTER_COPY_SIZES) "\t"]\tchosen"
+foreach driver $drivers {
+  set cell [sta::find_instance [$driver getName]]
+  set slacks {}
+  foreach master $sizes {
+    $driver swapMaster $master
+    lappend slacks [get_property [get_pins -of_objects $cell -filter "lib_pin_name == QN"] slack_max]
+  }
+  set best [tcl::mathfunc::max {*}$slacks]
+  set chosen 0
+  while {[lindex $slacks $chosen] < $best - $tolerance} {
+    incr chosen
+  }
+  $driver swapMaster [lindex $sizes $chosen]
+  dict incr chosen_sizes [[lindex $sizes $chosen] getName]
+  puts $size_table [format "%s\t%s\t%s" [$driver getName] [join [lmap slack $slacks {format %.1f $slack}] "\t"] [[lindex $sizes $chosen] getName]]
+}
+close $size_table
+dict for {master count} $chosen_sizes {
+  puts "copies: $count drivers sized to $master"
+}
+
+set pairs [open $pairs_file w]
+foreach entry $copy_pairs {
+  lassign $entry copy original
+  set inverter [expr {[$block findInst "${copy}_inv"] eq "NULL" ? "-" : [netlist_name "${copy}_inv"]}]
+  puts $pairs [join [list [netlist_name $copy] [netlist_name $original] $inverter] "\t"]
+}
+close $pairs
 
 global_connect
 write_checkpoint_files 4_clone_registers

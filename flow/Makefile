@@ -54,7 +54,8 @@ place_global_files := $(FLOW_DIR)/4_place_global.tcl $(PLACE_FILES)
 place_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP \
                          MACRO_CLOCK_PIN MACRO_CLOCK_GATE MACRO_CLOCK_GATE_REACH
 clone_registers_files := $(FLOW_DIR)/4_clone_registers.tcl $(PLACE_FILES)
-clone_registers_settings := $(LAYOUT_SETTINGS) REGISTER_COPIES REGISTER_COPY_CELLS REGISTER_COPY_SPAN REGISTER_COPY_SLACK
+clone_registers_settings := $(LAYOUT_SETTINGS) REGISTER_COPIES REGISTER_COPY_CELLS REGISTER_COPY_SPAN REGISTER_COPY_SLACK \
+                            REGISTER_COPY_SIZES REGISTER_COPY_SIZE_TOLERANCE
 spares_files := $(FLOW_DIR)/4_spares.tcl $(PLACE_FILES)
 spares_settings := $(LAYOUT_SETTINGS) SPARE_TIE SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_GROUPS SPARE_CLOCK SPARE_HCLK_CLOCK \
                    ROW_HEIGHT SITE MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP SCAN_ENABLE
@@ -89,7 +90,7 @@ picture_settings := OPEN_LAYOUT TECH_LEF CELL_LEFS MACRO_LEFS
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-place-global flow-clone flow-spares flow-chains flow-place flow-timing \
         flow-cts flow-route-global flow-route flow-fill flow-final flow-layout flow-gds flow-views flow-run-row \
-        flow-picture flow-targets flow-checks flow-io-paths flow-equiv flow-ci flow-clean flow-eco flow-pre-eco FORCE
+        flow-picture flow-targets flow-checks flow-io-paths flow-equiv flow-equiv-fault flow-ci flow-clean flow-eco flow-pre-eco FORCE
 
 flow-synth: $(B)/1_synth.v
 flow-floorplan: $(B)/2_floorplan.odb
@@ -283,15 +284,32 @@ EQUIV_NEEDS ?= $(B)/6_place.odb
 EQUIV_DIR ?= $(B)/equiv
 # the synthesis stages that guide the proof; empty for a netlist that another synthesis made
 EQUIV_HINTS ?= $(B)/1_synth.stages
+# the register copies of the layout, each with its original, as the copy stage wrote them
+EQUIV_PAIRS ?= $(REPORTS)/4_clone_registers.pairs
+equiv_job_settings = EQUIV_STAGES=$(EQUIV_HINTS) EQUIV_PAIRS=$(EQUIV_PAIRS) EQUIV_TOP=$(DESIGN_TOP) EQUIV_FILES="$(RTL_FILES)" \
+  EQUIV_INCLUDES="$(RTL_INCLUDES)" EQUIV_LIBS="$(CORNER_LIBS)" EQUIV_MACRO_LIBS="$(MACRO_LIBS)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S)
+# with copies a second job proves the netlist against the netlist with the copies folded into their originals
+equiv_run = cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > $(2).log 2>&1; status=$$?; tail -5 $(2).log; \
+  if [ $$status -eq 0 ] && [ -f job_copies.yaml ]; then \
+    $(EQUIV) --config job_copies.yaml > $(2)_copies.log 2>&1; status=$$?; tail -2 $(2)_copies.log; \
+  fi
 flow-equiv: $(EQUIV_NEEDS)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	EQUIV_DIR=$$(realpath $(EQUIV_DIR)) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_STAGES=$(EQUIV_HINTS) \
-	EQUIV_TOP=$(DESIGN_TOP) EQUIV_FILES="$(RTL_FILES)" EQUIV_INCLUDES="$(RTL_INCLUDES)" \
-	EQUIV_LIBS="$(CORNER_LIBS)" EQUIV_MACRO_LIBS="$(MACRO_LIBS)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+	EQUIV_DIR=$$(realpath $(EQUIV_DIR)) EQUIV_NETLIST=$(EQUIV_NETLIST) $(equiv_job_settings) \
 	$(EQUIV_JOB) > $(LOGS)/equiv_job.log 2>&1 || (tail -20 $(LOGS)/equiv_job.log; exit 1)
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > $(LOGS)/equiv.log 2>&1; status=$$?; \
-	tail -5 $(LOGS)/equiv.log; test $$status -eq 0
+	@$(call equiv_run,$(EQUIV_DIR),$(LOGS)/equiv); test $$status -eq 0
+
+# the same jobs on a copy of the placed netlist whose first register copy takes another copy's data: they must
+# not pass, else the proof of the copies shows nothing
+EQUIV_FAULT_DIR ?= $(B)/equiv_fault
+flow-equiv-fault: $(B)/6_place.odb
+	rm -rf $(EQUIV_FAULT_DIR)
+	mkdir -p $(EQUIV_FAULT_DIR)/in
+	python3 $(FLOW_DIR)/bad_copy.py $(B)/6_place.v $(EQUIV_FAULT_DIR)/bad_copy.v
+	EQUIV_DIR=$$(realpath $(EQUIV_FAULT_DIR)) EQUIV_NETLIST=$$(realpath $(EQUIV_FAULT_DIR))/bad_copy.v $(equiv_job_settings) \
+	$(EQUIV_JOB) > $(LOGS)/equiv_fault_job.log 2>&1 || (tail -20 $(LOGS)/equiv_fault_job.log; exit 1)
+	@$(call equiv_run,$(EQUIV_FAULT_DIR),$(LOGS)/equiv_fault); echo "equivalence of the bad copy: exit $$status"; test $$status -ne 0
 
 # continuous integration: through global placement, stitching and legalisation, then the checks and the proof
 # no input reaches an output in func, on the placed netlist

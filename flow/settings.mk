@@ -144,15 +144,19 @@ PLACE_SEED := 1
 SLEW_MARGIN := 10
 
 # register copies after global placement
-# off until the equivalence proof takes the copies: without a reset in the job it finds no relation between them
-REGISTER_COPIES := 0
+REGISTER_COPIES := 1
 # current-row and reference-row registers, which reach all seven lanes; the half-pel registers feed one lane each
 REGISTER_COPY_CELLS := u_cur.rd_data_q* u_ref.row_q*
 # a copy drives sinks within this half-perimeter, in um: about two lanes of the array
 REGISTER_COPY_SPAN := 20
-# registers with less setup slack than this at SS after global placement get copies, in ps; their paths into
-# the lanes lose about 40 ps to the gated clocks' tree and the chains (75 ps placed, 36 ps after the tree)
-REGISTER_COPY_SLACK := 150
+# registers with less setup slack than this at SS after global placement get copies, in ps. At 833 ps the 304
+# registers lie between 56.7 and 459 ps; the count a 10 ps bin rises from 1 to 18 up to 120 ps and stays between
+# 10 and 19 from there to 260 ps, so the limit takes that rising tail, 70 registers (record R8)
+REGISTER_COPY_SLACK := 120
+# drive of each copied register and copy, from its cluster's load: the smallest of these whose slack lies within
+# the tolerance of the best, in ps. The layout's dont-use list keeps repair off every flip-flop.
+REGISTER_COPY_SIZES := SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L
+REGISTER_COPY_SIZE_TOLERANCE := 10
 
 # spare cells after global placement, in groups on a square grid over the core outside the macros and the
 # pass-through strips: a tie cell, gates with their inputs on it and outputs open, kept by dont_touch, and scan flops
@@ -234,6 +238,6 @@ export PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST PIN_LAYER_OVER_MACRO PASS_EAST_
 export TAP_CELL TAP_DISTANCE PDN_STRAP_PITCH PDN_MESH_PITCH PDN_M5_WIDTH PDN_MESH_WIDTH PDN_M7_WIDTH PDN_CUT_PITCH_V6 PDN_CUT_PITCH_V7 PDN_CUT_PITCH_V8 POWER_FEED_PITCH POWER_BUMP_SIZE SUPPLY_VOLTS
 export SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_ENABLE SCAN_STRIPE SCAN_SYNC_DEPTH LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED SLEW_MARGIN
 export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW MACRO_CLOCK_PIN MACRO_CLOCK_GATE MACRO_CLOCK_GATE_REACH SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
-export REGISTER_COPIES REGISTER_COPY_CELLS REGISTER_COPY_SPAN REGISTER_COPY_SLACK
+export REGISTER_COPIES REGISTER_COPY_CELLS REGISTER_COPY_SPAN REGISTER_COPY_SLACK REGISTER_COPY_SIZES REGISTER_COPY_SIZE_TOLERANCE
 export SPARE_TIE SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_GROUPS SPARE_CLOCK SPARE_HCLK_CLOCK
 export ROUTE_CONGESTION_ITERATIONS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS FILL_CELLS LAYER_MAP_TECH CELL_GDS RCX_RULES
