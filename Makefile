@@ -94,11 +94,14 @@ signoff: flow-final flow-views
 release: signoff
 	$(SIGNOFF) run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release
 
-# the small picture of the routed layout in the README
+# the small picture of the routed layout in the README, and the copied row registers with their copies alone
 doc-picture: flow-final
 	PICTURE_DEF=$(FLOW_BUILD)/$(FINAL_STAGE).def PICTURE_PNG=$(CURDIR)/doc/images/bru_layout.png PICTURE_RESOLUTION=0.3 \
 	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	$(OPEN_LAYOUT) $(FLOW_DIR)/picture.tcl > build/doc_picture.log 2>&1
+	PICTURE_DEF=$(FLOW_BUILD)/$(FINAL_STAGE).def PICTURE_PNG=$(CURDIR)/doc/images/bru_copies.png PICTURE_RESOLUTION=0.15 \
+	PICTURE_PAIRS=$(FLOW_BUILD)/reports/4_clone_registers.pairs QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" \
+	CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" $(OPEN_LAYOUT) $(FLOW_DIR)/picture.tcl > build/doc_picture_copies.log 2>&1
 
 # the spare cells of the final layout, a table for the integration notes
 spare-table: flow-final

@@ -24,5 +24,29 @@ set resolution 0.1
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set resolution $::env(PICTURE_RESOLUTION)
 }
+
+# with a pairs file, the register copies and their originals alone over the macros, without wires
+if {[info exists ::env(PICTURE_PAIRS)]} {
+  set handle [open $::env(PICTURE_PAIRS)]
+  set shown {}
+  foreach line [split [string trim [read $handle]] "\n"] {
+    foreach name [lrange [split $line "\t"] 0 1] {
+      dict set shown [string map {[ \\[ ] \\]} $name] 1
+    }
+  }
+  close $handle
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![dict exists $shown [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "picture: [llength [$block getInsts]] instances shown"
+}
 save_image -resolution $resolution $::env(PICTURE_PNG)
 exit

@@ -214,7 +214,7 @@ name = "views_netlist_changed_cell"
 build = "checks/views/bad_copy.sh netlist build/flow"
 command = "make views-check-netlist FLOW_BUILD=build/flow DESIGN_JSON=design.json VIEWS_SIGNOFF_DIR=build/signoff/bru_1200_lp"
 says = "Verdict: NOT-EQUIVALENT"
-needs = ["build/flow/views/bru.v", "build/flow/1_synth.stages"]
+needs = ["build/flow/views/bru.v", "build/flow/1_synth.stages", "build/flow/reports/4_clone_registers.pairs"]
 release = true
 
 [[fault]]
