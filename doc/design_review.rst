@@ -183,7 +183,7 @@ The routed layout of sign-off run S2 was reviewed against the requirements: cons
      - serious
      - A stage after global placement that copies each such register for each cluster of its sinks, placed at their centroid, before the chains are stitched.
      - run record of the step with and without copies; equivalence proof
-     - open: the step gains 102 ps on the lane-input stage and 6.5 ps on the worst path, and the equivalence proof finds no relation with copies, so it stays off
+     - closed in release 2.3 (record R8): 52 registers under 120 ps of placed slack at 833 ps take 102 copies, proved by the flow's two equivalence jobs; at 833 ps they gain nothing on the stages after the tree
    * - RV-5
      - The run records give each worst path as one line, and the flow's own WNS (+2.9 ps in R3) differs from sign-off's (+16.9 ps) without a reason.
      - lesser
@@ -495,3 +495,37 @@ The plan of the power recovery was reviewed against the requirements, the whole 
      - The gates are set on legal sites at the ends of their pin-channel rows before global placement, one row apart in a shared channel, and held firm.
      - the gates' places in the final DEF, 2.6 to 2.9 um from their pins, and the clock check's SRAM clock-pin slew, at most 33.2 ps at SS (run S25)
      - closed
+
+Findings of the review of release 2.3
+-------------------------------------
+
+The plan of the register copies was reviewed against the requirements, the whole plan with its release 2.3 section, the copy stage, the flow's Makefiles, scan and tree stages, records R5 and G6 to G9, the path reports of S25, the reference, lane and SRAM wrapper RTL, the sign-off configuration and notes, and the kit's Liberty, in the same three hunts. The copies change no RTL, so the function rows above stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RC-1
+     - CI's equivalence proof and the netlist view's check take the netlist after the copy stage. Record R5 had no answer on every copied netlist, and only a proof that passes counts, so copies on would fail CI, ``make signoff`` and the release's netlist fault.
+     - serious
+     - The copy stage writes each copy with its original. The flow's proof folds each copy into its original and proves that netlist against the RTL, then proves the netlist with its copies against the folded one, with each copy and original mapped onto the original's stored value. The second proof holds for copies that power up like their originals.
+     - record R8: both proofs of G11's ``6_place.v`` in 46 s; a copy that takes another register's data does not pass (no answer); the netlist view in the sign-off and release runs
+     - closed (R8)
+   * - RC-2
+     - Taking ``SDF*`` off the dont-use list lets repair size flip-flops across Vt and resize the spare flip-flops.
+     - serious
+     - The dont-use list stays. The copy stage sizes each copied register and copy among SDFHx1 to SDFHx4 of the LVT library by its slack on its cluster's load.
+     - record R8: 127 of 154 drivers on SDFHx4, 27 on SDFHx1; the spare table unchanged in kind
+     - closed (R8)
+   * - RC-L1
+     - Every register copied takes the final utilisation over 55.0% and the placed figure out of the flow's band.
+     - lesser
+     - The limit comes from the placed slack histogram at 833 ps: 120 ps, 52 registers copied.
+     - record R8: every register copied 55.54% (fails), copies under 120 ps 54.50%
+     - closed (R8)
