@@ -103,6 +103,15 @@ proc distance {point inst} {
   return [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
 }
 
+# a copy of q[3]$_DFF_P_ is q[3]_copy1$_DFF_P_: the register's name, the copy's number, then the cell's suffix
+proc copy_name {name number} {
+  set cut [string first "\$" $name]
+  if {$cut < 0} {
+    return "${name}_copy$number"
+  }
+  return "[string range $name 0 [expr {$cut - 1}]]_copy$number[string range $name $cut end]"
+}
+
 proc place_at {inst point} {
   $inst setOrient R0
   $inst setLocation {*}$point
@@ -180,13 +189,13 @@ foreach entry $registers {
       set driver $original
     } else {
       incr number
-      set driver [odb::dbInst_create $block [$original getMaster] "${name}_copy$number"]
+      set driver [odb::dbInst_create $block [$original getMaster] [copy_name $name $number]]
       foreach iterm [$original getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
           [$driver findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
         }
       }
-      [$driver findITerm QN] connect [odb::dbNet_create $block "${name}_copy${number}_qn"]
+      [$driver findITerm QN] connect [odb::dbNet_create $block "[$driver getName]_qn"]
       place_at $driver $point
       incr copies
       lappend copy_pairs [list [$driver getName] $name]

@@ -11,7 +11,7 @@ source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
 
 # each copy instance with its data pin, in the order of the netlist
-copy_pattern = re.compile(r"(\\\S+_copy\d+ +\(.*?\.D\()([^)]+)(\))", re.S)
+copy_pattern = re.compile(r"^ SDFH\S+ (\\\S*_copy\d+\S* +\([^;]*?\.D\()([^)]+)(\))", re.M)
 copies = list(copy_pattern.finditer(text))
 if len(copies) < 2:
     sys.exit(f"bad_copy: {source} holds {len(copies)} register copies, at least 2 are needed")
