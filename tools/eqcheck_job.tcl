@@ -44,7 +44,7 @@ if {$env(EQUIV_PAIRS) ne ""} {
   }
   close $handle
 }
-set copy_pattern {\\(\S+_copy\d+) }
+set copy_pattern {\\(\S*_copy\d+\S*) }
 set found [lsort [lmap {whole name} [regexp -all -inline -line "^ SDFH\\S+ $copy_pattern" $netlist] {set name}]]
 if {$found ne [lsort [lmap pair $pairs {lindex $pair 0}]]} {
   error "eqcheck job: the netlist holds [llength $found] register copies, the pairs file [llength $pairs]"
