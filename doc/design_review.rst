@@ -183,7 +183,7 @@ The routed layout of sign-off run S2 was reviewed against the requirements: cons
      - serious
      - A stage after global placement that copies each such register for each cluster of its sinks, placed at their centroid, before the chains are stitched.
      - run record of the step with and without copies; equivalence proof
-     - closed in release 2.3 (record R8): 52 registers under 120 ps of placed slack at 833 ps take 102 copies, proved by the flow's two equivalence jobs; at 833 ps they gain nothing on the stages after the tree
+     - closed in release 2.3 for the reference row (record R8): 26 registers under 120 ps of placed slack at 833 ps take 49 copies, proved by the flow's two equivalence jobs; at 833 ps they gain nothing on the stages after the tree. Open for the current row: it has no reset, its copies power up apart from their originals, which sign-off's RTL check reads as differences (S26), so it stays buffered by repair
    * - RV-5
      - The run records give each worst path as one line, and the flow's own WNS (+2.9 ps in R3) differs from sign-off's (+16.9 ps) without a reason.
      - lesser
@@ -515,17 +515,17 @@ The plan of the register copies was reviewed against the requirements, the whole
      - CI's equivalence proof and the netlist view's check take the netlist after the copy stage. Record R5 had no answer on every copied netlist, and only a proof that passes counts, so copies on would fail CI, ``make signoff`` and the release's netlist fault.
      - serious
      - The copy stage writes each copy with its original. The flow's proof folds each copy into its original and proves that netlist against the RTL, then proves the netlist with its copies against the folded one, with each copy and original mapped onto the original's stored value. The second proof holds for copies that power up like their originals.
-     - record R8: both proofs of G11's ``6_place.v`` in 46 s; a copy that takes another register's data does not pass (no answer); the netlist view in the sign-off and release runs
+     - record R8: both proofs of ``6_place.v`` with 102 copies (G11) in 46 s and with 49 (G13); a copy that takes another register's data does not pass (no answer); the netlist view in the release run S27
      - closed (R8)
    * - RC-2
      - Taking ``SDF*`` off the dont-use list lets repair size flip-flops across Vt and resize the spare flip-flops.
      - serious
      - The dont-use list stays. The copy stage sizes each copied register and copy among SDFHx1 to SDFHx4 of the LVT library by its slack on its cluster's load.
-     - record R8: 127 of 154 drivers on SDFHx4, 27 on SDFHx1; the spare table unchanged in kind
+     - record R8: 69 of the 75 drivers of G13 on SDFHx4, 6 on SDFHx1; the spare table unchanged in kind
      - closed (R8)
    * - RC-L1
      - Every register copied takes the final utilisation over 55.0% and the placed figure out of the flow's band.
      - lesser
-     - The limit comes from the placed slack histogram at 833 ps: 120 ps, 52 registers copied.
-     - record R8: every register copied 55.54% (fails), copies under 120 ps 54.50%
+     - The limit comes from the placed slack histogram at 833 ps: 120 ps. Release 2.3 copies 26 reference-row registers.
+     - record R8: every register copied 55.54% (fails), both rows under 120 ps 54.50%, the reference row 54.55%
      - closed (R8)

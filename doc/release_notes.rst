@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 2.3
+-----------
+
+Release 2.3 is the speed grade with its row registers copied by placed timing, as the requirements' known risks ask: release 2.2's RTL and function, bit for bit, with ID 0x42525503 and every cycle count unchanged, on a new layout in release 2.0's outline with release 2.0's abstract. It is the layout of commit 54aabb3 (run G11), released by ``make release SIGNOFF_FLAGS=--record`` from a clean checkout of that commit as run S27, whose sign-off run recorded its figures. The commits after it change records and documents, which the release does not run.
+
+Contents
+~~~~~~~~
+
+- Register copies: after global placement the copy stage reads the placed slack of the row registers at SS. The 26 reference-row registers with less than 120 ps whose sinks spread beyond about two lanes take 49 copies at their sink clusters' centroids, with 64 inverters. Each copied register and copy is an SDFHx1 or SDFHx4, sized by its slack on its cluster's load (record R8). The current-row registers have no reset, so their copies would power up apart from their originals; they take none.
+- Proof: the flow's equivalence job proves the placed netlist and the netlist view in two steps, the netlist with each copy folded into its original against the RTL, then the netlist against the folded one with each copy mapped onto its original. Sign-off's ``equiv`` and ``rtl`` judge the final netlist with its copies.
+- Scan: the copies are on the ``clk`` chains; chain 15 on ``hclk`` is unchanged.
+- Views, built by ``make flow-views``: as release 2.2's, the LEF equal to release 2.0's.
+- Software: no change.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2, S25
+     - Release 2.3, S27
+   * - Worst setup slack at SS
+     - +39.7 ps
+     - +24.0 ps
+   * - Worst hold slack at FF
+     - +6.2 ps
+     - +9.2 ps
+   * - Power at TT on the workload
+     - 63.21 mW
+     - 63.34 mW
+   * - IR drop, VDD and VSS
+     - 1.30%, 1.78%
+     - 1.36% on VDD and 1.81% on VSS
+   * - Utilisation
+     - 54.45%
+     - 54.55%
+   * - Cells placed
+     - 44,855
+     - 45,025
+   * - Stage spread at SS
+     - 73.9 ps
+     - 74.7 ps
+   * - SLVT share of cells
+     - 6.50%
+     - 6.42%
+   * - Scan chains
+     - 548, 14 x 549, 230
+     - 552 and 553 ``clk`` flip-flops on chains 0 to 14 and 230 ``hclk`` flip-flops on chain 15
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make release``, S27
+     - sign-off run, ``--record``: SIGNOFF PASS bru_1200_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record; release run: ``SIGNOFF PASS bru_1200_lp: 31 passed; not applicable: frozen, antenna, levels``, with the faults 6 of 6 (each view's check failing on its bad copy, the netlist view's through the two-step proof, and the LEF against release 2.0's) and the record 20 of 20
+   * - Own measurements on S27's files
+     - 7 of 7 pass: utilisation 54.55%, clocks (``clk`` skew 21.9 ps among flip-flops at SS, SRAM clock pins at most 33.2 ps of slew), stage balance 74.7 ps, SLVT 6.42% of 45,025 cells, fanout 32, both latencies, no input-to-output path but from ``hresetn``; the scan shift test through 16 chains; the checks of the views 6 of 6, the netlist view proved in two steps and the LEF equal to release 2.0's
+   * - Equivalence of the placed netlist (CI) and of the netlist view
+     - both steps prove, 46 s for ``6_place.v`` (record R8)
+
+Known limits
+~~~~~~~~~~~~
+
+- The copies gain nothing on the lane-input and align stages after the tree at 833 ps (record R8); they take the copied registers' nets off repair's buffers at placement.
+- The proof's second step assumes that copies power up like their originals, which the reset gives them.
+- The current-row registers are not copied (review row RV-4), and repair buffers their nets as before.
+- A copy that takes another register's data makes the proof fail with no answer, not with a counterexample (record R8).
+- As for release 2.2: typical-only SRAM views, DRC on sign-off's sample of windows, thin hold margin.
+
 Release 2.2
 -----------
 
@@ -236,6 +311,73 @@ Known limits
 - Register copies: the flow's stage that copies the current-row and reference-row registers is off, since the equivalence proof does not close with copies.
 - Liberty models: they are timed as sign-off times the block, so a gate whose inputs carry one signal and switch together is not slowed for it. The largest such delay seen is 5.2 ps, on ``mv_tvalid``'s path at SS, which has 69.7 ps of slack.
 - Scan: the shift test runs without delays; shift timing is left to sign-off, which passes.
+
+Figures of release 2.1
+----------------------
+
+Sign-off run S17 on commit 1059fb2, repeated by S18 from a clean checkout of e1dc130.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 2.1, S17
+   * - Power
+     - 85.7 mW, 62.1 mW of it in the SRAMs
+   * - Compute clock ``clk``
+     - setup +29.7 ps at SS, hold +8.4 ps at FF
+   * - Placed timing
+     - release 2.0's placement (-4.4 ps at SS, run G5)
+   * - Fabric clock ``hclk``
+     - met in both modes
+   * - Scan shift
+     - setup +608.8 ps at SS
+   * - Uncertainty, derates
+     - as specified
+   * - Port budgets
+     - as specified; worst port path ``res_ready`` +29.7 ps; port skew 11.9 ps
+   * - Ports
+     - none but ``hresetn``
+   * - Pass-through latency
+     - 296 of 296 bits in 2 stages
+   * - Search latency L
+     - 6 cycles
+   * - Throughput, 7 lanes
+     - 382
+   * - Throughput, 4 to 6 lanes
+     - 718
+   * - Stage balance
+     - spread 73.7 ps
+   * - Fanout
+     - 32
+   * - Vt mix
+     - 6.65%
+   * - Outline
+     - release 2.0's (frozen)
+   * - Utilisation
+     - 54.40%
+   * - IR drop
+     - VDD 1.81%, VSS 2.61%
+   * - Cells
+     - 44,497 placed
+   * - Clock tree
+     - release 2.0's (frozen): ``clk`` insertion 198.6 ps at SS
+   * - Spare cells
+     - 29 used, 403 left
+   * - Routing layers
+     - the change on M2 to M5
+   * - Bench
+     - 12 runs and 2 extra, 16 of 16 items
+   * - Coverage
+     - 99.47% and 98.05%
+   * - Mutants
+     - 90% and 95%; seed 3 70%
+   * - DRC
+     - clean on sign-off's sample windows
+   * - LVS
+     - clean
+   * - Scan
+     - release 2.0's 16 chains
 
 Figures of releases 1.0, 1.1 and 2.0
 ------------------------------------

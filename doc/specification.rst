@@ -228,14 +228,14 @@ Release 2.3: register copies
 
 Release 2.3 is release 2.2's RTL and function, bit for bit, with the current-row and reference-row registers copied by the layout from placed timing. The ID stays 0x42525503, and every result word and cycle count is release 2.2's. The outline, pins, macro places and power grid are release 2.0's, and the abstract equals release 2.0's.
 
-- Candidates: ``u_cur.rd_data_q`` (128 registers) and ``u_ref.row_q`` (176), which reach all seven lanes. The half-pel registers feed one lane each and take no copy.
-- Choice: after global placement the copy stage reads each candidate's worst setup slack at SS through its buffers and inverters. A candidate with less than 120 ps whose sinks spread over more than 20 um of half-perimeter, about two lanes, gets copies. At 833 ps the candidates lie between 56.7 and 459 ps; the count rises bin by bin up to 120 ps and stays flat after it (record R8). The limit takes 70 registers, and 52 of them spread far enough: 26 of each group.
-- Place: the sinks are halved along the longer side of their box until each cluster fits 20 um. The original keeps the cluster nearest to it, and each other cluster gets a copy at its centroid. A copy takes its original's D, gated clock and scan-enable nets, and an inverter of its own where its sinks read the complement. A copy of ``q`` is named ``q_copy1``, ``q_copy2`` and so on, after the original's instance.
-- Drive: each copied register and copy is an LVT SDFHx1 to SDFHx4, the smallest whose slack at placement on its cluster's load lies within 10 ps of the best. Repair sizes no flip-flop.
-- Scan: copies are scan flip-flops and join their clock's chains when these are stitched after the copy stage. The 15 ``clk`` chains hold 555 or 556 flip-flops each, and chain 15 on ``hclk`` is unchanged.
-- Reset and power-up: a reference-row copy is reset with its original, since the reset lies in its D and in its clock gate's enable. A current-row register has no reset and loads only with a read of ``u_cur``, so a copy and its original agree from the first read after power-up. Before it the lanes read both, and nothing is accumulated until the read's tag arrives.
-- Proof: the netlist with each copy folded into its original is proved equal to the RTL, and the netlist with its copies equal to the folded one, with each copy and original mapped onto the original. The second proof holds for copies that power up like their originals.
-- Timing: at 833 ps the copies take each copied register's worst path 45.6 to 236.7 ps further from the limit at placement (107.9 ps on average), but the lane-input and align stages after the tree do not gain (record R8). They cost 0.05 point of utilisation.
+- Registers: ``u_ref.row_q`` (176 registers), which reaches all seven lanes. ``u_cur.rd_data_q`` reaches them too, but it has no reset and loads only with a read of ``u_cur``, so a copy would hold its own power-up value until the first read, and the lanes' difference registers would differ from the RTL's in the first cycles. The current row is buffered by repair, as before. The half-pel registers feed one lane each and take no copy.
+- Choice: after global placement the copy stage reads each candidate's worst setup slack at SS through its buffers and inverters. A register with less than 120 ps whose sinks spread over more than 20 um of half-perimeter, about two lanes, gets copies. At 833 ps the row registers of both groups lie between 56.7 and 459 ps; the count rises bin by bin up to 120 ps and stays flat after it (record R8). 26 reference-row registers are copied.
+- Place: the sinks are halved along the longer side of their box until each cluster fits 20 um. The original keeps the cluster nearest to it, and each other cluster gets a copy at its centroid, 49 copies in all. A copy takes its original's D, gated clock and scan-enable nets, and an inverter of its own where its sinks read the complement. A copy is named after its original's register with ``_copy1``, ``_copy2`` and so on before the cell's suffix, ``u_ref.row_q[41]_copy1$_SDFF_PP0_`` for ``u_ref.row_q[41]$_SDFF_PP0_``.
+- Drive: each copied register and copy is an LVT SDFHx1 to SDFHx4, the smallest whose slack at placement on its cluster's load lies within 10 ps of the best; 69 of the 75 take SDFHx4. Repair sizes no flip-flop.
+- Scan: copies are scan flip-flops and join their clock's chains when these are stitched after the copy stage. Chain 15 on ``hclk`` is unchanged.
+- Reset: a copy is reset with its original, since the reset lies in its D and in its clock gate's enable, so the two agree from the reset on.
+- Proof: the netlist with each copy folded into its original is proved equal to the RTL, and the netlist with its copies equal to the folded one, with each copy and original mapped onto the original. The second proof holds for copies that power up like their originals, which the reset gives.
+- Timing: at 833 ps the copies take each copied register's worst path 51.6 to 199.7 ps further from the limit at placement (104.3 ps on average), but the lane-input and align stages after the tree do not gain (record R8). They cost about 0.1 point of utilisation.
 
 Floorplan
 ---------
