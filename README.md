@@ -90,7 +90,7 @@ The RTL is that of commit bffb484 (release 2.2's), and `LANES` is 7. Release 2.3
 
 Closed:
 - Release 2.3 (S27, record R8): the reference-row registers copied by placed timing. After global placement at 833 ps the 304 row registers have 56.7 to 459 ps of setup slack at SS; the histogram rises up to 120 ps and is flat after it, so registers under 120 ps whose sinks spread beyond about two lanes are copied: 26 reference-row registers, 49 copies and 64 inverters, each driver an SDFHx1 or SDFHx4 by its slack on its cluster's load. `make release SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 54aabb3 with an empty build folder took 91.5 minutes on a loaded machine: its sign-off run gave `SIGNOFF PASS bru_1200_lp: 29 passed`, with `equiv` and `rtl` judging the netlist with its copies, the own measurements (7 of 7), the scan shift test and the checks of the views (6 of 6) passed, and its release run gave `SIGNOFF PASS bru_1200_lp: 31 passed; not applicable: frozen, antenna, levels`, with the faults 6 of 6 (each view's check failing on its bad copy, the netlist view's through the two-step proof, and the LEF against release 2.0's) and the record 20 of 20. Power 63.34 mW at TT on the workload (ceiling 70.0 mW), setup +24.0 ps at SS, hold +9.2 ps at FF, IR drop 1.36% and 1.81%, utilisation 54.55%.
-- The proof of the copies (review row RC-1): the flow's equivalence job folds each copy into its original and proves that netlist against the RTL, then proves the netlist with its copies against the folded one with each copy mapped onto its original, the synthesis tool's own form for copies. Earlier forms gave no answer on every copied netlist (record R8). A copy moved onto another register's data does not pass (no answer).
+- The proof of the copies (review row RC-1): the flow's equivalence job folds each copy into its original and proves that netlist against the RTL, then proves the netlist with its copies against the folded one with each copy mapped onto its original, the synthesis tool's own form for copies. Earlier forms gave no answer on every copied netlist (record R8). A copy moved onto another register's data does not pass (no answer, on G11's netlist).
 - Review of release 2.3: RC-1, RC-2 (the dont-use list kept; the copy stage sizes the copies), RC-L1 (every register copied reads 55.54%, over 55.0%).
 - The abstract equals release 2.0's (`make lef-check`, a release fault).
 - CI: `.ci/run` in a fresh clone of 54aabb3, with the lock beside it and an empty HOME, passed 11 of 11 steps in 20.1 minutes (beside the release run, on a loaded machine); its equivalence step proved the placed netlist with its 49 copies in two jobs of 14.9 s and 1.6 s. The commits after 54aabb3 change documents only.
