@@ -11,10 +11,10 @@ include flow/Makefile
 include checks/checks.mk
 include checks/views.mk
 
-.PHONY: test model-test cases cases-check bench unit mutants coverage bench-full lanes early xcheck scan-test signoff release power-sources doc-picture spare-table clean
+.PHONY: test model-test cases cases-check bench unit unit-faults mutants coverage bench-full lanes early xcheck scan-test signoff release power-sources doc-picture spare-table clean
 
 # what continuous integration runs: every step, then a count
-TEST_STEPS := model-test cases-check bench unit mutants coverage bench-full lanes xcheck flow-ci early
+TEST_STEPS := model-test cases-check bench unit unit-faults mutants coverage bench-full lanes xcheck flow-ci early
 
 test:
 	@passed=0; failed=0; \
@@ -42,6 +42,10 @@ bench:
 # unit benches of the register slave, crossings, control, ingests, pass-through, resets, clock gate and SRAM wrappers
 unit:
 	SIMULATE="$(SIMULATE)" tests/unit/run.sh
+
+# the SRAM unit bench on two bad copies of the current-row read register's reset clear, which it must fail
+unit-faults:
+	SIMULATE="$(SIMULATE)" tests/unit/clear_faults.sh
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants

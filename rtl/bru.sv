@@ -324,6 +324,7 @@ module bru
   // current macroblocks
   bru_sram_256x128 u_cur (
     .clk      (clk),
+    .rst_n    (rst_clk_n),
     .scan_en  (scan_en),
     .rd_en    (cur_rd_en),
     .rd_addr  (cur_rd_addr),

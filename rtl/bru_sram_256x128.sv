@@ -2,6 +2,7 @@
 
 module bru_sram_256x128 (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         scan_en,
   input  logic         rd_en,
   input  logic [7:0]   rd_addr,
@@ -42,15 +43,21 @@ module bru_sram_256x128 (
     rd_valid_q <= rd_en & !scan_en;
   end
 
+  // The read register is cleared in reset, as the reference row is, so that the
+  // layout's copies of it hold the same value as the original from reset on.
   bru_icg u_rd_data_icg (
     .clk     (clk),
-    .en      (rd_valid_q),
+    .en      (rd_valid_q | !rst_n),
     .test_en (scan_en),
     .gclk    (rd_data_clk)
   );
 
   always_ff @(posedge rd_data_clk) begin
-    rd_data_q <= ram_rd_out;
+    if (!rst_n) begin
+      rd_data_q <= '0;
+    end else begin
+      rd_data_q <= ram_rd_out;
+    end
   end
 
   assign rd_data = rd_data_q;

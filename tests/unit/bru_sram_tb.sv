@@ -1,12 +1,17 @@
-// unit bench of the SRAM wrappers and models: arbitration, read latency, holding, scan, macro clock gating
+// unit bench of the SRAM wrappers and models: arbitration, read latency, holding, scan, macro clock gating, reset clear
 
 module bru_sram_tb;
 
   localparam int FILL = 256;
   localparam int CYCLES = 20000;
   localparam int RAMS = 3;
+  localparam int CLEAR_RESET_CYCLES = 4;
+  localparam int CLEAR_IDLE_CYCLES = 4;
+  localparam logic [7:0] CLEAR_ADDR = 8'h5a;
+  localparam logic [127:0] CLEAR_ROW = 128'h0123_4567_89ab_cdef_fedc_ba98_7654_3210;
 
   logic clk;
+  logic rst_n;
   logic scan_en;
 
   // one lane of signals per wrapper, sized for the widest
@@ -59,6 +64,7 @@ module bru_sram_tb;
 
   int checks;
   int errors;
+  int clear_checks;
   int reads;
   int writes;
   int blocked_writes;
@@ -83,6 +89,7 @@ module bru_sram_tb;
 
   bru_sram_256x128 u_cur (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
     .rd_en    (rd_en[1]),
     .rd_addr  (rd_addr[1]),
@@ -148,6 +155,16 @@ module bru_sram_tb;
     end
   endtask
 
+  // checks of the reset clear report through $error
+  task automatic check_clear(input bit condition, input string what);
+    checks++;
+    clear_checks++;
+    if (!condition) begin
+      errors++;
+      $error("u_cur clear: %s", what);
+    end
+  endtask
+
   // macro clock edges
   for (genvar ram = 0; ram < RAMS; ram++) begin : g_macro_clock
     always @(posedge ram_clk[ram]) begin
@@ -190,6 +207,7 @@ module bru_sram_tb;
   initial begin
     checks = 0;
     errors = 0;
+    clear_checks = 0;
     reads = 0;
     writes = 0;
     blocked_writes = 0;
@@ -200,6 +218,7 @@ module bru_sram_tb;
     probe = 1'bx;
     four_state = probe === 1'bx;
     clk_rise_time = 0.0;
+    rst_n = 1'b1;
     scan_en = 1'b0;
     scan_issued = 1'b0;
     for (int ram = 0; ram < RAMS; ram++) begin
@@ -367,6 +386,66 @@ module bru_sram_tb;
       end
     end
 
+    // reset clear of u_cur's read register: a non-zero row is read in, then
+    // rst_n is asserted with no read in flight, so that only the reset term
+    // opens the read register's clock gate
+    @(posedge clk);
+    #0.1;
+    scan_en = 1'b0;
+    for (int ram = 0; ram < RAMS; ram++) begin
+      rd_en[ram] = 1'b0;
+      wr_en[ram] = 1'b0;
+    end
+    wr_en[1] = 1'b1;
+    wr_addr[1] = CLEAR_ADDR;
+    wr_data[1] = CLEAR_ROW;
+    @(posedge clk);
+    #0.1;
+    wr_en[1] = 1'b0;
+    rd_en[1] = 1'b1;
+    rd_addr[1] = CLEAR_ADDR;
+    @(posedge clk);
+    #0.1;
+    rd_en[1] = 1'b0;
+    @(posedge clk);
+    #0.05;
+    check_clear(rd_data[1] === CLEAR_ROW, $sformatf("read data 0x%h after the read before reset, expected 0x%h", rd_data[1], CLEAR_ROW));
+    @(posedge clk);
+    #0.05;
+    check_clear(rd_data[1] === CLEAR_ROW, $sformatf("read data 0x%h held an idle cycle before reset, expected 0x%h", rd_data[1], CLEAR_ROW));
+
+    // assert rst_n
+    #0.05;
+    check_clear(u_cur.rd_valid_q === 1'b0, $sformatf("rd_valid_q %b as rst_n is asserted, expected no read in flight", u_cur.rd_valid_q));
+    rst_n = 1'b0;
+
+    // zero from the first edge in reset through the idle cycles after it
+    for (int cycle = 0; cycle < CLEAR_RESET_CYCLES + CLEAR_IDLE_CYCLES; cycle++) begin
+      @(posedge clk);
+      #0.05;
+      if (cycle < CLEAR_RESET_CYCLES) begin
+        check_clear(rd_data[1] === '0, $sformatf("read data 0x%h at edge %0d in reset, expected 0", rd_data[1], cycle + 1));
+      end else begin
+        check_clear(rd_data[1] === '0, $sformatf("read data 0x%h at idle edge %0d after reset, expected 0", rd_data[1], cycle - CLEAR_RESET_CYCLES + 1));
+      end
+      #0.05;
+      if (cycle == CLEAR_RESET_CYCLES - 1) begin
+        rst_n = 1'b1;
+      end
+    end
+
+    // the next read loads the macro's data
+    rd_en[1] = 1'b1;
+    rd_addr[1] = CLEAR_ADDR;
+    @(posedge clk);
+    #0.05;
+    check_clear(rd_data[1] === '0, $sformatf("read data 0x%h at the edge of the first read after reset, expected 0", rd_data[1]));
+    #0.05;
+    rd_en[1] = 1'b0;
+    @(posedge clk);
+    #0.05;
+    check_clear(rd_data[1] === CLEAR_ROW, $sformatf("read data 0x%h after the first read after reset, expected 0x%h", rd_data[1], CLEAR_ROW));
+
     // traffic coverage
     check(reads > 1000 && writes > 1000 && blocked_writes > 10, "traffic covers reads, writes and scan");
     for (int ram = 0; ram < RAMS; ram++) begin
@@ -379,7 +458,7 @@ module bru_sram_tb;
     end
 
     if (errors == 0) begin
-      $display("PASS bru_sram_tb: %0d checks, %0d reads, %0d writes, %0d held writes read back, %0d reads after idle cycles; %s", checks, reads, writes, held_writes_read_back.sum(), reads_after_idle.sum(), clock_summary());
+      $display("PASS bru_sram_tb: %0d checks, %0d reads, %0d writes, %0d held writes read back, %0d reads after idle cycles; %s; u_cur read register 0 through %0d edges in reset and %0d idle edges, %0d clear checks", checks, reads, writes, held_writes_read_back.sum(), reads_after_idle.sum(), clock_summary(), CLEAR_RESET_CYCLES, CLEAR_IDLE_CYCLES, clear_checks);
       $finish;
     end else begin
       $display("FAIL bru_sram_tb: %0d of %0d checks failed", errors, checks);
