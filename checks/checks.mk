@@ -90,3 +90,8 @@ path-reports:
 	  ($(call own_check,paths_$${mode}_$${corner},PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DIR="$(abspath $(PATHS_DIR))" \
 	    PATHS_RUN="$(PATHS_RUN)" $(PATHS_FOCUS) $(CHECK_TIMER) $(CHECKS_DIR)/paths.tcl)) || exit 1; \
 	done
+
+# sinks and repeater depth behind the row registers and their copies, a figure of the copy records
+.PHONY: row-depth
+row-depth:
+	@$(call own_check,row_depth,$(CHECK_DATABASE) $(CHECKS_DIR)/row_depth.tcl)

@@ -145,16 +145,15 @@ SLEW_MARGIN := 10
 
 # register copies after global placement
 REGISTER_COPIES := 1
-# the reference-row registers, which reach all seven lanes; the half-pel registers feed one lane each. The
-# current-row registers reach them too but have no reset, so a copy holds its own power-up value until the first
-# read of u_cur, and sign-off's RTL check, which starts each register as its RTL twin, read the lanes' difference
-# registers apart in the first cycle (S26); copies of registers with a reset agree from the reset on
-REGISTER_COPY_CELLS := u_ref.row_q*
+# the current-row and reference-row registers, which reach all seven lanes; the half-pel registers feed one lane
+# each. Both are cleared in reset, so every copy holds its original's value from the first reset edge on.
+REGISTER_COPY_CELLS := u_cur.rd_data_q* u_ref.row_q*
 # a copy drives sinks within this half-perimeter, in um: about two lanes of the array
 REGISTER_COPY_SPAN := 20
 # registers with less setup slack than this at SS after global placement get copies, in ps. At 833 ps the 304
-# row registers of both groups lie between 56.7 and 459 ps; the count a 10 ps bin rises from 1 to 18 up to 120 ps
-# and stays between 10 and 19 from there to 260 ps, so the limit takes that rising tail (record R8)
+# row registers lie between 54.4 and 440.4 ps; the count a 10 ps bin rises to 12 to 14 by 80 ps and stays between
+# 9 and 20 from there to 200 ps, so the limit lies in that band. 140 ps, at the end of the band's peak, copies 86
+# registers and reads 55.04% at 11_final, over the utilisation check's 55.0%; 120 ps copies 53 (record R9)
 REGISTER_COPY_SLACK := 120
 # drive of each copied register and copy, from its cluster's load: the smallest of these whose slack lies within
 # the tolerance of the best, in ps. The layout's dont-use list keeps repair off every flip-flop.
