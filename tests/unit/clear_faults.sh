@@ -1,5 +1,5 @@
 #!/bin/bash
-# the SRAM unit bench on two bad copies of the 256x128 wrapper's reset clear, which it must fail, and on the wrapper itself
+# the SRAM unit bench on three bad copies of the 256x128 wrapper's reset clear, which it must fail, and on the wrapper itself
 
 set -u
 
@@ -26,9 +26,9 @@ if [ "$(grep -cx "$wrapper" "$list")" -ne 1 ]; then
 fi
 
 # each fault: its name, the pattern of its line in the wrapper (sed's basic syntax) and the replacement
-fault_names=(no-clear-in-d no-reset-in-gate-enable)
-fault_patterns=("rd_data_q <= '0;" "(rd_valid_q | !rst_n)")
-fault_replacements=("rd_data_q <= ram_rd_out;" "(rd_valid_q)")
+fault_names=(no-clear-in-d no-reset-in-gate-enable reset-value-bit-5)
+fault_patterns=("rd_data_q <= '0;" "(rd_valid_q | !rst_n)" "rd_data_q <= '0;")
+fault_replacements=("rd_data_q <= ram_rd_out;" "(rd_valid_q)" "rd_data_q <= 128'h20;")
 
 mkdir -p "$out"
 passed=0

@@ -59,7 +59,7 @@ Each release is rebuilt from a checkout of its commit with an empty build folder
 - `make model-test`, `make cases`, `make cases-check`: the reference model's tests; `tests/cases/` regenerated from the model, or regenerated into a temporary folder and compared.
 - `make bench`: the lock check and the locked bench on the RTL through the sign-off command. `make mutants` and `make coverage` run its mutant and coverage checks.
 - `make unit`: the nine unit benches (register slave, crossings, control, both ingests, pass-through, resets, clock gate and SRAM wrappers).
-- `make unit-faults`: the SRAM wrappers' unit bench on two bad copies of the 256x128 wrapper (one without the read register's clear, one without the reset term in its clock gate's enable), which it must fail, and on the wrapper itself, which it must pass.
+- `make unit-faults`: the SRAM wrappers' unit bench on three bad copies of the 256x128 wrapper (without the read register's clear in D, without the reset term in its clock gate's enable, and with bit 5 of the reset value set), which it must fail, and on the wrapper itself, which it must pass.
 - `make bench-full`, `make lanes`, `make xcheck`: the 80 x 45 frame at the design's clock period; the bench at every `LANES` value from 4 to 7; the four-state reset check.
 - `make early`: the sign-off command's early check of constraints and taps on the placed design.
 - `make signoff`: the whole flow to GDS with the ECO stage, the hand-off views, a whole sign-off run of `signoff/bru_1200_lp.toml` in `build/signoff/bru_1200_lp`, the project's own measurements, the scan shift test and the checks of the views (the LEF against release 2.0's among them).
