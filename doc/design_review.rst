@@ -183,7 +183,7 @@ The routed layout of sign-off run S2 was reviewed against the requirements: cons
      - serious
      - A stage after global placement that copies each such register for each cluster of its sinks, placed at their centroid, before the chains are stitched.
      - run record of the step with and without copies; equivalence proof
-     - closed in release 2.3 for the reference row (record R8): 26 registers under 120 ps of placed slack at 833 ps take 49 copies, proved by the flow's two equivalence jobs; at 833 ps they gain nothing on the stages after the tree. Open for the current row: it has no reset, its copies power up apart from their originals, which sign-off's RTL check reads as differences (S26), so it stays buffered by repair
+     - closed in release 2.4 (record R9): the current-row read register is cleared by reset, and both rows are copied from placed timing, 53 registers under 120 ps at 833 ps with 141 copies, proved by the flow's two equivalence jobs and judged by sign-off's ``equiv`` and ``rtl`` with the copies (S28, S29); the lane-input stage after the tree falls from 697.4 to 672.4 ps. Release 2.3 copied the reference row alone (record R8), since the current row had no reset and its copies powered up apart from their originals (S26)
    * - RV-5
      - The run records give each worst path as one line, and the flow's own WNS (+2.9 ps in R3) differs from sign-off's (+16.9 ps) without a reason.
      - lesser
@@ -529,3 +529,32 @@ The plan of the register copies was reviewed against the requirements, the whole
      - The limit comes from the placed slack histogram at 833 ps: 120 ps. Release 2.3 copies 26 reference-row registers.
      - record R8: every register copied 55.54% (fails), both rows under 120 ps 54.50%, the reference row 54.55%
      - closed (R8)
+
+Findings of the review of release 2.4
+-------------------------------------
+
+The plan of the current-row reset and the copies of both rows was reviewed against the requirements, the whole plan with its release 2.3 and 2.4 sections, record R8, the SRAM wrapper, reference, lane, sequencer and reset RTL, and the sign-off command's notes on its function and logic checks, in the same three hunts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RR-1
+     - A unit bench that runs on release 2.3's wrapper does not elaborate, since that wrapper has no reset pin, and with a read in flight at the reset the clock gate opens anyway, so a wrapper without the reset term in the gate's enable still clears and passes.
+     - serious
+     - The SRAM wrappers' unit bench reads a non-zero row into ``u_cur``'s read register, asserts ``rst_n`` in a cycle with no read in flight, and checks 0 from the first reset edge until the next read. It must fail on bad copies of the release 2.4 wrapper.
+     - ``make unit`` (13 checks of the clear) and ``make unit-faults``: the bench fails on a copy without the clear in D, one without the reset term in the gate's enable and one with bit 5 of the reset value set, and passes on the wrapper; both in CI
+     - closed (R9)
+   * - RR-2
+     - A mutant of the clear (a lost reset, a reset-value bit, the gate enable's reset term) changes only what the register holds between a reset and the next read, which no output of ``bru`` shows; the unit bench does not count for the mutant check, and the prover may not settle such a mutant within its minute.
+     - serious
+     - Such a mutant is proved or stays a survivor, named in the record with its verdict and the unit-bench case that catches it; the bars hold with it counted.
+     - mutant draws at the default seed and seeds 2 and 3 (record V3): no mutant drawn, set-aside ones included, lies in the clear; each of the three kinds has a bad copy that ``make unit-faults`` shows the unit bench failing
+     - closed (V3)
+

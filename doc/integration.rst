@@ -138,10 +138,23 @@ Software
 
 A driver writes CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y and LAMBDA, then START, and waits for the DONE or ERROR interrupt before the next START. A START written while BUSY is 1 is refused and counted as an error. The sources must send each frame starting with its marker beat; after an error or abort the block drops the rest of the ended frame by itself.
 
+Release 2.4
+-----------
+
+Release 2.4 is a new layout of the speed grade in release 2.0's outline, with release 2.2's function and one RTL change that no port shows: ``u_cur``'s read register is cleared by the ``clk`` domain's reset. Both row registers, the current row and the reference row, are copied from placed timing. Its abstract equals release 2.0's, so a top that holds release 2.0 to 2.3 takes release 2.4's views in their place, and its floorplan does not change. ``make flow-views`` builds them under ``build/flow/views``, and the GDS as ``build/flow/bru.gds``. The figures of this section are those of run S29, ``make release`` from a clean checkout of commit 28213c6.
+
+- Netlist: it holds 141 more registers than the RTL, copies of 16 registers of ``u_cur.rd_data_q`` and 37 of ``u_ref.row_q``, named after their originals (``u_cur.rd_data_q[18]_copy1$_SDFF_PP0_`` for ``u_cur.rd_data_q[18]$_SDFF_PP0_``), each with its own inverter where its sinks read the complement. Every copy is reset with its original. A tool that pairs registers one to one must be told of the copies: the flow proves the netlist view in two steps, and the copy stage's pairs are in ``build/flow/reports/4_clone_registers.pairs``.
+- Reset: ``u_cur``'s read register holds 0 from the first ``clk`` edge with ``rst_n`` asserted until the first read of ``u_cur`` after the release. Nothing at the ports changes.
+- Scan: 16 chains, 558 and 559 ``clk`` flip-flops on chains 0 to 14 and 230 ``hclk`` flip-flops on chain 15. The copies are ordinary scan flip-flops on the ``clk`` chains.
+- Timing: the worst setup slack is +18.9 ps at SS and the worst hold slack +8.1 ps at FF. At the ``clk`` pin nothing changes for the top; the port budgets count from the mean arrival at the registers, 182.5 ps at SS and 107.9 ps at FF.
+- Power: 63.40 mW at TT on the workload at 833 ps, an estimate for the reasons of section Release 2.2. Supply: the block's own drop is 1.32% on VDD and 1.80% on VSS with feed points at 43.2 um.
+- Spare cells: 48 groups of the new layout, none used (``make spare-table``).
+- Software: as release 2.1; ID reads 0x42525503.
+
 Release 2.3
 -----------
 
-Release 2.3 is a new layout of the speed grade with release 2.2's RTL and function, in release 2.0's outline, with the current-row and reference-row registers copied from placed timing. Its abstract equals release 2.0's, so a top that holds release 2.0, 2.1 or 2.2 takes release 2.3's views in their place, and its floorplan does not change. ``make flow-views`` builds them under ``build/flow/views``, and the GDS as ``build/flow/bru.gds``. The figures of this section are those of run S27, ``make release`` from a clean checkout of commit 54aabb3.
+Release 2.3 is a new layout of the speed grade with release 2.2's RTL and function, in release 2.0's outline, with its reference-row registers copied from placed timing. Its abstract equals release 2.0's, so a top that holds release 2.0, 2.1 or 2.2 takes release 2.3's views in their place, and its floorplan does not change. ``make flow-views`` builds them under ``build/flow/views``, and the GDS as ``build/flow/bru.gds``. The figures of this section are those of run S27, ``make release`` from a clean checkout of commit 54aabb3.
 
 - Netlist: it holds 49 more registers than the RTL. Each is a copy of a register of ``u_ref.row_q``, named after it, ``u_ref.row_q[41]_copy1$_SDFF_PP0_`` for ``u_ref.row_q[41]$_SDFF_PP0_``, with its own inverter where its sinks read the complement. A copy is reset with its original. A tool that pairs registers one to one must be told of the copies: the flow proves the netlist view in two steps (section Release 2.3 of the specification), and the copy stage's pairs are in ``build/flow/reports/4_clone_registers.pairs``.
 - Scan: 16 chains, 552 and 553 ``clk`` flip-flops on chains 0 to 14 and 230 ``hclk`` flip-flops on chain 15. The copies are ordinary scan flip-flops on the ``clk`` chains.
@@ -257,5 +270,5 @@ Known limits
 - DRC: the deck ran on the sign-off command's sample of the die's windows.
 - Simultaneous switching: neither sign-off nor the models slow a gate whose inputs carry one signal and switch together. The largest such delay seen is 5.2 ps, on an AO331x1 of ``mv_tvalid``'s path into the vector input register at SS, where the path has 69.7 ps of slack.
 - Hold: the least hold slack is +5.5 ps at FF, from ``px_tdata`` into the pixel input register with the specification's minimum input delay of 0 ps. Without a driving cell on the inputs, as in the views' constraints, the ``px_`` group's hold slack at FF is +2.5 ps.
-- Register copies: the 49 copies of release 2.3 agree with their originals from the reset on; the second step of the proof assumes that they power up alike. The current-row registers, which have no reset, are not copied.
+- Register copies: the 141 copies of release 2.4 agree with their originals from the reset on; the second step of the proof assumes that they power up alike, which the reset gives.
 

@@ -1,6 +1,115 @@
 Release notes
 =============
 
+Release 2.4
+-----------
+
+Release 2.4 is the speed grade with both row registers copied by placed timing, as the requirements' known risks ask: release 2.2's function, bit for bit, with ID 0x42525503 and every cycle count unchanged, on a new layout in release 2.0's outline with release 2.0's abstract. Its one RTL change clears the current-row read register with the ``clk`` domain's reset, so that copies of it agree with it from the reset on; release 2.3 could not copy that register, since its copies powered up apart from it and sign-off's RTL check read the difference at the lanes in the first cycle (run S26). It is the layout of commit 28213c6 (run G14), released by ``make release SIGNOFF_FLAGS=--record`` from a clean checkout of that commit as run S29, whose sign-off run recorded its figures. The commits after it change records and documents, which the release does not run.
+
+Contents
+~~~~~~~~
+
+- Clear: ``u_cur``'s wrapper clears its read register while the synchronised ``rst_n`` is asserted, the clear in D and the reset term in the register's clock gate enable, as ``u_ref.row_q`` has it. The other eight wrappers are unchanged.
+- Register copies: after global placement the copy stage reads the placed slack of both rows at SS. On release 2.4's placement the 304 registers lie between 54.4 and 440.4 ps, and the limit stays at 120 ps (record R9). 53 registers, 16 of the current row and 37 of the reference row, take 141 copies at their sink clusters' centroids, with 145 inverters; 175 of the 194 drivers are SDFHx4 and 19 SDFHx1.
+- Proof: the flow's equivalence job proves the placed netlist and the netlist view in two steps with both rows' copies. Sign-off's ``equiv`` and ``rtl`` judge the final netlist with them.
+- Test: the SRAM wrappers' unit bench checks the clear, and ``make unit-faults`` shows it failing on three bad copies of the wrapper (record V3).
+- Scan: the copies are on the ``clk`` chains; chain 15 on ``hclk`` is unchanged.
+- Views, built by ``make flow-views``: as release 2.3's, the LEF equal to release 2.0's.
+- Software: no change.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2, S25
+     - Release 2.3, S27
+     - Release 2.4, S29
+   * - Worst setup slack at SS
+     - +39.7 ps
+     - +24.0 ps
+     - +18.9 ps
+   * - Worst hold slack at FF
+     - +6.2 ps
+     - +9.2 ps
+     - +8.1 ps
+   * - Power at TT on the workload
+     - 63.21 mW
+     - 63.34 mW
+     - 63.40 mW
+   * - IR drop, VDD and VSS
+     - 1.30%, 1.78%
+     - 1.36%, 1.81%
+     - 1.32%, 1.80%
+   * - Utilisation
+     - 54.45%
+     - 54.55%
+     - 54.77%
+   * - Cells placed
+     - 44,855
+     - 45,025
+     - 45,134
+   * - Register copies
+     - none
+     - 26 registers, 49 copies
+     - 53 registers, 141 copies
+   * - Align stage, worst slack at SS
+     - +66.9 ps
+     - +52.0 ps
+     - +55.5 ps
+   * - Lane-input stage, worst slack at SS
+     - +78.9 ps
+     - +63.7 ps
+     - +84.2 ps
+   * - Stage spread at SS
+     - 73.9 ps
+     - 74.7 ps
+     - 88.1 ps
+   * - Skew among ``clk`` flip-flops at SS
+     - 19.4 ps
+     - 21.9 ps
+     - 37.1 ps
+   * - SLVT share of cells
+     - 6.50%
+     - 6.42%
+     - 6.21%
+   * - Scan chains
+     - 548, 14 x 549, 230
+     - 552 and 553 on ``clk``, 230 on ``hclk``
+     - 558 and 559 on ``clk``, 230 on ``hclk``
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make release``, S29
+     - sign-off run, ``--record``: ``SIGNOFF PASS bru_1200_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record``; release run: ``SIGNOFF PASS bru_1200_lp: 31 passed; not applicable: frozen, antenna, levels``, with the faults 6 of 6 and the record 20 of 20
+   * - ``make signoff`` on the working build, S28
+     - every check but ``record`` passes; ``record`` reads the wider cover of the ``rst_n`` exception, which S29 recorded (record R9)
+   * - Own measurements, scan shift test and checks of the views on S29's files
+     - 7 of 7 pass: utilisation 54.77%, clocks (``clk`` skew 37.1 ps among flip-flops at SS, SRAM clock pins at most 40.6 ps of slew), stage balance 88.1 ps, SLVT 6.21% of 45,134 cells, fanout 32, both latencies, no input-to-output path but from ``hresetn``; the scan shift test through 16 chains; the checks of the views 6 of 6, the netlist view proved in two steps and the LEF equal to release 2.0's
+   * - Equivalence of the placed netlist (CI) and of the netlist view
+     - both steps prove; in CI 16 s and 2 s for ``6_place.v`` with 141 copies
+   * - Verification of the RTL (record V3)
+     - locked bench 16 of 16, unit benches 9 of 9, bad copies of the clear 3 of 3 caught, mutants 27 of 30 and 19 of 20 (seed 2: 27 and 17; seed 3: 26 and 18), coverage 99.47% and 98.07%, lanes 48 of 48, four-state check, 80 x 45 frame
+   * - CI, ``.ci/run`` in a fresh clone of 28213c6 with an empty HOME
+     - 12 passed, 0 failed, 19.9 minutes beside the release run
+
+Known limits
+~~~~~~~~~~~~
+
+- The skew among the ``clk`` flip-flops at SS is 37.1 ps, over the tree builder's limit of 30 ps and release 2.2's 19.4 ps: the pixel-bank registers behind their clock gate come last. Sign-off's port skew and timing pass. The tree's top moves with each placement (record R9).
+- Release 2.3's setup loss against release 2.2 lies in the tree's top and the repair after it, which the copy stage's change of the tree's input triggers (record R9). Release 2.4's worst setup slack, +18.9 ps, is lower again for the same reason.
+- The proof's second step assumes that copies power up like their originals, which the reset gives them. A copy that takes another register's data makes the proof fail with no answer, not with a counterexample.
+- No mutant of the three draws lies in the clear, which only the unit bench can catch (record V3).
+- As for release 2.2: typical-only SRAM views, DRC on sign-off's sample of windows, thin hold margin.
+
 Release 2.3
 -----------
 

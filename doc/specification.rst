@@ -3,7 +3,7 @@ Baradero-BRU specification
 
 Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For each sub-stream macroblock of a 1280x720 picture it derives three candidate vectors from the main stream's vectors and from its own earlier results, searches +/-3 integer pel and then half-pel around them in a 64x48 background window, and reports the vector of least cost. The sub-stream encoder takes that vector and skips its own search. One unit serves every channel in turn, a frame at a time.
 
-This page describes release 2.2, the 1.2 GHz speed grade with its power recovered: release 2.1's function, bit for bit, with the SRAM clocks and the cost unit's stages gated (section Release 2.2). Release 2.0 is release 1.1's function with a compute clock of 833 ps (section Release 2.0), and release 2.1 adds a motion interrupt to it (section Release 2.1). Releases 1.0 and 1.1 run at 943 ps, and their own figures are marked as theirs.
+This page describes release 2.4, the 1.2 GHz speed grade with its power recovered and both row registers copied by placed timing: release 2.1's function, bit for bit, with the SRAM clocks and the cost unit's stages gated (section Release 2.2), the current-row read register cleared by reset and the layout's copies of the row registers (sections Release 2.3 and Release 2.4). Release 2.0 is release 1.1's function with a compute clock of 833 ps (section Release 2.0), and release 2.1 adds a motion interrupt to it (section Release 2.1). Releases 1.0 and 1.1 run at 943 ps, and their own figures are marked as theirs.
 
 The ports, registers, stream framing, result word, frame end and resets are defined in the interface description. This page defines the arithmetic behind the result word, the latencies and throughput, and the structure that implements them.
 
@@ -101,7 +101,7 @@ bru_rst           reset synchronisers
 Memories
 --------
 
-All nine are single-port ASAP7 fakeram macros behind wrappers. A read and a write never share a cycle, and reads win. Read data is valid only in the cycle after a read and is captured by the wrapper's output register in that cycle, so it reaches the logic 2 cycles after the address. The macros are disabled while ``scan_en`` is 1. In release 2.2 each macro but ``u_cur`` takes its clock through a clock gate that opens in exactly the cycles in which the macro is enabled (section Release 2.2).
+All nine are single-port ASAP7 fakeram macros behind wrappers. A read and a write never share a cycle, and reads win. Read data is valid only in the cycle after a read and is captured by the wrapper's output register in that cycle, so it reaches the logic 2 cycles after the address. From release 2.4 ``u_cur``'s output register is cleared while the synchronised ``rst_n`` is asserted and holds 0 until the first read after it; the other eight keep their value through a reset. The macros are disabled while ``scan_en`` is 1. In release 2.2 each macro but ``u_cur`` takes its clock through a clock gate that opens in exactly the cycles in which the macro is enabled (section Release 2.2).
 
 =======================  ====================  ====================================================
 Instance                 Macro                 Contents
@@ -228,7 +228,7 @@ Release 2.3: register copies
 
 Release 2.3 is release 2.2's RTL and function, bit for bit, with the current-row and reference-row registers copied by the layout from placed timing. The ID stays 0x42525503, and every result word and cycle count is release 2.2's. The outline, pins, macro places and power grid are release 2.0's, and the abstract equals release 2.0's.
 
-- Registers: ``u_ref.row_q`` (176 registers), which reaches all seven lanes. ``u_cur.rd_data_q`` reaches them too, but it has no reset and loads only with a read of ``u_cur``, so a copy would hold its own power-up value until the first read, and the lanes' difference registers would differ from the RTL's in the first cycles. The current row is buffered by repair, as before. The half-pel registers feed one lane each and take no copy.
+- Registers: ``u_ref.row_q`` (176 registers), which reaches all seven lanes. ``u_cur.rd_data_q`` reaches them too, but in release 2.3 it has no reset and loads only with a read of ``u_cur``, so a copy would hold its own power-up value until the first read, and the lanes' difference registers would differ from the RTL's in the first cycles. Release 2.3 buffers the current row by repair, and release 2.4 copies it (section Release 2.4). The half-pel registers feed one lane each and take no copy.
 - Choice: after global placement the copy stage reads each candidate's worst setup slack at SS through its buffers and inverters. A register with less than 120 ps whose sinks spread over more than 20 um of half-perimeter, about two lanes, gets copies. At 833 ps the row registers of both groups lie between 56.7 and 459 ps; the count rises bin by bin up to 120 ps and stays flat after it (record R8). 26 reference-row registers are copied.
 - Place: the sinks are halved along the longer side of their box until each cluster fits 20 um. The original keeps the cluster nearest to it, and each other cluster gets a copy at its centroid, 49 copies in all. A copy takes its original's D, gated clock and scan-enable nets, and an inverter of its own where its sinks read the complement. A copy is named after its original's register with ``_copy1``, ``_copy2`` and so on before the cell's suffix, ``u_ref.row_q[41]_copy1$_SDFF_PP0_`` for ``u_ref.row_q[41]$_SDFF_PP0_``.
 - Drive: each copied register and copy is an LVT SDFHx1 to SDFHx4, the smallest whose slack at placement on its cluster's load lies within 10 ps of the best; 69 of the 75 take SDFHx4. Repair sizes no flip-flop.
@@ -236,6 +236,18 @@ Release 2.3 is release 2.2's RTL and function, bit for bit, with the current-row
 - Reset: a copy is reset with its original, since the reset lies in its D and in its clock gate's enable, so the two agree from the reset on.
 - Proof: the netlist with each copy folded into its original is proved equal to the RTL, and the netlist with its copies equal to the folded one, with each copy and original mapped onto the original. The second proof holds for copies that power up like their originals, which the reset gives.
 - Timing: at 833 ps the copies take each copied register's worst path 51.6 to 199.7 ps further from the limit at placement (104.3 ps on average), but the lane-input and align stages after the tree do not gain (record R8). They cost about 0.1 point of utilisation.
+
+Release 2.4: both rows copied
+-----------------------------
+
+Release 2.4 is release 2.3's layout flow and copy stage with one RTL change: ``u_cur``'s read register is cleared by the ``clk`` domain's synchronised reset, so that its copies agree with it from the reset on, and the copy stage takes the current row as well as the reference row. The ID stays 0x42525503. No port, register, result word, latency or cycle count changes, and the abstract equals release 2.0's.
+
+- Clear: the read register's clock gate opens when read data is valid or while the synchronised ``rst_n`` is asserted, and its D is the macro's output with the clear, as ``u_ref.row_q`` has it. The register holds 0 from the first ``clk`` edge in reset until the first read after the release. No output of ``bru`` shows the register before that read, since the sequencer reads a current row before the lanes use it. Synthesis gives 35,524 cells against release 2.3's 35,490.
+- Choice: the copy stage's threshold is read again from the histogram of the 304 row registers' worst setup slack at SS after global placement. The registers lie between 54.4 and 440.4 ps; the count a 10 ps bin reaches 12 to 14 by 80 ps and stays between 9 and 20 up to 200 ps. The limit stays at 120 ps within that band: 140 ps, the end of its peak, would copy 86 registers and take the final utilisation to 55.04% (record R9).
+- Copies: 53 registers, 16 of the current row and 37 of the reference row, take 141 copies and 145 inverters. 175 of the 194 drivers are SDFHx4 and 19 SDFHx1. The copies are named, placed, sized and stitched as in release 2.3.
+- Depth: a copied register's deepest sink lies behind one repeater, the copy's own inverter, against 1.62 on average and 3 at most with copies off.
+- Timing: on one global placement the lane-input stage after the tree falls from 697.4 ps with copies off to 672.4 ps with both rows copied; the reference row alone gives 680.2 ps. The align stage does not gain (record R9).
+- Proof: as in release 2.3, in two steps. Each copy of either row is reset with its original, since both rows have the reset in their D and in their clock gate's enable.
 
 Floorplan
 ---------
@@ -268,7 +280,7 @@ The floorplan follows the data flow: the streams enter on the north edge into th
 - Routing: signals on M2 to M7, clocks on M4 to M7; M1 carries only the pin-access vias, and M8 and M9 carry power only.
 - Power: M1/M2 rails. Each net has columns on M5 (0.216 um), M7 (0.288 um) and M9 (1.6 um) and rows on M6 (0.288 um) and M8 (1.6 um), all at a 5.4 um pitch, the two nets 2.7 um apart. A net's columns lie on one line and its rows on another, so M5 to M9 meet in one stack wherever they cross. M7 allows at most 640 nm across, so the stack carries M7 straps of its own, joined to M6 by four V6 bars of the strap's width. The pins are on M9. The IR-drop check feeds each rail from M9 points at a 43.2 um bump pitch, 1.6 um square.
 - Taps: TAPCELL_ASAP7_75t_L every 25 um.
-- Clock tree: LVT BUFx8 and BUFx12f buffers with a BUFx16f root on M5-like wires, at most 30 ps of skew and 50 ps of slew at SS. ``u_cur``'s clock pin hangs on the register tree through a copy of the nearest leaf buffer. Each other SRAM's clock gate stands in the pin channel beside the macro's clock pin, and the tree takes the gate's clock pin as a sink like a register's.
+- Clock tree: LVT BUFx8 and BUFx12f buffers with a BUFx16f root on M5-like wires, built to a skew limit of 30 ps and a slew limit of 50 ps at SS. After routing the skew among the ``clk`` flip-flops at SS reads 19.4 ps in release 2.2, 21.9 ps in release 2.3 and 37.1 ps in release 2.4, since the tree builder draws a new top for each placement (record R9); the port-skew limit, 5% of the period, holds. ``u_cur``'s clock pin hangs on the register tree through a copy of the nearest leaf buffer. Each other SRAM's clock gate stands in the pin channel beside the macro's clock pin, and the tree takes the gate's clock pin as a sink like a register's.
 
 Size
 ----
