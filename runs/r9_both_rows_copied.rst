@@ -112,7 +112,7 @@ Utilisation                              54.45%           54.55%           54.77
 SLVT share of cells                      6.50% of 44,855  6.42% of 45,025  6.21% of 45,134
 =======================================  ===============  ===============  ==========================
 
-The lane-input stage's worst path now starts at a reference-row register that takes no copy (``u_ref.row_q[114]``), 20.5 ps better than release 2.3's. The design's worst path is the ``res_ready`` input into ``u_seq.outstanding_q[2]``, at +18.9 ps with the specification's 420 ps input delay; the adder tree follows at +29.5 ps.
+The picture of the copies (``doc/images/bru_copies.png``, ``make doc-picture``) shows the 53 copied registers and their 141 copies alone over the macros: they spread over the lane array south of the banks and west of ``u_cur``. The lane-input stage's worst path now starts at a reference-row register that takes no copy (``u_ref.row_q[114]``), 20.5 ps better than release 2.3's. The design's worst path is the ``res_ready`` input into ``u_seq.outstanding_q[2]``, at +18.9 ps with the specification's 420 ps input delay; the adder tree follows at +29.5 ps.
 
 Left open
 ---------
