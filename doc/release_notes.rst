@@ -99,7 +99,7 @@ What was run
    * - Verification of the RTL (record V3)
      - locked bench 16 of 16, unit benches 9 of 9, bad copies of the clear 3 of 3 caught, mutants 27 of 30 and 19 of 20 (seed 2: 27 and 17; seed 3: 26 and 18), coverage 99.47% and 98.07%, lanes 48 of 48, four-state check, 80 x 45 frame
    * - CI, ``.ci/run`` in a fresh clone of 28213c6 with an empty HOME
-     - 12 passed, 0 failed, 19.9 minutes beside the release run
+     - 12 passed, 0 failed, 19.9 minutes beside the release run; again on 945d24a, 16.7 minutes
 
 Known limits
 ~~~~~~~~~~~~

@@ -98,7 +98,7 @@ Closed:
 - Mutants at the default draw and seeds 2 and 3: 27 and 19, 27 and 17, 26 and 18 of 30 and 20, the same survivors as release 2.2 (record V3).
 - Release 2.3's setup loss against release 2.2 (record R9): the copy stage changes the tree builder's input, the tree's top moves (the worst path's registers part at the root and lose 14.6 ps of CRPR), and the repair after it lands differently (+17.8 ps of data on the near-critical paths). The loss is not in the copy stage or the copied paths, so the stage is not changed.
 - The abstract equals release 2.0's (`make lef-check`, a release fault).
-- CI: `.ci/run` in a fresh clone of 28213c6, with the lock beside it and an empty HOME, passed 12 of 12 steps in 19.9 minutes (beside the release run, on a loaded machine).
+- CI: `.ci/run` in a fresh clone of 28213c6, with the lock beside it and an empty HOME, passed 12 of 12 steps in 19.9 minutes (beside the release run, on a loaded machine), and again on 945d24a, after the records, in 16.7 minutes; its equivalence step proved the placed netlist with its 141 copies.
 - Release 2.3 builds from 54aabb3 and release 2.2 from ef7458d with `make release` (S27, S25); neither was rebuilt in this release's work.
 
 Open:
