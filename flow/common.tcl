@@ -53,6 +53,22 @@ proc read_modes_again {} {
   read_sdc -mode shift $::env(SHIFT_SDC)
 }
 
+# the clk trunk, its taps and pads route on the trunk's layers, clear of M6 and M7, which the pass-through
+# takes over the lane array
+proc keep_trunk_layers {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(clktrunk_|clktap_|clkpad_)} [$inst getName]]} {
+      lappend nets [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
+    }
+  }
+  if {![llength $nets]} {
+    error "routing: no clk trunk in the layout"
+  }
+  set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) $nets
+  puts "routing: [llength $nets] clk trunk nets on $::env(CLOCK_TRUNK_LAYERS)"
+}
+
 # both forms: the .odb for the next stage, the DEF for open tools and sign-off
 proc write_checkpoint_files {name} {
   write_db $::build/$name.odb

@@ -98,6 +98,7 @@ PIN_LAYER_OVER_MACRO := M6
 PASS_EAST_PINS_LOW := 70
 SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M4-M7
+CLOCK_TRUNK_LAYERS := M4-M5
 TAP_CELL := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE := 25
 
@@ -183,6 +184,22 @@ CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 CTS_MAX_SKEW := 30
 # ps at SS, below the clock pin limit of 60 ps at TT
 CTS_MAX_SLEW := 50
+# clk trunk at places computed from the floorplan (flow/clock_plan.tcl): root and trunk buffers, and a tap with a
+# free-running buffer for each region and each lane; LANES as in the RTL
+CLOCK_LANES := 7
+CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+CLOCK_TAP_BUFFER := BUFx12f_ASAP7_75t_L
+# the RTL's clock gates at this size drive up to so many registers alone
+CLOCK_GATE_CELL := ICGx5_ASAP7_75t_L
+CLOCK_GATE_DIRECT_SINKS := 32
+# skew within each subtree that the tree builder builds, in ps: the balance step sets the skew between them
+CLOCK_BRANCH_MAX_SKEW := 20
+# balance: early branches take pads of this cell, counted at this delay in ps at SS, in rounds until the
+# registers' late arrivals at SS lie within the skew aim, in ps
+CLOCK_PAD_BUFFER := BUFx2_ASAP7_75t_L
+CLOCK_PAD_DELAY := 27
+CLOCK_BALANCE_ROUNDS := 6
+CLOCK_BALANCE_SKEW := 20
 MACRO_CLOCK_PIN := clk
 # the gate in front of each SRAM clock pin but u_cur's; it stands beside its macro's clock pin from global
 # placement on, and the tree takes its clock pin as an ordinary sink
@@ -216,10 +233,11 @@ ECO_KEEP_FILL := 0
 ECO_SIGNOFF_OUT ?= $(ROOT)/build/signoff/pre-eco
 ECO_PARASITICS_DIR ?= $(ECO_SIGNOFF_OUT)/parasitics
 # ps and percent kept in hand: the parasitics are sign-off's own, so only real misses are repaired, except hold,
-# which keeps 6 ps: the scan-in ports' paths into the chains' first flip-flops read +1.6 ps at FF with none, and
-# the timing models, which leave out the driving cell, read hold about 3 ps lower than sign-off
+# which keeps 9 ps: the scan-in ports' paths into the chains' first flip-flops read +1.6 ps at FF with none, the
+# timing models, which leave out the driving cell, read hold about 3 ps lower than sign-off, and scan hops between
+# the tree's regions part at the root and keep little CRPR
 ECO_SETUP_MARGIN := 0
-ECO_HOLD_MARGIN := 6
+ECO_HOLD_MARGIN := 9
 ECO_SLEW_MARGIN := 0
 ECO_CAP_MARGIN := 0
 # hold buffers at most, in percent of the cells
@@ -239,7 +257,8 @@ export CHANNEL_HOLD_BUFFERS CHANNEL_DENSITY HOLD_BUFFER CHANNEL_FLOP PORT_BUFFER
 export PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST PIN_LAYER_OVER_MACRO PASS_EAST_PINS_LOW SIGNAL_LAYERS CLOCK_LAYERS
 export TAP_CELL TAP_DISTANCE PDN_STRAP_PITCH PDN_MESH_PITCH PDN_M5_WIDTH PDN_MESH_WIDTH PDN_M7_WIDTH PDN_CUT_PITCH_V6 PDN_CUT_PITCH_V7 PDN_CUT_PITCH_V8 POWER_FEED_PITCH POWER_BUMP_SIZE SUPPLY_VOLTS
 export SCAN_CHAINS SCAN_HCLK_CHAINS SCAN_ENABLE SCAN_STRIPE SCAN_SYNC_DEPTH LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED SLEW_MARGIN
+export CLOCK_LANES CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CLOCK_GATE_CELL CLOCK_GATE_DIRECT_SINKS CLOCK_PAD_BUFFER CLOCK_PAD_DELAY CLOCK_BALANCE_ROUNDS CLOCK_BALANCE_SKEW CLOCK_BRANCH_MAX_SKEW
 export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW MACRO_CLOCK_PIN MACRO_CLOCK_GATE MACRO_CLOCK_GATE_REACH SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 export REGISTER_COPIES REGISTER_COPY_CELLS REGISTER_COPY_SPAN REGISTER_COPY_SLACK REGISTER_COPY_SIZES REGISTER_COPY_SIZE_TOLERANCE
 export SPARE_TIE SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_GROUPS SPARE_CLOCK SPARE_HCLK_CLOCK
-export ROUTE_CONGESTION_ITERATIONS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS FILL_CELLS LAYER_MAP_TECH CELL_GDS RCX_RULES
+export CLOCK_TRUNK_LAYERS ROUTE_CONGESTION_ITERATIONS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS FILL_CELLS LAYER_MAP_TECH CELL_GDS RCX_RULES
