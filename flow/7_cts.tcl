@@ -385,13 +385,23 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   foreach entry $measured {
     lassign $entry branch name net count minimum mean maximum
     set count [expr {int(floor(($latest - ($minimum + $maximum) / 2.0) / $pad_delay + 0.4))}]
-    if {"$branch $name" in $settled || ($name ne "free" && "$branch gates" in $settled)} {
+    if {"$branch $name" in $settled || ($name ne "free" && "$branch gates" in $settled) || "$branch whole" in $settled} {
       set count 0
     }
     dict set wanted $branch $name $count
   }
   set round_pads [dict create]
   dict for {branch members} $wanted {
+    # a lane whose registers and gates are all early waits at its own buffer
+    if {[regexp {^lane([0-9]+)$} $branch -> lane]} {
+      set whole [tcl::mathfunc::min {*}[dict values $members]]
+      for {set pad 0} {$pad < $whole} {incr pad} {
+        dict lappend round_pads "$branch whole" [add_pad input clktrunk_lane$lane [inst_location clktrunk_lane$lane]]
+      }
+      dict for {name count} $members {
+        dict set members $name [expr {$count - $whole}]
+      }
+    }
     set gate_counts [dict values [dict remove $members free]]
     set common [expr {[llength $gate_counts] ? [tcl::mathfunc::min {*}$gate_counts] : 0}]
     set gate_tap [expr {[string match *_macros $branch] ? "clktap_$branch" : "clktap_${branch}_gates"}]
@@ -430,8 +440,8 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   foreach entry $measured {
     lassign $entry branch name net count minimum mean maximum
     if {$maximum <= $latest_before + $pad_delay / 2.0} continue
-    foreach key [list "$branch $name" "$branch gates"] {
-      if {[dict exists $round_pads $key] && $key ni $late_keys && ($key eq "$branch $name" || $name ne "free")} {
+    foreach key [list "$branch $name" "$branch gates" "$branch whole"] {
+      if {[dict exists $round_pads $key] && $key ni $late_keys && ($key ne "$branch gates" || $name ne "free")} {
         lappend late_keys $key
       }
     }
@@ -484,11 +494,21 @@ close $tree_report
 read_modes_again
 estimate_parasitics -placement
 
-# the trunk and the pads stay as they are through repair, the ECO and the views
+# the trunk and the pads stay as they are through repair, the ECO and the views, and so do the subtrees'
+# buffers, since timing repair would otherwise resize them and undo the balance
 foreach inst [$block getInsts] {
   if {[regexp {^(clktrunk_|clktap_|clkpad_)} [$inst getName]]} {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[regexp {^clkbuf_} [$inst getName]]} {
+    $inst setDoNotTouch 1
   }
 }
 report_stage 7_cts_built

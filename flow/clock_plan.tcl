@@ -114,7 +114,8 @@ proc clock_plan_row_orient {y} {
 # the plan: a list of {name master x y orientation driver}, places in um of the lower left corner. The root stands over
 # the clk pin; two trunk buffers feed the west and the east half; each branch has two taps side by side, one for
 # the branch's free-running registers and one for its clock gates. The lanes' subtrees are the smallest, so
-# their taps hang one trunk buffer lower, which the other branches' deeper subtrees make up.
+# their taps hang one trunk buffer lower, which the other branches' deeper subtrees make up, and each lane has a
+# buffer of its own over its two taps, so that every path within a lane parts below the lane's branch.
 proc clock_plan {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -171,6 +172,11 @@ proc clock_plan {} {
     [expr {$band_top - $::env(ROW_HEIGHT)}] clktrunk_east
   foreach branch [clock_plan_branches] {
     lassign [dict get $regions $branch] driver x y
+    if {[string match lane* $branch]} {
+      set lane [string range $branch 4 end]
+      lappend wishes clktrunk_lane$lane $tap_master [expr {$x - 1.5}] $y $driver
+      set driver clktrunk_lane$lane
+    }
     lappend wishes clktap_$branch $tap_master $x $y $driver
     lappend wishes clktap_${branch}_gates $tap_master [expr {$x + 1.5}] $y $driver
   }
