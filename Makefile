@@ -11,10 +11,10 @@ include flow/Makefile
 include checks/checks.mk
 include checks/views.mk
 
-.PHONY: test model-test cases cases-check bench unit unit-faults mutants coverage bench-full lanes early xcheck scan-test signoff release power-sources doc-picture spare-table clean
+.PHONY: test model-test cases cases-check bench unit unit-faults mutants coverage bench-full lanes early tree-ci xcheck scan-test signoff release power-sources doc-picture clock-picture spare-table clean
 
 # what continuous integration runs: every step, then a count
-TEST_STEPS := model-test cases-check bench unit unit-faults mutants coverage bench-full lanes xcheck flow-ci early
+TEST_STEPS := model-test cases-check bench unit unit-faults mutants coverage bench-full lanes xcheck flow-ci early tree-ci
 
 test:
 	@passed=0; failed=0; \
@@ -82,6 +82,10 @@ xcheck:
 early: flow-place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/6_place.def --out $(SIGNOFF_OUT)/early
 
+# the clk tree stage, then the tree report on its layout, on that layout with a tap moved and on the placement
+tree-ci: flow-cts
+	$(MAKE) --no-print-directory tree-report-faults
+
 # scan shift through every chain of the final netlist
 scan-test: flow-final
 	SIMULATE="$(SIMULATE)" SCAN_LIBS="$(CORNER_LIBS)" tests/scan/run.sh $(FLOW_BUILD)/$(FINAL_STAGE).v $(FLOW_BUILD)/5_scan_chains.chains
@@ -90,6 +94,7 @@ scan-test: flow-final
 signoff: flow-final flow-views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bru_1200_lp; status=$$?; \
 	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(SIGNOFF_OUT)/bru_1200_lp || status=1; \
+	$(MAKE) --no-print-directory tree-report CHECK_DIR=$(SIGNOFF_OUT)/bru_1200_lp || status=1; \
 	$(MAKE) --no-print-directory scan-test || status=1; \
 	$(MAKE) --no-print-directory views-check VIEWS_SIGNOFF_DIR=$(SIGNOFF_OUT)/bru_1200_lp || status=1; \
 	test $$status -eq 0
@@ -106,6 +111,13 @@ doc-picture: flow-final
 	PICTURE_DEF=$(FLOW_BUILD)/$(FINAL_STAGE).def PICTURE_PNG=$(CURDIR)/doc/images/bru_copies.png PICTURE_RESOLUTION=0.15 \
 	PICTURE_PAIRS=$(FLOW_BUILD)/reports/4_clone_registers.pairs QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" \
 	CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" $(OPEN_LAYOUT) $(FLOW_DIR)/picture.tcl > build/doc_picture_copies.log 2>&1
+
+# the clk tree over the floorplan: root, trunk, taps, clock gates, balance pads and the tree builder's buffers
+clock-picture: flow-final
+	PICTURE_DEF=$(FLOW_BUILD)/$(FINAL_STAGE).def PICTURE_PNG=$(CURDIR)/doc/images/bru_clock_tree.png PICTURE_RESOLUTION=0.2 \
+	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	$(OPEN_LAYOUT) $(FLOW_DIR)/picture_clock.tcl > build/clock_picture.log 2>&1 || (tail -5 build/clock_picture.log; exit 1)
+	grep '^clock picture' build/clock_picture.log
 
 # the spare cells of the final layout, a table for the integration notes
 spare-table: flow-final

@@ -95,3 +95,57 @@ path-reports:
 .PHONY: row-depth
 row-depth:
 	@$(call own_check,row_depth,$(CHECK_DATABASE) $(CHECKS_DIR)/row_depth.tcl)
+
+# where the launch and capture clock paths of each lane's adder-tree pairs and of the worst paths part, with
+# their CRPR, in func; fails where a lane's pair parts above the lane's own branch of the tree. CHECK_DIR is a
+# sign-off run's folder, or a flow build folder with PARTING_STAGE naming the stage whose DEF is read
+# (parasitics estimated from placement)
+PARTING_STAGE ?=
+PARTING_REPORT ?= $(CHECK_WORK)/clock_parting.rpt
+.PHONY: clock-parting
+clock-parting:
+	@$(call own_check,clock_parting,PARTING_REPORT="$(abspath $(PARTING_REPORT))" PARTING_RTL_TOP="$(ROOT)/rtl/$(CHECK_TOP).sv" \
+	  PARTING_STAGE="$(PARTING_STAGE)" PARTING_DATABASE="$(CHECK_DATABASE)" PARTING_RC_SETTINGS="$(RC_SETTINGS)" \
+	  PARTING_CLOCK_LAYER="$(CLOCK_WIRE_LAYER)" $(CHECK_TIMER) $(CHECKS_DIR)/clock_parting.tcl)
+
+# the clk tree of one layout: its top against the plan, taps, gate copies, added cells and arrivals at SS.
+# CHECK_DIR is a sign-off run's folder (extracted parasitics), or a flow build folder with TREE_STAGE naming the
+# stage whose DEF is read (parasitics estimated from placement); TREE_DEF names a DEF outright
+TREE_STAGE ?=
+TREE_DEF ?=
+TREE_MAX_SKEW_PS ?= $(CTS_MAX_SKEW)
+TREE_LOG ?= clock_tree
+.PHONY: tree-report tree-report-faults
+tree-report:
+	@$(call own_check,$(TREE_LOG),TREE_STAGE="$(TREE_STAGE)" TREE_DEF="$(if $(TREE_DEF),$(abspath $(TREE_DEF)))" \
+	  TREE_MAX_SKEW_PS="$(TREE_MAX_SKEW_PS)" TREE_RC_SETTINGS="$(RC_SETTINGS)" TREE_CLOCK_LAYER="$(CLOCK_WIRE_LAYER)" \
+	  $(CHECK_DATABASE) $(CHECKS_DIR)/clock_tree.tcl)
+
+# the report seen to fail on the tree stage's layout with one tap moved and on the placement before the tree,
+# and seen to pass on the tree stage's layout as it is
+TREE_FAULT_BUILD ?= $(or $(FLOW_BUILD),$(ROOT)/build/flow)
+TREE_FAULT_STAGE ?= 7_cts
+TREE_FAULT_BEFORE ?= 6_place
+TREE_FAULT_CELL ?= clktap_lane3
+# um east and north: forty sites
+TREE_FAULT_SHIFT ?= 2.16 0
+TREE_FAULT_WORK ?= $(CHECK_WORK)/tree_faults
+TCLSH ?= tclsh
+
+# one run of the report and its expected result line: name, DEF, pass or fail, pattern
+tree_expect = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tree-report CHECK_DIR="$(TREE_FAULT_BUILD)" \
+  CHECK_WORK="$(TREE_FAULT_WORK)" TREE_STAGE= TREE_DEF="$(2)" TREE_LOG=tree_$(1) > $(TREE_FAULT_WORK)/$(1).out 2>&1; \
+  status=$$?; last=$$(grep '^TREE ' $(TREE_FAULT_WORK)/$(1).out | tail -1); echo "$(1): $${last:-no result line}"; \
+  if [ $$status $(if $(filter pass,$(3)),-eq,-ne) 0 ] && echo "$$last" | grep -q -E '$(4)'; then passed=$$((passed + 1)); \
+  else failed="$$failed $(1)"; echo "$(1): expected to $(3) with a line matching '$(4)', ended with status $$status"; fi
+
+tree-report-faults:
+	@mkdir -p $(TREE_FAULT_WORK); rm -f $(TREE_FAULT_WORK)/moved_tap.def; passed=0; failed=""; \
+	$(TCLSH) $(CHECKS_DIR)/move_instance.tcl $(TREE_FAULT_BUILD)/$(TREE_FAULT_STAGE).def $(TREE_FAULT_WORK)/moved_tap.def \
+	  $(TREE_FAULT_CELL) $(TREE_FAULT_SHIFT) || failed="$$failed move"; \
+	$(call tree_expect,moved_tap,$(TREE_FAULT_WORK)/moved_tap.def,fail,^TREE FAIL: .*$(TREE_FAULT_CELL) moved by); \
+	$(call tree_expect,before_tree,$(TREE_FAULT_BUILD)/$(TREE_FAULT_BEFORE).def,fail,^TREE FAIL: .*planned cells missing); \
+	$(call tree_expect,planned,$(TREE_FAULT_BUILD)/$(TREE_FAULT_STAGE).def,pass,^TREE PASS: top as planned); \
+	test -z "$$failed" || echo "not as expected:$$failed"; \
+	echo "tree-faults: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
