@@ -62,6 +62,9 @@ proc tree_part {pin level} {
   if {$cell_name eq "clktrunk_root" || ($level == 1 && ![regexp $::trunk_pattern $cell_name])} {
     return root
   }
+  if {[regexp {^clktrunk_lane[0-9]+$} $cell_name]} {
+    return "lane branch"
+  }
   if {[regexp $::trunk_pattern $cell_name]} {
     return trunk
   }

@@ -490,6 +490,11 @@ if {[llength $removed]} {
 }
 close $tree_report
 
+# the tree is accepted before routing only within the skew limit, on the late arrivals at SS
+if {[branch_skew $measured] > $::env(CTS_MAX_SKEW)} {
+  error "clock tree: [format %.1f [branch_skew $measured]] ps of skew among the clk registers after the balance, over $::env(CTS_MAX_SKEW) ps"
+}
+
 # the port budgets follow the balanced tree's mean arrival
 read_modes_again
 estimate_parasitics -placement

@@ -61,7 +61,7 @@ proc clock_plan_overlaps {box boxes} {
 
 # the nearest legal place to a wish, in um: on a row and the site grid, clear of the keep-outs, of the
 # floorplan's tap cells and of the tree cells already planned; rows are searched outwards from the wish
-proc clock_plan_legal {x y master taken} {
+proc clock_plan_legal {x y master taken fixed} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
@@ -73,13 +73,7 @@ proc clock_plan_legal {x y master taken} {
   set core_east [microns [$core xMax]]
   set core_north [microns [$core yMax]]
   set keepouts [clock_plan_keepouts]
-  set fixed $taken
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
-      set box [$inst getBBox]
-      lappend fixed [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-    }
-  }
+  set fixed [concat $fixed $taken]
   set row0 [expr {round(($y - $core_south) / $row_height)}]
   set column0 [expr {round(($x - $core_west) / $site)}]
   for {set step 0} {$step < 200} {incr step} {
@@ -181,12 +175,19 @@ proc clock_plan {} {
     lappend wishes clktap_${branch}_gates $tap_master [expr {$x + 1.5}] $y $driver
   }
 
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
+      set box [$inst getBBox]
+      lappend taps [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
   set plan {}
   set taken {}
   foreach {name master x y driver} $wishes {
     set width [microns [$master getWidth]]
     set height [microns [$master getHeight]]
-    set box [clock_plan_legal [expr {$x - $width / 2.0}] [expr {$y - $height / 2.0}] $master $taken]
+    set box [clock_plan_legal [expr {$x - $width / 2.0}] [expr {$y - $height / 2.0}] $master $taken $taps]
     lappend taken [lrange $box 0 3]
     lassign $box x0 y0 x1 y1 orientation
     lappend plan [list $name [$master getName] [format %.3f $x0] [format %.3f $y0] $orientation $driver]
