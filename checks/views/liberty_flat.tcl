@@ -12,6 +12,7 @@ run_check "views liberty $corner" {
   set handle [open $out.part w]
   foreach group $port_groups {
     puts $handle "group\t$group\t[group_slack $group $side]"
+    puts $handle "async\t$group\t[group_slack $group $side 1]"
   }
 
   # the register whose arrival a budget counts from, early and late

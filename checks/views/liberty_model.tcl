@@ -23,13 +23,14 @@ proc read_flat_figures {corner} {
     set fields [split $line \t]
     switch [lindex $fields 0] {
       group   { dict set figures group [lindex $fields 1] [lindex $fields 2] }
+      async   { dict set figures async [lindex $fields 1] [lindex $fields 2] }
       arrival { dict set figures arrival [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] }
       port    { dict set figures port [lindex $fields 1] [lrange $fields 2 3] }
       ""      {}
       default { error "unread line in the flat figures: $line" }
     }
   }
-  foreach key {group arrival port} {
+  foreach key {group async arrival port} {
     if {![dict exists $figures $key]} {
       error "flat figures of $corner hold no $key lines"
     }
@@ -172,6 +173,15 @@ run_check "views liberty $corner" {
     }
     puts [format "views liberty %s: %-5s %s slack model %8s ps  flat %8s ps  gap %6s ps" $corner $group \
       [dict get {max setup min hold} $side] $model $flat_slack $gap]
+  }
+  # the asynchronous reset inputs' paths to outputs, through the synchronisers' clear: shown, not judged
+  foreach group $port_groups {
+    set model [group_slack $group $side 1]
+    set flat_slack [dict get $flat async $group]
+    if {$model ne "NA" || $flat_slack ne "NA"} {
+      puts [format "views liberty %s: %-5s %s slack from the reset inputs, model %8s ps  flat %8s ps, not judged" \
+        $corner $group [dict get {max setup min hold} $side] $model $flat_slack]
+    }
   }
 
   # arcs: a setup and a hold check on every input that flat timing reaches, a clock-to-output arc on every output,

@@ -55,15 +55,20 @@ proc group_ports {group direction} {
 }
 
 # worst slack, in ps, of the paths that start at the group's inputs or end at its outputs; NA without a constrained path
-proc group_slack {group side} {
+proc group_slack {group side {async 0}} {
   set worst ""
   foreach {direction option} {input -from output -to} {
     set ports [group_ports $group $direction]
     if {![llength $ports]} {
       continue
     }
-    foreach path_end [find_timing_paths $option $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+    foreach path_end [find_timing_paths $option $ports -path_delay $side -group_path_count 200 -endpoint_path_count 4 \
         -sort_by_slack] {
+      # paths from the asynchronous reset inputs through the synchronisers' clear are compared apart
+      set start [get_full_name [lindex [[$path_end path] pins] end]]
+      if {($start in $::env(VIEWS_ASYNC_INPUTS)) != $async} {
+        continue
+      }
       set slack [$path_end slack]
       if {abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} {
         set worst $slack
