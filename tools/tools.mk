@@ -25,5 +25,8 @@ SIMULATE = poppy sim
 # layout settings that only laypnr has, sourced by the placement stage
 PLACE_HOOK := $(TOOLS_DIR)/place_hook.tcl
 
+# layout settings that only laypnr has, sourced by the global route and ECO stages
+ROUTE_HOOK := $(TOOLS_DIR)/route_hook.tcl
+
 # layout settings that only laypnr has, sourced by the sessions that write the timing models
 VIEWS_HOOK := $(TOOLS_DIR)/views_hook.tcl
