@@ -17,7 +17,8 @@ set ::clock_tree_built 1
 read_scenes $eco_input
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-keep_trunk_layers
+set ::trunk_nets [trunk_nets]
+source $::env(ROUTE_HOOK)
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 

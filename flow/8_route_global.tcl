@@ -6,7 +6,8 @@ set ::clock_tree_built 1
 read_scenes 7_cts
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-keep_trunk_layers
+set ::trunk_nets [trunk_nets]
+source $::env(ROUTE_HOOK)
 
 set reports $::env(FLOW_BUILD)/reports
 set congestion $reports/8_route_global_congestion.rpt

@@ -11,7 +11,7 @@ DESIGN_JSON ?= $(ROOT)/design.json
 FLOW_BUILD ?= $(ROOT)/build/flow
 # recipes change folder, so a relative build folder from the command line is made absolute
 override FLOW_BUILD := $(abspath $(FLOW_BUILD))
-export FLOW_DIR FLOW_BUILD DESIGN_JSON PLACE_HOOK VIEWS_HOOK
+export FLOW_DIR FLOW_BUILD DESIGN_JSON PLACE_HOOK ROUTE_HOOK VIEWS_HOOK
 
 # sources from the design description, relative to the root
 design_key = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); v=d.get("$(1)") or []; print(" ".join(v) if isinstance(v,list) else v)')
@@ -69,7 +69,7 @@ cts_files := $(FLOW_DIR)/7_cts.tcl $(FLOW_DIR)/clock_plan.tcl $(LAYOUT_FILES)
 cts_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE CLOCK_LANES CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CLOCK_GATE_CELL CLOCK_GATE_DIRECT_SINKS CLOCK_PAD_BUFFER \
                 CLOCK_PAD_DELAY CLOCK_BALANCE_ROUNDS CLOCK_BALANCE_SKEW CLOCK_BRANCH_MAX_SKEW TAP_CELL MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP ROW_HEIGHT CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW MACRO_CLOCK_PIN MACRO_CLOCK_GATE \
                 SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
-route_global_files := $(FLOW_DIR)/8_route_global.tcl $(LAYOUT_FILES)
+route_global_files := $(FLOW_DIR)/8_route_global.tcl $(ROUTE_HOOK) $(LAYOUT_FILES)
 route_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SLEW_MARGIN SIGNAL_LAYERS CLOCK_LAYERS CLOCK_TRUNK_LAYERS ROUTE_CONGESTION_ITERATIONS \
                          SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 route_files := $(FLOW_DIR)/9_route.tcl $(LAYOUT_FILES)
@@ -78,7 +78,7 @@ fill_files := $(FLOW_DIR)/10_fill.tcl $(FLOW_DIR)/common.tcl
 fill_settings := $(LAYOUT_SETTINGS) FILL_CELLS
 final_files := $(FLOW_DIR)/11_final.tcl $(LAYOUT_FILES)
 final_settings := $(LAYOUT_SETTINGS) RCX_RULES FILL_CELLS POWER_FEED_PITCH POWER_BUMP_SIZE SUPPLY_VOLTS
-eco_files := $(FLOW_DIR)/12_eco.tcl $(FLOW_DIR)/eco_place.tcl $(LAYOUT_FILES) $(ECO_PARASITICS_DIR)/SS.spef $(ECO_PARASITICS_DIR)/FF.spef
+eco_files := $(FLOW_DIR)/12_eco.tcl $(FLOW_DIR)/eco_place.tcl $(ROUTE_HOOK) $(LAYOUT_FILES) $(ECO_PARASITICS_DIR)/SS.spef $(ECO_PARASITICS_DIR)/FF.spef
 eco_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS CLOCK_TRUNK_LAYERS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS \
                 FILL_CELLS RCX_RULES ECO_INPUT ECO_OUTPUT ECO_KEEP_FILL ECO_PARASITICS_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
                 ECO_HOLD_BUFFER_PERCENT SCAN_ENABLE

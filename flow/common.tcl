@@ -53,9 +53,9 @@ proc read_modes_again {} {
   read_sdc -mode shift $::env(SHIFT_SDC)
 }
 
-# the clk trunk, its taps and pads route on the trunk's layers, clear of M6 and M7, which the pass-through
-# takes over the lane array
-proc keep_trunk_layers {} {
+# the nets of the clk trunk, its taps and pads, which route on the trunk's layers, clear of M6 and M7, which the
+# pass-through takes over the lane array; the routing hook gives them their layers
+proc trunk_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^(clktrunk_|clktap_|clkpad_)} [$inst getName]]} {
@@ -65,8 +65,8 @@ proc keep_trunk_layers {} {
   if {![llength $nets]} {
     error "routing: no clk trunk in the layout"
   }
-  set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) $nets
   puts "routing: [llength $nets] clk trunk nets on $::env(CLOCK_TRUNK_LAYERS)"
+  return $nets
 }
 
 # both forms: the .odb for the next stage, the DEF for open tools and sign-off
