@@ -558,3 +558,49 @@ The plan of the current-row reset and the copies of both rows was reviewed again
      - mutant draws at the default seed and seeds 2 and 3 (record V3): no mutant drawn, set-aside ones included, lies in the clear; each of the three kinds has a bad copy that ``make unit-faults`` shows the unit bench failing
      - closed (V3)
 
+
+Findings of the review of release 2.5
+-------------------------------------
+
+The plan of the clock tree's top was reviewed against the requirements, the whole plan with its release 2.5 section, record R9, the tree stage and flow settings, S29's path reports, record P2's flip-flop and gate counts, the RTL's clock-gate instances, the sign-off command's notes on own trunks and port budgets, and the layout tool's notes on its tree builder, in the same three hunts. Rows RT-1 and RT-2 rest on those notes and S29's path reports, rows RT-3 to RT-5 on estimates from S29's figures. The tree changes no RTL, so the function rows above stand. Layouts G18 to G22 are the tree's trials (record R10), G21 the release layout, built again from a clean checkout by run S31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RT-1
+     - ``func`` at SS: ``u_pxin.u_bank_icg`` and its 256 registers, already the latest sinks. Under a trunk the tree builder builds each net that it is given alone and balances none against another, and a gated net that it is not given gets no tree. The plan gave no step for balancing the 83 gates.
+     - serious
+     - Every sink is assigned to a tap, and a balance step pads early branches with BUFx2 cells at a lane buffer, a tap, a gate tap or a gate, takes back pads that overshoot and keeps the round of least skew. The trunk, pads and subtrees' buffers carry ``dont_touch``. This differs from the plan in three points. No gate is copied, since the flow's proof proves no copy of a gate. Instead each gate moves to the middle of its registers and takes ICGx5, so that a gate of at most 32 registers drives them without a tree. The SRAM gates hang on two taps of their own.
+     - ``make tree-report`` (skew at most 30 ps among the ``clk`` flip-flops at SS) and ``make tree-report-faults`` (a moved tap and the layout before the tree must fail), a CI step; the tree stage fails above 30 ps before routing; release run S31: 26.0 ps among 8,379 flip-flops at SS, against 37.1 ps in release 2.4
+     - closed (S31, R10)
+   * - RT-2
+     - A tap for all lanes carries about 3,000 sinks and needs one buffer level more than the result port's tap with 820, 30 to 38 ps at SS, so the taps differ by more than the skew limit before any gate counts.
+     - serious
+     - Each lane has a branch of its own, and the balance step of RT-1 delays early taps to the latest. The flow's balance report and the tree report give each tap's and each lane's arrival at SS.
+     - ``make tree-report``, arrivals by tap and lane; release run S31: 37 trunk and tap cells, 84 pads; the branches' middles within 27.0 ps of late arrival before routing
+     - closed (S31, R10)
+   * - RT-3
+     - Lane 6's pair ``diff_q[5][1]`` to ``low_sum_q[9]``, 7 um apart, shares its clock path to the leaf in one layout and parts at a shared lanes' tap in the next, about 10 ps of CRPR at SS. The planned measure, tap sites and pairs parting at the root, is equal by construction and cannot show it.
+     - serious
+     - Each lane's registers go to the lane's own branch by name, and each lane's free-running and gate taps hang on a buffer of the lane's own (commit 65b1b63), so that the accumulate pairs part within the lane's branch too.
+     - ``make clock-parting``, which fails where a lane's pair parts above its lane's branch at SS or FF; record R10. On the layouts without lane buffers 13,552 accumulate pairs parted at the lanes' trunk buffer; on G21 and G22 (copies on and off) all 20,272 pairs part within their lane's branch, and the 37 planned cells stand on the same sites
+     - closed (S31, R10)
+   * - RT-4
+     - FF, ``func`` and ``shift``: S29's worst hold, +8.1 ps, is a scan hop (``u_cand.left_x_q[6]`` to ``u_prev.rd_data_q[0]/SI``). Hops between regions part at the root and keep little CRPR, and with repair aiming at 10 ps and the ECO stage at 6 ps, sign-off lands between +6 and +10 ps.
+     - serious
+     - The ECO stage's hold margin is 9 ps, and the hold buffers of each stage are counted against release 2.4's.
+     - the hold buffers of each stage against release 2.4's (record R10): 4,010, 5,253 and 5,266 after the tree, global route and the ECO, against 4,423, 5,590 and 5,590; release run S31: hold +9.1 ps at FF in both modes
+     - closed (S31, R10)
+   * - RT-5
+     - S29's final 54.77% leaves 0.23 point, 57 um2, under the 55.0% check, and about 150 tree cells of x12 and x16 take 39 to 48 um2 before balance and hold buffers.
+     - serious
+     - Every cell that the tree adds is counted at its size from the tree report, against the utilisation check.
+     - the tree report's count of added cells and the utilisation of the release run S31: the tree adds 23.7 um2 over release 2.4's and hold repair saves 32.8 um2 (record R10); 54.77%, as in release 2.4
+     - closed (S31, R10)

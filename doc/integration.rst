@@ -138,6 +138,46 @@ Software
 
 A driver writes CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y and LAMBDA, then START, and waits for the DONE or ERROR interrupt before the next START. A START written while BUSY is 1 is refused and counted as an error. The sources must send each frame starting with its marker beat; after an error or abort the block drops the rest of the ended frame by itself.
 
+Release 2.5
+-----------
+
+Release 2.5 is a new layout of the speed grade with release 2.4's RTL, function and register copies, in release 2.0's outline with its pins and macro places. The root, trunk buffers and taps of its ``clk`` tree stand at places that the flow derives from the floorplan alone (specification, section Release 2.5: the clock tree planned), the same in every layout on this floorplan. The table gives each cell's lower left corner from the die's origin. The lane buffers and their taps stand 1.080 um apart in y, lane 0 southmost, and balance pads (``clkpad_*``) may stand between a cell and its driver.
+
+================================================  =======  ====================  ================  ============================  ===========
+Cells                                             Master   Driven by             x (um)            y (um)                        Orientation
+================================================  =======  ====================  ================  ============================  ===========
+``clktrunk_root``                                 BUFx16f  ``clk`` pin           145.368           1.620                         N
+``clktrunk_west``                                 BUFx16f  ``clktrunk_root``     63.180            34.830                        FS
+``clktrunk_east``                                 BUFx16f  ``clktrunk_root``     154.872           34.830                        FS
+``clktrunk_lanes``                                BUFx16f  ``clktrunk_east``     149.796           28.080                        N
+``clktrunk_lane0`` to ``clktrunk_lane6``          BUFx12f  ``clktrunk_lanes``    151.362           24.840 to 31.320              N
+``clktap_lane<k>``, ``clktap_lane<k>_gates``      BUFx12f  ``clktrunk_lane<k>``  152.874, 154.386  that of ``clktrunk_lane<k>``  N
+``clktap_pass_west``, ``clktap_pass_west_gates``  BUFx12f  ``clktrunk_west``     17.604, 19.116    34.830                        FS
+``clktap_vector``, ``clktap_vector_gates``        BUFx12f  ``clktrunk_west``     57.834, 59.346    51.840                        N
+``clktap_control``, ``clktap_control_gates``      BUFx12f  ``clktrunk_west``     105.354, 106.866  17.820                        N
+``clktap_vector_macros``                          BUFx12f  ``clktrunk_west``     57.834            68.580                        N
+``clktap_pixel``, ``clktap_pixel_gates``          BUFx12f  ``clktrunk_east``     152.874, 154.386  60.210                        FS
+``clktap_east``, ``clktap_east_gates``            BUFx12f  ``clktrunk_east``     196.884, 198.396  34.830                        FS
+``clktap_pixel_macros``                           BUFx12f  ``clktrunk_east``     152.874           68.580                        N
+================================================  =======  ====================  ================  ============================  ===========
+
+The ``clk`` insertion delay to the flip-flops below is that of the release layout, from the project's clock check on sign-off run S31's extraction.
+
+======  ==========================  =====================  ======================
+Corner  Mean arrival (ps)           Skew (ps)              Release 2.4, mean (ps)
+======  ==========================  =====================  ======================
+SS      232.9, from 219.5 to 245.5  26.0                   182.5
+TT      177.1                       23.0                   134.6
+FF      145.4                       22.7                   107.9
+======  ==========================  =====================  ======================
+
+- Budgets: the port budgets count from the mean arrival at the registers, so a top that balances its tree to the block's mean arrival keeps every budget. The mean rises by 50.4 ps at SS from release 2.4.
+- SRAMs: the SRAM clock pins arrive at 225.8 to 248.0 ps at SS, within 2.5 ps of the flip-flops' range.
+- ECO cells: an ECO does not move, resize or rebuild ``clktrunk_*``, ``clktap_*``, ``clkpad_*`` or the tree builder's buffers (``clkbuf_*``), which carry ``dont_touch``. The trunk, tap and pad nets route on M4 and M5.
+- ECO sinks: a new register joins the nearest leaf of its branch, that is, of its lane, of its clock gate or of its region's free-running tap.
+- ECO check: after the change, ``make tree-report`` on the sign-off run's folder must print ``TREE PASS``. It fails where a planned cell is missing, moved or driven otherwise, or where the skew among the ``clk`` flip-flops exceeds 30 ps at SS.
+- Clock gates: the RTL's clock gates are ICGx5 in the netlist, against ICGx1 in release 2.4; the views' netlist and the scan shift test's models carry that size.
+
 Release 2.4
 -----------
 

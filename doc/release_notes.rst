@@ -1,6 +1,115 @@
 Release notes
 =============
 
+Release 2.5
+-----------
+
+Release 2.5 is the speed grade with the top of its ``clk`` tree placed from the floorplan: release 2.4's RTL of commit 271a68e and its function, bit for bit, with ID 0x42525503, every cycle count and both rows' copies unchanged, on a new layout in release 2.0's outline whose placement equals release 2.4's. Release 2.4 read 37.1 ps of skew among the ``clk`` flip-flops at SS, over the tree's limit of 30 ps, and its tree builder drew the tree's top anew from each placement, so the worst setup slack moved from +39.7 ps in release 2.2 to +18.9 ps in release 2.4 on paths whose logic did not change (record R9). Release 2.5 is built by ``make release`` from commit 50aed1c (run S31).
+
+Contents
+~~~~~~~~
+
+- Trunk and taps: a root over the ``clk`` pin, a west, an east and a lanes trunk buffer, a free-running tap and a gate tap for each of five regions, a lane buffer over each lane's two taps, and two taps for the SRAM gates under the macro rows. The flow derives their 37 places from the floorplan alone and holds the cells in place.
+- Sinks: each lane's registers and gates go to the lane's branch by name, and every other sink to the nearest region tap by place.
+- Clock gates: the RTL's gates move to the middle of their registers and take ICGx5, so that a gate of at most 32 registers drives them directly. No gate is copied, since the flow's proof pairs register copies and no copy of a gate is proved.
+- Balance: the tree builder builds a tree within 20 ps on each free-running tap's net and on each gate of more than 32 registers, and the flow pads early branches with BUFx2 cells and keeps the round of least skew: 84 pads. The tree stage fails above 30 ps of skew before routing.
+- Held: the trunk nets route on M4 and M5, and the trunk, taps, pads and subtrees' buffers carry ``dont_touch`` through repair, the ECO stage and the views. The ECO stage repairs hold to 9 ps at FF, against 6 ps in release 2.4.
+- Checks: the tree report (``make tree-report``, in ``make signoff``) compares the layout's top with the plan and the skew with 30 ps, and ``make tree-report-faults``, a CI step, requires it to fail on a moved tap and on the layout before the tree and to pass on the tree stage's layout. The parting report (``make clock-parting``) fails where a lane's pair parts above its lane's branch. The views check of the timing model compares each port group's register paths, and shows the reset inputs' paths to outputs apart.
+- Software: no change.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.3, S27
+     - Release 2.4, S29
+     - Release 2.5, S31
+   * - Worst setup slack at SS
+     - +24.0 ps
+     - +18.9 ps
+     - +27.9 ps
+   * - Worst hold slack at FF, both modes
+     - +9.2 ps
+     - +8.1 ps
+     - +9.1 ps
+   * - Worst port path
+     - ``res_ready`` +31.6 ps
+     - ``res_ready`` +18.9 ps
+     - ``res_ready`` +49.9 ps
+   * - Skew among the ``clk`` flip-flops at SS
+     - 21.9 ps
+     - 37.1 ps
+     - 26.0 ps over 8,379 flip-flops
+   * - Mean ``clk`` arrival at SS
+     - 199.3 ps
+     - 182.5 ps
+     - 232.9 ps, from 219.5 to 245.5 ps
+   * - SRAM clock pins at SS
+     - not reported
+     - up to 43.1 ps after the flip-flops' mean
+     - 225.8 to 248.0 ps
+   * - Port skew at SS
+     - 9.6 ps
+     - 11.8 ps
+     - 12.9 ps
+   * - Power at TT on the workload
+     - 63.34 mW
+     - 63.40 mW, 3.65 mW in the clock network
+     - 64.46 mW, 4.78 mW in the clock network
+   * - IR drop, VDD and VSS
+     - 1.36%, 1.81%
+     - 1.32%, 1.80%
+     - 1.35%, 1.82%
+   * - SLVT cells
+     - 6.42%
+     - 6.21%
+     - 8.06%
+   * - Stage spread at SS
+     - 74.7 ps
+     - 88.1 ps
+     - 87.1 ps
+   * - Hold buffers
+     - not counted
+     - 5,590
+     - 5,266
+   * - Utilisation
+     - 54.55%
+     - 54.77%
+     - 54.77%
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make release SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 50aed1c, S31
+     - ``SIGNOFF PASS bru_1200_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record``; own measurements 7 of 7, tree report pass, scan shift test on 16 chains, checks of the views 6 of 6; release run ``SIGNOFF PASS bru_1200_lp: 31 passed; not applicable: frozen, antenna, levels``, faults 6 of 6, record 20 of 20; 81.6 minutes
+   * - Layouts G18 to G22 (record R10)
+     - the unbalanced top, three balance steps, the lane buffers and the copies-off layout; sign-off's slack and electrical checks on G19 to G21
+   * - Sign-off run S30 of G21's flow (commit 91f5e98)
+     - ``SIGNOFF PASS bru_1200_lp: 29 passed``; the scan shift test stopped on the missing model of ICGx5 and the timing model's ``ahb_`` group read 5.54 ps over flat timing, both mended before S31
+   * - Parting report on G21 (sign-off's extraction) and G22 (placement estimate)
+     - all 20,272 lane pairs part within their lane's branch in both; release 2.4's S29 fails it with all of them above
+   * - Tree report on S29
+     - fails: the 37 planned cells are missing and the skew is 37.1 ps
+   * - CI
+     - ``.ci/run`` in a fresh clone of 50aed1c with an empty HOME: 13 of 13 steps in 23.2 minutes, the tree stage and the tree report's fault runs among them
+
+Known limits
+~~~~~~~~~~~~
+
+- The mean ``clk`` arrival at SS rises from 182.5 to 232.9 ps. The port budgets count from the mean arrival at the registers, so a top balances its tree to the new mean (integration notes, section Release 2.5).
+- The skew, 26.0 ps at SS, is within the tree's limit of 30 ps and over release 2.2's 19.4 ps; the pads come in steps of 20 to 30 ps.
+- The clock network takes 1.13 mW more at TT, over the plan's estimate of under 1 mW.
+- Hold margin stays thin: +9.1 ps at FF.
+- The SRAM views are typical-only and abstract, so every figure through an SRAM is an estimate.
+
 Release 2.4
 -----------
 

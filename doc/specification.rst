@@ -3,7 +3,7 @@ Baradero-BRU specification
 
 Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For each sub-stream macroblock of a 1280x720 picture it derives three candidate vectors from the main stream's vectors and from its own earlier results, searches +/-3 integer pel and then half-pel around them in a 64x48 background window, and reports the vector of least cost. The sub-stream encoder takes that vector and skips its own search. One unit serves every channel in turn, a frame at a time.
 
-This page describes release 2.4, the 1.2 GHz speed grade with its power recovered and both row registers copied by placed timing: release 2.1's function, bit for bit, with the SRAM clocks and the cost unit's stages gated (section Release 2.2), the current-row read register cleared by reset and the layout's copies of the row registers (sections Release 2.3 and Release 2.4). Release 2.0 is release 1.1's function with a compute clock of 833 ps (section Release 2.0), and release 2.1 adds a motion interrupt to it (section Release 2.1). Releases 1.0 and 1.1 run at 943 ps, and their own figures are marked as theirs.
+This page describes release 2.5, the 1.2 GHz speed grade with its power recovered, both row registers copied by placed timing and its clock tree's top planned: release 2.1's function, bit for bit, with the SRAM clocks and the cost unit's stages gated (section Release 2.2), the current-row read register cleared by reset and the layout's copies of the row registers (sections Release 2.3 and Release 2.4), and the ``clk`` tree's root, trunk and taps placed from the floorplan with its branches balanced (section Release 2.5). Release 2.0 is release 1.1's function with a compute clock of 833 ps (section Release 2.0), and release 2.1 adds a motion interrupt to it (section Release 2.1). Releases 1.0 and 1.1 run at 943 ps, and their own figures are marked as theirs.
 
 The ports, registers, stream framing, result word, frame end and resets are defined in the interface description. This page defines the arithmetic behind the result word, the latencies and throughput, and the structure that implements them.
 
@@ -249,6 +249,24 @@ Release 2.4 is release 2.3's layout flow and copy stage with one RTL change: ``u
 - Timing: on one global placement the lane-input stage after the tree falls from 697.4 ps with copies off to 672.4 ps with both rows copied; the reference row alone gives 680.2 ps. The align stage does not gain (record R9).
 - Proof: as in release 2.3, in two steps. Each copy of either row is reset with its original, since both rows have the reset in their D and in their clock gate's enable.
 
+Release 2.5: the clock tree planned
+-----------------------------------
+
+Release 2.5 is release 2.4's RTL of commit 271a68e, copy stage and flow, with the top of the ``clk`` tree placed by the flow from the floorplan and its gated branches balanced against the free-running ones. The ID stays 0x42525503, and no port, register, result word or cycle count changes. The ``hclk`` tree is built as before.
+
+- Trunk: a BUFx16f root stands over the ``clk`` pin, two rows above the core's south edge. It drives a west and an east BUFx16f trunk buffer in the band of standard cells under the north macro row, and the east buffer drives a third BUFx16f for the lanes at the centre of the lane array.
+- Regions: ``pass_west``, ``vector`` and ``control`` hang on the west trunk buffer, ``pixel`` and ``east`` on the east one. Each region has a BUFx12f free-running tap and a BUFx12f gate tap side by side.
+- Lanes: each lane ``g_lane[k]`` has a BUFx12f lane buffer on the lanes' trunk buffer, and the lane's own free-running tap and gate tap below it. Every path within a lane then parts within the lane's branch.
+- SRAM gates: two more taps, one under the vector RAMs and one under the banks, drive the ICGx8DC gates of the SRAMs, so that the long wires to the macros' clock pins stay off the region taps.
+- Places: ``flow/clock_plan.tcl`` derives every place from the die, the macros and their halos, the pass-through strips, the ``clk`` pin and the rows, and sets each cell on the nearest legal site clear of these, of the tap cells and of the cells already planned. No place depends on the placement, and every cell is held where it stands.
+- Sinks: every sink of a lane goes to that lane's branch by its instance name, and every other sink to the region tap nearest its place. On each branch the clock gates hang on the gate tap and the registers on the free-running tap.
+- Clock gates: before the tree is built, each of the RTL's clock gates is moved to the middle of its registers, since placement leaves some at their enables, up to 115 um away. The gates take ICGx5 (LVT), and a gate of at most 32 registers drives them directly.
+- Subtrees: the tree builder builds a tree on each free-running tap's net and on the output of each gate with more than 32 registers, each within 20 ps of skew and 50 ps of slew at SS. ``u_cur``'s clock pin takes a copy of the leaf buffer of its nearest register, and each other SRAM stays alone on its gate.
+- Balance: the flow reads the late arrival at SS of every branch, free-running or behind a gate, and pads each early branch with BUFx2 cells, counted at 27 ps each. A pad goes at the lane buffer where a whole lane is early, at the gate tap where all of a branch's gates are early, and otherwise at the free-running tap or at the one gate, between the gate and its subtree or at its clock pin. A pad that makes its branch end more than half a pad after the latest arrival before the round is taken back, and that branch takes no more pads. The rounds stop at 20 ps of skew or after six, and the round of least skew is kept. The stage fails where that round leaves more than 30 ps.
+- Routing: the trunk, tap and pad nets route on M4 and M5, clear of M6 and M7, which the pass-through takes over the lane array.
+- Held cells: the trunk, the taps, the pads and the subtrees' buffers carry ``dont_touch``, so that timing repair, the ECO stage and the views neither move, resize nor rebuild them. The ECO stage repairs hold to a margin of 9 ps at FF, since scan hops between regions part at the root and keep little CRPR.
+- Measures: the tree report (``make tree-report``) computes the plan again from the layout's floorplan and fails on a planned cell that is missing, moved or driven otherwise, and on more than 30 ps of skew among the ``clk`` flip-flops at SS with extracted parasitics; on a placement estimate it reports the skew without judging it. The parting report (``make clock-parting``) fails where a lane's adder-tree or accumulate pair parts above the lane's branch.
+
 Floorplan
 ---------
 
@@ -280,7 +298,7 @@ The floorplan follows the data flow: the streams enter on the north edge into th
 - Routing: signals on M2 to M7, clocks on M4 to M7; M1 carries only the pin-access vias, and M8 and M9 carry power only.
 - Power: M1/M2 rails. Each net has columns on M5 (0.216 um), M7 (0.288 um) and M9 (1.6 um) and rows on M6 (0.288 um) and M8 (1.6 um), all at a 5.4 um pitch, the two nets 2.7 um apart. A net's columns lie on one line and its rows on another, so M5 to M9 meet in one stack wherever they cross. M7 allows at most 640 nm across, so the stack carries M7 straps of its own, joined to M6 by four V6 bars of the strap's width. The pins are on M9. The IR-drop check feeds each rail from M9 points at a 43.2 um bump pitch, 1.6 um square.
 - Taps: TAPCELL_ASAP7_75t_L every 25 um.
-- Clock tree: LVT BUFx8 and BUFx12f buffers with a BUFx16f root on M5-like wires, built to a skew limit of 30 ps and a slew limit of 50 ps at SS. After routing the skew among the ``clk`` flip-flops at SS reads 19.4 ps in release 2.2, 21.9 ps in release 2.3 and 37.1 ps in release 2.4, since the tree builder draws a new top for each placement (record R9); the port-skew limit, 5% of the period, holds. ``u_cur``'s clock pin hangs on the register tree through a copy of the nearest leaf buffer. Each other SRAM's clock gate stands in the pin channel beside the macro's clock pin, and the tree takes the gate's clock pin as a sink like a register's.
+- Clock tree: the ``clk`` tree's root, trunk buffers and taps stand at places derived from the floorplan, and the tree builder's LVT BUFx8, BUFx12f and BUFx16f buffers fill each branch below them, which the flow then balances (section Release 2.5: the clock tree planned). The limits are 30 ps of skew and 50 ps of slew at SS. The skew among the ``clk`` flip-flops at SS read 19.4, 21.9 and 37.1 ps in releases 2.2 to 2.4, whose top the tree builder drew anew for each placement (record R9), and 26.0 ps in release 2.5 (sign-off run S31). ``u_cur``'s clock pin hangs on the register tree through a copy of the nearest leaf buffer. Each other SRAM's clock gate stands in the pin channel beside the macro's clock pin and hangs on an SRAM tap of the trunk.
 
 Size
 ----

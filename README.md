@@ -1,44 +1,44 @@
 # Baradero-BRU
 
-Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For every 16x16 macroblock of a camera's 1280x720 sub-stream it rescales the main stream's motion vectors, builds three candidates, searches +/-3 integer pel and then half-pel around them in a 64x48 background window with seven SAD lanes, and hands the vector of least cost to the sub-stream encoder. It also carries the decoder's 296-bit write bus across the die with a fixed delay of two cycles. The block is written in SystemVerilog and hardened flat in ASAP7 with nine SRAM macros. The main line is release 2.4: the 1.2 GHz speed grade (`clk` at 833 ps at SS, 0.63 V, 100 C) with release 2.2's function, its current-row read register cleared by reset, and both row registers copied by the layout where placed timing asks for it, closed again on release 2.0's outline and abstract.
+Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For every 16x16 macroblock of a camera's 1280x720 sub-stream it rescales the main stream's motion vectors, builds three candidates, searches +/-3 integer pel and then half-pel around them in a 64x48 background window with seven SAD lanes, and hands the vector of least cost to the sub-stream encoder. It also carries the decoder's 296-bit write bus across the die with a fixed delay of two cycles. The block is written in SystemVerilog and hardened flat in ASAP7 with nine SRAM macros. The main line is release 2.5: the 1.2 GHz speed grade (`clk` at 833 ps at SS, 0.63 V, 100 C) with release 2.4's RTL and register copies, whose `clk` tree has its root, trunk and taps at places derived from the floorplan and its gated and free-running branches balanced, closed again on release 2.0's outline and abstract.
 
-![Routed layout of release 2.4 (run S29)](doc/images/bru_layout.png)
+![Routed layout of release 2.5 (run S31)](doc/images/bru_layout.png)
 
 ## Targets and results
 
-The release 2.4 column comes from run S29, `make release SIGNOFF_FLAGS=--record` from a clean checkout of commit 28213c6 with an empty build folder, and from the project's own scripts on that run's files (record `runs/r9_both_rows_copied.rst`, figures in `runs/signoff.csv` under `bru_1200_lp`); the commits after 28213c6 change records and documents only, none of which `make release` runs. The release 2.3 column comes from run S27, the same command on commit 54aabb3. The SRAM views are typical-only and abstract, so every figure through an SRAM, power and drop among them, is an estimate. The columns of releases 1.0 to 2.2 are in the release notes.
+The release 2.5 column comes from run S31, `make release SIGNOFF_FLAGS=--record` from a clean checkout of commit 50aed1c with an empty build folder, and from the project's own scripts on that run's files (record `runs/r10_clock_tree_planned.rst`, figures in `runs/signoff.csv` under `bru_1200_lp`); the commits after 50aed1c change records and documents only, none of which `make release` runs. The release 2.4 column comes from run S29, the same command on commit 28213c6. The SRAM views are typical-only and abstract, so every figure through an SRAM, power and drop among them, is an estimate. The columns of releases 1.0 to 2.3 are in the release notes.
 
-| Target | Specification | Release 2.4, S29 | Release 2.3, S27 |
+| Target | Specification | Release 2.5, S31 | Release 2.4, S29 |
 | --- | --- | --- | --- |
-| Power | at most 70.0 mW at TT on the workload at 833 ps (2.2) | 63.40 mW, 42.27 mW of it in the SRAMs | 63.34 mW, 42.29 mW of it in the SRAMs |
-| Compute clock `clk` | 833 ps at SS, 0.63 V, 100 C | setup +18.9 ps at SS, hold +8.1 ps at FF | setup +24.0 ps at SS, hold +9.2 ps at FF |
-| Placed timing | within 5% of the period at SS before detailed routing | -25.3 ps at SS before the tree and repair, +20.9 ps at `12_eco` by the flow's extraction after them (G14) | -10.5 ps at SS before the tree and repair, +18.1 ps at `11_final` by the flow's extraction after them (G13) |
+| Power | at most 70.0 mW at TT on the workload at 833 ps (2.2) | 64.46 mW, 42.27 mW of it in the SRAMs and 4.78 mW in the clock network | 63.40 mW, 42.27 mW of it in the SRAMs |
+| Compute clock `clk` | 833 ps at SS, 0.63 V, 100 C | setup +27.9 ps at SS, hold +9.1 ps at FF | setup +18.9 ps at SS, hold +8.1 ps at FF |
+| Placed timing | within 5% of the period at SS before detailed routing | -25.3 ps at SS before the tree and repair (placement equal to release 2.4's), +24.4 ps at `12_eco` by the flow's extraction after them | -25.3 ps at SS before the tree and repair, +20.9 ps at `12_eco` by the flow's extraction after them (G14) |
 | Fabric clock `hclk` | 2.5 ns, asynchronous | met in both modes | met in both modes |
-| Scan shift | 10 ns on both clocks | setup +602.9 ps at SS | setup +615.8 ps at SS |
+| Scan shift | 10 ns on both clocks | setup +612.1 ps at SS | setup +602.9 ps at SS |
 | Uncertainty, derates | 28 ps setup, 8 ps hold; 5% OCV, 10% on SRAMs | as specified | as specified |
-| Register copies | the current and reference rows duplicated by placed timing | both rows: 53 registers under 120 ps (16 current-row, 37 reference-row) take 141 copies | reference row: 26 registers under 120 ps take 49 copies; current row not copied (no reset) |
-| Port budgets | pt_ 470, mv_ 380, px_ 330, res_ 420 ps; ahb_ 1.0 ns | as specified; worst port path `res_ready` +18.9 ps, the design's worst; port skew 11.8 ps | as specified; worst port path `res_ready` +31.6 ps; port skew 9.6 ps |
+| Register copies | the current and reference rows duplicated by placed timing | both rows: 53 registers under 120 ps (16 current-row, 37 reference-row) take 141 copies | both rows: 53 registers under 120 ps (16 current-row, 37 reference-row) take 141 copies |
+| Port budgets | pt_ 470, mv_ 380, px_ 330, res_ 420 ps; ahb_ 1.0 ns | as specified; worst port path `res_ready` +49.9 ps; port skew 12.9 ps | as specified; worst port path `res_ready` +18.9 ps, the design's worst; port skew 11.8 ps |
 | Ports | no input reaches an output in `func` | none but `hresetn` | none but `hresetn` |
 | Pass-through latency | exactly 2 cycles | 296 of 296 bits in 2 stages | 296 of 296 bits in 2 stages |
 | Search latency L | at most 10 cycles | 6 cycles | 6 cycles |
 | Throughput, 7 lanes | at most 400 cycles a macroblock; 16 channels at 15 frames/s need 1,389 at 833 ps | 382 | 382 |
-| Throughput, 4 to 6 lanes | about 730 | 718 (`make lanes`, 48 of 48 runs bit-exact, CI on 28213c6) | 718 (`make lanes`, 48 of 48 runs bit-exact, CI on 54aabb3) |
-| Stage balance | within 166.6 ps at SS | spread 88.1 ps | spread 74.7 ps |
+| Throughput, 4 to 6 lanes | about 730 | 718 (`make lanes`, 48 of 48 runs bit-exact, CI on 50aed1c) | 718 (`make lanes`, 48 of 48 runs bit-exact, CI on 28213c6) |
+| Stage balance | within 166.6 ps at SS | spread 87.1 ps | spread 88.1 ps |
 | Fanout | at most 32 sinks on a data net | 32 | 32 |
-| Vt mix | SLVT at most 25% of cells | 6.21% | 6.42% |
-| Outline | twice as wide as tall, sized for 54% (release 2.0's for 2.1 to 2.4) | release 2.0's, 226.26 x 113.13 um; LEF equal to release 2.0's | release 2.0's, 226.26 x 113.13 um; LEF equal to release 2.0's |
-| Utilisation | 54% | 54.77% | 54.55% |
-| IR drop | at most 3% a rail | VDD 1.32%, VSS 1.80% | VDD 1.36%, VSS 1.81% |
-| Cells | about 48,000 placed | 45,134 placed, 141 of them register copies; 35,524 synthesized | 45,025 placed, 49 of them register copies; 35,490 synthesized |
-| Clock tree | . | `clk` mean arrival 182.5 ps, skew 37.1 ps at SS among flip-flops; SRAM clock pins at most 40.6 ps of slew at SS | `clk` mean arrival 199.3 ps, skew 21.9 ps at SS among flip-flops; SRAM clock pins at most 33.2 ps of slew at SS |
+| Vt mix | SLVT at most 25% of cells | 8.06% | 6.21% |
+| Outline | twice as wide as tall, sized for 54% (release 2.0's for 2.1 to 2.5) | release 2.0's, 226.26 x 113.13 um; LEF equal to release 2.0's | release 2.0's, 226.26 x 113.13 um; LEF equal to release 2.0's |
+| Utilisation | 54% | 54.77% | 54.77% |
+| IR drop | at most 3% a rail | VDD 1.35%, VSS 1.82% | VDD 1.32%, VSS 1.80% |
+| Cells | about 48,000 placed | 45,026 placed, 141 of them register copies; 35,524 synthesized | 45,134 placed, 141 of them register copies; 35,524 synthesized |
+| Clock tree | top set by the floorplan; skew at most 30 ps among the `clk` flip-flops at SS, the tree's limit (2.5) | planned top of 37 cells as the tree report finds it; `clk` mean arrival 232.9 ps (219.5 to 245.5 ps), skew 26.0 ps at SS among flip-flops; SRAM clock pins 225.8 to 248.0 ps; every lane pair parts within its lane's branch | `clk` mean arrival 182.5 ps, skew 37.1 ps at SS among flip-flops; SRAM clock pins at most 40.6 ps of slew at SS |
 | Spare cells | about 1% of the cells | 432 in 48 groups, 96 of them scan flip-flops on their clock's chains | 432 in 48 groups, 96 of them scan flip-flops on their clock's chains |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, power to M9 | signals M2 to M7, power to M9 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, clock trunk M4 and M5, power to M9 | signals M2 to M7, power to M9 |
 | Bench | bit-exact, both latencies | 12 runs and 5 extra runs, 16 of 16 items, also on both netlists | 12 runs and 5 extra runs, 16 of 16 items, also on both netlists |
-| Coverage | 90% of lines and branches | 99.47% and 98.07% | 99.47% and 98.06% |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 95%; seed 2 90% and 85%; seed 3 86.7% and 90% (record V3) | 90% and 95% (seeds 2 and 3 not rerun) |
+| Coverage | 90% of lines and branches | 99.47% and 98.07% | 99.47% and 98.07% |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 95% (the RTL of release 2.4; seeds 2 and 3 not rerun) | 90% and 95%; seed 2 90% and 85%; seed 3 86.7% and 90% (record V3) |
 | DRC | no rule beyond a stock block's | clean on sign-off's sample windows | clean on sign-off's sample windows |
 | LVS | clean | clean | clean |
-| Scan | 16 chains, full scan | 15 chains of 558 to 559 `clk` flops and one of 230 `hclk` flops shift correctly | 15 chains of 552 to 553 `clk` flops and one of 230 `hclk` flops shift correctly |
+| Scan | 16 chains, full scan | 15 chains of 558 to 559 `clk` flops and one of 230 `hclk` flops shift correctly | 15 chains of 558 to 559 `clk` flops and one of 230 `hclk` flops shift correctly |
 
 ## Releases
 
@@ -51,24 +51,27 @@ The release 2.4 column comes from run S29, `make release SIGNOFF_FLAGS=--record`
 | 2.2 | ef7458d | `make release` | S25 | 833 ps at SS |
 | 2.3 | 54aabb3 | `make release` | S27 | 833 ps at SS |
 | 2.4 | 28213c6 | `make release` | S29 | 833 ps at SS |
+| 2.5 | 50aed1c | `make release` | S30, S31 | 833 ps at SS |
 
 Each release is rebuilt from a checkout of its commit with an empty build folder. The lock beside the project holds release 2.1's bench and cases and the limits of releases 1.x, 2.0, 2.1 and 2.2 (`signoff/bru_1200_lp.limits.toml`). `signoff lock` at each older commit beside this lock fails on the locked files that the commit lacks or holds otherwise: 23 of 60 at d99019d and b9e2310, 8 at 34f2a95 and 7 at e1dc130 (2.0 and 2.1 hold another bench and lack the 2.2 limits). Their other checks were not rerun beside this lock. Checked out where no lock lies beside the project, the lock check reads N/A. `doc/release_notes.rst` gives each release's contents, figures and known limits.
 
 ## Building and testing
 
-- `make test`: what CI runs (`.ci/run` calls it): the model's tests, the generated cases against their generator, the bench, the unit benches and the bad copies of the current-row clear, mutants and coverage through the sign-off command, the 80 x 45 frame, the lanes regression, the four-state reset check, the flow through detailed placement with its design checks, floorplan and scan targets, input-to-output check and equivalence proof, and the early sign-off on the placed design. It prints the count of passed and failed steps.
+- `make test`: what CI runs (`.ci/run` calls it): the model's tests, the generated cases against their generator, the bench, the unit benches and the bad copies of the current-row clear, mutants and coverage through the sign-off command, the 80 x 45 frame, the lanes regression, the four-state reset check, the flow through detailed placement with its design checks, floorplan and scan targets, input-to-output check and equivalence proof, the early sign-off on the placed design, and the clock tree stage with the tree report's fault runs. It prints the count of passed and failed steps.
 - `make model-test`, `make cases`, `make cases-check`: the reference model's tests; `tests/cases/` regenerated from the model, or regenerated into a temporary folder and compared.
 - `make bench`: the lock check and the locked bench on the RTL through the sign-off command. `make mutants` and `make coverage` run its mutant and coverage checks.
 - `make unit`: the nine unit benches (register slave, crossings, control, both ingests, pass-through, resets, clock gate and SRAM wrappers).
 - `make unit-faults`: the SRAM wrappers' unit bench on three bad copies of the 256x128 wrapper (without the read register's clear in D, without the reset term in its clock gate's enable, and with bit 5 of the reset value set), which it must fail, and on the wrapper itself, which it must pass.
 - `make bench-full`, `make lanes`, `make xcheck`: the 80 x 45 frame at the design's clock period; the bench at every `LANES` value from 4 to 7; the four-state reset check.
 - `make early`: the sign-off command's early check of constraints and taps on the placed design.
-- `make signoff`: the whole flow to GDS with the ECO stage, the hand-off views, a whole sign-off run of `signoff/bru_1200_lp.toml` in `build/signoff/bru_1200_lp`, the project's own measurements, the scan shift test and the checks of the views (the LEF against release 2.0's among them).
+- `make signoff`: the whole flow to GDS with the ECO stage, the hand-off views, a whole sign-off run of `signoff/bru_1200_lp.toml` in `build/signoff/bru_1200_lp`, the project's own measurements, the tree report, the scan shift test and the checks of the views (the LEF against release 2.0's among them).
 - `make release`: all of `make signoff`, then the release run in `build/signoff/release`, whose faults check plants a bad copy of each view and requires its check to pass on the views and fail on the copy.
 - `make flow-final`, `make flow-views`: the layout alone under `build/flow/` (to `11_final`, sign-off's extraction, the ECO stage `12_eco`, the GDS and pictures), and the hand-off views under `build/flow/views/` (GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes at SS and FF).
 - `make views-check`, `make lef-check`: the project's checks of the views against the final layout and a sign-off run, and the LEF against release 2.0's (`views/bru_release_2_0.lef`).
 - `make path-reports CHECK_DIR=build/signoff/bru_1200_lp`, `make doc-picture`, `make spare-table`, `make power-sources`: the full path reports into `runs/paths/`, this page's picture with the picture of the register copies (`doc/images/bru_copies.png`), the spare-cell table of the integration notes, and the supply feed points into `signoff/bru_1200_lp.power.toml`.
 - `make flow-equiv`, `make flow-equiv-fault`: the proof of the placed netlist against the RTL (with register copies, in two steps), and the same proof on a copy of the netlist whose first register copy takes another register's data, which must not pass.
+- `make tree-report CHECK_DIR=FOLDER`, `make tree-report-faults`, `make tree-ci`: the `clk` tree of a sign-off run's layout (or of a flow stage, `TREE_STAGE=7_cts`) against the plan computed again from its floorplan, with each tap's, lane's, gate's and SRAM's arrival at SS and the skew among the flip-flops, judged against 30 ps on extracted parasitics; its fault runs, which require it to fail on the tree stage's layout with one tap moved and on the placement before the tree, and to pass on the tree stage's layout; and the tree stage followed by the fault runs, CI's step.
+- `make clock-parting CHECK_DIR=FOLDER`, `make clock-picture`: where the launch and capture clock paths of every lane's adder-tree and accumulate pairs and of the 100 worst setup and hold paths part, with their CRPR at SS and FF, failing where a lane's pair parts above the lane's branch; and the picture of the tree over the floorplan (`doc/images/bru_clock_tree.png`).
 - `make row-depth CHECK_DIR=FOLDER`: the sinks and the buffer and inverter depth behind each row register and copy of a flow folder's `11_final` or a sign-off run's layout (record R9).
 - `python3 checks/power_by_unit.py FOLDER`: a sign-off run's power by group, unit and register group (record P2).
 
@@ -85,30 +88,30 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 - `doc/design_review.rst`: the reviews of the plan and of each release, with the test or run that covers each finding.
 - `doc/integration.rst`: the hand-off views, their checks and the notes for chip integration.
 - `doc/release_notes.rst`: what each release contains, what was run on it, its figures and known limits.
-- `runs/`: the table of layout runs, a record of each run that decided something, and the path reports of S29's layout (release 2.1's in `runs/paths/eco21`).
+- `runs/`: the table of layout runs, a record of each run that decided something, and the path reports of S31's layout (release 2.1's in `runs/paths/eco21`).
 
 ## Closed and open
 
-The RTL is that of commit 271a68e (release 2.2's with `u_cur`'s read register cleared by reset), and `LANES` is 7. Release 2.4 is `SIGNOFF PASS bru_1200_lp` in the sign-off and release runs of S29.
+The RTL is that of commit 271a68e (release 2.2's with `u_cur`'s read register cleared by reset), and `LANES` is 7. Release 2.5 is `SIGNOFF PASS bru_1200_lp` in the sign-off and release runs of S31.
 
 Closed:
-- Release 2.4 (S29, records R9 and V3): the current-row read register is cleared by the `clk` domain's reset, and both row registers are copied by placed timing (review row RV-4). After global placement at 833 ps the 304 row registers have 54.4 to 440.4 ps of setup slack at SS; the histogram is flat from 80 to 200 ps, and 140 ps would take the final utilisation to 55.04%, so the limit stays at 120 ps: 53 registers, 16 of the current row and 37 of the reference row, take 141 copies and 145 inverters. A copied register's deepest sink lies behind one inverter, against up to three repeaters with copies off, and the lane-input stage after the tree falls from 697.4 ps (copies off) to 672.4 ps on one global placement. `make release SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 28213c6 with an empty build folder took 89.1 minutes on a loaded machine: its sign-off run gave `SIGNOFF PASS bru_1200_lp: 29 passed`, with `equiv` and `rtl` judging the netlist with both rows' copies, the own measurements (7 of 7), the scan shift test and the checks of the views (6 of 6) passed, and its release run gave `SIGNOFF PASS bru_1200_lp: 31 passed; not applicable: frozen, antenna, levels`, with the faults 6 of 6 and the record 20 of 20. Power 63.40 mW at TT on the workload (ceiling 70.0 mW), setup +18.9 ps at SS, hold +8.1 ps at FF, IR drop 1.32% and 1.80%, utilisation 54.77%.
-- The proof of both rows' copies: the flow's two equivalence jobs prove the placed netlist with 141 copies (16 s and 2 s in CI) and the netlist view; sign-off's `equiv` and `rtl` judge the final netlist with them. The same jobs on a netlist whose first copy takes another register's data give no answer and do not pass.
-- The clear's test (review rows RR-1 and RR-2): the SRAM wrappers' unit bench checks 0 from the first reset edge to the next read with no read in flight, and fails on three bad copies of the wrapper (`make unit-faults`, in CI). No mutant of the three draws lies in the clear.
-- Mutants at the default draw and seeds 2 and 3: 27 and 19, 27 and 17, 26 and 18 of 30 and 20, the same survivors as release 2.2 (record V3).
-- Release 2.3's setup loss against release 2.2 (record R9): the copy stage changes the tree builder's input, the tree's top moves (the worst path's registers part at the root and lose 14.6 ps of CRPR), and the repair after it lands differently (+17.8 ps of data on the near-critical paths). The loss is not in the copy stage or the copied paths, so the stage is not changed.
-- The abstract equals release 2.0's (`make lef-check`, a release fault).
-- CI: `.ci/run` in a fresh clone of 28213c6, with the lock beside it and an empty HOME, passed 12 of 12 steps in 19.9 minutes (beside the release run, on a loaded machine), and again on 945d24a, after the records, in 16.7 minutes; its equivalence step proved the placed netlist with its 141 copies.
-- Release 2.3 builds from 54aabb3 and release 2.2 from ef7458d with `make release` (S27, S25); neither was rebuilt in this release's work.
+- Release 2.5 (S31, record R10): the `clk` tree's root, trunk buffers, taps and lane buffers, 37 cells, stand at places that `flow/clock_plan.tcl` derives from the die, the macros and their halos, the pass-through strips, the `clk` pin and the rows; every lane has a branch of its own, and a balance step pads early branches. On the sign-off layout the skew among the 8,379 `clk` flip-flops at SS is 26.0 ps, within the tree's limit of 30 ps, against 37.1 ps in release 2.4; before routing the tree stage reads 27.0 ps on late arrivals and fails above 30 ps. The SRAM clock pins arrive at 225.8 to 248.0 ps, within 2.5 ps of the flip-flops' range (219.5 to 245.5 ps), where release 2.4's came up to 43 ps after the flip-flops' mean (review row R22-L1). Setup +27.9 ps at SS (release 2.3's +24.0 ps was the aim), hold +9.1 ps at FF in both modes, port skew 12.9 ps. `make release SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 50aed1c with an empty build folder: its sign-off run gave `SIGNOFF PASS bru_1200_lp: 29 passed`, the own measurements (7 of 7), the tree report, the scan shift test and the checks of the views (6 of 6) passed, and its release run gave `SIGNOFF PASS bru_1200_lp: 31 passed; not applicable: frozen, antenna, levels`, with the faults 6 of 6 and the record 20 of 20, in 81.6 minutes beside a CI run. Power 64.46 mW at TT on the workload (ceiling 70.0 mW), IR drop 1.35% and 1.82%, utilisation 54.77%.
+- Stability (review row RT-3): the layout with register copies and the one without them (G21 and G22) place the 37 planned cells on the same sites; in both, all 20,272 adder-tree and accumulate pairs of the seven lanes part within their lane's branch (`make clock-parting`), where in release 2.4 every one parted above any lane's branch, 7,854 of them at the root.
+- Area (RT-5): the tree adds 23.7 um2 (pads, trunk, larger clock gates and the tree builder's buffers) and hold repair adds 324 fewer hold buffers than in release 2.4 (32.8 um2), so the final utilisation stays at 54.77%.
+- The tree report fails on release 2.4's layout (37 planned cells missing, skew 37.1 ps), on a layout with one tap moved and on the placement before the tree, and passes on release 2.5's; its fault runs are a CI step.
+- CI: `.ci/run` in a fresh clone of 50aed1c, with the lock beside it and an empty HOME, passed 13 of 13 steps in 23.2 minutes beside the release run S31; its thirteenth step builds the tree stage and runs the tree report's fault runs.
+- Release 2.4 builds from 28213c6 and release 2.3 from 54aabb3 with `make release` (S29, S27); neither was rebuilt in this release's work.
 
 Open:
-- The skew among the `clk` flip-flops at SS is 37.1 ps, over the tree builder's limit of 30 ps and release 2.2's 19.4 ps: the 256 pixel-bank registers behind their clock gate come last. Sign-off's port skew (11.8 ps against 41.7 ps) and timing pass. The tree's top moves with each placement, which also moves the worst setup slack (+18.9 ps, against +24.0 ps in release 2.3); a top of the tree placed by script is not made (record R9).
-- The `rst_n` exception covers 6,991 end points in `func` at SS against 3,213 in release 2.3, through the reset synchroniser's test-mode bypass, which synthesis merged into the reset's fan-out; these paths are timed under the exception's 833 ps bound with at least 127 ps of slack (record R9).
+- Release 2.2's 19.4 ps of skew, the aim, is not reached: the balance pads in steps of 20 to 30 ps, so the branches end within about one pad of each other (record R10).
+- The mean `clk` arrival at SS rises from 182.5 to 232.9 ps, and the clock network's power at TT from 3.65 to 4.78 mW, over the plan's estimate of under 1 mW more; the total stays 5.5 mW under the ceiling. Port budgets count from the registers' mean arrival, so they do not move.
+- No clock gate is copied: the flow's proof pairs register copies, not gates. The gates that placement left far from their registers are moved to them before the tree is built (review row RT-1).
+- The tree report's own placement estimate of the tree stage reads 32.0 ps, against 27.0 ps by the layout tool's estimate and 26.0 ps on sign-off's extraction; the report judges the limit on extracted parasitics only and says so.
+- The `rst_n` exception covers 6,991 end points in `func` at SS against 3,213 in release 2.3, through the reset synchroniser's test-mode bypass, which synthesis merged into the reset's fan-out; these paths are timed under the exception's 833 ps bound (record R9).
 - The proof's second step holds for copies that power up like their originals, which their reset gives. A bad copy reads no answer, not a counterexample.
-- No mutant of the three draws lies in the clear; the kinds that the plan names are shown caught by the unit bench's bad copies, not by the mutant check.
+- No mutant of the three draws of release 2.4 lies in the clear; the kinds that the plan names are shown caught by the unit bench's bad copies. The RTL is unchanged, and the draws at seeds 2 and 3 were not rerun in this release.
 - The SRAM views are typical-only and abstract, so every power, drop and SRAM timing figure is an estimate; the workload's activity has no glitches.
-- A gated macro takes its clock an ICGx8DC after its leaf, up to about 43 ps after the flip-flops' mean at SS (review row R22-L1); sign-off's timing passes.
-- Hold margin stays thin: +8.1 ps at FF (S29).
+- Hold margin stays thin: +9.1 ps at FF (S31).
 - Six further standard-cell power changes of record P2 are not made.
 - The DRC deck ran on sign-off's sample of the die's windows.
 - Releases 1.0, 1.1, 2.0 and 2.1 rebuilt at their own commits beside this lock fail its lock check; their other checks were not rerun beside it.
