@@ -105,7 +105,7 @@ Against S29 at ``12_eco``, from the DEFs:
      - 5,266
      - -32.8 um2
 
-The tree adds 23.7 um2 and hold repair saves 32.8 um2, so the final utilisation stays at 54.77%, within RT-5's 57 um2. No cell is over the budget, and none of release 2.4's cells was taken out by hand.
+The tree report counts the same 550 clock cells, 100.40 um2, on the tree stage's layout and on S31's sign-off layout: with the trunk, pads and subtrees' buffers held, repair, routing and the ECO stage change nothing below the taps. The tree adds 23.7 um2 and hold repair saves 32.8 um2, so the final utilisation stays at 54.77%, within RT-5's 57 um2. No cell is over the budget, and none of release 2.4's cells was taken out by hand.
 
 Sign-off
 --------
