@@ -99,7 +99,7 @@ Closed:
 - Stability (review row RT-3): the layout with register copies and the one without them (G21 and G22) place the 37 planned cells on the same sites; in both, all 20,272 adder-tree and accumulate pairs of the seven lanes part within their lane's branch (`make clock-parting`), where in release 2.4 every one parted above any lane's branch, 7,854 of them at the root.
 - Area (RT-5): the tree adds 23.7 um2 (pads, trunk, larger clock gates and the tree builder's buffers) and hold repair adds 324 fewer hold buffers than in release 2.4 (32.8 um2), so the final utilisation stays at 54.77%.
 - The tree report fails on release 2.4's layout (37 planned cells missing, skew 37.1 ps), on a layout with one tap moved and on the placement before the tree, and passes on release 2.5's; its fault runs are a CI step.
-- CI: `.ci/run` in a fresh clone of 50aed1c, with the lock beside it and an empty HOME, passed 13 of 13 steps in 23.2 minutes beside the release run S31; its thirteenth step builds the tree stage and runs the tree report's fault runs.
+- CI: `.ci/run` in a fresh clone of 50aed1c, with the lock beside it and an empty HOME, passed 13 of 13 steps in 23.2 minutes beside the release run S31, and again on 1d6300c, after the documents, in 16.6 minutes; its thirteenth step builds the tree stage and runs the tree report's fault runs.
 - Release 2.4 builds from 28213c6 and release 2.3 from 54aabb3 with `make release` (S29, S27); neither was rebuilt in this release's work.
 
 Open:
