@@ -17,7 +17,7 @@ source [file join [file dirname [info script]] common.sdc]
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asserted asynchronously, so hold is not timed
 set_false_path -hold -from [get_ports rst_n]
-# hresetn is asserted asynchronously into its synchronisers, whose clear reaches the registers behind them, so its way to every register is bounded to one clk period
+# hresetn is asserted asynchronously into its synchroniser, whose clear reaches the register slave behind it, so its way to every register is bounded to one clk period
 set_max_delay 833 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers]
 # the clear of the hclk synchronisers also reaches the read data of the register slave, which follows within one hclk period, its output delay included
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [all_outputs]

@@ -47,7 +47,6 @@ module bru
 
   // resets
   logic rst_clk_n;
-  logic hrst_clk_n;
   logic hrst_hclk_n;
   logic rst_hclk_n;
 
@@ -188,7 +187,6 @@ module bru
     .hresetn     (hresetn),
     .test_mode   (test_mode),
     .rst_clk_n   (rst_clk_n),
-    .hrst_clk_n  (hrst_clk_n),
     .hrst_hclk_n (hrst_hclk_n),
     .rst_hclk_n  (rst_hclk_n)
   );
@@ -237,7 +235,6 @@ module bru
 
   bru_cdc u_cdc (
     .hclk           (hclk),
-    .hrst_hclk_n    (hrst_hclk_n),
     .rst_hclk_n     (rst_hclk_n),
     .cmd_start      (cmd_start),
     .cmd_abort      (cmd_abort),
@@ -254,7 +251,6 @@ module bru
     .compute_active (compute_active),
     .clk            (clk),
     .rst_clk_n      (rst_clk_n),
-    .hrst_clk_n     (hrst_clk_n),
     .frame_start    (frame_start),
     .frame_channel  (frame_channel),
     .frame_cols     (frame_cols),

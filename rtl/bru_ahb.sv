@@ -62,6 +62,8 @@ module bru_ahb (
   logic        compute_in_reset;
   logic        compute_reset_q;
   logic        frame_outstanding_q;
+  logic        reset_abort_q;
+  logic        reset_abort;
   logic        frame_ended_q;
   logic        busy;
   logic        size_legal;
@@ -124,10 +126,10 @@ module bru_ahb (
   end
 
   // data phase: a transfer waits while the slave is still in reset, and a
-  // word write of CTRL also waits for the crossing
+  // word write of CTRL also waits for the crossing and for hresetn's abort
   assign reset_hold       = data_phase_q & !hrst_hclk_n;
   assign ctrl_write_phase = data_phase_q & data_write_q & data_word_q & (data_addr_q == ADDR_CTRL);
-  assign data_hold       = reset_hold | (ctrl_write_phase & (cmd_pending | compute_reset_q));
+  assign data_hold        = reset_hold | (ctrl_write_phase & (cmd_pending | reset_abort_q | compute_reset_q));
   assign write_done       = data_phase_q & data_write_q & data_word_q & !data_hold;
   assign read_phase       = data_phase_q & !data_write_q & !reset_hold;
 
@@ -135,9 +137,11 @@ module bru_ahb (
   assign hresp     = 1'b0;
 
   // rst_n seen in hclk asserts asynchronously
+  // No reset clears this synchroniser, so COMPUTE_RESET holds through hresetn
+  // and reads 1 from the slave's first data phase when rst_n is still low.
   bru_sync u_compute_reset_sync (
     .clk      (hclk),
-    .clear_n  (hrst_hclk_n),
+    .clear_n  (1'b1),
     .async_in (compute_in_reset),
     .sync_out (compute_reset_q)
   );
@@ -161,13 +165,25 @@ module bru_ahb (
   assign frame_error_event = ev_error & frame_outstanding_q;
   assign frame_lost        = frame_outstanding_q & compute_reset_q & !ev_done & !ev_error;
 
+  // hresetn hands the frame over to reset_abort_q, which ends it as ABORT does
+  // and is sent once no command is crossing, so it follows the frame's START.
+  // Clearing the frame with hresetn itself could lose it between two flops
+  // that sample the asynchronous assertion on different sides of an edge.
   always_ff @(posedge hclk) begin
-    if (!hrst_hclk_n) begin
-      frame_outstanding_q <= 1'b0;
-    end else if (start_accepted) begin
+    if (start_accepted) begin
       frame_outstanding_q <= 1'b1;
-    end else if (frame_done_event | frame_error_event | frame_lost) begin
+    end else if (reset_abort_q | ev_done | ev_error | compute_reset_q) begin
       frame_outstanding_q <= 1'b0;
+    end
+  end
+
+  assign reset_abort = reset_abort_q & !cmd_pending;
+
+  always_ff @(posedge hclk) begin
+    if (!rst_hclk_n) begin
+      reset_abort_q <= 1'b0;
+    end else begin
+      reset_abort_q <= (reset_abort_q & !reset_abort) | (!hrst_hclk_n & frame_outstanding_q & !reset_abort_q);
     end
   end
 
@@ -183,18 +199,19 @@ module bru_ahb (
   end
 
   // commands and the frame's configuration
+  // rst_n alone clears them, with both ends of the crossing.
   always_ff @(posedge hclk) begin
-    if (!hrst_hclk_n) begin
+    if (!rst_hclk_n) begin
       cmd_start_q <= 1'b0;
       cmd_abort_q <= 1'b0;
     end else begin
       cmd_start_q <= start_accepted;
-      cmd_abort_q <= abort_accepted;
+      cmd_abort_q <= abort_accepted | reset_abort;
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (!hrst_hclk_n) begin
+    if (!rst_hclk_n) begin
       cfg_channel_q <= '0;
       cfg_cols_q    <= '0;
       cfg_rows_q    <= '0;

@@ -2,7 +2,6 @@
 
 module bru_cdc (
   input  logic        hclk,
-  input  logic        hrst_hclk_n,
   input  logic        rst_hclk_n,
   input  logic        cmd_start,
   input  logic        cmd_abort,
@@ -19,7 +18,6 @@ module bru_cdc (
   output logic        compute_active,
   input  logic        clk,
   input  logic        rst_clk_n,
-  input  logic        hrst_clk_n,
   output logic        frame_start,
   output logic [3:0]  frame_channel,
   output logic [6:0]  frame_cols,
@@ -38,7 +36,6 @@ module bru_cdc (
 );
 
   // hclk end
-  logic        hclk_crossing_run;
   logic        start_req_q;
   logic        abort_req_q;
   logic        start_ack_sync;
@@ -49,7 +46,6 @@ module bru_cdc (
   logic        error_seen_q;
 
   // clk end
-  logic        clk_crossing_run;
   logic        start_sync;
   logic        abort_sync;
   logic        start_seen_q;
@@ -66,9 +62,6 @@ module bru_cdc (
   logic [17:0] frame_motion_level_q;
   logic [11:0] motion_count_q;
   logic        motion_word_q;
-  logic        hrst_sync;
-  logic        hrst_seen_q;
-  logic        hrst_fall;
   logic        frame_abort_q;
   logic        done_toggle_q;
   logic        error_toggle_q;
@@ -78,18 +71,17 @@ module bru_cdc (
   logic        error_unacked;
   logic        active_q;
 
-  // Either reset clears both ends of every toggle crossing. The receiving end
-  // clears its stages and its seen flip-flop together in the first edge that
-  // sees the reset, and a toggle cleared first at the other end needs two
-  // edges to reach the detector, so it never reads as an event. The detector
-  // outputs are not gated by the asynchronous reset itself, which could cut a
-  // true event short in the middle of a cycle.
-  assign hclk_crossing_run = hrst_hclk_n & rst_hclk_n;
-  assign clk_crossing_run  = rst_clk_n & hrst_clk_n;
+  // rst_n clears both ends of every crossing. The receiving end clears its
+  // stages and its seen flip-flop together in the first edge that sees the
+  // reset, and a toggle cleared first at the other end needs two edges to
+  // reach the detector, so it never reads as an event. The detector outputs
+  // are not gated by the asynchronous reset itself, which could cut a true
+  // event short in the middle of a cycle. hresetn clears no crossing, so a
+  // command that the slave has accepted always reaches the compute domain.
 
   // command toggles
   always_ff @(posedge hclk) begin
-    if (!hclk_crossing_run) begin
+    if (!rst_hclk_n) begin
       start_req_q <= 1'b0;
       abort_req_q <= 1'b0;
     end else begin
@@ -101,14 +93,14 @@ module bru_cdc (
   // command acknowledges
   bru_sync u_start_ack_sync (
     .clk      (hclk),
-    .clear_n  (hclk_crossing_run),
+    .clear_n  (rst_hclk_n),
     .async_in (start_seen_q),
     .sync_out (start_ack_sync)
   );
 
   bru_sync u_abort_ack_sync (
     .clk      (hclk),
-    .clear_n  (hclk_crossing_run),
+    .clear_n  (rst_hclk_n),
     .async_in (abort_seen_q),
     .sync_out (abort_ack_sync)
   );
@@ -123,20 +115,20 @@ module bru_cdc (
   // frame-end events into hclk
   bru_sync u_done_sync (
     .clk      (hclk),
-    .clear_n  (hclk_crossing_run),
+    .clear_n  (rst_hclk_n),
     .async_in (done_toggle_q),
     .sync_out (done_sync)
   );
 
   bru_sync u_error_sync (
     .clk      (hclk),
-    .clear_n  (hclk_crossing_run),
+    .clear_n  (rst_hclk_n),
     .async_in (error_toggle_q),
     .sync_out (error_sync)
   );
 
   always_ff @(posedge hclk) begin
-    if (!hclk_crossing_run) begin
+    if (!rst_hclk_n) begin
       done_seen_q  <= 1'b0;
       error_seen_q <= 1'b0;
     end else begin
@@ -148,8 +140,6 @@ module bru_cdc (
   assign ev_done  = done_sync ^ done_seen_q;
   assign ev_error = error_sync ^ error_seen_q;
 
-  // The activity level is not cleared by hresetn: a frame that runs on through
-  // hresetn must read as busy from the first cycle after its release.
   bru_sync u_active_sync (
     .clk      (hclk),
     .clear_n  (rst_hclk_n),
@@ -160,20 +150,20 @@ module bru_cdc (
   // commands into clk
   bru_sync u_start_sync (
     .clk      (clk),
-    .clear_n  (clk_crossing_run),
+    .clear_n  (rst_clk_n),
     .async_in (start_req_q),
     .sync_out (start_sync)
   );
 
   bru_sync u_abort_sync (
     .clk      (clk),
-    .clear_n  (clk_crossing_run),
+    .clear_n  (rst_clk_n),
     .async_in (abort_req_q),
     .sync_out (abort_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (!clk_crossing_run) begin
+    if (!rst_clk_n) begin
       start_seen_q <= 1'b0;
       abort_seen_q <= 1'b0;
     end else begin
@@ -186,7 +176,7 @@ module bru_cdc (
   assign abort_event = abort_sync ^ abort_seen_q;
 
   always_ff @(posedge clk) begin
-    if (!clk_crossing_run) begin
+    if (!rst_clk_n) begin
       frame_start_q <= 1'b0;
     end else begin
       frame_start_q <= start_event;
@@ -194,9 +184,7 @@ module bru_cdc (
   end
 
   // The configuration was captured at START and holds until the acknowledge
-  // returns, so it is stable when the request arrives. The copy here is kept
-  // through hresetn because a running frame reads it until its end, and it
-  // loads only with frame_start.
+  // returns, so it is stable when the request arrives.
   always_ff @(posedge clk) begin
     if (!rst_clk_n) begin
       frame_channel_q <= '0;
@@ -206,7 +194,7 @@ module bru_cdc (
       frame_ratio_y_q <= '0;
       frame_lambda_q  <= '0;
       frame_motion_level_q <= '0;
-    end else if (start_event && hrst_clk_n) begin
+    end else if (start_event) begin
       frame_channel_q <= cfg_channel;
       frame_cols_q    <= cfg_cols;
       frame_rows_q    <= cfg_rows;
@@ -229,36 +217,25 @@ module bru_cdc (
   end
 
   always_ff @(posedge clk) begin
-    if (start_event && hrst_clk_n) begin
+    if (start_event) begin
       motion_count_q <= '0;
     end else if (motion_word_q) begin
       motion_count_q <= motion_count_q + 12'd1;
     end
   end
 
-  // abort, also on hresetn's assertion, which falls asynchronously to clk
-  bru_sync u_hrst_sync (
-    .clk      (clk),
-    .clear_n  (rst_clk_n),
-    .async_in (hrst_clk_n),
-    .sync_out (hrst_sync)
-  );
-
+  // abort
   always_ff @(posedge clk) begin
     if (!rst_clk_n) begin
-      hrst_seen_q   <= 1'b0;
       frame_abort_q <= 1'b0;
     end else begin
-      hrst_seen_q   <= hrst_sync;
-      frame_abort_q <= abort_event | hrst_fall;
+      frame_abort_q <= abort_event;
     end
   end
 
-  assign hrst_fall = hrst_seen_q & !hrst_sync;
-
   // frame-end toggles
   always_ff @(posedge clk) begin
-    if (!clk_crossing_run) begin
+    if (!rst_clk_n) begin
       done_toggle_q  <= 1'b0;
       error_toggle_q <= 1'b0;
     end else begin
@@ -270,14 +247,14 @@ module bru_cdc (
   // frame-end acknowledges
   bru_sync u_done_ack_sync (
     .clk      (clk),
-    .clear_n  (clk_crossing_run),
+    .clear_n  (rst_clk_n),
     .async_in (done_seen_q),
     .sync_out (done_ack_sync)
   );
 
   bru_sync u_error_ack_sync (
     .clk      (clk),
-    .clear_n  (clk_crossing_run),
+    .clear_n  (rst_clk_n),
     .async_in (error_seen_q),
     .sync_out (error_ack_sync)
   );
@@ -298,9 +275,9 @@ module bru_cdc (
 
   // a command or frame end sent before the last one is acknowledged would
   // merge with it or overtake it
-  assert property (@(posedge hclk) disable iff (!hclk_crossing_run)
+  assert property (@(posedge hclk) disable iff (!rst_hclk_n)
     !((cmd_start || cmd_abort) && ((start_req_q ^ start_ack_sync) || (abort_req_q ^ abort_ack_sync))));
-  assert property (@(posedge clk) disable iff (!clk_crossing_run)
+  assert property (@(posedge clk) disable iff (!rst_clk_n)
     !((frame_done || frame_error) && (done_unacked || error_unacked)));
 
   assign frame_start   = frame_start_q;

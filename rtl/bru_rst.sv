@@ -1,4 +1,4 @@
-// reset synchronisers: each reset into each clock domain
+// reset synchronisers: rst_n into both clock domains, hresetn into hclk
 
 module bru_rst (
   input  logic clk,
@@ -7,7 +7,6 @@ module bru_rst (
   input  logic hresetn,
   input  logic test_mode,
   output logic rst_clk_n,
-  output logic hrst_clk_n,
   output logic hrst_hclk_n,
   output logic rst_hclk_n
 );
@@ -18,14 +17,6 @@ module bru_rst (
     .rst_async_n (rst_n),
     .test_mode   (test_mode),
     .rst_sync_n  (rst_clk_n)
-  );
-
-  // hresetn into clk
-  bru_reset_sync u_hrst_clk_sync (
-    .clk         (clk),
-    .rst_async_n (hresetn),
-    .test_mode   (test_mode),
-    .rst_sync_n  (hrst_clk_n)
   );
 
   // hresetn into hclk

@@ -159,9 +159,9 @@ reason = "rst_n is asserted asynchronously and released through a two-stage sync
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_rst.u_hrst_clk_sync.stage_q", "u_rst.u_hrst_hclk_sync.stage_q"]
+to = ["u_rst.u_hrst_hclk_sync.stage_q"]
 modes = ["func"]
-reason = "hresetn is asserted asynchronously and released through a two-stage synchroniser in each domain"
+reason = "hresetn is asserted asynchronously and released through a two-stage synchroniser in hclk; the compute domain sees it only as the ABORT that the register slave sends"
 
 [[crossing]]
 scheme = "synchroniser"

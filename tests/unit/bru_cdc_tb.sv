@@ -21,7 +21,6 @@ module bru_cdc_tb;
   logic rst_n;
   logic hresetn;
   logic rst_clk_n;
-  logic hrst_clk_n;
   logic hrst_hclk_n;
   logic rst_hclk_n;
 
@@ -98,14 +97,12 @@ module bru_cdc_tb;
     .hresetn     (hresetn),
     .test_mode   (1'b0),
     .rst_clk_n   (rst_clk_n),
-    .hrst_clk_n  (hrst_clk_n),
     .hrst_hclk_n (hrst_hclk_n),
     .rst_hclk_n  (rst_hclk_n)
   );
 
   bru_cdc dut (
     .hclk           (hclk),
-    .hrst_hclk_n    (hrst_hclk_n),
     .rst_hclk_n     (rst_hclk_n),
     .cmd_start      (cmd_start),
     .cmd_abort      (cmd_abort),
@@ -122,7 +119,6 @@ module bru_cdc_tb;
     .compute_active (compute_active),
     .clk            (clk),
     .rst_clk_n      (rst_clk_n),
-    .hrst_clk_n     (hrst_clk_n),
     .frame_start    (frame_start),
     .frame_channel  (frame_channel),
     .frame_cols     (frame_cols),
@@ -210,9 +206,9 @@ module bru_cdc_tb;
       if (ev_error) begin
         errors_seen++;
       end
-      // an event may finish in the first edge that sees a reset, never later
+      // an event may finish in the first edge that sees rst_n, never later
       if (!hclk_run_seen) begin
-        check(ev_done !== 1'b1 && ev_error !== 1'b1, "no end event once either reset is seen in hclk");
+        check(ev_done !== 1'b1 && ev_error !== 1'b1, "no end event once rst_n is seen in hclk");
       end
       // the activity level never falls while a frame end is still on its way
       if (check_activity && rst_hclk_n && active_seen && !compute_active) begin
@@ -220,7 +216,7 @@ module bru_cdc_tb;
               "compute_active falls while a frame end crosses");
       end
     end
-    hclk_run_seen = hrst_hclk_n && rst_hclk_n;
+    hclk_run_seen = rst_hclk_n;
     active_seen = compute_active;
   end
 
@@ -230,7 +226,7 @@ module bru_cdc_tb;
       frame_active <= 1'b0;
     end else if (frame_start) begin
       starts_seen++;
-      check(clk_run_seen, "no frame_start once either reset is seen in clk");
+      check(clk_run_seen, "no frame_start once rst_n is seen in clk");
       if (expected_cfg.size() > 0) begin
         check(frame_cfg() == expected_cfg[0], $sformatf("configuration %h arrives as %h", expected_cfg[0], frame_cfg()));
         void'(expected_cfg.pop_front());
@@ -255,7 +251,7 @@ module bru_cdc_tb;
     if (!rst_clk_n) begin
       frame_active <= 1'b0;
     end
-    clk_run_seen = rst_clk_n && hrst_clk_n;
+    clk_run_seen = rst_clk_n;
   end
 
   // the frame engine ends a frame with an error some cycles after an abort
@@ -276,14 +272,14 @@ module bru_cdc_tb;
 
   // a frame end counts as taken when the clk end of its crossing flips its toggle
   always @(dut.done_toggle_q) begin
-    if (started && dut.clk_crossing_run) begin
+    if (started && rst_clk_n) begin
       dones_taken++;
       count_at_done = count_reference;
     end
   end
 
   always @(dut.error_toggle_q) begin
-    if (started && dut.clk_crossing_run) begin
+    if (started && rst_clk_n) begin
       errors_taken++;
     end
   end
@@ -503,9 +499,7 @@ module bru_cdc_tb;
     check(dut.start_req_q && dut.abort_req_q && dut.done_toggle_q && dut.error_toggle_q, "every toggle at 1");
     check(dut.start_seen_q && dut.abort_seen_q && dut.done_seen_q && dut.error_seen_q, "every receiving end at 1");
 
-    // a frame left running by hresetn alone ends during the reset or after it
     reset_length = (8.0 * hclk_period > 24.0 * clk_period) ? 8.0 * hclk_period : 24.0 * clk_period;
-    abort_delay_max = int'(3.0 * reset_length / clk_period);
 
     // the crossing in flight
     case (inflight)
@@ -559,9 +553,15 @@ module bru_cdc_tb;
     #(reset_length + slow_period() * $urandom_range(0, 100) / 100.0);
     rst_n = 1'b1;
     hresetn = 1'b1;
-    wait (rst_clk_n && hrst_clk_n && hrst_hclk_n && rst_hclk_n);
+    wait (rst_clk_n && hrst_hclk_n && rst_hclk_n);
     settle();
-    abort_delay_max = 20;
+
+    // hresetn alone reaches no crossing: the register slave ends the frame
+    // that it met with an ABORT of its own
+    if (kind == FABRIC_RESET) begin
+      send_command(1'b1, '0);
+      settle();
+    end
 
     // Only what was in flight when the reset fell may be lost or arrive, each
     // at most once; a frame end taken after the reset fell always arrives.
@@ -599,6 +599,9 @@ module bru_cdc_tb;
         delivered = 1'b0;
       end
     endcase
+    if (kind == FABRIC_RESET && inflight != NONE) begin
+      check(!pending || delivered, "a crossing in flight at hresetn arrives");
+    end
     if (inflight != NONE) begin
       inflight_before += !pending;
       inflight_delivered += pending && delivered;
@@ -706,7 +709,7 @@ module bru_cdc_tb;
     #(24.0 * 2.5);
     rst_n = 1'b1;
     hresetn = 1'b1;
-    wait (rst_clk_n && hrst_clk_n && hrst_hclk_n && rst_hclk_n);
+    wait (rst_clk_n && hrst_hclk_n && rst_hclk_n);
     @(negedge clk);
     started = 1'b1;
 

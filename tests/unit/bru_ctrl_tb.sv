@@ -20,7 +20,6 @@ module bru_ctrl_tb;
   logic rst_n;
   logic hresetn;
   logic rst_clk_n;
-  logic hrst_clk_n;
   logic hrst_hclk_n;
   logic rst_hclk_n;
 
@@ -97,7 +96,6 @@ module bru_ctrl_tb;
     .hresetn     (hresetn),
     .test_mode   (1'b0),
     .rst_clk_n   (rst_clk_n),
-    .hrst_clk_n  (hrst_clk_n),
     .hrst_hclk_n (hrst_hclk_n),
     .rst_hclk_n  (rst_hclk_n)
   );
@@ -136,7 +134,6 @@ module bru_ctrl_tb;
 
   bru_cdc u_cdc (
     .hclk           (hclk),
-    .hrst_hclk_n    (hrst_hclk_n),
     .rst_hclk_n     (rst_hclk_n),
     .cmd_start      (cmd_start),
     .cmd_abort      (cmd_abort),
@@ -153,7 +150,6 @@ module bru_ctrl_tb;
     .compute_active (compute_active),
     .clk            (clk),
     .rst_clk_n      (rst_clk_n),
-    .hrst_clk_n     (hrst_clk_n),
     .frame_start    (frame_start),
     .frame_channel  (frame_channel),
     .frame_cols     (frame_cols),
@@ -519,7 +515,7 @@ module bru_ctrl_tb;
     #(24.0 * 2.5);
     rst_n = 1'b1;
     hresetn = 1'b1;
-    wait (rst_clk_n && hrst_clk_n && hrst_hclk_n && rst_hclk_n);
+    wait (rst_clk_n && hrst_hclk_n && rst_hclk_n);
 
     for (int ratio = 0; ratio < 4; ratio++) begin
       clk_period  = (ratio == 0) ? 0.943 : (ratio == 1) ? 2.5 : (ratio == 2) ? 1.0 : 1.37;

@@ -8,7 +8,6 @@ module bru_rst_tb;
   logic hresetn;
   logic test_mode;
   logic rst_clk_n;
-  logic hrst_clk_n;
   logic hrst_hclk_n;
   logic rst_hclk_n;
 
@@ -41,7 +40,6 @@ module bru_rst_tb;
     .hresetn     (hresetn),
     .test_mode   (test_mode),
     .rst_clk_n   (rst_clk_n),
-    .hrst_clk_n  (hrst_clk_n),
     .hrst_hclk_n (hrst_hclk_n),
     .rst_hclk_n  (rst_hclk_n)
   );
@@ -73,8 +71,8 @@ module bru_rst_tb;
     return 1'b0;
   endfunction
 
-  function automatic logic [3:0] outputs;
-    return {rst_clk_n, hrst_clk_n, hrst_hclk_n, rst_hclk_n};
+  function automatic logic [2:0] outputs;
+    return {rst_clk_n, hrst_hclk_n, rst_hclk_n};
   endfunction
 
   // one reset port, asserted and released at random phases of both clocks
@@ -82,7 +80,7 @@ module bru_rst_tb;
     real settle_time;
     settle_time = 4.0 * ((clk_period > hclk_period) ? clk_period : hclk_period);
     #($urandom_range(1, 999) * settle_time / 1000.0);
-    check(outputs() == 4'b1111, "all released before the trial");
+    check(outputs() == 3'b111, "all released before the trial");
 
     // assertion: the outputs of that port fall at once, the others stay
     if (fabric) begin
@@ -92,9 +90,9 @@ module bru_rst_tb;
     end
     #0.001;
     if (fabric) begin
-      check(outputs() == 4'b1001, "hresetn falls in both domains without a clock edge");
+      check(outputs() == 3'b101, "hresetn falls in hclk without a clock edge, and clk keeps running");
     end else begin
-      check(outputs() == 4'b0110, "rst_n falls in both domains without a clock edge");
+      check(outputs() == 3'b010, "rst_n falls in both domains without a clock edge");
     end
     #($urandom_range(1, 999) * settle_time / 1000.0 + settle_time);
 
@@ -107,13 +105,13 @@ module bru_rst_tb;
       rst_n = 1'b1;
     end
     release_time = $realtime;
-    check(outputs() == (fabric ? 4'b1001 : 4'b0110), "no output rises without an edge");
+    check(outputs() == (fabric ? 3'b101 : 3'b010), "no output rises without an edge");
     fork
       begin
         for (int edge_count = 1; edge_count <= 3; edge_count++) begin
           @(posedge clk);
           #0.001;
-          clk_side[edge_count] = fabric ? hrst_clk_n : rst_clk_n;
+          clk_side[edge_count] = rst_clk_n;
         end
       end
       begin
@@ -124,13 +122,15 @@ module bru_rst_tb;
         end
       end
     join
-    if (!edge_at(clk_rises, release_time)) begin
+    if (fabric) begin
+      check(clk_side == 3'b111, $sformatf("hresetn reaches clk: %b after the release's edges", clk_side));
+    end else if (!edge_at(clk_rises, release_time)) begin
       check(clk_side == 3'b110, $sformatf("clk output after edges 3 to 1: %b", clk_side));
     end
     if (!edge_at(hclk_rises, release_time)) begin
       check(hclk_side == 3'b110, $sformatf("hclk output after edges 3 to 1: %b", hclk_side));
     end
-    check(outputs() == 4'b1111, "all released after the trial");
+    check(outputs() == 3'b111, "all released after the trial");
     clk_rises.delete();
     hclk_rises.delete();
   endtask
@@ -142,9 +142,9 @@ module bru_rst_tb;
       rst_n = $urandom_range(0, 1);
       hresetn = $urandom_range(0, 1);
       #0.001;
-      check(outputs() == {rst_n, hresetn, hresetn, rst_n}, "test mode passes the ports through");
+      check(outputs() == {rst_n, hresetn, rst_n}, "test mode passes the ports through");
       #($urandom_range(1, 3000) / 1000.0);
-      check(outputs() == {rst_n, hresetn, hresetn, rst_n}, "test mode holds the ports through clock edges");
+      check(outputs() == {rst_n, hresetn, rst_n}, "test mode holds the ports through clock edges");
     end
     rst_n = 1'b1;
     hresetn = 1'b1;
@@ -161,7 +161,7 @@ module bru_rst_tb;
     // from a random start with the resets already low there is no falling
     // edge, and the first clock edges clear the stages
     #3;
-    check(outputs() == 4'b0000, "both resets asserted at start");
+    check(outputs() == 3'b000, "both resets asserted at start");
     #27;
     rst_n = 1'b1;
     hresetn = 1'b1;
