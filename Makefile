@@ -35,9 +35,12 @@ cases:
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
-# bench on the RTL, through the sign-off command
+# bench on the RTL, through the sign-off command; then the top-level benches of tests/ on the simulator, which
+# the sign-off command runs only for coverage and mutants
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench; status=$$?; \
+	SIMULATE="$(SIMULATE)" tests/run.sh || status=1; \
+	test $$status -eq 0
 
 # unit benches of the register slave, crossings, control, ingests, pass-through, resets, clock gate and SRAM wrappers
 unit:

@@ -199,6 +199,14 @@ def overlap_frames():
     return frames
 
 
+def fabric_frames():
+    # a frame that hresetn ends in its START crossing, and the next frame, whose words must be its own
+    return [
+        FrameSpec(config(5, 2, 1, ratio_x=0x6000, ratio_y=0x4800, lambda_weight=20), kind=KIND_ENDED_BY_RUN),
+        FrameSpec(config(11, 2, 1, ratio_x=0x4000, ratio_y=0x6000, lambda_weight=48)),
+    ]
+
+
 CASES = {
     "workload": workload_frames,
     "edges": edges_frames,
@@ -213,6 +221,7 @@ CASES = {
     "clamp": clamp_frames,
     "window": window_frames,
     "overlap": overlap_frames,
+    "fabric": fabric_frames,
 }
 
 

@@ -133,6 +133,15 @@ files = ["tb/bru_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=framing +case=overlap"]
 
+# hresetn at each eighth of a clk period from 0.1 ns to 15 ns after an accepted START's data phase, past the
+# START's arrival in the compute domain: the frame ends by its terminating word with BUSY held until then and no
+# count, and the next frame takes its own beats and settings
+[[extra_bench]]
+top = "bru_fabric_reset_tb"
+files = ["tests/bru_fabric_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+steps=8 +last_ns=15"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

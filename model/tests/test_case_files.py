@@ -154,6 +154,15 @@ class CaseFileTest(unittest.TestCase):
         # C1's centre clamps on both axes, in each direction
         self.assertEqual(sorted(set(clamped)), [(0, True, True), (1, False, False)])
 
+    def test_fabric(self):
+        frames = self.replay("fabric")
+        self.assertEqual(self.shapes(frames), [(2, 1)] * 2)
+        self.assertEqual(self.kinds(frames), [2, 0])
+        for column in (0, 3, 4, 5):
+            self.assertNotEqual(frames[0][column], frames[1][column])
+        _, _, _, _, words = read_case("fabric")
+        self.assertNotEqual(words[:2], words[2:])
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -493,10 +493,175 @@ module bru_ctrl_tb;
     end
   endtask
 
+  // hresetn released while rst_n still holds the compute domain: the first transfer after the release reads
+  // STATUS and the second writes START. hclk_edges counts rising edges of hclk, and an edge's values are
+  // sampled 10 ps before it.
+  int hclk_edges;
+  realtime hclk_rise_time;
+
+  always @(posedge hclk) begin
+    hclk_edges++;
+    hclk_rise_time = $realtime;
+  end
+
+  task automatic before_hclk_edge();
+    realtime sample_time;
+    sample_time = hclk_rise_time + hclk_period - 0.01;
+    if (sample_time < $realtime + 0.005) sample_time += hclk_period;
+    #(sample_time - $realtime);
+  endtask
+
+  task automatic after_hclk_edge();
+    @(posedge hclk);
+    #0.02;
+  endtask
+
+  // both resets at the minimum length, then hresetn rises at fabric_phase of an hclk cycle and rst_n 30 hclk
+  // cycles later at compute_phase; compute_rise_edge is the count of hclk edges before rst_n rises
+  int compute_rise_edge;
+
+  task automatic resets_in_order(input real fabric_phase, input real compute_phase);
+    after_hclk_edge();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    fork
+      repeat (25) @(posedge clk);
+      repeat (9) @(posedge hclk);
+    join
+    @(posedge hclk);
+    #(fabric_phase * hclk_period);
+    hresetn = 1'b1;
+    compute_rise_edge = -1;
+    fork
+      begin
+        repeat (30) @(posedge hclk);
+        #(compute_phase * hclk_period);
+        compute_rise_edge = hclk_edges;
+        rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  // the address phase of a STATUS read in the first hclk cycle after the rise, taken at the first edge
+  task automatic first_status_address(input string what);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = STATUS;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    before_hclk_edge();
+    check(hreadyout === 1'b1, $sformatf("%s: the STATUS read's address phase is not taken at the first hclk edge", what));
+  endtask
+
+  // reads of STATUS back to back from the first cycle: while rst_n is low each returns COMPUTE_RESET 1 and
+  // nothing else; fall_edges counts the hclk edges from rst_n's rise to the first read of COMPUTE_RESET 0
+  task automatic compute_reset_reads(input real fabric_phase, input real compute_phase, output int fall_edges);
+    string what;
+    int reads;
+    int wrong_reads;
+    int first_wrong;
+    logic [31:0] first_wrong_value;
+    what = $sformatf("hresetn released at hclk phase %0.2f and rst_n 30 cycles later at %0.2f, STATUS reads", fabric_phase,
+                     compute_phase);
+    resets_in_order(fabric_phase, compute_phase);
+    first_status_address(what);
+    fall_edges = -1;
+    reads = 0;
+    wrong_reads = 0;
+    first_wrong = 0;
+    first_wrong_value = '0;
+    for (int edge_number = 0; edge_number < 60 && fall_edges < 0; edge_number++) begin
+      before_hclk_edge();
+      if (hreadyout !== 1'b1) continue;
+      reads++;
+      if (compute_rise_edge >= 0 && hrdata[1] === 1'b0) begin
+        fall_edges = hclk_edges + 1 - compute_rise_edge;
+      end else if (hrdata !== 32'h2) begin
+        wrong_reads++;
+        if (wrong_reads == 1) begin
+          first_wrong = reads;
+          first_wrong_value = hrdata;
+        end
+      end
+    end
+    check(wrong_reads == 0, $sformatf("%s: %0d of the %0d reads before COMPUTE_RESET falls return other than 00000002, the first being read %0d with %08h",
+                                      what, wrong_reads, reads - (fall_edges > 0 ? 1 : 0), first_wrong, first_wrong_value));
+    check(fall_edges > 0, $sformatf("%s: COMPUTE_RESET never reads 0 after rst_n rises", what));
+    #0.02;
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    wait (compute_rise_edge >= 0);
+  endtask
+
+  // the same release with a STATUS read, then a word write of START in the next cycle
+  task automatic start_in_compute_reset(input real fabric_phase, input real compute_phase, input int fall_edges);
+    string what;
+    int started_before;
+    int waits;
+    int accept_edges;
+    logic [31:0] value;
+    what = $sformatf("hresetn released at hclk phase %0.2f and rst_n 30 cycles later at %0.2f, START", fabric_phase,
+                     compute_phase);
+    started_before = frames_started;
+    resets_in_order(fabric_phase, compute_phase);
+    first_status_address(what);
+    after_hclk_edge();
+    hwrite = 1'b1;
+    haddr  = CTRL;
+    for (waits = 0; waits < 10; waits++) begin
+      before_hclk_edge();
+      if (hreadyout === 1'b1) break;
+    end
+    check(hrdata === 32'h2, $sformatf("%s: the first STATUS after hresetn rises reads %08h, expected 00000002 (COMPUTE_RESET)",
+                                      what, hrdata));
+    after_hclk_edge();
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwdata = START;
+    accept_edges = -1;
+    for (waits = 0; waits < 80; waits++) begin
+      before_hclk_edge();
+      if (hreadyout === 1'b1) begin
+        accept_edges = compute_rise_edge >= 0 ? hclk_edges + 1 - compute_rise_edge : 0;
+        break;
+      end
+    end
+    if (accept_edges <= 0)
+      check(1'b0, $sformatf("%s: the CTRL write ends after %0d wait states, %0s", what, waits,
+                            accept_edges < 0 ? "never" : "while rst_n is low"));
+    else
+      check(accept_edges == fall_edges, $sformatf("%s: the CTRL write ends %0d hclk edges after rst_n rises, and COMPUTE_RESET first reads 0 after %0d",
+                                                  what, accept_edges, fall_edges));
+    wait (compute_rise_edge >= 0);
+    repeat (4) @(negedge hclk);
+    read_word(STATUS, value);
+    check(value[0] === 1'b1 && value[31:24] === 8'd0, $sformatf("%s: STATUS %08h after the write, expected BUSY 1 and no error",
+                                                               what, value));
+    wait_not_busy(2000);
+    read_word(STATUS, value);
+    check(value === 32'h100, $sformatf("%s: STATUS %08h after the frame, expected 00000100 (FRAMES_DONE 1)", what, value));
+    check(frames_started == started_before + 1, $sformatf("%s: %0d frames started, expected 1", what,
+                                                          frames_started - started_before));
+  endtask
+
+  task automatic fabric_before_compute();
+    real fabric_phase;
+    real compute_phase;
+    int fall_edges;
+    for (int step = 0; step < 6; step++) begin
+      fabric_phase = 0.1 + 0.15 * real'(step);
+      compute_phase = 0.85 - 0.13 * real'(step);
+      compute_reset_reads(fabric_phase, compute_phase, fall_edges);
+      start_in_compute_reset(fabric_phase, compute_phase, fall_edges);
+    end
+  endtask
+
   initial begin
     checks = 0;
     errors = 0;
     frames_started = 0;
+    hclk_edges = 0;
+    hclk_rise_time = 0.0;
     level_written = 18'h3FFFF;
     level_started = 18'h3FFFF;
     engine_level = 18'h3FFFF;
@@ -532,6 +697,9 @@ module bru_ctrl_tb;
       end
       count_reset_sweep(16);
     end
+    clk_period  = 0.833;
+    hclk_period = 2.5;
+    fabric_before_compute();
     check(hresp == 1'b0, "hresp is OKAY");
 
     if (errors == 0) begin

@@ -31,6 +31,7 @@ for list in tests/unit/*.f; do
     echo "$line"
   else
     failed=$((failed + 1))
+    grep -E "^(ERROR|FAIL)" "$log" | head -12
     echo "FAIL $name: exit $status, see $log"
   fi
 done

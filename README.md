@@ -59,7 +59,7 @@ Each release is rebuilt from a checkout of its commit with an empty build folder
 
 - `make test`: what CI runs (`.ci/run` calls it): the model's tests, the generated cases against their generator, the bench, the unit benches and the bad copies of the current-row clear, mutants and coverage through the sign-off command, the 80 x 45 frame, the lanes regression, the four-state reset check, the flow through detailed placement with its design checks, floorplan and scan targets, input-to-output check and equivalence proof, the early sign-off on the placed design, and the clock tree stage with the tree report's fault runs. It prints the count of passed and failed steps.
 - `make model-test`, `make cases`, `make cases-check`: the reference model's tests; `tests/cases/` regenerated from the model, or regenerated into a temporary folder and compared.
-- `make bench`: the lock check and the locked bench on the RTL through the sign-off command. `make mutants` and `make coverage` run its mutant and coverage checks.
+- `make bench`: the lock check and the locked bench on the RTL through the sign-off command, then the top-level benches of `tests/` on the simulator (each reset's release, and `hresetn` at each point of an accepted START's crossing). `make mutants` and `make coverage` run the mutant and coverage checks over all of them.
 - `make unit`: the nine unit benches (register slave, crossings, control, both ingests, pass-through, resets, clock gate and SRAM wrappers).
 - `make unit-faults`: the SRAM wrappers' unit bench on three bad copies of the 256x128 wrapper (without the read register's clear in D, without the reset term in its clock gate's enable, and with bit 5 of the reset value set), which it must fail, and on the wrapper itself, which it must pass.
 - `make bench-full`, `make lanes`, `make xcheck`: the 80 x 45 frame at the design's clock period; the bench at every `LANES` value from 4 to 7; the four-state reset check.
