@@ -136,8 +136,10 @@ if {!$to_repair} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   read_modes_again
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
     -warn_on_max_buffer_count -hold_missed_only -skip_cell_moves
+  set_dont_use $::env(HOLD_DELAY_CELLS)
 
   set fill_removed {}
   set taken_back 0

@@ -519,7 +519,9 @@ foreach net [$block getNets] {
 report_stage 7_cts_built
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 check_placement -verbose
 

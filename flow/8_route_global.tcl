@@ -32,7 +32,9 @@ report_stage 8_route_global_first
 global_route -start_incremental
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {

@@ -68,10 +68,10 @@ place_timing_settings := $(LAYOUT_SETTINGS)
 cts_files := $(FLOW_DIR)/7_cts.tcl $(FLOW_DIR)/clock_plan.tcl $(LAYOUT_FILES)
 cts_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE CLOCK_LANES CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CLOCK_GATE_CELL CLOCK_GATE_DIRECT_SINKS CLOCK_PAD_BUFFER \
                 CLOCK_PAD_DELAY CLOCK_BALANCE_ROUNDS CLOCK_BALANCE_SKEW CLOCK_BRANCH_MAX_SKEW TAP_CELL MACRO_HALO PASS_WEST_STRIP PASS_EAST_STRIP ROW_HEIGHT CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW MACRO_CLOCK_PIN MACRO_CLOCK_GATE \
-                SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+                SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_DELAY_CELLS
 route_global_files := $(FLOW_DIR)/8_route_global.tcl $(ROUTE_HOOK) $(LAYOUT_FILES)
 route_global_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SLEW_MARGIN SIGNAL_LAYERS CLOCK_LAYERS CLOCK_TRUNK_LAYERS ROUTE_CONGESTION_ITERATIONS \
-                         SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+                         SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_DELAY_CELLS
 route_files := $(FLOW_DIR)/9_route.tcl $(LAYOUT_FILES)
 route_settings := $(LAYOUT_SETTINGS) ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS
 fill_files := $(FLOW_DIR)/10_fill.tcl $(FLOW_DIR)/common.tcl
@@ -81,7 +81,7 @@ final_settings := $(LAYOUT_SETTINGS) RCX_RULES FILL_CELLS POWER_FEED_PITCH POWER
 eco_files := $(FLOW_DIR)/12_eco.tcl $(FLOW_DIR)/eco_place.tcl $(ROUTE_HOOK) $(LAYOUT_FILES) $(ECO_PARASITICS_DIR)/SS.spef $(ECO_PARASITICS_DIR)/FF.spef
 eco_settings := $(LAYOUT_SETTINGS) LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS CLOCK_TRUNK_LAYERS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_CALLS \
                 FILL_CELLS RCX_RULES ECO_INPUT ECO_OUTPUT ECO_KEEP_FILL ECO_PARASITICS_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-                ECO_HOLD_BUFFER_PERCENT SCAN_ENABLE
+                ECO_HOLD_BUFFER_PERCENT HOLD_DELAY_CELLS SCAN_ENABLE
 gds_files := $(FLOW_DIR)/stream_gds.py
 gds_settings := FINAL_STAGE STREAM DESIGN_TOP LAYER_MAP_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS MACRO_NAMES
 views_files := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_corner.tcl $(FLOW_DIR)/views_sdc.tcl $(FLOW_DIR)/views_spef.tcl $(VIEWS_HOOK) $(LAYOUT_FILES)
