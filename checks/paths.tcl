@@ -13,14 +13,6 @@ set report_fields {slew cap fanout input_pins net}
 # endpoints by setup slack, in ps: 10 ps bins to 100 ps, then coarser
 set slack_bins {0 10 20 30 40 50 60 70 80 90 100 200 500 1000}
 
-proc data_pins {cells} {
-  set pins [get_pins -quiet -of_objects $cells -filter "lib_pin_name == D"]
-  if {![llength $pins]} {
-    error "no data pin among the registers"
-  }
-  return $pins
-}
-
 # the worst path end of a selection: {slack startpoint endpoint}, or empty where no path is timed
 proc worst_path {side selection} {
   set ends [find_timing_paths {*}$selection -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
@@ -67,9 +59,12 @@ proc report_worst {handle title side selection} {
 
 proc stage_reports {} {
   set handle [open_report setup_stages_$::mode\_$::corner.rpt]
-  puts $handle "worst setup path of each search-pipeline stage, from its start registers to the data pins of its end registers"
-  foreach {stage from to} [balance_stages] {
-    report_worst $handle "stage $stage" max [list -from [registers $from] -to [data_pins [registers $to]]]
+  puts $handle "worst setup path of each search and cost stage, from every register of its clock in the fan-in of its end registers to their data pins"
+  foreach {stage to} [balance_stages] {
+    set end_cells [registers $to]
+    set pins [data_pins $end_cells]
+    set starts [lindex [stage_starts $end_cells $pins] 0]
+    report_worst $handle "stage $stage" max [list -from $starts -to $pins]
   }
   close $handle
 }

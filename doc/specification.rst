@@ -96,7 +96,7 @@ bru_rst           reset synchronisers
 - Half-pel search: 18 reference rows, each current row held for two cycles, 32 cycles.
 - Order: C0, C2, then C1, then the half-pel search. The next macroblock's C0 search starts while the half-pel result drains.
 - Context: each macroblock carries its channel, LAMBDA, mvp and frame flags to its result word, so a frame's last macroblock never takes the next frame's settings.
-- Stage balance: from the SRAM output registers to select, each stage's worst register-to-register delay at SS lies within 166.6 ps (20% of 833 ps) of every other stage's. Stages share logic by moving register boundaries, not by adding stages. In releases 1.0 and 1.1 the limit is 188.6 ps (20% of 943 ps).
+- Stage balance: from the SRAM output registers to select, each stage's worst register-to-register delay at SS lies within 166.6 ps (20% of 833 ps) of every other stage's. A stage ends at its own registers, and its paths start at every ``clk`` register in the fan-in of their D pins. These include the stage before, the stage's own registers where they feed back, the sequencer's selects, stage registers and macroblock context, and the ``clk`` reset synchroniser. A path's delay counts from the launch clock's arrival at its start register to the data's arrival at the D pin, late, with the derates of section Constraints and the layout's extracted parasitics. Paths from ports and from ``hclk`` registers are not counted, since the constraints bound the ports, the resets and the crossing on their own. Nor are the SRAM reads, which end at the output registers, or the paths into clock-gate enables such as the accumulators' write selects. Stages share logic by moving register boundaries, not by adding stages. In releases 1.0 and 1.1 the limit is 188.6 ps (20% of 943 ps).
 
 Memories
 --------

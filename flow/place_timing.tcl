@@ -10,9 +10,11 @@ proc report_stages {stage scene} {
   puts $report "data delay: arrival at the end register's D pin from the launch edge, ideal clocks, $scene, late"
   puts $report [format "%-12s %8s %8s  %s" stage delay_ps slack_ps "worst path"]
   set delays {}
-  foreach {name from to} [balance_stages] {
-    set pins [get_pins -of_objects [registers $to] -filter "lib_pin_name == D"]
-    set path_ends [find_timing_paths -scenes $scene -from [registers $from] -to $pins -path_delay max \
+  foreach {name to} [balance_stages] {
+    set end_cells [registers $to]
+    set pins [data_pins $end_cells]
+    set starts [lindex [stage_starts $end_cells $pins] 0]
+    set path_ends [find_timing_paths -scenes $scene -from $starts -to $pins -path_delay max \
       -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30]
     if {![llength $path_ends]} {
       error "stages: no timed path in stage $name"
