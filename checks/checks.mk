@@ -8,7 +8,7 @@ ifndef CORNER_LIBS
 include $(ROOT)/flow/settings.mk
 endif
 
-# a sign-off run's folder (layout/, parasitics/, report.json), or the flow's build folder (11_final.*, views/)
+# a sign-off run's folder (layout/, parasitics/, report.json), or the flow's build folder (the last stage's files, views/)
 CHECK_DIR ?= $(ROOT)/build/signoff/bru_1200_lp
 CHECK_WORK ?= $(ROOT)/build/checks
 CHECK_THREADS ?= 4

@@ -25,17 +25,22 @@ proc need_file {path} {
   return $path
 }
 
-# A sign-off run's folder holds layout/ and parasitics/; the flow's build folder holds 11_final.* and views/.
+# A sign-off run's folder holds layout/ and parasitics/; the flow's build folder holds the last stage's files and views/.
 # The flow's own .odb is left aside: its DEF holds the same layout in a form every reader takes.
 proc final_file {kind {corner ""}} {
   set dir $::check_dir
   set signoff [file isdirectory $dir/layout]
+  # a flow folder's views are extracted from its last stage, so its netlist and layout are that stage's too
+  if {!$signoff && ![info exists ::env(FINAL_STAGE)]} {
+    error "$dir is a flow folder and FINAL_STAGE is not set"
+  }
+  set stage [expr {$signoff ? "" : $::env(FINAL_STAGE)}]
   switch $kind {
-    netlist { set path [expr {$signoff ? "$dir/layout/final.v" : "$dir/11_final.v"}] }
-    def     { set path [expr {$signoff ? "$dir/layout/final.def" : "$dir/11_final.def"}] }
+    netlist { set path [expr {$signoff ? "$dir/layout/final.v" : "$dir/$stage.v"}] }
+    def     { set path [expr {$signoff ? "$dir/layout/final.def" : "$dir/$stage.def"}] }
     odb     { set path [expr {$signoff ? "$dir/layout/final.odb" : ""}] }
     spef    { set path [expr {$signoff ? "$dir/parasitics/$corner.spef" : "$dir/views/$::top\_$corner.spef"}] }
-    figures { set path [expr {$signoff ? "$dir/report.json" : "$dir/reports/11_final.figures"}] }
+    figures { set path [expr {$signoff ? "$dir/report.json" : "$dir/reports/$stage.figures"}] }
     default { error "no final file of kind $kind" }
   }
   return $path
