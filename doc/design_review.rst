@@ -123,9 +123,9 @@ Cases of the second review
    * - SR-4
      - ``hresetn`` or ``rst_n`` alone leaves the domains disagreeing about the running frame; a START is accepted while the crossing is in reset.
      - serious
-     - ``hresetn`` alone ends the frame as ABORT and BUSY holds until the compute domain is idle; ``rst_n`` alone clears BUSY with an error event; CTRL writes wait during COMPUTE_RESET.
-     - bench test=reset_c, test=reset_h
-     - passes in sign-off runs S1 to S3
+     - ``rst_n`` clears both ends of every crossing, and alone clears BUSY with an error event; CTRL writes wait while COMPUTE_RESET is 1, and ``hresetn`` does not clear its synchroniser. ``hresetn`` clears no crossing: the slave ends the frame it started with an ABORT that follows the frame's START, and BUSY holds until the compute domain is idle.
+     - bench test=reset_c, test=reset_h; the fabric-reset bench (``hresetn`` at 144 points from 0.1 to 15 ns after an accepted START, the next frame bit-exact); the control unit bench's release-order case (``hresetn`` released 30 ``hclk`` cycles before ``rst_n`` at six phases); the crossings unit bench (every crossing in flight at ``hresetn`` arrives)
+     - passes in sign-off runs S1 to S3; the three later tests fail on release 2.5's RTL and pass from release 2.6
    * - SR-5
      - A START during a running frame is undefined.
      - serious
@@ -141,7 +141,7 @@ Cases of the second review
    * - SR-7
      - Frame B is started while an ingest still drops or skips frame A, and B is aborted before or as its marker is taken: the ingest keeps B pending and takes B's beats as frame C's, or hangs.
      - serious
-     - Each ingest counts the ended frames whose markers are still ahead (up to 7) and drops each whole; a kill in the cycle a marker is taken drops the rest of that frame.
+     - Each ingest counts the ended frames whose markers are still ahead (up to 8, the first in its skipping state) and drops each whole; a kill in the cycle a marker is taken drops the rest of that frame.
      - bench test=abort, sweeps of the abort around each ingest's marker
      - passes in sign-off runs S1 to S3
 

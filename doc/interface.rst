@@ -53,6 +53,8 @@ scan_in                 in     16     .           scan chain inputs
 scan_out                out    16     .           scan chain outputs
 ======================  =====  =====  ==========  ==========================================
 
+Either clock may run at its rated period or slower, at any ratio to the other.
+
 In functional use ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is ignored. ``scan_out`` is 0 in the RTL and carries the chains after scan insertion.
 
 Pass-through
@@ -109,7 +111,7 @@ dropping               After a frame ends with an error or abort: beats are take
 skipping               A frame ended with an error or abort before this stream's marker arrived: the next marker and every beat after it are taken and dropped, up to and not including the following marker.
 =====================  ====================================================================
 
-When a frame ends with an error or abort, an ingest in data goes to dropping, an ingest in seeking goes to skipping, and an ingest in complete goes to idle. Dropping and skipping go on while no frame runs, and a new frame's start waits in each ingest until its dropping or skipping ends. Thus each ingest drops exactly the beats of the ended frame, including those not yet sent, and keeps every beat of the next frame. Each ingest counts up to 7 frames that ended before their markers arrived. A source more than 7 ended frames behind is paired one frame apart, as after a stray marker.
+When a frame ends with an error or abort, an ingest in data goes to dropping, an ingest in seeking goes to skipping, and an ingest in complete goes to idle. Dropping and skipping go on while no frame runs, and a new frame's start waits in each ingest until its dropping or skipping ends. Thus each ingest drops exactly the beats of the ended frame, including those not yet sent, and keeps every beat of the next frame. Each ingest drops up to 8 ended frames whose beats have not all arrived, one of them possibly in part. A source further behind is paired one frame apart, as after a stray marker.
 
 Result port
 -----------
@@ -176,9 +178,9 @@ The error events are: a frame ended by an error or abort, a START refused, and a
 Control
 -------
 
-- START: accepted when BUSY is 0, FRAME_COLS is 1 to 80 and FRAME_ROWS is 1 to 45. It captures CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y, LAMBDA and, from release 1.1, MOTION_LEVEL as the frame's configuration and sets BUSY. A START that is not accepted is refused: it counts an error event and changes nothing else. Settings written while a frame runs apply from the next START.
+- START: accepted when BUSY is 0, FRAME_COLS is 1 to 80 and FRAME_ROWS is 1 to 45. It captures CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y, LAMBDA and, from release 1.1, MOTION_LEVEL as the frame's configuration and sets BUSY. A START that is not accepted is refused: it counts an error event and changes nothing else. The next transfer sees BUSY of an accepted START, and the error event of a refused one. Settings written while a frame runs apply from the next START.
 - ABORT: when BUSY is 1, ends the running frame with an error (section Frame end). When BUSY is 0 it does nothing. START and ABORT in one write act as ABORT alone.
-- Wait states: a write of CTRL is held with ``ahb_hreadyout`` 0 while an earlier command is still crossing to the compute domain, and while COMPUTE_RESET is 1. It is accepted in the first cycle in which neither holds.
+- Wait states: a write of CTRL is held with ``ahb_hreadyout`` 0 while an earlier command is still crossing to the compute domain, the ABORT that ``hresetn`` leaves behind among them (section Resets), and while COMPUTE_RESET is 1. It is accepted in the first cycle in which neither holds.
 - Crossing order: commands reach the compute domain in the order written. An ABORT that reaches the compute domain after the frame's last word has been taken does nothing.
 
 Frame end
@@ -188,18 +190,20 @@ A frame ends normally when the word of its last macroblock (row FRAME_ROWS - 1, 
 
 A framing error on either stream, an ABORT, or ``hresetn`` (below) ends the frame early. The unit starts no further macroblock of the frame. Macroblocks already in flight finish, and their words are ordinary. Then a terminating word is sent. The frame ends when the terminating word is taken, and counts one error event. How many macroblocks finish before the terminating word depends on when the cause arrives. Every word that precedes the terminating word equals the word of the same macroblock in a frame without the error.
 
+When an ABORT, ``hresetn`` or a framing error on the frame's last beat reaches the compute domain after the last macroblock has started and before its word is taken, that word is sent with last of frame 1 and error 0. A terminating word with first of frame 0 follows it, and the frame counts an error event, except after ``hresetn``, whose frame end is not counted.
+
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchroniser in each domain. Each must be held low for at least 8 ``hclk`` cycles and 24 ``clk`` cycles, with both clocks running. The other domain sees a reset's assertion and release through synchronisers of its own, and ignores crossing events until both ends of every crossing are clear.
+Each reset is asserted asynchronously and released through two-stage synchronisers. ``rst_n`` has one in each domain and clears both ends of every crossing between the domains. ``hresetn`` has one in the fabric domain alone and clears no crossing, so a command that the register slave has accepted always reaches the compute domain. Each reset must be held low for at least 8 ``hclk`` cycles and 24 ``clk`` cycles, with both clocks running. The fabric domain sees ``rst_n``'s assertion and release through a synchroniser of its own, and ignores crossing events until both ends of every crossing are clear.
 
-- ``rst_n`` alone: the compute domain returns to idle. A running frame is lost, its words not yet taken and the beats held in the input registers are discarded, and no terminating word is sent. A frame marker held in an input register is discarded too, so after the release each source must start at a frame marker, as a source that shares ``rst_n`` does. ``mv_tready``, ``px_tready`` and ``res_valid`` are 0 from the first rising edge of ``clk`` in reset until the release. In the fabric domain COMPUTE_RESET is 1, CTRL writes wait, and a frame that was running clears BUSY and counts an error event. The registers keep their values, MOTION_COUNT among them. When ``rst_n`` falls after a frame's last word is taken and before FRAMES_DONE has counted the frame, the frame has one of two outcomes, and which one depends on the timing: either FRAMES_DONE counts it, MOTION_COUNT takes its count and, in release 2.1, MOTION is set one cycle later if that count is above 0, or it is lost to ``rst_n``, counts an error event and leaves MOTION_COUNT and MOTION unchanged. MOTION_COUNT never takes any other value. ``rst_n`` alone neither sets nor clears MOTION or IRQ_EN.
-- ``hresetn`` alone: the registers return to their reset values, MOTION_COUNT to 0 and MOTION_LEVEL to 0x3FFFF, ``ahb_hreadyout`` is 1 and the slave takes no transfer. The registers clear on the first rising edge of ``hclk`` after ``hresetn`` falls, so ``ahb_irq`` falls on that edge, whichever bits of IRQ_STATUS raised it, MOTION included. A MOTION set that is still due from a frame's end is dropped. A running frame in the compute domain is ended as by ABORT. After the release BUSY reads 1 until the compute domain is idle, and the end of that frame is not counted.
+- ``rst_n`` alone: the compute domain returns to idle. A running frame is lost, its words not yet taken and the beats held in the input registers are discarded, and no terminating word is sent. A frame marker held in an input register is discarded too, so after the release each source must start at a frame marker, as a source that shares ``rst_n`` does. ``mv_tready``, ``px_tready`` and ``res_valid`` are 0 from the first rising edge of ``clk`` in reset until the logic leaves reset (below). In the fabric domain COMPUTE_RESET is 1, CTRL writes wait, and a frame that was running clears BUSY and counts an error event. A START that is still crossing when ``rst_n`` falls is lost with its frame in the same way. A frame that ``hresetn`` has already ended counts no error event. The registers keep their values, MOTION_COUNT among them. When ``rst_n`` falls after a frame's last word is taken and before FRAMES_DONE has counted the frame, the frame has one of two outcomes, and which one depends on the timing: either FRAMES_DONE counts it, MOTION_COUNT takes its count and, in release 2.1, MOTION is set one cycle later if that count is above 0, or it is lost to ``rst_n``, counts an error event and leaves MOTION_COUNT and MOTION unchanged. MOTION_COUNT never takes any other value. ``rst_n`` alone neither sets nor clears MOTION or IRQ_EN.
+- ``hresetn`` alone: the registers return to their reset values, MOTION_COUNT to 0 and MOTION_LEVEL to 0x3FFFF, ``ahb_hreadyout`` is 1 and the slave takes no transfer. The registers clear on the first rising edge of ``hclk`` after ``hresetn`` falls, so ``ahb_irq`` falls on that edge, whichever bits of IRQ_STATUS raised it, MOTION included. A MOTION set that is still due from a frame's end is dropped. The frame that the slave started is ended as by ABORT, whether it runs in the compute domain or its START is still crossing. Such a START reaches the compute domain with its own configuration, and the slave sends the ABORT once no earlier command is crossing, so the ABORT follows it. After the release BUSY reads 1 until the compute domain is idle, and the end of that frame is not counted. COMPUTE_RESET is not cleared, so it reads 1 from the slave's first data phase after the release while ``rst_n`` still holds the compute domain.
 - Both: both domains return to their reset values.
 - The pass-through is not reset by either.
 - Streams and result port: they share ``rst_n`` with their partners, as AXI4-Stream's ARESETn does; a beat offered in the cycle that enters reset is not taken.
 
-After a reset port rises, the first cycle of its domain may carry a transfer. The domain's logic leaves reset two edges later. The register slave takes a transfer's address phase from the first cycle and holds its data phase with ``ahb_hreadyout`` 0 until the slave is out of reset. The streams and the result port keep ``tready`` and ``res_valid`` at 0 until then, so a beat offered at once waits.
+After a reset port rises, the first cycle of its domain may carry a transfer. The domain's logic leaves reset two edges later. The register slave takes a transfer's address phase from the first cycle and holds its data phase with ``ahb_hreadyout`` 0 until the slave is out of reset. The streams and the result port keep ``tready`` and ``res_valid`` at 0 until then: ``mv_tready`` and ``px_tready`` rise on the third rising edge of ``clk`` after ``rst_n`` rises, so a beat offered at once waits.
 
 Test mode
 ---------

@@ -3,7 +3,7 @@ Baradero-BRU specification
 
 Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For each sub-stream macroblock of a 1280x720 picture it derives three candidate vectors from the main stream's vectors and from its own earlier results, searches +/-3 integer pel and then half-pel around them in a 64x48 background window, and reports the vector of least cost. The sub-stream encoder takes that vector and skips its own search. One unit serves every channel in turn, a frame at a time.
 
-This page describes release 2.5, the 1.2 GHz speed grade with its power recovered, both row registers copied by placed timing and its clock tree's top planned: release 2.1's function, bit for bit, with the SRAM clocks and the cost unit's stages gated (section Release 2.2), the current-row read register cleared by reset and the layout's copies of the row registers (sections Release 2.3 and Release 2.4), and the ``clk`` tree's root, trunk and taps placed from the floorplan with its branches balanced (section Release 2.5). Release 2.0 is release 1.1's function with a compute clock of 833 ps (section Release 2.0), and release 2.1 adds a motion interrupt to it (section Release 2.1). Releases 1.0 and 1.1 run at 943 ps, and their own figures are marked as theirs.
+This page describes release 2.6, the 1.2 GHz speed grade with its power recovered, both row registers copied by placed timing, its clock tree's top planned and its fabric reset repaired: release 2.1's function with the SRAM clocks and the cost unit's stages gated (section Release 2.2), the current-row read register cleared by reset and the layout's copies of the row registers (sections Release 2.3 and Release 2.4), the ``clk`` tree's root, trunk and taps placed from the floorplan with its branches balanced (section Release 2.5), and ``hresetn`` kept from the crossings (section Release 2.6). Release 2.0 is release 1.1's function with a compute clock of 833 ps (section Release 2.0), and release 2.1 adds a motion interrupt to it (section Release 2.1). Releases 1.0 and 1.1 run at 943 ps, and their own figures are marked as theirs.
 
 The ports, registers, stream framing, result word, frame end and resets are defined in the interface description. This page defines the arithmetic behind the result word, the latencies and throughput, and the structure that implements them.
 
@@ -125,9 +125,10 @@ Clocks and resets
 - ``hclk``: 2.5 ns, asynchronous to ``clk``. It clocks ``bru_ahb`` and the fabric ends of ``bru_cdc``.
 - Configuration: captured at START on ``hclk`` and held stable while a request/acknowledge handshake carries it to ``clk``.
 - Commands and events: START, ABORT, frame done and frame error cross as toggles through two-stage synchronisers with edge detectors. BUSY's compute part crosses as a level. Counts and IRQ_STATUS live on ``hclk``.
-- Resets: ``bru_rst`` holds four synchronisers, one for each reset in each domain, each asserting asynchronously and releasing after two edges. Either reset clears both ends of every toggle crossing. A receiving end clears its synchroniser stages and its edge detector's copy on the first edge that sees the reset, so a toggle that the other end cleared first needs two more edges to reach the detector and never arrives as an event.
+- Resets: ``bru_rst`` holds three synchronisers, ``rst_n`` into each domain and ``hresetn`` into ``hclk``, each asserting asynchronously and releasing after two edges. ``rst_n`` clears both ends of every crossing: the command and frame-end toggles, their acknowledges, the held configuration and the activity level. A receiving end clears its synchroniser stages and its edge detector's copy on the first edge that sees the reset, so a toggle that the other end cleared first needs two more edges to reach the detector and never arrives as an event.
+- ``hresetn``: it clears no crossing and does not reach ``clk``. The register slave keeps the commands it has sent, the configuration they carry and the synchroniser behind COMPUTE_RESET, and hands the frame it started to a reset abort, which is sent as an ABORT once no command is crossing. The ABORT therefore follows the frame's START, and a START that ``hresetn`` meets in its crossing still starts its frame, which the ABORT then ends. A START reaches ``clk`` within one ``hclk`` and three ``clk`` cycles of its acceptance and its acknowledge returns within one ``clk`` and three ``hclk`` cycles more, which the minimum reset length covers at any clock ratio, so the ABORT leaves before the release. A CTRL write also waits while the ABORT is due. The frame is dropped from the slave's count one edge after the reset is first seen, through the reset abort, so that two flip-flops sampling the asynchronous assertion on either side of an edge cannot lose it.
 - Compute activity: the level behind BUSY is cleared by ``rst_n`` only, and is held until ``hclk`` has taken the frame's end event, so after ``hresetn`` BUSY reads 1 until the compute domain is idle, and a stale end event never meets a new frame.
-- Compute configuration: the ``clk`` copy of the frame's configuration loads only with a START and is not cleared by ``hresetn``, since a frame that is being ended still reads it.
+- Compute configuration: the ``clk`` copy of the frame's configuration loads with every START, one that arrives while ``hresetn`` holds the fabric domain included.
 - Motion count: it crosses as held data, loaded on ``hclk`` with the done event, and is cleared by neither reset (section Motion statistics).
 - Functional flip-flops use the synchronised resets synchronously, since ASAP7 scan flip-flops have no asynchronous reset. A clock gate in front of reset flip-flops has the reset in its enable.
 
@@ -266,6 +267,15 @@ Release 2.5 is release 2.4's RTL of commit 271a68e, copy stage and flow, with th
 - Routing: the trunk, tap and pad nets route on M4 and M5, clear of M6 and M7, which the pass-through takes over the lane array.
 - Held cells: the trunk, the taps, the pads and the subtrees' buffers carry ``dont_touch``, so that timing repair, the ECO stage and the views neither move, resize nor rebuild them. The ECO stage repairs hold to a margin of 9 ps at FF, since scan hops between regions part at the root and keep little CRPR.
 - Measures: the tree report (``make tree-report``) computes the plan again from the layout's floorplan and fails on a planned cell that is missing, moved or driven otherwise, and on more than 30 ps of skew among the ``clk`` flip-flops at SS with extracted parasitics; on a placement estimate it reports the skew without judging it. The parting report (``make clock-parting``) fails where a lane's adder-tree or accumulate pair parts above the lane's branch.
+
+Release 2.6: the fabric reset repaired
+--------------------------------------
+
+Release 2.6 is release 2.5's flow on a new synthesis of an RTL whose register slave and crossings no longer let ``hresetn`` lose a START that the slave has accepted (section Clocks and resets). Release 2.5 cleared both ends of every crossing with either reset, so a START accepted just before ``hresetn`` fell never reached the compute domain, BUSY read 0 after the release, and the next START computed on the lost frame's beats; and it cleared the synchroniser behind COMPUTE_RESET with ``hresetn``, so a release of ``hresetn`` before ``rst_n`` read COMPUTE_RESET 0 for two edges and took a CTRL write into the compute reset. Normal operation, the ID 0x42525503, every port, register field, result word and cycle count are unchanged.
+
+- RTL: ``bru_rst`` loses the synchroniser of ``hresetn`` into ``clk``, and ``bru_cdc`` its abort on ``hresetn``'s fall. ``bru_ahb`` gains the reset abort, one flip-flop, and its commands, held configuration and COMPUTE_RESET synchroniser no longer clear with ``hresetn``.
+- Tests: the fabric-reset bench drops ``hresetn`` at 144 points from 0.1 to 15 ns after an accepted START's data phase and checks the frame's terminating word, BUSY until it is taken, no count, and the next frame bit-exact. The control unit bench releases ``hresetn`` 30 ``hclk`` cycles before ``rst_n`` at six phases and checks COMPUTE_RESET from the first data phase and the CTRL write's wait. The crossings unit bench requires every crossing in flight at ``hresetn`` to arrive. Each fails on release 2.5's RTL.
+- Hold repair: the new netlist's layout needed 777 more hold buffers than release 2.5's and read 55.06% of utilisation, over the band. The three hold repairs (tree, global route and ECO stages) may now take the kit's RVT delay cells HB1xp67 to HB4xp67, which give about twice a buffer's delay for its area at FF, and the weak-cell rule is set again after each, so that setup repair and sizing keep the old list.
 
 Floorplan
 ---------
