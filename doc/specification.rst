@@ -96,7 +96,7 @@ bru_rst           reset synchronisers
 - Half-pel search: 18 reference rows, each current row held for two cycles, 32 cycles.
 - Order: C0, C2, then C1, then the half-pel search. The next macroblock's C0 search starts while the half-pel result drains.
 - Context: each macroblock carries its channel, LAMBDA, mvp and frame flags to its result word, so a frame's last macroblock never takes the next frame's settings.
-- Stage balance: from the SRAM output registers to select, each stage's worst register-to-register delay at SS lies within 166.6 ps (20% of 833 ps) of every other stage's. A stage ends at its own registers, and its paths start at every ``clk`` register in the fan-in of their D pins. These include the stage before, the stage's own registers where they feed back, the sequencer's selects, stage registers and macroblock context, and the ``clk`` reset synchroniser. A path's delay counts from the launch clock's arrival at its start register to the data's arrival at the D pin, late, with the derates of section Constraints and the layout's extracted parasitics. Paths from ports and from ``hclk`` registers are not counted, since the constraints bound the ports, the resets and the crossing on their own. Nor are the SRAM reads, which end at the output registers, or the paths into clock-gate enables such as the accumulators' write selects. Stages share logic by moving register boundaries, not by adding stages. In releases 1.0 and 1.1 the limit is 188.6 ps (20% of 943 ps).
+- Stage balance: from the SRAM output registers to select, each stage's worst register-to-register delay at SS lies within 166.6 ps (20% of 833 ps) of every other stage's. A stage ends at its own registers, and its paths start at every ``clk`` register in the fan-in of their D pins. These include the stage before, the stage's own registers where they feed back, the sequencer's selects, stage registers and macroblock context, and the ``clk`` reset synchroniser. A path's delay counts from the launch clock's arrival at its start register to the data's arrival at the D pin, late, with the derates of section Constraints and the layout's extracted parasitics. Paths from ports and from ``hclk`` registers are not counted, since the constraints bound the ports, the resets and the crossing on their own. Nor are the SRAM reads, which end at the output registers, or the paths into clock-gate enables such as the accumulators' write selects. On release 2.6's layout the stages spread by 111.9 ps, from mv_distance (637.5 ps) to tree (749.4 ps), and the sequencer's word and byte selects start align's longest path (run S33). Stages share logic by moving register boundaries, not by adding stages. In releases 1.0 and 1.1 the limit is 188.6 ps (20% of 943 ps).
 
 Memories
 --------
@@ -308,7 +308,7 @@ The floorplan follows the data flow: the streams enter on the north edge into th
 - Routing: signals on M2 to M7, clocks on M4 to M7; M1 carries only the pin-access vias, and M8 and M9 carry power only.
 - Power: M1/M2 rails. Each net has columns on M5 (0.216 um), M7 (0.288 um) and M9 (1.6 um) and rows on M6 (0.288 um) and M8 (1.6 um), all at a 5.4 um pitch, the two nets 2.7 um apart. A net's columns lie on one line and its rows on another, so M5 to M9 meet in one stack wherever they cross. M7 allows at most 640 nm across, so the stack carries M7 straps of its own, joined to M6 by four V6 bars of the strap's width. The pins are on M9. The IR-drop check feeds each rail from M9 points at a 43.2 um bump pitch, 1.6 um square.
 - Taps: TAPCELL_ASAP7_75t_L every 25 um.
-- Clock tree: the ``clk`` tree's root, trunk buffers and taps stand at places derived from the floorplan, and the tree builder's LVT BUFx8, BUFx12f and BUFx16f buffers fill each branch below them, which the flow then balances (section Release 2.5: the clock tree planned). The limits are 30 ps of skew and 50 ps of slew at SS. The skew among the ``clk`` flip-flops at SS read 19.4, 21.9 and 37.1 ps in releases 2.2 to 2.4, whose top the tree builder drew anew for each placement (record R9), and 26.0 ps in release 2.5 (sign-off run S31). ``u_cur``'s clock pin hangs on the register tree through a copy of the nearest leaf buffer. Each other SRAM's clock gate stands in the pin channel beside the macro's clock pin and hangs on an SRAM tap of the trunk.
+- Clock tree: the ``clk`` tree's root, trunk buffers and taps stand at places derived from the floorplan, and the tree builder's LVT BUFx8, BUFx12f and BUFx16f buffers fill each branch below them, which the flow then balances (section Release 2.5: the clock tree planned). The limits are 30 ps of skew and 50 ps of slew at SS. The skew among the ``clk`` flip-flops at SS read 19.4, 21.9 and 37.1 ps in releases 2.2 to 2.4, whose top the tree builder drew anew for each placement (record R9), 26.0 ps in release 2.5 (sign-off run S31) and 26.7 ps in release 2.6 (run S33). ``u_cur``'s clock pin hangs on the register tree through a copy of the nearest leaf buffer. Each other SRAM's clock gate stands in the pin channel beside the macro's clock pin and hangs on an SRAM tap of the trunk.
 
 Size
 ----

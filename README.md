@@ -1,44 +1,45 @@
 # Baradero-BRU
 
-Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For every 16x16 macroblock of a camera's 1280x720 sub-stream it rescales the main stream's motion vectors, builds three candidates, searches +/-3 integer pel and then half-pel around them in a 64x48 background window with seven SAD lanes, and hands the vector of least cost to the sub-stream encoder. It also carries the decoder's 296-bit write bus across the die with a fixed delay of two cycles. The block is written in SystemVerilog and hardened flat in ASAP7 with nine SRAM macros. The main line is release 2.5: the 1.2 GHz speed grade (`clk` at 833 ps at SS, 0.63 V, 100 C) with release 2.4's RTL and register copies, whose `clk` tree has its root, trunk and taps at places derived from the floorplan and its gated and free-running branches balanced, closed again on release 2.0's outline and abstract.
+Baradero-BRU is the background reuse unit of a 16-channel NVR SoC. For every 16x16 macroblock of a camera's 1280x720 sub-stream it rescales the main stream's motion vectors, builds three candidates, searches +/-3 integer pel and then half-pel around them in a 64x48 background window with seven SAD lanes, and hands the vector of least cost to the sub-stream encoder. It also carries the decoder's 296-bit write bus across the die with a fixed delay of two cycles. The block is written in SystemVerilog and hardened flat in ASAP7 with nine SRAM macros. The main line is release 2.6: the 1.2 GHz speed grade (`clk` at 833 ps at SS, 0.63 V, 100 C) with register copies and a `clk` tree whose root, trunk and taps stand at places derived from the floorplan, and with a register slave and crossings in which the fabric reset `hresetn` never loses a START that the slave has accepted, closed again on release 2.0's outline and abstract.
 
-![Routed layout of release 2.5 (run S31)](doc/images/bru_layout.png)
+![Routed layout of release 2.6 (run S33)](doc/images/bru_layout.png)
 
 ## Targets and results
 
-The release 2.5 column comes from run S31, `make release SIGNOFF_FLAGS=--record` from a clean checkout of commit 50aed1c with an empty build folder, and from the project's own scripts on that run's files (record `runs/r10_clock_tree_planned.rst`, figures in `runs/signoff.csv` under `bru_1200_lp`); the commits after 50aed1c change records and documents only, none of which `make release` runs. The release 2.4 column comes from run S29, the same command on commit 28213c6. The SRAM views are typical-only and abstract, so every figure through an SRAM, power and drop among them, is an estimate. The columns of releases 1.0 to 2.3 are in the release notes.
+The release 2.6 column comes from run S33, `make release SIGNOFF_FLAGS=--record` from a clean checkout of commit 1a67cd1 with an empty build folder, and from the project's own scripts on that run's files (record `runs/r11_fabric_reset_repaired.rst`, figures in `runs/signoff.csv` under `bru_1200_lp`); the commits after 1a67cd1 change records, documents, pictures and path reports only, none of which `make release` runs. The release 2.5 column comes from run S31, the same command on commit 50aed1c. The SRAM views are typical-only and abstract, so every figure through an SRAM, power and drop among them, is an estimate. The columns of releases 1.0 to 2.4 are in the release notes.
 
-| Target | Specification | Release 2.5, S31 | Release 2.4, S29 |
+| Target | Specification | Release 2.6, S33 | Release 2.5, S31 |
 | --- | --- | --- | --- |
-| Power | at most 70.0 mW at TT on the workload at 833 ps (2.2) | 64.46 mW, 42.27 mW of it in the SRAMs and 4.78 mW in the clock network | 63.40 mW, 42.27 mW of it in the SRAMs |
-| Compute clock `clk` | 833 ps at SS, 0.63 V, 100 C | setup +27.9 ps at SS, hold +9.1 ps at FF | setup +18.9 ps at SS, hold +8.1 ps at FF |
-| Placed timing | within 5% of the period at SS before detailed routing | -25.3 ps at SS before the tree and repair (placement equal to release 2.4's), +24.4 ps at `12_eco` by the flow's extraction after them | -25.3 ps at SS before the tree and repair, +20.9 ps at `12_eco` by the flow's extraction after them (G14) |
+| Power | at most 70.0 mW at TT on the workload at 833 ps (2.2) | 63.89 mW, 42.30 mW of it in the SRAMs and 4.70 mW in the clock network | 64.46 mW, 42.27 mW of it in the SRAMs and 4.78 mW in the clock network |
+| Compute clock `clk` | 833 ps at SS, 0.63 V, 100 C | setup +29.1 ps at SS, hold +9.3 ps at FF | setup +27.9 ps at SS, hold +9.1 ps at FF |
+| Placed timing | within 5% of the period at SS before detailed routing | -21.2 ps at SS before the tree and repair, +22.0 ps at `12_eco` by the flow's extraction after them | -25.3 ps at SS before the tree and repair, +24.4 ps at `12_eco` by the flow's extraction after them |
 | Fabric clock `hclk` | 2.5 ns, asynchronous | met in both modes | met in both modes |
-| Scan shift | 10 ns on both clocks | setup +612.1 ps at SS | setup +602.9 ps at SS |
+| Scan shift | 10 ns on both clocks | setup +606.1 ps at SS | setup +612.1 ps at SS |
 | Uncertainty, derates | 28 ps setup, 8 ps hold; 5% OCV, 10% on SRAMs | as specified | as specified |
-| Register copies | the current and reference rows duplicated by placed timing | both rows: 53 registers under 120 ps (16 current-row, 37 reference-row) take 141 copies | both rows: 53 registers under 120 ps (16 current-row, 37 reference-row) take 141 copies |
-| Port budgets | pt_ 470, mv_ 380, px_ 330, res_ 420 ps; ahb_ 1.0 ns | as specified; worst port path `res_ready` +49.9 ps; port skew 12.9 ps | as specified; worst port path `res_ready` +18.9 ps, the design's worst; port skew 11.8 ps |
+| Register copies | the current and reference rows duplicated by placed timing | both rows: 52 registers under 120 ps (23 current-row, 29 reference-row) take 128 copies | both rows: 53 registers under 120 ps (16 current-row, 37 reference-row) take 141 copies |
+| Port budgets | pt_ 470, mv_ 380, px_ 330, res_ 420 ps; ahb_ 1.0 ns | as specified; worst port path `res_ready` +39.8 ps; port skew 13.0 ps | as specified; worst port path `res_ready` +49.9 ps; port skew 12.9 ps |
 | Ports | no input reaches an output in `func` | none but `hresetn` | none but `hresetn` |
+| Resets | each reset alone, in mid-traffic, the first cycle after it, at its minimum length, in each cycle of a transfer between clocks | `hresetn` at 144 points of an accepted START's crossing ends that frame by its terminating word, and released before `rst_n` it leaves COMPUTE_RESET at 1 and holds the START's write until the compute domain leaves reset | a START accepted up to 4.7 ns before `hresetn` is lost, and `hresetn` released before `rst_n` reads COMPUTE_RESET 0 and takes a START into the compute reset |
 | Pass-through latency | exactly 2 cycles | 296 of 296 bits in 2 stages | 296 of 296 bits in 2 stages |
 | Search latency L | at most 10 cycles | 6 cycles | 6 cycles |
 | Throughput, 7 lanes | at most 400 cycles a macroblock; 16 channels at 15 frames/s need 1,389 at 833 ps | 382 | 382 |
-| Throughput, 4 to 6 lanes | about 730 | 718 (`make lanes`, 48 of 48 runs bit-exact, CI on 50aed1c) | 718 (`make lanes`, 48 of 48 runs bit-exact, CI on 28213c6) |
-| Stage balance | within 166.6 ps at SS | spread 87.1 ps | spread 88.1 ps |
+| Throughput, 4 to 6 lanes | about 730 | 718 (`make lanes`, 48 of 48 runs bit-exact, CI on 1a67cd1) | 718 (`make lanes`, 48 of 48 runs bit-exact, CI on 50aed1c) |
+| Stage balance | within 166.6 ps at SS | spread 111.9 ps, each stage's paths starting at every register that feeds it, the sequencer's included | spread 87.1 ps; 87.1 ps by either measure on its layout rebuilt |
 | Fanout | at most 32 sinks on a data net | 32 | 32 |
-| Vt mix | SLVT at most 25% of cells | 8.06% | 6.21% |
-| Outline | twice as wide as tall, sized for 54% (release 2.0's for 2.1 to 2.5) | release 2.0's, 226.26 x 113.13 um; LEF equal to release 2.0's | release 2.0's, 226.26 x 113.13 um; LEF equal to release 2.0's |
-| Utilisation | 54% | 54.77% | 54.77% |
-| IR drop | at most 3% a rail | VDD 1.35%, VSS 1.82% | VDD 1.32%, VSS 1.80% |
-| Cells | about 48,000 placed | 45,026 placed, 141 of them register copies; 35,524 synthesized | 45,134 placed, 141 of them register copies; 35,524 synthesized |
-| Clock tree | top set by the floorplan; skew at most 30 ps among the `clk` flip-flops at SS, the tree's limit (2.5) | planned top of 37 cells as the tree report finds it; `clk` mean arrival 232.9 ps (219.5 to 245.5 ps), skew 26.0 ps at SS among flip-flops; SRAM clock pins 225.8 to 248.0 ps; every lane pair parts within its lane's branch | `clk` mean arrival 182.5 ps, skew 37.1 ps at SS among flip-flops; SRAM clock pins at most 40.6 ps of slew at SS |
+| Vt mix | SLVT at most 25% of cells | 7.19% | 8.06% |
+| Outline | twice as wide as tall, sized for 54% (release 2.0's for 2.1 to 2.6) | release 2.0's, 226.26 x 113.13 um; LEF equal to release 2.0's | release 2.0's, 226.26 x 113.13 um; LEF equal to release 2.0's |
+| Utilisation | 54% | 54.36% | 54.77% |
+| IR drop | at most 3% a rail | VDD 1.35%, VSS 1.85% | VDD 1.35%, VSS 1.82% |
+| Cells | about 48,000 placed | 45,153 placed, 128 of them register copies; 35,815 synthesized | 45,026 placed, 141 of them register copies; 35,524 synthesized |
+| Clock tree | top set by the floorplan; skew at most 30 ps among the `clk` flip-flops at SS, the tree's limit (2.5) | planned top of 37 cells as the tree report finds it; `clk` mean arrival 253.8 ps (240.7 to 267.4 ps), skew 26.7 ps at SS among flip-flops; SRAM clock pins 257.6 to 265.6 ps | planned top of 37 cells; `clk` mean arrival 232.9 ps (219.5 to 245.5 ps), skew 26.0 ps at SS among flip-flops; SRAM clock pins 225.8 to 248.0 ps |
 | Spare cells | about 1% of the cells | 432 in 48 groups, 96 of them scan flip-flops on their clock's chains | 432 in 48 groups, 96 of them scan flip-flops on their clock's chains |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, clock trunk M4 and M5, power to M9 | signals M2 to M7, power to M9 |
-| Bench | bit-exact, both latencies | 12 runs and 5 extra runs, 16 of 16 items, also on both netlists | 12 runs and 5 extra runs, 16 of 16 items, also on both netlists |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, clock trunk M4 and M5, power to M9 | signals M2 to M7, clock trunk M4 and M5, power to M9 |
+| Bench | bit-exact, both latencies | 12 runs and 6 extra runs, 16 of 16 items, also on both netlists | 12 runs and 5 extra runs, 16 of 16 items, also on both netlists |
 | Coverage | 90% of lines and branches | 99.47% and 98.07% | 99.47% and 98.07% |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 95% (the RTL of release 2.4; seeds 2 and 3 not rerun) | 90% and 95%; seed 2 90% and 85%; seed 3 86.7% and 90% (record V3) |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 90%; seed 2 90% and 85%; seed 3 83.3% and 95%, under the 85% bar (record R11) | 90% and 95% (the RTL of release 2.4; seeds 2 and 3 not rerun) |
 | DRC | no rule beyond a stock block's | clean on sign-off's sample windows | clean on sign-off's sample windows |
 | LVS | clean | clean | clean |
-| Scan | 16 chains, full scan | 15 chains of 558 to 559 `clk` flops and one of 230 `hclk` flops shift correctly | 15 chains of 558 to 559 `clk` flops and one of 230 `hclk` flops shift correctly |
+| Scan | 16 chains, full scan | 15 chains of 557 to 558 `clk` flops and one of 231 `hclk` flops shift correctly | 15 chains of 558 to 559 `clk` flops and one of 230 `hclk` flops shift correctly |
 
 ## Releases
 
@@ -52,8 +53,9 @@ The release 2.5 column comes from run S31, `make release SIGNOFF_FLAGS=--record`
 | 2.3 | 54aabb3 | `make release` | S27 | 833 ps at SS |
 | 2.4 | 28213c6 | `make release` | S29 | 833 ps at SS |
 | 2.5 | 50aed1c | `make release` | S30, S31 | 833 ps at SS |
+| 2.6 | 1a67cd1 | `make release` | S32, S33 | 833 ps at SS |
 
-Each release is rebuilt from a checkout of its commit with an empty build folder. The lock beside the project holds release 2.1's bench and cases and the limits of releases 1.x, 2.0, 2.1 and 2.2 (`signoff/bru_1200_lp.limits.toml`). `signoff lock` at each older commit beside this lock fails on the locked files that the commit lacks or holds otherwise: 23 of 60 at d99019d and b9e2310, 8 at 34f2a95 and 7 at e1dc130 (2.0 and 2.1 hold another bench and lack the 2.2 limits). Their other checks were not rerun beside this lock. Checked out where no lock lies beside the project, the lock check reads N/A. `doc/release_notes.rst` gives each release's contents, figures and known limits.
+Each release is rebuilt from a checkout of its commit with an empty build folder. The lock beside the project holds release 2.1's bench and cases, the limits of releases 1.x, 2.0, 2.1 and 2.2 (`signoff/bru_1200_lp.limits.toml`), and a pending row `balance` for the stage spread, which the project does not copy, since release 2.6 meets the spread. `signoff lock` at each older commit beside this lock fails on the locked files that the commit lacks or holds otherwise: 23 of 60 at d99019d and b9e2310, 8 at 34f2a95 and 7 at e1dc130 (2.0 and 2.1 hold another bench and lack the 2.2 limits). Their other checks were not rerun beside this lock. Checked out where no lock lies beside the project, the lock check reads N/A. `doc/release_notes.rst` gives each release's contents, figures and known limits.
 
 ## Building and testing
 
@@ -83,35 +85,37 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with the search arithmetic, latencies, units, memories, clocking, the speed grade, the power recovery, the register copies and the floorplan.
+- `doc/specification.rst`: the specification, with the search arithmetic, latencies, units, memories, clocking, the speed grade, the power recovery, the register copies, the clock tree plan, the fabric reset repair and the floorplan.
 - `doc/interface.rst`: ports, stream framing, result word, registers, frame end and resets.
 - `doc/design_review.rst`: the reviews of the plan and of each release, with the test or run that covers each finding.
 - `doc/integration.rst`: the hand-off views, their checks and the notes for chip integration.
 - `doc/release_notes.rst`: what each release contains, what was run on it, its figures and known limits.
-- `runs/`: the table of layout runs, a record of each run that decided something, and the path reports of S31's layout (release 2.1's in `runs/paths/eco21`).
+- `runs/`: the table of layout runs, a record of each run that decided something, and the path reports of S33's layout (release 2.1's in `runs/paths/eco21`).
 
 ## Closed and open
 
-The RTL is that of commit 271a68e (release 2.2's with `u_cur`'s read register cleared by reset), and `LANES` is 7. Release 2.5 is `SIGNOFF PASS bru_1200_lp` in the sign-off and release runs of S31.
+The RTL is that of commit d2fcda3 (release 2.5's with the register slave and crossings mended), and `LANES` is 7. Release 2.6 is `SIGNOFF PASS bru_1200_lp` in the sign-off and release runs of S33.
 
 Closed:
-- Release 2.5 (S31, record R10): the `clk` tree's root, trunk buffers, taps and lane buffers, 37 cells, stand at places that `flow/clock_plan.tcl` derives from the die, the macros and their halos, the pass-through strips, the `clk` pin and the rows; every lane has a branch of its own, and a balance step pads early branches. On the sign-off layout the skew among the 8,379 `clk` flip-flops at SS is 26.0 ps, within the tree's limit of 30 ps, against 37.1 ps in release 2.4; before routing the tree stage reads 27.0 ps on late arrivals and fails above 30 ps. The SRAM clock pins arrive at 225.8 to 248.0 ps, within 2.5 ps of the flip-flops' range (219.5 to 245.5 ps), where release 2.4's came up to 43 ps after the flip-flops' mean (review row R22-L1). Setup +27.9 ps at SS (release 2.3's +24.0 ps was the aim), hold +9.1 ps at FF in both modes, port skew 12.9 ps. `make release SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 50aed1c with an empty build folder: its sign-off run gave `SIGNOFF PASS bru_1200_lp: 29 passed`, the own measurements (7 of 7), the tree report, the scan shift test and the checks of the views (6 of 6) passed, and its release run gave `SIGNOFF PASS bru_1200_lp: 31 passed; not applicable: frozen, antenna, levels`, with the faults 6 of 6 and the record 20 of 20, in 81.6 minutes beside a CI run. Power 64.46 mW at TT on the workload (ceiling 70.0 mW), IR drop 1.35% and 1.82%, utilisation 54.77%.
-- Stability (review row RT-3): the layout with register copies and the one without them (G21 and G22) place the 37 planned cells on the same sites; in both, all 20,272 adder-tree and accumulate pairs of the seven lanes part within their lane's branch (`make clock-parting`), where in release 2.4 every one parted above any lane's branch, 7,854 of them at the root.
-- Area (RT-5): the tree adds 23.7 um2 (pads, trunk, larger clock gates and the tree builder's buffers) and hold repair adds 324 fewer hold buffers than in release 2.4 (32.8 um2), so the final utilisation stays at 54.77%.
-- The tree report fails on release 2.4's layout (37 planned cells missing, skew 37.1 ps), on a layout with one tap moved and on the placement before the tree, and passes on release 2.5's; its fault runs are a CI step.
-- CI: `.ci/run` in a fresh clone of 50aed1c, with the lock beside it and an empty HOME, passed 13 of 13 steps in 23.2 minutes beside the release run S31, and again on 1d6300c, after the documents, in 16.6 minutes; its thirteenth step builds the tree stage and runs the tree report's fault runs.
-- Release 2.4 builds from 28213c6 and release 2.3 from 54aabb3 with `make release` (S29, S27); neither was rebuilt in this release's work.
+- Release 2.6 (S33, record R11): `hresetn` clears no crossing, and `rst_n` clears both ends of every one. A START that the slave has accepted reaches the compute domain whatever `hresetn` does, and the slave ends that frame with an ABORT that follows the START; COMPUTE_RESET holds through `hresetn`, so a CTRL write waits while `rst_n` holds the compute domain. The fabric-reset bench (`hresetn` at 144 points from 0.1 to 15 ns after an accepted START), the control unit bench's release-order case and the crossings unit bench's check of crossings in flight fail on release 2.5's RTL and pass (review row SR-4). The locked bench passes 16 of 16 at 382 cycles a macroblock, and the ID stays 0x42525503.
+- `make release SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 1a67cd1 with an empty build folder: its sign-off run gave `SIGNOFF PASS bru_1200_lp: 29 passed`, the own measurements (7 of 7), the tree report, the scan shift test and the checks of the views (6 of 6) passed, and its release run gave `SIGNOFF PASS bru_1200_lp: 31 passed; not applicable: frozen, antenna, levels`, with the faults 6 of 6 and the record 20 of 20, in 77.6 minutes beside a CI run. Setup +29.1 ps at SS, hold +9.3 ps at FF, power 63.89 mW at TT on the workload (ceiling 70.0 mW), IR drop 1.35% and 1.85%, utilisation 54.36%. Its layout equals that of S32, `make signoff` in the working tree, byte for byte.
+- Utilisation: the new netlist's layout needed 777 more hold buffers than release 2.5's and read 55.06%, over the band. The hold repairs may now take the kit's RVT delay cells, which give about twice a buffer's delay for the area; with 5,013 hold buffers (328.1 um2, against 5,266 and 430.2 um2 in release 2.5) the final utilisation is 54.36%.
+- Stage balance: each stage's paths now start at every register that feeds its end registers, the sequencer's selects, stage registers and macroblock context included. The spread is 111.9 ps on S33 (tree 749.4 ps, mv_distance 637.5 ps), within 166.6 ps; on release 2.5's layout rebuilt it reads 87.1 ps, as the old measure did. The locked pending row `balance` is not copied.
+- Clock tree: the 37 planned cells stand as planned, and the skew among the 8,361 `clk` flip-flops at SS is 26.7 ps on the sign-off layout (24.0 ps before routing, 26.4 ps by the tree report's placement estimate).
+- Interface description: the ingests' limit of ended frames (8), the words of a frame whose cause arrives after its last macroblock has started, no error count at `rst_n` for a frame that `hresetn` has ended, the clock ratios, the edge on which `mv_tready` and `px_tready` rise, and when BUSY and a refused START's error become visible.
+- CI: `.ci/run` in a fresh clone of 1a67cd1, with the lock beside it and an empty HOME, passed 13 of 13 steps in 18.8 minutes beside the release run S33.
+- Release 2.5 builds from 50aed1c and release 2.4 from 28213c6 with `make release` (S31, S29). Neither `make release` was run again in this release's work; release 2.5's layout was rebuilt by the flow alone for the comparisons of record R11, and its figures at `12_eco` equal S31's.
 
 Open:
-- Release 2.2's 19.4 ps of skew, the aim, is not reached: the balance pads in steps of 20 to 30 ps, so the branches end within about one pad of each other (record R10).
-- The mean `clk` arrival at SS rises from 182.5 to 232.9 ps, and the clock network's power at TT from 3.65 to 4.78 mW, over the plan's estimate of under 1 mW more; the total stays 5.5 mW under the ceiling. Port budgets count from the registers' mean arrival, so they do not move.
-- No clock gate is copied: the flow's proof pairs register copies, not gates. The gates that placement left far from their registers are moved to them before the tree is built (review row RT-1).
-- The tree report's own placement estimate of the tree stage reads 32.0 ps, against 27.0 ps by the layout tool's estimate and 26.0 ps on sign-off's extraction; the report judges the limit on extracted parasitics only and says so.
-- The `rst_n` exception covers 6,991 end points in `func` at SS against 3,213 in release 2.3, through the reset synchroniser's test-mode bypass, which synthesis merged into the reset's fan-out; these paths are timed under the exception's 833 ps bound (record R9).
+- Release 2.2's 19.4 ps of skew, the aim, is not reached: the balance pads in steps of 20 to 30 ps (record R10).
+- The mean `clk` arrival at SS is 253.8 ps, against 232.9 ps in release 2.5 and 182.5 ps in release 2.4, and the clock network takes 4.70 mW at TT. Port budgets count from the registers' mean arrival, so they do not move.
+- No clock gate is copied: the flow's proof pairs register copies, not gates.
+- The timing model carries no path from `hresetn` to an output; the checks of the views show those paths apart and do not judge them.
+- The `rst_n` exception covers the reset synchroniser's test-mode bypass, which synthesis merged into the reset's fan-out (6,991 end points in `func` at SS in S29; not counted again since); these paths are timed under the exception's 833 ps bound (record R9).
 - The proof's second step holds for copies that power up like their originals, which their reset gives. A bad copy reads no answer, not a counterexample.
-- No mutant of the three draws of release 2.4 lies in the clear; the kinds that the plan names are shown caught by the unit bench's bad copies. The RTL is unchanged, and the draws at seeds 2 and 3 were not rerun in this release.
+- Mutants: the draw at seed 3 catches 25 of 30 on this RTL, under the 85% bar. Its new survivor 9 holds bit 6 of the frame's RATIO_Y at 0, which no case shows, since with a ratio near 1/3 that bit moves a rescaled vector by less than a quarter-pel inside the window's clamp. The default draw's survivors 7, 19, 26 and 97 and seed 2's are argued unobservable in record R11; 97 and 103 were not run beside the design.
 - The SRAM views are typical-only and abstract, so every power, drop and SRAM timing figure is an estimate; the workload's activity has no glitches.
-- Hold margin stays thin: +9.1 ps at FF (S31).
+- Hold margin stays thin: +9.3 ps at FF (S33).
 - Six further standard-cell power changes of record P2 are not made.
 - The DRC deck ran on sign-off's sample of the die's windows.
 - Releases 1.0, 1.1, 2.0 and 2.1 rebuilt at their own commits beside this lock fail its lock check; their other checks were not rerun beside it.
