@@ -99,7 +99,7 @@ Known limits
 - The mean ``clk`` arrival at SS rises to 253.8 ps; the port budgets count from it (integration notes, section Release 2.6).
 - The skew, 26.7 ps at SS, is within the tree's limit of 30 ps and over release 2.2's 19.4 ps.
 - Hold margin stays thin: +9.3 ps at FF.
-- Mutants: the draw at seed 3 catches 25 of 30, under the 85% bar; its survivor 9 holds bit 6 of the frame's RATIO_Y at 0. The default draw's survivors 7, 19, 26 and 97 are argued unobservable in record R11.
+- Mutants: at commit 1a67cd1 the draw at seed 3 caught 25 of 30, under the 85% bar; its survivor 9 holds bit 6 of the frame's RATIO_Y at 0, which the case ``window_y``, added after the release, catches (26 of 30). The default draw's survivors 7, 19 and 26, and 97 and 100 among the control mutants, are argued unobservable in record R11.
 - The SRAM views are typical-only and abstract, so every figure through an SRAM is an estimate.
 
 Release 2.5

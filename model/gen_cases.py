@@ -49,6 +49,7 @@ class FrameSpec:
     motion: tuple = None
     corner_ties: dict = field(default_factory=dict)
     window_edges: dict = field(default_factory=dict)
+    window_edges_y: dict = field(default_factory=dict)
 
 
 def config(channel, cols, rows, ratio_x=0x5555, ratio_y=0x5555, lambda_weight=16):
@@ -188,6 +189,12 @@ def window_frames():
                       window_edges={1: 137, 3: -137})]
 
 
+def window_y_frames():
+    # true offsets on the lower and upper edges of C0's window, with main-stream y components whose rescale at a
+    # ratio near 1/12 lies on a rounding boundary of the centre, so that the ratio's bits from 6 up move it
+    return [FrameSpec(config(9, 4, 1, ratio_y=0x1555), window_edges_y={0: -211, 1: 211})]
+
+
 def overlap_frames():
     # px_tuser 3 on beats 4, 8 and 12 of the third macroblock's tile: the ingest holds that tile until the first
     # macroblock's reads end, which also starts the second, so the framing error lands while both are in flight
@@ -220,6 +227,7 @@ CASES = {
     "motion": motion_frames,
     "clamp": clamp_frames,
     "window": window_frames,
+    "window_y": window_y_frames,
     "overlap": overlap_frames,
     "fabric": fabric_frames,
 }
@@ -489,22 +497,32 @@ def apply_corner_ties(name, spec, vectors, tiles, currents):
 
 
 def apply_window_edges(name, spec, vectors, tiles, currents):
-    # every covering vector at (x, 0), whose rescaled x is the smallest magnitude that rounds to its centre; the
-    # current block is the tile's own block on the outer edge of C0's window, which a centre one pel nearer the
-    # middle misses, and lies beyond the zero vector's window, which C1 and C2 search in the first row
+    # every covering vector on one axis, whose rescaled component is the smallest magnitude that rounds to its
+    # centre; the current block is the tile's own block on the outer edge of C0's window, which a centre one pel
+    # nearer the middle misses, and lies beyond the zero vector's window, which C1 and C2 search in the first row
     frame = spec.config
-    for index, main_x in sorted(spec.window_edges.items()):
-        if index >= frame.cols:
-            raise ValueError(f"{name} macroblock {index}: window edges need the first row, where C1 is zero")
-        scaled = model.clamp(model.rescale(main_x, frame.ratio_x), model.RESCALE_LIMIT_X)
-        centre_x = model.clamp(model.round_to_pel(scaled), model.CENTRE_LIMIT_X)
-        side = 1 if scaled > 0 else -1
-        nearer = model.clamp(model.round_to_pel(scaled - side), model.CENTRE_LIMIT_X)
-        if nearer == centre_x or abs(centre_x) < 4:
-            raise AssertionError(f"{name} macroblock {index}: rescaled x {scaled} lies on no rounding boundary")
-        for vector_row, vector_column in covering_positions(frame, index):
-            vectors[vector_row][vector_column] = (main_x, 0)
-        currents[index] = model.reference_block(tiles[index], centre_x + 3 * side, 0).astype(np.uint8)
+    axes = (("x", spec.window_edges, frame.ratio_x, model.RESCALE_LIMIT_X, model.CENTRE_LIMIT_X),
+            ("y", spec.window_edges_y, frame.ratio_y, model.RESCALE_LIMIT_Y, model.CENTRE_LIMIT_Y))
+    for axis, edges, ratio, rescale_limit, centre_limit in axes:
+        for index, main in sorted(edges.items()):
+            if index >= frame.cols:
+                raise ValueError(f"{name} macroblock {index}: window edges need the first row, where C1 is zero")
+            scaled = model.clamp(model.rescale(main, ratio), rescale_limit)
+            centre = model.clamp(model.round_to_pel(scaled), centre_limit)
+            side = 1 if scaled > 0 else -1
+            nearer = model.clamp(model.round_to_pel(scaled - side), centre_limit)
+            if nearer == centre or abs(centre) < 4:
+                raise AssertionError(f"{name} macroblock {index}: rescaled {axis} {scaled} lies on no rounding boundary")
+            edge = centre + 3 * side
+            for vector_row, vector_column in covering_positions(frame, index):
+                vectors[vector_row][vector_column] = (main, 0) if axis == "x" else (0, main)
+            offset = (edge, 0) if axis == "x" else (0, edge)
+            current = model.reference_block(tiles[index], *offset)
+            shifted = [(nearer + step, across) if axis == "x" else (across, nearer + step)
+                       for step in model.SEARCH_OFFSETS for across in model.SEARCH_OFFSETS]
+            if min(model.integer_sad(current, tiles[index], *position) for position in shifted) == 0:
+                raise AssertionError(f"{name} macroblock {index}: the window of a centre one pel nearer matches too")
+            currents[index] = current.astype(np.uint8)
 
 
 # faults

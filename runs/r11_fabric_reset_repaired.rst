@@ -99,7 +99,13 @@ The spread is within 166.6 ps, so the locked pending row ``balance`` is not copi
 Mutants
 -------
 
-The default draw catches 27 of 30 and 18 of 20 (S32 and S33), seed 2 27 of 30 and 17 of 20, and seed 3 25 of 30 and 19 of 20, under the bar of 85% (``--only mutants --seed N`` on commit 1a67cd1's files). In the default draw the survivors are 7, 19 and 26, release 2.5's places for V1's reasons (19 is now the clear by ``rst_n`` of the done acknowledge's synchroniser, whose input the other end holds at 0 through the minimum reset, so its stages are flushed before the release), and 97, ``c0_count_q <= 13`` stuck at 1 in the median's load, which lets the median load after its only read at count 14, of the kind of V1's 99. Seed 2's survivors are 2, 27, 30, 90 and 113 for V2's reasons and 103, ``c0_count_q >= 5`` stuck at 1 in the same load, of the kind of V2's 104. Seed 3's are 5, 13, 22 and 30 for V2's reasons, 108, of the kind of V2's 107, and 9, which is new: bit 6 of ``frame_ratio_y_q`` held at 0 at the load. Every case runs its frames with a RATIO_Y near 1/3, where that bit moves a rescaled vector by at most 64 x 144 / 65,536 of a quarter-pel inside the window's clamp, so no centre moves. 97 and 103 were not run side by side with the design.
+On commit 1a67cd1's files (``--only mutants --seed N``) the default draw catches 27 of 30 and 18 of 20 (S32 and S33), seed 2 27 of 30 and 17 of 20, and seed 3 25 of 30 and 19 of 20, under the bar of 85%. The draws come from each expression's own text, so the changed lines of ``bru_cdc`` and ``bru_ahb`` drew new mutants.
+
+- Default draw: 7, 19 and 26 are release 2.5's places for V1's reasons (19 is now the clear by ``rst_n`` of the done acknowledge's synchroniser, whose input the other end holds at 0 through the minimum reset, so its stages are flushed before the release). Control 97, ``c0_count_q <= 13`` stuck at 1 in the median's load, lets the median load after its only read at count 14, of the kind of V1's 99. Control 100 inverts ``start_event`` as the load of ``frame_lambda_q``, which then copies the ``hclk`` configuration in every cycle but the START's; that configuration changes only when a START is accepted, with BUSY 0 and no macroblock left to read the old value, so only the crossing's structure changes, which no simulation shows and the crossings check judges on the real RTL.
+- Seed 2: 2, 27, 30, 90 and 113 for V2's reasons, and 103, ``c0_count_q >= 5`` stuck at 1 in the same load, of the kind of V2's 104.
+- Seed 3: 5, 13, 22 and 30 for V2's reasons, 108, of the kind of V2's 107, and 9, which is new: bit 6 of ``frame_ratio_y_q`` held at 0 at the load. Every case ran its frames with a RATIO_Y near 1/3 or at 0, 0x8000 and 0xFFFF, where that bit moves a rescaled vector by at most 64 x 144 / 65,536 of a quarter-pel inside the window's clamp, so no centre moved.
+
+The case ``window_y`` (``+test=b2b +case=window_y``, an extra bench run) puts C0's true offsets on the lower and upper edges of its window in y, with covering vectors of (0, -211) and (0, 211) quarter-pel that RATIO_Y 0x1555 rescales to -18 and +18, the smallest magnitude that rounds to a centre 5 pel out. A copy of ``bru_cdc`` with bit 6 of the loaded ratio held at 0 fails it (word 0 and word 1 mismatch, and the motion count), and passes the case ``window``. Seed 3 then catches 26 of 30 (9 by ``window_y``) and 19 of 20. By the locked bench alone, which binds at a release, seed 3 reads 21 of 30, and the default draw 27 of 30 and 18 of 20. 97, 100 and 103 were not run side by side with the design.
 
 Not run
 -------

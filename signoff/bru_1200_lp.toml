@@ -117,6 +117,14 @@ files = ["tb/bru_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=b2b +case=window"]
 
+# the locked bench on the case window_y (tests/cases/window_y): true offsets on the edges of C0's window in y,
+# whose rescaled centre at RATIO_Y 0x1555 lies on a rounding boundary that each bit of the ratio from bit 6 up decides
+[[extra_bench]]
+top = "bru_tb"
+files = ["tb/bru_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=b2b +case=window_y"]
+
 # each reset's release at four phases and three hclk periods: no stream beat and no register data phase ends
 # before the logic leaves reset, two edges after its reset port rises
 [[extra_bench]]

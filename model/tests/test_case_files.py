@@ -154,6 +154,15 @@ class CaseFileTest(unittest.TestCase):
         # C1's centre clamps on both axes, in each direction
         self.assertEqual(sorted(set(clamped)), [(0, True, True), (1, False, False)])
 
+    def test_window_y(self):
+        frames = self.replay("window_y")
+        self.assertEqual(self.shapes(frames), [(4, 1)])
+        self.assertEqual(frames[0][4], 0x1555)
+        _, _, _, _, words = read_case("window_y")
+        fields = [model.unpack_result_word(word) for word in words[:2]]
+        # the true offsets at -8 and +8 pel, found by C0
+        self.assertEqual([(field["x"], field["y"], field["candidate"]) for field in fields], [(0, -32, 0), (0, 32, 0)])
+
     def test_fabric(self):
         frames = self.replay("fabric")
         self.assertEqual(self.shapes(frames), [(2, 1)] * 2)
