@@ -604,3 +604,31 @@ The plan of the clock tree's top was reviewed against the requirements, the whol
      - Every cell that the tree adds is counted at its size from the tree report, against the utilisation check.
      - the tree report's count of added cells and the utilisation of the release run S31: the tree adds 23.7 um2 over release 2.4's and hold repair saves 32.8 um2 (record R10); 54.77%, as in release 2.4
      - closed (S31, R10)
+
+Findings of the review of release 2.6
+-------------------------------------
+
+The repair of the fabric reset was reviewed against the requirements, the interface description's Registers, Control, Frame end and Resets, the specification's Clocks and resets and Release 2.6, the RTL of the register slave, crossings and reset synchronisers with the change's difference, the sequencer's frame control and the sign-off configuration's crossing list, in the same three hunts. Row RF-1 rests on a simulation of a copy of the register slave whose START flip-flop saw the reset 0.3 ns late. The review worked through, and found holding, normal operation, the reset abort's sequence and its order behind the START, an ABORT or a frame end in flight at ``hresetn``, repeated ``hresetn`` pulses, ``rst_n`` while the abort is due, both resets released in either order, BUSY after a reset of minimum length at any clock ratio, the four-state check and scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - RF-1
+     - A START's data phase ends at edge Hb and ``hresetn`` falls 150 ps before it. The data phase's hold read the asynchronously asserted ``hrst_hclk_n``, whose paths to the flip-flops that take a START are bounded only to 833 ps each. Where the path to ``cmd_start_q`` is 300 ps longer than those to ``frame_outstanding_q`` and the configuration, the START crosses with the old configuration (0 columns and rows after ``rst_n``) and no reset abort, and its frame runs to its end. In release 2.5 ``hresetn`` cleared all of these flip-flops, so they agreed after the next edge.
+     - serious
+     - The data phase sees the assertion only through ``slave_running_q``, the synchronised reset one edge late, so every flip-flop that takes a START decides alike on that edge. A data phase that meets the assertion ends on the next edge, and its START is ended by the reset abort. The release still holds the data phase until the synchronised reset rises.
+     - the fabric-reset bench from 2.4 ns before to 15 ns after the end of the START's data phase: on the RTL of commit 1a67cd1 the 24 offsets within the data phase drop the START; release run S34
+     - closed (S34, R11)
+   * - RF-2
+     - The crossing list's reason for the resets says that a flop that samples an assertion mid-cycle is reset on the next edge, which the slave's flip-flops that ``hresetn`` no longer clears contradict.
+     - lesser
+     - The reason names those flip-flops and ``slave_running_q``, through which alone they see the assertion, and the reset abort's set term.
+     - sign-off's crossings check, release run S34
+     - closed (S34)

@@ -198,7 +198,7 @@ Resets
 Each reset is asserted asynchronously and released through two-stage synchronisers. ``rst_n`` has one in each domain and clears both ends of every crossing between the domains. ``hresetn`` has one in the fabric domain alone and clears no crossing, so a command that the register slave has accepted always reaches the compute domain. Each reset must be held low for at least 8 ``hclk`` cycles and 24 ``clk`` cycles, with both clocks running. The fabric domain sees ``rst_n``'s assertion and release through a synchroniser of its own, and ignores crossing events until both ends of every crossing are clear.
 
 - ``rst_n`` alone: the compute domain returns to idle. A running frame is lost, its words not yet taken and the beats held in the input registers are discarded, and no terminating word is sent. A frame marker held in an input register is discarded too, so after the release each source must start at a frame marker, as a source that shares ``rst_n`` does. ``mv_tready``, ``px_tready`` and ``res_valid`` are 0 from the first rising edge of ``clk`` in reset until the logic leaves reset (below). In the fabric domain COMPUTE_RESET is 1, CTRL writes wait, and a frame that was running clears BUSY and counts an error event. A START that is still crossing when ``rst_n`` falls is lost with its frame in the same way. A frame that ``hresetn`` has already ended counts no error event. The registers keep their values, MOTION_COUNT among them. When ``rst_n`` falls after a frame's last word is taken and before FRAMES_DONE has counted the frame, the frame has one of two outcomes, and which one depends on the timing: either FRAMES_DONE counts it, MOTION_COUNT takes its count and, in release 2.1, MOTION is set one cycle later if that count is above 0, or it is lost to ``rst_n``, counts an error event and leaves MOTION_COUNT and MOTION unchanged. MOTION_COUNT never takes any other value. ``rst_n`` alone neither sets nor clears MOTION or IRQ_EN.
-- ``hresetn`` alone: the registers return to their reset values, MOTION_COUNT to 0 and MOTION_LEVEL to 0x3FFFF, ``ahb_hreadyout`` is 1 and the slave takes no transfer. The registers clear on the first rising edge of ``hclk`` after ``hresetn`` falls, so ``ahb_irq`` falls on that edge, whichever bits of IRQ_STATUS raised it, MOTION included. A MOTION set that is still due from a frame's end is dropped. The frame that the slave started is ended as by ABORT, whether it runs in the compute domain or its START is still crossing. Such a START reaches the compute domain with its own configuration, and the slave sends the ABORT once no earlier command is crossing, so the ABORT follows it. After the release BUSY reads 1 until the compute domain is idle, and the end of that frame is not counted. COMPUTE_RESET is not cleared, so it reads 1 from the slave's first data phase after the release while ``rst_n`` still holds the compute domain.
+- ``hresetn`` alone: the registers return to their reset values, MOTION_COUNT to 0 and MOTION_LEVEL to 0x3FFFF, ``ahb_hreadyout`` is 1 and the slave takes no transfer. The registers clear on the first rising edge of ``hclk`` after ``hresetn`` falls, so ``ahb_irq`` falls on that edge, whichever bits of IRQ_STATUS raised it, MOTION included. A MOTION set that is still due from a frame's end is dropped. The frame that the slave started is ended as by ABORT, whether it runs in the compute domain or its START is still crossing. A data phase under way when ``hresetn`` falls ends on the next rising edge of ``hclk``, so a START written there is taken and then ended in the same way. Such a START reaches the compute domain with its own configuration, and the slave sends the ABORT once no earlier command is crossing, so the ABORT follows it. After the release BUSY reads 1 until the compute domain is idle, and the end of that frame is not counted. COMPUTE_RESET is not cleared, so it reads 1 from the slave's first data phase after the release while ``rst_n`` still holds the compute domain.
 - Both: both domains return to their reset values.
 - The pass-through is not reset by either.
 - Streams and result port: they share ``rst_n`` with their partners, as AXI4-Stream's ARESETn does; a beat offered in the cycle that enters reset is not taken.

@@ -126,7 +126,7 @@ Clocks and resets
 - Configuration: captured at START on ``hclk`` and held stable while a request/acknowledge handshake carries it to ``clk``.
 - Commands and events: START, ABORT, frame done and frame error cross as toggles through two-stage synchronisers with edge detectors. BUSY's compute part crosses as a level. Counts and IRQ_STATUS live on ``hclk``.
 - Resets: ``bru_rst`` holds three synchronisers, ``rst_n`` into each domain and ``hresetn`` into ``hclk``, each asserting asynchronously and releasing after two edges. ``rst_n`` clears both ends of every crossing: the command and frame-end toggles, their acknowledges, the held configuration and the activity level. A receiving end clears its synchroniser stages and its edge detector's copy on the first edge that sees the reset, so a toggle that the other end cleared first needs two more edges to reach the detector and never arrives as an event.
-- ``hresetn``: it clears no crossing and does not reach ``clk``. The register slave keeps the commands it has sent, the configuration they carry and the synchroniser behind COMPUTE_RESET, and hands the frame it started to a reset abort, which is sent as an ABORT once no command is crossing. The ABORT therefore follows the frame's START, and a START that ``hresetn`` meets in its crossing still starts its frame, which the ABORT then ends. A START reaches ``clk`` within one ``hclk`` and three ``clk`` cycles of its acceptance and its acknowledge returns within one ``clk`` and three ``hclk`` cycles more, which the minimum reset length covers at any clock ratio, so the ABORT leaves before the release. A CTRL write also waits while the ABORT is due. The frame is dropped from the slave's count one edge after the reset is first seen, through the reset abort, so that two flip-flops sampling the asynchronous assertion on either side of an edge cannot lose it.
+- ``hresetn``: it clears no crossing and does not reach ``clk``. The register slave keeps the commands it has sent, the configuration they carry and the synchroniser behind COMPUTE_RESET, and hands the frame it started to a reset abort, which is sent as an ABORT once no command is crossing. The ABORT therefore follows the frame's START, and a START that ``hresetn`` meets in its crossing still starts its frame, which the ABORT then ends. A START reaches ``clk`` within one ``hclk`` and three ``clk`` cycles of its acceptance and its acknowledge returns within one ``clk`` and three ``hclk`` cycles more, which the minimum reset length covers at any clock ratio, so the ABORT leaves before the release. A CTRL write also waits while the ABORT is due. The frame is dropped from the slave's count one edge after the reset is first seen, through the reset abort, so that two flip-flops sampling the asynchronous assertion on either side of an edge cannot lose it. For the same reason the data phase sees the assertion only through ``slave_running_q``, the synchronised reset one edge late: the flip-flops that take a START and that ``hresetn`` does not clear then decide alike, a data phase that meets the assertion ends on the next edge, and its START is ended by the reset abort. The release still holds the data phase until the synchronised reset has risen.
 - Compute activity: the level behind BUSY is cleared by ``rst_n`` only, and is held until ``hclk`` has taken the frame's end event, so after ``hresetn`` BUSY reads 1 until the compute domain is idle, and a stale end event never meets a new frame.
 - Compute configuration: the ``clk`` copy of the frame's configuration loads with every START, one that arrives while ``hresetn`` holds the fabric domain included.
 - Motion count: it crosses as held data, loaded on ``hclk`` with the done event, and is cleared by neither reset (section Motion statistics).

@@ -53,6 +53,7 @@ module bru_ahb (
   logic        data_write_q;
   logic        data_word_q;
   logic [9:0]  data_addr_q;
+  logic        slave_running_q;
   logic        reset_hold;
   logic        ctrl_write_phase;
   logic        data_hold;
@@ -125,9 +126,18 @@ module bru_ahb (
     end
   end
 
+  // The data phase sees hresetn's assertion only through slave_running_q, one
+  // edge late, so that the flops that take a START and that hresetn does not
+  // clear all decide alike; a data phase that meets the assertion ends on the
+  // next edge, and its START is then ended by the reset abort. On release the
+  // synchronised reset still holds the data phase until it rises.
+  always_ff @(posedge hclk) begin
+    slave_running_q <= hrst_hclk_n;
+  end
+
   // data phase: a transfer waits while the slave is still in reset, and a
   // word write of CTRL also waits for the crossing and for hresetn's abort
-  assign reset_hold       = data_phase_q & !hrst_hclk_n;
+  assign reset_hold       = data_phase_q & !hrst_hclk_n & !slave_running_q;
   assign ctrl_write_phase = data_phase_q & data_write_q & data_word_q & (data_addr_q == ADDR_CTRL);
   assign data_hold        = reset_hold | (ctrl_write_phase & (cmd_pending | reset_abort_q | compute_reset_q));
   assign write_done       = data_phase_q & data_write_q & data_word_q & !data_hold;

@@ -141,14 +141,14 @@ files = ["tb/bru_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=framing +case=overlap"]
 
-# hresetn at each eighth of a clk period from 0.1 ns to 15 ns after an accepted START's data phase, past the
-# START's arrival in the compute domain: the frame ends by its terminating word with BUSY held until then and no
-# count, and the next frame takes its own beats and settings
+# hresetn at each eighth of a clk period from 2.4 ns before to 15 ns after the end of a START's data phase, from
+# within that data phase to past the START's arrival in the compute domain: the START is taken, its frame ends by
+# its terminating word with BUSY held until then and no count, and the next frame takes its own beats and settings
 [[extra_bench]]
 top = "bru_fabric_reset_tb"
 files = ["tests/bru_fabric_reset_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+steps=8 +last_ns=15"]
+plusargs = ["+steps=8 +first_ns=-2.4 +last_ns=15"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -201,7 +201,7 @@ reason = "the motion count holds from the frame's last result word until the nex
 scheme = "other"
 from = ["hresetn", "rst_n"]
 modes = ["func"]
-reason = "the synchronised resets assert asynchronously and every functional flop uses them at its D input; a flop that samples the assertion mid-cycle takes either value and is reset on the next edge, since each reset is held for at least 24 clk and 8 hclk cycles, and release is synchronous. hresetn also clears the register slave's address-phase flops, whose input the idle bus holds at 0 across both edges of hresetn"
+reason = "the synchronised resets assert asynchronously and every functional flop uses them at its D input; a flop that samples the assertion mid-cycle takes either value and is reset on the next edge, since each reset is held for at least 24 clk and 8 hclk cycles, and release is synchronous. The register slave's flops that hresetn does not clear (commands, held configuration, frame record) see its assertion only through slave_running_q, one flop, so they decide alike; the reset abort's set term samples it alone and sets on the next edge if it misses one. hresetn also clears the register slave's address-phase flops, whose input the idle bus holds at 0 across both edges of hresetn"
 
 [[rebuilt]]
 committed = "signoff/bru_1200_lp.power.toml"

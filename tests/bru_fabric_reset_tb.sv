@@ -463,11 +463,27 @@ module bru_fabric_reset_tb;
     configure(FRAME_A);
     reg_expect(REG_STATUS, 32'h0, "idle before frame A's START");
 
-    // START, its data phase ending at E0
+    // START, its data phase ending at E0; below 0, hresetn falls within that data phase, which then ends at E0
+    if (offset_ns < 0.0) begin
+      fork
+        begin
+          wait (ahb_htrans == 2'b10);
+          @(posedge hclk);
+          #(clear_time($realtime + hclk_period_ns + offset_ns) - $realtime);
+          hresetn = 1'b0;
+          fall_ns = $realtime;
+        end
+      join_none
+    end
     bus_transfer(1'b1, REG_CTRL, CTRL_START, 1'b0, value, waits, start_edge_ns);
-    #(clear_time(start_edge_ns + offset_ns) - $realtime);
-    hresetn = 1'b0;
-    fall_ns = $realtime;
+    if (offset_ns >= 0.0) begin
+      #(clear_time(start_edge_ns + offset_ns) - $realtime);
+      hresetn = 1'b0;
+      fall_ns = $realtime;
+    end else begin
+      check(waits == 0 && fall_ns < start_edge_ns,
+            $sformatf("the START's data phase took %0d wait states with hresetn falling in it", waits));
+    end
     hold_reset_length();
     wait_clear_of_edges();
     hresetn = 1'b1;
