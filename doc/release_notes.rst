@@ -11,7 +11,7 @@ Contents
 
 - Crossings: ``rst_n`` clears both ends of every crossing, ``hresetn`` none. The synchroniser of ``hresetn`` into ``clk`` and the compute domain's abort on ``hresetn`` are gone.
 - Register slave: ``hresetn`` hands the frame that the slave started to a reset abort, which the slave sends as an ABORT once no command is crossing, so it follows the frame's START. COMPUTE_RESET's synchroniser has no clear. A CTRL write waits while the reset abort is due.
-- Tests: the fabric-reset bench (``hresetn`` at 144 points of an accepted START's crossing), the control unit bench's release-order case and the crossings unit bench's check that every crossing in flight at ``hresetn`` arrives. Each fails on release 2.5's RTL.
+- Tests: the fabric-reset bench (``hresetn`` at 168 points from within a START's data phase to past its crossing), the control unit bench's release-order case and the crossings unit bench's check that every crossing in flight at ``hresetn`` arrives. Each fails on release 2.5's RTL.
 - Stage balance: each stage's paths start at every register that feeds it, the sequencer's included.
 - Hold repair: the tree, global-route and ECO stages may take the kit's RVT delay cells for hold, so the new netlist's layout stays within the utilisation band.
 - Interface description: the ingests' limit of 8 ended frames, a cause that arrives after the last macroblock has started, the clock ratios, the ready outputs' third edge after ``rst_n``, and when a START's BUSY or error becomes visible.

@@ -273,8 +273,8 @@ Release 2.6: the fabric reset repaired
 
 Release 2.6 is release 2.5's flow on a new synthesis of an RTL whose register slave and crossings no longer let ``hresetn`` lose a START that the slave has accepted (section Clocks and resets). Release 2.5 cleared both ends of every crossing with either reset, so a START accepted just before ``hresetn`` fell never reached the compute domain, BUSY read 0 after the release, and the next START computed on the lost frame's beats; and it cleared the synchroniser behind COMPUTE_RESET with ``hresetn``, so a release of ``hresetn`` before ``rst_n`` read COMPUTE_RESET 0 for two edges and took a CTRL write into the compute reset. Normal operation, the ID 0x42525503, every port, register field, result word and cycle count are unchanged.
 
-- RTL: ``bru_rst`` loses the synchroniser of ``hresetn`` into ``clk``, and ``bru_cdc`` its abort on ``hresetn``'s fall. ``bru_ahb`` gains the reset abort, one flip-flop, and its commands, held configuration and COMPUTE_RESET synchroniser no longer clear with ``hresetn``.
-- Tests: the fabric-reset bench drops ``hresetn`` at 144 points from 0.1 to 15 ns after an accepted START's data phase and checks the frame's terminating word, BUSY until it is taken, no count, and the next frame bit-exact. The control unit bench releases ``hresetn`` 30 ``hclk`` cycles before ``rst_n`` at six phases and checks COMPUTE_RESET from the first data phase and the CTRL write's wait. The crossings unit bench requires every crossing in flight at ``hresetn`` to arrive. Each fails on release 2.5's RTL.
+- RTL: ``bru_rst`` loses the synchroniser of ``hresetn`` into ``clk``, and ``bru_cdc`` its abort on ``hresetn``'s fall. ``bru_ahb`` gains two flip-flops, the reset abort and a copy of its synchronised reset one edge late for the data phase, and its commands, held configuration and COMPUTE_RESET synchroniser no longer clear with ``hresetn``.
+- Tests: the fabric-reset bench drops ``hresetn`` at 168 points from 2.4 ns before to 15 ns after the end of a START's data phase and checks the frame's terminating word, BUSY until it is taken, no count, and the next frame bit-exact. The control unit bench releases ``hresetn`` 30 ``hclk`` cycles before ``rst_n`` at six phases and checks COMPUTE_RESET from the first data phase and the CTRL write's wait. The crossings unit bench requires every crossing in flight at ``hresetn`` to arrive. Each fails on release 2.5's RTL.
 - Hold repair: the new netlist's layout needed 777 more hold buffers than release 2.5's and read 55.06% of utilisation, over the band. The three hold repairs (tree, global route and ECO stages) may now take the kit's RVT delay cells HB1xp67 to HB4xp67, which give about twice a buffer's delay for its area at FF, and the weak-cell rule is set again after each, so that setup repair and sizing keep the old list.
 
 Floorplan

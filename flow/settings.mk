@@ -192,8 +192,10 @@ CLOCK_TAP_BUFFER := BUFx12f_ASAP7_75t_L
 # the RTL's clock gates at this size drive up to so many registers alone
 CLOCK_GATE_CELL := ICGx5_ASAP7_75t_L
 CLOCK_GATE_DIRECT_SINKS := 32
-# skew within each subtree that the tree builder builds, in ps: the balance step sets the skew between them
-CLOCK_BRANCH_MAX_SKEW := 20
+# skew within each subtree that the tree builder builds, in ps: the balance step sets the skew between them.
+# At 20 ps a free-running subtree alone spread up to 19 ps, and the tree read 32.3 ps at sign-off's extraction
+# on one placement; 10 ps takes more leaf buffers and hold buffers, which the hold repair's delay cells pay for.
+CLOCK_BRANCH_MAX_SKEW := 10
 # balance: early branches take pads of this cell, counted at this delay in ps at SS, in rounds until the
 # registers' late arrivals at SS lie within the skew aim, in ps
 CLOCK_PAD_BUFFER := BUFx2_ASAP7_75t_L

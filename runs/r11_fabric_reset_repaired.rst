@@ -22,7 +22,7 @@ Tests
 =================================================  ===================================  ==================
 Test                                               Release 2.5's RTL (271a68e)          Release 2.6's RTL
 =================================================  ===================================  ==================
-Fabric-reset bench, 144 offsets, 0.1 to 15 ns      43 offsets fail (0.1 to 4.7 ns)      144 pass
+Fabric-reset bench, 168 offsets, -2.4 to 15 ns     68 offsets fail (-2.4 to 4.7 ns)     168 pass
 Control unit bench, release order, six phases      36 of 1,157 checks fail              pass
 Crossings unit bench, crossings in flight          29 fail "a crossing in flight at      pass
 at ``hresetn``                                     hresetn arrives" (bench wired to

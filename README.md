@@ -19,7 +19,7 @@ The release 2.6 column comes from run S33, `make release SIGNOFF_FLAGS=--record`
 | Register copies | the current and reference rows duplicated by placed timing | both rows: 52 registers under 120 ps (23 current-row, 29 reference-row) take 128 copies | both rows: 53 registers under 120 ps (16 current-row, 37 reference-row) take 141 copies |
 | Port budgets | pt_ 470, mv_ 380, px_ 330, res_ 420 ps; ahb_ 1.0 ns | as specified; worst port path `res_ready` +39.8 ps; port skew 13.0 ps | as specified; worst port path `res_ready` +49.9 ps; port skew 12.9 ps |
 | Ports | no input reaches an output in `func` | none but `hresetn` | none but `hresetn` |
-| Resets | each reset alone, in mid-traffic, the first cycle after it, at its minimum length, in each cycle of a transfer between clocks | `hresetn` at 144 points of an accepted START's crossing ends that frame by its terminating word, and released before `rst_n` it leaves COMPUTE_RESET at 1 and holds the START's write until the compute domain leaves reset | a START accepted up to 4.7 ns before `hresetn` is lost, and `hresetn` released before `rst_n` reads COMPUTE_RESET 0 and takes a START into the compute reset |
+| Resets | each reset alone, in mid-traffic, the first cycle after it, at its minimum length, in each cycle of a transfer between clocks | `hresetn` at 168 points from within a START's data phase to past its crossing ends that frame by its terminating word, and released before `rst_n` it leaves COMPUTE_RESET at 1 and holds the START's write until the compute domain leaves reset | a START accepted up to 4.7 ns before `hresetn` is lost, and `hresetn` released before `rst_n` reads COMPUTE_RESET 0 and takes a START into the compute reset |
 | Pass-through latency | exactly 2 cycles | 296 of 296 bits in 2 stages | 296 of 296 bits in 2 stages |
 | Search latency L | at most 10 cycles | 6 cycles | 6 cycles |
 | Throughput, 7 lanes | at most 400 cycles a macroblock; 16 channels at 15 frames/s need 1,389 at 833 ps | 382 | 382 |
@@ -97,7 +97,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 The RTL is that of commit d2fcda3 (release 2.5's with the register slave and crossings mended), and `LANES` is 7. Release 2.6 is `SIGNOFF PASS bru_1200_lp` in the sign-off and release runs of S33.
 
 Closed:
-- Release 2.6 (S33, record R11): `hresetn` clears no crossing, and `rst_n` clears both ends of every one. A START that the slave has accepted reaches the compute domain whatever `hresetn` does, and the slave ends that frame with an ABORT that follows the START; COMPUTE_RESET holds through `hresetn`, so a CTRL write waits while `rst_n` holds the compute domain. The fabric-reset bench (`hresetn` at 144 points from 0.1 to 15 ns after an accepted START), the control unit bench's release-order case and the crossings unit bench's check of crossings in flight fail on release 2.5's RTL and pass (review row SR-4). The locked bench passes 16 of 16 at 382 cycles a macroblock, and the ID stays 0x42525503.
+- Release 2.6 (S33, record R11): `hresetn` clears no crossing, and `rst_n` clears both ends of every one. A START that the slave has accepted reaches the compute domain whatever `hresetn` does, and the slave ends that frame with an ABORT that follows the START; COMPUTE_RESET holds through `hresetn`, so a CTRL write waits while `rst_n` holds the compute domain. The fabric-reset bench (`hresetn` at 168 points from 2.4 ns before to 15 ns after the end of a START's data phase), the control unit bench's release-order case and the crossings unit bench's check of crossings in flight fail on release 2.5's RTL and pass (review row SR-4). The locked bench passes 16 of 16 at 382 cycles a macroblock, and the ID stays 0x42525503.
 - `make release SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` from a clean checkout of 1a67cd1 with an empty build folder: its sign-off run gave `SIGNOFF PASS bru_1200_lp: 29 passed`, the own measurements (7 of 7), the tree report, the scan shift test and the checks of the views (6 of 6) passed, and its release run gave `SIGNOFF PASS bru_1200_lp: 31 passed; not applicable: frozen, antenna, levels`, with the faults 6 of 6 and the record 20 of 20, in 77.6 minutes beside a CI run. Setup +29.1 ps at SS, hold +9.3 ps at FF, power 63.89 mW at TT on the workload (ceiling 70.0 mW), IR drop 1.35% and 1.85%, utilisation 54.36%. Its layout equals that of S32, `make signoff` in the working tree, byte for byte.
 - Utilisation: the new netlist's layout needed 777 more hold buffers than release 2.5's and read 55.06%, over the band. The hold repairs may now take the kit's RVT delay cells, which give about twice a buffer's delay for the area; with 5,013 hold buffers (328.1 um2, against 5,266 and 430.2 um2 in release 2.5) the final utilisation is 54.36%.
 - Stage balance: each stage's paths now start at every register that feeds its end registers, the sequencer's selects, stage registers and macroblock context included. The spread is 111.9 ps on S33 (tree 749.4 ps, mv_distance 637.5 ps), within 166.6 ps; on release 2.5's layout rebuilt it reads 87.1 ps, as the old measure did. The locked pending row `balance` is not copied.
