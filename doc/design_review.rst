@@ -125,7 +125,7 @@ Cases of the second review
      - serious
      - ``rst_n`` clears both ends of every crossing, and alone clears BUSY with an error event; CTRL writes wait while COMPUTE_RESET is 1, and ``hresetn`` does not clear its synchroniser. ``hresetn`` clears no crossing: the slave ends the frame it started with an ABORT that follows the frame's START, and BUSY holds until the compute domain is idle.
      - bench test=reset_c, test=reset_h; the fabric-reset bench (``hresetn`` at 168 points from 2.4 ns before to 15 ns after the end of a START's data phase, the next frame bit-exact); the control unit bench's release-order case (``hresetn`` released 30 ``hclk`` cycles before ``rst_n`` at six phases); the crossings unit bench (every crossing in flight at ``hresetn`` arrives)
-     - passes in sign-off runs S1 to S3; the three later tests fail on release 2.5's RTL and pass on release 2.6's (S33)
+     - passes in sign-off runs S1 to S3; the three later tests fail on release 2.5's RTL and pass on release 2.6's (S34)
    * - SR-5
      - A START during a running frame is undefined.
      - serious

@@ -141,21 +141,21 @@ A driver writes CHANNEL, FRAME_COLS, FRAME_ROWS, RATIO_X, RATIO_Y and LAMBDA, th
 Release 2.6
 -----------
 
-Release 2.6 is a new layout of the speed grade, in release 2.0's outline with its pins, macro places and abstract (the LEF equals release 2.0's), with release 2.5's planned ``clk`` tree at the places that section Release 2.5 gives. Its RTL keeps ``hresetn`` from the crossings (specification, section Release 2.6). The figures of this section are those of run S33, ``make release`` from a clean checkout of commit 1a67cd1.
+Release 2.6 is a new layout of the speed grade, in release 2.0's outline with its pins, macro places and abstract (the LEF equals release 2.0's), with release 2.5's planned ``clk`` tree at the places that section Release 2.5 gives. Its RTL keeps ``hresetn`` from the crossings (specification, section Release 2.6). The figures of this section are those of run S34, ``make release`` from a clean checkout of commit 2a710ed.
 
 - ``hresetn``: it no longer reaches the ``clk`` domain. A START that the slave accepted before ``hresetn`` fell still starts its frame, which the slave then ends with an ABORT, so the block sends that frame's terminating word and drops the rest of its beats. After the release BUSY reads 1 until that word has been taken, and no count records the frame. A driver that resets the fabric waits for BUSY 0 and then configures and starts the next frame as usual.
 - Reset order: with ``hresetn`` released before ``rst_n``, STATUS reads COMPUTE_RESET 1 from the slave's first data phase, and a write of CTRL waits with ``ahb_hreadyout`` 0 until COMPUTE_RESET reads 0, four ``hclk`` edges after ``rst_n`` rises, or five where the release meets an edge (its synchroniser into ``hclk``, then COMPUTE_RESET's own). A bus that does not tolerate long wait states polls COMPUTE_RESET before it writes CTRL.
-- Netlist: 128 register copies of 52 registers (23 of ``u_cur.rd_data_q``, 29 of ``u_ref.row_q``), named after their originals as in release 2.4. Hold repair uses the kit's RVT delay cells HB1xp67 to HB4xp67 beside BUFx2 and BUFx4; the netlist holds 5,103 of them.
+- Netlist: 175 register copies of 78 registers (34 of ``u_cur.rd_data_q``, 44 of ``u_ref.row_q``), named after their originals as in release 2.4. Hold repair uses the kit's RVT delay cells HB1xp67 to HB4xp67 beside BUFx2 and BUFx4; the netlist holds 5,368 of them.
 
 ======  ==========================  ==========================
 Corner  Mean ``clk`` arrival (ps)   Skew among flip-flops (ps)
 ======  ==========================  ==========================
-SS      253.8, from 240.7 to 267.4  26.7
-TT      192.2                       18.8
-FF      157.1                       16.0
+SS      273.5, from 263.5 to 286.1  22.6
+TT      206.6                       21.0
+FF      168.3                       20.3
 ======  ==========================  ==========================
 
-The SRAM clock pins arrive at 257.6 to 265.6 ps at SS. The mean rises by 20.9 ps at SS from release 2.5, and the port budgets count from it.
+The SRAM clock pins arrive at 274.5 to 285.0 ps at SS. The tree builder holds each subtree to 10 ps, so the tree has 715 cells against release 2.5's 550, and the mean rises by 40.6 ps at SS from release 2.5; the port budgets count from it.
 
 Release 2.5
 -----------

@@ -4,16 +4,16 @@ Release notes
 Release 2.6
 -----------
 
-Release 2.6 is the speed grade with its fabric reset repaired. In release 2.5 ``hresetn`` cleared both ends of every crossing, so a START that the register slave had accepted just before ``hresetn`` was lost, BUSY read 0 after the release and the next START computed on the lost frame's beats; and released before ``rst_n`` it read COMPUTE_RESET 0 and took a START into the compute reset. Release 2.6 keeps ``hresetn`` from the crossings. Its function in normal operation, the ID 0x42525503, every port, register field, result word and cycle count are release 2.5's. It is the layout of commit 1a67cd1, released by ``make release SIGNOFF_FLAGS=--record`` from a clean checkout of that commit as run S33 (record R11).
+Release 2.6 is the speed grade with its fabric reset repaired. In release 2.5 ``hresetn`` cleared both ends of every crossing, so a START that the register slave had accepted just before ``hresetn`` was lost, BUSY read 0 after the release and the next START computed on the lost frame's beats; and released before ``rst_n`` it read COMPUTE_RESET 0 and took a START into the compute reset. Release 2.6 keeps ``hresetn`` from the crossings. Its function in normal operation, the ID 0x42525503, every port, register field, result word and cycle count are release 2.5's. It is the layout of commit 2a710ed, released by ``make release SIGNOFF_FLAGS=--record`` from a clean checkout of that commit as run S34 (record R11).
 
 Contents
 ~~~~~~~~
 
 - Crossings: ``rst_n`` clears both ends of every crossing, ``hresetn`` none. The synchroniser of ``hresetn`` into ``clk`` and the compute domain's abort on ``hresetn`` are gone.
-- Register slave: ``hresetn`` hands the frame that the slave started to a reset abort, which the slave sends as an ABORT once no command is crossing, so it follows the frame's START. COMPUTE_RESET's synchroniser has no clear. A CTRL write waits while the reset abort is due.
-- Tests: the fabric-reset bench (``hresetn`` at 168 points from within a START's data phase to past its crossing), the control unit bench's release-order case and the crossings unit bench's check that every crossing in flight at ``hresetn`` arrives. Each fails on release 2.5's RTL.
+- Register slave: ``hresetn`` hands the frame that the slave started to a reset abort, which the slave sends as an ABORT once no command is crossing, so it follows the frame's START. The data phase sees ``hresetn``'s assertion through one flip-flop, so a data phase that meets it ends on the next edge and every flip-flop that takes a START decides alike. COMPUTE_RESET's synchroniser has no clear. A CTRL write waits while the reset abort is due.
+- Tests: the fabric-reset bench (``hresetn`` at 168 points from within a START's data phase to past its crossing), the control unit bench's release-order case and the crossings unit bench's check that every crossing in flight at ``hresetn`` arrives. Each fails on release 2.5's RTL. The case ``window_y`` tests RATIO_Y's bits from 6 up.
 - Stage balance: each stage's paths start at every register that feeds it, the sequencer's included.
-- Hold repair: the tree, global-route and ECO stages may take the kit's RVT delay cells for hold, so the new netlist's layout stays within the utilisation band.
+- Layout: the tree, global-route and ECO stages may take the kit's RVT delay cells for hold, and the tree builder holds each subtree to 10 ps, so the new netlist's layout stays within the utilisation band and the tree's skew limit.
 - Interface description: the ingests' limit of 8 ended frames, a cause that arrives after the last macroblock has started, the clock ratios, the ready outputs' third edge after ``rst_n``, and when a START's BUSY or error becomes visible.
 - Software: after ``hresetn``, wait for BUSY 0 before the next START (integration notes, section Release 2.6).
 
@@ -26,55 +26,55 @@ Figures
    * - Figure
      - Release 2.4, S29
      - Release 2.5, S31
-     - Release 2.6, S33
+     - Release 2.6, S34
    * - Worst setup slack at SS
      - +18.9 ps
      - +27.9 ps
-     - +29.1 ps
+     - +34.7 ps
    * - Worst hold slack at FF, both modes
      - +8.1 ps
      - +9.1 ps
-     - +9.3 ps
+     - +9.0 ps
    * - Worst port path
      - ``res_ready`` +18.9 ps
      - ``res_ready`` +49.9 ps
-     - ``res_ready`` +39.8 ps
+     - ``mv_tvalid`` +53.6 ps
    * - Skew among the ``clk`` flip-flops at SS
      - 37.1 ps
      - 26.0 ps
-     - 26.7 ps over 8,361 flip-flops
+     - 22.6 ps over 8,408 flip-flops
    * - Mean ``clk`` arrival at SS
      - 182.5 ps
      - 232.9 ps
-     - 253.8 ps, from 240.7 to 267.4 ps
+     - 273.5 ps, from 263.5 to 286.1 ps
    * - Power at TT on the workload
      - 63.40 mW
      - 64.46 mW, 4.78 mW in the clock network
-     - 63.89 mW, 4.70 mW in the clock network
+     - 64.65 mW, 5.25 mW in the clock network
    * - IR drop, VDD and VSS
      - 1.32%, 1.80%
      - 1.35%, 1.82%
-     - 1.35%, 1.85%
+     - 1.34%, 1.83%
    * - SLVT cells
      - 6.21%
      - 8.06%
-     - 7.19%
+     - 6.64%
    * - Stage spread at SS
      - 88.1 ps
      - 87.1 ps
-     - 111.9 ps, with every register that feeds a stage
+     - 81.4 ps, with every register that feeds a stage
    * - Hold buffers
      - 5,590
      - 5,266
-     - 5,013, 4,801 of them delay cells
+     - 5,332, most of them delay cells
    * - Register copies
      - 141 of 53 registers
      - 141 of 53 registers
-     - 128 of 52 registers
+     - 175 of 78 registers
    * - Utilisation
      - 54.77%
      - 54.77%
-     - 54.36%
+     - 54.70%
 
 What was run
 ~~~~~~~~~~~~
@@ -84,22 +84,24 @@ What was run
 
    * - Run
      - Result
-   * - ``make release SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 1a67cd1, S33
-     - ``SIGNOFF PASS bru_1200_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record``; own measurements 7 of 7, tree report pass, scan shift test on 16 chains, checks of the views 6 of 6; release run ``SIGNOFF PASS bru_1200_lp: 31 passed; not applicable: frozen, antenna, levels``, faults 6 of 6, record 20 of 20; 77.6 minutes
-   * - ``make signoff`` in the working tree, S32
-     - every check passed but ``record``, whose count of end points under exceptions read 15,164 against S31's 15,162; the same layout as S33, byte for byte
-   * - Layouts G23 and G24 (record R11)
-     - G23, the new netlist on release 2.5's flow, read 55.06% at ``12_eco``; G24, with delay cells for hold, 54.36%
+   * - ``make release SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of 2a710ed, S34
+     - ``SIGNOFF PASS bru_1200_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record``; own measurements 7 of 7, tree report pass, scan shift test on 16 chains, checks of the views 6 of 6; release run ``SIGNOFF PASS bru_1200_lp: 31 passed; not applicable: frozen, antenna, levels``, faults 6 of 6, record 20 of 20; 79.2 minutes
+   * - ``make release`` from a clean checkout of 1a67cd1, S33, before review row RF-1 was mended
+     - ``SIGNOFF PASS bru_1200_lp`` with 29 and 31 checks, setup +29.1 ps, hold +9.3 ps, 54.36%
+   * - Layouts G23 to G27 (record R11)
+     - G23, the first mended RTL on release 2.5's flow, read 55.06%; G24, with delay cells for hold, 54.36%; G25, with the data phase's flip-flop, 32.3 ps of skew; G27, subtrees at 10 ps, 22.6 ps and 54.70%
+   * - Mutants at seeds 2 and 3 on 2a710ed's files
+     - seed 2 27 of 30 and 17 of 20, seed 3 26 of 30 and 19 of 20
    * - CI
-     - ``.ci/run`` in a fresh clone of 1a67cd1 with an empty HOME: 13 of 13 steps in 18.8 minutes
+     - ``.ci/run`` in a fresh clone of 2a710ed with an empty HOME: 13 of 13 steps in 20.2 minutes
 
 Known limits
 ~~~~~~~~~~~~
 
-- The mean ``clk`` arrival at SS rises to 253.8 ps; the port budgets count from it (integration notes, section Release 2.6).
-- The skew, 26.7 ps at SS, is within the tree's limit of 30 ps and over release 2.2's 19.4 ps.
-- Hold margin stays thin: +9.3 ps at FF.
-- Mutants: at commit 1a67cd1 the draw at seed 3 caught 25 of 30, under the 85% bar; its survivor 9 holds bit 6 of the frame's RATIO_Y at 0, which the case ``window_y``, added after the release, catches (26 of 30). The default draw's survivors 7, 19 and 26, and 97 and 100 among the control mutants, are argued unobservable in record R11.
+- The mean ``clk`` arrival at SS rises to 273.5 ps; the port budgets count from it (integration notes, section Release 2.6). The clock network takes 0.47 mW more at TT than in release 2.5.
+- The skew, 22.6 ps at SS, is within the tree's limit of 30 ps and over release 2.2's 19.4 ps.
+- Hold margin stays thin: +9.0 ps at FF.
+- The mutant survivors of the default draw, 7, 19, 26, 97 and 100, are argued unobservable in record R11.
 - The SRAM views are typical-only and abstract, so every figure through an SRAM is an estimate.
 
 Release 2.5

@@ -96,7 +96,7 @@ bru_rst           reset synchronisers
 - Half-pel search: 18 reference rows, each current row held for two cycles, 32 cycles.
 - Order: C0, C2, then C1, then the half-pel search. The next macroblock's C0 search starts while the half-pel result drains.
 - Context: each macroblock carries its channel, LAMBDA, mvp and frame flags to its result word, so a frame's last macroblock never takes the next frame's settings.
-- Stage balance: from the SRAM output registers to select, each stage's worst register-to-register delay at SS lies within 166.6 ps (20% of 833 ps) of every other stage's. A stage ends at its own registers, and its paths start at every ``clk`` register in the fan-in of their D pins. These include the stage before, the stage's own registers where they feed back, the sequencer's selects, stage registers and macroblock context, and the ``clk`` reset synchroniser. A path's delay counts from the launch clock's arrival at its start register to the data's arrival at the D pin, late, with the derates of section Constraints and the layout's extracted parasitics. Paths from ports and from ``hclk`` registers are not counted, since the constraints bound the ports, the resets and the crossing on their own. Nor are the SRAM reads, which end at the output registers, or the paths into clock-gate enables such as the accumulators' write selects. On release 2.6's layout the stages spread by 111.9 ps, from mv_distance (637.5 ps) to tree (749.4 ps), and the sequencer's word and byte selects start align's longest path (run S33). Stages share logic by moving register boundaries, not by adding stages. In releases 1.0 and 1.1 the limit is 188.6 ps (20% of 943 ps).
+- Stage balance: from the SRAM output registers to select, each stage's worst register-to-register delay at SS lies within 166.6 ps (20% of 833 ps) of every other stage's. A stage ends at its own registers, and its paths start at every ``clk`` register in the fan-in of their D pins. These include the stage before, the stage's own registers where they feed back, the sequencer's selects, stage registers and macroblock context, and the ``clk`` reset synchroniser. A path's delay counts from the launch clock's arrival at its start register to the data's arrival at the D pin, late, with the derates of section Constraints and the layout's extracted parasitics. Paths from ports and from ``hclk`` registers are not counted, since the constraints bound the ports, the resets and the crossing on their own. Nor are the SRAM reads, which end at the output registers, or the paths into clock-gate enables such as the accumulators' write selects. On release 2.6's layout the stages spread by 81.4 ps, from select (661.9 ps) to tree (743.3 ps), and the sequencer's selects and stage registers start the longest paths of align, absolute and accumulate (run S34). Stages share logic by moving register boundaries, not by adding stages. In releases 1.0 and 1.1 the limit is 188.6 ps (20% of 943 ps).
 
 Memories
 --------
@@ -276,6 +276,7 @@ Release 2.6 is release 2.5's flow on a new synthesis of an RTL whose register sl
 - RTL: ``bru_rst`` loses the synchroniser of ``hresetn`` into ``clk``, and ``bru_cdc`` its abort on ``hresetn``'s fall. ``bru_ahb`` gains two flip-flops, the reset abort and a copy of its synchronised reset one edge late for the data phase, and its commands, held configuration and COMPUTE_RESET synchroniser no longer clear with ``hresetn``.
 - Tests: the fabric-reset bench drops ``hresetn`` at 168 points from 2.4 ns before to 15 ns after the end of a START's data phase and checks the frame's terminating word, BUSY until it is taken, no count, and the next frame bit-exact. The control unit bench releases ``hresetn`` 30 ``hclk`` cycles before ``rst_n`` at six phases and checks COMPUTE_RESET from the first data phase and the CTRL write's wait. The crossings unit bench requires every crossing in flight at ``hresetn`` to arrive. Each fails on release 2.5's RTL.
 - Hold repair: the new netlist's layout needed 777 more hold buffers than release 2.5's and read 55.06% of utilisation, over the band. The three hold repairs (tree, global route and ECO stages) may now take the kit's RVT delay cells HB1xp67 to HB4xp67, which give about twice a buffer's delay for its area at FF, and the weak-cell rule is set again after each, so that setup repair and sizing keep the old list.
+- Clock tree: the tree builder holds each subtree to 10 ps of skew, against 20 ps in release 2.5. With the data phase's flip-flop, a subtree at 20 ps spread up to 19 ps alone and the tree read 32.3 ps on sign-off's extraction, over its limit of 30 ps; at 10 ps it reads 22.6 ps, with 715 tree cells against 550 (run S34).
 
 Floorplan
 ---------
@@ -308,7 +309,7 @@ The floorplan follows the data flow: the streams enter on the north edge into th
 - Routing: signals on M2 to M7, clocks on M4 to M7; M1 carries only the pin-access vias, and M8 and M9 carry power only.
 - Power: M1/M2 rails. Each net has columns on M5 (0.216 um), M7 (0.288 um) and M9 (1.6 um) and rows on M6 (0.288 um) and M8 (1.6 um), all at a 5.4 um pitch, the two nets 2.7 um apart. A net's columns lie on one line and its rows on another, so M5 to M9 meet in one stack wherever they cross. M7 allows at most 640 nm across, so the stack carries M7 straps of its own, joined to M6 by four V6 bars of the strap's width. The pins are on M9. The IR-drop check feeds each rail from M9 points at a 43.2 um bump pitch, 1.6 um square.
 - Taps: TAPCELL_ASAP7_75t_L every 25 um.
-- Clock tree: the ``clk`` tree's root, trunk buffers and taps stand at places derived from the floorplan, and the tree builder's LVT BUFx8, BUFx12f and BUFx16f buffers fill each branch below them, which the flow then balances (section Release 2.5: the clock tree planned). The limits are 30 ps of skew and 50 ps of slew at SS. The skew among the ``clk`` flip-flops at SS read 19.4, 21.9 and 37.1 ps in releases 2.2 to 2.4, whose top the tree builder drew anew for each placement (record R9), 26.0 ps in release 2.5 (sign-off run S31) and 26.7 ps in release 2.6 (run S33). ``u_cur``'s clock pin hangs on the register tree through a copy of the nearest leaf buffer. Each other SRAM's clock gate stands in the pin channel beside the macro's clock pin and hangs on an SRAM tap of the trunk.
+- Clock tree: the ``clk`` tree's root, trunk buffers and taps stand at places derived from the floorplan, and the tree builder's LVT BUFx8, BUFx12f and BUFx16f buffers fill each branch below them, which the flow then balances (section Release 2.5: the clock tree planned). The limits are 30 ps of skew and 50 ps of slew at SS. The skew among the ``clk`` flip-flops at SS read 19.4, 21.9 and 37.1 ps in releases 2.2 to 2.4, whose top the tree builder drew anew for each placement (record R9), 26.0 ps in release 2.5 (sign-off run S31) and 22.6 ps in release 2.6 (run S34), whose subtrees the tree builder holds to 10 ps. ``u_cur``'s clock pin hangs on the register tree through a copy of the nearest leaf buffer. Each other SRAM's clock gate stands in the pin channel beside the macro's clock pin and hangs on an SRAM tap of the trunk.
 
 Size
 ----

@@ -386,5 +386,45 @@ Each row is one run of the flow on the full design, at 8 threads. Setup is the w
      - 0
      - 6,730.8
      - 54.36%
+   * - G25, the data phase's flip-flop (R11)
+     - 290c614
+     - ECO; tree report 32.3 ps on sign-off's extraction of ``11_final``
+     - 28.2 (flow)
+     - 0.0
+     - 5.3 (flow)
+     - 0
+     - 0
+     - 6,744.9
+     - 54.42%
+   * - G26, G25 with subtrees at 15 ps (R11)
+     - 290c614 with ``CLOCK_BRANCH_MAX_SKEW=15``
+     - final; the tree equals G25's
+     - 28.2 (flow, ``11_final``)
+     - 0.0
+     - 6.1 (flow, ``11_final``)
+     - 0
+     - 0
+     - 6,744.8
+     - 54.42%
+   * - G27, G25 with subtrees at 10 ps (R11)
+     - 2a710ed
+     - ECO; tree report 22.6 ps on sign-off's extraction of ``11_final``
+     - 26.0 (flow)
+     - 0.0
+     - 9.2 (flow)
+     - 0
+     - 0
+     - 6,815.1
+     - 54.70%
+   * - S34, release run of G27's flow from a clean checkout
+     - 2a710ed
+     - ECO
+     - 26.0 (flow), 34.7 (sign-off)
+     - 0.0
+     - 9.2 (flow), 9.0 (sign-off)
+     - 0
+     - 0
+     - 6,815.1
+     - 54.70%
 
-Each run with a record has a page of its own in this folder, under the run's name and title: P1, R2, S1, R3, S2, R4, R5, R6, S3, and S5 with S6, the two runs of ``make release`` from a clean checkout (the same layout as R6). E1, release 1.1's ECO, has its own page with its sign-off run S7, and S8 with S9 the runs of both releases from a clean checkout. The speed grade's runs are G1 (placement and clock tree at 833 ps), G2 with its sign-off run S10, R7 (spare cells, outline and grid) G3 with its sign-off run S11, G4 with its sign-off run S12, and G5 with its sign-off run S13, the speed grade's recorded run, which moved the macros for the power grid's rails. S14 and S15 are the runs of ``make release`` from a clean checkout of G4's and G5's layouts, S15 the release of 2.0, and S16 a rebuild of release 1.0 beside the speed grade's lock; they share one page. V1 records the verification of the speed grade's RTL, which has no layout. E2 is release 2.1's metal-only ECO on G5's database, with its sign-off run S17 and S18, the run of ``make eco21-release`` from a clean checkout. P2 reads where release 2.0's and 2.1's power goes, from S15 and S18, before any change. Release 2.2's layouts are G6 (the SRAM clock gates, sign-off run S19), S20 (power of the cost unit's stage gates), G7 (the gates' test enables tied low, S21 stopped), G8 (S22) and G9, whose ``make release`` from a clean checkout ran out of disk as S24 and passed as S25; they share one page. V2 records the verification of release 2.2's RTL. Release 2.3's runs are G10 to G13 on one global placement (record R8: copies off, both rows under 120 ps with its sign-off run S26, every register copied, and the reference row under 120 ps, released by S27); they share R8's page. Release 2.4's runs are G14 to G17 on one global placement (record R9: both rows under 120 ps with its sign-off run S28 and its release run S29, copies off, the reference row alone, and both rows under 140 ps); they share R9's page, and V3 records the verification of release 2.4's RTL. Release 2.5's runs are G18 to G22 on release 2.4's placement (record R10: the planned ``clk`` top with subtrees within 10 and 20 ps, the balance that keeps its best round, a buffer for each lane, and that flow with copies off), G21's sign-off run S30, whose scan shift test stopped on a missing model of the clock gates' new size, and S31, the release run of the same flow from a clean checkout; they share R10's page. Release 2.6's runs are G23 (the mended RTL on release 2.5's flow, over the utilisation band), G24 (delay cells for hold), its sign-off run S32 in the working tree and S33, the release run from a clean checkout; they share R11's page. The full path reports in the folder of paths are those of S33's layout, and those in ``paths/eco21`` of S17's.
+Each run with a record has a page of its own in this folder, under the run's name and title: P1, R2, S1, R3, S2, R4, R5, R6, S3, and S5 with S6, the two runs of ``make release`` from a clean checkout (the same layout as R6). E1, release 1.1's ECO, has its own page with its sign-off run S7, and S8 with S9 the runs of both releases from a clean checkout. The speed grade's runs are G1 (placement and clock tree at 833 ps), G2 with its sign-off run S10, R7 (spare cells, outline and grid) G3 with its sign-off run S11, G4 with its sign-off run S12, and G5 with its sign-off run S13, the speed grade's recorded run, which moved the macros for the power grid's rails. S14 and S15 are the runs of ``make release`` from a clean checkout of G4's and G5's layouts, S15 the release of 2.0, and S16 a rebuild of release 1.0 beside the speed grade's lock; they share one page. V1 records the verification of the speed grade's RTL, which has no layout. E2 is release 2.1's metal-only ECO on G5's database, with its sign-off run S17 and S18, the run of ``make eco21-release`` from a clean checkout. P2 reads where release 2.0's and 2.1's power goes, from S15 and S18, before any change. Release 2.2's layouts are G6 (the SRAM clock gates, sign-off run S19), S20 (power of the cost unit's stage gates), G7 (the gates' test enables tied low, S21 stopped), G8 (S22) and G9, whose ``make release`` from a clean checkout ran out of disk as S24 and passed as S25; they share one page. V2 records the verification of release 2.2's RTL. Release 2.3's runs are G10 to G13 on one global placement (record R8: copies off, both rows under 120 ps with its sign-off run S26, every register copied, and the reference row under 120 ps, released by S27); they share R8's page. Release 2.4's runs are G14 to G17 on one global placement (record R9: both rows under 120 ps with its sign-off run S28 and its release run S29, copies off, the reference row alone, and both rows under 140 ps); they share R9's page, and V3 records the verification of release 2.4's RTL. Release 2.5's runs are G18 to G22 on release 2.4's placement (record R10: the planned ``clk`` top with subtrees within 10 and 20 ps, the balance that keeps its best round, a buffer for each lane, and that flow with copies off), G21's sign-off run S30, whose scan shift test stopped on a missing model of the clock gates' new size, and S31, the release run of the same flow from a clean checkout; they share R10's page. Release 2.6's runs are G23 (the mended RTL on release 2.5's flow, over the utilisation band), G24 (delay cells for hold), its sign-off run S32 in the working tree and S33, its release run from a clean checkout, then G25 to G27 (the data phase's flip-flop, the tree's subtrees at 15 and 10 ps) and S34, the release run of G27's flow from a clean checkout; they share R11's page. The full path reports in the folder of paths are those of S34's layout, and those in ``paths/eco21`` of S17's.

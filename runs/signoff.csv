@@ -57,20 +57,20 @@ bru_1200_lp,bench_cycles,63084
 bru_1200_lp,bench_frame_end_ns,51627.7
 bru_1200_lp,bench_frame_start_ns,1032.9
 bru_1200_lp,bench_mb_cycles,382
-bru_1200_lp,cell_area_um2,6730.75
+bru_1200_lp,cell_area_um2,6815.14
 bru_1200_lp,core_area_um2,24868.4
 bru_1200_lp,die_area_um2,25596.8
 bru_1200_lp,die_aspect,2
-bru_1200_lp,excepted_endpoints,15164
+bru_1200_lp,excepted_endpoints,15258
 bru_1200_lp,exceptions,15
-bru_1200_lp,hold_slack_ns,0.009308
+bru_1200_lp,hold_slack_ns,0.009044
 bru_1200_lp,max_delays_ns,3.333
 bru_1200_lp,period_ns,0.833
-bru_1200_lp,power_mw,63.8887
-bru_1200_lp,setup_slack_ns,0.029082
-bru_1200_lp,synth_cells,35815
-bru_1200_lp,timed_endpoints,35606
-bru_1200_lp,wire_length_um,341797
+bru_1200_lp,power_mw,64.6475
+bru_1200_lp,setup_slack_ns,0.034693
+bru_1200_lp,synth_cells,35829
+bru_1200_lp,timed_endpoints,35796
+bru_1200_lp,wire_length_um,341414
 bru_eco1,bench_cycles,63059
 bru_eco1,bench_frame_end_ns,58434.9
 bru_eco1,bench_frame_start_ns,1158.9
